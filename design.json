@@ -1,0 +1,153 @@
+{
+  "top": "rrs_top",
+  "files": [
+    "rtl/rrs_reset_sync.sv",
+    "rtl/rrs_sync.sv",
+    "rtl/rrs_clock_gate.sv",
+    "rtl/rrs_sram_256x64.sv",
+    "rtl/rrs_sram_256x128.sv",
+    "rtl/rrs_valley.sv",
+    "rtl/rrs_bank.sv",
+    "rtl/rrs_xport.sv",
+    "rtl/rrs_retry_table.sv",
+    "rtl/rrs_retry_fsm.sv",
+    "rtl/rrs_roq.sv",
+    "rtl/rrs_cpl_cdc.sv",
+    "rtl/rrs_cmd_out.sv",
+    "rtl/rrs_chan.sv",
+    "rtl/rrs_xbar.sv",
+    "rtl/rrs_cfg_decode.sv",
+    "rtl/rrs_desc_dist.sv",
+    "rtl/rrs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ch0_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch1_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch2_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch3_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch4_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch5_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch6_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "ch7_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ch0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ch7_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rrs_top_tb",
+    "files": [
+      "tb/rrs_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rrs_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "rrs_chan"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rrs_top/config.mk",
+    "sdc": [
+      "constraints/rrs_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_command_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
