@@ -4,17 +4,22 @@
     "rtl/rrs_reset_sync.sv",
     "rtl/rrs_sync.sv",
     "rtl/rrs_clock_gate.sv",
+    "rtl/rrs_skid_buffer.sv",
     "rtl/rrs_sram_256x64.sv",
     "rtl/rrs_sram_256x128.sv",
     "rtl/rrs_valley.sv",
     "rtl/rrs_bank.sv",
     "rtl/rrs_xport.sv",
+    "rtl/rrs_dsc_in.sv",
     "rtl/rrs_retry_table.sv",
     "rtl/rrs_retry_fsm.sv",
     "rtl/rrs_roq.sv",
     "rtl/rrs_cpl_cdc.sv",
     "rtl/rrs_cmd_out.sv",
     "rtl/rrs_chan.sv",
+    "rtl/rrs_spine_buffer.sv",
+    "rtl/rrs_round_robin.sv",
+    "rtl/rrs_xbar_network.sv",
     "rtl/rrs_xbar.sv",
     "rtl/rrs_cfg_decode.sv",
     "rtl/rrs_desc_dist.sv",
@@ -118,14 +123,27 @@
   "bench": {
     "top": "rrs_top_tb",
     "files": [
+      "tb/rrs_tb_pkg.sv",
       "tb/rrs_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/estimate_sequence.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=retry",
+      "+test=order",
+      "+test=estimates",
+      "+test=core_reset",
+      "+test=channel_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=random_reset +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -4,11 +4,13 @@
     "rtl/rrs_reset_sync.sv",
     "rtl/rrs_sync.sv",
     "rtl/rrs_clock_gate.sv",
+    "rtl/rrs_skid_buffer.sv",
     "rtl/rrs_sram_256x64.sv",
     "rtl/rrs_sram_256x128.sv",
     "rtl/rrs_valley.sv",
     "rtl/rrs_bank.sv",
     "rtl/rrs_xport.sv",
+    "rtl/rrs_dsc_in.sv",
     "rtl/rrs_retry_table.sv",
     "rtl/rrs_retry_fsm.sv",
     "rtl/rrs_roq.sv",
@@ -44,19 +46,35 @@
   "bench": {
     "top": "rrs_top_tb",
     "files": [
+      "rtl/rrs_spine_buffer.sv",
+      "rtl/rrs_round_robin.sv",
+      "rtl/rrs_xbar_network.sv",
       "rtl/rrs_xbar.sv",
       "rtl/rrs_cfg_decode.sv",
       "rtl/rrs_desc_dist.sv",
       "rtl/rrs_top.sv",
+      "tb/rrs_tb_pkg.sv",
       "tb/rrs_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/estimate_sequence.txt"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_chan0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=retry",
+      "+test=order",
+      "+test=estimates",
+      "+test=core_reset",
+      "+test=channel_reset",
+      "+test=reset_sweep +seed=1",
+      "+test=reset_sweep +seed=2",
+      "+test=random_reset +seed=3"
     ]
   },
   "spec": "doc/spec.rst",

@@ -72,7 +72,9 @@ After ``core_rst_n`` alone:
   5.3), so a die that served a read before the reset takes no new command
   until that read's completion has arrived and been dropped;
 * the completion FIFO's read side is flushed to the synchronized write
-  pointer, and beats that arrive during the reset are dropped.
+  pointer, and beats that arrive during the reset are dropped. A
+  completion lost in this way leaves its die busy until the channel is
+  reset, if the die's read was issued before the core reset.
 
 After ``chN_rst_n`` alone:
 
@@ -80,12 +82,13 @@ After ``chN_rst_n`` alone:
   write pointer, which stops and keeps its value. The core side flushes to
   it while the reset lasts;
 * beat framing restarts, so the next beat taken is beat 0;
-* every outstanding bit of the channel is cleared, and every read of the
-  channel that was issued and not completed returns to the ready state
-  with its retry step kept. It is issued again, with a new tag, after the
-  reset ends.
+* every outstanding and tag bit of the channel is cleared, and every read
+  of the channel that was issued and not completed returns to the ready
+  state with its retry step kept. It is issued again after the reset
+  ends, and the first command to each die then carries tag 1.
 
-Both FIFO pointers are cleared only while both resets are asserted.
+The FIFO write pointer is cleared only while both resets are asserted,
+and the read pointer reaches it by following.
 
 1.3 Ports During Reset
 ----------------------
@@ -253,11 +256,11 @@ Bin i was measured at the applied offset of the command's level plus
 ------------------------
 
 A completion is accepted when its die has a read outstanding, that read
-was issued in the current core reset epoch, and the tag equals the tag of
-the command last issued to the die. On an accepted completion:
+was issued after the last core reset, and the tag equals the tag of the
+command last issued to the die. On an accepted completion:
 
-* if pass is 1, or the read's step equals the step count, the read ends
-  and its reorder queue entry is freed;
+* if pass is 1, or the read's step has reached the step count (equals
+  or exceeds it), the read ends and its reorder queue entry is freed;
 * otherwise the read returns to the ready state at the next step, keeps
   its die, and is issued again;
 * in both cases the die's outstanding bit is cleared, and an update with
@@ -271,18 +274,21 @@ A completion is dropped, with no effect but the one stated, when:
 
 * its die has no read outstanding (a completion for a read not in flight);
 * its die's outstanding read was issued before the last core reset. The
-  outstanding bit is then cleared, and the die can take a new command;
+  outstanding bit is then cleared, whatever the tag, and the die can take
+  a new command;
 * its tag differs from the die's last issued tag.
 
 5.3 Outstanding and Tag Bits
 ----------------------------
 
-Each die has an outstanding bit and a tag bit. Issuing a command to the
-die sets the outstanding bit and inverts the tag bit; the command carries
-the new tag. An accepted or stale completion clears the outstanding bit.
-Both bits are kept through a core reset and are cleared by a channel
-reset. After a core reset every die whose outstanding bit is set is
-marked stale until its completion arrives.
+Each die has an outstanding bit and a tag bit. A command is issued when
+it is transferred at the command port. Issuing a command to the die sets
+the outstanding bit and inverts the tag bit; the command carries the new
+tag. A command that has been formed but not transferred when a reset is
+asserted is discarded and sets no bit. An accepted or stale completion
+clears the outstanding bit. Both bits are kept through a core reset and
+are cleared by a channel reset. After a core reset every die whose
+outstanding bit is set is marked stale until its completion arrives.
 
 6 Estimate Table
 ================
@@ -305,7 +311,7 @@ r[0..15] changes the row as follows, in this order:
 4. Each decayed count becomes h[i] - (h[i] >> 2) + (r[i] >> 2).
 5. The new confidence is the largest new h[i] minus the smallest.
 
-Steps 3 and 5 use the confidence that the row held before the update.
+Step 3 uses the confidence that the row held before the update.
 
 6.2 Ordering at One Row
 -----------------------
@@ -328,9 +334,11 @@ arrived first.
 6.4 Configuration Against Reads in Flight
 -----------------------------------------
 
-A table write takes effect for every command issued after the partition
-has accepted it. A read that is already outstanding is not changed; its
-next retry, if any, uses the new table.
+A table write takes effect for every command that the partition forms
+after it has accepted the packet. Up to two commands that were formed
+before and still wait in the partition's command register keep their
+offsets. A read that is already outstanding is not changed; its next
+retry, if any, uses the new table.
 
 7 Throughput and Latency
 ========================

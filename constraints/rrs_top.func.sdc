@@ -1,0 +1,124 @@
+# ==========================================================================
+# rrs_top.func.sdc -- top level, function mode
+# ==========================================================================
+# Units are ps and fF, as in the ASAP7 Liberty.
+
+# --------------------------------------------------------------------------
+# Clocks
+# --------------------------------------------------------------------------
+
+set core_period    1250
+set channel_period 2500
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+for {set channel 0} {$channel < 8} {incr channel} {
+    create_clock -name ch${channel}_clk -period $channel_period [get_ports ch${channel}_clk]
+}
+
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# --------------------------------------------------------------------------
+# Mode
+# --------------------------------------------------------------------------
+
+# Scan controls are held at 0 in function mode. The place-and-route flow
+# sets SCAN_CONTROLS_FREE to leave them switching, so that the scan shift
+# paths are timed at the core period and get their hold repair.
+if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
+    set_input_delay 0 -clock core_clk [get_ports {scan_en test_mode}]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+}
+
+# --------------------------------------------------------------------------
+# Drivers, loads and variation
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------------------
+# Descriptor interface (core_clk)
+# --------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+set desc_inputs  [get_ports {desc_valid desc_data[*]}]
+set desc_outputs [get_ports desc_ready]
+
+set_input_delay  {*}$core_outside -max 563 $desc_inputs
+set_input_delay  {*}$core_outside -min 0   $desc_inputs
+set_output_delay {*}$core_outside -max 563 $desc_outputs
+set_output_delay {*}$core_outside -min 0   $desc_outputs
+
+# --------------------------------------------------------------------------
+# Read-command interfaces (core_clk)
+# --------------------------------------------------------------------------
+
+set command_inputs  [get_ports {ch*_cmd_ready}]
+set command_outputs [get_ports {ch*_cmd_valid ch*_cmd_data[*]}]
+
+set_input_delay  {*}$core_outside -max 500 $command_inputs
+set_input_delay  {*}$core_outside -min 0   $command_inputs
+set_output_delay {*}$core_outside -max 500 $command_outputs
+set_output_delay {*}$core_outside -min 0   $command_outputs
+
+# --------------------------------------------------------------------------
+# Completion interfaces (chN_clk)
+# --------------------------------------------------------------------------
+
+for {set channel 0} {$channel < 8} {incr channel} {
+    set channel_outside [at_mean_arrival ch${channel}_clk]
+    set completion_inputs  [get_ports "ch${channel}_cpl_valid ch${channel}_cpl_data[*]"]
+    set completion_outputs [get_ports ch${channel}_cpl_ready]
+
+    set_input_delay  {*}$channel_outside -max 1000 $completion_inputs
+    set_input_delay  {*}$channel_outside -min 0    $completion_inputs
+    set_output_delay {*}$channel_outside -max 1000 $completion_outputs
+    set_output_delay {*}$channel_outside -min 0    $completion_outputs
+}
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+# Chains 4N to 4N+2 and 32 to 35 shift on core_clk, chain 4N+3 on chN_clk.
+# Each scan port gets a quarter of its chain clock's period.
+for {set chain 0} {$chain < 36} {incr chain} {
+    if {$chain < 32 && $chain % 4 == 3} {
+        set chain_clock ch[expr {$chain / 4}]_clk
+        set chain_budget [expr {$channel_period / 4}]
+    } else {
+        set chain_clock core_clk
+        set chain_budget [expr {$core_period / 4}]
+    }
+    set chain_outside [at_mean_arrival $chain_clock]
+
+    set_input_delay  {*}$chain_outside -max $chain_budget [get_ports "scan_in[$chain]"]
+    set_input_delay  {*}$chain_outside -min 0             [get_ports "scan_in[$chain]"]
+    set_output_delay {*}$chain_outside -max $chain_budget [get_ports "scan_out[$chain]"]
+    set_output_delay {*}$chain_outside -min 0             [get_ports "scan_out[$chain]"]
+}
+
+# --------------------------------------------------------------------------
+# Resets
+# --------------------------------------------------------------------------
+
+set raw_resets [get_ports {core_rst_n ch*_rst_n}]
+
+# Resets are asserted asynchronously. Their raw paths to the reset
+# synchronizers and to the valid and ready gates are bounded by one core
+# cycle, so an assertion reaches every port within that time.
+set_max_delay -ignore_clock_latency $core_period -from $raw_resets
+# The release is synchronized in each domain, so the raw path has no hold
+# requirement.
+set_false_path -hold -from $raw_resets

@@ -1,0 +1,132 @@
+.. ==========================================================================
+.. integration.rst -- notes for chip integration
+.. ==========================================================================
+
+=================================
+Praxidike-RRS Integration Notes
+=================================
+
+Praxidike-RRS is delivered as one hard block, ``rrs_top``, about
+400 x 440 um in ASAP7, routed to M7. It contains eight copies of the
+channel partition ``rrs_chan``. The ports, formats and ordering rules are
+given in the interface specification, and the implementation in the
+design specification. This note gives what the chip needs around the
+block.
+
+1 Clocks
+========
+
+The following table gives the clocks that the chip must supply.
+
+==========  =========  ===============================  =====================
+Port        Frequency  Source                           Relation
+==========  =========  ===============================  =====================
+core_clk    800 MHz    chip core clock                  none
+chN_clk     400 MHz    flash bus sequencer of channel   asynchronous to
+                       N                                core_clk and to each
+                                                        other
+==========  =========  ===============================  =====================
+
+In scan shift every clock port runs at 100 MHz. The core clock insertion
+delay inside the block is at most 595 ps at SS, with skew of at most
+100 ps across the block. The block's timing model gives the latency to
+its port registers.
+
+2 Resets
+========
+
+Each reset is active low, may be asserted asynchronously, and is released
+through a synchronizer inside the block. The following table gives the
+minimum lengths. A shorter reset has no defined effect.
+
+============  ===================  ==============
+Reset         Minimum length       Time
+============  ===================  ==============
+core_rst_n    8 core_clk cycles    10 ns
+chN_rst_n     8 chN_clk cycles     20 ns
+============  ===================  ==============
+
+At power-up all nine resets must be asserted together, with every clock
+running, for at least 20 ns. After ``core_rst_n`` is released the block
+clears its estimate tables, which takes 256 core cycles, and
+``desc_ready`` stays low until then.
+
+The sequencer of channel N must abandon every command that it has
+accepted, and any completion that it has partly sent, when ``chN_rst_n``
+is asserted. Completions of one channel must never interleave their
+beats.
+
+A core reset alone keeps each die's outstanding bit, so a die that was
+serving a read stays busy until that read's completion arrives. A
+completion that arrives while ``core_rst_n`` is asserted is discarded, and
+its die then stays busy until its channel is reset. To avoid this, the
+chip should assert every ``chN_rst_n`` together with ``core_rst_n``
+whenever the sequencers may have reads in flight.
+
+3 Port Timing
+=============
+
+Every switching port is characterized with the driver BUFx4_ASAP7_75t_L
+and a load of 10 fF. Budgets count from the mean clock arrival at the
+block's port registers. The following table gives the external budgets
+that the chip must meet, in both directions, for each revision.
+
+===================  =========  ==============  ==============
+Ports                Clock      Base revision   ECO revision
+===================  =========  ==============  ==============
+desc_*               core_clk   563 ps          688 ps
+chN_cmd_*            core_clk   500 ps          625 ps
+chN_cpl_*            chN_clk    1.0 ns          1.0 ns
+===================  =========  ==============  ==============
+
+``scan_en`` and ``test_mode`` are static in function mode and must be 0.
+
+4 Pin Sides
+===========
+
+The following table gives where each pin group lies on the block edge.
+Channels 0 to 3 are on the north edge and 4 to 7 on the south edge, each
+from west to east.
+
+===================================  ================  =================
+Pins                                 Base revision     ECO revision
+===================================  ================  =================
+core_clk, core_rst_n, scan_en,       west end of the   same
+test_mode, scan_in, scan_out         spine
+desc_valid, desc_ready, desc_data    east end of the   west end of the
+                                     spine             spine
+chN_* (clock, reset, command,        die edge beyond   same
+completion)                          partition N
+===================================  ================  =================
+
+No other pin moves between the revisions, and the outline is the same.
+
+5 Scan
+======
+
+The block has 36 scan chains with ``scan_in[35:0]`` and
+``scan_out[35:0]``. Chains 4N to 4N+2 run on ``core_clk`` and chain 4N+3
+on ``chN_clk`` through partition N. Chains 32 to 35 hold the top level's
+own registers on ``core_clk``. In shift mode ``scan_en`` and
+``test_mode`` are 1, every clock gate is open and every reset
+synchronizer is bypassed.
+
+6 Hand-off Views
+================
+
+The following table gives the views delivered for each level and each
+revision.
+
+===========  =============================================================
+View         Contents
+===========  =============================================================
+GDS          layout of rrs_top, and of rrs_chan as placed in it
+LEF          abstract of rrs_top and of rrs_chan
+Liberty      timing models at SS and FF
+Netlist      Verilog netlist after routing
+SPEF         extracted parasitics
+SDC          constraints for modes func and shift
+===========  =============================================================
+
+The SRAMs are the kit's fakeram views, which have a typical-corner Liberty
+only, so timing and power figures that involve them are estimates.

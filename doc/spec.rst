@@ -1,0 +1,844 @@
+.. ==========================================================================
+.. spec.rst -- Praxidike-RRS design specification
+.. ==========================================================================
+
+=====================================
+Praxidike-RRS Design Specification
+=====================================
+
+Praxidike-RRS is the multi-die read-retry scheduler of an eight-channel
+enterprise SSD controller, built in ASAP7 at 800 MHz. Read descriptors
+enter at one 64-bit port and are distributed to eight channel partitions.
+Each partition queues its reads, issues them to free dies oldest first,
+steps the read-level offsets of a die after each decoder failure, and keeps
+two banks of a table of read-level estimates. The table is interleaved over
+the sixteen banks of the block by superblock, so a read fetches and updates
+its estimate in whichever partition owns its superblock, through an 8x8
+crossbar in the top level.
+
+Everything that is seen at the ports (formats, ordering, reset effects,
+rates) is given in the interface specification, which is binding. This
+document gives the implementation behind it. Sections of the interface
+specification are cited as "interface N".
+
+1 Design
+========
+
+The block is built as two levels. The channel partition ``rrs_chan`` is
+hardened once and placed eight times, mirrored in the south row. The top
+level ``rrs_top`` holds the crossbar, the descriptor distribution and the
+configuration decoder. The level names are also the module names, the
+sign-off configuration names and the flow design names.
+
+The following table gives the planned size of each level.
+
+=================  ========  ======  =============  ==================
+Level              Module    Copies  Cells          SRAMs per copy
+=================  ========  ======  =============  ==================
+Channel partition  rrs_chan  8       26,000         2 fakeram_256x64,
+                                                    2 fakeram_256x128
+Top level          rrs_top   1       17,000 (own)   none
+Block                                about 225,000  32
+=================  ========  ======  =============  ==================
+
+The reorder queue depth ``ROQ_DEPTH`` sets most of a partition's size. It
+is planned at 32, and is set once, between 16 and 48, after the first
+synthesis to bring a partition nearest 26,000 cells. Throughput does not
+depend on it. The SRAMs are the kit's fakeram views, which have a
+typical-corner Liberty only, so every timing and power figure that rests
+on them is an estimate.
+
+2 Clocks and Modes
+==================
+
+The following table lists the clocks. Their names are fixed, because the
+sign-off limits refer to them.
+
+===================  ==========  ==========  =========  ======================
+Clock                Top port    Partition   Frequency  Registers
+===================  ==========  ==========  =========  ======================
+core_clk             core_clk    core_clk    800 MHz    all but the completion
+                                                        receive side
+ch0_clk to ch7_clk   chN_clk     chan_clk    400 MHz    completion receive
+                                                        side of channel N
+shift                every       every       100 MHz    every register, in
+                     clock port  clock port             mode shift
+===================  ==========  ==========  =========  ======================
+
+The channel clocks are set by the flash bus sequencers and are asynchronous
+to ``core_clk`` and to each other. The only crossings are the completion
+FIFO of each partition and the reset synchronizers. Two modes are signed
+off. In ``func``, ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis. In ``shift``, both are 1 and every clock port runs at 100 MHz.
+
+2.1 Clock Gating
+----------------
+
+Each unit's clock passes through one coarse clock gate (``rrs_clock_gate``
+around the kit ICG), placed near its level's clock root. The gate is
+enabled while its unit has work or its domain's reset is asserted, and
+while ``scan_en`` or ``test_mode`` is 1. The reset term is needed because
+every register uses synchronous reset, which a closed gate would never
+deliver (section 3.3).
+
+The following table gives the gates and their enables. Besides the term
+listed, each gate is enabled while the reset of its domain is asserted.
+
+============  =========  ======================  ============================
+Gate          Clock      Registers               Enabled while
+============  =========  ======================  ============================
+queue         core_clk   dsc input, reorder      a descriptor is waiting, the
+                         queue, retry state      queue holds a read, a command
+                         machines, command       is pending, or a response or
+                         register                completion is arriving; also
+                                                 while the channel reset is
+                                                 seen in the core domain
+table         core_clk   retry table             a configuration write
+receive       core_clk   FIFO read side and      the FIFO is not empty, a
+                         assembly                completion is being
+                                                 assembled or presented
+bank 0, 1     core_clk   one bank with its       the bank has a request, an
+                         valley estimator        update in flight or the
+                                                 sweep running
+channel       chan_clk   beat framing, FIFO      cpl_valid is 1 or cpl_ready
+                         write side              is about to change
+descriptor    core_clk   rrs_desc_dist,          a descriptor is held (top)
+                         rrs_cfg_decode
+request,      core_clk   the two crossbar        the network holds a beat
+response                 networks                (top)
+============  =========  ======================  ============================
+
+The crossbar port registers of a partition (``rrs_xport``) run on the
+ungated core clock, so a request or response is never held by a closed
+gate.
+
+Port input registers load only on valid. In idle only the tree above the
+coarse gates, the valid and wake registers, the crossbar port registers
+and leakage remain. This is how idle standard-cell power is to stay
+within 15% of full load.
+
+2.2 Insertion Delay
+-------------------
+
+``core_clk`` enters at the west end of the spine, runs along the spine to
+its centre and branches there into a balanced tree to the eight partition
+clock pins, which lie at the middle of each partition's spine edge. The
+top's own registers are balanced with the partitions' registers, not with
+their pins: their target latency is the pin latency plus the partition's
+own insertion delay from its timing abstract. Clock buffers and gates are
+LVT. Clock trunks route on M5 and M6 in a partition and up to M7 in the
+top.
+
+The following table gives the insertion budget at SS.
+
+=================================================  ========
+Segment                                            Budget
+=================================================  ========
+Port driver and top trunk to a pin (up to 380 um)  220 ps
+Partition root buffer and coarse clock gate        80 ps
+Partition trunk, distribution and leaf             230 ps
+Margin                                             65 ps
+Insertion limit                                    595 ps
+=================================================  ========
+
+Skew is planned at 50 ps within a partition (limit 80 ps) and 100 ps
+across the block. Each channel clock is a short net from its die-edge pin
+to its partition's ``chan_clk`` pin.
+
+3 Resets
+========
+
+Each clock domain has its own active-low reset (``core_rst_n``,
+``chN_rst_n``). It is asserted asynchronously and released through a
+two-stage synchronizer (``rrs_reset_sync``) in its own domain. These
+synchronizers are the only asynchronous-reset flip-flops. Every other
+register is reset synchronously by its domain's synchronized reset,
+because no ASAP7 scan flip-flop has an asynchronous reset. In test mode
+the synchronizer is bypassed and the pin drives the reset directly.
+
+Each partition synchronizes four reset views, listed in the following
+table. Each domain also sees the other's reset, through a plain two-stage
+synchronizer that is synchronous on assertion as well as release, because
+it gates registers that its own reset does not clear.
+
+===================  =========  ==========  ====================================
+Reset view           Clock      Assertion   Used by
+===================  =========  ==========  ====================================
+core                 core_clk   immediate   every core register of the partition
+channel              chan_clk   immediate   beat framing, cpl_ready, FIFO write
+channel in core      core_clk   2 edges     retry state machines, reorder queue,
+                                            command register, FIFO read flush
+core in channel      chan_clk   2 edges     FIFO write pointer clear
+===================  =========  ==========  ====================================
+
+The FIFO write pointer is stored in Gray code, and a reset can only stop
+its increment. An assertion close to a clock edge therefore moves the
+pointer by one step or not at all, and never leaves it between two codes.
+The write pointer is cleared only while both resets are asserted. The
+read pointer is never cleared. While either reset is seen in the core
+domain it follows the synchronized write pointer, which empties the FIFO,
+and after both resets it reaches 0 by following. This holds even when the
+two sides see both resets asserted at different times.
+
+3.1 Ports During Reset
+----------------------
+
+Every valid and ready output is the AND of its register and the raw resets
+of the logic behind it (interface 1.3), so it falls as the reset is
+asserted, before any register clears. The gating is one AND gate after the
+port register. No port accepts a transfer while the logic behind it is in
+reset. The crossbar valid and ready outputs of a partition are gated by
+``core_rst_n`` in the same way, and so are the valid and ready signals that
+the top drives into the partitions.
+
+3.2 Minimum Length
+------------------
+
+A reset must last long enough for its views to assert, for the coarse
+gates to open, and for two clock edges of synchronous clears, in every
+domain that it must reach. A view that is synchronized on assertion takes
+up to three edges of its clock, one for the phase and two for the
+synchronizer. The following table derives the minimum lengths that
+interface 1.1 states.
+
+==========  ===============================================  =======  ========
+Reset       Path that must complete                          Needs    Minimum
+==========  ===============================================  =======  ========
+core_rst_n  core view (immediate), gate opens at the next    3 core   8 core
+            edge, two clearing edges                         edges    cycles
+chN_rst_n   channel view (immediate), gate, two clearing     3 chan   8 chan
+            edges                                            edges    cycles
+chN_rst_n   channel in core view (3 edges), gate, two        7 core   16 core
+            clearing edges, and the stopped write pointer    edges    cycles
+            through its synchronizer (3 edges) with the
+            read pointer following at the next edge
+==========  ===============================================  =======  ========
+
+Every minimum is at least twice the time its paths need. The write
+pointer clear needs the core in channel view and one more edge, four
+channel edges (10 ns) after the later of the two assertions. When the two
+resets overlap by at least 12.5 ns, the pointer is cleared at least
+2.5 ns before the overlap ends, and the read side still follows it for at
+least three core edges. With a shorter overlap the write pointer may keep
+its value and the read side flushes to it, so the FIFO is empty either
+way. At power-up all resets are asserted together for at least 20 ns.
+
+The release is ordered as well. After ``chN_rst_n`` is released, the core
+side stops flushing within three core edges (3.75 ns), while ``cpl_ready``
+rises at the third channel edge at the earliest (5 ns), so no beat taken
+after the reset is flushed. After ``core_rst_n`` is released, the core
+view releases at the second core edge and the banks start their sweep.
+
+3.3 State After Reset
+---------------------
+
+The following table gives the state of each unit after each reset alone.
+Interface 1.2 gives the state seen at the ports.
+
+===================  ===================================  ======================
+Unit                 After core_rst_n                     After chN_rst_n
+===================  ===================================  ======================
+rrs_desc_dist,       cleared, desc_ready low until every  not affected
+rrs_cfg_decode       partition has shown dsc_ready
+rrs_xbar             cleared, every round-robin pointer   not affected
+                     at port 0
+rrs_roq              every entry free                     every ISSUED entry of
+                                                          the channel back to
+                                                          READY, step kept
+rrs_retry_fsm        owner and step cleared;              outstanding, tag and
+                     outstanding and tag kept; stale set  stale cleared
+                     where outstanding is set
+rrs_retry_table      step count 0, every delta 0          not affected
+rrs_bank             in-flight table empty, then the      not affected
+                     sweep writes zero into all 256 rows
+                     of both SRAMs (256 cycles)
+rrs_cpl_cdc          assembly and completion register     beat framing at beat
+                     cleared, read pointer flushed to     0, write pointer
+                     the synchronized write pointer       stopped, assembly and
+                                                          completion register
+                                                          cleared, read side
+                                                          flushed
+rrs_roq pick,        pick register, command register      pick register,
+rrs_cmd_out          and skid empty                       command register and
+                                                          skid empty
+===================  ===================================  ======================
+
+A completion of which any beat is taken while ``core_rst_n`` is asserted,
+or is still in the FIFO or the assembly when it is asserted, is lost. If
+that completion belonged to a die whose read was in flight, the die stays
+busy until the next reset of its channel, because its outstanding bit is
+kept through the core reset and only that completion would clear it.
+
+4 Top Level
+===========
+
+The top level holds three units on a horizontal spine between the two
+rows of partitions, listed in the following table.
+
+==============  ===========================================================
+Unit            Function
+==============  ===========================================================
+rrs_desc_dist   Ingress register with skid buffer at the spine centre,
+                decode of kind and channel, drop of malformed descriptors,
+                one dsc output register per partition
+rrs_cfg_decode  Checks configuration packets (interface 3.2) and passes
+                valid ones to every partition
+rrs_xbar        Request and response networks, 8x8 each, with an input
+                register at the spine centre and round-robin arbitration
+                per destination port
+==============  ===========================================================
+
+The ingress buffer holds two descriptors, because ``desc_ready`` is
+registered. The head is decoded in the cycle after the transfer. A read
+goes to its channel's dsc output register, which loads when it is empty
+or being emptied at the same edge. A configuration packet waits until all
+eight output registers are free at the same edge and is written into all
+eight unchanged, so it reaches every partition before any read that
+followed it (interface 3.2). A malformed descriptor takes one head cycle
+and is dropped, and never reaches a partition. Head-of-line blocking is
+accepted to keep the ingress small, so a read for a partition whose queue
+is full holds back the descriptors behind it.
+
+After a core reset ``desc_ready`` stays low until every partition has
+shown ``dsc_ready`` at least once, and rises two edges after the last of
+them. Each partition holds ``dsc_ready`` low until its sweep has ended.
+
+4.1 Crossbar
+------------
+
+Each network has eight input ports and eight output ports. The input
+buffer of each source at the spine centre holds two beats, because its
+ready is registered. Each destination port has a round-robin arbiter over
+the eight sources, in which a source takes the lowest priority after the
+last beat of its packet, and source 0 comes first after reset. A request
+packet of two beats keeps its grant until its last beat, and the output
+stays idle if that beat has not yet arrived. A grant is also frozen while
+the destination's valid waits for its ready, so valid is never withdrawn.
+The switched output goes straight into the destination partition's rx
+input register, so every spine wire has one full cycle and the top adds
+exactly one register per network crossing. Order is kept per source and
+destination pair. A beat granted ahead at the same destination adds one
+cycle.
+
+The following table gives the request sideband, ``xreq_tx_side[33:0]``.
+The partition receives bits 33:3 as ``xreq_rx_side[30:0]``, without the
+destination. Fields that a kind does not use are 0.
+
+=======  ===========  =========================================
+Bits     Field        Meaning
+=======  ===========  =========================================
+2:0      dest         owner partition, sb[2:0]
+3        last         last beat of the packet
+4        kind         0 lookup, 1 update
+5        bank         sb[3]
+13:6     row          {sb[7:4], wl[7:4]}
+16:14    level        read level (update)
+24:17    applied      applied offset of the level, signed (update)
+27:25    source       requesting partition (lookup)
+33:28    entry        requesting reorder queue entry (lookup)
+=======  ===========  =========================================
+
+A lookup is one beat with data 0. An update is two beats: beat 0 carries
+bins 0 to 7 and beat 1 bins 8 to 15, bin i of a beat in bits 8i+7:8i,
+each an 8-bit saturated count.
+
+The following table gives the response sideband, ``xrsp_tx_side[8:0]``.
+The partition receives bits 8:3 as ``xrsp_rx_side[5:0]``.
+
+=======  ======  ================================
+Bits     Field   Meaning
+=======  ======  ================================
+2:0      dest    the lookup's source partition
+8:3      entry   the lookup's reorder queue entry
+=======  ======  ================================
+
+Response data holds the offsets o[0] to o[6] in bits 55:0 (level k in bits
+8k+7:8k) and the confidence in bits 63:56. Every lookup goes through the
+crossbar, including one to the partition's own banks, so the round trip
+does not depend on the owner.
+
+5 Channel Partition
+===================
+
+The following table lists the units of one partition.
+
+==================  ============================================  ==============
+Unit                Function                                      Main state
+==================  ============================================  ==============
+rrs_roq             Allocates an entry per read, requests its     ROQ_DEPTH
+                    estimate, issues the oldest READY entry       entries, age
+                    whose die is free                             matrix
+rrs_retry_fsm (8)   One per die: owner entry, step, applied       per die
+                    offset, outstanding, tag and stale bits
+rrs_retry_table     Up to 16 steps of seven signed deltas and a   16 x 56 bits,
+                    step count                                    count
+rrs_valley          Valley search and update arithmetic, one      4 stages
+                    shared by both banks
+rrs_bank (2)        Grant, row compare, SRAM enable, bypass,      8 in-flight
+                    write-back, initialization sweep              updates
+rrs_cpl_cdc         Beat framing on chan_clk, asynchronous        8 entries,
+                    FIFO, assembly of four beats, 12-to-8-bit     Gray pointers
+                    saturation
+rrs_cmd_out         80-bit command register                       skid buffer
+rrs_xport           Receive buffer, crossbar packing, response    5-slot
+                    queue and routing                             response
+                                                                  queue
+==================  ============================================  ==============
+
+SRAMs, clock gates and synchronizers are used only through their wrappers
+(``rrs_sram_256x64``, ``rrs_sram_256x128``, ``rrs_clock_gate``,
+``rrs_sync``, ``rrs_reset_sync``).
+
+5.1 Superblock Interleave
+-------------------------
+
+The estimate of a read is held by partition ``sb[2:0]``, bank ``sb[3]``,
+row ``{sb[7:4], wl[7:4]}``. Each bank has 256 rows, so the sixteen banks
+hold the 4,096 superblock and wordline-group pairs once each. Consecutive
+superblocks fall in different partitions, which spreads the estimate
+traffic of a normal workload over the crossbar. A sweep of one superblock
+sends all its traffic to one bank (section 6.4).
+
+5.2 Reorder Queue and Issue
+---------------------------
+
+The partition's descriptor input has a head register and a skid
+register. A read at the head takes the lowest free entry, in state
+LOOKUP, and its lookup is taken by ``rrs_xport`` at the same edge. A
+configuration packet at the head is written into the retry table at the
+next edge and never waits. ``dsc_ready`` falls when the skid register
+would be filled, which happens while the queue is full or the lookup port
+is busy, and it stays low from a core reset until both banks have ended
+their sweep. The partition does not check descriptors again, because the
+top drops malformed ones.
+
+An entry holds die, sb, wl, level, the estimate offsets and a state
+(FREE, LOOKUP, READY, ISSUED). Age is the order of allocation, kept in a
+triangular age matrix. The response writes the offsets and moves the
+entry to READY. A response for an entry that is not in LOOKUP is ignored.
+
+Each cycle the queue picks the oldest READY entry whose die has no read
+outstanding and is not owned by another entry. The picked entry becomes
+ISSUED and owns its die until the read ends, so a retrying read keeps its
+die and a younger read for the same die waits, even if its estimate
+arrived first (interface 6.3). The pick register loads only when the
+command register has room. The command is formed from the pick register
+and registered in ``rrs_cmd_out`` at the next edge, which has an output
+register and a skid register. Eight reads to eight free dies give
+commands on eight consecutive cycles.
+
+A command is issued when it is transferred at the port. The transfer sets
+the die's outstanding bit and its tag bit. Setting them at the pick
+instead would mark a die stale for a command that a core reset discarded
+inside the partition, and that die would wait for a completion that never
+comes.
+
+5.3 Retry Steps
+---------------
+
+A read is issued first at step 0, with its estimate's offsets. At step s
+(1 to 16) each offset is the estimate's offset plus delta k of table step
+s-1, saturated to -128 and +127 (interface 4.1). The estimate from the
+read's lookup is kept for all of its retries. The table is read when the
+command is formed, so a packet at the head at edge E is written at edge
+E+1 and reaches every command that enters the command register at edge
+E+2 or later. Up to two commands already held in the command register
+keep the old offsets (interface 6.4). The retry bit of the command is 1 when the step is not 0.
+
+The retry state machine of the die keeps the applied offset of the read's
+level, because the bins of the completion are measured around it and the
+update needs it. On an accepted completion the read ends if pass is 1 or
+its step has reached the step count. Otherwise it returns to READY at the
+next step. The outcome of each completion is given in interface 5.1 to
+5.3.
+
+5.4 Tags, Outstanding and Stale Bits
+------------------------------------
+
+Each die has an outstanding bit, a tag bit and a stale bit. The first
+two are kept through a core reset, and a core reset marks every die whose
+outstanding bit is set as stale. A completion is decided in this order:
+
+1. If the die has no read outstanding, it is dropped.
+2. If the die is stale, it is dropped and clears the outstanding and
+   stale bits, whatever its tag. The die then takes a new command.
+3. If its tag differs from the die's tag bit, it is dropped.
+4. Otherwise it is accepted, and waits until ``rrs_xport`` takes its
+   update. The outstanding bit is then cleared, and the read either ends
+   or returns to READY at the next step.
+
+A dropped completion leaves the completion register in one cycle. Because the bits are kept, two core resets
+in a row still leave the die busy until its completion arrives, and no
+command is sent to a die whose sequencer is still serving a read. This
+replaces a one-bit epoch carried in the command, which two core resets
+would bring back to its old value.
+
+A channel reset clears every outstanding, tag and stale bit of its
+channel, and the sequencer must abandon every command that it has
+accepted and any completion it has partly sent (interface 4). The pick
+register, the command register and its skid, and the completion assembly
+are flushed. Every ISSUED entry returns to READY with its step and its die
+kept, and is issued again after the reset. Because the tag bit restarts
+at 0, the first command to a die after a channel reset carries tag 1,
+which can equal the tag of the abandoned command. Only the sequencer's
+obligation keeps a completion of the abandoned command from being taken
+for the new one.
+
+5.5 Completion Path
+-------------------
+
+The receive side on ``chan_clk`` takes a beat when ``cpl_valid`` and
+``cpl_ready`` are both 1, and writes it into an 8-entry asynchronous FIFO
+with its beat number. Beat framing is counted in the channel domain and is
+reset by the channel reset alone. The core side reads the FIFO, discards
+beats until a beat 0, assembles beats 0 to 3, saturates each 12-bit bin to
+255 and passes die, tag, pass and sixteen 8-bit bins to the retry state
+machines. An accepted completion sends a two-beat update to the owning
+bank through ``rrs_xport``.
+
+6 Estimate Access
+=================
+
+A lookup reads the 256x64 SRAM of the owning bank and returns one 64-bit
+response. An update carries its header in the request sideband and the
+sixteen saturated bins in two beats. The owning bank reads both SRAMs,
+runs the valley estimator and writes both back.
+
+6.1 Receive Path
+----------------
+
+Requests from the crossbar enter a two-beat buffer in ``rrs_xport``,
+whose ready is the empty skid slot. Beat 0 of an update leaves the head
+in the cycle it arrives and is parked, and that cycle grants nothing, so
+both banks' SRAMs are free for a write-back. A lookup, or the last beat
+of an update, is a request for the bank given by its bank bit and leaves
+the head when that bank grants it. Requests are served in arrival order,
+so a stalled request for one bank also holds back a request for the
+other. Because an update takes two beats of a port that carries one beat
+per cycle, two update grants in a partition are at least two cycles
+apart. The shared valley estimator, the count write buffer and the
+same-row bypass rely on this.
+
+6.2 Bank Pipeline
+-----------------
+
+Each bank has an in-flight table of 8 entries, allocated and retired in
+grant order. An entry holds valid, live and busy bits, the row, and the
+new offsets and confidence once they are ready. An entry is live while it
+is the youngest update of its row, so at most one live entry holds a row.
+It is busy from its grant until its result is written into it.
+
+The following table gives the pipeline. Cycle G is the cycle in which a
+request is at the head of the receive buffer. It is the partition's
+critical cycle, because the grant, the row compare and the SRAM enable
+must all settle in it.
+
+=====  ===================================================================
+Cycle  Step
+=====  ===================================================================
+G      Grant. The row is compared with every live entry. The estimate
+       SRAM (256x64) is read only without a match. The count SRAM
+       (256x128) is read by every granted update. An update takes the
+       tail entry, and a live entry of the same row stops being live.
+       Minimum search over the returned bins, first two levels.
+G+1    SRAM data. Minimum search, last two levels, valley offset, decay
+       of the stored counts. An uncontended lookup is registered into
+       ``xrsp_tx``.
+G+2    Stored offsets and confidence arrive. Blend of the level's offset,
+       first half of the spread search over the new counts.
+G+3    New confidence. The result is written into the entry and the new
+       counts into the count write buffer at the end of the cycle.
+=====  ===================================================================
+
+The grant does not wait for the compare. An update is not granted while
+the table is full, even one whose row is in it, to keep the compare out of
+the grant. A lookup is granted only while fewer than five lookups of the
+partition wait for ``xrsp_tx``, which is the head of a queue of five, so
+no response is lost whatever ``xrsp_tx_ready`` does.
+
+The data of a row that is still in flight comes from the youngest update
+of that row, by the bypasses in the following table.
+
+================  =====  ==================================================
+Data              Cycle  Source, first that applies
+================  =====  ==================================================
+stored counts     G+1    the same-row update granted two cycles earlier,
+                         now in G+3; the count write buffer if it holds
+                         the row; the count SRAM
+stored estimate   G+2    the live entry that matched at G (finished,
+                         because it was granted two or more cycles
+                         earlier); the estimate SRAM
+lookup response   G+1    the estimate SRAM, or a matched entry that is no
+                         longer busy
+lookup response   G+3    a matched entry that was busy at G, or any lookup
+                         held back by another lookup in G+3
+================  =====  ==================================================
+
+A run of updates or lookups to one row is therefore granted at one per
+cycle. Only one lookup answers per cycle, and a lookup in G+3 has
+priority over one in G+1 in either bank. A lookup that meets an unfinished
+update is answered at G+3 instead of G+1, which adds 2 cycles to its
+round trip.
+
+Write-back is in grant order. The head entry, once it is not busy, is
+written into the estimate SRAM in any cycle in which G does not read that
+SRAM. A head entry that is no longer live is retired without a write,
+which is how a younger update replaces the pending write-back of an older
+one. A head entry that has waited 8 cycles holds back every grant of its
+bank for one cycle, and takes that cycle. New counts wait in a one-row
+write buffer and are written into the count SRAM in the next cycle in
+which it is not read, at most two cycles after the result, because
+lookups never read it and updates read it at most every second cycle.
+
+After a core reset each bank writes zero into all 256 rows of both SRAMs,
+one row per cycle, and grants nothing until it has finished.
+
+6.3 Valley Estimator
+--------------------
+
+One valley estimator in ``rrs_xport`` serves both banks of a partition,
+because updates are granted at most every second cycle. It applies the
+update arithmetic of interface 6.1. The minimum is found on the sixteen
+returned counts of the update's own level, never on the stored decayed
+counts, so a row that alternates between levels does not pull one level
+towards another's valley. The decay of the stored counts is a separate
+step. The minimum search is a four-level compare tree in which the lower
+index wins a tie. The blend uses the confidence that the row held before
+the update and always lies between the old offset and the valley offset,
+so it needs no saturation. A decayed count never exceeds 255.
+
+6.4 Round Trip
+--------------
+
+The estimate round trip is limited to 11 cycles without contention. The
+following table gives the stages of an uncontended lookup. They take 8
+cycles. A lookup that meets an unfinished update is answered at G+3
+(section 6.2) and takes 10 cycles. Against the limit of 11, the first
+leaves 3 cycles for timing repair and the second leaves 1.
+
+=====  =============  ==================================================
+Cycle  Place          Step
+=====  =============  ==================================================
+0      requester      lookup registered in xreq_tx
+1      spine centre   registered at the request network input
+2      owner          arbitrated, switched, registered in xreq_rx
+3      owner bank     granted, compared, SRAM enabled
+4      owner bank     SRAM data registered in xrsp_tx
+5      spine centre   registered at the response network input
+6      requester      arbitrated, switched, registered in xrsp_rx
+7      requester      offsets written into the queue entry, entry READY
+=====  =============  ==================================================
+
+The descriptor path is counted from the edge at which the descriptor is
+transferred at the top port (edge 0), which writes it into the ingress
+register. It is in the top's dsc output register for its partition at
+edge 1 and in the partition's dsc input register at edge 2. The lookup is
+in xreq_tx at edge 3 (cycle 0 above), the entry is READY at edge 10, the
+pick is registered at edge 11 and the command register is loaded at
+edge 12. With ``cmd_ready`` at 1 the command is transferred at edge 13.
+The descriptor to command latency, from transfer to transfer, is
+therefore the round trip plus 5 cycles: 13 cycles uncontended and 15 at a
+same-row hazard, against the limits of 13 and 16 in interface 7. A
+testbench finds the round trip as that latency less 5.
+
+Updates to different rows need a read and a write of single-port SRAMs
+each, so a bank serves them at one per two cycles, which is also the rate
+at which a 64-bit port delivers two-beat updates. A read sweep of one
+superblock sends every update to one partition's port, and the block then
+completes about one read per two cycles.
+
+7 Protocol Models
+=================
+
+Two Murphi models check the ordering rules, run by ``make model`` outside
+CI. The message model has two requesters, one bank and two rows, with
+lookups, two-beat updates, per-path order, backpressure and a core reset
+with completions in flight. The bank model follows the bank pipeline of
+section 6.2 cycle by cycle, with its in-flight table, bypasses, merged
+write-backs and write-back priority. Both check that a lookup returns the
+latest update granted before it, that no update is lost, that the
+in-flight table never overflows and that nothing deadlocks.
+
+8 Scan
+======
+
+Every register except the reset synchronizers' own flip-flops is a scan
+flip-flop. The following table gives the chains.
+
+===========  =============  =========  ====================================
+Chains       Ports          Clock      Registers
+===========  =============  =========  ====================================
+4N to 4N+2   scan_in[4N+k]  core_clk   core registers of partition N
+4N+3         scan_in[4N+3]  chN_clk    channel registers of partition N
+32 to 35     scan_in[32+k]  core_clk   the top's own registers
+===========  =============  =========  ====================================
+
+A partition has ``scan_in[3:0]`` and ``scan_out[3:0]``, chains 0 to 2 on
+``core_clk`` and chain 3 on ``chan_clk``. The chains are stitched after
+placement, so the RTL ties the scan outputs low. In shift mode every clock
+gate is open and every reset synchronizer is bypassed.
+
+9 Floorplan
+===========
+
+The top level is two rows of four partitions around a horizontal spine.
+Channels 0 to 3 form the north row and 4 to 7 the south row, each from
+west to east. The north row is placed R0 and the south row MX, so every
+partition's crossbar, descriptor and clock pins face the spine and its
+command and completion pins face outward.
+
+9.1 Partition
+-------------
+
+Each partition holds four SRAMs, listed in the following table with the
+kit's macro sizes.
+
+=================  ======  ================  ============
+Macro              Count   Size (um)         Area (um2)
+=================  ======  ================  ============
+fakeram_256x64     2       16.72 x 42.00     702
+fakeram_256x128    2       16.72 x 84.00     1,404
+Total                                        4,213
+=================  ======  ================  ============
+
+A partition holds about 8,500 flip-flops. The reorder queue takes about
+3,200 (32 entries of about 85 bits and a triangular age matrix), the bank
+side about 3,000 (two in-flight tables of 8 rows and estimates, the valley
+pipeline, the receive buffer and the response queue), and the retry
+table, the completion FIFO and the descriptor and command registers about
+2,300. At about 0.36 um2 per scan flip-flop and about 0.09 um2
+for each of the other 17,500 cells, the standard cells take about
+4,600 um2. With the SRAMs that gives about 8,800 um2, which at 54%
+utilization needs 16,400 um2. At the planned two-to-one aspect this is
+about 90 x 180 um. These cell areas are estimates, and the outline is set
+from the measured area of the first synthesis.
+
+Drawn as placed in the north row, the four SRAMs stand against the west
+and east edges in the southern two thirds, with their pins facing the
+centre. Bank 0 is on the west and bank 1 on the east, and in each column
+the 256x64 is nearest the spine. Each column is 126 um tall, so the north
+54 um of the partition is free of macros. The bank controllers and the
+valley estimator sit between the columns near the spine, the reorder queue
+and retry machines in the middle, and the completion FIFO and command
+register at the north edge.
+
+The crossbar, descriptor, clock, reset, part_id and scan pins of a
+partition are on its spine edge, about 425 pins in all (section 9.2). They
+fit between the two SRAM columns on M5 at twice the track pitch (0.096 um),
+which takes about 41 um of the 56 um between the columns. The command and
+completion pins, ``chan_clk`` and ``chan_rst_n`` are on the outward edge.
+
+9.2 Spine
+---------
+
+The spine is sized by the cut at its centre. The following table counts
+the nets that cross it, for the four partitions on one side.
+
+=============================================  =====
+Nets                                           Count
+=============================================  =====
+xreq_tx (valid, 64 data, 34 sideband, ready)   400
+xreq_rx (valid, 64 data, 31 sideband, ready)   388
+xrsp_tx (valid, 64 data, 9 sideband, ready)    300
+xrsp_rx (valid, 64 data, 6 sideband, ready)    288
+Descriptor bus and its handshakes              72
+Scan and test                                  about 30
+Total                                          about 1,480
+=============================================  =====
+
+The count takes each partition's dsc output register as placed near its
+partition, so one 64-bit descriptor bus runs along the spine. If those
+registers stayed at the centre, the descriptor nets would grow to 264.
+
+M4 and M6 give 20.8 and 15.6 horizontal tracks per micrometre, 36.4 in
+all. At 70% use the signal nets need about 58 um, or 66 um with the
+descriptor registers at the centre. The spine is 64 um high,
+which leaves room for the 66 descriptor nets of the ECO revision, the
+spine-centre registers and the top's own cells (17,000 cells, about
+2,600 um2, about 10% of the spine). The global-routing congestion map
+confirms the height.
+
+9.3 Top Level
+-------------
+
+The top is about 400 x 440 um. Its width is four partitions of 90 um,
+three channels of 10 um and two 5 um edge strips. Its height is two
+partitions of 180 um, the 64 um spine, two 5 um strips that hold the port
+buffers of each channel beyond its partition, and a 3 um gap between each
+row and the spine.
+
+The spine's west end holds ``core_clk``, ``core_rst_n``, ``scan_en``,
+``test_mode`` and the scan chains, and keeps a free window for the 66
+descriptor pins of the ECO revision. The spine's east end holds the
+descriptor pins. Each channel's pins, ``chN_clk`` and ``chN_rst_n``
+included, lie on the die edge beyond its partition. Partitions route M1
+to M6, and the top routes to M7.
+
+10 Port Budgets
+===============
+
+Port budgets are counted from the mean clock arrival at the port
+registers, not from the clock port, so the insertion delay does not eat
+into them. A path at an output port has the period less the setup
+uncertainty and the output budget, after its register's own clock
+arrival, for clock-to-output, the reset gate, the wire and the port
+buffer. An input path has the same time less the register's setup. The
+following table gives these figures.
+
+=====================  =====  ==========  ===========  =============
+Ports                  Clock  Budget      Period       Left inside
+=====================  =====  ==========  ===========  =============
+desc_*                 core   563 ps      1,250 ps     647 ps
+ch*_cmd_*              core   500 ps      1,250 ps     710 ps
+ch*_cpl_*              chN    1,000 ps    2,500 ps     1,460 ps
+desc_* (ECO)           core   688 ps      1,250 ps     522 ps
+ch*_cmd_* (ECO)        core   625 ps      1,250 ps     585 ps
+=====================  =====  ==========  ===========  =============
+
+Every switching top port has the driver BUFx4_ASAP7_75t_L and a load of
+10 fF in every mode. The descriptor ingress register sits at the spine
+centre, so the descriptor ports have about 200 um of wire from either end
+within the 522 ps left at the ECO budget. Read-command outputs leave the partition straight
+from flip-flops at its outward edge, 5 um from the die edge.
+
+11 Power
+========
+
+The partition grid has M1 and M2 rails and M5 and M6 straps, with M5
+straps over the SRAMs to reach their M4 supply pins, and its supply pins
+on M6. The top adds M7 straps over the whole die, which join the
+partitions' M6 straps. The static drop limit of 3% is shared out as 2.0%
+inside a partition and 1.0% in the top level, because the drops add. The
+drop analysis takes 2.0 mW for each 256x64 macro and 3.5 mW for each
+256x128 macro.
+
+LVT is the primary threshold voltage (flip-flops, clock buffers, clock
+gates, taps and ties). RVT takes logic with slack, to save leakage, and
+SLVT only the critical paths, at most 35% of cells.
+
+12 Verification
+===============
+
+The Python reference model (``model/rrs_model.py``) was written from this
+specification and the interface specification before the RTL. It covers
+descriptor decode, configuration packets, the estimate table with the
+sweep and the update arithmetic, the retry rules, tags, outstanding and
+stale bits, and both resets, at transaction level. A read takes its
+estimate when it is accepted, so a test that compares offsets exactly
+must let every update to the row be granted before the next read of the
+row is accepted. ``python3 model/rrs_model.py --selftest`` checks the
+model against worked cases.
+
+``model/make_cases.py`` writes ``tests/cases/estimate_sequence.txt``, a
+fixed sequence of reads to one row with the row expected after each
+update. It moves the valley to both saturation limits, alternates two
+levels with valleys at opposite ends, and crosses the confidence of 128 in
+both directions.
+
+The self-checking top-level testbench is written from the two
+specifications by another author than the RTL. Its runs cover a sustained
+workload, which prints ``FIGURE command_rate_pct`` (read commands over the
+eight channels per 100 core cycles, 100 when every channel's completions
+arrive back to back), an idle run for the idle power ratio, retries,
+configuration, bank hazards, one command per cycle per partition, the
+lookup round trip and each reset.

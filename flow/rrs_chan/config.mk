@@ -1,0 +1,85 @@
+# ==========================================================================
+# config.mk -- ORFS settings of the channel partition
+# ==========================================================================
+
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(ROOT)/flow/scripts
+
+export DESIGN_NAME     = rrs_chan
+export DESIGN_NICKNAME = rrs_chan
+export PLATFORM        = asap7
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# Source list of the design description, read in its order
+export VERILOG_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ROOT)/designs/rrs_chan.json'))['files']))"))
+export SDC_FILE      = $(ROOT)/constraints/rrs_chan.func.sdc
+
+# Scan controls stay free in the flow's timing (see the SDC)
+export SCAN_CONTROLS_FREE = 1
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export CORNER                  = WC
+
+# LVT first, so flops, clock buffers, taps and ties are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# ==========================================================================
+# Corners for repair
+# ==========================================================================
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# The outline is computed from the synthesized area in the pre-floorplan
+# hook, which sets DIE_AREA and CORE_AREA.
+export PARTITION_UTILIZATION = 0.54
+export PARTITION_ASPECT      = 2.0
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/chan_outline.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/chan_pins.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/chan_macros.tcl
+export MACRO_ROWS_HALO_X     = 1.0
+export MACRO_ROWS_HALO_Y     = 1.0
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn_chan.tcl
+
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_check.tcl
+export CHECK_SDC_FILE                = $(SDC_FILE)
+
+# Hold is repaired with 10 ps to spare, because hold inside a partition
+# reads a few ps worse in flat timing of the whole block.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100

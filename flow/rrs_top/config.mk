@@ -1,0 +1,118 @@
+# ==========================================================================
+# config.mk -- ORFS settings of the top level
+# ==========================================================================
+
+ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS = $(ROOT)/flow/scripts
+
+export DESIGN_NAME     = rrs_top
+export DESIGN_NICKNAME = rrs_top
+export PLATFORM        = asap7
+
+# ==========================================================================
+# Partition views
+# ==========================================================================
+
+# The partition is hardened on its own and enters here as its LEF
+# abstract and one timing model for each corner.
+CHAN_VIEWS    ?= $(ROOT)/build/rrs_chan/views
+CHAN_LEF      ?= $(CHAN_VIEWS)/rrs_chan.lef
+CHAN_LIB_SLOW ?= $(CHAN_VIEWS)/rrs_chan_slow.lib
+CHAN_LIB_FAST ?= $(CHAN_VIEWS)/rrs_chan_fast.lib
+
+# The SRAM views are read only so that the partition's RTL elaborates
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ADDITIONAL_LEFS = $(CHAN_LEF)
+export ADDITIONAL_LIBS = $(CHAN_LIB_SLOW) $(SRAM_LIBS)
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# The partition enters as the black box of its timing model, so its own
+# module file is left out. Its units are read but not elaborated.
+DESIGN_FILES = $(addprefix $(ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))"))
+export VERILOG_FILES = $(filter-out %/rrs_chan.sv,$(DESIGN_FILES))
+export SDC_FILE      = $(ROOT)/constraints/rrs_top.func.sdc
+
+# Same settings as the partition
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(FLOW_SCRIPTS)/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export CORNER                  = WC
+
+# LVT first, so flops, clock buffers, taps and ties are LVT
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Scan enable and test mode switch in the flow's timing, so that shift
+# paths are timed at the core period and get hold repair
+export SCAN_CONTROLS_FREE = 1
+
+# ==========================================================================
+# Corners for repair
+# ==========================================================================
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CHAN_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHAN_LIB_FAST)
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Two rows of four partitions around the spine, sizes in um. The spine
+# height is set by the nets that cross its centre line:
+#
+#   crossbar ports of four partitions   4 x (100 + 97 + 75 + 72)   1376
+#   descriptor ports of four partitions 4 x 66                      264
+#   descriptor pins of the ECO revision                              66
+#   scan chains of the east partitions  16 x 2                       32
+#   total                                                          1738
+#
+# The horizontal layers above the cells give 36.4 tracks per um (M4 at
+# 48 nm, M6 at 64 nm). At 70 % use that is 25.5 tracks per um, so the
+# spine is 1738 / 25.5 = 68 um high. The global-route congestion map of
+# the placed top confirms it.
+export TOP_CHANNEL_WIDTH = 10
+export TOP_EDGE_STRIP    = 5
+export TOP_SPINE_HEIGHT  = 68
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/top_outline.tcl
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PDN_TCL            = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+export IO_PLACER_H       = M4
+export IO_PLACER_V       = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY          = 0.50
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ==========================================================================
+# Clock tree and routing
+# ==========================================================================
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -1,0 +1,48 @@
+# ==========================================================================
+# write_views.tcl -- partition abstract and timing model, one corner
+# ==========================================================================
+
+# Each corner gets a session of its own, because with several corners
+# loaded every model takes the slow clock-to-output.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner   $::env(VIEW_CORNER)
+set views    $::env(VIEWS_DIR)
+
+# --------------------------------------------------------------------------
+# Libraries of the corner
+# --------------------------------------------------------------------------
+
+set corner_tag [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
+    if {[string match *250407* $lib]} {
+      continue
+    }
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# --------------------------------------------------------------------------
+# Placed partition and its function-mode constraints
+# --------------------------------------------------------------------------
+
+read_db $::env(VIEW_ODB)
+source $platform/setRC.tcl
+
+# Function mode, without the port driver (write_timing_model would count
+# it into every arc)
+set ::rrs_abstract_view 1
+read_sdc $::env(ROOT)/constraints/rrs_chan.func.sdc
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Views
+# --------------------------------------------------------------------------
+
+write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/rrs_chan.lef
+}

@@ -1,0 +1,23 @@
+# ==========================================================================
+# ci.mk -- checks run at every landing
+# ==========================================================================
+
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-flow ci-early
+
+ci: ci-function ci-flow ci-early
+	@echo "CI PASS"
+
+# Lock, design description and bench at both levels
+ci-function:
+	signoff run signoff/rrs_chan.toml --only lock,design,bench --out $(CI_OUT)/chan_function
+	signoff run signoff/rrs_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+
+# Partition through global placement, with its checks
+ci-flow: chan-place-check top-synth
+
+# Early sign-off on the placed partition and the synthesized top
+ci-early: ci-flow
+	signoff run signoff/rrs_chan.toml --early $(CHAN_PLACED_ODB) --out $(CI_OUT)/chan_early
+	signoff run signoff/rrs_top.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/top_early

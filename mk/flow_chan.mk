@@ -1,0 +1,76 @@
+# ==========================================================================
+# flow_chan.mk -- channel partition through placement and its views
+# ==========================================================================
+
+CHAN_CONFIG  ?= $(ROOT)/flow/rrs_chan/config.mk
+CHAN_WORK    ?= $(BUILD)/rrs_chan
+CHAN_RESULTS  = $(CHAN_WORK)/results/asap7/rrs_chan/base
+CHAN_REPORTS  = $(CHAN_WORK)/reports/asap7/rrs_chan/base
+CHAN_LOGS     = $(CHAN_WORK)/logs/asap7/rrs_chan/base
+
+CHAN_SYNTH_NETLIST = $(CHAN_RESULTS)/1_2_yosys.v
+CHAN_PLACED_ODB    = $(CHAN_RESULTS)/3_6_place_repair_timing.odb
+CHAN_VIEWS         = $(CHAN_WORK)/views
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command
+# line. Scan flops (SDFH) and clock gates (ICG) are allowed, DFFHQx4 is
+# barred because it has no scan twin, and so are the negative-edge and
+# latch-based flops.
+CHAN_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL*
+
+CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CHAN_CONFIG) \
+  WORK_HOME=$(CHAN_WORK) \
+  ROOT=$(ROOT) \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(CHAN_DONT_USE)"
+
+.PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-views chan-timing chan-image chan-early chan-clean
+
+chan-synth:
+	$(CHAN_ORFS) synth
+
+chan-floorplan:
+	$(CHAN_ORFS) floorplan
+
+# Through global placement with its check, resizing and detailed
+# placement, then setup and hold repair at both corners and legalization
+# again. ORFS rebuilds each stage whose inputs changed.
+chan-place:
+	$(CHAN_ORFS) place_repair_timing
+
+# Placed partition against the floorplan and scan targets
+chan-place-check: chan-place
+	openroad -python $(ROOT)/scripts/check_floorplan.py \
+	  --odb $(CHAN_PLACED_ODB) --config $(ROOT)/flow/rrs_chan/config.mk \
+	  --report $(CHAN_REPORTS)/check_floorplan.txt
+
+# LEF abstract and one timing model a corner, each in its own session
+chan-views: chan-place
+	mkdir -p $(CHAN_VIEWS)
+	for corner in slow fast; do \
+	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_VIEWS) VIEW_CORNER=$$corner ROOT=$(ROOT) \
+	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
+	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Setup and hold of the placed partition at each corner
+chan-timing: chan-place
+	mkdir -p $(CHAN_WORK)/timing_place
+	for corner in slow fast; do \
+	  REPORT_ODB=$(CHAN_PLACED_ODB) REPORT_SDC=$(ROOT)/constraints/rrs_chan.func.sdc \
+	  REPORT_DIR=$(CHAN_WORK)/timing_place REPORT_CORNER=$$corner \
+	    openroad -no_init -exit $(ROOT)/flow/scripts/report_timing.tcl \
+	    > $(CHAN_WORK)/timing_place/$$corner.log 2>&1 || exit 1; \
+	done
+
+chan-image: chan-place
+	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHAN_PLACED_ODB) IMAGE_FILE=$(CHAN_WORK)/rrs_chan_placed.png \
+	  openroad -no_init -exit $(ROOT)/flow/scripts/save_layout_image.tcl
+
+# Early sign-off on the placed partition
+chan-early: chan-place
+	signoff run signoff/rrs_chan.toml --early $(CHAN_PLACED_ODB) --out $(CHAN_WORK)/early
+
+chan-clean:
+	rm -rf $(CHAN_WORK)/results $(CHAN_WORK)/logs $(CHAN_WORK)/reports $(CHAN_WORK)/objects

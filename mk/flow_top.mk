@@ -1,0 +1,69 @@
+# ==========================================================================
+# flow_top.mk -- top level through placement
+# ==========================================================================
+
+TOP_CONFIG  ?= $(ROOT)/flow/rrs_top/config.mk
+TOP_WORK    ?= $(BUILD)/rrs_top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/rrs_top/base
+TOP_LOGS     = $(TOP_WORK)/logs/asap7/rrs_top/base
+
+TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
+TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
+
+# Same cell choices as the partition
+TOP_DONT_USE = $(CHAN_DONT_USE)
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_WORK) \
+  ROOT=$(ROOT) \
+  NUM_CORES=4 \
+  DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+.PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-early top-clean
+
+# The partition's views stand in for it from synthesis on
+top-synth: chan-views
+	$(TOP_ORFS) synth
+	$(PYTHON) $(ROOT)/flow/scripts/top_cell_count.py $(TOP_REPORTS)/synth_stat.txt \
+	  | tee $(TOP_REPORTS)/top_cell_count.txt
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+# Global placement, resizing, detailed placement, then setup repair at
+# both corners and legalization again
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(TOP_ORFS) place_repair_timing
+
+# Global routing of the placed top, only for its congestion map and the
+# spine's track use
+top-congestion: top-place
+	ODB=$(TOP_PLACED_ODB) SDC=$(TOP_RESULTS)/3_place.sdc OUT=$(TOP_REPORTS) \
+	  openroad -no_init -threads 4 -exit $(ROOT)/flow/scripts/top_congestion.tcl \
+	  > $(TOP_LOGS)/top_congestion.log 2>&1
+
+# Slack at both corners and the worst paths of the placed top
+top-timing: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/top_timing.tcl \
+	  RUN_LOG_NAME_STEM=top_timing TIMING_ODB=3_6_place_repair_timing.odb
+
+# The picture is drawn by KLayout from a DEF of the placed top
+TOP_CHAN_LEF ?= $(BUILD)/rrs_chan/views/rrs_chan.lef
+TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_CHAN_LEF)
+
+top-image: top-place
+	echo "read_db $(TOP_PLACED_ODB); write_def $(TOP_WORK)/rrs_top_placed.def" \
+	  | openroad -no_init -exit
+	DEF=$(TOP_WORK)/rrs_top_placed.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_placed.png \
+	  klayout -b -r $(ROOT)/flow/scripts/top_layout_image.py
+
+top-early: top-synth
+	signoff run signoff/rrs_top.toml --early $(TOP_SYNTH_NETLIST) --out $(TOP_WORK)/early
+
+top-clean:
+	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects

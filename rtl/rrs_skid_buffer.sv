@@ -1,0 +1,75 @@
+// ==========================================================================
+// rrs_skid_buffer.sv -- two-entry buffer with registered ready
+// ==========================================================================
+
+module rrs_skid_buffer #(
+  parameter int WIDTH = 64
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             main_valid;
+  logic [WIDTH-1:0] main_data;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             accept;
+  logic             pop;
+  logic             load_main;
+  logic             load_skid;
+
+  // Ready is the empty skid slot, so it comes straight from a flop and a
+  // word taken while the output stalls always has a place to go.
+  assign in_ready  = !skid_valid;
+  assign out_valid = main_valid;
+  assign out_data  = main_data;
+
+  assign accept    = in_valid && in_ready;
+  assign pop       = main_valid && out_ready;
+  assign load_main = skid_valid ? pop : (accept && (pop || !main_valid));
+  assign load_skid = accept && main_valid && !pop;
+
+  // Occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      main_valid <= skid_valid || accept || (main_valid && !pop);
+      skid_valid <= skid_valid ? !pop : load_skid;
+    end
+  end
+
+  // Words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_data <= '0;
+    end else if (load_main) begin
+      main_data <= skid_valid ? skid_data : in_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_data <= '0;
+    end else if (load_skid) begin
+      skid_data <= in_data;
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      skid_behind_main: assert (!skid_valid || main_valid);
+    end
+  end
+
+endmodule

@@ -1,0 +1,107 @@
+# ==========================================================================
+# rrs_top.toml -- sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/rrs_top.limits.toml"
+design  = "design.json"
+
+# Views of the placed or routed partition
+[vars]
+chan_views = "build/rrs_chan/views"
+
+# ==========================================================================
+# Files
+# ==========================================================================
+
+[files]
+synth = "build/rrs_top/results/asap7/rrs_top/base/1_2_yosys.v"
+odb   = "build/rrs_top/results/asap7/rrs_top/base/6_final.odb"
+gds   = "build/rrs_top/results/asap7/rrs_top/base/6_final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rrs_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rrs_top.shift.sdc"]
+
+# ==========================================================================
+# Port budgets set by the project
+# ==========================================================================
+
+# Scan ports get a quarter of their chain clock's period, in both modes
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.3125]
+output_ns = [0.0, 0.3125]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# Functional ports in shift mode, on the 10 ns shift clocks
+[[timing.port]]
+name      = ["desc_*", "ch*_cmd_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["ch*_cpl_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan enables are joined after the floorplan and the chains are stitched after placement"
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ch*_rst_n"]
+modes  = ["func"]
+reason = "resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ch*_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes resets only with the clocks stopped"
+
+# ==========================================================================
+# Macros
+# ==========================================================================
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "rrs_chan"
+lef  = "$chan_views/rrs_chan.lef"
+gds  = "build/rrs_chan/results/asap7/rrs_chan/base/6_final.gds"
+
+[macro.lib]
+slow    = "$chan_views/rrs_chan_slow.lib"
+typical = "$chan_views/rrs_chan_typical.lib"
+fast    = "$chan_views/rrs_chan_fast.lib"

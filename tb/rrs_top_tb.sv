@@ -1,0 +1,1303 @@
+// ==========================================================================
+// rrs_top_tb.sv -- self-checking testbench of rrs_top
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module rrs_top_tb;
+
+  import rrs_tb_pkg::*;
+
+  // ========================================================================
+  // Clocks and resets
+  // ========================================================================
+
+  // Channel clocks differ in period and phase, all within 1% of 2.5 ns.
+  localparam real CHANNEL_HALF [8] = '{1.249, 1.251, 1.247, 1.253, 1.246, 1.254, 1.248, 1.252};
+
+  real    core_period = 1.25;
+  real    core_last_edge;
+  real    channel_last_edge [8];
+  real    channel_next_edge [8];
+  real    core_reset_ns = -1.0e9;
+  real    channel_reset_ns [8];
+  longint core_edge;
+  longint core_since_reset;
+  int     channel_since_reset [8];
+
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic ch_clk [8];
+  logic ch_rst_n [8];
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      #(core_period / 2.0);
+      core_clk = !core_clk;
+      core_last_edge = $realtime;
+    end
+  end
+
+  // edge labels, counted away from the rising edge to avoid races
+  always @(negedge core_clk)
+    core_edge++;
+
+  for (genvar n = 0; n < 8; n++) begin : clocks
+    initial begin
+      ch_clk[n] = 0;
+      ch_rst_n[n] = 0;
+      channel_reset_ns[n] = -1.0e9;
+      #(0.113 + 0.311 * n);
+      forever begin
+        channel_next_edge[n] = $realtime + CHANNEL_HALF[n];
+        #(CHANNEL_HALF[n]);
+        ch_clk[n] = !ch_clk[n];
+        channel_last_edge[n] = $realtime;
+      end
+    end
+  end
+
+  function automatic real channel_period(int n);
+    return 2.0 * CHANNEL_HALF[n];
+  endfunction
+
+  // ========================================================================
+  // Design
+  // ========================================================================
+
+  logic        desc_valid = 0;
+  logic        desc_ready;
+  logic [63:0] desc_data = '0;
+  logic        cmd_valid [8];
+  logic        cmd_ready [8];
+  logic [79:0] cmd_data [8];
+  logic        cpl_valid [8];
+  logic        cpl_ready [8];
+  logic [63:0] cpl_data [8];
+  logic        scan_en = 0;
+  logic        test_mode = 0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+`define RRS_CHANNEL_PORTS(n) \
+    .ch``n``_clk       (ch_clk[n]), \
+    .ch``n``_rst_n     (ch_rst_n[n]), \
+    .ch``n``_cmd_valid (cmd_valid[n]), \
+    .ch``n``_cmd_ready (cmd_ready[n]), \
+    .ch``n``_cmd_data  (cmd_data[n]), \
+    .ch``n``_cpl_valid (cpl_valid[n]), \
+    .ch``n``_cpl_ready (cpl_ready[n]), \
+    .ch``n``_cpl_data  (cpl_data[n]),
+
+  rrs_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    `RRS_CHANNEL_PORTS(0)
+    `RRS_CHANNEL_PORTS(1)
+    `RRS_CHANNEL_PORTS(2)
+    `RRS_CHANNEL_PORTS(3)
+    `RRS_CHANNEL_PORTS(4)
+    `RRS_CHANNEL_PORTS(5)
+    `RRS_CHANNEL_PORTS(6)
+    `RRS_CHANNEL_PORTS(7)
+    .desc_valid (desc_valid),
+    .desc_ready (desc_ready),
+    .desc_data  (desc_data),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+`undef RRS_CHANNEL_PORTS
+
+  // ========================================================================
+  // Scoreboard and sequencers
+  // ========================================================================
+
+  scoreboard_c board = new;
+  sequencer_c  sequencer [8];
+  real         watchdog_ns = 60000.0;
+  string       test_name = "workload";
+  int          seed = 1;
+
+  initial
+    for (int n = 0; n < 8; n++)
+      sequencer[n] = new(n);
+
+  function automatic void error(string text);
+    board.now_ns = $realtime;
+    board.fail(text);
+  endfunction
+
+  function automatic logic [63:0] noise64();
+    return {$urandom, $urandom};
+  endfunction
+
+  // Bins fall off linearly on both sides of a valley that is fixed per row
+  // and level, so repeated reads of one row converge on it.
+  function automatic logic [191:0] make_bins(read_c read, int applied);
+    logic [191:0] bin_counts;
+    int           truth;
+    int           slope;
+    int           value;
+    if (read == null)
+      return {noise64(), noise64(), noise64()};
+    if (read.fixed_bins)
+      return read.bin_counts;
+    truth = ((read.row * 37 + read.level * 11) % 97) - 48;
+    slope = 6 + (read.row * 13 + read.level * 7) % 50;
+    for (int i = 0; i < 16; i++) begin
+      value = applied + 2 * (i - 8) - truth;
+      if (value < 0)
+        value = -value;
+      value = value * slope + int'($urandom_range(0, 3));
+      if (value > 4095)
+        value = 4095;
+      bin_counts[12*i +: 12] = 12'(value);
+    end
+    return bin_counts;
+  endfunction
+
+  // ========================================================================
+  // Descriptor port
+  // ========================================================================
+
+  logic [63:0] desc_words[$];
+  read_c       desc_reads[$];
+  int          desc_gap_pct;
+  bit          desc_first_seen;
+  bit          desc_first_access;
+
+  always @(posedge core_clk) begin
+    board.now_ns = $realtime;
+
+    // reset gating and the initialization sweep
+    if (!core_rst_n) begin
+      core_since_reset = 0;
+      desc_first_seen = 0;
+    end
+    else
+      core_since_reset++;
+    if (desc_ready && core_since_reset <= SWEEP_CYCLES)
+      error($sformatf("desc_ready high %0d cycles after core reset", core_since_reset));
+
+    if (desc_ready && !desc_first_seen) begin
+      desc_first_seen = 1;
+      desc_first_access = desc_valid;
+    end
+
+    if (desc_valid && desc_ready) begin
+      board.descriptor(desc_data, desc_reads[0], $realtime, core_edge);
+      void'(desc_words.pop_front());
+      void'(desc_reads.pop_front());
+    end
+
+    if (desc_valid && !desc_ready)
+      ;
+    else if (desc_words.size() != 0 && int'($urandom_range(0, 99)) >= desc_gap_pct) begin
+      desc_valid <= 1;
+      desc_data <= desc_words[0];
+    end else begin
+      desc_valid <= 0;
+      desc_data <= noise64();
+    end
+  end
+
+  // ========================================================================
+  // Channels
+  // ========================================================================
+
+  for (genvar n = 0; n < 8; n++) begin : channel
+
+    longint      present_edge;
+    real         present_ns;
+    bit          waiting;
+    logic [79:0] held_data;
+
+    // ---------------------------------------------------------- commands
+    always @(posedge core_clk) begin
+      read_c       read;
+      completion_c item;
+      int          step;
+      bit          in_reset;
+
+      in_reset = !core_rst_n || !ch_rst_n[n]
+                 || $realtime - core_reset_ns < core_period + 0.01
+                 || $realtime - channel_reset_ns[n] < core_period + 0.01;
+      if ((!core_rst_n || !ch_rst_n[n]) && cmd_valid[n])
+        error($sformatf("channel %0d: cmd_valid high in reset", n));
+
+      // valid held and data stable until taken
+      if (waiting && !in_reset && (!cmd_valid[n] || cmd_data[n] != held_data))
+        error($sformatf("channel %0d: command %h withdrawn or changed before it was taken", n, held_data));
+      if (cmd_valid[n] && !(waiting && !in_reset)) begin
+        present_edge = core_edge;
+        present_ns = $realtime - core_period;
+      end
+
+      if (cmd_valid[n] && cmd_ready[n]) begin
+        read = board.command(n, cmd_data[n], present_ns, present_edge, $realtime, step);
+        item = new;
+        item.die = int'(cmd_data[n][61:59]);
+        item.tag = cmd_data[n][78];
+        item.pass = (read == null) || (step >= read.pass_step);
+        item.bin_counts = make_bins(read, offset_of(cmd_data[n][55:0], int'(cmd_data[n][58:56])));
+        item.junk = 59'(noise64());
+        item.due_ns = $realtime + DIE_LATENCY * channel_period(n);
+        item.read = read;
+        sequencer[n].push(item);
+      end
+      waiting = cmd_valid[n] && !cmd_ready[n];
+      held_data = cmd_data[n];
+
+      cmd_ready[n] <= !sequencer[n].stop_ready && int'($urandom_range(0, 99)) < sequencer[n].ready_pct;
+    end
+
+    // ------------------------------------------------------- completions
+    always @(posedge ch_clk[n]) begin
+      completion_c item;
+
+      board.now_ns = $realtime;
+      if (!ch_rst_n[n]) begin
+        channel_since_reset[n] = 0;
+        sequencer[n].first_ready_seen = 0;
+        if (cpl_ready[n])
+          error($sformatf("channel %0d: cpl_ready high in channel reset", n));
+        item = sequencer[n].current;
+        cpl_valid[n] <= (item != null);
+        cpl_data[n] <= (item != null) ? sequencer[n].beat_data() : noise64();
+      end else begin
+        channel_since_reset[n]++;
+        if (cpl_ready[n] && channel_since_reset[n] <= 2)
+          error($sformatf("channel %0d: cpl_ready high %0d cycles after channel reset", n, channel_since_reset[n]));
+
+        if (cpl_ready[n] && !sequencer[n].first_ready_seen) begin
+          sequencer[n].first_ready_seen = 1;
+          sequencer[n].first_access = cpl_valid[n];
+        end
+
+        if (cpl_valid[n] && cpl_ready[n]) begin
+          item = sequencer[n].current;
+          if (sequencer[n].beat == 0)
+            sequencer[n].beat0_ns = $realtime;
+          if (!core_rst_n)
+            item.lost = 1;
+          if (sequencer[n].beat == 3) begin
+            if (item.lost)
+              board.completion_lost(n, item.die, $realtime);
+            else
+              board.completion(n, item.die, item.tag, item.pass, item.bin_counts, $realtime);
+            item.done = 1;
+            sequencer[n].last_ns = $realtime;
+            sequencer[n].current = null;
+            sequencer[n].delivered++;
+          end else
+            sequencer[n].beat++;
+        end
+
+        sequencer[n].pick($realtime);
+        item = sequencer[n].current;
+        if (cpl_valid[n] && !cpl_ready[n])
+          ;
+        else if (item != null && int'($urandom_range(0, 99)) >= sequencer[n].gap_pct) begin
+          cpl_valid[n] <= 1;
+          cpl_data[n] <= sequencer[n].beat_data();
+        end else begin
+          cpl_valid[n] <= 0;
+          cpl_data[n] <= noise64();
+        end
+      end
+    end
+
+    initial begin
+      cmd_ready[n] = 0;
+      cpl_valid[n] = 0;
+      cpl_data[n] = '0;
+    end
+  end
+
+  // ========================================================================
+  // Reset helpers
+  // ========================================================================
+
+  function automatic bit near_edge();
+    real now = $realtime;
+    if (now - core_last_edge < 0.005 || core_last_edge + core_period / 2.0 - now < 0.005)
+      return 1;
+    for (int n = 0; n < 8; n++)
+      if (now - channel_last_edge[n] < 0.005 || channel_next_edge[n] - now < 0.005)
+        return 1;
+    return 0;
+  endfunction
+
+  // Reset edges are moved off every clock edge by a few picoseconds, so that
+  // no transfer is judged on a reset and a clock that change together.
+  task automatic clear_of_edges();
+    while (near_edge())
+      #0.007;
+  endtask
+
+  function automatic void check_reset_gating(string which);
+    if (!core_rst_n && desc_ready)
+      error($sformatf("desc_ready did not fall with %s", which));
+    for (int n = 0; n < 8; n++) begin
+      if ((!core_rst_n || !ch_rst_n[n]) && cmd_valid[n])
+        error($sformatf("ch%0d_cmd_valid did not fall with %s", n, which));
+      if (!ch_rst_n[n] && cpl_ready[n])
+        error($sformatf("ch%0d_cpl_ready did not fall with %s", n, which));
+    end
+  endfunction
+
+  task automatic core_reset(real length_ns);
+    clear_of_edges();
+    core_rst_n = 0;
+    core_reset_ns = $realtime;
+    board.core_reset($realtime);
+    for (int n = 0; n < 8; n++)
+      if (sequencer[n].current != null && sequencer[n].beat != 0)
+        sequencer[n].current.lost = 1;
+    #0.002;
+    check_reset_gating("core_rst_n");
+    #(length_ns - 0.002);
+    clear_of_edges();
+    core_rst_n = 1;
+  endtask
+
+  task automatic channel_reset(int n, real length_ns);
+    clear_of_edges();
+    ch_rst_n[n] = 0;
+    channel_reset_ns[n] = $realtime;
+    board.channel_reset(n, $realtime);
+    sequencer[n].abandon();
+    #0.002;
+    check_reset_gating($sformatf("ch%0d_rst_n", n));
+    #(length_ns - 0.002);
+    clear_of_edges();
+    ch_rst_n[n] = 1;
+  endtask
+
+  function automatic real core_reset_min();
+    return 8.0 * core_period;
+  endfunction
+
+  function automatic real channel_reset_min(int n);
+    return 8.0 * channel_period(n);
+  endfunction
+
+  task automatic wait_ready(int limit);
+    for (int i = 0; i < limit && !desc_ready; i++)
+      @(posedge core_clk);
+    if (!desc_ready)
+      error("desc_ready did not rise after the initialization sweep");
+  endtask
+
+  // Every reset at its minimum length, asserted together, released apart.
+  task automatic all_resets();
+    fork
+      core_reset(core_reset_min());
+      channel_reset(0, channel_reset_min(0));
+      channel_reset(1, channel_reset_min(1));
+      channel_reset(2, channel_reset_min(2));
+      channel_reset(3, channel_reset_min(3));
+      channel_reset(4, channel_reset_min(4));
+      channel_reset(5, channel_reset_min(5));
+      channel_reset(6, channel_reset_min(6));
+      channel_reset(7, channel_reset_min(7));
+    join
+  endtask
+
+  task automatic power_up();
+    all_resets();
+    wait_ready(400);
+  endtask
+
+  // ========================================================================
+  // Stimulus helpers
+  // ========================================================================
+
+  task automatic send(logic [63:0] word, read_c read = null);
+    desc_words.push_back(word);
+    desc_reads.push_back(read);
+  endtask
+
+  function automatic read_c new_read(int channel, int die, int sb, int wl, int level, int pass_step = 0);
+    read_c read = board.new_read(channel, die, sb, wl, level);
+    read.pass_step = pass_step;
+    return read;
+  endfunction
+
+  task automatic send_read(read_c read);
+    send(read.word(), read);
+  endtask
+
+  function automatic logic [55:0] pattern_deltas(int step, int spread);
+    logic [55:0] deltas;
+    for (int k = 0; k < 7; k++)
+      deltas[8*k +: 8] = 8'(((step * 29 + k * 53 + 7) % (2 * spread + 1)) - spread);
+    return deltas;
+  endfunction
+
+  task automatic configure(int count, int spread);
+    for (int s = 0; s < 16; s++)
+      send(step_word(s, pattern_deltas(s, spread)));
+    send(count_word(count));
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_command(read_c read, int count, int limit);
+    for (int i = 0; i < limit && read.commands < count; i++)
+      @(posedge core_clk);
+    if (read.commands < count)
+      error($sformatf("read %0d: command %0d not seen within %0d cycles", read.id, count, limit));
+  endtask
+
+  function automatic bit quiet();
+    if (desc_words.size() != 0 || board.pending_reads() != 0)
+      return 0;
+    for (int i = 0; i < 64; i++)
+      if (board.dies[i].outstanding && !board.dies[i].stuck)
+        return 0;
+    for (int n = 0; n < 8; n++)
+      if (sequencer[n].busy())
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit sequencers_idle();
+    for (int n = 0; n < 8; n++)
+      if (sequencer[n].busy())
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait until every read has ended, then a little longer for stray output.
+  // A die left busy by a completion lost in a core reset is freed by a reset
+  // of its channel, which is the only way out that the design offers.
+  task automatic drain(int limit);
+    int       calm = 0;
+    int       still = 0;
+    longint   seen = board.total_commands;
+    bit [7:0] stuck;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge core_clk);
+      if (quiet())
+        calm++;
+      else
+        calm = 0;
+      if (board.total_commands != seen || !sequencers_idle() || desc_words.size() != 0) begin
+        seen = board.total_commands;
+        still = 0;
+      end else
+        still++;
+      if (still == 64)
+        board.settle_options($realtime);
+      if (still == 200) begin
+        stuck = board.stuck_channels();
+        for (int n = 0; n < 8; n++)
+          if (stuck[n]) begin
+            $display("%0.3f ns: channel %0d reset to free a die left busy by a core reset", $realtime, n);
+            channel_reset(n, channel_reset_min(n));
+          end
+        still = 0;
+      end
+      if (calm > 40)
+        return;
+    end
+    error($sformatf("drain: %0d reads still pending after %0d cycles", board.pending_reads(), limit));
+    foreach (board.dies[i])
+      if (board.dies[i].queue.size() != 0)
+        $display("  channel %0d die %0d: read %0d step %0d, %0d commands, outstanding %0d stale %0d",
+                 i / 8, i % 8, board.dies[i].queue[0].id, board.dies[i].queue[0].step,
+                 board.dies[i].queue[0].commands, board.dies[i].outstanding, board.dies[i].stale);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Random traffic
+  // ------------------------------------------------------------------------
+
+  bit traffic_on;
+  int traffic_per_die = 3;
+  int traffic_fail_pct = 40;
+  int traffic_misc_pct = 0;
+  int traffic_next_channel;
+
+  function automatic int random_pass_step();
+    int roll = int'($urandom_range(0, 99));
+    if (roll >= traffic_fail_pct)
+      return 0;
+    if (roll >= traffic_fail_pct / 3)
+      return 1;
+    if (roll >= traffic_fail_pct / 8)
+      return 2;
+    return 99;
+  endfunction
+
+  function automatic logic [63:0] malformed_sample();
+    case ($urandom_range(0, 6))
+      0:       return {2'b10, 62'(noise64())};
+      1:       return {2'b11, 62'(noise64())};
+      2:       return read_word($urandom_range(0, 7), $urandom_range(0, 7), $urandom_range(0, 255),
+                                $urandom_range(0, 255), 7);
+      3:       return read_word($urandom_range(0, 7), $urandom_range(0, 7), $urandom_range(0, 255),
+                                $urandom_range(0, 255), 1) | (64'd1 << $urandom_range(0, 36));
+      4:       return {2'b01, 2'($urandom_range(2, 3)), 60'(noise64())};
+      5:       return {2'b01, 2'b01, 4'($urandom_range(1, 15)), 51'd0, 5'd2};
+      default: return {2'b01, 2'b01, 4'd0, 51'd0, 5'($urandom_range(17, 31))};
+    endcase
+  endfunction
+
+  function automatic read_c random_read();
+    int          channel = -1;
+    int          die = 0;
+    int          sb;
+    int          wl;
+    int          fewest = 1 << 30;
+    int          live;
+    read_c       read;
+
+    // least loaded channel and die
+    for (int i = 0; i < 8; i++) begin
+      int c = (traffic_next_channel + i) % 8;
+      live = 0;
+      for (int d = 0; d < 8; d++)
+        live += board.die_of(c, d).live;
+      if (live < fewest) begin
+        fewest = live;
+        channel = c;
+      end
+    end
+    traffic_next_channel = (channel + 1) % 8;
+    fewest = 1 << 30;
+    for (int d = 0; d < 8; d++)
+      if (board.die_of(channel, d).live < fewest) begin
+        fewest = board.die_of(channel, d).live;
+        die = d;
+      end
+    if (fewest >= traffic_per_die)
+      return null;
+
+    // a row that no other channel is updating
+    for (int tries = 0; tries < 32; tries++) begin
+      sb = int'($urandom_range(0, 255));
+      wl = int'($urandom_range(0, 255));
+      if (board.row_free(channel, (sb << 4) | (wl >> 4), $realtime))
+        break;
+      if (tries == 31)
+        return null;
+    end
+    read = new_read(channel, die, sb, wl, int'($urandom_range(0, 6)), random_pass_step());
+    return read;
+  endfunction
+
+  task automatic traffic_loop();
+    read_c read;
+    while (traffic_on) begin
+      @(posedge core_clk);
+      if (desc_words.size() >= 2)
+        continue;
+      if (traffic_misc_pct != 0 && int'($urandom_range(0, 99)) < traffic_misc_pct) begin
+        if ($urandom_range(0, 1) == 0)
+          send(malformed_sample());
+        else
+          send(step_word($urandom_range(0, 15), pattern_deltas($urandom_range(0, 99), 40)));
+        continue;
+      end
+      read = random_read();
+      if (read != null)
+        send_read(read);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1;
+    fork
+      traffic_loop();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 0;
+    @(posedge core_clk);
+  endtask
+
+  // ========================================================================
+  // Tests
+  // ========================================================================
+
+  // ------------------------------------------------------------------------
+  // Sustained workload
+  // ------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint start_edge;
+    longint start_commands;
+    real    start_ns;
+    real    rate;
+
+    power_up();
+    configure(3, 24);
+    traffic_per_die = 3;
+    traffic_fail_pct = 40;
+    start_traffic();
+    wait_cycles(400);
+
+    start_edge = core_edge;
+    start_commands = board.total_commands;
+    start_ns = $realtime;
+    wait_cycles(2000);
+    rate = 100.0 * real'(board.total_commands - start_commands) / real'(core_edge - start_edge);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    $display("FIGURE command_rate_pct %0.1f", rate);
+    if (rate < 95.0)
+      error($sformatf("command rate %0.1f per 100 cycles is under 95", rate));
+
+    stop_traffic();
+    drain(4000);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Idle after configuration
+  // ------------------------------------------------------------------------
+
+  task automatic test_idle();
+    real start_ns;
+    power_up();
+    configure(3, 24);
+    drain(400);
+    wait_cycles(64);
+    start_ns = $realtime;
+    for (int i = 0; i < 1000; i++) begin
+      @(posedge core_clk);
+      if (!desc_ready)
+        error("desc_ready low while idle");
+    end
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (board.total_commands != 0)
+      error($sformatf("%0d commands without any read", board.total_commands));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Latency, one command per cycle and bank bursts
+  // ------------------------------------------------------------------------
+
+  function automatic int burst_check(read_c reads[$], int limit, string what);
+    int worst = 0;
+    foreach (reads[i]) begin
+      if (reads[i].first_edge < 0)
+        continue;
+      if (reads[i].latency() > worst)
+        worst = reads[i].latency();
+      if (reads[i].latency() > limit)
+        error($sformatf("%s: read %0d took %0d cycles from descriptor to command, limit %0d",
+                        what, reads[i].id, reads[i].latency(), limit));
+    end
+    return worst;
+  endfunction
+
+  task automatic test_latency();
+    read_c       reads[$];
+    read_c       single;
+    read_c       first;
+    completion_c item;
+    int          worst;
+    int          latency;
+
+    power_up();
+
+    // uncontended round trip
+    single = new_read(2, 3, 8'h15, 8'h40, 2);
+    send_read(single);
+    wait_command(single, 1, 100);
+    $display("FIGURE round_trip_cycles %0d", single.latency() - FIXED_STAGES);
+    if (single.latency() > DESC_TO_CMD)
+      error($sformatf("uncontended descriptor to command took %0d cycles, limit %0d", single.latency(), DESC_TO_CMD));
+    if (single.latency() - FIXED_STAGES > ROUND_TRIP_MAX)
+      error("uncontended round trip over 11 cycles");
+    drain(400);
+
+    // one command per cycle from one partition, lookups to eight owners
+    reads.delete();
+    for (int d = 0; d < 8; d++) begin
+      reads.push_back(new_read(5, d, 8'h80 + 8'h11 * d, 8'h20, d % 7));
+      send_read(reads[d]);
+    end
+    drain(400);
+    worst = burst_check(reads, DESC_TO_CMD, "partition burst");
+    for (int d = 1; d < 8; d++)
+      if (reads[d].first_edge != reads[d - 1].first_edge + 1)
+        error($sformatf("partition burst: command %0d at edge %0d, previous at %0d",
+                        d, reads[d].first_edge, reads[d - 1].first_edge));
+    $display("FIGURE partition_burst_cycles %0d", int'(reads[7].first_edge - reads[0].first_edge) + 1);
+
+    // same-row lookups, one grant per cycle
+    reads.delete();
+    for (int i = 0; i < 16; i++) begin
+      reads.push_back(new_read(i % 8, i / 8, 8'h2a, 8'h70, i % 7));
+      send_read(reads[i]);
+    end
+    drain(400);
+    worst = burst_check(reads, DESC_TO_CMD, "same-row lookup burst");
+    $display("FIGURE same_row_burst_cycles %0d", worst);
+
+    // distinct-row lookups to one bank
+    reads.delete();
+    for (int i = 0; i < 16; i++) begin
+      reads.push_back(new_read(i % 8, 2 + i / 8, 8'h3b, i << 4, i % 7));
+      send_read(reads[i]);
+    end
+    drain(400);
+    worst = burst_check(reads, DESC_TO_CMD, "distinct-row lookup burst");
+    $display("FIGURE distinct_row_burst_cycles %0d", worst);
+
+    // One update of channel 0 and one lookup of another channel to the same
+    // row, with the lookup moved a cycle further on in each round.
+    worst = 0;
+    for (int delay = 0; delay < 20; delay++) begin
+      first = new_read(0, delay % 8, 8'h44 + 8'(delay / 16), (delay % 16) << 4, 3);
+      send_read(first);
+      wait_command(first, 1, 100);
+      item = sequencer[0].queue[sequencer[0].queue.size() - 1];
+      while (!item.done && $realtime < watchdog_ns)
+        @(posedge core_clk);
+      wait_cycles(delay);
+      reads.delete();
+      reads.push_back(new_read(1 + delay % 7, delay / 7, 8'h44 + 8'(delay / 16), ((delay % 16) << 4) | 4'h3,
+                               (delay + 1) % 7));
+      send_read(reads[0]);
+      drain(400);
+      latency = burst_check(reads, DESC_TO_CMD_HAZ, $sformatf("same-row hazard, lookup %0d cycles after the completion", delay));
+      if (latency > worst)
+        worst = latency;
+    end
+    $display("FIGURE round_trip_hazard_cycles %0d", worst - FIXED_STAGES);
+    if (worst - FIXED_STAGES > ROUND_TRIP_MAX)
+      error($sformatf("round trip at a same-row hazard %0d cycles, limit %0d", worst - FIXED_STAGES, ROUND_TRIP_MAX));
+
+    // distinct-row updates to one bank at once, then every row read back
+    reads.delete();
+    for (int i = 0; i < 16; i++) begin
+      reads.push_back(new_read(i % 8, 4 + i / 8, 8'h55, i << 4, i % 7));
+      send_read(reads[i]);
+    end
+    drain(800);
+    wait_cycles(80);
+    reads.delete();
+    for (int i = 0; i < 16; i++) begin
+      reads.push_back(new_read(i % 8, 6 + i / 8, 8'h55, (i << 4) | 4'h9, (i + 3) % 7));
+      send_read(reads[i]);
+    end
+    drain(800);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Retries, configuration and malformed words
+  // ------------------------------------------------------------------------
+
+  task automatic test_retry();
+    read_c warm;
+    read_c last_step;
+    read_c middle;
+    read_c on_last;
+
+    power_up();
+
+    // a row with a settled estimate, then retries from it
+    for (int i = 0; i < 3; i++) begin
+      warm = new_read(1, 2, 8'h91, 8'h5c, 4);
+      send_read(warm);
+      drain(400);
+    end
+    configure(16, 127);
+    last_step = new_read(1, 2, 8'h91, 8'h5c, 4, 99);
+    middle = new_read(1, 3, 8'h92, 8'h11, 0, 5);
+    on_last = new_read(6, 7, 8'h13, 8'hf0, 6, 16);
+    send_read(last_step);
+    send_read(middle);
+    send_read(on_last);
+    drain(3000);
+    if (last_step.commands != 17)
+      error($sformatf("read failing every step got %0d commands, expected 17", last_step.commands));
+    if (middle.commands != 6)
+      error($sformatf("read passing at step 5 got %0d commands, expected 6", middle.commands));
+    if (on_last.commands != 17)
+      error($sformatf("read passing at step 16 got %0d commands, expected 17", on_last.commands));
+
+    // table writes and malformed words among reads, with back-pressure
+    configure(3, 30);
+    traffic_misc_pct = 12;
+    traffic_fail_pct = 60;
+    for (int n = 0; n < 8; n++) begin
+      sequencer[n].ready_pct = (n % 2 == 0) ? 60 : 100;
+      sequencer[n].gap_pct = (n % 4 == 1) ? 30 : 0;
+    end
+    desc_gap_pct = 20;
+    start_traffic();
+    wait_cycles(700);
+    send(count_word(5));
+    wait_cycles(700);
+    stop_traffic();
+    drain(4000);
+    for (int n = 0; n < 8; n++) begin
+      sequencer[n].ready_pct = 100;
+      sequencer[n].gap_pct = 0;
+    end
+    desc_gap_pct = 0;
+    if (board.malformed == 0)
+      error("no malformed word was sent");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Oldest first
+  // ------------------------------------------------------------------------
+
+  task automatic test_order();
+    read_c       reads[$];
+    read_c       older;
+    int          dies [6] = '{6, 3, 7, 2, 5, 4};
+    longint      retry_edge;
+
+    power_up();
+    configure(2, 20);
+    drain(200);
+
+    // Queued reads leave in descriptor order once the sequencer takes them.
+    // The command register, its skid and the pick register hold the first
+    // three reads before the others are ready.
+    sequencer[3].stop_ready = 1;
+    reads.push_back(new_read(3, 0, 'h01, 'h00, 0));
+    reads.push_back(new_read(3, 1, 'h02, 'h00, 1));
+    foreach (dies[i])
+      reads.push_back(new_read(3, dies[i], 8'h10 + i, 8'h30, i % 7));
+    foreach (reads[i])
+      send_read(reads[i]);
+    wait_cycles(150);
+    sequencer[3].stop_ready = 0;
+    drain(600);
+    for (int i = 1; i < reads.size(); i++)
+      if (reads[i].first_edge <= reads[i - 1].first_edge)
+        error($sformatf("read %0d was issued before the older read %0d", reads[i].id, reads[i - 1].id));
+
+    // a retry keeps its age against younger reads
+    reads.delete();
+    older = new_read(4, 2, 8'h21, 8'h40, 5, 1);
+    older.hold = 1;
+    send_read(older);
+    wait_command(older, 1, 100);
+    sequencer[4].stop_ready = 1;
+    reads.push_back(new_read(4, 0, 'h22, 'h40, 1));
+    reads.push_back(new_read(4, 1, 'h23, 'h40, 2));
+    reads.push_back(new_read(4, 3, 'h24, 'h40, 3));
+    for (int d = 4; d < 8; d++)
+      reads.push_back(new_read(4, d, 'h20 + d, 'h50, d % 7));
+    foreach (reads[i])
+      send_read(reads[i]);
+    wait_cycles(60);
+    older.hold = 0;
+    wait_cycles(100);
+    sequencer[4].stop_ready = 0;
+    drain(600);
+    if (older.commands != 2)
+      error($sformatf("held read got %0d commands, expected 2", older.commands));
+    else begin
+      retry_edge = older.command_edges[1];
+      for (int i = 3; i < reads.size(); i++)
+        if (reads[i].first_edge < retry_edge)
+          error($sformatf("younger read %0d was issued before the retry of read %0d", reads[i].id, older.id));
+    end
+    for (int i = 4; i < reads.size(); i++)
+      if (reads[i].first_edge <= reads[i - 1].first_edge)
+        error($sformatf("read %0d was issued before the older read %0d", reads[i].id, reads[i - 1].id));
+
+    // random back-pressure on every channel
+    for (int n = 0; n < 8; n++) begin
+      sequencer[n].ready_pct = 35 + 8 * n;
+      sequencer[n].gap_pct = 25;
+    end
+    start_traffic();
+    wait_cycles(800);
+    stop_traffic();
+    drain(4000);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Two levels alternating on one row
+  // ------------------------------------------------------------------------
+
+  function automatic logic [191:0] valley_bins(int valley, int slope, int floor_count);
+    logic [191:0] bin_counts;
+    int           value;
+    for (int i = 0; i < 16; i++) begin
+      value = (i > valley ? i - valley : valley - i) * slope + floor_count;
+      bin_counts[12*i +: 12] = 12'(value > 4095 ? 4095 : value);
+    end
+    return bin_counts;
+  endfunction
+
+  task automatic test_estimates();
+    read_c       read;
+    int          file;
+    int          lines;
+    int          fields;
+    int          level;
+    int          count [16];
+    int          expect_offset [7];
+    int          expect_conf;
+    logic [55:0] expect_offsets;
+    logic [55:0] want;
+    string       text;
+    row_state_t  state;
+
+    power_up();
+
+    // two levels alternating on one row, valleys at opposite ends
+    for (int i = 0; i < 12; i++) begin
+      read = new_read(2, 4, 'h66, 'h30, (i % 2 == 0) ? 1 : 5);
+      read.fixed_bins = 1;
+      read.bin_counts = valley_bins((i % 2 == 0) ? 3 : 12, 9 + 4 * i, i % 3);
+      send_read(read);
+      drain(400);
+      wait_cycles(70);
+    end
+
+    // the reference model's sequence, one read at a time
+    file = $fopen("tests/cases/estimate_sequence.txt", "r");
+    if (file == 0) begin
+      error("cannot open tests/cases/estimate_sequence.txt");
+      return;
+    end
+    lines = 0;
+    expect_offsets = '0;
+    while (!$feof(file)) begin
+      text = "";
+      void'($fgets(text, file));
+      if (text.len() < 10 || text.substr(0, 0) == "#")
+        continue;
+      fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
+                       level, count[0], count[1], count[2], count[3], count[4], count[5], count[6], count[7],
+                       count[8], count[9], count[10], count[11], count[12], count[13], count[14], count[15],
+                       expect_offset[0], expect_offset[1], expect_offset[2], expect_offset[3],
+                       expect_offset[4], expect_offset[5], expect_offset[6], expect_conf);
+      if (fields != 25) begin
+        error($sformatf("estimate_sequence.txt: %0d fields in line \"%s\"", fields, text));
+        break;
+      end
+
+      read = new_read(3, 5, 'ha7, 'h50, level);
+      read.fixed_bins = 1;
+      for (int i = 0; i < 16; i++)
+        read.bin_counts[12*i +: 12] = 12'(count[i]);
+      send_read(read);
+      drain(400);
+      if (read.commands != 1)
+        error($sformatf("estimate_sequence.txt line %0d: read got %0d commands", lines, read.commands));
+      else if (read.estimate != expect_offsets)
+        error($sformatf("estimate_sequence.txt line %0d: lookup returned %h, reference model %h",
+                        lines, read.estimate, expect_offsets));
+
+      for (int k = 0; k < 7; k++)
+        want[8*k +: 8] = 8'(expect_offset[k]);
+      state = board.row_of(read.row).last();
+      if (state.offsets != want || int'(state.conf) != expect_conf)
+        error($sformatf("estimate_sequence.txt line %0d: bench model row %h/%h, reference model %h/%h",
+                        lines, state.offsets, state.conf, want, 8'(expect_conf)));
+      expect_offsets = want;
+      lines++;
+      wait_cycles(40);
+    end
+    $fclose(file);
+
+    // last update read back
+    read = new_read(3, 5, 'ha7, 'h50, 0);
+    send_read(read);
+    drain(400);
+    if (read.estimate != expect_offsets)
+      error($sformatf("estimate_sequence.txt: final lookup returned %h, reference model %h", read.estimate, expect_offsets));
+    if (lines < 20)
+      error($sformatf("estimate_sequence.txt: only %0d reads", lines));
+    $display("FIGURE estimate_sequence_reads %0d", lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Core reset
+  // ------------------------------------------------------------------------
+
+  // returns at a fixed offset after the edge that takes the next beat 0
+  task automatic completion_start(int n, real offset_ns, int limit);
+    real since = $realtime;
+    while (sequencer[n].beat0_ns <= since && $realtime - since < limit * core_period)
+      #0.05;
+    if (sequencer[n].beat0_ns <= since)
+      error($sformatf("channel %0d: no completion started", n));
+    else
+      #(sequencer[n].beat0_ns + offset_ns - $realtime);
+  endtask
+
+  task automatic wait_sweep();
+    wait_cycles(4);
+    wait_ready(400);
+  endtask
+
+  task automatic test_core_reset();
+    read_c  held;
+    read_c  blocked;
+    read_c  free;
+    read_c  victim;
+    read_c  probe;
+
+    power_up();
+    configure(3, 24);
+
+    // mid-traffic, with a descriptor waiting at the port throughout
+    start_traffic();
+    wait_cycles(300 + $urandom_range(0, 40));
+    #($urandom_range(0, 1000) / 1000.0);
+    send_read(random_read());
+    core_reset(3.0 * core_reset_min());
+    wait_sweep();
+    wait_cycles(2);
+    if (!desc_first_access)
+      error("no descriptor was taken in the first ready cycle after the core reset");
+    configure(3, 24);
+    wait_cycles(400);
+    stop_traffic();
+    drain(4000);
+
+    // two core resets with a read in flight
+    held = new_read(5, 6, 8'h71, 8'h22, 2);
+    held.hold = 1;
+    send_read(held);
+    wait_command(held, 1, 100);
+    core_reset(core_reset_min());
+    wait_sweep();
+    core_reset(core_reset_min());
+    wait_sweep();
+    blocked = new_read(5, 6, 8'h72, 8'h22, 3);
+    free = new_read(5, 5, 8'h73, 8'h22, 4);
+    send_read(blocked);
+    send_read(free);
+    wait_cycles(120);
+    if (blocked.commands != 0)
+      error("a die with a read from before two core resets got a new command");
+    if (free.commands != 1)
+      error("a free die got no command after two core resets");
+    held.hold = 0;
+    drain(600);
+    if (blocked.commands != 1)
+      error("the die got no command after its stale completion was dropped");
+
+    // a core reset in each beat of a completion
+    for (int beat = 0; beat < 4; beat++) begin
+      send(count_word(1));
+      victim = new_read(7, beat, 8'h30 + 8'(beat), 8'h60, beat);
+      send_read(victim);
+      completion_start(7, beat * channel_period(7) + 0.4, 200);
+      core_reset(core_reset_min());
+      wait_sweep();
+      send(count_word(1));
+      probe = new_read(7, 4 + beat, 8'h38 + 8'(beat), 8'h60, beat, 1);
+      send_read(probe);
+      blocked = new_read(7, beat, 8'h3c, 8'h61, 6);
+      send_read(blocked);
+      drain(800);
+      if (probe.commands != 2)
+        error($sformatf("core reset in beat %0d: read after it got %0d commands, expected 2", beat, probe.commands));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Channel reset
+  // ------------------------------------------------------------------------
+
+  task automatic test_channel_reset();
+    read_c       first;
+    read_c       served;
+    read_c       framed;
+    completion_c junk;
+    completion_c copy;
+
+    power_up();
+    configure(3, 24);
+
+    // mid-traffic, with a completion waiting at the port throughout
+    start_traffic();
+    wait_cycles(300 + $urandom_range(0, 40));
+    #($urandom_range(0, 1000) / 1000.0);
+    junk = new;
+    junk.die = 7;
+    junk.tag = 0;
+    junk.pass = 0;
+    junk.bin_counts = make_bins(null, 0);
+    junk.junk = '0;
+    sequencer[3].early = junk;
+    channel_reset(3, 3.0 * channel_reset_min(3));
+    wait_cycles(400);
+    stop_traffic();
+    drain(4000);
+    if (!junk.done || !sequencer[3].first_access)
+      error("the completion offered through the channel reset was not taken in the first ready cycle");
+
+    // a read in service when its channel is reset; a late copy with the old tag
+    first = new_read(2, 1, 8'h81, 8'h33, 0);
+    send_read(first);
+    drain(400);
+    served = new_read(2, 1, 8'h82, 8'h33, 1, 1);
+    served.hold = 1;
+    send_read(served);
+    wait_command(served, 1, 100);
+    channel_reset(2, 2.0 * channel_reset_min(2));
+    wait_command(served, 2, 200);
+    copy = new;
+    copy.die = 1;
+    copy.tag = 0;
+    copy.pass = 0;
+    copy.bin_counts = make_bins(null, 0);
+    copy.junk = '0;
+    copy.due_ns = $realtime;
+    sequencer[2].push(copy);
+    wait_cycles(60);
+    served.hold = 0;
+    drain(600);
+    if (served.commands != 3)
+      error($sformatf("read reset in service got %0d commands, expected 3", served.commands));
+
+    // a channel reset between two beats of a completion
+    for (int beat = 0; beat < 3; beat++) begin
+      framed = new_read(6, 2 + beat, 8'h90 + 8'(beat), 8'h44, beat, 1);
+      send_read(framed);
+      completion_start(6, beat * channel_period(6) + channel_period(6) / 2.0, 200);
+      channel_reset(6, channel_reset_min(6));
+      drain(800);
+      if (framed.commands != 3)
+        error($sformatf("channel reset after beat %0d: read got %0d commands, expected 3", beat, framed.commands));
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets at their minimum length in each phase of a completion transfer
+  // ------------------------------------------------------------------------
+
+  task automatic test_reset_sweep();
+    read_c read;
+    read_c after;
+    real   shift;
+    int    n;
+
+    power_up();
+    shift = 0.311 * (seed % 4);
+
+    // channel resets
+    for (int k = 0; k < 24; k++) begin
+      n = k % 8;
+      send(count_word(2));
+      read = new_read(n, k % 8, 8'h40 + 8'(k), 8'h18, k % 7, 1);
+      send_read(read);
+      completion_start(n, k * 0.625 + shift, 200);
+      channel_reset(n, channel_reset_min(n));
+      drain(800);
+    end
+
+    // core resets
+    for (int k = 0; k < 12; k++) begin
+      n = (k + 3) % 8;
+      send(count_word(2));
+      read = new_read(n, k % 8, 8'h60 + 8'(k), 8'h28, k % 7, 1);
+      send_read(read);
+      completion_start(n, k * 1.25 + shift, 200);
+      core_reset(core_reset_min());
+      wait_sweep();
+      after = new_read(n, (k + 1) % 8, 8'h70 + 8'(k), 8'h28, k % 7);
+      send_read(after);
+      drain(800);
+    end
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Minimum-length resets from random states
+  // ------------------------------------------------------------------------
+
+  task automatic test_random_reset();
+    int  kind;
+    int  n;
+
+    power_up();
+    configure(3, 24);
+    traffic_fail_pct = 50;
+    start_traffic();
+    for (int round = 0; round < 12; round++) begin
+      wait_cycles($urandom_range(60, 300));
+      #($urandom_range(0, 1249) / 1000.0);
+      kind = int'($urandom_range(0, 3));
+      n = int'($urandom_range(0, 7));
+      case (kind)
+        0: core_reset(core_reset_min());
+        1: channel_reset(n, channel_reset_min(n));
+        2: fork
+             core_reset(core_reset_min());
+             channel_reset(n, channel_reset_min(n));
+           join
+        default: all_resets();
+      endcase
+      if (kind != 1) begin
+        wait_sweep();
+        configure(3, 24);
+      end
+    end
+    stop_traffic();
+    drain(5000);
+  endtask
+
+  // ========================================================================
+  // Run control
+  // ========================================================================
+
+  task automatic finish_run();
+    board.settle_options($realtime);
+    $display("bench %s: %0d reads taken, %0d ended, %0d commands, %0d completions accepted, %0d dropped, %0d malformed",
+             test_name, board.reads_taken, board.finished, board.total_commands, board.accepted, board.dropped,
+             board.malformed);
+    if (board.errors != 0) begin
+      $display("%0d errors", board.errors);
+      $display("BENCH FAIL");
+    end else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("verbose=%d", board.verbose));
+    void'($urandom(seed));
+
+    case (test_name)
+      "workload":      test_workload();
+      "idle":          test_idle();
+      "latency":       test_latency();
+      "retry":         test_retry();
+      "order":         test_order();
+      "estimates":     test_estimates();
+      "core_reset":    test_core_reset();
+      "channel_reset": test_channel_reset();
+      "reset_sweep":   test_reset_sweep();
+      "random_reset":  test_random_reset();
+      default:         error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #100;
+    error($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+endmodule
