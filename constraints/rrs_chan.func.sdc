@@ -38,8 +38,10 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
 # Port drivers and loads
 # ==========================================================================
 
-# The views for the top are written without a driver, because
-# write_timing_model would count it into every arc.
+# Every port takes the top's port driver and load (BUFx4, 10 fF), since
+# the top's floorplan gives no closer figure for its spine wires. The views
+# for the top are written without the driver, because write_timing_model
+# would count it into every arc.
 if {![info exists ::rrs_abstract_view]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
@@ -118,8 +120,8 @@ set_output_delay {*}$chan_edge -min 0    [get_ports scan_out[3]]
 # Resets
 # ==========================================================================
 
-# Both resets are asserted asynchronously. They reach the two-stage
-# synchronizers, the valid and ready gates of the ports and the FIFO push,
+# Both resets are asserted asynchronously. They reach the reset and level
+# synchronizers of both domains and the valid and ready gates of the ports,
 # so each is bounded to one core period from the pin and has no hold check.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n chan_rst_n}]
 # Reset assertion has no hold requirement, as above

@@ -44,8 +44,8 @@ set_load 10 [all_outputs]
 # Ports
 # ==========================================================================
 
-# Every data port, the scan ports among them, gets 4 ns of the 10 ns
-# period outside the partition, the share the top gives its scan ports.
+# Every data port, the scan ports among them, leaves 4 ns of the 10 ns
+# period to the logic outside the partition.
 set shift_edge [at_mean_arrival shift]
 
 set data_inputs [get_ports {dsc_valid dsc_data[*] part_id[*]

@@ -122,3 +122,8 @@ set_max_delay -ignore_clock_latency $core_period -from $raw_resets
 # The release is synchronized in each domain, so the raw path has no hold
 # requirement.
 set_false_path -hold -from $raw_resets
+
+# The partitions' reset pins have no check in their timing models, because
+# their synchronizers sit inside. The same bound makes them endpoints.
+set partition_resets [get_pins {u_chan*/core_rst_n u_chan*/chan_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -to $partition_resets

@@ -104,3 +104,8 @@ set_max_delay -ignore_clock_latency [expr {$shift_period / 4}] -from $raw_resets
 # The tester changes resets only with the clocks stopped, so the raw path
 # has no hold requirement.
 set_false_path -hold -from $raw_resets
+
+# The partitions' reset pins have no check in their timing models, because
+# their synchronizers sit inside. The same bound makes them endpoints.
+set partition_resets [get_pins {u_chan*/core_rst_n u_chan*/chan_rst_n}]
+set_max_delay -ignore_clock_latency [expr {$shift_period / 4}] -to $partition_resets

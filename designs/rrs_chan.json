@@ -74,7 +74,8 @@
       "+test=channel_reset",
       "+test=reset_sweep +seed=1",
       "+test=reset_sweep +seed=2",
-      "+test=random_reset +seed=3"
+      "+test=random_reset +seed=3",
+      "+test=retry +test_mode"
     ]
   },
   "spec": "doc/spec.rst",

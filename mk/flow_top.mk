@@ -39,11 +39,15 @@ top-place: top-floorplan
 	$(TOP_ORFS) place_repair_timing
 
 # Global routing of the placed top, only for its congestion map and the
-# spine's track use
-top-congestion: top-place
-	ODB=$(TOP_PLACED_ODB) SDC=$(TOP_RESULTS)/3_place.sdc OUT=$(TOP_REPORTS) \
-	  openroad -no_init -threads 4 -exit $(ROOT)/flow/scripts/top_congestion.tcl \
-	  > $(TOP_LOGS)/top_congestion.log 2>&1
+# spine's track use. The heatmap is dumped by the GUI, which runs without
+# a display.
+top-congestion: top-image
+	ODB=$(TOP_PLACED_ODB) OUT=$(TOP_REPORTS) QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -threads 4 -exit $(ROOT)/flow/scripts/top_congestion.tcl \
+	  < /dev/null > $(TOP_LOGS)/top_congestion.log 2>&1
+	tail -n 5 $(TOP_LOGS)/top_congestion.log
+	DEF=$(TOP_WORK)/rrs_top_placed.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_congestion.png \
+	  HEATMAP=$(TOP_REPORTS)/top_congestion.csv klayout -b -r $(ROOT)/flow/scripts/top_layout_image.py
 
 # Slack at both corners and the worst paths of the placed top
 top-timing: top-place

@@ -146,31 +146,30 @@ package rrs_tb_pkg;
   // ------------------------------------------------------------------------
 
   class read_c;
-    int          id;
-    int          channel;
-    int          die;
-    int          sb;
-    int          wl;
-    int          level;
-    int          row;
-    int          pass_step = 0;
-    bit          hold;
-    bit          check_estimate = 1;
-    int          step;
-    bit          estimate_known;
-    logic [55:0] estimate;
-    logic [55:0] applied;
-    real         desc_ns;
-    longint      desc_edge = -1;
-    longint      first_edge = -1;
-    int          version;
-    int          commands;
-    longint      command_edges[$];
-    int          options[$];
-    bit          fixed_bins;
+    int           id;
+    int           channel;
+    int           die;
+    int           sb;
+    int           wl;
+    int           level;
+    int           row;
+    int           pass_step = 0;
+    bit           hold;
+    bit           check_estimate = 1;
+    int           step;
+    bit           estimate_known;
+    logic [55:0]  estimate;
+    logic [55:0]  applied;
+    real          desc_ns;
+    longint       desc_edge = -1;
+    longint       first_edge = -1;
+    int           version;
+    int           commands;
+    longint       command_edges[$];
+    int           options[$];
+    bit           fixed_bins;
     logic [191:0] bin_counts;
-    bit          taken;
-    bit          ended;
+    bit           ended;
 
     function new(int id, int channel, int die, int sb, int wl, int level);
       this.id = id;
@@ -249,6 +248,8 @@ package rrs_tb_pkg;
     read_c        read;
     bit           done;
     bit           lost;
+    bit           started_in_reset;
+    real          beat0_ns;
   endclass
 
   // ------------------------------------------------------------------------
@@ -262,13 +263,11 @@ package rrs_tb_pkg;
     completion_c early;
     int          beat;
     real         beat0_ns = -1.0;
-    real         last_ns = -1.0;
     bit          first_ready_seen;
     bit          first_access;
     int          gap_pct;
     int          ready_pct = 100;
     bit          stop_ready;
-    int          delivered;
 
     function new(int channel);
       this.channel = channel;
@@ -329,6 +328,8 @@ package rrs_tb_pkg;
     int       dropped;
     int       malformed;
     int       finished;
+    int       estimates_checked;
+    int       estimates_nonzero;
     int       reads_taken;
     int       next_id;
     real      now_ns;
@@ -447,7 +448,6 @@ package rrs_tb_pkg;
       read.desc_ns = ns;
       read.desc_edge = edge_index;
       read.version = versions.size() - 1;
-      read.taken = 1;
       reads_taken++;
       target = die_of(channel, die);
       target.queue.push_back(read);
@@ -468,8 +468,12 @@ package rrs_tb_pkg;
       for (int j = first; j < row.states.size(); j++) begin
         if (j > 0 && row.times[j - 1] >= present_ns)
           break;
-        if (row.states[j].offsets == offsets)
+        if (row.states[j].offsets == offsets) begin
+          estimates_checked++;
+          if (offsets != '0)
+            estimates_nonzero++;
           return 1;
+        end
       end
       return 0;
     endfunction
@@ -657,6 +661,20 @@ package rrs_tb_pkg;
       if (die.outstanding)
         die.stuck = 1;
       note($sformatf("channel %0d die %0d completion lost in a core reset", channel, die_index));
+    endfunction
+
+    // Beat 0 taken in the last cycles of a core reset may or may not be
+    // flushed, so the die of a stale completion may be freed or stay busy.
+    function void completion_unsure(int channel, int die_index, real ns);
+      die_c die = die_of(channel, die_index);
+      now_ns = ns;
+      dropped++;
+      if (die.outstanding) begin
+        die.outstanding = 0;
+        die.stale = 0;
+        die.maybe_stuck = 1;
+      end
+      note($sformatf("channel %0d die %0d completion at the end of a core reset, may be lost", channel, die_index));
     endfunction
 
     // --------------------------------------------------------------- resets

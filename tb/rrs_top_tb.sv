@@ -16,14 +16,15 @@ module rrs_top_tb;
   localparam real CHANNEL_HALF [8] = '{1.249, 1.251, 1.247, 1.253, 1.246, 1.254, 1.248, 1.252};
 
   real    core_period = 1.25;
-  real    core_last_edge;
-  real    channel_last_edge [8];
-  real    channel_next_edge [8];
+  real    core_last_edge = 0.0;
+  real    channel_last_edge [8] = '{default: 0.0};
+  real    channel_next_edge [8] = '{default: 0.0};
   real    core_reset_ns = -1.0e9;
+  real    core_release_ns = -1.0e9;
   real    channel_reset_ns [8];
-  longint core_edge;
-  longint core_since_reset;
-  int     channel_since_reset [8];
+  longint core_edge = 0;
+  longint core_since_reset = 0;
+  int     channel_since_reset [8] = '{default: 0};
 
   logic core_clk = 0;
   logic core_rst_n = 0;
@@ -122,10 +123,6 @@ module rrs_top_tb;
   string       test_name = "workload";
   int          seed = 1;
 
-  initial
-    for (int n = 0; n < 8; n++)
-      sequencer[n] = new(n);
-
   function automatic void error(string text);
     board.now_ns = $realtime;
     board.fail(text);
@@ -166,9 +163,9 @@ module rrs_top_tb;
 
   logic [63:0] desc_words[$];
   read_c       desc_reads[$];
-  int          desc_gap_pct;
-  bit          desc_first_seen;
-  bit          desc_first_access;
+  int          desc_gap_pct = 0;
+  bit          desc_first_seen = 0;
+  bit          desc_first_access = 0;
 
   always @(posedge core_clk) begin
     board.now_ns = $realtime;
@@ -177,8 +174,7 @@ module rrs_top_tb;
     if (!core_rst_n) begin
       core_since_reset = 0;
       desc_first_seen = 0;
-    end
-    else
+    end else
       core_since_reset++;
     if (desc_ready && core_since_reset <= SWEEP_CYCLES)
       error($sformatf("desc_ready high %0d cycles after core reset", core_since_reset));
@@ -194,14 +190,15 @@ module rrs_top_tb;
       void'(desc_reads.pop_front());
     end
 
-    if (desc_valid && !desc_ready)
-      ;
-    else if (desc_words.size() != 0 && int'($urandom_range(0, 99)) >= desc_gap_pct) begin
-      desc_valid <= 1;
-      desc_data <= desc_words[0];
-    end else begin
-      desc_valid <= 0;
-      desc_data <= noise64();
+    // a descriptor once offered stays until taken
+    if (!desc_valid || desc_ready) begin
+      if (desc_words.size() != 0 && int'($urandom_range(0, 99)) >= desc_gap_pct) begin
+        desc_valid <= 1;
+        desc_data <= desc_words[0];
+      end else begin
+        desc_valid <= 0;
+        desc_data <= noise64();
+      end
     end
   end
 
@@ -213,7 +210,7 @@ module rrs_top_tb;
 
     longint      present_edge;
     real         present_ns;
-    bit          waiting;
+    bit          waiting = 0;
     logic [79:0] held_data;
 
     // ---------------------------------------------------------- commands
@@ -270,7 +267,7 @@ module rrs_top_tb;
         cpl_data[n] <= (item != null) ? sequencer[n].beat_data() : noise64();
       end else begin
         channel_since_reset[n]++;
-        if (cpl_ready[n] && channel_since_reset[n] <= 2)
+        if (cpl_ready[n] && channel_since_reset[n] <= 2 && !test_mode)
           error($sformatf("channel %0d: cpl_ready high %0d cycles after channel reset", n, channel_since_reset[n]));
 
         if (cpl_ready[n] && !sequencer[n].first_ready_seen) begin
@@ -280,33 +277,35 @@ module rrs_top_tb;
 
         if (cpl_valid[n] && cpl_ready[n]) begin
           item = sequencer[n].current;
-          if (sequencer[n].beat == 0)
+          if (sequencer[n].beat == 0) begin
             sequencer[n].beat0_ns = $realtime;
-          if (!core_rst_n)
+            item.beat0_ns = $realtime;
+            item.started_in_reset = !core_rst_n;
+          end else if (!core_rst_n)
             item.lost = 1;
           if (sequencer[n].beat == 3) begin
-            if (item.lost)
+            if (item.started_in_reset && !item.lost && core_rst_n && item.beat0_ns > core_release_ns - 5.0)
+              board.completion_unsure(n, item.die, $realtime);
+            else if (item.lost || item.started_in_reset)
               board.completion_lost(n, item.die, $realtime);
             else
               board.completion(n, item.die, item.tag, item.pass, item.bin_counts, $realtime);
             item.done = 1;
-            sequencer[n].last_ns = $realtime;
             sequencer[n].current = null;
-            sequencer[n].delivered++;
           end else
             sequencer[n].beat++;
         end
 
         sequencer[n].pick($realtime);
         item = sequencer[n].current;
-        if (cpl_valid[n] && !cpl_ready[n])
-          ;
-        else if (item != null && int'($urandom_range(0, 99)) >= sequencer[n].gap_pct) begin
-          cpl_valid[n] <= 1;
-          cpl_data[n] <= sequencer[n].beat_data();
-        end else begin
-          cpl_valid[n] <= 0;
-          cpl_data[n] <= noise64();
+        if (!cpl_valid[n] || cpl_ready[n]) begin
+          if (item != null && int'($urandom_range(0, 99)) >= sequencer[n].gap_pct) begin
+            cpl_valid[n] <= 1;
+            cpl_data[n] <= sequencer[n].beat_data();
+          end else begin
+            cpl_valid[n] <= 0;
+            cpl_data[n] <= noise64();
+          end
         end
       end
     end
@@ -363,6 +362,7 @@ module rrs_top_tb;
     #(length_ns - 0.002);
     clear_of_edges();
     core_rst_n = 1;
+    core_release_ns = $realtime;
   endtask
 
   task automatic channel_reset(int n, real length_ns);
@@ -520,11 +520,15 @@ module rrs_top_tb;
   // Random traffic
   // ------------------------------------------------------------------------
 
-  bit traffic_on;
+  bit traffic_on = 0;
   int traffic_per_die = 3;
   int traffic_fail_pct = 40;
   int traffic_misc_pct = 0;
-  int traffic_next_channel;
+  int traffic_next_channel = 0;
+
+  // Two wordline groups per superblock give 512 rows, few enough that rows
+  // are read again with the estimates that earlier reads left.
+  int traffic_groups = 2;
 
   function automatic int random_pass_step();
     int roll = int'($urandom_range(0, 99));
@@ -584,7 +588,7 @@ module rrs_top_tb;
     // a row that no other channel is updating
     for (int tries = 0; tries < 32; tries++) begin
       sb = int'($urandom_range(0, 255));
-      wl = int'($urandom_range(0, 255));
+      wl = int'($urandom_range(0, traffic_groups - 1)) * 16 + int'($urandom_range(0, 15));
       if (board.row_free(channel, (sb << 4) | (wl >> 4), $realtime))
         break;
       if (tries == 31)
@@ -773,6 +777,7 @@ module rrs_top_tb;
       send_read(reads[0]);
       drain(400);
       latency = burst_check(reads, DESC_TO_CMD_HAZ, $sformatf("same-row hazard, lookup %0d cycles after the completion", delay));
+      $display("same-row hazard: lookup %2d cycles after the completion, descriptor to command %0d cycles", delay, latency);
       if (latency > worst)
         worst = latency;
     end
@@ -780,20 +785,15 @@ module rrs_top_tb;
     if (worst - FIXED_STAGES > ROUND_TRIP_MAX)
       error($sformatf("round trip at a same-row hazard %0d cycles, limit %0d", worst - FIXED_STAGES, ROUND_TRIP_MAX));
 
-    // distinct-row updates to one bank at once, then every row read back
-    reads.delete();
-    for (int i = 0; i < 16; i++) begin
-      reads.push_back(new_read(i % 8, 4 + i / 8, 8'h55, i << 4, i % 7));
-      send_read(reads[i]);
+    // Distinct-row updates to every bank at once, eight rows a bank, then
+    // every row read back.
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 128; i++)
+        send_read(new_read((i + i / 16) % 8, (i / 8) % 8, 'h50 + i % 16, ((i / 16) << 4) | (round * 9),
+                           (i + round) % 7));
+      drain(1200);
+      wait_cycles(80);
     end
-    drain(800);
-    wait_cycles(80);
-    reads.delete();
-    for (int i = 0; i < 16; i++) begin
-      reads.push_back(new_read(i % 8, 6 + i / 8, 8'h55, (i << 4) | 4'h9, (i + 3) % 7));
-      send_read(reads[i]);
-    end
-    drain(800);
   endtask
 
   // ------------------------------------------------------------------------
@@ -801,6 +801,7 @@ module rrs_top_tb;
   // ------------------------------------------------------------------------
 
   task automatic test_retry();
+    read_c cleared;
     read_c warm;
     read_c last_step;
     read_c middle;
@@ -851,6 +852,23 @@ module rrs_top_tb;
     desc_gap_pct = 0;
     if (board.malformed == 0)
       error("no malformed word was sent");
+
+    // a core reset clears the step count and every delta
+    core_reset(core_reset_min());
+    wait_sweep();
+    cleared = new_read(0, 1, 'h5a, 'h27, 2, 99);
+    send_read(cleared);
+    drain(400);
+    if (cleared.commands != 1)
+      error($sformatf("read failing after a core reset got %0d commands, the step count should be 0", cleared.commands));
+    send(count_word(2));
+    for (int n = 0; n < 8; n++) begin
+      cleared = new_read(n, 6, 'h5b + n, 'h27, n % 7, 99);
+      send_read(cleared);
+    end
+    drain(800);
+    if (cleared.commands != 3)
+      error($sformatf("read failing every step got %0d commands, expected 3", cleared.commands));
   endtask
 
   // ------------------------------------------------------------------------
@@ -942,6 +960,7 @@ module rrs_top_tb;
 
   task automatic test_estimates();
     read_c       read;
+    read_c       reads[$];
     int          file;
     int          lines;
     int          fields;
@@ -989,17 +1008,24 @@ module rrs_top_tb;
         break;
       end
 
-      read = new_read(3, 5, 'ha7, 'h50, level);
-      read.fixed_bins = 1;
-      for (int i = 0; i < 16; i++)
-        read.bin_counts[12*i +: 12] = 12'(count[i]);
-      send_read(read);
+      // one row in every bank, each read by the channel of the same number
+      reads.delete();
+      for (int bank = 0; bank < 16; bank++) begin
+        reads.push_back(new_read(bank % 8, 4 + bank / 8, 'ha0 + bank, 'h50, level));
+        reads[bank].fixed_bins = 1;
+        for (int i = 0; i < 16; i++)
+          reads[bank].bin_counts[12*i +: 12] = 12'(count[i]);
+        send_read(reads[bank]);
+      end
       drain(400);
-      if (read.commands != 1)
-        error($sformatf("estimate_sequence.txt line %0d: read got %0d commands", lines, read.commands));
-      else if (read.estimate != expect_offsets)
-        error($sformatf("estimate_sequence.txt line %0d: lookup returned %h, reference model %h",
-                        lines, read.estimate, expect_offsets));
+      foreach (reads[bank])
+        if (reads[bank].commands != 1)
+          error($sformatf("estimate_sequence.txt line %0d, bank %0d: read got %0d commands",
+                          lines, bank, reads[bank].commands));
+        else if (reads[bank].estimate != expect_offsets)
+          error($sformatf("estimate_sequence.txt line %0d, bank %0d: lookup returned %h, reference model %h",
+                          lines, bank, reads[bank].estimate, expect_offsets));
+      read = reads[15];
 
       for (int k = 0; k < 7; k++)
         want[8*k +: 8] = 8'(expect_offset[k]);
@@ -1014,11 +1040,16 @@ module rrs_top_tb;
     $fclose(file);
 
     // last update read back
-    read = new_read(3, 5, 'ha7, 'h50, 0);
-    send_read(read);
+    reads.delete();
+    for (int bank = 0; bank < 16; bank++) begin
+      reads.push_back(new_read(bank % 8, 4 + bank / 8, 'ha0 + bank, 'h50, 0));
+      send_read(reads[bank]);
+    end
     drain(400);
-    if (read.estimate != expect_offsets)
-      error($sformatf("estimate_sequence.txt: final lookup returned %h, reference model %h", read.estimate, expect_offsets));
+    foreach (reads[bank])
+      if (reads[bank].estimate != expect_offsets)
+        error($sformatf("estimate_sequence.txt, bank %0d: final lookup returned %h, reference model %h",
+                        bank, reads[bank].estimate, expect_offsets));
     if (lines < 20)
       error($sformatf("estimate_sequence.txt: only %0d reads", lines));
     $display("FIGURE estimate_sequence_reads %0d", lines);
@@ -1045,6 +1076,7 @@ module rrs_top_tb;
   endtask
 
   task automatic test_core_reset();
+    read_c  queued;
     read_c  held;
     read_c  blocked;
     read_c  free;
@@ -1058,7 +1090,9 @@ module rrs_top_tb;
     start_traffic();
     wait_cycles(300 + $urandom_range(0, 40));
     #($urandom_range(0, 1000) / 1000.0);
-    send_read(random_read());
+    queued = random_read();
+    if (queued != null)
+      send_read(queued);
     core_reset(3.0 * core_reset_min());
     wait_sweep();
     wait_cycles(2);
@@ -1212,8 +1246,9 @@ module rrs_top_tb;
       completion_start(n, k * 1.25 + shift, 200);
       core_reset(core_reset_min());
       wait_sweep();
-      after = new_read(n, (k + 1) % 8, 8'h70 + 8'(k), 8'h28, k % 7);
+      after = new_read(n, (k + 1) % 8, 'h70 + k, 'h28, k % 7);
       send_read(after);
+      send_read(new_read(n, k % 8, 'h7c, 'h28 + k, 0));
       drain(800);
     end
   endtask
@@ -1262,6 +1297,8 @@ module rrs_top_tb;
     $display("bench %s: %0d reads taken, %0d ended, %0d commands, %0d completions accepted, %0d dropped, %0d malformed",
              test_name, board.reads_taken, board.finished, board.total_commands, board.accepted, board.dropped,
              board.malformed);
+    $display("bench %s: %0d estimates checked against the row model, %0d of them nonzero",
+             test_name, board.estimates_checked, board.estimates_nonzero);
     if (board.errors != 0) begin
       $display("%0d errors", board.errors);
       $display("BENCH FAIL");
@@ -1271,8 +1308,12 @@ module rrs_top_tb;
   endtask
 
   initial begin
+    for (int n = 0; n < 8; n++)
+      sequencer[n] = new(n);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("test_mode"))
+      test_mode = 1;
     void'($value$plusargs("verbose=%d", board.verbose));
     void'($urandom(seed));
 

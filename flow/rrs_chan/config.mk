@@ -77,6 +77,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_check.tcl
 export CHECK_SDC_FILE                = $(SDC_FILE)
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 
 # Hold is repaired with 10 ps to spare, because hold inside a partition
 # reads a few ps worse in flat timing of the whole block.

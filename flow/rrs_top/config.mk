@@ -20,12 +20,8 @@ CHAN_LEF      ?= $(CHAN_VIEWS)/rrs_chan.lef
 CHAN_LIB_SLOW ?= $(CHAN_VIEWS)/rrs_chan_slow.lib
 CHAN_LIB_FAST ?= $(CHAN_VIEWS)/rrs_chan_fast.lib
 
-# The SRAM views are read only so that the partition's RTL elaborates
-SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
-
 export ADDITIONAL_LEFS = $(CHAN_LEF)
-export ADDITIONAL_LIBS = $(CHAN_LIB_SLOW) $(SRAM_LIBS)
+export ADDITIONAL_LIBS = $(CHAN_LIB_SLOW)
 
 # ==========================================================================
 # Synthesis
@@ -78,8 +74,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CHAN_LIB_FAST)
 #
 # The horizontal layers above the cells give 36.4 tracks per um (M4 at
 # 48 nm, M6 at 64 nm). At 70 % use that is 25.5 tracks per um, so the
-# spine is 1738 / 25.5 = 68 um high. The global-route congestion map of
-# the placed top confirms it.
+# spine is 1738 / 25.5 = 68 um high. The target top-congestion counts the
+# tracks that the global route of the placed top uses there.
 export TOP_CHANNEL_WIDTH = 10
 export TOP_EDGE_STRIP    = 5
 export TOP_SPINE_HEIGHT  = 68
@@ -105,6 +101,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The detailed-placement optimizer moves cells out of the descriptor
+# ingress region (DPL-0008, then DPL-0033), so it is left out.
+export ENABLE_DPO = 0
 
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10

@@ -33,7 +33,7 @@ proc edge_span {edge from to} {
 # --------------------------------------------------------------------------
 
 # Bank requests in and responses out lie west of the clock, queue traffic
-# east of it. The spans follow the pin counts (172, 17 and 238).
+# east of it. The spans follow the pin counts (172, 15 and 238).
 set south_left  8.0
 set south_right [expr {$die_width - 8.0}]
 set south_width [expr {$south_right - $south_left}]

@@ -118,9 +118,8 @@ for {set chain 0} {$chain < 4} {incr chain} {
 
   # A chain never ends on the first stage of a synchronizer, whose output
   # would then leave the partition unsynchronized.
-  if {[string match *stage1* [lindex $names end]]} {
-    set names [linsert [lrange $names 0 end-1] end-1 [lindex $names end]]
-  }
+  set last [lindex [lsearch -all -not -glob $names *stage1*] end]
+  set names [concat [lreplace $names $last $last] [list [lindex $names $last]]]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   if {$previous eq "NULL"} {

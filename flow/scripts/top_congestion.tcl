@@ -18,6 +18,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -verbose \
   -congestion_report_file $::env(OUT)/top_congestion.rpt
 
+# Use of each gcell's tracks, for the congestion picture
+gui::dump_heatmap Routing $::env(OUT)/top_congestion.csv
+
 # --------------------------------------------------------------------------
 # Spine
 # --------------------------------------------------------------------------

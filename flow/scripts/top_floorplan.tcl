@@ -87,7 +87,7 @@ foreach channel [lsort -integer [dict keys $partitions]] {
     set edge_y [expr {$pin_length / 2}]
   }
 
-  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  foreach bterm [$block getBTerms] {
     if {![string match "ch${channel}_*" [$bterm getName]]} {
       continue
     }
@@ -158,6 +158,36 @@ foreach entry $spine_slots {
   place_pin -pin_name $name -layer M4 -location [list $x $y] \
     -pin_size [list $pin_length 0.024] -force_to_die_boundary
 }
+
+# --------------------------------------------------------------------------
+# Descriptor ingress
+# --------------------------------------------------------------------------
+
+# The descriptor ingress register is held to a 20 um wide region on the
+# spine centre, so that the pins at either end of the spine, east in this
+# revision and west in the ECO revision, reach it in one cycle. Left to
+# itself, the placer pulls it to the east pins.
+set ingress_width 20.0
+set die_middle [expr {$die_width / 2}]
+set region [odb::dbRegion_create $block desc_ingress]
+odb::dbBox_create $region \
+  [expr {round(($die_middle - $ingress_width / 2) * $dbu)}] \
+  [expr {round([dict get $::top_slots spine_bottom] * $dbu)}] \
+  [expr {round(($die_middle + $ingress_width / 2) * $dbu)}] \
+  [expr {round([dict get $::top_slots spine_top] * $dbu)}]
+set group [odb::dbGroup_create $region desc_ingress]
+
+set ingress_cells 0
+foreach inst [$block getInsts] {
+  if {[string match "u_desc_dist/u_ingress/*" [$inst getName]]} {
+    $group addInst $inst
+    incr ingress_cells
+  }
+}
+if {$ingress_cells == 0} {
+  utl::error FLW 926 "no cells of the descriptor ingress register (u_desc_dist/u_ingress) found"
+}
+puts "Floorplan: $ingress_cells ingress cells held to the spine centre"
 
 # --------------------------------------------------------------------------
 # Check

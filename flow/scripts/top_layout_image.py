@@ -2,9 +2,10 @@
 # top_layout_image.py -- layout picture of a DEF in KLayout
 # ==========================================================================
 
-# Run as: klayout -b -r top_layout_image.py, with DEF, LEFS and IMAGE set.
-# OpenROAD's save_image fails on this machine without a display, so the
-# picture is drawn by KLayout from the DEF and the LEF views.
+# Run as: klayout -b -r top_layout_image.py, with DEF, LEFS and IMAGE set,
+# and HEATMAP for a congestion picture. OpenROAD's save_image fails on
+# this machine without a display, so the picture is drawn by KLayout from
+# the DEF, the LEF views and the routing heatmap that OpenROAD dumps.
 
 import os
 
@@ -24,15 +25,44 @@ options.lefdef_config.produce_lef_labels = False
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = os.environ["LEFS"].split()
 
+# Congestion bands, lower bound in percent of the gcell's tracks. A gcell
+# over a partition has no free track and reads 100, so full gcells are not
+# drawn. Overflow is read from the global router's own report.
+BANDS = [
+    (50, 0xf2e26b),
+    (70, 0xf5a33b),
+    (85, 0xe0452b),
+]
+FULL = 100
+
 view = pya.LayoutView()
 view.load_layout(os.environ["DEF"], options, True)
+
+heatmap = os.environ.get("HEATMAP")
+if heatmap:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    band_layers = [layout.layer(100 + index, 0) for index in range(len(BANDS))]
+    with open(heatmap) as table:
+        next(table)
+        for line in table:
+            x0, y0, x1, y1, value = (float(field) for field in line.split(","))
+            band = max((index for index, (lower, _) in enumerate(BANDS) if value >= lower), default=None)
+            if band is not None and value < FULL:
+                box = pya.DBox(x0, y0, x1, y1).to_itype(layout.dbu)
+                top.shapes(band_layers[band]).insert(box)
+    for index, (lower, colour) in enumerate(BANDS):
+        SHOWN[f"{100 + index}/0"] = (colour, 0)
+    del SHOWN["M7"]
+    view.add_missing_layers()
+
 view.max_hier()
 
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
     name = properties.source.split("@")[0].split()[0]
-    style = SHOWN.get(name)
+    style = SHOWN.get(name, SHOWN.get(f"{properties.source_layer}/{properties.source_datatype}"))
     properties.visible = style is not None
     if style is not None:
         properties.fill_color = style[0]

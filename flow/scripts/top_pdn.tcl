@@ -67,16 +67,18 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M7 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
 
+# The rail-to-strap stacks end in V6 cuts across the strap width, which
+# pdngen sets 34 nm apart. The kit's rules want 45 nm, so the cut pitch
+# is given here as below.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 
 # --------------------------------------------------------------------------
 # Partitions
 # --------------------------------------------------------------------------
 
 # Each partition brings its supply pins on its M6 straps, and the M7
-# straps join them where they cross. pdngen places V6 cuts 34 nm apart
-# and the kit's rules want 45 nm, so the cut pitch is given.
+# straps join them where they cross, with the V6 cut pitch given.
 define_pdn_grid -name partitions -macro -cells $partition_cells -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -32,4 +32,11 @@ report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay max -corner slow -group_path_count 3 -fields {fanout cap slew} \
   -digits 1 >> $report
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $report
+
+# Paths into and out of the partitions, through their timing models
+set partition_pins [get_pins -of_objects [get_cells u_chan*]]
+report_checks -path_delay max -corner slow -to $partition_pins -group_path_count 5 \
+  -format end >> $report
+report_checks -path_delay max -corner slow -from [get_cells u_chan*] -group_path_count 5 \
+  -format end >> $report
 report_checks -unconstrained -path_delay max -corner slow -group_path_count 1 >> $report
