@@ -71,10 +71,12 @@ After ``core_rst_n`` alone:
 * the per-die outstanding and tag bits of every channel are kept (section
   5.3), so a die that served a read before the reset takes no new command
   until that read's completion has arrived and been dropped;
-* the completion FIFO's read side is flushed to the synchronized write
-  pointer, and beats that arrive during the reset are dropped. A
-  completion lost in this way leaves its die busy until the channel is
-  reset, if the die's read was issued before the core reset.
+* completions are still accepted at the port, and the core side drains
+  the completion FIFO beat by beat while the reset lasts. Every beat
+  carries the die of its completion, so the last beat of each drained
+  completion clears that die's outstanding bit. No completion is lost,
+  and a die whose read was issued before the reset is freed when that
+  read's completion arrives, during the reset or after it.
 
 After ``chN_rst_n`` alone:
 
@@ -82,13 +84,16 @@ After ``chN_rst_n`` alone:
   write pointer, which stops and keeps its value. The core side flushes to
   it while the reset lasts;
 * beat framing restarts, so the next beat taken is beat 0;
-* every outstanding and tag bit of the channel is cleared, and every read
-  of the channel that was issued and not completed returns to the ready
-  state with its retry step kept. It is issued again after the reset
-  ends, and the first command to each die then carries tag 1.
+* every outstanding bit of the channel is cleared, and every read of the
+  channel that was issued and not completed returns to the ready state
+  with its retry step kept. It is issued again after the reset ends. The
+  tag bits are kept, so the reissued command carries the inverse of the
+  abandoned command's tag, and a late completion of the abandoned command
+  is dropped.
 
-The FIFO write pointer is cleared only while both resets are asserted,
-and the read pointer reaches it by following.
+The FIFO write pointer and the tag bits are cleared only while both
+resets are asserted, and the read pointer reaches the write pointer by
+following.
 
 1.3 Ports During Reset
 ----------------------
@@ -286,9 +291,12 @@ it is transferred at the command port. Issuing a command to the die sets
 the outstanding bit and inverts the tag bit; the command carries the new
 tag. A command that has been formed but not transferred when a reset is
 asserted is discarded and sets no bit. An accepted or stale completion
-clears the outstanding bit. Both bits are kept through a core reset and
-are cleared by a channel reset. After a core reset every die whose
-outstanding bit is set is marked stale until its completion arrives.
+clears the outstanding bit. Both bits are kept through a core reset. A
+channel reset clears the outstanding bits and keeps the tag bits, and
+both are cleared while both resets are asserted. After a core reset every
+die whose outstanding bit is set is marked stale until its completion
+arrives. A completion drained during a core reset clears its die's
+outstanding bit at its last beat (section 1.2).
 
 6 Estimate Table
 ================

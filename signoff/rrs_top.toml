@@ -34,7 +34,8 @@ sdc  = ["constraints/rrs_top.shift.sdc"]
 # Port budgets set by the project
 # ==========================================================================
 
-# Scan ports get a quarter of their chain clock's period, in both modes
+# Scan ports get at least a quarter of the core period in function mode,
+# and a quarter of the shift period in shift mode
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
