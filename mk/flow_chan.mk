@@ -48,7 +48,7 @@ chan-place-check: chan-place
 # LEF abstract and one timing model a corner, each in its own session
 chan-views: chan-place
 	mkdir -p $(CHAN_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_VIEWS) VIEW_CORNER=$$corner ROOT=$(ROOT) \
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \

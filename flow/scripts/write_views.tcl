@@ -13,7 +13,7 @@ set views    $::env(VIEWS_DIR)
 # Libraries of the corner
 # --------------------------------------------------------------------------
 
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*] {
     if {[string match *250407* $lib]} {
