@@ -4,18 +4,24 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: ci ci-function ci-mutants ci-flow ci-early
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-mutants ci-flow ci-early
 	@echo "CI PASS"
 
 # Lock, design description and bench at both levels
 ci-function:
-	signoff run signoff/rrs_chan.toml --only lock,design,bench --out $(CI_OUT)/chan_function
 	signoff run signoff/rrs_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
+	signoff run signoff/rrs_chan.toml --only lock,design,bench --out $(CI_OUT)/chan_function
 
-# Partition through global placement, with its checks
-ci-flow: chan-place-check top-synth
+# Error injection into the RTL, caught by the bench
+ci-mutants:
+	signoff run signoff/rrs_top.toml --only mutants --out $(CI_OUT)/top_mutants
+	signoff run signoff/rrs_chan.toml --only mutants --out $(CI_OUT)/chan_mutants
+
+# Partition through placement with its checks, its views, and the top's
+# synthesis
+ci-flow: chan-place-check chan-views top-synth
 
 # Early sign-off on the placed partition and the synthesized top
 ci-early: ci-flow
