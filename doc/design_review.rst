@@ -10,7 +10,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan, and a second time after the interface
 specification fixed the reset and completion rules. Each fault below was
 shown with a failing case. Rows R1 to R11 come from the first review and
-S1 to S7 from the second. Rows marked open have no agreed fix yet.
+S1 to S7 from the second. Rows O1 to O3 were left open by the second
+review and have been fixed since.
 
 1 Findings
 ==========
@@ -141,11 +142,15 @@ check that does not exist yet.
      - retry, model self-test
    * - S5
      - The raw channel reset stops a binary write pointer in the middle of
-       an increment and leaves several bits changed.
+       an increment and leaves several bits changed. A Gray pointer
+       stopped by the raw reset can still see its enable change inside the
+       setup window.
      - moderate
-     - The pointer is stored in Gray code and a reset can only stop its
-       increment, so it moves one step or none.
-     - channel_reset, random_reset, signoff crossings
+     - The pointer is stored in Gray code, and its enable uses the channel
+       reset synchronized on assertion and release. Only the ``cpl_ready``
+       port sees the raw reset. Beats written before the stop are flushed
+       within the minimum reset length.
+     - channel_reset, reset_sweep, random_reset, signoff crossings
    * - S6
      - The sweep clears the offsets but not the decayed counts, so a fresh
        row starts with a high confidence and the quarter weight.
@@ -166,15 +171,20 @@ check that does not exist yet.
        asserted, or sits in the FIFO when it is asserted. The flush drops
        it, and the die stays busy until a channel reset.
      - serious
-     - Open. The specification states the behaviour.
-     - core_reset (planned case)
+     - Every beat carries its die. A core reset drains the FIFO beat by
+       beat, and each beat 3 clears its die's outstanding and stale bits.
+       After the reset a beat 3 without its beat 0 still frees a stale die.
+     - core_reset, reset_sweep, random_reset
    * - O2
      - A channel reset clears the tag bits, so the reissued command of a
        die's first read carries tag 1 again, and a duplicate of the
        abandoned completion would be accepted.
      - moderate
-     - Open. The sequencer obligation of S1 prevents the duplicate.
-     - channel_reset
+     - Tag bits are kept through a channel reset and cleared only while
+       both resets are asserted. A command that leaves the command
+       register after the port has dropped ``cmd_valid`` does not change
+       the tag.
+     - channel_reset, reset_sweep
    * - O3
      - A configuration packet lowers the step count below the step of a
        read in flight, and a rule that ends the read at an equal step

@@ -343,10 +343,10 @@ arrived first.
 -----------------------------------------
 
 A table write takes effect for every command that the partition forms
-after it has accepted the packet. Up to two commands that were formed
-before and still wait in the partition's command register keep their
-offsets. A read that is already outstanding is not changed; its next
-retry, if any, uses the new table.
+after it has accepted the packet. Up to three commands that were formed
+before and still wait in the partition (in the command register, its skid
+buffer and the pick register) keep their offsets. A read that is already
+outstanding is not changed; its next retry, if any, uses the new table.
 
 7 Throughput and Latency
 ========================

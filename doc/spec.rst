@@ -149,12 +149,14 @@ to its partition's ``chan_clk`` pin.
 ========
 
 Each clock domain has its own active-low reset (``core_rst_n``,
-``chN_rst_n``). It is asserted asynchronously and released through a
-two-stage synchronizer (``rrs_reset_sync``) in its own domain. These
-synchronizers are the only asynchronous-reset flip-flops. Every other
-register is reset synchronously by its domain's synchronized reset,
-because no ASAP7 scan flip-flop has an asynchronous reset. In test mode
-the synchronizer is bypassed and the pin drives the reset directly.
+``chN_rst_n``). The core reset is asserted asynchronously and released
+through a two-stage synchronizer (``rrs_reset_sync``). Its two flip-flops
+in each partition are the only asynchronous-reset flip-flops. Every other
+register is reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. In test mode the core synchronizer is bypassed and
+the pin drives the reset directly. The channel reset is synchronized to
+``chan_clk`` on assertion as well as release by a plain two-stage
+synchronizer, because it enables the FIFO write pointer.
 
 Each partition synchronizes four reset views, listed in the following
 table. Each domain also sees the other's reset, through a plain two-stage
@@ -165,20 +167,24 @@ it gates registers that its own reset does not clear.
 Reset view           Clock      Assertion   Used by
 ===================  =========  ==========  ====================================
 core                 core_clk   immediate   every core register of the partition
-channel              chan_clk   immediate   beat framing, cpl_ready, FIFO write
+channel              chan_clk   2 edges     beat framing, cpl_ready, FIFO write
 channel in core      core_clk   2 edges     retry state machines, reorder queue,
                                             command register, FIFO read flush
 core in channel      chan_clk   2 edges     FIFO write pointer clear
 ===================  =========  ==========  ====================================
 
 The FIFO write pointer is stored in Gray code, and a reset can only stop
-its increment. An assertion close to a clock edge therefore moves the
-pointer by one step or not at all, and never leaves it between two codes.
-The write pointer is cleared only while both resets are asserted. The
-read pointer is never cleared. While either reset is seen in the core
-domain it follows the synchronized write pointer, which empties the FIFO,
-and after both resets it reaches 0 by following. This holds even when the
-two sides see both resets asserted at different times.
+its increment. The stop comes from the synchronized channel view, so the
+pointer's enable never changes inside its setup window, whatever the
+phase of the raw assertion. The raw ``chN_rst_n`` gates only the
+``cpl_ready`` port. A beat offered in the two or three channel cycles
+between the raw assertion and the stop is still written, and the core
+side flushes it. The write pointer is cleared only while both resets are
+asserted. The read pointer is never cleared. While the channel reset is
+seen in the core domain, the read pointer follows the synchronized write
+pointer, which empties the FIFO, and after both resets it reaches 0 by
+following. This holds even when the two sides see both resets asserted at
+different times. A core reset alone drains the FIFO instead (section 3.3).
 
 3.1 Ports During Reset
 ----------------------
@@ -206,17 +212,25 @@ Reset       Path that must complete                          Needs    Minimum
 ==========  ===============================================  =======  ========
 core_rst_n  core view (immediate), gate opens at the next    3 core   8 core
             edge, two clearing edges                         edges    cycles
-chN_rst_n   channel view (immediate), gate, two clearing     3 chan   8 chan
+chN_rst_n   channel view (3 edges), gate, two clearing       6 chan   8 chan
             edges                                            edges    cycles
 chN_rst_n   channel in core view (3 edges), gate, two        7 core   16 core
-            clearing edges, and the stopped write pointer    edges    cycles
-            through its synchronizer (3 edges) with the
-            read pointer following at the next edge
+            clearing edges                                   edges    cycles
+chN_rst_n   write pointer stop (3 channel edges, 7.5 ns),    12.5 ns  20 ns
+            stopped pointer through its synchronizer (3
+            core edges, 3.75 ns), read pointer following at
+            the next core edge (1.25 ns)
 ==========  ===============================================  =======  ========
 
-Every minimum is at least twice the time its paths need. The write
-pointer clear needs the core in channel view and one more edge, four
-channel edges (10 ns) after the later of the two assertions. When the two
+The last beat that can be written after a raw channel assertion is
+written at the third channel edge, when the channel view stops the
+pointer. The read side reaches that pointer 12.5 ns after the assertion
+at the latest. It follows the write pointer from the third core edge
+after the assertion until at least two core edges after the release, so
+every such beat is flushed within the 20 ns minimum with 7.5 ns to spare. The channel view
+has the smallest margin, two channel cycles. The write pointer clear
+needs both channel-domain views and one more edge, four channel edges
+(10 ns) after the later of the two assertions. When the two
 resets overlap by at least 12.5 ns, the pointer is cleared at least
 2.5 ns before the overlap ends, and the read side still follows it for at
 least three core edges. With a shorter overlap the write pointer may keep
@@ -245,16 +259,16 @@ rrs_xbar             cleared, every round-robin pointer   not affected
 rrs_roq              every entry free                     every ISSUED entry of
                                                           the channel back to
                                                           READY, step kept
-rrs_retry_fsm        owner and step cleared;              outstanding, tag and
-                     outstanding and tag kept; stale set  stale cleared
+rrs_retry_fsm        owner and step cleared;              outstanding and stale
+                     outstanding and tag kept; stale set  cleared, tag kept
                      where outstanding is set
 rrs_retry_table      step count 0, every delta 0          not affected
 rrs_bank             in-flight table empty, then the      not affected
                      sweep writes zero into all 256 rows
                      of both SRAMs (256 cycles)
-rrs_cpl_cdc          assembly and completion register     beat framing at beat
-                     cleared, read pointer flushed to     0, write pointer
-                     the synchronized write pointer       stopped, assembly and
+rrs_cpl_cdc          assembly cleared, FIFO drained one   beat framing at beat
+                     beat per cycle, completion register  0, write pointer
+                     retired as stale                     stopped, assembly and
                                                           completion register
                                                           cleared, read side
                                                           flushed
@@ -263,11 +277,17 @@ rrs_cmd_out          and skid empty                       command register and
                                                           skid empty
 ===================  ===================================  ======================
 
-A completion of which any beat is taken while ``core_rst_n`` is asserted,
-or is still in the FIFO or the assembly when it is asserted, is lost. If
-that completion belonged to a die whose read was in flight, the die stays
-busy until the next reset of its channel, because its outstanding bit is
-kept through the core reset and only that completion would clear it.
+The outstanding, tag and stale bits are not cleared by a core reset, and
+they stay live while it lasts, so no completion is lost in one. The
+channel side keeps taking beats, and every beat carries the die of its
+completion. The core side pops one beat per cycle and assembles nothing.
+Each beat 3 that it pops clears the outstanding and stale bits of its
+die, because every read outstanding during a core reset was issued before
+it. A completion already in the completion register is retired in the
+same way. After the reset, the core side discards beats until the next
+beat 0, and a beat 3 among them still frees its die if the die is stale.
+A die is therefore freed by its completion whether the beats arrive
+before, during or after the reset, or straddle either end of it.
 
 4 Top Level
 ===========
@@ -404,7 +424,12 @@ sends all its traffic to one bank (section 6.4).
 
 The partition's descriptor input has a head register and a skid
 register. A read at the head takes the lowest free entry, in state
-LOOKUP, and its lookup is taken by ``rrs_xport`` at the same edge. A
+LOOKUP, and its lookup is taken by ``rrs_xport`` at the same edge.
+``xreq_tx`` is the head of a two-entry buffer whose ready is a
+flip-flop, so ``xreq_tx_ready`` reaches no further than that buffer, and
+the reorder queue and the descriptor input see only registered state. An
+empty buffer loads ``xreq_tx`` at the same edge, so the buffer adds no
+cycle to the round trip. A
 configuration packet at the head is written into the retry table at the
 next edge and never waits. ``dsc_ready`` falls when the skid register
 would be filled, which happens while the queue is full or the lookup port
@@ -460,8 +485,9 @@ two are kept through a core reset, and a core reset marks every die whose
 outstanding bit is set as stale. A completion is decided in this order:
 
 1. If the die has no read outstanding, it is dropped.
-2. If the die is stale, it is dropped and clears the outstanding and
-   stale bits, whatever its tag. The die then takes a new command.
+2. If the die is stale, or the core reset is asserted, it is dropped and
+   clears the outstanding and stale bits, whatever its tag. The die then
+   takes a new command.
 3. If its tag differs from the die's tag bit, it is dropped.
 4. Otherwise it is accepted, and waits until ``rrs_xport`` takes its
    update. The outstanding bit is then cleared, and the read either ends
@@ -473,28 +499,44 @@ command is sent to a die whose sequencer is still serving a read. This
 replaces a one-bit epoch carried in the command, which two core resets
 would bring back to its old value.
 
-A channel reset clears every outstanding, tag and stale bit of its
-channel, and the sequencer must abandon every command that it has
-accepted and any completion it has partly sent (interface 4). The pick
-register, the command register and its skid, and the completion assembly
-are flushed. Every ISSUED entry returns to READY with its step and its die
-kept, and is issued again after the reset. Because the tag bit restarts
-at 0, the first command to a die after a channel reset carries tag 1,
-which can equal the tag of the abandoned command. Only the sequencer's
-obligation keeps a completion of the abandoned command from being taken
-for the new one.
+A channel reset clears every outstanding and stale bit of its channel,
+and the sequencer must abandon every command that it has accepted and
+any completion it has partly sent (interface 4). The pick register, the
+command register and its skid, and the completion assembly are flushed.
+Every ISSUED entry returns to READY with its step and its die kept, and
+is issued again after the reset. The tag bits are kept, so the reissued
+command carries the inverse of the abandoned command's tag, and a late
+completion of the abandoned command is dropped by rule 3. The tag bits
+are cleared only while both resets are asserted.
+
+The port drops ``cmd_valid`` as soon as ``chN_rst_n`` falls, but the core
+domain sees the channel reset two or three edges later. A command can
+therefore leave the command register in that window without a transfer.
+It sets the outstanding bit, which the channel reset then clears, but its
+tag is not taken at once. The tag of a command is written two edges after
+its transfer, and only if the channel view at that edge shows the reset
+still high at the transfer edge. A command that the port did not transfer
+therefore never changes the tag. The next command to the die cannot be
+formed earlier, because it waits for a completion.
 
 5.5 Completion Path
 -------------------
 
 The receive side on ``chan_clk`` takes a beat when ``cpl_valid`` and
 ``cpl_ready`` are both 1, and writes it into an 8-entry asynchronous FIFO
-with its beat number. Beat framing is counted in the channel domain and is
-reset by the channel reset alone. The core side reads the FIFO, discards
-beats until a beat 0, assembles beats 0 to 3, saturates each 12-bit bin to
-255 and passes die, tag, pass and sixteen 8-bit bins to the retry state
-machines. An accepted completion sends a two-beat update to the owning
-bank through ``rrs_xport``.
+with its beat number and the die of its completion. The die is taken from
+beat 0 and registered for beats 1 to 3. Beat framing is counted in the
+channel domain and is reset by the channel reset alone. The core side
+reads the FIFO, discards beats until a beat 0, assembles beats 0 to 3,
+saturates each 12-bit bin to 255 and passes die, tag, pass and sixteen
+8-bit bins to the retry state machines. An accepted completion sends a
+two-beat update to the owning bank through ``rrs_xport``.
+
+A beat 3 that is popped without its beat 0 (during a core reset, or after
+one) is registered with its die for one cycle and clears that die's
+outstanding and stale bits when the die is stale or the core reset is
+asserted. The completion FIFO word is 69 bits wide (beat 2 bits, die 3
+bits, data 64 bits).
 
 6 Estimate Access
 =================

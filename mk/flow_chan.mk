@@ -65,8 +65,10 @@ chan-timing: chan-place
 	done
 
 chan-image: chan-place
-	QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(CHAN_PLACED_ODB) IMAGE_FILE=$(CHAN_WORK)/rrs_chan_placed.png \
-	  openroad -no_init -exit $(ROOT)/flow/scripts/save_layout_image.tcl
+	echo "read_db $(CHAN_PLACED_ODB); write_def $(CHAN_WORK)/rrs_chan_placed.def" | openroad -no_init -exit
+	DEF=$(CHAN_WORK)/rrs_chan_placed.def IMAGE=$(CHAN_WORK)/rrs_chan_placed.png \
+	  LEFS="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)" \
+	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
 # Early sign-off on the placed partition
 chan-early: chan-place

@@ -47,7 +47,7 @@ top-congestion: top-image
 	  < /dev/null > $(TOP_LOGS)/top_congestion.log 2>&1
 	tail -n 5 $(TOP_LOGS)/top_congestion.log
 	DEF=$(TOP_WORK)/rrs_top_placed.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_congestion.png \
-	  HEATMAP=$(TOP_REPORTS)/top_congestion.csv klayout -b -r $(ROOT)/flow/scripts/top_layout_image.py
+	  HEATMAP=$(TOP_REPORTS)/top_congestion.csv klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
 # Slack at both corners and the worst paths of the placed top
 top-timing: top-place
@@ -64,7 +64,7 @@ top-image: top-place
 	echo "read_db $(TOP_PLACED_ODB); write_def $(TOP_WORK)/rrs_top_placed.def" \
 	  | openroad -no_init -exit
 	DEF=$(TOP_WORK)/rrs_top_placed.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_placed.png \
-	  klayout -b -r $(ROOT)/flow/scripts/top_layout_image.py
+	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
 top-early: top-synth
 	signoff run signoff/rrs_top.toml --early $(TOP_SYNTH_NETLIST) --out $(TOP_WORK)/early

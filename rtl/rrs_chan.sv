@@ -67,11 +67,13 @@ module rrs_chan #(
     .rst_n_out (core_rst_sync_n)
   );
 
-  rrs_reset_sync u_chan_reset (
-    .clk       (chan_clk),
-    .rst_n_in  (chan_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (chan_rst_sync_n)
+  // The channel view is synchronized on assertion as well, because it
+  // enables the FIFO write pointer. An asynchronous stop could reach the
+  // pointer inside its setup window.
+  rrs_sync u_chan_reset (
+    .clk (chan_clk),
+    .d   (chan_rst_n),
+    .q   (chan_rst_sync_n)
   );
 
   // Each domain sees the other's reset as a level, synchronized on both
@@ -321,6 +323,8 @@ module rrs_chan #(
   logic         done_tag;
   logic         done_pass;
   logic [127:0] done_bins;
+  logic         free_valid;
+  logic [2:0]   free_die;
 
   rrs_cpl_cdc u_cpl_cdc (
     .chan_clk        (chan_clk),
@@ -341,6 +345,8 @@ module rrs_chan #(
     .done_tag        (done_tag),
     .done_pass       (done_pass),
     .done_bins       (done_bins),
+    .free_valid      (free_valid),
+    .free_die        (free_die),
     .core_work       (receive_work)
   );
 
@@ -351,6 +357,7 @@ module rrs_chan #(
   logic       upd_valid;
   logic       upd_ready;
   logic [7:0] die_tag;
+  logic [7:0] die_tag_pending;
   logic [5:0] die_owner   [8];
   logic [4:0] die_step    [8];
   logic [7:0] die_sb      [8];
@@ -380,7 +387,9 @@ module rrs_chan #(
       .cpl_pass     (done_pass),
       .step_count   (step_count),
       .upd_ready    (upd_ready),
+      .free_select  (free_valid && free_die == 3'(d)),
       .outstanding  (die_outstanding[d]),
+      .tag_pending  (die_tag_pending[d]),
       .owned        (die_owned[d]),
       .tag          (die_tag[d]),
       .owner        (die_owner[d]),
@@ -462,6 +471,8 @@ module rrs_chan #(
                     | cmd_busy
                     | rsp_valid
                     | done_valid
+                    | free_valid
+                    | (|die_tag_pending)
                     | ~core_rst_sync_n
                     | ~chan_rst_core_n;
 

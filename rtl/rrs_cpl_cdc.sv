@@ -24,6 +24,8 @@ module rrs_cpl_cdc (
   output logic         done_tag,
   output logic         done_pass,
   output logic [127:0] done_bins,
+  output logic         free_valid,
+  output logic [2:0]   free_die,
   output logic         core_work
 );
 
@@ -34,13 +36,15 @@ module rrs_cpl_cdc (
     gray_to_bin[0] = gray[3] ^ gray[2] ^ gray[1] ^ gray[0];
   endfunction
 
-  logic [65:0] fifo [8];
+  logic [68:0] fifo [8];
   logic [3:0]  write_gray;
   logic [3:0]  write_gray_next;
   logic [3:0]  write_bin;
   logic [3:0]  write_bin_next;
   logic [3:0]  read_gray_sync;
   logic [1:0]  beat;
+  logic [2:0]  chan_die;
+  logic [2:0]  word_die_in;
   logic        push;
   logic        full_next;
   logic        ready_next;
@@ -50,10 +54,12 @@ module rrs_cpl_cdc (
   logic [3:0]  read_bin_next;
   logic [3:0]  write_gray_sync;
   logic        core_flush;
+  logic        core_drain;
   logic        empty;
   logic        pop;
-  logic [65:0] word;
+  logic [68:0] word;
   logic [1:0]  word_beat;
+  logic [2:0]  word_die;
   logic        word_last;
 
   // ------------------------------------------------------------------------
@@ -66,9 +72,9 @@ module rrs_cpl_cdc (
     .q   (read_gray_sync)
   );
 
-  // The synchronizer output falls with the raw reset, so no beat is taken
-  // after the port ready has fallen. Only the Gray pointer is stored, so an
-  // edge that meets the assertion moves it by one step or not at all.
+  // chan_rst_n is synchronized on assertion too, so the pointer enable
+  // never changes inside its setup window. Beats pushed in the cycles after
+  // the port ready has fallen are flushed by the core side.
   assign push = cpl_valid & cpl_ready & chan_rst_n;
 
   assign write_bin       = gray_to_bin(write_gray);
@@ -97,9 +103,19 @@ module rrs_cpl_cdc (
     end
   end
 
+  // Every beat carries the die of its completion, so that a beat 3 seen
+  // without its beat 0 can still free the die.
+  assign word_die_in = (beat == 2'd0) ? cpl_data[2:0] : chan_die;
+
+  always_ff @(posedge chan_gclk) begin
+    if (push && beat == 2'd0) begin
+      chan_die <= cpl_data[2:0];
+    end
+  end
+
   always_ff @(posedge chan_gclk) begin
     if (push) begin
-      fifo[write_bin[2:0]] <= {beat, cpl_data};
+      fifo[write_bin[2:0]] <= {beat, word_die_in, cpl_data};
     end
   end
 
@@ -124,15 +140,18 @@ module rrs_cpl_cdc (
     .q   (write_gray_sync)
   );
 
-  assign core_flush    = ~core_rst_n | ~chan_rst_core_n;
+  assign core_flush    = ~chan_rst_core_n;
+  assign core_drain    = ~core_rst_n & chan_rst_core_n;
   assign empty         = read_gray == write_gray_sync;
   assign read_bin      = gray_to_bin(read_gray);
   assign read_bin_next = read_bin + 4'd1;
   assign word          = fifo[read_bin[2:0]];
-  assign word_beat     = word[65:64];
+  assign word_beat     = word[68:67];
+  assign word_die      = word[66:64];
 
-  // The read side is never cleared by itself. In either reset it follows
-  // the synchronized write pointer, which discards every stored beat.
+  // The read side is never cleared by itself. In a channel reset it
+  // follows the synchronized write pointer, which discards every stored
+  // beat. A core reset alone drains it one beat per cycle instead.
   always_ff @(posedge core_gclk) begin
     if (core_flush) begin
       read_gray <= write_gray_sync;
@@ -157,9 +176,10 @@ module rrs_cpl_cdc (
   assign pop       = ~empty & ~(word_last & done_valid);
   assign counts    = {word[63:0], beat2, beat1};
 
-  // A beat out of order waits for the next beat 0
+  // A beat out of order waits for the next beat 0. Nothing is assembled
+  // during a core reset.
   always_ff @(posedge core_gclk) begin
-    if (core_flush) begin
+    if (core_flush || core_drain) begin
       expect_beat <= 2'd0;
     end else if (pop) begin
       if (word_beat == 2'd0) begin
@@ -187,9 +207,11 @@ module rrs_cpl_cdc (
   end
 
   // ------------------------------------------------------------------------
-  // Core side: completion register
+  // Core side: completion register and die release
   // ------------------------------------------------------------------------
 
+  // A core reset does not clear the completion register. The retry state
+  // machine retires it as stale, which frees its die.
   always_ff @(posedge core_gclk) begin
     if (core_flush) begin
       done_valid <= 1'b0;
@@ -197,6 +219,22 @@ module rrs_cpl_cdc (
       done_valid <= 1'b1;
     end else if (done_retire) begin
       done_valid <= 1'b0;
+    end
+  end
+
+  // Beat 3 drained in a core reset, or of a completion whose beat 0 was
+  // not assembled
+  always_ff @(posedge core_gclk) begin
+    if (core_flush) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= pop & (word_beat == 2'd3) & ~word_last;
+    end
+  end
+
+  always_ff @(posedge core_gclk) begin
+    if (pop && word_beat == 2'd3) begin
+      free_die <= word_die;
     end
   end
 
@@ -212,6 +250,6 @@ module rrs_cpl_cdc (
     end
   end
 
-  assign core_work = ~empty | (expect_beat != 2'd0) | done_valid | core_flush;
+  assign core_work = ~empty | (expect_beat != 2'd0) | done_valid | free_valid | core_flush | ~core_rst_n;
 
 endmodule

@@ -29,7 +29,11 @@ module rrs_retry_fsm (
   input  logic [4:0] step_count,
   input  logic       upd_ready,
 
+  // Beat 3 of a completion that was not assembled
+  input  logic       free_select,
+
   output logic       outstanding,
+  output logic       tag_pending,
   output logic       owned,
   output logic       tag,
   output logic [5:0] owner,
@@ -43,41 +47,73 @@ module rrs_retry_fsm (
   output logic [7:0] applied
 );
 
-  logic stale;
-  logic stale_drop;
-  logic accept_fire;
+  logic       stale;
+  logic       old_read;
+  logic [1:0] tag_wait;
+  logic       tag_sent;
+  logic       stale_drop;
+  logic       free_drop;
+  logic       accept_fire;
 
-  // Completion decision
-  assign cpl_accept  = cpl_select & outstanding & ~stale & (cpl_tag == tag);
-  assign stale_drop  = cpl_select & outstanding & stale;
+  // Completion decision. Every read outstanding during a core reset was
+  // issued before it, so its completion counts as stale at once.
+  assign old_read    = stale | ~rst_n;
+  assign cpl_accept  = cpl_select & outstanding & ~old_read & (cpl_tag == tag);
+  assign stale_drop  = cpl_select & outstanding & old_read;
+  assign free_drop   = free_select & old_read;
   assign cpl_end     = cpl_pass | (step >= step_count);
   assign cpl_retire  = cpl_select & (~cpl_accept | upd_ready);
   assign accept_fire = cpl_accept & upd_ready;
 
-  // Outstanding, tag and stale bits follow the channel reset only. A core
-  // reset marks every outstanding read stale, so that its completion is
-  // dropped and still frees the die.
+  // Outstanding and stale bits are cleared by the channel reset, the tag
+  // only while both resets are asserted. They stay live during a core
+  // reset, which marks every outstanding read stale.
   always_ff @(posedge clk) begin
     if (!chan_rst_n) begin
       outstanding <= 1'b0;
-      tag         <= 1'b0;
       stale       <= 1'b0;
-    end else if (!rst_n) begin
-      stale <= outstanding;
-    end else begin
-      if (send) begin
-        outstanding <= 1'b1;
-        tag         <= send_tag;
+      if (!rst_n) begin
+        tag <= 1'b0;
       end
-      if (stale_drop) begin
-        outstanding <= 1'b0;
-        stale       <= 1'b0;
+    end else begin
+      if (!rst_n) begin
+        stale <= outstanding;
+      end
+      if (send && rst_n) begin
+        outstanding <= 1'b1;
+      end
+      if (tag_wait[1]) begin
+        tag <= tag_sent;
       end
       if (accept_fire) begin
         outstanding <= 1'b0;
       end
+      if (stale_drop || free_drop) begin
+        outstanding <= 1'b0;
+        stale       <= 1'b0;
+      end
     end
   end
+
+  // The port drops cmd_valid as chan_rst_n falls, but the channel view
+  // follows two edges later, so a command can leave the register without
+  // a transfer. Its tag is taken only when the view, two edges after the
+  // send, shows the reset still high at the send edge.
+  always_ff @(posedge clk) begin
+    if (!chan_rst_n) begin
+      tag_wait <= 2'b00;
+    end else begin
+      tag_wait <= {tag_wait[0], send & rst_n};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      tag_sent <= send_tag;
+    end
+  end
+
+  assign tag_pending = |tag_wait;
 
   // Ownership and retry step, kept through a channel reset
   always_ff @(posedge clk) begin
@@ -116,6 +152,7 @@ module rrs_retry_fsm (
     if (rst_n && chan_rst_n) begin
       take_free_die: assert (!take || (!outstanding && (!owned || owner == take_entry)));
       send_owned_die: assert (!send || owned);
+      send_tag_settled: assert (!send || !tag_pending);
     end
   end
 

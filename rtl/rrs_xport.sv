@@ -62,6 +62,9 @@ module rrs_xport (
   // ------------------------------------------------------------------------
 
   logic        tx_advance;
+  logic        tx_valid;
+  logic [63:0] tx_data;
+  logic [33:0] tx_side;
   logic        second_beat;
   logic        prefer_update;
   logic        take_update;
@@ -70,43 +73,55 @@ module rrs_xport (
   logic [33:0] update_side;
 
   // Lookups and updates take turns
-  assign tx_advance  = !xreq_tx_valid || xreq_tx_ready;
   assign take_update = !second_beat && upd_valid && (!lkp_valid || prefer_update);
   assign take_lookup = !second_beat && lkp_valid && !take_update;
   assign lkp_ready   = tx_advance && take_lookup;
   assign upd_ready   = tx_advance && second_beat;
+  assign tx_valid    = second_beat || take_update || take_lookup;
 
   assign lookup_side = {lkp_entry, part_id, 8'd0, 3'd0, lkp_sb[7:4], lkp_wlg, lkp_sb[3], 1'b0, 1'b1, lkp_sb[2:0]};
   assign update_side = {6'd0, 3'd0, upd_applied, upd_level, upd_sb[7:4], upd_wlg, upd_sb[3], 1'b1, second_beat, upd_sb[2:0]};
 
+  always_comb begin
+    if (second_beat) begin
+      tx_data = upd_bins[127:64];
+      tx_side = update_side;
+    end else if (take_update) begin
+      tx_data = upd_bins[63:0];
+      tx_side = update_side;
+    end else begin
+      tx_data = '0;
+      tx_side = lookup_side;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      xreq_tx_valid <= 1'b0;
       second_beat   <= 1'b0;
       prefer_update <= 1'b0;
     end else if (tx_advance) begin
-      xreq_tx_valid <= second_beat || take_update || take_lookup;
-      second_beat   <= take_update;
+      second_beat <= take_update;
       if (take_update || take_lookup) begin
         prefer_update <= take_lookup;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tx_advance && (second_beat || take_update || take_lookup)) begin
-      if (second_beat) begin
-        xreq_tx_data <= upd_bins[127:64];
-        xreq_tx_side <= update_side;
-      end else if (take_update) begin
-        xreq_tx_data <= upd_bins[63:0];
-        xreq_tx_side <= update_side;
-      end else begin
-        xreq_tx_data <= '0;
-        xreq_tx_side <= lookup_side;
-      end
-    end
-  end
+  // xreq_tx is the head of a two-entry buffer. Its ready is a flop, so the
+  // port's xreq_tx_ready reaches no further than this buffer and never the
+  // reorder queue. An empty buffer loads xreq_tx at the same edge.
+  rrs_skid_buffer #(
+    .WIDTH (98)
+  ) u_transmit (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (tx_valid),
+    .in_ready  (tx_advance),
+    .in_data   ({tx_side, tx_data}),
+    .out_valid (xreq_tx_valid),
+    .out_ready (xreq_tx_ready),
+    .out_data  ({xreq_tx_side, xreq_tx_data})
+  );
 
   // ------------------------------------------------------------------------
   // Request receive

@@ -106,3 +106,13 @@ gds  = "build/rrs_chan/results/asap7/rrs_chan/base/6_final.gds"
 slow    = "$chan_views/rrs_chan_slow.lib"
 typical = "$chan_views/rrs_chan_typical.lib"
 fast    = "$chan_views/rrs_chan_fast.lib"
+
+# ==========================================================================
+# Power
+# ==========================================================================
+
+# Activity of the workload run, inside the window that it marks
+[power]
+workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

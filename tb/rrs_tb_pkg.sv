@@ -26,6 +26,7 @@ package rrs_tb_pkg;
   localparam real SETTLE_NS       = 80.0;
 
   // A channel reset this soon after a completion leaves its outcome open.
+  // A core reset never does, because completions are drained through it.
   localparam real UNCERTAIN_NS    = 40.0;
 
   // Rows change owner channel only after this quiet time.
@@ -155,6 +156,7 @@ package rrs_tb_pkg;
     int           row;
     int           pass_step = 0;
     bit           hold;
+    int           hold_beat = -1;
     bit           check_estimate = 1;
     int           step;
     bit           estimate_known;
@@ -163,9 +165,11 @@ package rrs_tb_pkg;
     real          desc_ns;
     longint       desc_edge = -1;
     longint       first_edge = -1;
+    real          first_ns = -1.0;
     int           version;
     int           commands;
     longint       command_edges[$];
+    bit           tags[$];
     int           options[$];
     bit           fixed_bins;
     logic [191:0] bin_counts;
@@ -195,8 +199,6 @@ package rrs_tb_pkg;
     bit    outstanding;
     bit    tag;
     bit    stale;
-    bit    stuck;
-    bit    maybe_stuck;
     real   cleared_ns = -1.0e9;
     int    live;
     read_c queue[$];
@@ -247,9 +249,8 @@ package rrs_tb_pkg;
     real          due_ns;
     read_c        read;
     bit           done;
-    bit           lost;
-    bit           started_in_reset;
     real          beat0_ns;
+    real          end_ns;
   endclass
 
   // ------------------------------------------------------------------------
@@ -567,15 +568,16 @@ package rrs_tb_pkg;
       end
       if (read.first_edge < 0) begin
         read.first_edge = present_edge;
+        read.first_ns = ns;
         if (read.version > floor_version[channel])
           floor_version[channel] = read.version;
       end
       read.applied = data[55:0];
       read.commands++;
       read.command_edges.push_back(present_edge);
+      read.tags.push_back(tag);
       die.outstanding = 1;
       die.tag = tag;
-      die.maybe_stuck = 0;
       die.accepted_read = null;
       note($sformatf("channel %0d command %h for read %0d step %0d", channel, data, read.id, step));
       return read;
@@ -652,31 +654,6 @@ package rrs_tb_pkg;
       end
     endfunction
 
-    // A completion with a beat taken in a core reset, or still in the
-    // partition when one is asserted, is lost, and its die stays busy.
-    function void completion_lost(int channel, int die_index, real ns);
-      die_c die = die_of(channel, die_index);
-      now_ns = ns;
-      dropped++;
-      if (die.outstanding)
-        die.stuck = 1;
-      note($sformatf("channel %0d die %0d completion lost in a core reset", channel, die_index));
-    endfunction
-
-    // Beat 0 taken in the last cycles of a core reset may or may not be
-    // flushed, so the die of a stale completion may be freed or stay busy.
-    function void completion_unsure(int channel, int die_index, real ns);
-      die_c die = die_of(channel, die_index);
-      now_ns = ns;
-      dropped++;
-      if (die.outstanding) begin
-        die.outstanding = 0;
-        die.stale = 0;
-        die.maybe_stuck = 1;
-      end
-      note($sformatf("channel %0d die %0d completion at the end of a core reset, may be lost", channel, die_index));
-    endfunction
-
     // --------------------------------------------------------------- resets
 
     function void core_reset(real ns);
@@ -687,8 +664,6 @@ package rrs_tb_pkg;
           finish(dies[i].queue.pop_front(), ns);
         if (dies[i].outstanding)
           dies[i].stale = 1;
-        else if (ns - dies[i].cleared_ns < UNCERTAIN_NS)
-          dies[i].maybe_stuck = 1;
         dies[i].accepted_read = null;
       end
       foreach (rows[r]) begin
@@ -737,10 +712,17 @@ package rrs_tb_pkg;
         end
         die.accepted_read = null;
         die.outstanding = 0;
-        die.tag = 0;
         die.stale = 0;
-        die.stuck = 0;
-        die.maybe_stuck = 0;
+      end
+    endfunction
+
+    // tag bits clear only while both resets are asserted
+    function void both_resets(int channel, real ns);
+      now_ns = ns;
+      for (int d = 0; d < 8; d++) begin
+        die_of(channel, d).outstanding = 0;
+        die_of(channel, d).stale = 0;
+        die_of(channel, d).tag = 0;
       end
     endfunction
 
@@ -755,15 +737,6 @@ package rrs_tb_pkg;
               finish(dies[i].queue.pop_front(), ns);
               break;
             end
-    endfunction
-
-    // channels with reads waiting behind a die that only a channel reset frees
-    function bit [7:0] stuck_channels();
-      bit [7:0] mask = '0;
-      foreach (dies[i])
-        if (dies[i].queue.size() != 0 && (dies[i].stuck || dies[i].maybe_stuck))
-          mask[i / 8] = 1;
-      return mask;
     endfunction
 
     function int pending_reads();

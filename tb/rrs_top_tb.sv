@@ -157,6 +157,12 @@ module rrs_top_tb;
     return bin_counts;
   endfunction
 
+  function automatic bit beat_held(completion_c item, int beat);
+    if (item == null || item.read == null)
+      return 0;
+    return item.read.hold_beat == beat;
+  endfunction
+
   // ========================================================================
   // Descriptor port
   // ========================================================================
@@ -280,16 +286,12 @@ module rrs_top_tb;
           if (sequencer[n].beat == 0) begin
             sequencer[n].beat0_ns = $realtime;
             item.beat0_ns = $realtime;
-            item.started_in_reset = !core_rst_n;
-          end else if (!core_rst_n)
-            item.lost = 1;
+          end
+
+          // a core reset drains beats, and the last one frees the die
           if (sequencer[n].beat == 3) begin
-            if (item.started_in_reset && !item.lost && core_rst_n && item.beat0_ns > core_release_ns - 5.0)
-              board.completion_unsure(n, item.die, $realtime);
-            else if (item.lost || item.started_in_reset)
-              board.completion_lost(n, item.die, $realtime);
-            else
-              board.completion(n, item.die, item.tag, item.pass, item.bin_counts, $realtime);
+            board.completion(n, item.die, item.tag, item.pass, item.bin_counts, $realtime);
+            item.end_ns = $realtime;
             item.done = 1;
             sequencer[n].current = null;
           end else
@@ -299,7 +301,7 @@ module rrs_top_tb;
         sequencer[n].pick($realtime);
         item = sequencer[n].current;
         if (!cpl_valid[n] || cpl_ready[n]) begin
-          if (item != null && int'($urandom_range(0, 99)) >= sequencer[n].gap_pct) begin
+          if (item != null && !beat_held(item, sequencer[n].beat) && int'($urandom_range(0, 99)) >= sequencer[n].gap_pct) begin
             cpl_valid[n] <= 1;
             cpl_data[n] <= sequencer[n].beat_data();
           end else begin
@@ -355,8 +357,8 @@ module rrs_top_tb;
     core_reset_ns = $realtime;
     board.core_reset($realtime);
     for (int n = 0; n < 8; n++)
-      if (sequencer[n].current != null && sequencer[n].beat != 0)
-        sequencer[n].current.lost = 1;
+      if (!ch_rst_n[n])
+        board.both_resets(n, $realtime);
     #0.002;
     check_reset_gating("core_rst_n");
     #(length_ns - 0.002);
@@ -370,6 +372,8 @@ module rrs_top_tb;
     ch_rst_n[n] = 0;
     channel_reset_ns[n] = $realtime;
     board.channel_reset(n, $realtime);
+    if (!core_rst_n)
+      board.both_resets(n, $realtime);
     sequencer[n].abandon();
     #0.002;
     check_reset_gating($sformatf("ch%0d_rst_n", n));
@@ -460,7 +464,7 @@ module rrs_top_tb;
     if (desc_words.size() != 0 || board.pending_reads() != 0)
       return 0;
     for (int i = 0; i < 64; i++)
-      if (board.dies[i].outstanding && !board.dies[i].stuck)
+      if (board.dies[i].outstanding)
         return 0;
     for (int n = 0; n < 8; n++)
       if (sequencer[n].busy())
@@ -476,13 +480,10 @@ module rrs_top_tb;
   endfunction
 
   // Wait until every read has ended, then a little longer for stray output.
-  // A die left busy by a completion lost in a core reset is freed by a reset
-  // of its channel, which is the only way out that the design offers.
   task automatic drain(int limit);
     int       calm = 0;
     int       still = 0;
     longint   seen = board.total_commands;
-    bit [7:0] stuck;
     for (int i = 0; i < limit; i++) begin
       @(posedge core_clk);
       if (quiet())
@@ -496,15 +497,6 @@ module rrs_top_tb;
         still++;
       if (still == 64)
         board.settle_options($realtime);
-      if (still == 200) begin
-        stuck = board.stuck_channels();
-        for (int n = 0; n < 8; n++)
-          if (stuck[n]) begin
-            $display("%0.3f ns: channel %0d reset to free a die left busy by a core reset", $realtime, n);
-            channel_reset(n, channel_reset_min(n));
-          end
-        still = 0;
-      end
       if (calm > 40)
         return;
     end
@@ -794,6 +786,104 @@ module rrs_top_tb;
       drain(1200);
       wait_cycles(80);
     end
+
+    // Every bank in turn takes sixteen distinct-row updates from eight
+    // channels at once, while a second round of lookups to the same rows
+    // arrives behind them, so updates queue at the owner's receive buffer.
+    for (int bank = 0; bank < 16; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 16; i++)
+          send_read(new_read(i % 8, 2 * round + i / 8, (i << 4) | bank, 8'h60 | 8'(bank % 2), (i + round) % 7));
+        wait_cycles(36);
+      end
+      drain(800);
+    end
+
+    // Every bank in turn takes one row from sixteen dies with identical bins,
+    // so updates to the row meet in flight and any order gives one result.
+    for (int bank = 0; bank < 16; bank++)
+      same_row_rounds(bank);
+  endtask
+
+  // Each round reads the row at a new level with its completions held, so
+  // that its lookups meet the updates of the round before. Only the offset
+  // of that earlier level can differ between those lookups, and each must
+  // equal the row after some number of the earlier updates.
+  task automatic same_row_rounds(int bank);
+    read_c        reads[$];
+    read_c        previous[$];
+    logic [191:0] pattern;
+    row_state_t   state;
+    row_state_t   steps[$];
+    int           level;
+    int           applied;
+    bit           found;
+    bit           ok;
+
+    state = board.row_of({4'hd, 4'(bank), 4'h7}).last();
+    steps.delete();
+    steps.push_back(state);
+    for (int round = 0; round < 4; round++) begin
+      level = (bank + round) % 7;
+      pattern = valley_bins((round % 2 == 0) ? 2 + bank % 4 : 13 - bank % 4, 7 + 3 * round, round);
+      reads.delete();
+      for (int i = 0; i < 16; i++) begin
+        reads.push_back(new_read(i % 8, 4 + i / 8, 8'hd0 | 8'(bank), 8'h70, level));
+        reads[i].fixed_bins = 1;
+        reads[i].bin_counts = pattern;
+        reads[i].hold = 1;
+        send_read(reads[i]);
+      end
+      foreach (reads[i])
+        wait_command(reads[i], 1, 200);
+
+      // lookups against the updates of the previous round
+      foreach (reads[i]) begin
+        found = 0;
+        foreach (steps[k])
+          if (reads[i].estimate == steps[k].offsets)
+            found = 1;
+        if (!found)
+          error($sformatf("bank %0d round %0d: lookup %0d returned %h, not the row after any number of updates",
+                          bank, round, i, reads[i].estimate));
+      end
+      foreach (previous[i])
+        while (previous[i].commands != 0 && !previous[i].ended && $realtime < watchdog_ns)
+          @(posedge core_clk);
+      wait_cycles(40);
+
+      // the row after this round's updates, in any order
+      state = steps[steps.size() - 1];
+      ok = 1;
+      foreach (reads[i])
+        if (reads[i].estimate[8*level +: 8] != reads[0].estimate[8*level +: 8])
+          ok = 0;
+      if (!ok)
+        error($sformatf("bank %0d round %0d: lookups disagree at level %0d", bank, round, level));
+      applied = offset_of(reads[0].estimate, level);
+      steps.delete();
+      steps.push_back(state);
+      for (int i = 0; i < 16; i++) begin
+        state = apply_update(state, level, applied, saturate_bins(pattern));
+        steps.push_back(state);
+      end
+      foreach (reads[i])
+        reads[i].hold = 0;
+      previous = reads;
+    end
+    foreach (previous[i])
+      while (!previous[i].ended && $realtime < watchdog_ns)
+        @(posedge core_clk);
+    wait_cycles(40);
+
+    // final read back
+    reads.delete();
+    reads.push_back(new_read(bank % 8, 6, 8'hd0 | 8'(bank), 8'h70, 0));
+    send_read(reads[0]);
+    drain(400);
+    if (reads[0].estimate != state.offsets)
+      error($sformatf("bank %0d: row after four rounds of same-row updates reads %h, expected %h",
+                      bank, reads[0].estimate, state.offsets));
   endtask
 
   // ------------------------------------------------------------------------
@@ -802,6 +892,7 @@ module rrs_top_tb;
 
   task automatic test_retry();
     read_c cleared;
+    read_c reads[$];
     read_c warm;
     read_c last_step;
     read_c middle;
@@ -856,11 +947,16 @@ module rrs_top_tb;
     // a core reset clears the step count and every delta
     core_reset(core_reset_min());
     wait_sweep();
-    cleared = new_read(0, 1, 'h5a, 'h27, 2, 99);
-    send_read(cleared);
+    reads.delete();
+    for (int n = 0; n < 8; n++) begin
+      reads.push_back(new_read(n, 1, 'h5a, 'h27 + n, 2, 99));
+      send_read(reads[n]);
+    end
     drain(400);
-    if (cleared.commands != 1)
-      error($sformatf("read failing after a core reset got %0d commands, the step count should be 0", cleared.commands));
+    foreach (reads[n])
+      if (reads[n].commands != 1)
+        error($sformatf("channel %0d: read failing after a core reset got %0d commands, the step count should be 0",
+                        n, reads[n].commands));
     send(count_word(2));
     for (int n = 0; n < 8; n++) begin
       cleared = new_read(n, 6, 'h5b + n, 'h27, n % 7, 99);
@@ -1070,6 +1166,15 @@ module rrs_top_tb;
       #(sequencer[n].beat0_ns + offset_ns - $realtime);
   endtask
 
+  function automatic completion_c completion_of(int n, read_c read);
+    if (sequencer[n].current != null && sequencer[n].current.read == read)
+      return sequencer[n].current;
+    foreach (sequencer[n].queue[i])
+      if (sequencer[n].queue[i].read == read)
+        return sequencer[n].queue[i];
+    return null;
+  endfunction
+
   task automatic wait_sweep();
     wait_cycles(4);
     wait_ready(400);
@@ -1082,6 +1187,10 @@ module rrs_top_tb;
     read_c  free;
     read_c  victim;
     read_c  probe;
+    read_c  reads[$];
+    read_c  later[$];
+    completion_c item;
+    completion_c items[$];
 
     power_up();
     configure(3, 24);
@@ -1112,7 +1221,8 @@ module rrs_top_tb;
     wait_sweep();
     core_reset(core_reset_min());
     wait_sweep();
-    blocked = new_read(5, 6, 8'h72, 8'h22, 3);
+    send(count_word(1));
+    blocked = new_read(5, 6, 8'h72, 8'h22, 3, 1);
     free = new_read(5, 5, 8'h73, 8'h22, 4);
     send_read(blocked);
     send_read(free);
@@ -1123,14 +1233,25 @@ module rrs_top_tb;
       error("a free die got no command after two core resets");
     held.hold = 0;
     drain(600);
-    if (blocked.commands != 1)
-      error("the die got no command after its stale completion was dropped");
+    if (blocked.commands != 2)
+      error($sformatf("read after a dropped stale completion got %0d commands, expected 2", blocked.commands));
+    else if (blocked.tags[0] == held.tags[0])
+      error("the first command after two core resets repeated the tag of the stale read");
+
+    // the stale completion must have left its row untouched
+    probe = new_read(5, 4, 8'h71, 8'h22, 2);
+    send_read(probe);
+    drain(400);
+    if (probe.estimate != '0)
+      error($sformatf("row of a dropped stale completion reads %h after it", probe.estimate));
 
     // a core reset in each beat of a completion
     for (int beat = 0; beat < 4; beat++) begin
       send(count_word(1));
       victim = new_read(7, beat, 8'h30 + 8'(beat), 8'h60, beat);
       send_read(victim);
+      wait_command(victim, 1, 100);
+      item = completion_of(7, victim);
       completion_start(7, beat * channel_period(7) + 0.4, 200);
       core_reset(core_reset_min());
       wait_sweep();
@@ -1142,7 +1263,81 @@ module rrs_top_tb;
       drain(800);
       if (probe.commands != 2)
         error($sformatf("core reset in beat %0d: read after it got %0d commands, expected 2", beat, probe.commands));
+      if (blocked.commands != 1)
+        error($sformatf("core reset in beat %0d: the die of the completion got %0d commands after it, expected 1",
+                        beat, blocked.commands));
+      else if (item == null || !item.done || blocked.first_ns < item.end_ns)
+        error($sformatf("core reset in beat %0d: the die took a command before its completion was through", beat));
     end
+
+    // On every channel, two beats of a completion drained in a core reset and
+    // the last two held until after the sweep, with a new read for the die.
+    reads.delete();
+    items.delete();
+    for (int n = 0; n < 8; n++) begin
+      reads.push_back(new_read(n, 3, 8'he0 + 8'(n), 8'h05, 1));
+      reads[n].hold_beat = 0;
+      send_read(reads[n]);
+    end
+    foreach (reads[n]) begin
+      wait_command(reads[n], 1, 100);
+      items.push_back(completion_of(n, reads[n]));
+    end
+    wait_cycles(40);
+    fork
+      core_reset(3.0 * core_reset_min());
+      begin
+        #2.0;
+        foreach (reads[n])
+          reads[n].hold_beat = 2;
+      end
+    join
+    wait_sweep();
+    later.delete();
+    for (int n = 0; n < 8; n++) begin
+      later.push_back(new_read(n, 3, 8'he8 + 8'(n), 8'h05, 2));
+      send_read(later[n]);
+    end
+    wait_cycles(60);
+    foreach (later[n])
+      if (later[n].commands != 0)
+        error($sformatf("channel %0d: the die took a command with two beats of its completion still to come", n));
+    foreach (reads[n])
+      reads[n].hold_beat = -1;
+    drain(800);
+    foreach (later[n])
+      if (later[n].commands != 1 || items[n] == null || !items[n].done || later[n].first_ns < items[n].end_ns)
+        error($sformatf("channel %0d: the die was not freed exactly by the last beat of its completion", n));
+
+    // a core reset with completions queued for five dies, most drained in it
+    reads.delete();
+    items.delete();
+    for (int d = 0; d < 5; d++) begin
+      reads.push_back(new_read(1, d, 8'hb0 + 8'(d), 8'h12, d % 7));
+      reads[d].hold = 1;
+      send_read(reads[d]);
+    end
+    foreach (reads[d]) begin
+      wait_command(reads[d], 1, 100);
+      items.push_back(completion_of(1, reads[d]));
+    end
+    foreach (reads[d])
+      reads[d].hold = 0;
+    completion_start(1, 0.4, 200);
+    core_reset(4.0 * core_reset_min());
+    wait_sweep();
+    later.delete();
+    for (int d = 0; d < 5; d++) begin
+      later.push_back(new_read(1, d, 8'hb8 + 8'(d), 8'h12, 6 - d));
+      send_read(later[d]);
+    end
+    drain(800);
+    foreach (later[d])
+      if (later[d].commands != 1)
+        error($sformatf("queued completions in a core reset: die %0d got %0d commands after it, expected 1",
+                        d, later[d].commands));
+      else if (d >= items.size() || !items[d].done || later[d].first_ns < items[d].end_ns)
+        error($sformatf("queued completions in a core reset: die %0d took a command before its completion was through", d));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1150,11 +1345,11 @@ module rrs_top_tb;
   // ------------------------------------------------------------------------
 
   task automatic test_channel_reset();
-    read_c       first;
     read_c       served;
     read_c       framed;
     completion_c junk;
     completion_c copy;
+    int          die;
 
     power_up();
     configure(3, 24);
@@ -1177,29 +1372,38 @@ module rrs_top_tb;
     if (!junk.done || !sequencer[3].first_access)
       error("the completion offered through the channel reset was not taken in the first ready cycle");
 
-    // a read in service when its channel is reset; a late copy with the old tag
-    first = new_read(2, 1, 8'h81, 8'h33, 0);
-    send_read(first);
-    drain(400);
-    served = new_read(2, 1, 8'h82, 8'h33, 1, 1);
-    served.hold = 1;
-    send_read(served);
-    wait_command(served, 1, 100);
-    channel_reset(2, 2.0 * channel_reset_min(2));
-    wait_command(served, 2, 200);
-    copy = new;
-    copy.die = 1;
-    copy.tag = 0;
-    copy.pass = 0;
-    copy.bin_counts = make_bins(null, 0);
-    copy.junk = '0;
-    copy.due_ns = $realtime;
-    sequencer[2].push(copy);
-    wait_cycles(60);
-    served.hold = 0;
-    drain(600);
-    if (served.commands != 3)
-      error($sformatf("read reset in service got %0d commands, expected 3", served.commands));
+    // On every channel, a read in service when its channel is reset, then a
+    // late completion with the abandoned tag. The die is chosen with its tag
+    // at 0, so a tag cleared by the channel reset would repeat the old one.
+    for (int n = 0; n < 8; n++) begin
+      die = 1;
+      for (int d = 7; d >= 0; d--)
+        if (board.die_of(n, d).tag == 0 && board.die_of(n, d).queue.size() == 0)
+          die = d;
+      served = new_read(n, die, 8'h82 + 8'(n), 8'h33, 1, 1);
+      served.hold = 1;
+      send_read(served);
+      wait_command(served, 1, 100);
+      channel_reset(n, 2.0 * channel_reset_min(n));
+      wait_command(served, 2, 200);
+      if (served.commands >= 2 && served.tags[1] == served.tags[0])
+        error($sformatf("channel %0d: the reissued command repeats the abandoned tag %0d", n, served.tags[0]));
+      copy = new;
+      copy.die = die;
+      copy.tag = served.tags[0];
+      copy.pass = 0;
+      copy.bin_counts = make_bins(null, 0);
+      copy.junk = '0;
+      copy.due_ns = $realtime;
+      sequencer[n].push(copy);
+      wait_cycles(60);
+      if (served.commands != 2)
+        error($sformatf("channel %0d: a late completion with the abandoned tag was taken", n));
+      served.hold = 0;
+      drain(600);
+      if (served.commands != 3)
+        error($sformatf("channel %0d: read reset in service got %0d commands, expected 3", n, served.commands));
+    end
 
     // a channel reset between two beats of a completion
     for (int beat = 0; beat < 3; beat++) begin

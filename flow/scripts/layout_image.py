@@ -1,8 +1,8 @@
 # ==========================================================================
-# top_layout_image.py -- layout picture of a DEF in KLayout
+# layout_image.py -- layout picture of a DEF in KLayout
 # ==========================================================================
 
-# Run as: klayout -b -r top_layout_image.py, with DEF, LEFS and IMAGE set,
+# Run as: klayout -b -r layout_image.py, with DEF, LEFS and IMAGE set,
 # and HEATMAP for a congestion picture. OpenROAD's save_image fails on
 # this machine without a display, so the picture is drawn by KLayout from
 # the DEF, the LEF views and the routing heatmap that OpenROAD dumps.
