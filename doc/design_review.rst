@@ -7,11 +7,11 @@ Praxidike-RRS Design Review
 =============================
 
 The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan, and a second time after the interface
-specification fixed the reset and completion rules. Each fault below was
+requirements and the plan, and a second time by reading the plan and the
+requirements again. Each fault below was
 shown with a failing case. Rows R1 to R11 come from the first review and
-S1 to S7 from the second. Rows O1 to O3 were left open by the second
-review and have been fixed since.
+S1 to S7 from the second. Rows O1 to O3 were found while the
+specification and the protocol models were written, and are fixed.
 
 1 Findings
 ==========
@@ -165,7 +165,9 @@ check that does not exist yet.
      - serious
      - Budgets count from the mean clock arrival at the port registers,
        which leaves 585 ps for the ECO command output.
-     - signoff port budgets, placed timing
+     - placed partition timing with the command outputs at the ECO's
+       tighter budget (run C2); the top's ECO budgets are planned for the
+       ECO
    * - O1
      - A completion of a stale die is taken while the core reset is
        asserted, or sits in the FIFO when it is asserted. The flush drops
