@@ -16,11 +16,14 @@ create_clock -name chan_clk -period 2500 [get_ports chan_clk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Sign-off and the views hold the scan controls low in this mode. The flow
-# sets SCAN_CONTROLS_FREE, so that repair also sees the scan paths.
+# Test mode is low in this mode, in the flow too, because it only selects
+# the raw resets and opens the clock gates for the shift mode's 10 ns
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off and the views hold scan_en low as well. The flow sets
+# SCAN_CONTROLS_FREE, so that repair also sees the scan paths.
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ==========================================================================

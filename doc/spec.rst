@@ -701,6 +701,43 @@ write-backs and write-back priority. Both check that a lookup returns the
 latest update granted before it, that no update is lost, that the
 in-flight table never overflows and that nothing deadlocks.
 
+The following table gives the results of ``make model``.
+
+==========  =========  ===========  ========  =========
+Model       States     Rules fired  Time (s)  Result
+==========  =========  ===========  ========  =========
+rrs_msg     2,143,886  11,773,676   123       no error
+rrs_bank    461,403    5,536,836    75        no error
+==========  =========  ===========  ========  =========
+
+The models settled four rules that the plan left open, and each was shown
+to fail without its rule:
+
+* the outstanding bit is set when a command is transferred at the port,
+  not when it is picked, or a core reset that meets a command in the
+  command register leaves its die busy for ever (section 5.4);
+* a core reset must not drop completions, or a stale die is never freed
+  and its reads deadlock. Completions are drained during the reset and
+  free their dies (section 3.3);
+* a crossbar port stays with an update from its first beat to its last,
+  or a lookup from another partition falls between the beats (section 4.1);
+* two lookups must never capture data in the same cycle. The model holds
+  the lookup data stage while a lookup waits at a hazard. The design
+  instead answers lookups through a short response queue (section 6.2),
+  which the model does not cover.
+
+The message model leaves out the descriptor distribution, configuration
+packets, the second bank, more than one die a channel, more than one retry
+step and the beats of a completion. The bank model has four in-flight
+entries instead of eight, two rows, and one version number for the
+estimate and the decayed counts of a row, so the separate count write
+path of the design is not covered. At most four updates of one bank were
+in flight in the modelled pipeline, so an eight-entry table never fills
+there. The lost-completion counterexample is a directed case of the
+``core_reset`` run, and the ``latency`` run moves a lookup cycle by cycle
+against an update to its row. The other counterexamples have no directed
+case in the testbench yet.
+
 8 Scan
 ======
 

@@ -271,8 +271,13 @@ ruleset p : Part; pass : boolean do
     !part[p].chan_reset & part[p].seq_valid & !part[p].cpl_valid
   ==>
   begin
-    part[p].cpl_valid := true;
-    part[p].cpl_pass := pass;
+    if core_reset then
+      part[p].outstanding := false;
+      part[p].stale := false;
+    else
+      part[p].cpl_valid := true;
+      part[p].cpl_pass := pass;
+    end;
     part[p].seq_valid := false;
   end;
 
@@ -405,6 +410,11 @@ begin
     clear_core(p);
     if part[p].outstanding then
       part[p].stale := true;
+    end;
+    if part[p].cpl_valid then
+      flush_fifo(p);
+      part[p].outstanding := false;
+      part[p].stale := false;
     end;
   end;
   clear_bank();
