@@ -162,12 +162,13 @@ check that does not exist yet.
      - Port budgets counted from the clock port lose the 500 ps insertion
        delay, which leaves about 85 ps for the command output at the ECO
        budget.
-     - serious
-     - Budgets count from the mean clock arrival at the port registers,
-       which leaves 585 ps for the ECO command output.
-     - placed partition timing with the command outputs at the ECO's
-       tighter budget (run C2); the top's ECO budgets are planned for the
-       ECO
+     - none, the case does not hold
+     - No change. Budgets count from the mean clock arrival at the port
+       registers, which leaves 585 ps after the register's own clock for
+       the ECO command output.
+     - placed partition timing with the command outputs at 700 ps, the
+       ECO budget plus the top's port buffer (run C3, +258.8 ps from the
+       ``cmd_valid`` register); the top's ECO budgets are timed at the ECO
    * - O1
      - A completion of a stale die is taken while the core reset is
        asserted, or sits in the FIFO when it is asserted. The flush drops

@@ -48,6 +48,15 @@ depend on it. The SRAMs are the kit's fakeram views, which have a
 typical-corner Liberty only, so every timing and power figure that rests
 on them is an estimate.
 
+The first synthesis of the partition gave 38,650 cells at a depth of 32,
+so ``ROQ_DEPTH`` is 16, the smallest accepted depth and the one nearest
+26,000 cells. The partition then has 32,842 cells and the top level 22,012
+of its own, about 285,000 cells for the block. The retry table, the valley
+estimator, the two banks and the crossbar input buffers hold most of the
+excess over the plan. At 54% utilization the partition's core is
+92.88 x 185.76 um (die 95.04 x 190.08 um), and the top's die is
+412.13 x 457.92 um.
+
 2 Clocks and Modes
 ==================
 

@@ -45,14 +45,20 @@ chan-place-check: chan-place
 	  --odb $(CHAN_PLACED_ODB) --config $(ROOT)/flow/rrs_chan/config.mk \
 	  --report $(CHAN_REPORTS)/check_floorplan.txt
 
-# LEF abstract and one timing model a corner, each in its own session
+# LEF abstract and one timing model a corner, each in its own session.
+# The views are written again only when the placed database or the
+# constraints change, so that the top is not rebuilt for nothing.
 chan-views: chan-place
+	$(MAKE) --no-print-directory $(CHAN_VIEWS)/views.done
+
+$(CHAN_VIEWS)/views.done: $(CHAN_PLACED_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/constraints/rrs_chan.func.sdc
 	mkdir -p $(CHAN_VIEWS)
 	for corner in slow typical fast; do \
 	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_VIEWS) VIEW_CORNER=$$corner ROOT=$(ROOT) \
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
+	touch $@
 
 # Setup and hold of the placed partition at each corner
 chan-timing: chan-place

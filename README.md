@@ -17,7 +17,7 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 The block is **not signed off**. Both levels are synthesized at full size
 and placed on their designed floorplans at 800 MHz. Clock trees, routing,
 GDS and a whole sign-off run have not been made yet. The figures below come
-from commit @FIGCOMMIT@ unless a row says otherwise.
+from commit 30faaac (placement runs C3 and T2; bench and mutant figures from a clean clone of commit 5e396d6, whose RTL and bench are unchanged since) unless a row says otherwise.
 
 The following table gives the targets of the specification against the
 measured results.
@@ -27,18 +27,18 @@ measured results.
 | Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload` |
 | Estimate round trip, uncontended | at most 11 cycles | 8 | bench `test=latency` |
 | Estimate round trip, same-row hazard | at most 11 cycles | 11 | bench `test=latency` |
-| Partition cells (plan) | 26,000 | @CHANCELLS@ at `ROQ_DEPTH` 16 | partition synthesis |
-| Top's own cells (plan) | 17,000 | @TOPCELLS@ | top synthesis |
-| Block cells (plan) | about 225,000 | @BLOCKCELLS@ | both syntheses |
-| Partition setup WNS at SS, placed | within 5% of 1.25 ns | @CHANWNS@ ps | `make chan-timing` |
-| Top setup WNS at SS, placed | within 5% of 1.25 ns | @TOPWNS@ ps | `make top-timing` |
-| Partition utilization | 54% | @CHANUTIL@ | `scripts/check_floorplan.py` |
+| Partition cells (plan) | 26,000 | 32,842 at `ROQ_DEPTH` 16 | partition synthesis |
+| Top's own cells (plan) | 17,000 | 22,012 | top synthesis |
+| Block cells (plan) | about 225,000 | 284,748 (8 x 32,842 + 22,012) | both syntheses |
+| Partition setup WNS at SS, placed | within 5% of 1.25 ns | +84.7 (hold at FF +1.2) ps | `make chan-timing` |
+| Top setup WNS at SS, placed | within 5% of 1.25 ns | +13.3 (hold at FF +15.6) ps | `make top-timing` |
+| Partition utilization | 54% | 53.2% (core 92.88 x 185.76 um) | `scripts/check_floorplan.py` |
 | Channels between partitions | at most 12 um | 10.37 um | top floorplan (run T1) |
-| SLVT share of cells | at most 35% | @CHANSLVT@ (partition, placed) | run record |
+| SLVT share of cells | at most 35% | 15.4% (partition, placed) | run C3 |
 | Core insertion delay, skew | 595 ps, 100 ps and 80 ps | not measured | no clock tree yet |
 | Idle power against full load | at most 15% | not measured | no final netlist yet |
 | Static IR drop | 3% (2% partition, 1% top) | not measured | no routed grid yet |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 25 / 16, partition 22 / pass | CI, listed in `tb/pending` |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 25 / 16, partition 22 / 15 | CI, all-modules misses listed in `tb/pending` |
 
 The placed figures use ideal clocks and placement parasitics, and every
 path through an SRAM or a partition view rests on typical-only SRAM models
@@ -86,7 +86,7 @@ levels, the partition flow through placement with its checks
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the partition views and the top's synthesis, and
 `signoff run --early` on the placed partition and on the synthesized top.
-A clean clone took about @CITIME@ minutes on this machine.
+A clean clone took about 33 minutes on this machine.
 
 ## Tools
 
