@@ -86,7 +86,7 @@ levels, the partition flow through placement with its checks
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the partition views and the top's synthesis, and
 `signoff run --early` on the placed partition and on the synthesized top.
-A clean clone took about 33 minutes on this machine.
+A clean clone of commit d462c05 passed in 27 minutes on this machine.
 
 ## Tools
 
