@@ -48,14 +48,16 @@ depend on it. The SRAMs are the kit's fakeram views, which have a
 typical-corner Liberty only, so every timing and power figure that rests
 on them is an estimate.
 
-The first synthesis of the partition gave 38,650 cells at a depth of 32,
-so ``ROQ_DEPTH`` is 16, the smallest accepted depth and the one nearest
-26,000 cells. The partition then has 32,842 cells and the top level 22,012
-of its own, about 285,000 cells for the block. The retry table, the valley
-estimator, the two banks and the crossbar input buffers hold most of the
-excess over the plan. At 54% utilization the partition's core is
-92.88 x 185.76 um (die 95.04 x 190.08 um), and the top's die is
-412.13 x 457.92 um.
+The first synthesis of the partition (run C1 of the run table) gave
+38,650 cells at a depth of 32, so ``ROQ_DEPTH`` is 16, the smallest
+accepted depth and the one nearest 26,000 cells. In runs C3 and T2
+(commit 30faaac) the partition has 32,842 cells and the top level 22,012
+of its own, about 285,000 cells for the block. The retry table, the
+valley estimator, the two banks and the crossbar input buffers hold most
+of the excess over the plan. The partition's core is 92.88 x 185.76 um
+(die 95.04 x 190.08 um) at 53.2% utilization against the target of 54%,
+and the top's die is 412.13 x 457.92 um.
+
 
 2 Clocks and Modes
 ==================
@@ -664,8 +666,11 @@ so it needs no saturation. A decayed count never exceeds 255.
 The estimate round trip is limited to 11 cycles without contention. The
 following table gives the stages of an uncontended lookup. They take 8
 cycles. A lookup that meets an unfinished update is answered at G+3
-(section 6.2) and takes 10 cycles. Against the limit of 11, the first
-leaves 3 cycles for timing repair and the second leaves 1.
+(section 6.2), which gives 10 cycles in the bank alone. The testbench's
+``latency`` run measured 11 at a hazard (commit 5e396d6), because a
+lookup sent while an update is in flight also waits behind the update's
+second beat at the owner's crossbar port. Against the limit of 11, the first
+leaves 3 cycles for timing repair and the second none.
 
 =====  =============  ==================================================
 Cycle  Place          Step
@@ -688,8 +693,8 @@ in xreq_tx at edge 3 (cycle 0 above), the entry is READY at edge 10, the
 pick is registered at edge 11 and the command register is loaded at
 edge 12. With ``cmd_ready`` at 1 the command is transferred at edge 13.
 The descriptor to command latency, from transfer to transfer, is
-therefore the round trip plus 5 cycles: 13 cycles uncontended and 15 at a
-same-row hazard, against the limits of 13 and 16 in interface 7. A
+therefore the round trip plus 5 cycles: 13 cycles uncontended and at
+most 16 at a same-row hazard, the limits of interface 7. A
 testbench finds the round trip as that latency less 5.
 
 Updates to different rows need a read and a write of single-port SRAMs
