@@ -845,20 +845,24 @@ registers stayed at the centre, the descriptor nets would grow to 264.
 
 M4 and M6 give 20.8 and 15.6 horizontal tracks per micrometre, 36.4 in
 all. At 70% use the signal nets need about 58 um, or 66 um with the
-descriptor registers at the centre. The spine is 64 um high,
-which leaves room for the 66 descriptor nets of the ECO revision, the
-spine-centre registers and the top's own cells (17,000 cells, about
-2,600 um2, about 10% of the spine). The global-routing congestion map
-confirms the height.
+descriptor registers at the centre. The top's floorplan script counts
+1,738 nets across the centre line, sideband and scan included, and at
+25.5 usable tracks per micrometre sets the spine to 70.2 um on the track
+grid. That leaves room for the 66 descriptor nets of the ECO revision,
+the spine-centre registers and the top's own cells. A trial global route
+of the placed top (runs T1 and T2) had no overflow, with 51.9% of the M4
+tracks on the centre line in use (run T1).
 
 9.3 Top Level
 -------------
 
-The top is about 400 x 440 um. Its width is four partitions of 90 um,
-three channels of 10 um and two 5 um edge strips. Its height is two
-partitions of 180 um, the 64 um spine, two 5 um strips that hold the port
+The top was planned at about 400 x 440 um: four partitions of 90 um,
+three channels of 10 um and two 5 um edge strips across, and two
+partitions of 180 um, the spine, two 5 um strips that hold the port
 buffers of each channel beyond its partition, and a 3 um gap between each
-row and the spine.
+row and the spine from south to north. Built from the partition's
+abstract and the 70.2 um spine, the die is 412.13 x 457.92 um with
+channels of 10.37 um (run T2, commit 30faaac).
 
 The spine's west end holds ``core_clk``, ``core_rst_n``, ``scan_en``,
 ``test_mode`` and the scan chains, and keeps a free window for the 66

@@ -33,7 +33,7 @@ measured results.
 | Partition setup WNS at SS, placed | within 5% of 1.25 ns | +84.7 (hold at FF +1.2) ps | `make chan-timing` |
 | Top setup WNS at SS, placed | within 5% of 1.25 ns | +13.3 (hold at FF +15.6) ps | `make top-timing` |
 | Partition utilization | 54% | 53.2% (core 92.88 x 185.76 um) | `scripts/check_floorplan.py` |
-| Channels between partitions | at most 12 um | 10.37 um | top floorplan (run T1) |
+| Channels between partitions | at most 12 um | 10.37 um | top floorplan (runs T1 and T2) |
 | SLVT share of cells | at most 35% | 15.4% (partition, placed) | run C3 |
 | Core insertion delay, skew | 595 ps, 100 ps and 80 ps | not measured | no clock tree yet |
 | Idle power against full load | at most 15% | not measured | no final netlist yet |
