@@ -36,8 +36,10 @@ chN_rst_n      in         Channel reset N, active low
 
 The channel clocks are asynchronous to ``core_clk`` and to each other.
 Every reset is asserted asynchronously and released through a two-stage
-synchronizer in its own domain. The partition has the same ports for one
-channel, named ``chan_clk`` and ``chan_rst_n``.
+synchronizer in its own domain. While ``test_mode`` is 1 every one of these
+synchronizers is bypassed, and each reset pin drives the reset of its
+domain directly. The partition has the same ports for one channel, named
+``chan_clk`` and ``chan_rst_n``.
 
 1.1 Minimum Reset Lengths
 -------------------------
@@ -89,7 +91,34 @@ After ``chN_rst_n`` alone:
   with its retry step kept. It is issued again after the reset ends. The
   tag bits are kept, so the reissued command carries the inverse of the
   abandoned command's tag, and a late completion of the abandoned command
-  is dropped.
+  is dropped;
+* ``cpl_ready`` rises no earlier than the fifth ``chN_clk`` edge after
+  ``chN_rst_n`` is released.
+
+A completion whose last beat was transferred before ``chN_rst_n`` was
+asserted can still be inside the partition when the reset reaches the
+core domain, two ``core_clk`` edges after the assertion. Its outcome
+depends on how far it has come, as the following table gives. The table
+holds for every such completion, so a testbench must accept each of the
+three outcomes.
+
+==============================  =================  ========================
+Completion, when the reset      Estimate update    Read
+reaches the core domain
+==============================  =================  ========================
+In the FIFO or still being      none               issued again at the same
+assembled, or assembled and                        step
+waiting for its update
+Update under way (first of its  applied once       issued again at the same
+two beats sent to the bank)                        step
+Update sent, read stepped       applied once       at the next step, or
+                                                   ended (section 5.1)
+==============================  =================  ========================
+
+In the second case the row is updated twice for one read, once by this
+completion and once more by the completion of the reissued command. An
+update that has started is never cut short, because the bank needs both of
+its beats.
 
 The FIFO write pointer and the tag bits are cleared only while both
 resets are asserted, and the read pointer reaches the write pointer by
@@ -290,7 +319,15 @@ Each die has an outstanding bit and a tag bit. A command is issued when
 it is transferred at the command port. Issuing a command to the die sets
 the outstanding bit and inverts the tag bit; the command carries the new
 tag. A command that has been formed but not transferred when a reset is
-asserted is discarded and sets no bit. An accepted or stale completion
+asserted is discarded and sets no bit.
+
+The bits follow the transfer as the partition samples the resets at the
+same ``core_clk`` edge. No command transfers at an edge at which
+``core_rst_n`` or ``chN_rst_n`` is already low, and such an edge sets no
+bit. A command transferred at the last edge before ``core_rst_n`` falls is
+issued, its die is marked stale, and its completion is dropped when it
+arrives. The bits are set two ``core_clk`` cycles after the transfer,
+which no completion can overtake. An accepted or stale completion
 clears the outstanding bit. Both bits are kept through a core reset. A
 channel reset clears the outstanding bits and keeps the tag bits, and
 both are cleared while both resets are asserted. After a core reset every

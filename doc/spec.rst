@@ -160,32 +160,48 @@ to its partition's ``chan_clk`` pin.
 ========
 
 Each clock domain has its own active-low reset (``core_rst_n``,
-``chN_rst_n``). The core reset is asserted asynchronously and released
-through a two-stage synchronizer (``rrs_reset_sync``). Its two flip-flops
-in each partition are the only asynchronous-reset flip-flops. Every other
+``chN_rst_n``). Both are asserted asynchronously and released through a
+two-stage synchronizer (``rrs_reset_sync``) in their own domain, and the
+top level has one more for its own core registers. The flip-flops of these
+synchronizers are the only asynchronous-reset flip-flops. Every other
 register is reset synchronously, because no ASAP7 scan flip-flop has an
-asynchronous reset. In test mode the core synchronizer is bypassed and
-the pin drives the reset directly. The channel reset is synchronized to
-``chan_clk`` on assertion as well as release by a plain two-stage
-synchronizer, because it enables the FIFO write pointer.
+asynchronous reset. In test mode every synchronizer of this kind is
+bypassed and the pin drives the reset of its domain directly, so scan
+controls both domains of a partition in the same way.
 
-Each partition synchronizes four reset views, listed in the following
-table. Each domain also sees the other's reset, through a plain two-stage
-synchronizer that is synchronous on assertion as well as release, because
-it gates registers that its own reset does not clear.
+A synchronizer output asserts in mid-cycle. Registers that the reset
+clears do not mind, because they are cleared again at every edge while it
+lasts. Registers that a reset keeps (the FIFO pointers and the
+outstanding, stale and tag bits) would see their next state change
+inside the setup window and could keep a wrong value. They take their
+reset from a late view instead, the synchronizer output registered twice
+more in its own domain, which asserts and releases only at clock edges.
+Each domain also sees the other's reset, through a plain two-stage
+synchronizer of the raw pin, for the same reason. The following table
+lists the six reset views of a partition.
 
 ===================  =========  ==========  ====================================
 Reset view           Clock      Assertion   Used by
 ===================  =========  ==========  ====================================
-core                 core_clk   immediate   every core register of the partition
-channel              chan_clk   2 edges     beat framing, cpl_ready, FIFO write
+core                 core_clk   immediate   every core register that the core
+                                            reset clears
+core late            core_clk   2 edges     outstanding, stale and tag bits,
+                                            FIFO drain
+channel              chan_clk   immediate   beat framing, cpl_ready register
+channel late         chan_clk   2 edges     FIFO write, write pointer, cpl_ready
+                                            load
 channel in core      core_clk   2 edges     retry state machines, reorder queue,
                                             command register, FIFO read flush
 core in channel      chan_clk   2 edges     FIFO write pointer clear
 ===================  =========  ==========  ====================================
 
+The late views count their two edges from the synchronizer output, which
+asserts with the pin, so they stop the FIFO write pointer at the same
+edge as the plain synchronizer that they replace. In test mode the late
+views and the views of the other domain are ordinary scan registers.
+
 The FIFO write pointer is stored in Gray code, and a reset can only stop
-its increment. The stop comes from the synchronized channel view, so the
+its increment. The stop comes from the channel late view, so the
 pointer's enable never changes inside its setup window, whatever the
 phase of the raw assertion. The raw ``chN_rst_n`` gates only the
 ``cpl_ready`` port. A beat offered in the two or three channel cycles
@@ -223,7 +239,9 @@ Reset       Path that must complete                          Needs    Minimum
 ==========  ===============================================  =======  ========
 core_rst_n  core view (immediate), gate opens at the next    3 core   8 core
             edge, two clearing edges                         edges    cycles
-chN_rst_n   channel view (3 edges), gate, two clearing       6 chan   8 chan
+core_rst_n  core late view (3 edges), stale bits set at the  4 core   8 core
+            next edge                                        edges    cycles
+chN_rst_n   channel late view (3 edges), gate, two clearing  6 chan   8 chan
             edges                                            edges    cycles
 chN_rst_n   channel in core view (3 edges), gate, two        7 core   16 core
             clearing edges                                   edges    cycles
@@ -234,11 +252,11 @@ chN_rst_n   write pointer stop (3 channel edges, 7.5 ns),    12.5 ns  20 ns
 ==========  ===============================================  =======  ========
 
 The last beat that can be written after a raw channel assertion is
-written at the third channel edge, when the channel view stops the
+written at the third channel edge, when the channel late view stops the
 pointer. The read side reaches that pointer 12.5 ns after the assertion
 at the latest. It follows the write pointer from the third core edge
 after the assertion until at least two core edges after the release, so
-every such beat is flushed within the 20 ns minimum with 7.5 ns to spare. The channel view
+every such beat is flushed within the 20 ns minimum with 7.5 ns to spare. The channel late view
 has the smallest margin, two channel cycles. The write pointer clear
 needs both channel-domain views and one more edge, four channel edges
 (10 ns) after the later of the two assertions. When the two
@@ -250,9 +268,13 @@ way. At power-up all resets are asserted together for at least 20 ns.
 
 The release is ordered as well. After ``chN_rst_n`` is released, the core
 side stops flushing within three core edges (3.75 ns), while ``cpl_ready``
-rises at the third channel edge at the earliest (5 ns), so no beat taken
-after the reset is flushed. After ``core_rst_n`` is released, the core
-view releases at the second core edge and the banks start their sweep.
+rises at the fifth channel edge at the earliest (12.5 ns), after the
+channel view (two edges) and the channel late view (two more), so no beat
+taken after the reset is flushed. After ``core_rst_n`` is released, the
+core view releases at the second core edge and the banks start their
+sweep. The core late view releases two edges later, so completions that
+arrive in those two cycles are still drained as stale, and no command can
+be issued before the sweep ends.
 
 3.3 State After Reset
 ---------------------
@@ -469,6 +491,22 @@ instead would mark a die stale for a command that a core reset discarded
 inside the partition, and that die would wait for a completion that never
 comes.
 
+The port's ``cmd_valid`` falls with the raw resets, so the command
+register can see a send at an edge at which the port did not transfer.
+The send is therefore recorded two edges later, and only when the core
+late view and the channel-in-core view both show their reset still
+released at the send edge. Both views are registered copies of what the
+partition sampled at that edge, so the record does not depend on how far
+into the cycle a reset was asserted. A completion needs far longer than
+two cycles, so none can meet the die before its bits are set. A core
+reset asserted after the send marks the die stale two edges after the
+record, while the reset still lasts. The port gate and the first register of the
+core late view still see a falling reset through different paths, so a
+reset that falls within the difference of those two delays before an
+edge can be seen at that edge by the one and not by the other. The
+reset's one-period maximum delay is the only constraint on that
+difference.
+
 5.3 Retry Steps
 ---------------
 
@@ -496,8 +534,9 @@ two are kept through a core reset, and a core reset marks every die whose
 outstanding bit is set as stale. A completion is decided in this order:
 
 1. If the die has no read outstanding, it is dropped.
-2. If the die is stale, or the core reset is asserted, it is dropped and
-   clears the outstanding and stale bits, whatever its tag. The die then
+2. If the die is stale, or the core late view shows the reset asserted,
+   it is dropped and clears the outstanding and stale bits, whatever its
+   tag. The die then
    takes a new command.
 3. If its tag differs from the die's tag bit, it is dropped.
 4. Otherwise it is accepted, and waits until ``rrs_xport`` takes its

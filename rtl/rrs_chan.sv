@@ -55,37 +55,55 @@ module rrs_chan #(
   // Resets
   // ------------------------------------------------------------------------
 
+  logic core_free_clk;
+  logic chan_free_clk;
   logic core_rst_sync_n;
+  logic core_rst_late_n;
   logic chan_rst_sync_n;
+  logic chan_rst_late_n;
   logic chan_rst_core_n;
   logic core_rst_chan_n;
 
   rrs_reset_sync u_core_reset (
-    .clk       (core_clk),
+    .clk       (core_free_clk),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_rst_sync_n)
   );
 
-  // The channel view is synchronized on assertion as well, because it
-  // enables the FIFO write pointer. An asynchronous stop could reach the
-  // pointer inside its setup window.
-  rrs_sync u_chan_reset (
-    .clk (chan_clk),
-    .d   (chan_rst_n),
-    .q   (chan_rst_sync_n)
+  rrs_reset_sync u_chan_reset (
+    .clk       (chan_free_clk),
+    .rst_n_in  (chan_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (chan_rst_sync_n)
+  );
+
+  // State that a reset keeps (FIFO pointers, outstanding, stale and tag
+  // bits) takes its reset from these registered copies. The synchronizer
+  // outputs assert in mid-cycle, which would reach those registers inside
+  // their setup window.
+  rrs_sync u_core_reset_late (
+    .clk (core_free_clk),
+    .d   (core_rst_sync_n),
+    .q   (core_rst_late_n)
+  );
+
+  rrs_sync u_chan_reset_late (
+    .clk (chan_free_clk),
+    .d   (chan_rst_sync_n),
+    .q   (chan_rst_late_n)
   );
 
   // Each domain sees the other's reset as a level, synchronized on both
   // edges, because it gates registers that this reset does not clear.
   rrs_sync u_chan_reset_to_core (
-    .clk (core_clk),
+    .clk (core_free_clk),
     .d   (chan_rst_n),
     .q   (chan_rst_core_n)
   );
 
   rrs_sync u_core_reset_to_chan (
-    .clk (chan_clk),
+    .clk (chan_free_clk),
     .d   (core_rst_n),
     .q   (core_rst_chan_n)
   );
@@ -107,6 +125,24 @@ module rrs_chan #(
   logic [1:0] bank_active;
 
   assign test_en = scan_en | test_mode;
+
+  // Units without a coarse gate take their clock through a gate that is
+  // always open. Every branch of each tree then starts at a gate beside the
+  // clock pin, so that the tree reaches the coarse gates through its root
+  // buffer alone and balances them against the free units.
+  rrs_clock_gate u_core_free_gate (
+    .clk_in  (core_clk),
+    .enable  (1'b1),
+    .test_en (test_en),
+    .clk_out (core_free_clk)
+  );
+
+  rrs_clock_gate u_chan_free_gate (
+    .clk_in  (chan_clk),
+    .enable  (1'b1),
+    .test_en (test_en),
+    .clk_out (chan_free_clk)
+  );
 
   rrs_clock_gate u_queue_gate (
     .clk_in  (core_clk),
@@ -164,7 +200,7 @@ module rrs_chan #(
   logic [55:0] cfg_value;
 
   rrs_dsc_in u_dsc_in (
-    .clk        (queue_clk),
+    .clk        (core_free_clk),
     .rst_n      (core_rst_sync_n),
     .init_done  (init_done),
     .dsc_valid  (dsc_valid),
@@ -327,17 +363,19 @@ module rrs_chan #(
   logic [2:0]   free_die;
 
   rrs_cpl_cdc u_cpl_cdc (
-    .chan_clk        (chan_clk),
+    .chan_clk        (chan_free_clk),
     .chan_gclk       (chan_gclk),
     .chan_rst_n      (chan_rst_sync_n),
+    .chan_rst_late_n (chan_rst_late_n),
     .core_rst_chan_n (core_rst_chan_n),
     .cpl_valid       (cpl_valid),
     .cpl_ready       (cpl_ready_reg),
     .cpl_data        (cpl_data),
     .chan_work       (chan_work),
-    .core_clk        (core_clk),
+    .core_clk        (core_free_clk),
     .core_gclk       (receive_clk),
     .core_rst_n      (core_rst_sync_n),
+    .core_rst_late_n (core_rst_late_n),
     .chan_rst_core_n (chan_rst_core_n),
     .done_valid      (done_valid),
     .done_retire     (done_retire),
@@ -372,6 +410,7 @@ module rrs_chan #(
     rrs_retry_fsm u_retry_fsm (
       .clk          (queue_clk),
       .rst_n        (core_rst_sync_n),
+      .rst_late_n   (core_rst_late_n),
       .chan_rst_n   (chan_rst_core_n),
       .take         (take_valid && take_die == 3'(d)),
       .take_entry   (take_entry),
@@ -427,7 +466,7 @@ module rrs_chan #(
   logic       xrsp_rx_ready_reg;
 
   rrs_xport u_xport (
-    .clk           (core_clk),
+    .clk           (core_free_clk),
     .rst_n         (core_rst_sync_n),
     .bank_clk      (bank_clk),
     .part_id       (part_id),
@@ -474,6 +513,7 @@ module rrs_chan #(
                     | free_valid
                     | (|die_tag_pending)
                     | ~core_rst_sync_n
+                    | ~core_rst_late_n
                     | ~chan_rst_core_n;
 
   // ------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module rrs_cpl_cdc (
   input  logic         chan_clk,
   input  logic         chan_gclk,
   input  logic         chan_rst_n,
+  input  logic         chan_rst_late_n,
   input  logic         core_rst_chan_n,
   input  logic         cpl_valid,
   output logic         cpl_ready,
@@ -17,6 +18,7 @@ module rrs_cpl_cdc (
   input  logic         core_clk,
   input  logic         core_gclk,
   input  logic         core_rst_n,
+  input  logic         core_rst_late_n,
   input  logic         chan_rst_core_n,
   output logic         done_valid,
   input  logic         done_retire,
@@ -72,23 +74,23 @@ module rrs_cpl_cdc (
     .q   (read_gray_sync)
   );
 
-  // chan_rst_n is synchronized on assertion too, so the pointer enable
-  // never changes inside its setup window. Beats pushed in the cycles after
-  // the port ready has fallen are flushed by the core side.
-  assign push = cpl_valid & cpl_ready & chan_rst_n;
+  // The write side runs on the registered reset, so the pointer enable
+  // and its clear never change inside their setup window. A beat pushed
+  // after the port ready has fallen is flushed by the core side.
+  assign push = cpl_valid & cpl_ready & chan_rst_late_n;
 
   assign write_bin       = gray_to_bin(write_gray);
   assign write_bin_next  = write_bin + 4'(push);
   assign write_gray_next = write_bin_next ^ (write_bin_next >> 1);
   assign full_next       = write_gray_next == {~read_gray_sync[3:2], read_gray_sync[1:0]};
-  assign ready_next      = chan_rst_n & ~full_next;
+  assign ready_next      = chan_rst_late_n & ~full_next;
 
   // The write pointer stops during a channel reset and clears only while
   // both resets are asserted.
   always_ff @(posedge chan_gclk) begin
-    if (!chan_rst_n && !core_rst_chan_n) begin
+    if (!chan_rst_late_n && !core_rst_chan_n) begin
       write_gray <= 4'd0;
-    end else if (chan_rst_n) begin
+    end else if (chan_rst_late_n) begin
       write_gray <= write_gray_next;
     end
   end
@@ -120,15 +122,15 @@ module rrs_cpl_cdc (
   end
 
   always_ff @(posedge chan_gclk) begin
-    if (chan_rst_n) begin
+    if (chan_rst_late_n) begin
       no_overflow: assert (!push || write_gray != {~read_gray_sync[3:2], read_gray_sync[1:0]});
     end
   end
 
   // Without a beat offered, the ready register can only follow the read
   // pointer, so the enable does not wait for the push logic.
-  assign ready_idle = chan_rst_n & (write_gray != {~read_gray_sync[3:2], read_gray_sync[1:0]});
-  assign chan_work  = cpl_valid | (cpl_ready != ready_idle) | ~chan_rst_n;
+  assign ready_idle = chan_rst_late_n & (write_gray != {~read_gray_sync[3:2], read_gray_sync[1:0]});
+  assign chan_work  = cpl_valid | (cpl_ready != ready_idle) | ~chan_rst_n | ~chan_rst_late_n;
 
   // ------------------------------------------------------------------------
   // Core side: FIFO read and flush
@@ -141,7 +143,7 @@ module rrs_cpl_cdc (
   );
 
   assign core_flush    = ~chan_rst_core_n;
-  assign core_drain    = ~core_rst_n & chan_rst_core_n;
+  assign core_drain    = ~core_rst_late_n & chan_rst_core_n;
   assign empty         = read_gray == write_gray_sync;
   assign read_bin      = gray_to_bin(read_gray);
   assign read_bin_next = read_bin + 4'd1;
@@ -250,6 +252,6 @@ module rrs_cpl_cdc (
     end
   end
 
-  assign core_work = ~empty | (expect_beat != 2'd0) | done_valid | free_valid | core_flush | ~core_rst_n;
+  assign core_work = ~empty | (expect_beat != 2'd0) | done_valid | free_valid | core_flush | ~core_rst_n | ~core_rst_late_n;
 
 endmodule

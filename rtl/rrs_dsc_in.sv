@@ -94,7 +94,9 @@ module rrs_dsc_in (
     end
   end
 
-  // Idle, the ready register can only follow init_done
-  assign work = head_valid | skid_valid | dsc_valid | (dsc_ready != init_done);
+  // The queue's clock runs while a descriptor is held here. The port
+  // itself is not in the term, because it arrives too late in the cycle for
+  // a clock gate at the root, and this unit runs on the free clock.
+  assign work = head_valid | skid_valid;
 
 endmodule

@@ -5,6 +5,7 @@
 module rrs_retry_fsm (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       rst_late_n,
   input  logic       chan_rst_n,
 
   // Pick of a read for this die
@@ -54,10 +55,11 @@ module rrs_retry_fsm (
   logic       stale_drop;
   logic       free_drop;
   logic       accept_fire;
+  logic       send_seen;
 
   // Completion decision. Every read outstanding during a core reset was
   // issued before it, so its completion counts as stale at once.
-  assign old_read    = stale | ~rst_n;
+  assign old_read    = stale | ~rst_late_n;
   assign cpl_accept  = cpl_select & outstanding & ~old_read & (cpl_tag == tag);
   assign stale_drop  = cpl_select & outstanding & old_read;
   assign free_drop   = free_select & old_read;
@@ -72,18 +74,16 @@ module rrs_retry_fsm (
     if (!chan_rst_n) begin
       outstanding <= 1'b0;
       stale       <= 1'b0;
-      if (!rst_n) begin
+      if (!rst_late_n) begin
         tag <= 1'b0;
       end
     end else begin
-      if (!rst_n) begin
+      if (!rst_late_n) begin
         stale <= outstanding;
       end
-      if (send && rst_n) begin
+      if (send_seen) begin
         outstanding <= 1'b1;
-      end
-      if (tag_wait[1]) begin
-        tag <= tag_sent;
+        tag         <= tag_sent;
       end
       if (accept_fire) begin
         outstanding <= 1'b0;
@@ -95,17 +95,19 @@ module rrs_retry_fsm (
     end
   end
 
-  // The port drops cmd_valid as chan_rst_n falls, but the channel view
-  // follows two edges later, so a command can leave the register without
-  // a transfer. Its tag is taken only when the view, two edges after the
-  // send, shows the reset still high at the send edge.
+  // The port drops cmd_valid as a raw reset falls, but the views inside
+  // follow later, so a command can leave the register without a transfer.
+  // The send is recorded two edges later, and only when both registered
+  // views show their reset still high at the send edge.
   always_ff @(posedge clk) begin
     if (!chan_rst_n) begin
       tag_wait <= 2'b00;
     end else begin
-      tag_wait <= {tag_wait[0], send & rst_n};
+      tag_wait <= {tag_wait[0], send};
     end
   end
+
+  assign send_seen = tag_wait[1] & rst_late_n;
 
   always_ff @(posedge clk) begin
     if (send) begin

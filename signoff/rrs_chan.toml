@@ -88,6 +88,18 @@ stage  = "layout"
 reason = "scan enables are joined after the floorplan and the chains stitched after placement"
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+
+# Confidence byte of a lookup response (interface specification, sections
+# 4 and 6.1)
+[[allow]]
+what   = "unread_input"
+names  = ["xrsp_rx_data[56]", "xrsp_rx_data[57]", "xrsp_rx_data[58]", "xrsp_rx_data[59]",
+          "xrsp_rx_data[60]", "xrsp_rx_data[61]", "xrsp_rx_data[62]", "xrsp_rx_data[63]"]
+reason = "the requester keeps only the offsets of a lookup response, and the confidence byte is used only by the owning bank's update"
+
+# ==========================================================================
 # Clock-domain crossings
 # ==========================================================================
 
