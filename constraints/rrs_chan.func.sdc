@@ -24,6 +24,10 @@ set_case_analysis 0 [get_ports test_mode]
 # SCAN_CONTROLS_FREE, so that repair also sees the scan paths.
 if {![info exists ::env(SCAN_CONTROLS_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Free scan_en serves only the hold repair of the shift paths. Its setup
+  # at the core period belongs to no mode, since shift times it at 10 ns.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ==========================================================================

@@ -10,7 +10,11 @@ CHAN_LOGS     = $(CHAN_WORK)/logs/asap7/rrs_chan/base
 
 CHAN_SYNTH_NETLIST = $(CHAN_RESULTS)/1_2_yosys.v
 CHAN_PLACED_ODB    = $(CHAN_RESULTS)/3_6_place_repair_timing.odb
+CHAN_FINAL_ODB     = $(CHAN_RESULTS)/6_final.odb
 CHAN_VIEWS         = $(CHAN_WORK)/views
+
+# Threads of every partition run, pinned so that runs repeat exactly
+CHAN_THREADS ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command
 # line. Scan flops (SDFH) and clock gates (ICG) are allowed, DFFHQx4 is
@@ -22,10 +26,11 @@ CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CHAN_CONFIG) \
   WORK_HOME=$(CHAN_WORK) \
   ROOT=$(ROOT) \
-  NUM_CORES=4 \
+  NUM_CORES=$(CHAN_THREADS) \
   DONT_USE_CELLS="$(CHAN_DONT_USE)"
 
-.PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-views chan-timing chan-image chan-early chan-clean
+.PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-cts chan-route chan-final
+.PHONY: chan-views chan-views-placed chan-timing chan-image chan-early chan-clean
 
 chan-synth:
 	$(CHAN_ORFS) synth
@@ -39,26 +44,54 @@ chan-floorplan:
 chan-place:
 	$(CHAN_ORFS) place_repair_timing
 
+# The clock tree starts from the repaired placement. The flow's own copy
+# rule would take the placement before repair, so the copy is made here.
+$(CHAN_RESULTS)/3_place.odb: $(CHAN_PLACED_ODB)
+	cp $< $@
+
+chan-cts: chan-place
+	$(MAKE) --no-print-directory $(CHAN_RESULTS)/3_place.odb
+	$(CHAN_ORFS) cts
+
+# Global and detailed routing, fill, final report, GDS
+chan-route: chan-cts
+	$(CHAN_ORFS) route
+
+chan-final: chan-route
+	$(CHAN_ORFS) finish
+
 # Placed partition against the floorplan and scan targets
 chan-place-check: chan-place
 	openroad -python $(ROOT)/scripts/check_floorplan.py \
 	  --odb $(CHAN_PLACED_ODB) --config $(ROOT)/flow/rrs_chan/config.mk \
 	  --report $(CHAN_REPORTS)/check_floorplan.txt
 
-# LEF abstract and one timing model a corner, each in its own session.
-# The views are written again only when the placed database or the
-# constraints change, so that the top is not rebuilt for nothing.
-chan-views: chan-place
+# LEF abstract and one timing model a corner, each in its own session,
+# from the routed partition and its extracted parasitics. The views are
+# written again only when the routed database or the constraints change,
+# so that the top is not rebuilt for nothing.
+chan-views: chan-final
 	$(MAKE) --no-print-directory $(CHAN_VIEWS)/views.done
 
-$(CHAN_VIEWS)/views.done: $(CHAN_PLACED_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/constraints/rrs_chan.func.sdc
+$(CHAN_VIEWS)/views.done: $(CHAN_FINAL_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/constraints/rrs_chan.func.sdc
 	mkdir -p $(CHAN_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_VIEWS) VIEW_CORNER=$$corner ROOT=$(ROOT) \
+	  VIEW_ODB=$(CHAN_FINAL_ODB) VIEW_SPEF=$(CHAN_RESULTS)/6_final.spef VIEWS_DIR=$(CHAN_VIEWS) \
+	  VIEW_CORNER=$$corner ROOT=$(ROOT) \
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
+	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(CHAN_RESULTS)/6_final.spef $(CHAN_VIEWS)/
 	touch $@
+
+# Views of the placed partition, for CI and for an early start of the top
+chan-views-placed: chan-place
+	mkdir -p $(CHAN_WORK)/views_placed
+	for corner in slow typical fast; do \
+	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_WORK)/views_placed VIEW_CORNER=$$corner ROOT=$(ROOT) \
+	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
+	    > $(CHAN_WORK)/views_placed/write_views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # Setup and hold of the placed partition at each corner
 chan-timing: chan-place

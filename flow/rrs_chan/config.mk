@@ -72,6 +72,8 @@ export MAX_ROUTING_LAYER = M6
 # ==========================================================================
 
 export PLACE_DENSITY                 = 0.62
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_SCRIPTS)/clock_gate_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/clock_gate_legalize.tcl
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -84,3 +86,23 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# LVT buffers only. The flow's own repair after the tree is skipped, since
+# the port budgets must first be read again on the propagated clocks.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RRS_SDC                = $(SDC_FILE)
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
+export SKIP_REPORT_METRICS   = 1

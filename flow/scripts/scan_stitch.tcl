@@ -49,9 +49,10 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [clock_root $clock_net]
   lassign [$inst getLocation] x y
-  set entry [list [$inst getName] $x $y]
+  set entry [list [$inst getName] $x $y [$clock_net getName]]
   switch -- $root {
     core_clk { lappend core_flops $entry }
     chan_clk { lappend chan_flops $entry }
@@ -63,30 +64,56 @@ foreach inst [$block getInsts] {
 # Order within a band
 # --------------------------------------------------------------------------
 
-# North through the west half, south through the east half, in rows of
-# 2.7 um that alternate direction.
+# North through the west half, south through the east half. Flops on one
+# clock net stay together, groups in order of their mean height, and each
+# group runs in rows of 2.7 um that alternate direction. A hop between two
+# gated branches of the tree meets their skew, which costs hold buffers.
+proc rows_of {flops direction} {
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {int([lindex $flop 2] / 2700)}] $flop
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {$direction eq "south"} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $rows $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
 proc serpentine {flops} {
   set flops [lsort -real -index 1 $flops]
   set half  [expr {[llength $flops] / 2}]
   set order {}
   foreach part [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] \
           direction {north south} {
-    set rows [dict create]
+    set groups [dict create]
     foreach flop $part {
-      dict lappend rows [expr {int([lindex $flop 2] / 2700)}] $flop
+      dict lappend groups [lindex $flop 3] $flop
     }
-    set keys [lsort -integer [dict keys $rows]]
-    if {$direction eq "south"} {
-      set keys [lreverse $keys]
-    }
-    set eastward 1
-    foreach key $keys {
-      set row [lsort -real -index 1 [dict get $rows $key]]
-      if {!$eastward} {
-        set row [lreverse $row]
+    set heights {}
+    dict for {net members} $groups {
+      set total 0.0
+      foreach member $members {
+        set total [expr {$total + [lindex $member 2]}]
       }
-      lappend order {*}$row
-      set eastward [expr {!$eastward}]
+      lappend heights [list $net [expr {$total / [llength $members]}]]
+    }
+    set heights [lsort -real -index 1 $heights]
+    if {$direction eq "south"} {
+      set heights [lreverse $heights]
+    }
+    foreach entry $heights {
+      lappend order {*}[rows_of [dict get $groups [lindex $entry 0]] $direction]
     }
   }
   return $order

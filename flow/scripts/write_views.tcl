@@ -26,17 +26,25 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 
 # --------------------------------------------------------------------------
-# Placed partition and its function-mode constraints
+# Partition and its function-mode constraints
 # --------------------------------------------------------------------------
 
 read_db $::env(VIEW_ODB)
 source $platform/setRC.tcl
 
 # Function mode, without the port driver (write_timing_model would count
-# it into every arc)
+# it into every arc). A routed partition has its tree and its extracted
+# parasitics, a placed one is estimated with ideal clocks.
 set ::rrs_abstract_view 1
-read_sdc $::env(ROOT)/constraints/rrs_chan.func.sdc
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ROOT)/constraints/rrs_chan.func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(ROOT)/constraints/rrs_chan.func.sdc
+  estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Views

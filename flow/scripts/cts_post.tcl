@@ -1,0 +1,93 @@
+# ==========================================================================
+# cts_post.tcl -- SRAM clocks, propagated constraints and repair
+# ==========================================================================
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# --------------------------------------------------------------------------
+
+proc clock_leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set drives_sink 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } else {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+foreach entry $::rrs_sram_clocks {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  set best {}
+  set best_distance {}
+  foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
+    set location [net_driver_location $leaf]
+    if {$location eq {}} {
+      continue
+    }
+    lassign $location x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 910 "no clock leaf found for $inst_name on $net_name"
+  }
+  $clock_pin connect $best
+  puts "cts_post: $inst_name joined [$best getName], driver [expr {$best_distance / 1000.0}] um away"
+}
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree, then repair
+# --------------------------------------------------------------------------
+
+# Port budgets count from the propagated arrival at the port registers
+# once the tree exists, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(RRS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
