@@ -129,17 +129,19 @@ module rrs_chan #(
   // Units without a coarse gate take their clock through a gate that is
   // always open. Every branch of each tree then starts at a gate beside the
   // clock pin, so that the tree reaches the coarse gates through its root
-  // buffer alone and balances them against the free units.
+  // buffer alone and balances them against the free units. The enable is
+  // the complement of the test enable, which opens the gate otherwise,
+  // because a constant enable stops the flow's timer at the gate.
   rrs_clock_gate u_core_free_gate (
     .clk_in  (core_clk),
-    .enable  (1'b1),
+    .enable  (~test_en),
     .test_en (test_en),
     .clk_out (core_free_clk)
   );
 
   rrs_clock_gate u_chan_free_gate (
     .clk_in  (chan_clk),
-    .enable  (1'b1),
+    .enable  (~test_en),
     .test_en (test_en),
     .clk_out (chan_free_clk)
   );

@@ -36,6 +36,10 @@ source $platform/setRC.tcl
 # it into every arc). A routed partition has its tree and its extracted
 # parasitics, a placed one is estimated with ideal clocks.
 set ::rrs_abstract_view 1
+
+# scan_en stays free as in the flow. Held at 0 it would hold the enable of
+# the always-open gates at 1, and the timer passes no clock through them.
+set ::env(SCAN_CONTROLS_FREE) 1
 if {[info exists ::env(VIEW_SPEF)]} {
   set ::clock_tree_built 1
   read_sdc $::env(ROOT)/constraints/rrs_chan.func.sdc
