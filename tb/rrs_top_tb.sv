@@ -273,7 +273,10 @@ module rrs_top_tb;
         cpl_data[n] <= (item != null) ? sequencer[n].beat_data() : noise64();
       end else begin
         channel_since_reset[n]++;
-        if (cpl_ready[n] && channel_since_reset[n] <= 2 && !test_mode)
+
+        // cpl_ready may rise at the fifth edge after the release, and this
+        // block sees each edge's result only at the next one
+        if (cpl_ready[n] && channel_since_reset[n] <= 5 && !test_mode)
           error($sformatf("channel %0d: cpl_ready high %0d cycles after channel reset", n, channel_since_reset[n]));
 
         if (cpl_ready[n] && !sequencer[n].first_ready_seen) begin
@@ -890,8 +893,37 @@ module rrs_top_tb;
   // Retries, configuration and malformed words
   // ------------------------------------------------------------------------
 
+  // The first read drives the row's level 3 towards the end of the range,
+  // and the retries of the second read then pass it.
+  task automatic saturated_retries(logic [7:0] delta, int valley, int sb);
+    read_c reads[2];
+    int    estimate;
+    int    limit;
+
+    send(step_word(0, {7{delta}}));
+    send(step_word(1, {7{delta}}));
+    send(count_word(2));
+    foreach (reads[i]) begin
+      reads[i] = new_read(2, 5, sb, 8'h3c, 3, 99);
+      reads[i].fixed_bins = 1;
+      reads[i].bin_counts = valley_bins(valley, 40, 3);
+      send_read(reads[i]);
+      drain(600);
+      wait_cycles(70);
+      if (reads[i].commands != 3)
+        error($sformatf("read with deltas %h got %0d commands, expected 3", delta, reads[i].commands));
+    end
+
+    estimate = offset_of(reads[1].estimate, 3);
+    limit = delta[7] ? -128 : 127;
+    if ((delta[7] && estimate >= 0) || (!delta[7] && estimate <= 0))
+      error($sformatf("level 3 estimate %0d leaves deltas %h short of saturation", estimate, delta));
+    else if (offset_of(reads[1].applied, 3) != limit)
+      error($sformatf("last retry applied %0d at level 3 with estimate %0d and deltas %h, expected %0d",
+                      offset_of(reads[1].applied, 3), estimate, delta, limit));
+  endtask
+
   task automatic test_retry();
-    read_c cleared;
     read_c reads[$];
     read_c warm;
     read_c last_step;
@@ -921,6 +953,10 @@ module rrs_top_tb;
     if (on_last.commands != 17)
       error($sformatf("read passing at step 16 got %0d commands, expected 17", on_last.commands));
 
+    // offsets saturated at both ends of the range
+    saturated_retries(8'h7f, 15, 'hc4);
+    saturated_retries(8'h80, 0, 'hc5);
+
     // table writes and malformed words among reads, with back-pressure
     configure(3, 30);
     traffic_misc_pct = 12;
@@ -944,7 +980,11 @@ module rrs_top_tb;
     if (board.malformed == 0)
       error("no malformed word was sent");
 
-    // a core reset clears the step count and every delta
+    // A core reset clears the step count and every delta. Every step is
+    // written just before it, so each partition still holds a step write.
+    for (int s = 0; s < 16; s++)
+      send(step_word(s, pattern_deltas(s + 5, 60)));
+    wait_cycles(40);
     core_reset(core_reset_min());
     wait_sweep();
     reads.delete();
@@ -957,19 +997,99 @@ module rrs_top_tb;
       if (reads[n].commands != 1)
         error($sformatf("channel %0d: read failing after a core reset got %0d commands, the step count should be 0",
                         n, reads[n].commands));
-    send(count_word(2));
+    send(count_word(16));
+    reads.delete();
     for (int n = 0; n < 8; n++) begin
-      cleared = new_read(n, 6, 'h5b + n, 'h27, n % 7, 99);
-      send_read(cleared);
+      reads.push_back(new_read(n, 6, 'h5b + n, 'h27, n % 7, 99));
+      send_read(reads[n]);
     end
-    drain(800);
-    if (cleared.commands != 3)
-      error($sformatf("read failing every step got %0d commands, expected 3", cleared.commands));
+    drain(2000);
+    foreach (reads[n])
+      if (reads[n].commands != 17)
+        error($sformatf("channel %0d: read failing every step got %0d commands, expected 17", n, reads[n].commands));
   endtask
 
   // ------------------------------------------------------------------------
   // Oldest first
   // ------------------------------------------------------------------------
+
+  // Channel 0 keeps eight reads between their first command and their
+  // retry while eight more reads are taken. In the second round the
+  // retrying reads are the later eight of sixteen.
+  task automatic retries_across_allocation();
+    read_c first[$];
+    read_c retrying[$];
+    read_c later[$];
+
+    for (int round = 0; round < 2; round++) begin
+      first.delete();
+      retrying.delete();
+      later.delete();
+      for (int d = 0; d < 8; d++) begin
+        first.push_back(new_read(0, d, 8'hc0 + 8'(16 * round + d), 8'h18, d % 7, (round == 0) ? 1 : 0));
+        first[d].hold = 1;
+        send_read(first[d]);
+      end
+      foreach (first[d])
+        wait_command(first[d], 1, 200);
+
+      if (round == 0)
+        retrying = first;
+      else begin
+        for (int d = 0; d < 8; d++) begin
+          retrying.push_back(new_read(0, d, 8'hc8 + 8'(16 * round + d), 8'h18, (d + 3) % 7, 1));
+          retrying[d].hold = 1;
+          send_read(retrying[d]);
+        end
+        wait_cycles(30);
+        foreach (first[d])
+          first[d].hold = 0;
+        foreach (retrying[d])
+          wait_command(retrying[d], 1, 300);
+      end
+
+      for (int d = 0; d < 8; d++) begin
+        later.push_back(new_read(0, d, 8'he0 + 8'(16 * round + d), 8'h18, (d + 5) % 7));
+        send_read(later[d]);
+      end
+      wait_cycles(40);
+      foreach (retrying[d])
+        retrying[d].hold = 0;
+      drain(1500);
+      foreach (retrying[d])
+        if (retrying[d].commands != 2 || later[d].commands != 1)
+          error($sformatf("round %0d die %0d: retrying read got %0d commands and the later read %0d, expected 2 and 1",
+                          round, d, retrying[d].commands, later[d].commands));
+        else if (later[d].first_edge < retrying[d].command_edges[1])
+          error($sformatf("round %0d die %0d: a later read was issued before the retry of the older one", round, d));
+    end
+  endtask
+
+  // Sixty-four reads from all channels at one descriptor per cycle, each
+  // row read twice by its own channel. With a second partition, channel 1
+  // takes every other descriptor and sends every second one of its own
+  // there, so that both partitions answer channel 1 while the first also
+  // answers the others.
+  task automatic bank_stream(int owner, int bank, int second);
+    int part;
+    int channel;
+    int count [8] = '{default: 0};
+    int high;
+    for (int i = 0; i < 64; i++) begin
+      if (second < 0) begin
+        channel = i % 8;
+        part = owner;
+      end else begin
+        channel = (i % 2 == 0) ? 1 : 2 + (i / 2) % 6;
+        part = (i % 4 == 0) ? second : owner;
+      end
+      high = channel + 8 * (count[channel] % 2);
+      send_read(new_read(channel, count[channel] % 8, {4'(high), 1'(bank), 3'(part)},
+                         {4'((count[channel] / 2) % 2), 4'(i % 16)}, (i + count[channel]) % 7));
+      count[channel]++;
+    end
+    drain(3000);
+  endtask
 
   task automatic test_order();
     read_c       reads[$];
@@ -1029,6 +1149,15 @@ module rrs_top_tb;
       if (reads[i].first_edge <= reads[i - 1].first_edge)
         error($sformatf("read %0d was issued before the older read %0d", reads[i].id, reads[i - 1].id));
 
+    retries_across_allocation();
+
+    // every bank crowded by all channels at one read per cycle, then with
+    // a quarter of the reads sent to a second partition
+    for (int bank = 0; bank < 16; bank++)
+      bank_stream(bank % 8, bank / 8, -1);
+    for (int part = 0; part < 8; part++)
+      bank_stream(part, 0, (part + 4) % 8);
+
     // random back-pressure on every channel
     for (int n = 0; n < 8; n++) begin
       sequencer[n].ready_pct = 35 + 8 * n;
@@ -1053,6 +1182,61 @@ module rrs_top_tb;
     end
     return bin_counts;
   endfunction
+
+  // Three channels update a fresh row at once with equal counts, so their
+  // updates meet at the bank in any order. Only the counts of all three
+  // lift the confidence over 128, which the blend of a fourth update shows.
+  task automatic same_row_burst(int bank);
+    read_c        reads[$];
+    read_c        probe;
+    read_c        last;
+    logic [191:0] flat;
+    logic [191:0] far;
+    row_state_t   state;
+    int           applied;
+
+    flat = valley_bins(8, 4095, 0);
+    far = valley_bins(15, 4095, 0);
+    for (int i = 0; i < 3; i++) begin
+      reads.push_back(new_read(i, 7, {4'hb, 4'(bank)}, 8'h90, 1));
+      reads[i].fixed_bins = 1;
+      reads[i].bin_counts = flat;
+      reads[i].hold = 1;
+      send_read(reads[i]);
+    end
+    foreach (reads[i])
+      wait_command(reads[i], 1, 200);
+    foreach (reads[i])
+      reads[i].hold = 0;
+    drain(600);
+    wait_cycles(40);
+
+    state = board.row_of(reads[0].row).states[0];
+    applied = offset_of(reads[0].estimate, 1);
+    for (int i = 0; i < 3; i++)
+      state = apply_update(state, 1, applied, saturate_bins(flat));
+    if (state.conf < 128)
+      error($sformatf("bank %0d: burst leaves confidence %0d, the probe needs at least 128", bank, state.conf));
+
+    probe = new_read(3, 7, {4'hb, 4'(bank)}, 8'h90, 1);
+    probe.fixed_bins = 1;
+    probe.bin_counts = far;
+    send_read(probe);
+    drain(600);
+    wait_cycles(40);
+    if (probe.estimate != state.offsets)
+      error($sformatf("bank %0d: lookup after a same-row burst returned %h, expected %h",
+                      bank, probe.estimate, state.offsets));
+    state = apply_update(state, 1, offset_of(probe.estimate, 1), saturate_bins(far));
+
+    last = new_read(4, 7, {4'hb, 4'(bank)}, 8'h90, 2);
+    send_read(last);
+    drain(600);
+    wait_cycles(40);
+    if (last.estimate != state.offsets)
+      error($sformatf("bank %0d: lookup after the probe update returned %h, expected %h",
+                      bank, last.estimate, state.offsets));
+  endtask
 
   task automatic test_estimates();
     read_c       read;
@@ -1080,6 +1264,9 @@ module rrs_top_tb;
       drain(400);
       wait_cycles(70);
     end
+
+    for (int bank = 0; bank < 16; bank++)
+      same_row_burst(bank);
 
     // the reference model's sequence, one read at a time
     file = $fopen("tests/cases/estimate_sequence.txt", "r");
@@ -1338,6 +1525,33 @@ module rrs_top_tb;
                         d, later[d].commands));
       else if (d >= items.size() || !items[d].done || later[d].first_ns < items[d].end_ns)
         error($sformatf("queued completions in a core reset: die %0d took a command before its completion was through", d));
+
+    // Every die has a read in flight through a core reset, and its
+    // completion arrives after the sweep. Each is dropped, so every row
+    // still reads zero.
+    reads.delete();
+    for (int i = 0; i < 64; i++) begin
+      reads.push_back(new_read(i % 8, i / 8, 8'h40 + 8'(i), 8'h9c, i % 7));
+      reads[i].hold = 1;
+      send_read(reads[i]);
+    end
+    foreach (reads[i])
+      wait_command(reads[i], 1, 300);
+    core_reset(core_reset_min());
+    wait_sweep();
+    foreach (reads[i])
+      reads[i].hold = 0;
+    drain(1500);
+    later.delete();
+    for (int i = 0; i < 64; i++) begin
+      later.push_back(new_read(i % 8, i / 8, 8'h40 + 8'(i), 8'h9c, (i + 3) % 7));
+      send_read(later[i]);
+    end
+    drain(1500);
+    foreach (later[i])
+      if (later[i].commands != 1 || later[i].estimate != '0)
+        error($sformatf("channel %0d die %0d: read after a stale completion got %0d commands and estimate %h, expected 1 and zero",
+                        i % 8, i / 8, later[i].commands, later[i].estimate));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1403,6 +1617,24 @@ module rrs_top_tb;
       drain(600);
       if (served.commands != 3)
         error($sformatf("channel %0d: read reset in service got %0d commands, expected 3", n, served.commands));
+    end
+
+    // a command waiting at the port when its channel is reset is dropped,
+    // and the read is issued once after the reset
+    for (int n = 0; n < 8; n++) begin
+      sequencer[n].stop_ready = 1;
+      served = new_read(n, 5, 8'h8a + 8'(n), 8'h3a, n % 7);
+      send_read(served);
+      wait_cycles(40);
+      if (!cmd_valid[n])
+        error($sformatf("channel %0d: no command waiting at the port", n));
+      channel_reset(n, channel_reset_min(n));
+      wait_cycles(4);
+      sequencer[n].stop_ready = 0;
+      drain(600);
+      if (served.commands != 1)
+        error($sformatf("channel %0d: read with its command waiting through a channel reset got %0d commands, expected 1",
+                        n, served.commands));
     end
 
     // a channel reset between two beats of a completion
