@@ -9,21 +9,23 @@ CI_OUT := build/ci
 ci: ci-function ci-mutants ci-flow ci-early
 	@echo "CI PASS"
 
-# Lock, design description and bench at both levels
+# Lock, design description, bench and coverage at both levels
 ci-function:
-	signoff run signoff/rrs_top.toml --only lock,design,bench --out $(CI_OUT)/top_function
-	signoff run signoff/rrs_chan.toml --only lock,design,bench --out $(CI_OUT)/chan_function
+	signoff run signoff/rrs_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/top_function
+	signoff run signoff/rrs_chan.toml --only lock,design,bench,coverage --out $(CI_OUT)/chan_function
 
 # Error injection into the RTL, caught by the bench
 ci-mutants:
 	signoff run signoff/rrs_top.toml --only mutants --out $(CI_OUT)/top_mutants
 	signoff run signoff/rrs_chan.toml --only mutants --out $(CI_OUT)/chan_mutants
 
-# Partition through placement with its checks, its views, and the top's
-# synthesis
-ci-flow: chan-place-check chan-views top-synth
+# Partition through placement with its checks, its placed views, and the
+# top's synthesis on those views
+ci-flow: chan-place-check chan-views-placed
+	$(MAKE) --no-print-directory top-synth TOP_CHAN_DEPS= CHAN_VIEWS=$(CHAN_WORK)/views_placed
 
 # Early sign-off on the placed partition and the synthesized top
 ci-early: ci-flow
 	signoff run signoff/rrs_chan.toml --early $(CHAN_PLACED_ODB) --out $(CI_OUT)/chan_early
-	signoff run signoff/rrs_top.toml --early $(TOP_SYNTH_NETLIST) --out $(CI_OUT)/top_early
+	signoff run signoff/rrs_top.toml --early $(TOP_SYNTH_NETLIST) -D chan_views=build/rrs_chan/views_placed \
+	  --out $(CI_OUT)/top_early

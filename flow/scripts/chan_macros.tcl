@@ -40,10 +40,15 @@ set sram_width    [expr {[[[$block findInst [lindex $offset_srams 0]] getMaster]
 # Bank 0, west edge
 # --------------------------------------------------------------------------
 
+# The 256x128 stands four rows above the 256x64. Its rd_out[0] pin lies
+# 48 nm above its lower edge, and with the two abutted every route to it
+# broke the M4 spacing to the obstruction of the SRAM below.
+set column_gap 1.08
+
 place_macro -macro_name [lindex $offset_srams 0] \
   -location [list $core_left $core_bottom] -orientation MY
 place_macro -macro_name [lindex $count_srams 0] \
-  -location [list $core_left [expr {$core_bottom + $offset_height}]] -orientation MY
+  -location [list $core_left [expr {$core_bottom + $offset_height + $column_gap}]] -orientation MY
 
 # --------------------------------------------------------------------------
 # Bank 1, east edge
@@ -54,7 +59,7 @@ set east_x [expr {floor(($core_right - $sram_width) / 0.054) * 0.054}]
 place_macro -macro_name [lindex $offset_srams 1] \
   -location [list $east_x $core_bottom] -orientation R0
 place_macro -macro_name [lindex $count_srams 1] \
-  -location [list $east_x [expr {$core_bottom + $offset_height}]] -orientation R0
+  -location [list $east_x [expr {$core_bottom + $offset_height + $column_gap}]] -orientation R0
 
 foreach name [concat $offset_srams $count_srams] {
   [$block findInst $name] setPlacementStatus FIRM
