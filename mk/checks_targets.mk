@@ -1,0 +1,109 @@
+# ==========================================================================
+# checks_targets.mk -- flat timing and the unmeasured targets
+# ==========================================================================
+
+TARGETS_OUT ?= $(BUILD)/targets
+
+# Final views of both levels; any stage can be named on the command line
+CHAN_FINAL_ODB     ?= $(CHAN_RESULTS)/6_final.odb
+CHAN_FINAL_NETLIST ?= $(CHAN_RESULTS)/6_final.v
+CHAN_FINAL_SPEF    ?= $(CHAN_RESULTS)/6_final.spef
+TOP_FINAL_ODB      ?= $(TOP_RESULTS)/6_final.odb
+TOP_FINAL_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TOP_FINAL_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+
+FLAT_FILES = ROOT=$(ROOT) \
+  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_FINAL_SPEF) \
+  CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF)
+
+STA = sta -no_init -no_splash -threads 4 -exit
+ODB_PYTHON = openroad -python -no_splash -exit
+
+FLAT_SESSIONS = func-slow func-fast shift-slow shift-fast
+
+.PHONY: targets targets-negative flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) \
+  target-utilization target-channels target-slvt target-clock-block target-clock-chan target-idle-power
+
+targets: flat-timing target-utilization target-channels target-slvt target-clock-block \
+  target-clock-chan target-idle-power
+
+# --------------------------------------------------------------------------
+# Flat timing, one mode and corner a session
+# --------------------------------------------------------------------------
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	mkdir -p $(TARGETS_OUT)/flat
+	$(FLAT_FILES) FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_OUT=$(TARGETS_OUT)/flat $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
+	  > $(TARGETS_OUT)/flat/$*.log 2>&1; status=$$?; \
+	  grep '^flat_timing_' $(TARGETS_OUT)/flat/$*.log; exit $$status
+
+# --------------------------------------------------------------------------
+# Targets read from the databases
+# --------------------------------------------------------------------------
+
+target-utilization:
+	$(ODB_PYTHON) $(ROOT)/scripts/targets/utilization.py --odb $(CHAN_FINAL_ODB)
+
+target-channels:
+	$(ODB_PYTHON) $(ROOT)/scripts/targets/channel_width.py --odb $(TOP_FINAL_ODB)
+
+target-slvt:
+	$(ODB_PYTHON) $(ROOT)/scripts/targets/slvt_share.py --chan-odb $(CHAN_FINAL_ODB) --top-odb $(TOP_FINAL_ODB)
+
+# --------------------------------------------------------------------------
+# Clock tree at SS, flat and for the partition alone
+# --------------------------------------------------------------------------
+
+target-clock-block:
+	mkdir -p $(TARGETS_OUT)/clock
+	$(FLAT_FILES) CLOCK_LEVEL=block CLOCK_OUT=$(TARGETS_OUT)/clock \
+	  $(STA) $(ROOT)/scripts/targets/clock_tree.tcl > $(TARGETS_OUT)/clock/block.log 2>&1; status=$$?; \
+	  grep -E '^(note|clock_|Error)' $(TARGETS_OUT)/clock/block.log; exit $$status
+
+target-clock-chan:
+	mkdir -p $(TARGETS_OUT)/clock
+	$(FLAT_FILES) CLOCK_LEVEL=chan CLOCK_OUT=$(TARGETS_OUT)/clock \
+	  $(STA) $(ROOT)/scripts/targets/clock_tree.tcl > $(TARGETS_OUT)/clock/chan.log 2>&1; status=$$?; \
+	  grep -E '^(note|clock_|Error)' $(TARGETS_OUT)/clock/chan.log; exit $$status
+
+# --------------------------------------------------------------------------
+# Idle power from netlist simulation of the idle and workload runs
+# --------------------------------------------------------------------------
+
+target-idle-power:
+	python3 $(ROOT)/scripts/targets/idle_power.py --root $(ROOT) \
+	  --top-netlist $(TOP_FINAL_NETLIST) --chan-netlist $(CHAN_FINAL_NETLIST) \
+	  --top-spef $(TOP_FINAL_SPEF) --chan-spef $(CHAN_FINAL_SPEF) --out $(TARGETS_OUT)/power
+
+# --------------------------------------------------------------------------
+# Each check seen to fail
+# --------------------------------------------------------------------------
+
+# A tighter limit on the same databases, a crafted power report, and a
+# timing session without its partition SPEF. Each must end with its own
+# exit code for a miss (1) or for a check that cannot run (2), so that a
+# missing database does not pass for a miss.
+expect_status = status=$$?; test $$status -eq $(1) || { echo "exit $$status, $(1) expected"; exit 1; }
+
+targets-negative:
+	mkdir -p $(TARGETS_OUT)/negative
+	$(ODB_PYTHON) $(ROOT)/scripts/targets/utilization.py --odb $(CHAN_FINAL_ODB) --planned 60; \
+	  $(call expect_status,1)
+	$(ODB_PYTHON) $(ROOT)/scripts/targets/channel_width.py --odb $(TOP_FINAL_ODB) --limit 5; \
+	  $(call expect_status,1)
+	$(ODB_PYTHON) $(ROOT)/scripts/targets/slvt_share.py --chan-odb $(CHAN_FINAL_ODB) \
+	  --top-odb $(TOP_FINAL_ODB) --limit 5; $(call expect_status,1)
+	$(FLAT_FILES) CLOCK_LEVEL=chan CLOCK_OUT=$(TARGETS_OUT)/negative INSERTION_LIMIT_PS=50 \
+	  PARTITION_SKEW_LIMIT_PS=5 $(STA) $(ROOT)/scripts/targets/clock_tree.tcl \
+	  > $(TARGETS_OUT)/negative/clock.log 2>&1; $(call expect_status,1); \
+	  grep '^clock_' $(TARGETS_OUT)/negative/clock.log
+	python3 $(ROOT)/scripts/targets/idle_power.py --root $(ROOT) \
+	  --power-log $(ROOT)/tests/cases/idle_power_over_limit.log; $(call expect_status,1)
+	$(FLAT_FILES) CHAN_SPEF=$(TARGETS_OUT)/negative/missing.spef FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
+	  > $(TARGETS_OUT)/negative/flat.log 2>&1; $(call expect_status,2); \
+	  grep '^Error' $(TARGETS_OUT)/negative/flat.log
+	@echo "targets-negative: every check failed as it must"

@@ -1,0 +1,91 @@
+# ==========================================================================
+# flat_timing.tcl -- block setup and hold across the hierarchy
+# ==========================================================================
+
+# One mode and one corner a session: FLAT_MODE, FLAT_CORNER, FLAT_OUT,
+# and the netlists and SPEF of load_block.tcl. FLAT_LEVEL chan times the
+# partition alone.
+
+set block_mode   $::env(FLAT_MODE)
+set block_corner $::env(FLAT_CORNER)
+set block_level  [expr {[info exists ::env(FLAT_LEVEL)] ? $::env(FLAT_LEVEL) : "block"}]
+set slack_limit  [expr {[info exists ::env(FLAT_SLACK_LIMIT_PS)] ? $::env(FLAT_SLACK_LIMIT_PS) : 0.0}]
+set out          $::env(FLAT_OUT)
+file mkdir $out
+
+source [file join [file dirname [info script]] load_block.tcl]
+
+# --------------------------------------------------------------------------
+# Annotation and constraint checks
+# --------------------------------------------------------------------------
+
+set stem $out/${block_level}_${block_mode}_$block_corner
+report_parasitic_annotation -report_unannotated > $stem.annotation
+check_setup -verbose > $stem.check_setup
+
+# A boundary net that reads as partly annotated has lost the partition's
+# part of its parasitics, which makes its timing optimistic, so it fails
+# the run. Unannotated drivers (ties, unconnected scan inputs) are noted.
+set handle [open $stem.annotation]
+set annotation [read $handle]
+close $handle
+set partial 0
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+set unannotated 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+puts "note: $unannotated unannotated and $partial partly annotated drivers"
+
+# --------------------------------------------------------------------------
+# Slack
+# --------------------------------------------------------------------------
+
+set figures {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+  dict set figures ${check}_wns_ps [format %.1f $worst]
+  dict set figures ${check}_tns_ps [format %.1f $total]
+}
+
+set summary [open $stem.summary w]
+puts $summary "mode $block_mode corner $block_corner level $block_level"
+dict for {name value} $figures {
+  puts $summary [format "%-14s %10s" $name $value]
+}
+close $summary
+
+# --------------------------------------------------------------------------
+# Worst paths
+# --------------------------------------------------------------------------
+
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $stem.setup
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $stem.setup
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $stem.hold
+report_checks -path_delay min -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $stem.hold
+
+# Paths that cross a partition boundary, which neither level times alone
+if {$block_level eq "block"} {
+  set boundary [get_pins u_chan*/*]
+  report_checks -path_delay max -through $boundary -group_path_count 10 \
+    -endpoint_path_count 1 -format end > $stem.boundary
+  report_checks -path_delay min -through $boundary -group_path_count 10 \
+    -endpoint_path_count 1 -format end >> $stem.boundary
+}
+
+# --------------------------------------------------------------------------
+# Figure
+# --------------------------------------------------------------------------
+
+set line "flat_timing_${block_level}_${block_mode}_$block_corner"
+dict for {name value} $figures {
+  append line " $name $value"
+}
+puts "$line partly_annotated $partial limit $slack_limit"
+
+set failed [expr {$partial > 0}]
+foreach name {setup_wns_ps hold_wns_ps} {
+  if {[dict get $figures $name] < $slack_limit} {
+    set failed 1
+  }
+}
+exit $failed

@@ -1,0 +1,97 @@
+# ==========================================================================
+# load_block.tcl -- whole block or one level, netlists and SPEF
+# ==========================================================================
+
+# Sourced by the flat scripts in plain OpenSTA. The caller sets
+# block_level (block or chan), block_corner (slow, typical or fast) and
+# block_mode (func or shift), and the environment names the files.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set root     $::env(ROOT)
+
+proc required_file {name} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "Error: $name does not name a readable file"
+    exit 2
+  }
+  return $::env($name)
+}
+
+# --------------------------------------------------------------------------
+# Libraries of the corner
+# --------------------------------------------------------------------------
+
+set corner_tag [dict get {slow SS typical TT fast FF} $block_corner]
+foreach vt {LVT RVT SLVT} {
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*]] {
+    if {![string match *250407* $lib]} {
+      read_liberty $lib
+    }
+  }
+}
+
+# The SRAMs have a typical view only
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# --------------------------------------------------------------------------
+# Netlists and parasitics
+# --------------------------------------------------------------------------
+
+set chan_netlist [required_file CHAN_NETLIST]
+set chan_spef    [required_file CHAN_SPEF]
+read_verilog $chan_netlist
+
+# The top SPEF must be read before the partitions' own. OpenSTA joins a
+# partition's part of a boundary net to the top's part only in that order,
+# and a later reading of the top SPEF drops the partitions' parts again.
+proc read_parasitics {} {
+  if {$::block_level eq "block"} {
+    read_spef $::top_spef
+    foreach partition $::partitions {
+      read_spef -path $partition $::chan_spef
+    }
+  } else {
+    read_spef $::chan_spef
+  }
+}
+
+if {$block_level eq "block"} {
+  set top_netlist [required_file TOP_NETLIST]
+  set top_spef    [required_file TOP_SPEF]
+  read_verilog $top_netlist
+  link_design rrs_top
+  set partitions {}
+  foreach cell [get_cells -filter "ref_name == rrs_chan" *] {
+    lappend partitions [get_full_name $cell]
+  }
+  set partitions [lsort -dictionary $partitions]
+  if {[llength $partitions] != 8} {
+    puts "Error: [llength $partitions] partition instances in the top netlist, 8 expected"
+    exit 2
+  }
+  set block_sdc $root/constraints/rrs_top.$block_mode.sdc
+} else {
+  link_design rrs_chan
+  set block_sdc $root/constraints/rrs_chan.$block_mode.sdc
+}
+read_parasitics
+
+# --------------------------------------------------------------------------
+# Constraints on the built tree
+# --------------------------------------------------------------------------
+
+# The port budgets count from the propagated register clock arrivals, so
+# the SDC is read after the parasitics. Its set_load then needs the SPEF
+# once more, or the port nets keep the load of the first reading.
+# Scan controls are held as in sign-off, never left free as in the flow
+unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+set ::clock_tree_built 1
+read_sdc $block_sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# The top's SDC does not see the SRAMs inside the partitions. They get the
+# partition SDC's 10% derate, since their Liberty is typical only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
