@@ -1091,6 +1091,65 @@ module rrs_top_tb;
     drain(3000);
   endtask
 
+  // Partition 0 answers seven channels on consecutive cycles. Channel 1 also
+  // waits for an answer from partition 4 that an update to the same row
+  // holds back by two or three cycles, so it meets the answer of partition 0
+  // to channel 1. The response network passes one of them, and the answers
+  // of partition 0 behind the other back up into its transmit port.
+  task automatic response_backlog();
+    read_c       update;
+    read_c       prime;
+    read_c       hazard;
+    read_c       reads[$];
+    completion_c item;
+    int          channels [7];
+    int          delay;
+    int          slot;
+    int          sb;
+    int          worst = 0;
+
+    for (int round = 0; round < 12; round++) begin
+      delay = round % 3;
+      slot = 2 + (round / 3) % 2;
+      sb = {4'(round), 1'b0, 3'd4};
+
+      // the last answer to channel 1 comes from partition 0, so the
+      // round-robin arbiter of channel 1 then prefers partition 4
+      update = new_read(6, 0, sb, 8'h40, 2);
+      prime = new_read(1, 2, {4'(round), 1'b1, 3'd0}, 8'h7f, 4);
+      send_read(update);
+      send_read(prime);
+      wait_command(update, 1, 100);
+      item = sequencer[6].queue[sequencer[6].queue.size() - 1];
+      while (!item.done && $realtime < watchdog_ns)
+        @(posedge core_clk);
+      wait_cycles(delay);
+
+      hazard = new_read(1, 0, sb, 8'h43, 5);
+      send_read(hazard);
+      channels = '{2, 3, 4, 5, 7, 0, 6};
+      for (int i = 6; i >= slot; i--)
+        channels[i] = channels[i - 1];
+      channels[slot - 1] = 1;
+      reads.delete();
+      foreach (channels[i]) begin
+        reads.push_back(new_read(channels[i], 1, {4'd0, 1'(i % 2), 3'd0}, {4'(8 + i), 4'h5}, (i + round) % 7));
+        send_read(reads[i]);
+      end
+      drain(600);
+
+      reads.push_back(hazard);
+      foreach (reads[i]) begin
+        if (reads[i].commands != 1)
+          error($sformatf("response backlog round %0d: read %0d got %0d commands, expected 1",
+                          round, reads[i].id, reads[i].commands));
+        else if (reads[i].latency() > worst)
+          worst = reads[i].latency();
+      end
+    end
+    $display("FIGURE response_backlog_cycles %0d", worst);
+  endtask
+
   task automatic test_order();
     read_c       reads[$];
     read_c       older;
@@ -1157,6 +1216,8 @@ module rrs_top_tb;
       bank_stream(bank % 8, bank / 8, -1);
     for (int part = 0; part < 8; part++)
       bank_stream(part, 0, (part + 4) % 8);
+
+    response_backlog();
 
     // random back-pressure on every channel
     for (int n = 0; n < 8; n++) begin
