@@ -23,14 +23,17 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # --------------------------------------------------------------------------
 
-# Scan controls are held at 0 in function mode. The place-and-route flow
-# sets SCAN_CONTROLS_FREE to leave them switching, so that the scan shift
-# paths are timed at the core period and get their hold repair.
-if {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)} {
-    set_input_delay 0 -clock core_clk [get_ports {scan_en test_mode}]
-} else {
+# Test mode is low in this mode, in the flow too, because it only selects
+# the raw reset past its synchronizer and opens the clock gates for the
+# 10 ns shift clock.
+set_case_analysis 0 [get_ports test_mode]
+
+# Sign-off holds scan_en low as well. The place-and-route flow sets
+# SCAN_CONTROLS_FREE to leave it switching, so that the shift paths are
+# timed at the core period and get their hold repair.
+set scan_enable_free [expr {[info exists ::env(SCAN_CONTROLS_FREE)] && $::env(SCAN_CONTROLS_FREE)}]
+if {!$scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
 }
 
 # --------------------------------------------------------------------------
@@ -90,6 +93,14 @@ for {set channel 0} {$channel < 8} {incr channel} {
 # --------------------------------------------------------------------------
 # Scan chains
 # --------------------------------------------------------------------------
+
+# A free scan_en serves only the hold repair of the shift paths. Its setup
+# at the core period belongs to no mode, since shift times it at 10 ns.
+if {$scan_enable_free} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # Chains 4N to 4N+2 and 32 to 35 shift on core_clk, chain 4N+3 on chN_clk.
 # Each scan port gets a quarter of its chain clock's period.

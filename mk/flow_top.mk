@@ -1,5 +1,5 @@
 # ==========================================================================
-# flow_top.mk -- top level through placement
+# flow_top.mk -- top level from synthesis to GDS
 # ==========================================================================
 
 TOP_CONFIG  ?= $(ROOT)/flow/rrs_top/config.mk
@@ -10,6 +10,11 @@ TOP_LOGS     = $(TOP_WORK)/logs/asap7/rrs_top/base
 
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
+TOP_FINAL_ODB     = $(TOP_RESULTS)/6_final.odb
+
+# The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
+# alone on views that are already built.
+TOP_CHAN_DEPS ?= chan-views
 
 # Same cell choices as the partition
 TOP_DONT_USE = $(CHAN_DONT_USE)
@@ -22,9 +27,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-early top-clean
+.PHONY: top-cts top-grt top-route top-final top-final-image
 
 # The partition's views stand in for it from synthesis on
-top-synth: chan-views
+top-synth: $(TOP_CHAN_DEPS)
 	$(TOP_ORFS) synth
 	$(PYTHON) $(ROOT)/flow/scripts/top_cell_count.py $(TOP_REPORTS)/synth_stat.txt \
 	  | tee $(TOP_REPORTS)/top_cell_count.txt
@@ -37,6 +43,31 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 	$(TOP_ORFS) place_repair_timing
+
+# The clock tree starts from the repaired placement. The flow's own copy
+# rule would take the placement before repair, so the copy is made here.
+$(TOP_RESULTS)/3_place.odb: $(TOP_PLACED_ODB)
+	cp $< $@
+
+# Clock tree, then setup and hold repair on the propagated clocks
+top-cts: top-place
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) cts
+
+# Global routing with its repair. Detailed routing starts only from a
+# global route without overflow.
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+# Detailed routing and filler cells
+top-route: top-grt
+	$(TOP_ORFS) route
+
+# Metal fill, final reports and the GDS, merged with the routed
+# partition's GDS
+top-final: top-route
+	test -f $(CHAN_VIEWS)/6_final.gds || { echo "partition GDS $(CHAN_VIEWS)/6_final.gds is missing"; exit 1; }
+	$(TOP_ORFS) finish
 
 # Global routing of the placed top, only for its congestion map and the
 # spine's track use. The heatmap is dumped by the GUI, which runs without
@@ -55,7 +86,7 @@ top-timing: top-place
 	  RUN_LOG_NAME_STEM=top_timing TIMING_ODB=3_6_place_repair_timing.odb
 
 # The picture is drawn by KLayout from a DEF of the placed top
-TOP_CHAN_LEF ?= $(BUILD)/rrs_chan/views/rrs_chan.lef
+TOP_CHAN_LEF ?= $(CHAN_VIEWS)/rrs_chan.lef
 TOP_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(TOP_CHAN_LEF)
@@ -64,6 +95,12 @@ top-image: top-place
 	echo "read_db $(TOP_PLACED_ODB); write_def $(TOP_WORK)/rrs_top_placed.def" \
 	  | openroad -no_init -exit
 	DEF=$(TOP_WORK)/rrs_top_placed.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_placed.png \
+	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
+
+top-final-image: top-final
+	echo "read_db $(TOP_FINAL_ODB); write_def $(TOP_WORK)/rrs_top_final.def" \
+	  | openroad -no_init -exit
+	DEF=$(TOP_WORK)/rrs_top_final.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_final.png \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
 top-early: top-synth

@@ -100,7 +100,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "rrs_chan"
 lef  = "$chan_views/rrs_chan.lef"
-gds  = "build/rrs_chan/results/asap7/rrs_chan/base/6_final.gds"
+gds  = "$chan_views/6_final.gds"
 
 [macro.lib]
 slow    = "$chan_views/rrs_chan_slow.lib"

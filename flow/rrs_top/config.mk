@@ -14,11 +14,13 @@ export PLATFORM        = asap7
 # ==========================================================================
 
 # The partition is hardened on its own and enters here as its LEF
-# abstract and one timing model for each corner.
+# abstract, one timing model for each corner and its GDS, all from the
+# routed partition.
 CHAN_VIEWS    ?= $(ROOT)/build/rrs_chan/views
 CHAN_LEF      ?= $(CHAN_VIEWS)/rrs_chan.lef
 CHAN_LIB_SLOW ?= $(CHAN_VIEWS)/rrs_chan_slow.lib
 CHAN_LIB_FAST ?= $(CHAN_VIEWS)/rrs_chan_fast.lib
+CHAN_GDS      ?= $(CHAN_VIEWS)/6_final.gds
 
 export ADDITIONAL_LEFS = $(CHAN_LEF)
 export ADDITIONAL_LIBS = $(CHAN_LIB_SLOW)
@@ -102,6 +104,11 @@ export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The top's pins are placed with the floorplan, so the flow skips its
+# placement without pins, and the chains are stitched after the global
+# placement proper.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+
 # The detailed-placement optimizer moves cells out of the descriptor
 # ingress region (DPL-0008, then DPL-0033), so it is left out.
 export ENABLE_DPO = 0
@@ -111,8 +118,36 @@ export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
 # ==========================================================================
-# Clock tree and routing
+# Clock tree
 # ==========================================================================
 
-export SKIP_CTS_REPAIR_TIMING = 1
+# LVT buffers only. The tree builder gives the partitions a tree of their
+# own and delays the tree of the top's registers by the partition's
+# insertion delay, which it reads from the timing model's clock tree path.
+# The flow's own repair after the tree is skipped, since the port budgets
+# must first be read again on the propagated clocks.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# The partition pins stand in pairs across the spine, 104 um apart along
+# it. Each pair gets a leaf of its own, so that the tree to the partitions
+# is a balanced H-tree along the spine. Left to itself the tree builder
+# hangs up to four partitions on one leaf, 200 um wide.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {$(CTS_BUF_LIST)} \
+                  -macro_clustering_size 2 -macro_clustering_max_diameter 90
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(SDC_FILE)
+
+# ==========================================================================
+# Routing and final
+# ==========================================================================
+
+# Clock trunks run on M5 to M7
+export MIN_CLK_ROUTING_LAYER = M5
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_layers.tcl
+export SKIP_REPORT_METRICS   = 1
+
+# The routed partition's layout is merged into the top's GDS
+export ADDITIONAL_GDS = $(CHAN_GDS)

@@ -1,0 +1,222 @@
+# ==========================================================================
+# top_cts_post.tcl -- tree trimmed to the partitions, then repair
+# ==========================================================================
+
+# Port budgets count from the propagated arrival at the port registers
+# once the tree exists, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Partition insertion delay
+# --------------------------------------------------------------------------
+
+# The slow timing model gives the partition's own insertion delay as the
+# clock tree path of its core_clk pin, the mean of rise and fall.
+set chan_lib [lsearch -inline [split $::env(SLOW_LIB_FILES)] *rrs_chan*]
+set values {}
+set state start
+foreach line [split [read [open $chan_lib]] "\n"] {
+  switch -- $state {
+    start   { if {[string match {*pin("core_clk")*} $line]} { set state pin } }
+    pin     { if {[string match *max_clock_tree_path* $line]} { set state arc } }
+    arc     {
+      if {[regexp {values\("([0-9.]+)"\)} $line -> value]} {
+        lappend values $value
+        if {[llength $values] == 2} { break }
+      }
+    }
+  }
+}
+if {[llength $values] != 2} {
+  utl::error FLW 941 "no clock tree path for core_clk in $chan_lib"
+}
+lassign $values internal_rise internal_fall
+set ::partition_insertion [expr {($internal_rise + $internal_fall) / 2.0}]
+puts [format "cts_post: partition insertion delay %.1f ps" $::partition_insertion]
+
+# --------------------------------------------------------------------------
+# Tree structure
+# --------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc is_delay_buffer {inst} {
+  return [string match *delaybuf_* [$inst getName]]
+}
+
+# Clock pins of the registers below a net, through buffers and gates
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set next [clock_output $inst]
+      if {$next ne "NULL"} {
+        lappend pins {*}[register_clock_pins $next]
+      }
+    } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# A delay buffer goes out of the tree, its loads onto its input net
+proc remove_delay_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [clock_output $inst]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Delay buffers in a chain that feeds only the given pin's instance
+proc private_delay_chain {inst} {
+  set chain {}
+  set net [[$inst findITerm [expr {[[$inst getMaster] isBlock] ? "core_clk" : "CLK"}]] getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_delay_buffer $driver] || [llength [$net getITerms]] != 2} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# --------------------------------------------------------------------------
+# Partitions as early as the tree allows
+# --------------------------------------------------------------------------
+
+# The tree builder delays the partitions' branches to match the deepest
+# gated branch of the top. Those delays come out here, and the top's
+# branches are trimmed to the partitions below.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+set removed 0
+foreach inst $partitions {
+  foreach buffer [private_delay_chain $inst] {
+    remove_delay_buffer $buffer
+    incr removed
+  }
+}
+estimate_parasitics -placement
+
+set partition_pins [lmap inst $partitions {string cat [$inst getName] /core_clk}]
+set target [expr {[mean_arrival $partition_pins] + $::partition_insertion}]
+puts [format "cts_post: %d delay buffers off the partition branches, partition registers at %.1f ps" \
+        $removed $target]
+
+# --------------------------------------------------------------------------
+# Top branches trimmed to the partition registers
+# --------------------------------------------------------------------------
+
+# Each branch starts at a gate or register on the core_clk trunk. While its
+# registers' mean arrival lies more than half a delay buffer after the
+# partitions' registers, the nearest delay buffer ahead of it comes out.
+set core_net [[$block findBTerm core_clk] getNet]
+set branches {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master] && ![string match DFF* $master] && ![string match SDFH* $master]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [driver_of $net]
+  while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    set net [[$driver findITerm A] getNet]
+    set driver [driver_of $net]
+  }
+  if {$net eq $core_net} {
+    lappend branches $inst
+  }
+}
+
+foreach inst $branches {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set pins [register_clock_pins [clock_output $inst]]
+  } else {
+    set pins [list "[$inst getName]/CLK"]
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set before [mean_arrival $pins]
+  set trimmed 0
+  foreach buffer [private_delay_chain $inst] {
+    set step [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
+                    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    if {[mean_arrival $pins] - $target < $step / 2} {
+      break
+    }
+    remove_delay_buffer $buffer
+    estimate_parasitics -placement
+    incr trimmed
+  }
+  puts [format "cts_post: %-28s %5d registers, mean %.1f -> %.1f ps, %d delay buffers out" \
+          [$inst getName] [llength $pins] $before [mean_arrival $pins] $trimmed]
+}
+
+# Latency counts the partitions' own insertion delay from their timing
+# models, so the top's registers can be compared with the partitions'.
+report_clock_latency -clocks core_clk -include_internal_latency -digits 1
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# The partition's completion inputs ask for about 95 ps of hold at FF
+# behind its own channel clock tree, so each of the 512 completion bits
+# takes a few delay cells at the top. The buffer allowance is raised to
+# cover them.
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

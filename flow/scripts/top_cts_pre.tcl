@@ -1,0 +1,7 @@
+# ==========================================================================
+# top_cts_pre.tcl -- clock wire model before the top's tree
+# ==========================================================================
+
+# The tree is routed on M5 to M7, so it is estimated on M5 rather than
+# with the platform's average clock wire.
+set_wire_rc -clock -layer M5
