@@ -23,8 +23,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # --------------------------------------------------------------------------
 
-# Shift mode holds scan enable and test mode at 1.
+# Scan enable is high for the whole shift
 set_case_analysis 1 [get_ports scan_en]
+# Test mode opens every clock gate and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
 # --------------------------------------------------------------------------
