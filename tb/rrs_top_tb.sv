@@ -27,7 +27,7 @@ module rrs_top_tb;
   int     channel_since_reset [8] = '{default: 0};
 
   logic core_clk = 0;
-  logic core_rst_n = 0;
+  logic core_rst_n = 1;
   logic ch_clk [8];
   logic ch_rst_n [8];
 
@@ -47,7 +47,7 @@ module rrs_top_tb;
   for (genvar n = 0; n < 8; n++) begin : clocks
     initial begin
       ch_clk[n] = 0;
-      ch_rst_n[n] = 0;
+      ch_rst_n[n] = 1;
       channel_reset_ns[n] = -1.0e9;
       #(0.113 + 0.311 * n);
       forever begin
@@ -57,6 +57,16 @@ module rrs_top_tb;
         channel_last_edge[n] = $realtime;
       end
     end
+  end
+
+  // Every reset falls 1 ps after time zero, ahead of the first clock edge.
+  // A reset that starts low never falls, so the synchronizers would keep a
+  // random or all-ones start until that edge and read as released.
+  initial begin
+    #0.001;
+    core_rst_n = 0;
+    for (int n = 0; n < 8; n++)
+      ch_rst_n[n] = 0;
   end
 
   function automatic real channel_period(int n);

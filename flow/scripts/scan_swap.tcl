@@ -3,9 +3,10 @@
 # ==========================================================================
 
 # Synthesis leaves SE of every scan flop and of every inferred clock gate
-# on a tie-low cell. The scan flops join scan_en, and the inferred gates
-# join the test enable of the coarse gates, so that every gate passes the
-# clock in shift mode. The tie cells go with them.
+# on a tie-low cell. Both join scan_en, so that every gate passes the clock
+# in shift mode. An inferred gate holds the enable of its flops, which the
+# RTL keeps in the data path, so test mode alone must not open it. The tie
+# cells go with them.
 
 set block [ord::get_db_block]
 
@@ -65,7 +66,7 @@ foreach inst $scan_flops {
   }
 }
 foreach inst $gates {
-  move_to_net [$inst findITerm SE] $test_enable
+  move_to_net [$inst findITerm SE] $scan_enable
 }
 
-puts "Scan: [llength $scan_flops] scan flops on scan_en, [llength $gates] clock gates on [$test_enable getName]"
+puts "Scan: [llength $scan_flops] scan flops and [llength $gates] inferred clock gates on scan_en"
