@@ -30,7 +30,7 @@ CHAN_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(CHAN_DONT_USE)"
 
 .PHONY: chan-synth chan-floorplan chan-place chan-place-check chan-cts chan-route chan-final
-.PHONY: chan-views chan-views-placed chan-timing chan-image chan-early chan-clean
+.PHONY: chan-views chan-views-placed chan-timing chan-image chan-final-image chan-early chan-clean
 
 chan-synth:
 	$(CHAN_ORFS) synth
@@ -106,6 +106,12 @@ chan-timing: chan-place
 chan-image: chan-place
 	echo "read_db $(CHAN_PLACED_ODB); write_def $(CHAN_WORK)/rrs_chan_placed.def" | openroad -no_init -exit
 	DEF=$(CHAN_WORK)/rrs_chan_placed.def IMAGE=$(CHAN_WORK)/rrs_chan_placed.png \
+	  LEFS="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)" \
+	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
+
+chan-final-image: chan-final
+	echo "read_db $(CHAN_FINAL_ODB); write_def $(CHAN_WORK)/rrs_chan_final.def" | openroad -no_init -exit
+	DEF=$(CHAN_WORK)/rrs_chan_final.def IMAGE=$(CHAN_WORK)/rrs_chan_final.png \
 	  LEFS="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)" \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 

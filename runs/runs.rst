@@ -8,10 +8,11 @@ Praxidike-RRS Runs
 
 Every run that decided something is listed below, with the commit of its
 sources. Timing is setup WNS and TNS at SS and hold WNS at FF, with ideal
-clocks and placement parasitics until a clock tree is built. Overflow is
-that of a trial global route on the placed database. No run has reached
-detailed routing, so no DRC count exists yet. Area is the core of a
-partition and the die of the top.
+clocks and placement parasitics until a clock tree is built, with the
+tree's placement parasitics at the tree and global route, and from the
+whole sign-off run on extracted parasitics once routed. Overflow is that
+of the global route. DRC is the router's marker count. Area is the core
+of a partition and the die of the top.
 
 =====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
 Run    Level     Commit    Stage reached    WNS (ps)   TNS    Hold      Overflow  DRC    Area (um)
@@ -21,6 +22,10 @@ C2     rrs_chan  3c73e80   placement        +8.9       0      +0.0      0       
 T1     rrs_top   1e31413   placement        +19.4      0      +15.6     0         --     412.13 x 453.60
 C3     rrs_chan  30faaac   placement        +84.7      0      +1.2      --        --     92.88 x 185.76
 T2     rrs_top   30faaac   placement        +13.3      0      +15.6     0         --     412.13 x 457.92
+C4     rrs_chan  f624094   detailed route   +3.1       0      +10.0     0         2      92.88 x 185.76
+C5     rrs_chan  684483d   GDS              -4.7       -19.7  -2.2      0         2      92.88 x 185.76
+T3     rrs_top   552598c   global route     +1.07      0      +10.02    0         --     412.13 x 457.92
+C6     rrs_chan  497ca97   GDS, sign-off    +14.6      0      +1.1      0         0      92.88 x 185.76
 =====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -47,3 +52,23 @@ free, the flow's own repair had reported -119.7 ps on a path from
 ``test_mode`` through the reset-synchronizer bypass into the reorder
 queue, a path that exists only in test mode.
 
+
+Runs C4 to C6 and T3 are recorded in rrs_chan_route.rst and
+rrs_top_route.rst. C4 is the flow's own figure at global route, since its
+make chain was stopped before the final report. C5 and C6 are from whole
+sign-off runs (``signoff run signoff/rrs_chan.toml``). T3 ran on interim
+partition views, written from the clock-tree database of run C5, and its
+figures are the flow's at global route.
+
+RTL freeze
+==========
+
+The RTL is frozen at its state of commit 684483d, the RTL of run C6. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. The first such reason is open: in shift mode the registers behind
+the always-open gates are not timed (rrs_chan_route.rst, section 4).
+
+The measured outlines are these. The partition's standard cells take
+4,998 um2 after synthesis and 5,268 um2 after routing, with 4,213 um2 of
+SRAMs. At 54% the partition's core is 92.88 x 185.76 um in a die of
+95.04 x 190.08 um (run C6). The top's die is 412.13 x 457.92 um (run T3).

@@ -1,0 +1,133 @@
+.. ==========================================================================
+.. rrs_chan_route.rst -- clock tree and routing of the channel partition
+.. ==========================================================================
+
+==========================================
+rrs_chan Clock Tree and Routing, Runs C4-C5
+==========================================
+
+The channel partition was taken from placement through the clock tree,
+global and detailed routing, fill and GDS (``make chan-final``). The clock
+tree hooks take the SRAM clock pins off the tree builder's macro tree and
+join each to the nearest leaf of its bank's register tree, read the SDC
+again on propagated clocks, and repair setup and hold at both corners with
+10 ps of hold margin. Clock nets route on M5 and M6. Each run used eight
+(C4) or six (C5) threads.
+
+1 Trial Tree on Run C3
+======================
+
+The first tree was built on the placement of run C3 (commit 30faaac). The
+flow's repair after the tree stopped at -136 ps of setup and was still
+adding hold buffers after 3,300 without improving the worst endpoint, so
+the run was stopped. Its reports showed three causes.
+
+* The enable of the queue's coarse clock gate included ``dsc_valid``. The
+  port arrives 750 ps after the mean register clock, and the gate's own
+  clock arrives about 260 ps earlier than the registers' clock, so the
+  gating check failed by 158 ps.
+* The free scan enable, left unconstrained in the flow only so that shift
+  paths get hold repair, was timed for setup against the clock gates' test
+  pins at the core period (-283 ps).
+* Scan chains ran strictly by location and hopped between gated branches
+  of the tree in almost every stage, so 4,083 scan inputs missed the hold
+  margin.
+
+The following lines come from the trial's log::
+
+    0* | ... | -281.852 | -10770.1 | -64862.1 | 1631 | u_chan_gate/u_icg/SE
+    final | ... | -135.970 | -9417.6 | -1276.1 | 214 | u_queue_gate/u_icg/ENA
+    [INFO RSZ-0046] Found 4083 endpoints with hold violations.
+
+The fixes were: the descriptor input register runs on the free clock and
+the queue's gate no longer waits for the port; the flow's SDC keeps the
+setup of the free scan enable out of repair (sign-off holds it in both
+modes); the chains keep the flops of one clock net together.
+
+Removing the inferred second-stage clock gates was also tried, since
+they add a gate level to the deepest branch. Synthesis then gave 45,787
+cells against 32,842, because every enable became a multiplexer, and the
+attempt was dropped.
+
+2 Runs C4 and C5
+================
+
+Run C4 (commit f624094 with the RTL of c219811 before the always-open
+gates) added the coarse gates placed beside their clock pins. Run C5
+(commit 684483d) added an always-open gate at the root of the free units
+of each clock, so that every branch starts at a gate beside the pin.
+
+The following table compares the runs.
+
+=================================  ===============  ===============
+Figure                             C4               C5
+=================================  ===============  ===============
+Cells after synthesis              not kept         33,008
+Hold buffers after the tree        1,459            1,010
+Setup after the tree repair        met              met
+Register clock arrival, SS (ps)    253 to 454       253 to 439
+Global-route overflow              0                0
+Hold buffers at global route       145              146
+Detailed route                     2 markers        see section 3
+=================================  ===============  ===============
+
+Clock arrivals are read with the tree's placement parasitics at SS,
+including the 5% late derate. The low group (253 ps) is the channel clock
+domain and the rest the core clock.
+
+The synthesis report of run C4 was overwritten when its make chain
+synthesized the newer RTL, so its cell count is not kept. Its routed
+database was kept.
+
+3 Run C6
+========
+
+Run C6 (commit 497ca97) differs from C5 only in the SRAM columns, which
+now leave four rows between the 256x64 and the 256x128. It reused the
+synthesis of C5. Its tree met setup and inserted 871 hold buffers, global
+routing had no overflow (20.3% of resources used, 167 more hold buffers),
+and detailed routing ended with no marker after 71 minutes on six
+threads (217,154 um of wire, 372,452 vias).
+
+The whole sign-off run, ``signoff run signoff/rrs_chan.toml``, passed
+every timing item in both modes at every corner, and drc, lvs, routing,
+equivalence and the rest. Section 4 lists what it failed. The project's
+own checks on the same database gave the following figures.
+
+=====================================  ===============  ===============
+Check                                  Figure           Limit
+=====================================  ===============  ===============
+``make scan-chan``                     0 of 4 failing   0
+``make target-utilization``            55.3%            54 +- 3
+``make target-clock-chan``, insertion  375.4 ps         310 (plan)
+``make target-clock-chan``, skew       71.8 ps          80
+=====================================  ===============  ===============
+
+The insertion delay counts each register's clock arrival at SS as the
+midpoint of its early and late arrival, with the port driver of the SDC.
+The core clock registers arrive from 303.6 to 375.4 ps and the channel
+clock registers from 226.0 to 231.2 ps. The deepest branches pass a
+coarse gate and an inferred gate, each followed by two or three buffer
+levels. Three attempts to shorten them (the inferred gates removed, the
+tree builder's clustering settings, the coarse gates placed at the clock
+pin with always-open gates for the free units) gave 45,787 cells, no
+change, and 454 to 439 ps at the tree, so the plan's 310 ps stays open.
+
+4 Found After Routing
+=====================
+
+The gate-level runs of sign-off found that ``scan_swap.tcl`` joined the
+inferred clock gates to ``scan_en | test_mode``, so test mode alone opened
+them and the bench's test-mode run failed on the final netlist. The
+inferred gates now take ``scan_en`` alone (commit 376c1e7), after run C6.
+
+In shift mode, ``test_mode`` holds the enable of the always-open gates
+low, and the timer passes no clock through a gate whose enable is held at
+a constant. The registers behind those gates are then not timed in shift
+mode (8,162 timed endpoints in shift against 14,976 in function mode in
+run C5). An enable of ``test_mode | ~scan_en`` is high in both modes and
+not constant in the flow. It is an RTL change for the next run.
+
+The ECO script ``flow/scripts/eco_timing.tcl`` was tried once on run C5
+and stopped during its detailed route, to free memory for the top. It has
+not completed a run.
