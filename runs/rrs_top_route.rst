@@ -63,5 +63,15 @@ by the kernel after 51 minutes::
     Out of memory: Killed process 27841 (openroad.bin) ... anon-rss:12284120kB
 
 while the partition's own detailed route (about 13 GB) ran beside it.
-Detailed routing was then started again from the global route, alone
-beside the partition's last route.
+Detailed routing was then started again from the global route on four
+threads. It had 16,375 markers after its first iteration and 4,936 after
+its second, about 70 minutes in, and was stopped in its third to leave
+the machine to the last checks of the session::
+
+    [INFO DRT-0199]   Number of violations = 16375.
+    [INFO DRT-0199]   Number of violations = 4936.
+
+The top has no routed database, GDS or whole sign-off run yet. Its global
+route database is the starting point of the next run, which should use
+the routed partition views of run C6 and more threads, alone on the
+machine.

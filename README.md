@@ -17,8 +17,8 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 The block is **not signed off**. The channel partition is routed to GDS
 and has had a whole sign-off run (run C6). The top level is placed and
 has a clock tree and a global route without overflow (run T3), on interim
-partition views. Its detailed route was still running when these figures
-were taken, so the top has no GDS and no whole sign-off run yet.
+partition views. Its detailed route has not been completed, so the top
+has no GDS and no whole sign-off run yet.
 
 The RTL is frozen at its state of commit 684483d: an RTL change now needs a
 reason from a report, a review or a failing test. The partition's
@@ -97,7 +97,7 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top detailed route, GDS, whole sign-off | not finished; run T3 stopped at global route when memory ran out beside the partition's route, and the second detailed route had not ended |
+| Top detailed route, GDS, whole sign-off | not done; the first detailed route of run T3 ran out of memory beside the partition's route, and the second was stopped after two iterations (4,936 markers) |
 | Core insertion and block skew | 744 ps and about 250 ps at the top's tree, estimated; the partition's own tree reaches 375 ps |
 | Idle power | 39.2%; the crossbar port registers and the valley pipeline of each partition are clocked in idle |
 | Test-mode gate-level run | fails on the final partition netlist; scan script corrected, not rebuilt |
