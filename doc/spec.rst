@@ -98,10 +98,11 @@ listed, each gate is enabled while the reset of its domain is asserted.
 ============  =========  ======================  ============================
 Gate          Clock      Registers               Enabled while
 ============  =========  ======================  ============================
-queue         core_clk   dsc input, reorder      a descriptor is waiting, the
-                         queue, retry state      queue holds a read, a command
-                         machines, command       is pending, or a response or
-                         register                completion is arriving; also
+queue         core_clk   reorder queue, retry    a descriptor is held in the
+                         state machines,         input register, the queue
+                         command register        holds a read, a command is
+                                                 pending, or a response or
+                                                 completion is arriving; also
                                                  while the channel reset is
                                                  seen in the core domain
 table         core_clk   retry table             a configuration write
@@ -119,9 +120,16 @@ request,      core_clk   the two crossbar        the network holds a beat
 response                 networks                (top)
 ============  =========  ======================  ============================
 
-The crossbar port registers of a partition (``rrs_xport``) run on the
-ungated core clock, so a request or response is never held by a closed
-gate.
+The crossbar port registers of a partition (``rrs_xport``), the
+descriptor input register, the core side of the completion FIFO's
+pointers and the reset synchronizers run on the free clock, so a request,
+response or descriptor is never held by a closed gate. In the partition
+the free clock of each domain passes an always-open gate beside the clock
+pin (``u_core_free_gate``, ``u_chan_free_gate``), so that every branch of
+the tree starts at a gate there. Its enable is the complement of the test
+enable, which opens it otherwise. The descriptor port itself is not in
+the queue gate's enable, because the port arrives too late in the cycle
+for a gate at the root.
 
 Port input registers load only on valid. In idle only the tree above the
 coarse gates, the valid and wake registers, the crossbar port registers
