@@ -73,7 +73,9 @@ passed. Two checks failed:
   scan script had joined the inferred clock gates to the test enable. The
   script is corrected (commit 376c1e7) and the partition has not been
   rebuilt with it.
-- record: `runs/signoff.csv` did not exist yet.
+- record: `runs/signoff.csv` did not exist yet. A second whole run with
+  `--record` wrote it, and failed only in gatesim, which is now listed in
+  `signoff/pending`.
 
 ### Closed
 
