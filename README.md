@@ -50,7 +50,7 @@ following table gives the targets of the specification against them.
 | Skew within a partition | at most 80 ps | 71.8 ps | `make target-clock-chan`, run C6 |
 | Skew across the block | at most 100 ps | about 250 ps (estimate) | run T3, miss |
 | Idle power against full load | at most 15% | 39.2% | `make target-idle-power`, before C6 and T3, miss |
-| Static IR drop, partition | at most 2% | passed | sign-off, run C6 |
+| Static IR drop, partition | at most 2% | passed, at the workload's 20.3 mW (TT) | sign-off, run C6 |
 | Scan chains failing | 0 | 0 of 4 | `make scan-chan`, run C6 |
 | Control outputs unknown after reset | 0 | 0 of 61 | `make xcheck` |
 | Coverage, lines / branches | 90% / 90% | top 100% / 99.7%, partition 100% / 99.6% | sign-off coverage |
