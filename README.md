@@ -121,6 +121,8 @@ at both levels, the partition flow through placement with its checks
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the placed partition's views and the top's synthesis on them, and
 `signoff run --early` on the placed partition and on the synthesized top.
+A clean clone of commit 3d2cf7c, run with only `PATH` in its environment,
+printed CI PASS in 30 minutes on this machine.
 
 ## Tools
 
