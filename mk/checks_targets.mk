@@ -101,7 +101,7 @@ targets-negative:
 	  > $(TARGETS_OUT)/negative/clock.log 2>&1; $(call expect_status,1); \
 	  grep '^clock_' $(TARGETS_OUT)/negative/clock.log
 	python3 $(ROOT)/scripts/targets/idle_power.py --root $(ROOT) \
-	  --power-log $(ROOT)/tests/cases/idle_power_over_limit.log; $(call expect_status,1)
+	  --power-log $(ROOT)/tests/cases/idle_power_over_limit.txt; $(call expect_status,1)
 	$(FLAT_FILES) CHAN_SPEF=$(TARGETS_OUT)/negative/missing.spef FLAT_MODE=func FLAT_CORNER=slow \
 	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
 	  > $(TARGETS_OUT)/negative/flat.log 2>&1; $(call expect_status,2); \

@@ -2,9 +2,9 @@
 .. rrs_chan_route.rst -- clock tree and routing of the channel partition
 .. ==========================================================================
 
-==========================================
-rrs_chan Clock Tree and Routing, Runs C4-C5
-==========================================
+==============================================
+rrs_chan Clock Tree and Routing, Runs C4 to C6
+==============================================
 
 The channel partition was taken from placement through the clock tree,
 global and detailed routing, fill and GDS (``make chan-final``). The clock

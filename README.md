@@ -12,6 +12,8 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 
 ![Routed channel partition, run C6](doc/images/rrs_chan_routed.png)
 
+The top at global route (run T3) is in `doc/images/rrs_top_grt.png`.
+
 ## Status
 
 The block is **not signed off**. The channel partition is routed to GDS
@@ -28,9 +30,9 @@ with 4,213 um2 of SRAMs). The partition outline at 54% is a core of
 412.13 x 457.92 um.
 
 The figures below come from run C6 of the partition (flow at commit
-497ca97, RTL of commit 684483d) and run T3 of the top (commit 552598c),
-and the bench, coverage and mutant figures from commit d471c7b. The
-following table gives the targets of the specification against them.
+497ca97, RTL of commit 684483d, bench of commit 376c1e7) and run T3 of the
+top (commit 552598c), as each row says. The following table gives the
+targets of the specification against them.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,18 +45,18 @@ following table gives the targets of the specification against them.
 | Partition hold at FF, routed | 0 ps or more | +1.1 ps (function), +8.3 ps (shift) | sign-off, run C6 |
 | Top setup / hold, global route | 0 ps or more | +1.07 / +10.02 ps (estimate) | run T3 |
 | Partition utilization | 54% | 55.3% after routing | `make target-utilization`, run C6 |
-| Channels between partitions | at most 12 um | 10.37 um | top floorplan |
-| SLVT share of cells | at most 35% | partition 15.6%, top 33.4%, block 16.9% | `make target-slvt`, before C6 and T3 |
+| Channels between partitions | at most 12 um | 10.37 um | `make target-channels` on the top placement before T3 (same floorplan) |
+| SLVT share of cells | at most 35% | partition 15.3%, top 26.9%, block 16.4% | `make target-slvt` on run C6 and the global route of T3 |
 | Core insertion delay | at most 595 ps | 744 ps (estimate) | run T3, miss |
 | Partition insertion (plan) | 310 ps | 375.4 ps | `make target-clock-chan`, run C6, miss |
 | Skew within a partition | at most 80 ps | 71.8 ps | `make target-clock-chan`, run C6 |
 | Skew across the block | at most 100 ps | about 250 ps (estimate) | run T3, miss |
-| Idle power against full load | at most 15% | 39.2% | `make target-idle-power`, before C6 and T3, miss |
+| Idle power against full load | at most 15% | 39.2% | `make target-idle-power` on the global route of run C4 and the top placement before T3, miss |
 | Static IR drop, partition | at most 2% | passed, at the workload's 20.3 mW (TT) | sign-off, run C6 |
 | Scan chains failing | 0 | 0 of 4 | `make scan-chan`, run C6 |
-| Control outputs unknown after reset | 0 | 0 of 61 | `make xcheck` |
-| Coverage, lines / branches | 90% / 90% | top 100% / 99.7%, partition 100% / 99.6% | sign-off coverage |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 27 / 17, partition 26 / 16 | sign-off mutants |
+| Control outputs unknown after reset | 0 | 0 of 61 | `make xcheck`, RTL of commit 684483d |
+| Coverage, lines / branches | 90% / 90% | top 100% / 99.7%, partition 100% / 99.6% | `signoff --only coverage`, commit d471c7b |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | top 27 / 17, partition 26 / 16 | `signoff --only mutants` at commit 8065cd0 (top) and sign-off of run C6 (partition) |
 
 Figures at the top rest on partition views written before the partition
 was routed, and every path through an SRAM rests on typical-only SRAM
