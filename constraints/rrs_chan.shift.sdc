@@ -90,12 +90,22 @@ set_false_path -hold -from [get_ports {core_rst_n chan_rst_n}]
 # Completion FIFO crossings
 # ==========================================================================
 
-# The two trees are balanced within each domain only. The FIFO words keep
-# their bound of function mode here, and no D input is captured while
-# scan_en is high. The Gray pointers need no entry in this mode, because
-# their synchronizers sit behind the always-open gate, which the timer
-# does not pass while test_mode holds its enable low.
-set fifo_words [get_cells -hierarchical u_cpl_cdc/fifo*]
+# The two trees are balanced within each domain only. The crossings of
+# function mode keep their bound here, and no D input is captured while
+# scan_en is high.
+set write_pointer_sync [get_pins -hierarchical u_cpl_cdc/u_write_pointer_sync/stage1*/D]
+set read_pointer_sync  [get_pins -hierarchical u_cpl_cdc/u_read_pointer_sync/stage1*/D]
+set fifo_words         [get_cells -hierarchical u_cpl_cdc/fifo*]
+
+# Gray write pointer into the core side, one shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift_chan] -to $write_pointer_sync
+# Gray pointer crossing, no hold relation between the trees
+set_false_path -hold -from [get_clocks shift_chan] -to $write_pointer_sync
+
+# Gray read pointer into the channel side, one shift period
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks shift] -to $read_pointer_sync
+# Gray pointer crossing, no hold relation between the trees
+set_false_path -hold -from [get_clocks shift] -to $read_pointer_sync
 
 # FIFO words into the core side, one shift period
 set_max_delay 10000 -ignore_clock_latency -from $fifo_words -to [get_clocks shift]

@@ -126,8 +126,8 @@ pointers and the reset synchronizers run on the free clock, so a request,
 response or descriptor is never held by a closed gate. In the partition
 the free clock of each domain passes an always-open gate beside the clock
 pin (``u_core_free_gate``, ``u_chan_free_gate``), so that every branch of
-the tree starts at a gate there. Its enable is the complement of the test
-enable, which opens it otherwise. The descriptor port itself is not in
+the tree starts at a gate there. Its enable is ``test_mode | ~scan_en``,
+high in function, capture and shift modes. The descriptor port itself is not in
 the queue gate's enable, because the port arrives too late in the cycle
 for a gate at the root.
 

@@ -113,6 +113,7 @@ module rrs_chan #(
   // ------------------------------------------------------------------------
 
   logic test_en;
+  logic free_enable;
   logic queue_clk;
   logic queue_work;
   logic table_clk;
@@ -130,18 +131,21 @@ module rrs_chan #(
   // always open. Every branch of each tree then starts at a gate beside the
   // clock pin, so that the tree reaches the coarse gates through its root
   // buffer alone and balances them against the free units. The enable is
-  // the complement of the test enable, which opens the gate otherwise,
-  // because a constant enable stops the flow's timer at the gate.
+  // test_mode | ~scan_en: high in function, capture and shift modes, where
+  // the timer then passes the clock through the gate, yet not a constant,
+  // which the flow's timer would stop at the gate.
+  assign free_enable = test_mode | ~scan_en;
+
   rrs_clock_gate u_core_free_gate (
     .clk_in  (core_clk),
-    .enable  (~test_en),
+    .enable  (free_enable),
     .test_en (test_en),
     .clk_out (core_free_clk)
   );
 
   rrs_clock_gate u_chan_free_gate (
     .clk_in  (chan_clk),
-    .enable  (~test_en),
+    .enable  (free_enable),
     .test_en (test_en),
     .clk_out (chan_free_clk)
   );

@@ -71,13 +71,17 @@ module rrs_valley (
     end
   end
 
+  // The data stages load only with a word in them, so that the pipeline
+  // stands still behind its clock gate while no update passes.
   always_ff @(posedge clk) begin
-    level1      <= level;
-    applied1    <= applied;
-    quad_value1 <= quad_value;
-    quad_index1 <= quad_index;
-    for (int i = 0; i < 16; i++) begin
-      quarter1[i] <= 6'(returned[i] >> 2);
+    if (start) begin
+      level1      <= level;
+      applied1    <= applied;
+      quad_value1 <= quad_value;
+      quad_index1 <= quad_index;
+      for (int i = 0; i < 16; i++) begin
+        quarter1[i] <= 6'(returned[i] >> 2);
+      end
     end
   end
 
@@ -146,9 +150,11 @@ module rrs_valley (
   end
 
   always_ff @(posedge clk) begin
-    level2  <= level1;
-    valley2 <= valley_offset;
-    counts2 <= decayed;
+    if (valid1) begin
+      level2  <= level1;
+      valley2 <= valley_offset;
+      counts2 <= decayed;
+    end
   end
 
   // ------------------------------------------------------------------------
@@ -227,10 +233,12 @@ module rrs_valley (
   end
 
   always_ff @(posedge clk) begin
-    offsets3   <= new_offset;
-    counts3    <= counts2;
-    quad_high3 <= quad_high;
-    quad_low3  <= quad_low;
+    if (valid2) begin
+      offsets3   <= new_offset;
+      counts3    <= counts2;
+      quad_high3 <= quad_high;
+      quad_low3  <= quad_low;
+    end
   end
 
   // ------------------------------------------------------------------------

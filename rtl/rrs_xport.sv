@@ -187,10 +187,17 @@ module rrs_xport (
 
   assign valley_start = (|grant) && head_update;
 
+  // The bank travels with the pipeline's word and loads only with it
   always_ff @(posedge clk) begin
-    valley_bank[1] <= head_bank;
-    valley_bank[2] <= valley_bank[1];
-    valley_bank[3] <= valley_bank[2];
+    if (valley_start) begin
+      valley_bank[1] <= head_bank;
+    end
+    if (valley_valid[0]) begin
+      valley_bank[2] <= valley_bank[1];
+    end
+    if (valley_valid[1]) begin
+      valley_bank[3] <= valley_bank[2];
+    end
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_stage
@@ -297,8 +304,10 @@ module rrs_xport (
     end
   end
 
+  // The output word loads only with an answer, so that it stands still in
+  // idle; its value is unread while xrsp_tx_valid is low.
   always_ff @(posedge clk) begin
-    if (rsp_advance) begin
+    if (rsp_advance && (from_buffer || answer_valid)) begin
       if (from_buffer) begin
         {xrsp_tx_side, xrsp_tx_data} <= buffer[read_pointer];
       end else begin
