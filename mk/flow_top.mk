@@ -19,11 +19,14 @@ TOP_CHAN_DEPS ?= chan-views
 # Same cell choices as the partition
 TOP_DONT_USE = $(CHAN_DONT_USE)
 
+# Threads of each flow step, pinned so that runs repeat
+TOP_THREADS ?= 4
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) \
   WORK_HOME=$(TOP_WORK) \
   ROOT=$(ROOT) \
-  NUM_CORES=4 \
+  NUM_CORES=$(TOP_THREADS) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 .PHONY: top-synth top-floorplan top-place top-timing top-congestion top-image top-early top-clean

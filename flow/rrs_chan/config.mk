@@ -83,8 +83,16 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 
 # Hold is repaired with 10 ps to spare, because hold inside a partition
 # reads a few ps worse in flat timing of the whole block.
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 10
+# Sign-off of run C7 read +2.7 ps of setup and +1.3 ps of hold against the
+# flow's 0 and 10, and flat timing loses a few picoseconds of hold inside a
+# block, so the partition keeps margins of 10 and 15 ps.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# Routed slews run above the placement estimate: run C7 had 47 pins over
+# the 320 ps limit at sign-off, behind repair buffers with 77 loads, so
+# repair aims 20% under the limit.
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT    = 100
 
 # ==========================================================================
@@ -98,6 +106,12 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export RRS_SDC                = $(SDC_FILE)
+
+# Delay buffers of the tree builder come out of late core_clk branches
+# after the tree, down to this window above the earliest register (ps)
+export CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl
+export CHAN_CLOCK_WINDOW ?= 30
+export CHAN_CLOCK_RAISE  ?= 40
 
 # ==========================================================================
 # Routing

@@ -115,6 +115,11 @@ export ENABLE_DPO = 0
 
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# Routed slews run above the placement estimate: run C7 had 47 pins over
+# the 320 ps limit at sign-off, behind repair buffers with 77 loads, so
+# repair aims 20% under the limit.
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT    = 100
 
 # ==========================================================================
@@ -136,6 +141,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {$(CTS_BUF_LIST)} \
                   -macro_clustering_size 2 -macro_clustering_max_diameter 90
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+
+# The plan's own trunk: an H-tree from the port along the spine to the
+# partition pins, with the top's registers on a tap delayed after the tree
+# (top_clock_trunk.tcl, top_cts_post.tcl). 0 leaves the whole tree to the
+# tree builder.
+export TOP_CLOCK_TRUNK     ?= 1
+export TOP_CLOCK_TRUNK_TCL  = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
+export TOP_TRUNK_BUF       ?= BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_STEP      ?= 140
+export TOP_CLOCK_WINDOW    ?= 40
+export CLOCK_BALANCE_TCL    = $(FLOW_SCRIPTS)/clock_balance.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)

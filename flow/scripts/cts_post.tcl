@@ -83,6 +83,25 @@ set ::clock_tree_built 1
 read_sdc $::env(RRS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# The tree builder's delay buffers come out of the late branches of
+# core_clk, down to a window of CHAN_CLOCK_WINDOW ps above the earliest
+# register (clock_balance.tcl).
+source $::env(CLOCK_BALANCE_TCL)
+set core_net [[$block findBTerm core_clk] getNet]
+lassign [clock_balance::span [dict values [clock_balance::arrivals $core_net]]] low high
+clock_balance::trim $core_net $low [expr {$low + $::env(CHAN_CLOCK_WINDOW)}]
+lassign [clock_balance::span [dict values [clock_balance::arrivals $core_net]]] trimmed_low trimmed_high
+puts [format "cts_post: core_clk registers %.1f to %.1f ps before the trim, %.1f to %.1f after, %d delay buffers out" \
+        $low $high $trimmed_low $trimmed_high $clock_balance::removed]
+
+# The deepest gated branches keep their depth, so the early branches are
+# then raised into a window of CHAN_CLOCK_RAISE ps below the latest
+# register, with BUFx12 as the pad.
+clock_balance::raise $core_net [expr {$trimmed_high - $::env(CHAN_CLOCK_RAISE)}] $trimmed_high BUFx12_ASAP7_75t_L
+lassign [clock_balance::span [dict values [clock_balance::arrivals $core_net]]] raised_low raised_high
+puts [format "cts_post: core_clk registers %.1f to %.1f ps after raising, %d pad buffers in" \
+        $raised_low $raised_high $clock_balance::padded]
 write_db $::env(RESULTS_DIR)/4_1_pre_repair.odb
 
 repair_timing_helper

@@ -151,6 +151,64 @@ puts [format "cts_post: %d delay buffers off the partition branches, partition r
         $removed $target]
 
 # --------------------------------------------------------------------------
+# Tap of the top's registers delayed to the partition registers
+# --------------------------------------------------------------------------
+
+# With the own trunk (top_clock_trunk.tcl), the top's registers hang on a
+# tap at the port and their tree knows nothing of the partitions. Delay
+# buffers go in ahead of the tap, one at a time, until the registers' mean
+# arrival is within half a buffer of the partitions' registers.
+if {[info exists ::env(TOP_CLOCK_TRUNK)] && $::env(TOP_CLOCK_TRUNK)} {
+  set tap_net [$block findNet clk_top_tap]
+  if {$tap_net eq "NULL"} {
+    utl::error FLW 963 "no net clk_top_tap: the trunk was not built"
+  }
+  set tap_buffer [driver_of $tap_net]
+  set tap_pins [register_clock_pins $tap_net]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set location [$tap_buffer getLocation]
+  set before [mean_arrival $tap_pins]
+  set step 0.0
+  set added 0
+  set window $::env(TOP_CLOCK_WINDOW)
+  set goal [expr {$target - $window / 2.0}]
+  while {$added < 80} {
+    set mean [mean_arrival $tap_pins]
+    if {$goal - $mean < max($step, 1.0) / 2} {
+      break
+    }
+    set tap_input [$tap_buffer findITerm A]
+    set input_net [$tap_input getNet]
+    set inst [odb::dbInst_create $block $delay_master [format "clk_tap_delay_%02d" $added]]
+    set output [odb::dbNet_create $block [format "clk_tap_delay_%02d" $added]]
+    $output setSigType CLOCK
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    $inst setSourceType TIMING
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    $tap_input disconnect
+    $tap_input connect $output
+    estimate_parasitics -placement
+    set step [expr {[mean_arrival $tap_pins] - $mean}]
+    incr added
+  }
+  puts [format "cts_post: tap of %d top registers, mean %.1f -> %.1f ps (partition registers %.1f), %d delay buffers in" \
+          [llength $tap_pins] $before [mean_arrival $tap_pins] $target $added]
+
+  # The top's registers then go into the window of TOP_CLOCK_WINDOW ps
+  # below the partitions' latest registers: late branches lose the tree
+  # builder's delay buffers, early ones are raised (clock_balance.tcl).
+  source $::env(CLOCK_BALANCE_TCL)
+  clock_balance::trim $tap_net [expr {$target - $window}] $target
+  clock_balance::raise $tap_net [expr {$target - $window}] $target BUFx12_ASAP7_75t_L
+  clock_balance::pad $tap_net [expr {$target - $window}] BUFx12_ASAP7_75t_L
+  lassign [clock_balance::span [dict values [clock_balance::arrivals $tap_net]]] low high
+  puts [format "cts_post: top registers %.1f to %.1f ps against the window %.1f to %.1f, %d delay buffers out, %d pad buffers in" \
+          $low $high [expr {$target - $window}] $target $clock_balance::removed $clock_balance::padded]
+}
+
+# --------------------------------------------------------------------------
 # Top branches trimmed to the partition registers
 # --------------------------------------------------------------------------
 
