@@ -183,7 +183,7 @@ proc clock_balance::pad {root floor master_name {limit 16}} {
     while {[arrival $name] < $floor && $guard < 40} {
       set net [$iterm getNet]
       set inst [odb::dbInst_create $block $master [format "clk_pad_%03d" $padded]]
-      set output [odb::dbNet_create $block [format "clk_pad_%03d" $padded]]
+      set output [odb::dbNet_create $block [format "clk_pad_net_%03d" $padded]]
       $output setSigType CLOCK
       $inst setLocation {*}[[$iterm getInst] getLocation]
       $inst setPlacementStatus PLACED
@@ -256,7 +256,7 @@ proc clock_balance::raise {root floor ceiling master_name {step 30.0} {rounds 12
       }
       set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
       set inst [odb::dbInst_create $block $master [format "clk_pad_%03d" $padded]]
-      set output [odb::dbNet_create $block [format "clk_pad_%03d" $padded]]
+      set output [odb::dbNet_create $block [format "clk_pad_net_%03d" $padded]]
       $output setSigType CLOCK
       $inst setLocation {*}[[expr {$driver ne "" ? $driver : [[lindex $loads 0] getInst]}] getLocation]
       $inst setPlacementStatus PLACED

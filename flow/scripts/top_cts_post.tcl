@@ -86,6 +86,14 @@ proc register_clock_pins {net} {
   return $pins
 }
 
+proc max_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+  }
+  return $latest
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -156,7 +164,7 @@ puts [format "cts_post: %d delay buffers off the partition branches, partition r
 
 # With the own trunk (top_clock_trunk.tcl), the top's registers hang on a
 # tap at the port and their tree knows nothing of the partitions. Delay
-# buffers go in ahead of the tap, one at a time, until the registers' mean
+# buffers go in ahead of the tap, one at a time, until the registers' latest
 # arrival is within half a buffer of the partitions' registers.
 if {[info exists ::env(TOP_CLOCK_TRUNK)] && $::env(TOP_CLOCK_TRUNK)} {
   set tap_net [$block findNet clk_top_tap]
@@ -170,17 +178,19 @@ if {[info exists ::env(TOP_CLOCK_TRUNK)] && $::env(TOP_CLOCK_TRUNK)} {
   set before [mean_arrival $tap_pins]
   set step 0.0
   set added 0
+  # The tap is delayed until the latest top register is within half a
+  # buffer of the partitions' latest registers; the earlier ones are raised
+  # below.
   set window $::env(TOP_CLOCK_WINDOW)
-  set goal [expr {$target - $window / 2.0}]
   while {$added < 80} {
-    set mean [mean_arrival $tap_pins]
-    if {$goal - $mean < max($step, 1.0) / 2} {
+    set mean [max_arrival $tap_pins]
+    if {$target - $mean < max($step, 1.0) / 2} {
       break
     }
     set tap_input [$tap_buffer findITerm A]
     set input_net [$tap_input getNet]
     set inst [odb::dbInst_create $block $delay_master [format "clk_tap_delay_%02d" $added]]
-    set output [odb::dbNet_create $block [format "clk_tap_delay_%02d" $added]]
+    set output [odb::dbNet_create $block [format "clk_tap_delay_net_%02d" $added]]
     $output setSigType CLOCK
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
@@ -190,7 +200,7 @@ if {[info exists ::env(TOP_CLOCK_TRUNK)] && $::env(TOP_CLOCK_TRUNK)} {
     $tap_input disconnect
     $tap_input connect $output
     estimate_parasitics -placement
-    set step [expr {[mean_arrival $tap_pins] - $mean}]
+    set step [expr {[max_arrival $tap_pins] - $mean}]
     incr added
   }
   puts [format "cts_post: tap of %d top registers, mean %.1f -> %.1f ps (partition registers %.1f), %d delay buffers in" \
