@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==============================================
-rrs_chan Clock Tree and Routing, Runs C4 to C6
+rrs_chan Clock Tree and Routing, Runs C4 to C9
 ==============================================
 
 The channel partition was taken from placement through the clock tree,
@@ -126,8 +126,45 @@ low, and the timer passes no clock through a gate whose enable is held at
 a constant. The registers behind those gates are then not timed in shift
 mode (8,162 timed endpoints in shift against 14,976 in function mode in
 run C5). An enable of ``test_mode | ~scan_en`` is high in both modes and
-not constant in the flow. It is an RTL change for the next run.
+not constant in the flow. It was made in commit f154449, for run C7 (section 5).
 
 The ECO script ``flow/scripts/eco_timing.tcl`` was tried once on run C5
 and stopped during its detailed route, to free memory for the top. It has
-not completed a run.
+not completed a run, and runs C7 to C9 did not need it.
+
+5 Runs C7 and C8
+================
+
+Run C7 (commit f154449, eight threads, from synthesis) took the RTL
+changes that the runs of section 4 and the idle-power target called for:
+the always-open gates take ``test_mode | ~scan_en``, and the valley
+pipeline, its bank tags and the crossbar response word load only with a
+word. It gave 32,998 cells after synthesis and a core of 93.96 x 184.68 um
+at 53.8% (die 96.12 x 189.00 um), routed with no marker in 46 minutes
+(232,106 um of wire). Shift mode now times the registers behind the
+always-open gates: 30,488 timed endpoints against 24,405 in run C6.
+
+Its whole sign-off run passed timing in both modes (setup +2.7 ps, hold
++1.3 ps) and the test-mode gate-level run, and failed electrical: 47 pins
+over the 320 ps slew limit at every corner, behind a repair buffer with
+77 loads. ``make target-clock-chan`` read core_clk registers from 353.4
+to 450.1 ps, a skew of 96.7 ps against the limit of 80. The latest
+registers (bank 0's ``entry_row``) sat behind six delay buffers of the
+tree builder; the earliest (the reorder queue) behind none. At the tree,
+with placement parasitics, the arrivals already spread from 417 to
+515 ps.
+
+Run C8 (commit d1944c0) started again from C7's placement with three
+changes: ``clock_balance.tcl`` after the tree, a slew margin of 20% in
+repair, and setup and hold margins of 10 and 15 ps. The balance step took
+22 of the builder's delay buffers out of late branches (407 to 504 ps)
+and raised early branches by 29 BUFx12 pads into the 40 ps below the
+latest register (441 to 504 ps). ``make target-clock-chan`` then read
+398.4 to 434.6 ps, a skew of 36.3 ps. The tree needed 2,235 hold buffers
+against 1,332. Sign-off read setup +31.8 ps and hold +4.3 ps and passed
+electrical, but the pads' nets had the names of their cells, which the
+sign-off's netlist reader refuses (``Cannot add cell `\clk_pad_000'
+because a signal with the same name was already created``), so the
+netlist checks and the parasitics failed. Run C9 is C8 with the nets
+renamed (commit 901cad4).
+

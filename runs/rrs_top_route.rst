@@ -2,9 +2,9 @@
 .. rrs_top_route.rst -- clock tree and routing of the top level
 .. ==========================================================================
 
-==================================
-rrs_top Clock Tree and Routing, T3
-==================================
+========================================
+rrs_top Clock Tree and Routing, T3 to T7
+========================================
 
 The top was taken from its placement through the clock tree and global
 routing on interim views of the partition, written from the partition's
@@ -75,3 +75,44 @@ The top has no routed database, GDS or whole sign-off run yet. Its global
 route database is the starting point of the next run, which should use
 the routed partition views of run C6 and more threads, alone on the
 machine.
+
+3 Runs T4 to T6: Tree Builder against an Own Trunk
+==================================================
+
+Runs T4 to T6 built the top's tree on the routed views of partition run
+C7 (insertion 456.5 ps in its slow view), from one placement of commit
+f154449. Figures are at SS with the tree's placement parasitics and the
+clock wire estimated on M5.
+
+* T4, the tree builder alone, as in T3: partition pins 260.1 to 310.0 ps,
+  the top's registers 727.7 to 792.0 ps, 5,498 hold buffers.
+* T5, an own H-tree (``top_clock_trunk.tcl``, ``TOP_CLOCK_TRUNK = 1``):
+  the port feeds a BUFx16f chain along the spine's centre line to its
+  centre, which branches to the quarter points and the four pin columns,
+  every pin behind the same buffers and wire. The pins arrived at 297.8
+  to 301.2 ps. The top's registers hang on a tap at the port, built by the
+  tree builder with ``-clk_nets`` on the tap and its gated nets only, and
+  delay buffers go in ahead of the tap after the tree. Matched on their
+  mean, they spread from 533.6 to 808.8 ps (the two reset synchronizer
+  flops hang on the tap itself).
+* T6, T5 with ``clock_balance.tcl`` at the top: the tap is delayed until
+  the latest top register is within half a buffer of the partitions'
+  latest (pin plus view insertion), then early branches and single early
+  registers are raised into a window of 40 ps below it. The top's
+  registers then arrived at 716.3 to 750.2 ps against the window 716.0 to
+  756.0, with 5,040 hold buffers.
+
+Trial trunks on the placement with other buffers and spacings gave 310 to
+484 ps at the pins; BUFx16f every 140 um gave the least. A first buffer
+50 um from the port, driven by the SDC's BUFx4 port driver, cost about
+65 ps, so the trunk starts beside the port.
+
+4 Run T7
+========
+
+Run T7 (commit 901cad4) is T6 on the views of partition run C8, from a
+new placement, since the views' change made the flow place again. Its
+tree put the partitions' pins at 299.4 to 302.9 ps and the top's registers at
+707.5 to 750.0 ps against the window 707.2 to 747.2 (10 tap delay
+buffers, 42 pads, 4,458 hold buffers). Global routing had no overflow
+(14.7% of resources, M4 25.2%) and added 93 hold buffers.

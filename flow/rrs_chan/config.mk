@@ -120,3 +120,7 @@ export CHAN_CLOCK_RAISE  ?= 40
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_layers.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# Nets that share a cell's name are renamed before the final netlist is
+# written (net_names.tcl)
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/net_names.tcl

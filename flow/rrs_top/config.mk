@@ -167,3 +167,7 @@ export SKIP_REPORT_METRICS   = 1
 
 # The routed partition's layout is merged into the top's GDS
 export ADDITIONAL_GDS = $(CHAN_GDS)
+
+# Nets that share a cell's name are renamed before the final netlist is
+# written (net_names.tcl)
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/net_names.tcl
