@@ -26,6 +26,13 @@ C4     rrs_chan  f624094   detailed route   +3.1       0      +10.0     0       
 C5     rrs_chan  684483d   GDS              -4.7       -19.7  -2.2      0         2      92.88 x 185.76
 T3     rrs_top   552598c   global route     +1.07      0      +10.02    0         --     412.13 x 457.92
 C6     rrs_chan  497ca97   GDS, sign-off    +14.6      0      +1.1      0         0      92.88 x 185.76
+C7     rrs_chan  f154449   GDS, sign-off    +2.7       0      +1.3      0         0      93.96 x 184.68
+T4     rrs_top   f154449   clock tree       +7.03      0      +10.04    --        --     416.02 x 457.92
+T5     rrs_top   d1944c0   clock tree       +15.54     0      +6.36     --        --     416.02 x 457.92
+T6     rrs_top   d1944c0   clock tree       +15.66     0      +6.89     --        --     416.02 x 457.92
+C8     rrs_chan  d1944c0   GDS, sign-off    +31.8      0      +4.3      0         0      93.96 x 184.68
+C9     rrs_chan  901cad4   GDS, sign-off    +34.7      0      +2.7      0         0      93.96 x 184.68
+T7     rrs_top   7d75325   GDS, sign-off    -45.5      -133.6 -10.8     0         0      416.02 x 457.92
 =====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -60,15 +67,31 @@ sign-off runs (``signoff run signoff/rrs_chan.toml``). T3 ran on interim
 partition views, written from the clock-tree database of run C5, and its
 figures are the flow's at global route.
 
+Runs C7 to C9 and T4 to T7 were made on a new machine, from synthesis,
+and are recorded in rrs_chan_route.rst (sections 5 and 6) and
+rrs_top_route.rst (sections 3 to 5). T4 to T6 stopped at the clock tree,
+on the views of C7, to compare the tree builder with the own trunk; their
+figures are the flow's after the tree. C7 to C9 and T7 are from whole
+sign-off runs. T7 ran from the placement on the views of C8 and took the
+GDS of C9, whose layout differs from C8 only in net names; its final step
+(commit 7d75325) renamed ten nets that shared a cell's name. Its TNS is
+the sum of the four missing endpoints.
+
 RTL freeze
 ==========
 
-The RTL is frozen at its state of commit 684483d, the RTL of run C6. From
-here on an RTL change needs a reason from a report, a review or a failing
-test. The first such reason is open: in shift mode the registers behind
-the always-open gates are not timed (rrs_chan_route.rst, section 4).
+The RTL was frozen at its state of commit 684483d, the RTL of run C6. From
+then on an RTL change needs a reason from a report, a review or a failing
+test. Commit f154449 made the two that the reports gave: the enable of the
+always-open gates, since shift mode did not time the registers behind them
+(rrs_chan_route.rst, section 4), and loads only with a word in the valley
+pipeline, its bank tags and the crossbar response register, since the
+idle-power target read 39.2%. The RTL is frozen at commit f154449. The
+next reason is open: the idle-power target still reads over its limit,
+and the power report names the crossbar skid buffers' data registers
+(README, Open).
 
 The measured outlines are these. The partition's standard cells take
-4,998 um2 after synthesis and 5,268 um2 after routing, with 4,213 um2 of
-SRAMs. At 54% the partition's core is 92.88 x 185.76 um in a die of
-95.04 x 190.08 um (run C6). The top's die is 412.13 x 457.92 um (run T3).
+5,015 um2 after synthesis and 5,386 um2 after routing, with 4,213 um2 of
+SRAMs. At 54% the partition's core is 93.96 x 184.68 um in a die of
+96.12 x 189.00 um (run C9). The top's die is 416.02 x 457.92 um (run T7).

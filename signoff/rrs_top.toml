@@ -75,9 +75,19 @@ reason = "scan enables are joined after the floorplan and the chains are stitche
 # Crossings
 # ==========================================================================
 
+# The raw resets enter each partition at its reset pins, which are no
+# flip-flops here (the channel resets go nowhere else): the partition releases them through its own two-stage
+# synchronizers, which its own sign-off judges under scheme reset.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ch*_rst_n"]
+to     = ["u_chan*"]
+modes  = ["func"]
+reason = "raw resets into the partitions' reset pins, synchronized inside each partition, whose own crossings check judges them"
+
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "ch*_rst_n"]
+from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
 
