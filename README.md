@@ -53,7 +53,7 @@ targets of the specification against them.
 | Partition insertion (plan) | 310 ps | 437.1 ps | `make target-clock-chan`, run C9, miss |
 | Skew within a partition | at most 80 ps | 37.2 ps | `make target-clock-chan`, run C9 |
 | Skew across the block | at most 100 ps | 57.4 ps | `make target-clock-block`, runs C9 and T7 |
-| Idle power against full load | at most 15% | 26.9% (partition of run C7, top tree of run T4; the final runs' figure had not finished when these were landed) | `make target-idle-power`, miss |
+| Idle power against full load | at most 15% | 26.6% | `make target-idle-power`, runs C9 and T7, miss |
 | Static IR drop, partition | at most 2% | passed, at the workload's 19.1 mW (TT) | sign-off, run C9 |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C9 and T7 |
 | Control outputs unknown after reset | 0 | 0 of 61 | `make xcheck`, RTL of commit f154449 |
@@ -118,8 +118,8 @@ Every open item is listed with its figure in `signoff/pending`.
 | Top timing and electrical misses | setup -45.5 ps (4 endpoints), hold -10.8 ps (scan feedthrough), raw `core_rst_n` slew, two capacitance pins; an ECO on the routed top (buffer on `core_rst_n`, resizing and hold cells) is the next step, and `flow/scripts/eco_timing.tcl` has not completed a run |
 | Top crossings | the raw `core_rst_n` reaches clock-gate enables at the top; not yet traced |
 | Core insertion | 684.5 ps against 595; the partition's own tree takes 437.1 ps against its plan of 310 |
-| Idle power | 26.9% against 15%; the crossbar skid buffers' data registers (386 a partition) keep their synchronous reset over the load enable and so no clock gate, and the partition's clock buffers take about 0.6 mW a partition in idle |
-| Flat timing | not run on the final databases of runs C9 and T7 before these were landed |
+| Idle power | 26.6% against 15%; the crossbar skid buffers' data registers (386 a partition) keep their synchronous reset over the load enable and so no clock gate, and the partition's clock buffers take about 0.6 mW a partition in idle |
+| Flat timing | function mode at SS on runs C9 and T7: setup +39.8 ps; hold -408.2 ps on the partitions' completion-word crossing (channel clock to core_clk), which the partition's SDC excepts and the flat session does not read: a defect of `scripts/flat_timing`, to be fixed; FF and shift sessions not yet run |
 | Partition routing check in whole runs | passes alone; in both whole runs of C9 its rule run was killed for memory beside other runs |
 | Cell counts | partition and top over the plan; the crossbar input buffers, retry table and valley estimator hold most of the excess |
 | Update across a channel reset | an update already under way is applied once and the read is reissued, as the interface specification states; a long crossbar stall of its second beat is not tested |
