@@ -22,3 +22,26 @@ rrs_chan,setup_slack_ns,0.034729
 rrs_chan,synth_cells,32998
 rrs_chan,timed_endpoints,30488
 rrs_chan,wire_length_um,230529
+rrs_top,bench_command_rate_pct,100
+rrs_top,bench_distinct_row_burst_cycles,13
+rrs_top,bench_estimate_sequence_reads,49
+rrs_top,bench_partition_burst_cycles,8
+rrs_top,bench_response_backlog_cycles,19
+rrs_top,bench_round_trip_cycles,8
+rrs_top,bench_round_trip_hazard_cycles,11
+rrs_top,bench_same_row_burst_cycles,13
+rrs_top,bench_window_end_ns,3338.1
+rrs_top,bench_window_start_ns,838.1
+rrs_top,cell_area_um2,3806.04
+rrs_top,core_area_um2,189658
+rrs_top,die_area_um2,190502
+rrs_top,excepted_endpoints,2318
+rrs_top,exceptions,10
+rrs_top,hold_slack_ns,-0.010827
+rrs_top,max_delays_ns,3.75
+rrs_top,period_ns,1.25
+rrs_top,power_mw,159.34
+rrs_top,setup_slack_ns,-0.045501
+rrs_top,synth_cells,22012
+rrs_top,timed_endpoints,22215
+rrs_top,wire_length_um,598591

@@ -86,7 +86,11 @@ in the crossbar networks, and the raw `core_rst_n` reaching clock-gate
 enables. Lock, placement, size, structure, design, equivalence,
 parasitics, corners, grid, rtl, bench, macros, coverage, clocks,
 constrained, exceptions, sdc, gatesim and power passed. A second whole
-run was started alone; it had not ended when these results were landed. Each miss is listed in
+run (`--record`) ended in SIGNOFF FAIL with 25 checks passed, drc, lvs,
+routing, IR drop, gate-level simulation and mutants among them, and the
+same misses in slack, electrical and crossings, and levels, which reads
+the partition's last whole run (failed on its memory-killed routing rule
+run). Each miss is listed in
 `signoff/pending`. No ECO has been run on the top yet.
 
 ### Closed
