@@ -168,3 +168,26 @@ because a signal with the same name was already created``), so the
 netlist checks and the parasitics failed. Run C9 is C8 with the nets
 renamed (commit 901cad4).
 
+
+6 Run C9
+========
+
+Run C9 (commit 901cad4, six threads, from C7's placement) is C8 with the
+pad nets named apart from their cells. Its tree and balance step gave the
+same figures as C8 at the tree (441 to 504 ps, 29 pads, 2,235 hold
+buffers); detailed routing ended with no marker after 61 minutes (230,530
+um of wire, 383,848 vias, peak 13.9 GB).
+
+Its whole sign-off run (``--record``) passed 26 checks: timing in both
+modes at every corner (setup +34.7 ps, hold +2.7 ps), drc, lvs,
+equivalence, crossings, electrical, parasitics, power (19.08 mW), IR drop,
+gate-level simulation, coverage and mutants
+(excerpts/signoff_rrs_chan_c9.txt). Its routing check failed: the kernel
+killed the rule run for memory (exit -9) while the top's sign-off ran
+beside it. Run alone (``--only routing``) the check passed. A second whole
+run, again beside the top's, lost the same rule run the same way.
+
+``make target-clock-chan`` read core_clk registers from 399.9 to 437.1 ps
+(skew 37.2 ps, limit 80; insertion 437.1 ps against the plan's 310), and
+``make scan-chan`` 0 of 4 chains failing, ``make target-utilization``
+55.7% and ``make target-slvt`` 15.6%.

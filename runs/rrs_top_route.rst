@@ -86,7 +86,7 @@ clock wire estimated on M5.
 
 * T4, the tree builder alone, as in T3: partition pins 260.1 to 310.0 ps,
   the top's registers 727.7 to 792.0 ps, 5,498 hold buffers.
-* T5, an own H-tree (``top_clock_trunk.tcl``, ``TOP_CLOCK_TRUNK = 1``):
+* T5 (uncommitted scripts, tap matched on the mean), an own H-tree (``top_clock_trunk.tcl``, ``TOP_CLOCK_TRUNK = 1``):
   the port feeds a BUFx16f chain along the spine's centre line to its
   centre, which branches to the quarter points and the four pin columns,
   every pin behind the same buffers and wire. The pins arrived at 297.8
@@ -95,7 +95,7 @@ clock wire estimated on M5.
   delay buffers go in ahead of the tap after the tree. Matched on their
   mean, they spread from 533.6 to 808.8 ps (the two reset synchronizer
   flops hang on the tap itself).
-* T6, T5 with ``clock_balance.tcl`` at the top: the tap is delayed until
+* T6 (the tree scripts of commit 901cad4), T5 with ``clock_balance.tcl`` at the top: the tap is delayed until
   the latest top register is within half a buffer of the partitions'
   latest (pin plus view insertion), then early branches and single early
   registers are raised into a window of 40 ps below it. The top's
@@ -110,9 +110,57 @@ Trial trunks on the placement with other buffers and spacings gave 310 to
 4 Run T7
 ========
 
-Run T7 (commit 901cad4) is T6 on the views of partition run C8, from a
+Run T7 (tree scripts of commit 901cad4, final step of 7d75325) is T6 on the views of partition run C8, from a
 new placement, since the views' change made the flow place again. Its
 tree put the partitions' pins at 299.4 to 302.9 ps and the top's registers at
 707.5 to 750.0 ps against the window 707.2 to 747.2 (10 tap delay
 buffers, 42 pads, 4,458 hold buffers). Global routing had no overflow
 (14.7% of resources, M4 25.2%) and added 93 hold buffers.
+
+5 Run T7, Routing and Sign-off
+==============================
+
+Detailed routing on ten threads ended with no marker after 27 iterations
+and 58 minutes, at a peak of 25 GB (15,585 markers after the first
+iteration, 104 after the eighth; 598,590 um of wire). The final step then
+failed the sign-off's netlist readers: the tap delay buffers and their
+nets shared names (``clk_tap_delay_NN``), because the tree step had run
+before the nets were renamed in the script. ``net_names.tcl``, now the
+final report's first hook at both levels, renamed the ten nets (commit
+7d75325), and the final report and GDS merge were run again on the routed
+database, with the GDS of partition run C9.
+
+The first whole sign-off run was stopped by the kernel for memory while
+the partition's sign-off and the idle-power simulation ran beside it
+(excerpts/signoff_rrs_top_t7_first.txt). The second, with ``--record``,
+ended in SIGNOFF FAIL with 25 checks passed, drc (23 minutes) and lvs
+among them (excerpts/signoff_rrs_top_t7.txt). Its misses:
+
+* slack: setup -45.5 ps at SS on four crossbar request paths into the
+  partitions' ``xreq_rx_data`` pins; hold down to -10.8 ps on the scan
+  feedthrough ``scan_in[23]`` to ``u_chan5/scan_in[3]``.
+* electrical: slews up to 3.9 ns on the raw ``core_rst_n``, which no
+  buffer drives from its port, and two pins at up to 49.8 fF against
+  46.1 fF.
+* crossings: the raw ``core_rst_n`` reaches clock-gate enables, not only
+  synchronizer chains. Not traced yet.
+* levels: the partition's last whole run had failed in routing (below).
+
+For this run the top's reset entry was split. The channel resets, which
+at the top go only into the partitions' reset pins, and ``core_rst_n``
+into those pins, are taken under scheme other, which the check prints as
+not verified; the partitions' synchronizers are judged by the partition's
+own crossings check, which passed in run C9. ``core_rst_n`` into the
+top's own logic stays under scheme reset, and fails as above.
+
+``make target-clock-block`` on the final databases of C9 and T7 read the
+block's core_clk registers from 627.1 to 684.5 ps: a skew of 57.4 ps
+(limit 100) and a core insertion of 684.5 ps (limit 595)
+(excerpts/clock_block_c9_t7.txt). ``make scan-top`` found 0 of 36 chains
+failing, ``make target-channels`` 10.15 um, ``make target-slvt`` 27.7% at
+the top and 16.7% over the block, and ``make target-idle-power`` 26.6%
+(11.906 mW idle, 44.690 mW workload at TT). ``make flat-timing-func-slow``
+read setup +39.8 ps and hold -408.2 ps; the hold misses are the partitions'
+completion words from the channel clock into core_clk, which the partition
+SDC excepts and the flat session does not read, a defect of the script
+(excerpts/flat_timing_c9_t7.txt). The other flat sessions were not run.

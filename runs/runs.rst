@@ -28,8 +28,8 @@ T3     rrs_top   552598c   global route     +1.07      0      +10.02    0       
 C6     rrs_chan  497ca97   GDS, sign-off    +14.6      0      +1.1      0         0      92.88 x 185.76
 C7     rrs_chan  f154449   GDS, sign-off    +2.7       0      +1.3      0         0      93.96 x 184.68
 T4     rrs_top   f154449   clock tree       +7.03      0      +10.04    --        --     416.02 x 457.92
-T5     rrs_top   d1944c0   clock tree       +15.54     0      +6.36     --        --     416.02 x 457.92
-T6     rrs_top   d1944c0   clock tree       +15.66     0      +6.89     --        --     416.02 x 457.92
+T5     rrs_top   none      clock tree       +15.54     0      +6.36     --        --     416.02 x 457.92
+T6     rrs_top   901cad4   clock tree       +15.66     0      +6.89     --        --     416.02 x 457.92
 C8     rrs_chan  d1944c0   GDS, sign-off    +31.8      0      +4.3      0         0      93.96 x 184.68
 C9     rrs_chan  901cad4   GDS, sign-off    +34.7      0      +2.7      0         0      93.96 x 184.68
 T7     rrs_top   7d75325   GDS, sign-off    -45.5      -133.6 -10.8     0         0      416.02 x 457.92
@@ -71,10 +71,17 @@ Runs C7 to C9 and T4 to T7 were made on a new machine, from synthesis,
 and are recorded in rrs_chan_route.rst (sections 5 and 6) and
 rrs_top_route.rst (sections 3 to 5). T4 to T6 stopped at the clock tree,
 on the views of C7, to compare the tree builder with the own trunk; their
-figures are the flow's after the tree. C7 to C9 and T7 are from whole
+figures are the flow's after the tree. T4 ran the flow of commit f154449
+(the own-trunk scripts, present but uncommitted, were switched off). T5
+ran an uncommitted first form of the own trunk whose tap was matched on
+the registers' mean; commit d1944c0 holds its trunk but not that tap
+rule. T6 ran the tree scripts as commit 901cad4 holds them. C7 to C9 and
+T7 are from whole
 sign-off runs. T7 ran from the placement on the views of C8 and took the
-GDS of C9, whose layout differs from C8 only in net names; its final step
-(commit 7d75325) renamed ten nets that shared a cell's name. Its TNS is
+GDS of C9, whose layout differs from C8 only in net names. Its tree step
+ran the scripts of commit 901cad4 before that commit's renaming of the tap
+delay nets, and its final step (commit 7d75325) renamed the ten nets that
+therefore shared a cell's name. Its TNS is
 the sum of the four missing endpoints.
 
 RTL freeze

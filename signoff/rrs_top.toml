@@ -76,8 +76,9 @@ reason = "scan enables are joined after the floorplan and the chains are stitche
 # ==========================================================================
 
 # The raw resets enter each partition at its reset pins, which are no
-# flip-flops here (the channel resets go nowhere else): the partition releases them through its own two-stage
-# synchronizers, which its own sign-off judges under scheme reset.
+# flip-flops here (the channel resets go nowhere else). The partition
+# releases them through its own two-stage synchronizers, which its own
+# sign-off judges under scheme reset; here they are not verified.
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "ch*_rst_n"]

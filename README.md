@@ -27,13 +27,14 @@ changes that the first routed runs called for (the enable of the
 always-open gates, for shift-mode timing, and loads only with a word in
 the valley pipeline and the crossbar response register, for idle power).
 The partition's standard cells take 5,386 um2 after routing (run C9) and
-5,015 um2 after synthesis, with 4,213 um2 of SRAMs. The partition outline
+5,015 um2 after synthesis (the synthesis of run C7, which C8 and C9 reuse), with 4,213 um2 of SRAMs. The partition outline
 at 54% is a core of 93.96 x 184.68 um in a die of 96.12 x 189.00 um, and
 the top die is 416.02 x 457.92 um.
 
 The figures below come from run C9 of the partition (commit 901cad4, RTL
 of commit f154449) and run T7 of the top (commit 7d75325 for its final
-step, 901cad4 before it), as each row says. The following table gives the
+step, 901cad4 before it, whose renaming of the tap delay nets its tree
+step predates), as each row says. The following table gives the
 targets of the specification against them.
 
 | Target | Limit | Measured | Source |
@@ -91,7 +92,13 @@ routing, IR drop, gate-level simulation and mutants among them, and the
 same misses in slack, electrical and crossings, and levels, which reads
 the partition's last whole run (failed on its memory-killed routing rule
 run). Each miss is listed in
-`signoff/pending`. No ECO has been run on the top yet.
+`signoff/pending`. For these runs the top's reset entry in
+`signoff/rrs_top.toml` was split: the resets into the partitions' reset
+pins are taken under scheme other, which the check prints as not
+verified, because the partitions' synchronizers lie inside the hardened
+partitions, where the partition's own crossings check judges them (passed
+in run C9); `core_rst_n` into the top's own logic stays under scheme
+reset. No ECO has been run on the top yet.
 
 ### Closed
 
@@ -122,7 +129,7 @@ Every open item is listed with its figure in `signoff/pending`.
 | Top timing and electrical misses | setup -45.5 ps (4 endpoints), hold -10.8 ps (scan feedthrough), raw `core_rst_n` slew, two capacitance pins; an ECO on the routed top (buffer on `core_rst_n`, resizing and hold cells) is the next step, and `flow/scripts/eco_timing.tcl` has not completed a run |
 | Top crossings | the raw `core_rst_n` reaches clock-gate enables at the top; not yet traced |
 | Core insertion | 684.5 ps against 595; the partition's own tree takes 437.1 ps against its plan of 310 |
-| Idle power | 26.6% against 15%; the crossbar skid buffers' data registers (386 a partition) keep their synchronous reset over the load enable and so no clock gate, and the partition's clock buffers take about 0.6 mW a partition in idle |
+| Idle power | 26.6% against 15%; in the instance power report of run C7 with the tree of run T4, the crossbar skid buffers' data registers (386 a partition) keep their synchronous reset over the load enable and so no clock gate, and the partition's clock buffers take about 0.6 mW a partition in idle |
 | Flat timing | function mode at SS on runs C9 and T7: setup +39.8 ps; hold -408.2 ps on the partitions' completion-word crossing (channel clock to core_clk), which the partition's SDC excepts and the flat session does not read: a defect of `scripts/flat_timing`, to be fixed; FF and shift sessions not yet run |
 | Partition routing check in whole runs | passes alone; in both whole runs of C9 its rule run was killed for memory beside other runs |
 | Cell counts | partition and top over the plan; the crossbar input buffers, retry table and valley estimator hold most of the excess |
