@@ -12,6 +12,11 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_FINAL_ODB     = $(TOP_RESULTS)/6_final.odb
 
+# The signed-off top is the ECO variant (top-eco) of the routed top
+TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
+TOP_SIGNED_RESULTS = $(TOP_ECO_RESULTS)
+TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
+
 # The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
 # alone on views that are already built.
 TOP_CHAN_DEPS ?= chan-views
@@ -71,6 +76,33 @@ top-route: top-grt
 top-final: top-route
 	test -f $(CHAN_VIEWS)/6_final.gds || { echo "partition GDS $(CHAN_VIEWS)/6_final.gds is missing"; exit 1; }
 	$(TOP_ORFS) finish
+
+# ECO on the routed top: slew, capacitance, setup and hold repaired on
+# extracted parasitics, only new and resized cells placed and only their
+# nets routed again (flow/scripts/eco.tcl), then the flow's final report
+# and GDS in the variant eco, which sign-off and the target scripts read.
+TOP_ECO_THREADS ?= 8
+TOP_ECO_ARGS = FLOW_VARIANT=eco ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_ECO_THREADS) \
+  ECO_CASE_PORTS=test_mode
+
+.PHONY: top-eco top-eco-image
+top-eco: top-final
+	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
+
+top-eco-image: top-eco
+	echo "read_db $(TOP_SIGNED_ODB); write_def $(TOP_WORK)/rrs_top_eco.def" \
+	  | openroad -no_init -exit
+	DEF=$(TOP_WORK)/rrs_top_eco.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_eco.png \
+	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
+	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) $(TOP_ECO_ARGS) do-6_report do-gds
 
 # Global routing of the placed top, only for its congestion map and the
 # spine's track use. The heatmap is dumped by the GUI, which runs without

@@ -48,20 +48,18 @@ module rrs_skid_buffer #(
     end
   end
 
-  // Words
+  // Words. The reset is folded into the load enable, so that each word
+  // register has one enable, which synthesis turns into a clock gate: in
+  // idle the data registers take no clock.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      main_data <= '0;
-    end else if (load_main) begin
-      main_data <= skid_valid ? skid_data : in_data;
+    if (load_main || !rst_n) begin
+      main_data <= !rst_n ? '0 : (skid_valid ? skid_data : in_data);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-    end else if (load_skid) begin
-      skid_data <= in_data;
+    if (load_skid || !rst_n) begin
+      skid_data <= !rst_n ? '0 : in_data;
     end
   end
 

@@ -113,13 +113,19 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 # ingress region (DPL-0008, then DPL-0033), so it is left out.
 export ENABLE_DPO = 0
 
-export SETUP_SLACK_MARGIN = 0
+# Run T7 met setup at global route and missed it by 45.5 ps after
+# detailed routing on four crossbar request nets into the partitions, so
+# the repair keeps 40 ps in hand
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN  = 10
 
 # Routed slews run above the placement estimate: run C7 had 47 pins over
 # the 320 ps limit at sign-off, behind repair buffers with 77 loads, so
 # repair aims 20% under the limit.
 export SLEW_MARGIN = 20
+# Run T7 signed off with two crossbar drivers 3.7 fF over their limit,
+# whose load the extraction raised after the last repair
+export CAP_MARGIN = 20
 export TNS_END_PERCENT    = 100
 
 # ==========================================================================

@@ -278,6 +278,16 @@ report_clock_latency -clocks core_clk -include_internal_latency -digits 1
 # Repair
 # --------------------------------------------------------------------------
 
+# test_mode is held low by case analysis in function mode, so the flow's
+# port buffering and repair_design pass over its net, which reaches every
+# partition and the reset bypass across the die (run T7 signed off with
+# 3.9 ns of slew on it). Its buffer tree is built here with the hold
+# lifted, and the hold is set again before timing repair.
+set case_ports [get_ports test_mode]
+unset_case_analysis $case_ports
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 $case_ports
+
 # The partition's completion inputs ask for about 95 ps of hold at FF
 # behind its own channel clock tree, so each of the 512 completion bits
 # takes a few delay cells at the top. The buffer allowance is raised to

@@ -95,3 +95,47 @@ read_parasitics
 # partition SDC's 10% derate, since their Liberty is typical only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# --------------------------------------------------------------------------
+# The partitions' own crossing exceptions
+# --------------------------------------------------------------------------
+
+# The top's SDC does not see the completion FIFO inside each partition.
+# Its crossing exceptions are those of the partition SDC (section
+# "Completion FIFO crossings", the same in both modes), with the
+# partition's chan_clk named as the top's chN_clk and the bound of one
+# core_clk period of the mode. A set that matches nothing fails the run,
+# so a renamed register cannot drop an exception silently.
+proc partition_objects {kind partition pattern} {
+  current_instance $partition
+  set objects [get_$kind -hierarchical $pattern]
+  current_instance
+  if {[llength $objects] == 0} {
+    puts "Error: $partition has no $kind matching $pattern"
+    exit 2
+  }
+  return $objects
+}
+
+if {$block_level eq "block"} {
+  set core_clock  [get_clocks core_clk]
+  set core_period [get_property $core_clock period]
+  foreach partition $partitions {
+    if {![regexp {^u_chan(\d)$} $partition -> channel]} {
+      puts "Error: partition instance $partition is not named u_chanN"
+      exit 2
+    }
+    set chan_clock [get_clocks ch${channel}_clk]
+    set write_pointer_sync [partition_objects pins  $partition u_cpl_cdc/u_write_pointer_sync/stage1*/D]
+    set read_pointer_sync  [partition_objects pins  $partition u_cpl_cdc/u_read_pointer_sync/stage1*/D]
+    set fifo_words         [partition_objects cells $partition u_cpl_cdc/fifo*]
+    set_max_delay $core_period -ignore_clock_latency -from $chan_clock -to $write_pointer_sync
+    set_false_path -hold -from $chan_clock -to $write_pointer_sync
+    set_max_delay $core_period -ignore_clock_latency -from $core_clock -to $read_pointer_sync
+    set_false_path -hold -from $core_clock -to $read_pointer_sync
+    set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to $core_clock
+    set_false_path -hold -from $fifo_words -to $core_clock
+    puts "note: $partition crossing exceptions on [llength $write_pointer_sync] write and\
+          [llength $read_pointer_sync] read pointer stages and [llength $fifo_words] FIFO words"
+  }
+}

@@ -1,0 +1,190 @@
+# ==========================================================================
+# eco.tcl -- electrical and timing repair on a routed level
+# ==========================================================================
+
+# Runs in the flow's environment (FLOW_VARIANT eco) on the routed, filled
+# database of the base variant, copied in as 6_eco_start.odb with its SDC.
+# It reads the level's SDC on the propagated tree and extracted parasitics
+# for each corner, repairs slew, capacitance, setup and hold, places only
+# new and resized cells, routes every net again from its guide, fills,
+# and writes 6_1_fill.odb, from which the flow's final report and
+# GDS steps run as for any variant.
+#
+# ECO_SDC           the level's function-mode SDC
+# ECO_SETUP_MARGIN  setup margin of the repair, ps
+# ECO_HOLD_MARGIN   hold margin of the repair, ps
+# ECO_THREADS       threads of the detailed router
+# ECO_CASE_PORTS    input ports held low by case analysis in function mode
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+
+set block [ord::get_db_block]
+
+# --------------------------------------------------------------------------
+# Constraints and parasitics
+# --------------------------------------------------------------------------
+
+# Scan controls stay free as in the flow, so that shift paths get hold
+# repair too
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+# One extraction; each corner reads it, since a single read_spef leaves
+# the fast corner without parasitics
+proc extract_for_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_for_corners $::env(RESULTS_DIR)/6_eco_before.spef
+
+proc eco_report {stage} {
+  puts "eco: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+eco_report "before repair"
+
+# --------------------------------------------------------------------------
+# Cells as they stand, without the fillers
+# --------------------------------------------------------------------------
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+global_route -start_incremental
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+# repair_design skips a net whose value case analysis fixes, and the flow
+# buffers no port under case analysis. ECO_CASE_PORTS (test_mode, held low
+# in function mode) are freed for the electrical repair alone, so that
+# their nets across the die get a buffer tree, and held again after it.
+set case_ports [get_ports $::env(ECO_CASE_PORTS)]
+unset_case_analysis $case_ports
+set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
+set cap_margin  [expr {[env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+set_case_analysis 0 $case_ports
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Unchanged cells are locked, so that legalization moves only new and
+# resized ones
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------------
+# Nets of new, resized or moved cells get new guides
+# --------------------------------------------------------------------------
+
+set added 0
+set changed 0
+set removed 0
+set nets [dict create]
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $now $name]} {
+    incr removed
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $added cells added, $changed resized or moved, $removed removed,\
+      [dict size $nets] nets to route again"
+
+global_route -end_incremental
+
+# The detailed router does not keep the wires of a routed net: on this
+# database it routed every net again from its guide over the old wires,
+# which left hundreds of thousands of shorts. So every signal wire is
+# removed and each net is routed again from its guide (the global route
+# of the flow, updated for the changed nets).
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets removed, every net routed again from its guide"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+set_thread_count $::env(ECO_THREADS)
+detailed_route {*}$route_args
+
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# --------------------------------------------------------------------------
+# Fill, supplies and the result
+# --------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_for_corners $::env(RESULTS_DIR)/6_eco_after.spef
+eco_report "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
