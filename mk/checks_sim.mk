@@ -4,7 +4,7 @@
 
 SIM_CHECKS_OUT ?= $(BUILD)/checks_sim
 
-SCAN_CHAN_ODB      ?= $(CHAN_RESULTS)/6_final.odb
+SCAN_CHAN_ODB      ?= $(CHAN_SIGNED_ODB)
 SCAN_TOP_ODB       ?= $(TOP_SIGNED_ODB)
 SCAN_TOP_PART_ODB  ?= $(SCAN_CHAN_ODB)
 SCAN_SHIFT          = $(PYTHON) $(ROOT)/scripts/scan/scan_shift.py

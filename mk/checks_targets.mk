@@ -5,9 +5,9 @@
 TARGETS_OUT ?= $(BUILD)/targets
 
 # Final views of both levels; any stage can be named on the command line
-CHAN_FINAL_ODB     ?= $(CHAN_RESULTS)/6_final.odb
-CHAN_FINAL_NETLIST ?= $(CHAN_RESULTS)/6_final.v
-CHAN_FINAL_SPEF    ?= $(CHAN_RESULTS)/6_final.spef
+CHAN_FINAL_ODB     ?= $(CHAN_SIGNED_RESULTS)/6_final.odb
+CHAN_FINAL_NETLIST ?= $(CHAN_SIGNED_RESULTS)/6_final.v
+CHAN_FINAL_SPEF    ?= $(CHAN_SIGNED_RESULTS)/6_final.spef
 TOP_FINAL_ODB      ?= $(TOP_SIGNED_RESULTS)/6_final.odb
 TOP_FINAL_NETLIST  ?= $(TOP_SIGNED_RESULTS)/6_final.v
 TOP_FINAL_SPEF     ?= $(TOP_SIGNED_RESULTS)/6_final.spef

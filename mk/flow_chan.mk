@@ -10,7 +10,14 @@ CHAN_LOGS     = $(CHAN_WORK)/logs/asap7/rrs_chan/base
 
 CHAN_SYNTH_NETLIST = $(CHAN_RESULTS)/1_2_yosys.v
 CHAN_PLACED_ODB    = $(CHAN_RESULTS)/3_6_place_repair_timing.odb
-CHAN_FINAL_ODB     = $(CHAN_RESULTS)/6_final.odb
+CHAN_ROUTED_ODB    = $(CHAN_RESULTS)/6_final.odb
+
+# The signed-off partition is the flow's routed one (base). The ECO
+# variant (chan-eco) fails sign-off's routing rules (runs/rrs_chan_route.rst,
+# section 8) and is not used.
+CHAN_ECO_RESULTS    = $(CHAN_WORK)/results/asap7/rrs_chan/eco
+CHAN_SIGNED_RESULTS = $(CHAN_RESULTS)
+CHAN_SIGNED_ODB     = $(CHAN_SIGNED_RESULTS)/6_final.odb
 CHAN_VIEWS         = $(CHAN_WORK)/views
 
 # Threads of every partition run, pinned so that runs repeat exactly
@@ -60,6 +67,28 @@ chan-route: chan-cts
 chan-final: chan-route
 	$(CHAN_ORFS) finish
 
+# ECO on the routed partition: long clock leaves split, slew,
+# capacitance, setup and hold repaired on extracted parasitics, every net
+# routed again from its guide (flow/scripts/eco.tcl), then the flow's
+# final report and GDS in the variant eco, from which the views, sign-off
+# and the target scripts read.
+CHAN_ECO_THREADS ?= 8
+CHAN_ECO_ARGS = FLOW_VARIANT=eco ECO_SDC=$(ROOT)/constraints/rrs_chan.func.sdc \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(CHAN_ECO_THREADS) \
+  ECO_CASE_PORTS=test_mode ECO_CLOCK_LEAF_SPAN_UM=80
+
+.PHONY: chan-eco
+chan-eco: chan-final
+	$(MAKE) --no-print-directory $(CHAN_ECO_RESULTS)/6_final.gds
+
+$(CHAN_ECO_RESULTS)/6_final.gds: $(CHAN_ROUTED_ODB) $(ROOT)/flow/scripts/eco.tcl
+	mkdir -p $(CHAN_ECO_RESULTS)
+	cp $(CHAN_ROUTED_ODB) $(CHAN_ECO_RESULTS)/6_eco_start.odb
+	cp $(CHAN_RESULTS)/6_final.sdc $(CHAN_ECO_RESULTS)/6_eco_start.sdc
+	$(CHAN_ORFS) $(CHAN_ECO_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(CHAN_ECO_RESULTS)/6_1_fill.sdc $(CHAN_ECO_RESULTS)/6_final.sdc
+	$(CHAN_ORFS) $(CHAN_ECO_ARGS) do-6_report do-gds
+
 # Placed partition against the floorplan and scan targets
 chan-place-check: chan-place
 	openroad -python $(ROOT)/scripts/check_floorplan.py \
@@ -73,15 +102,15 @@ chan-place-check: chan-place
 chan-views: chan-final
 	$(MAKE) --no-print-directory $(CHAN_VIEWS)/views.done
 
-$(CHAN_VIEWS)/views.done: $(CHAN_FINAL_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/constraints/rrs_chan.func.sdc
+$(CHAN_VIEWS)/views.done: $(CHAN_SIGNED_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/constraints/rrs_chan.func.sdc
 	mkdir -p $(CHAN_VIEWS)
 	for corner in slow typical fast; do \
-	  VIEW_ODB=$(CHAN_FINAL_ODB) VIEW_SPEF=$(CHAN_RESULTS)/6_final.spef VIEWS_DIR=$(CHAN_VIEWS) \
+	  VIEW_ODB=$(CHAN_SIGNED_ODB) VIEW_SPEF=$(CHAN_SIGNED_RESULTS)/6_final.spef VIEWS_DIR=$(CHAN_VIEWS) \
 	  VIEW_CORNER=$$corner ROOT=$(ROOT) \
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(CHAN_RESULTS)/6_final.gds $(CHAN_RESULTS)/6_final.v $(CHAN_RESULTS)/6_final.spef $(CHAN_VIEWS)/
+	cp $(CHAN_SIGNED_RESULTS)/6_final.gds $(CHAN_SIGNED_RESULTS)/6_final.v $(CHAN_SIGNED_RESULTS)/6_final.spef $(CHAN_VIEWS)/
 	touch $@
 
 # Views of the placed partition, for CI and for an early start of the top
@@ -110,7 +139,7 @@ chan-image: chan-place
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
 chan-final-image: chan-final
-	echo "read_db $(CHAN_FINAL_ODB); write_def $(CHAN_WORK)/rrs_chan_final.def" | openroad -no_init -exit
+	echo "read_db $(CHAN_SIGNED_ODB); write_def $(CHAN_WORK)/rrs_chan_final.def" | openroad -no_init -exit
 	DEF=$(CHAN_WORK)/rrs_chan_final.def IMAGE=$(CHAN_WORK)/rrs_chan_final.png \
 	  LEFS="$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x64 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)" \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py

@@ -10,11 +10,13 @@ TOP_LOGS     = $(TOP_WORK)/logs/asap7/rrs_top/base
 
 TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
-TOP_FINAL_ODB     = $(TOP_RESULTS)/6_final.odb
+TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 
-# The signed-off top is the ECO variant (top-eco) of the routed top
+# The signed-off top is the flow's routed top (base). The ECO variant
+# (top-eco) fails sign-off's routing rules (runs/rrs_chan_route.rst,
+# section 8) and is not used.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
-TOP_SIGNED_RESULTS = $(TOP_ECO_RESULTS)
+TOP_SIGNED_RESULTS = $(TOP_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
@@ -133,7 +135,7 @@ top-image: top-place
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
 top-final-image: top-final
-	echo "read_db $(TOP_FINAL_ODB); write_def $(TOP_WORK)/rrs_top_final.def" \
+	echo "read_db $(TOP_ROUTED_ODB); write_def $(TOP_WORK)/rrs_top_final.def" \
 	  | openroad -no_init -exit
 	DEF=$(TOP_WORK)/rrs_top_final.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_final.png \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py

@@ -11,7 +11,7 @@ SIGNOFF_RUNS ?= build/signoff_runs
 # The target fails when any of them failed, and the summary names them.
 signoff:
 	$(MAKE) --no-print-directory chan-views
-	$(MAKE) --no-print-directory top-eco top-eco-image
+	$(MAKE) --no-print-directory top-final top-final-image
 	mkdir -p $(SIGNOFF_RUNS)
 	failed=""; \
 	signoff run signoff/rrs_chan.toml --out $(SIGNOFF_RUNS)/rrs_chan \

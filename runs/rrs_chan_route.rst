@@ -3,8 +3,8 @@
 .. ==========================================================================
 
 ==============================================
-rrs_chan Clock Tree and Routing, Runs C4 to C9
-==============================================
+rrs_chan Clock Tree and Routing, Runs C4 to C10
+===============================================
 
 The channel partition was taken from placement through the clock tree,
 global and detailed routing, fill and GDS (``make chan-final``). The clock
@@ -191,3 +191,77 @@ run, again beside the top's, lost the same rule run the same way.
 (skew 37.2 ps, limit 80; insertion 437.1 ps against the plan's 310), and
 ``make scan-chan`` 0 of 4 chains failing, ``make target-utilization``
 55.7% and ``make target-slvt`` 15.6%.
+
+7 Run C10
+=========
+
+Run C10 (commit 3ebb4c9, eight threads, from synthesis) is the RTL change
+that the idle-power report of run C7 called for: the two crossbar skid
+buffers of each partition reset their words through the load enable, so
+that synthesis gives their 386 data registers clock gates (synthesis:
+386 more registers with the enable over the reset, 127 clock gates
+against 123, 32,205 cells against 32,998). The outline follows the
+synthesized area: a core of 92.88 x 184.68 um in a die of 95.04 x 189.00
+um. At the tree, the balance step read the core_clk registers from 449.6
+to 489.6 ps (C9: 440.9 to 504.0). Detailed routing ended with no marker
+after 50 minutes (226,732 um of wire, 378,364 vias, peak 17.4 GB, beside
+other runs).
+
+Its whole sign-off run (``--record``, alone but for the top's flow)
+passed 25 checks, among them timing in both modes at every corner (setup
++40.9 ps, hold +1.6 ps at FF), drc, lvs, routing, equivalence, crossings,
+power (18.42 mW), IR drop, gate-level simulation, coverage and mutants
+(27 of 30, control 16 of 20). It failed in two checks:
+
+- clocks: the clock slew at TT reached 71.7 ps against 60 at five
+  registers of the transmit skid buffer. Their new clock gate's leaves
+  each spread over 92 to 96 um of the partition (half perimeter), since
+  the skid buffer's words sit beside the banks that read them.
+- electrical: 16 pins at SS (24 at FF) over the 320 ps slew limit, by up
+  to 23 ps, all in bank 1, behind six drivers whose nets the extraction
+  made slower than the repair's estimate.
+
+``make target-clock-chan`` read core_clk registers from 387.9 to 428.3
+ps (skew 40.4 ps; insertion 428.3 ps against the plan's 310),
+``make target-utilization`` 56.1% (planned 54, tolerance 3), and
+``make scan-chan`` and ``make xcheck`` 0 of 4 chains and 0 of 61 outputs
+failing.
+
+8 Partition ECO on Run C10
+==========================
+
+Both misses were addressed by the scripted ECO stage ``make chan-eco``
+(``flow/scripts/eco.tcl``) on the routed database of C10. It splits every
+clock leaf whose sinks spread over more than 80 um into two buffers of
+the same cell on the same input, each at the centre of its half (three
+leaves of the transmit skid buffer's gate), frees ``test_mode`` from its
+case analysis for the electrical repair, repairs slew and capacitance (6
+buffers), setup (none needed) and hold with 5 ps of margin (15 buffers),
+legalizes only new and moved cells, and routes every net again from its
+guide. A first form, which removed only the wires of the changed nets,
+was tried on the top of run T7: the detailed router then routed every
+net from its guide over the old wires and counted 716,398 violations at
+40% of its first pass, so that run was stopped and the stage now removes
+every signal wire before routing. A second try on T7 in that form was
+stopped in its last router iterations (33 markers left, 22 GB) to make
+room in memory for runs T8 and C10's ECO.
+
+The ECO's detailed route ended with no marker after 49 minutes (peak
+16.1 GB), and its whole sign-off run (``--record``, variant eco) passed
+25 checks, among them the two that C10 failed: clocks (clock slew 39.8
+ps against 71.7) and electrical, with setup +42.1 ps and hold +4.0 ps.
+But it failed routing, drc and lvs:
+
+- routing: 13,816 minimum-area markers on M2, 990 on M3, 1,136 on M4,
+  182 on M5, and 2,251 corner-spacing markers on M3 (3,238 on M2 to M5),
+  in the database itself, which the router had reported clean;
+- drc and lvs: ten wires or vias of the database missing from the GDS,
+  and 10,843 V1 enclosure, 838 M3 and 142 M2 corner-spacing markers.
+
+The router in the ECO session is called with the flow's via-in-pin
+settings but not from the flow's own detailed-route step, and the
+difference that makes its result break the rules was not found in this
+session. The ECO variant is therefore not signed off: the partition's
+signed-off result stays run C10 as routed by the flow (variant base),
+with its two misses listed in ``signoff/pending``, and the top, run T8,
+was routed and signed off on the views of that variant.

@@ -9,19 +9,19 @@ rrs_chan,bench_round_trip_hazard_cycles,11
 rrs_chan,bench_same_row_burst_cycles,13
 rrs_chan,bench_window_end_ns,3338.1
 rrs_chan,bench_window_start_ns,838.1
-rrs_chan,cell_area_um2,5386.25
-rrs_chan,core_area_um2,17352.5
-rrs_chan,die_area_um2,18166.7
-rrs_chan,excepted_endpoints,4078
+rrs_chan,cell_area_um2,5343.4
+rrs_chan,core_area_um2,17153.1
+rrs_chan,die_area_um2,17962.6
+rrs_chan,excepted_endpoints,4086
 rrs_chan,exceptions,20
-rrs_chan,hold_slack_ns,0.002663
+rrs_chan,hold_slack_ns,0.004019
 rrs_chan,max_delays_ns,11.25
 rrs_chan,period_ns,1.25
-rrs_chan,power_mw,19.0818
-rrs_chan,setup_slack_ns,0.034729
-rrs_chan,synth_cells,32998
-rrs_chan,timed_endpoints,30488
-rrs_chan,wire_length_um,230529
+rrs_chan,power_mw,18.4226
+rrs_chan,setup_slack_ns,0.04212
+rrs_chan,synth_cells,32205
+rrs_chan,timed_endpoints,30494
+rrs_chan,wire_length_um,226787
 rrs_top,bench_command_rate_pct,100
 rrs_top,bench_distinct_row_burst_cycles,13
 rrs_top,bench_estimate_sequence_reads,49

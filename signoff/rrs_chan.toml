@@ -5,13 +5,16 @@
 include = "signoff/rrs_chan.limits.toml"
 design  = "designs/rrs_chan.json"
 
-# A stage other than the final one is named with -D stage=NAME
+# A stage other than the final one is named with -D stage=NAME. The
+# signed-off partition is the flow's routed one (base); -D run=...eco names
+# the ECO variant (make chan-eco), which fails the routing rules.
 [vars]
 run   = "build/rrs_chan/results/asap7/rrs_chan/base"
+flow  = "build/rrs_chan/results/asap7/rrs_chan/base"
 stage = "6_final"
 
 [files]
-synth = "$run/1_2_yosys.v"
+synth = "$flow/1_2_yosys.v"
 odb   = "$run/$stage.odb"
 gds   = "$run/6_final.gds"
 

@@ -8,8 +8,9 @@ design  = "design.json"
 # Views of the placed or routed partition
 [vars]
 chan_views = "build/rrs_chan/views"
-# The routed top after its ECO (make top-eco); base is the flow's own result
-top_variant = "eco"
+# The flow's routed top; eco names the ECO variant (make top-eco), which
+# fails the routing rules and is not signed off
+top_variant = "base"
 
 # ==========================================================================
 # Files
@@ -19,13 +20,6 @@ top_variant = "eco"
 synth = "build/rrs_top/results/asap7/rrs_top/base/1_2_yosys.v"
 odb   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.odb"
 gds   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.gds"
-
-# The ECO (make top-eco) starts from the flow's routed top. It may only
-# resize cells and add buffers; ports, pins, outline, registers and the
-# clock tree stay as they are.
-[frozen]
-start = "build/rrs_top/results/asap7/rrs_top/base/6_final.odb"
-keep  = ["ports", "logic", "clock_tree", "pins", "outline"]
 
 # ==========================================================================
 # Modes

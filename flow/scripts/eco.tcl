@@ -15,6 +15,7 @@
 # ECO_HOLD_MARGIN   hold margin of the repair, ps
 # ECO_THREADS       threads of the detailed router
 # ECO_CASE_PORTS    input ports held low by case analysis in function mode
+# ECO_CLOCK_LEAF_SPAN_UM  clock leaves wider than this are split (optional)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -54,6 +55,79 @@ proc eco_report {stage} {
 eco_report "before repair"
 
 # --------------------------------------------------------------------------
+# Long clock leaves are split in two
+# --------------------------------------------------------------------------
+
+# A leaf buffer whose sinks spread wider than ECO_CLOCK_LEAF_SPAN_UM (half
+# perimeter) drives long wires, and its far sinks see a slow clock edge.
+# Its sinks are cut in two halves along the wider side. A second buffer of
+# the same cell, on the same input net, takes one half, and each buffer
+# stands at the centre of its half, so that the depth of the branch is
+# unchanged.
+proc split_clock_leaves {block span_um} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 4 ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {($width + $height) <= $span_um * $dbu} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set first [lrange $points 0 [expr {$half - 1}]]
+    set second [lrange $points $half end]
+
+    set input [[$driver findITerm A] getNet]
+    set name "[$driver getName]_split"
+    set clone [odb::dbInst_create $block [$driver getMaster] $name]
+    set clone_net [odb::dbNet_create $block "[$net getName]_split"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $clone_net
+    foreach point $second {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    foreach {inst group} [list $driver $first $clone $second] {
+      set cx [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]]] / [llength $group])}]
+      set cy [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]]] / [llength $group])}]
+      $inst setLocation $cx $cy
+      $inst setPlacementStatus PLACED
+    }
+    puts [format "eco: clock leaf %s split, %d and %d sinks over %.1f um" \
+            [$net getName] [llength $first] [llength $second] [expr {double($width + $height) / $dbu}]]
+    incr split
+  }
+  return $split
+}
+
+# --------------------------------------------------------------------------
 # Cells as they stand, without the fillers
 # --------------------------------------------------------------------------
 
@@ -77,6 +151,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 # their nets across the die get a buffer tree, and held again after it.
 set case_ports [get_ports $::env(ECO_CASE_PORTS)]
 unset_case_analysis $case_ports
+if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SPAN_UM]} {
+  puts "eco: [split_clock_leaves $block $::env(ECO_CLOCK_LEAF_SPAN_UM)] clock leaves split"
+}
+
 set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin  [expr {[env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -84,13 +162,13 @@ set_case_analysis 0 $case_ports
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Unchanged cells are locked, so that legalization moves only new and
-# resized ones
+# Unchanged cells are locked, so that legalization moves only new,
+# resized and moved ones
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] &&
       [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
