@@ -9,19 +9,19 @@ rrs_chan,bench_round_trip_hazard_cycles,11
 rrs_chan,bench_same_row_burst_cycles,13
 rrs_chan,bench_window_end_ns,3338.1
 rrs_chan,bench_window_start_ns,838.1
-rrs_chan,cell_area_um2,5343.4
+rrs_chan,cell_area_um2,5339.68
 rrs_chan,core_area_um2,17153.1
 rrs_chan,die_area_um2,17962.6
 rrs_chan,excepted_endpoints,4086
 rrs_chan,exceptions,20
-rrs_chan,hold_slack_ns,0.004019
+rrs_chan,hold_slack_ns,0.00163
 rrs_chan,max_delays_ns,11.25
 rrs_chan,period_ns,1.25
-rrs_chan,power_mw,18.4226
-rrs_chan,setup_slack_ns,0.04212
+rrs_chan,power_mw,18.4191
+rrs_chan,setup_slack_ns,0.040856
 rrs_chan,synth_cells,32205
 rrs_chan,timed_endpoints,30494
-rrs_chan,wire_length_um,226787
+rrs_chan,wire_length_um,226732
 rrs_top,bench_command_rate_pct,100
 rrs_top,bench_distinct_row_burst_cycles,13
 rrs_top,bench_estimate_sequence_reads,49
@@ -32,16 +32,16 @@ rrs_top,bench_round_trip_hazard_cycles,11
 rrs_top,bench_same_row_burst_cycles,13
 rrs_top,bench_window_end_ns,3338.1
 rrs_top,bench_window_start_ns,838.1
-rrs_top,cell_area_um2,3806.04
-rrs_top,core_area_um2,189658
-rrs_top,die_area_um2,190502
+rrs_top,cell_area_um2,3866.56
+rrs_top,core_area_um2,187882
+rrs_top,die_area_um2,188722
 rrs_top,excepted_endpoints,2318
 rrs_top,exceptions,10
-rrs_top,hold_slack_ns,-0.010827
+rrs_top,hold_slack_ns,-0.019883
 rrs_top,max_delays_ns,3.75
 rrs_top,period_ns,1.25
-rrs_top,power_mw,159.34
-rrs_top,setup_slack_ns,-0.045501
+rrs_top,power_mw,6.71311
+rrs_top,setup_slack_ns,-0.050805
 rrs_top,synth_cells,22012
 rrs_top,timed_endpoints,22215
-rrs_top,wire_length_um,598591
+rrs_top,wire_length_um,596028
