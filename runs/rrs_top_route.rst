@@ -164,3 +164,95 @@ read setup +39.8 ps and hold -408.2 ps; the hold misses are the partitions'
 completion words from the channel clock into core_clk, which the partition
 SDC excepts and the flat session does not read, a defect of the script
 (excerpts/flat_timing_c9_t7.txt). The other flat sessions were not run.
+
+6 Run T8, Routing and Sign-off
+==============================
+
+Run T8 (commit 3ebb4c9, eight threads, from synthesis on the views of
+partition run C10) adds three changes that T7's sign-off called for:
+``test_mode``, which case analysis holds low in function mode so that the
+flow's port buffering and repair_design pass over it, gets its buffer
+tree after the clock tree with the hold lifted (26 buffers in 8 nets);
+CAP_MARGIN is 20; and SETUP_SLACK_MARGIN is 40 ps, since T7 met setup at
+global route and lost 45.5 ps in detailed routing. The partition's die is
+1.08 um narrower than C9's, so the top's die is 412.13 x 457.92 um. The
+tree put the partition registers at 730.1 ps (placement parasitics) and
+the top's registers at 690.8 to 724.7 ps against the window 690.1 to
+730.1 (8 tap delay buffers, 46 pads, 4,408 hold buffers). Global routing
+had no overflow (14.7% of resources) and added 133 hold buffers, with
+setup +56.1 ps and hold +7.6 ps. Detailed routing ended with no marker
+after 16 iterations and 73 minutes, beside the partition's ECO, at a peak
+of 22.2 GB (596,028 um of wire).
+
+Its first whole sign-off run (``--record``) ended in SIGNOFF FAIL with 26
+checks passed, drc, lvs, routing, crossings, IR drop (0.37%), gate-level
+simulation, coverage and mutants among them
+(excerpts/signoff_rrs_top_t8_first.txt):
+
+* slack: setup -50.8 ps at SS on five crossbar request paths
+  (``out_tag`` of the request input buffers) into the partitions'
+  ``xreq_rx_side`` and ``xreq_rx_data`` pins, so the 40 ps margin at
+  global route did not cover detailed routing; hold -19.9 ps at SS and
+  -11.5 ps at TT on the scan feedthrough ``scan_in[23]`` to
+  ``u_chan5/scan_in[3]`` (7 and 13 endpoints), and -12.8 ps at FF on 160
+  paths from the partitions' ``xrsp_tx_data`` into the crossbar response
+  buffers.
+* electrical: three placement repair buffers at up to 372.4 ps of slew at
+  SS. test_mode's slew (3.9 ns in T7) and the two capacitance pins are
+  gone; the check failed rather than stayed open only because the
+  pending list still held those rows of T7.
+* levels: the partition's run had judged a GDS that the flow's finish
+  step had written again (new time stamps only: 1,224 bytes differ, all
+  within the first 1.8 MB of 55 MB) after the views had copied it. The
+  copy inside the top was put back in the partition's results and the
+  partition signed off again (SIGNOFF OPEN, as before), and the top's
+  sign-off was run again (section 7).
+* crossings passed with the new entries: scheme reset on the top's own
+  synchronizer, scheme other, with its reason and not verified, on the
+  raw ``core_rst_n`` through the handshake reset gating of both levels.
+
+``make target-clock-block`` read the block's core_clk registers from
+611.0 to 681.0 ps: skew 70.0 ps (limit 100), core insertion 681.0 ps
+(limit 595). ``make scan-top`` found 0 of 36 chains failing,
+``make target-channels`` 10.37 um, ``make target-slvt`` 27.3% at the top,
+14.9% in the partition and 16.1% over the block, and
+``make target-idle-power`` 15.3% (6.051 mW idle, 39.673 mW workload at
+TT), against 26.6% on C9 and T7.
+
+Flat timing, now with the partitions' completion-FIFO crossing
+exceptions (excerpts/flat_timing_c10_t8.txt):
+
+=================  ==========  ==========  =========================
+Session            Setup WNS   Hold WNS    Hold misses (TNS)
+=================  ==========  ==========  =========================
+func, SS           +75.8       -24.2       23 endpoints (-920.6)
+func, FF           +166.1      -8.0        23 endpoints (-68.3)
+shift, SS          +1325.8     +38.9       none
+shift, FF          +1416.1     +15.8       none
+=================  ==========  ==========  =========================
+
+The flat hold misses are all on the descriptor input ports into
+``u_desc_dist/u_ingress/entry_data``. The top's SDC sets their budget
+from the register whose clock arrival is nearest the mean of the
+session's core_clk registers (``at_mean_arrival``). In the flat session
+those include the partitions' 40,496 registers, and the reference lands
+at 598.6 ps at SS against 721.3 ps at the capturing registers; in the
+top's own sign-off, where the partitions are timing models, these paths
+meet hold. By this reasoning the misses come from the flat session's
+port reference, not from the layout; the script has not been changed to
+take the top's reference, so they stay listed. The flat sessions do not
+show the 160 hold misses at FF that the top's sign-off reads from the
+partition's fast timing model on the ``xrsp_tx_data`` paths, nor the scan
+feedthrough's hold miss in shift mode.
+
+7 Run T8, Second Sign-off
+=========================
+
+With the pending list holding T8's and C10's rows (commit 1388b80) and
+the partition signed off again on the GDS that the top holds (SIGNOFF
+OPEN, excerpts/signoff_rrs_chan_c10.txt), the top's second whole
+sign-off run (``--record``) ended in SIGNOFF OPEN with 26 checks passed
+(excerpts/signoff_rrs_top_t8.txt). Open: slack and electrical, as in
+section 6, and levels, which reads the partition's run as OPEN. The
+CI run on a clean clone of commit 1388b80 ran beside it and printed CI
+PASS.

@@ -33,6 +33,8 @@ T6     rrs_top   901cad4   clock tree       +15.66     0      +6.89     --      
 C8     rrs_chan  d1944c0   GDS, sign-off    +31.8      0      +4.3      0         0      93.96 x 184.68
 C9     rrs_chan  901cad4   GDS, sign-off    +34.7      0      +2.7      0         0      93.96 x 184.68
 T7     rrs_top   7d75325   GDS, sign-off    -45.5      -133.6 -10.8     0         0      416.02 x 457.92
+C10    rrs_chan  3ebb4c9   GDS, sign-off    +40.9      0      +1.6      0         0      92.88 x 184.68
+T8     rrs_top   3ebb4c9   GDS, sign-off    -50.8      -146.9 -19.9     0         0      412.13 x 457.92
 =====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -84,6 +86,14 @@ delay nets, and its final step (commit 7d75325) renamed the ten nets that
 therefore shared a cell's name. Its TNS is
 the sum of the four missing endpoints.
 
+Runs C10 and T8 were made from synthesis on the RTL of commit 3ebb4c9 and
+are recorded in rrs_chan_route.rst (sections 7 and 8) and
+rrs_top_route.rst (sections 6 and 7). Both are from whole sign-off runs.
+T8 ran on the views of C10 as the flow routed it. The ECO of C10 (section
+8) is not signed off, because its routing breaks the rules that
+sign-off's routing checks read, and no ECO was run on T8. T8's TNS is the
+sum of the five missing endpoints.
+
 RTL freeze
 ==========
 
@@ -93,12 +103,14 @@ test. Commit f154449 made the two that the reports gave: the enable of the
 always-open gates, since shift mode did not time the registers behind them
 (rrs_chan_route.rst, section 4), and loads only with a word in the valley
 pipeline, its bank tags and the crossbar response register, since the
-idle-power target read 39.2%. The RTL is frozen at commit f154449. The
-next reason is open: the idle-power target still reads over its limit,
-and the power report names the crossbar skid buffers' data registers
-(README, Open).
+idle-power target read 39.2%. Commit 3ebb4c9 made the next: the idle-power
+target read 26.6% on runs C9 and T7, and the instance power report of run
+C7 named the 386 data registers of each partition's crossbar skid
+buffers, whose synchronous reset over the load enable kept them off any
+clock gate; their reset now goes through the load enable (15.3% on runs
+C10 and T8). The RTL is frozen at commit 3ebb4c9.
 
 The measured outlines are these. The partition's standard cells take
-5,015 um2 after synthesis and 5,386 um2 after routing, with 4,213 um2 of
-SRAMs. At 54% the partition's core is 93.96 x 184.68 um in a die of
-96.12 x 189.00 um (run C9). The top's die is 416.02 x 457.92 um (run T7).
+4,857 um2 after synthesis and 5,340 um2 after routing, with 4,213 um2 of
+SRAMs. At 54% the partition's core is 92.88 x 184.68 um in a die of
+95.04 x 189.00 um (run C10). The top's die is 412.13 x 457.92 um (run T8).

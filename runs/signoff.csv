@@ -40,7 +40,7 @@ rrs_top,exceptions,10
 rrs_top,hold_slack_ns,-0.019883
 rrs_top,max_delays_ns,3.75
 rrs_top,period_ns,1.25
-rrs_top,power_mw,6.71311
+rrs_top,power_mw,154.066
 rrs_top,setup_slack_ns,-0.050805
 rrs_top,synth_cells,22012
 rrs_top,timed_endpoints,22215
