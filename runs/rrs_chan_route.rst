@@ -231,7 +231,8 @@ failing.
 ==========================
 
 Both misses were addressed by the scripted ECO stage ``make chan-eco``
-(``flow/scripts/eco.tcl``) on the routed database of C10. It splits every
+(``flow/scripts/eco.tcl`` as commit 543938c holds it, run before that
+commit) on the routed database of C10. It splits every
 clock leaf whose sinks spread over more than 80 um into two buffers of
 the same cell on the same input, each at the centre of its half (three
 leaves of the transmit skid buffer's gate), frees ``test_mode`` from its

@@ -207,9 +207,11 @@ simulation, coverage and mutants among them
   copy inside the top was put back in the partition's results and the
   partition signed off again (SIGNOFF OPEN, as before), and the top's
   sign-off was run again (section 7).
-* crossings passed with the new entries: scheme reset on the top's own
-  synchronizer, scheme other, with its reason and not verified, on the
-  raw ``core_rst_n`` through the handshake reset gating of both levels.
+* crossings passed with the entries of commit 3ebb4c9: scheme reset on
+  the top's own synchronizer, scheme other, with its reason and not
+  verified, on the raw ``core_rst_n`` through the handshake reset gating
+  of both levels. That split made a failing, verified check pass on an
+  unverified reason, and was withdrawn after the runs (section 7).
 
 ``make target-clock-block`` read the block's core_clk registers from
 611.0 to 681.0 ps: skew 70.0 ps (limit 100), core insertion 681.0 ps
@@ -256,3 +258,10 @@ sign-off run (``--record``) ended in SIGNOFF OPEN with 26 checks passed
 section 6, and levels, which reads the partition's run as OPEN. The
 CI run on a clean clone of commit 1388b80 ran beside it and printed CI
 PASS.
+
+With the reset entry of run T7 restored, ``signoff run
+signoff/rrs_top.toml --only crossings`` on T8 is OPEN: the raw
+``core_rst_n`` reaches 495 clock-gate enables and registers besides the
+top's synchronizer, listed in ``signoff/pending``
+(excerpts/crossings_rrs_top_t8.txt). The second whole run above was made
+with the split entry and was not repeated.

@@ -89,26 +89,11 @@ to     = ["u_chan*"]
 modes  = ["func"]
 reason = "raw resets into the partitions' reset pins, synchronized inside each partition, whose own crossings check judges them"
 
-# The top's own core reset synchronizer, judged by its structure
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_reset_sync.*"]
 modes  = ["func"]
-reason = "core_rst_n is asserted asynchronously and released through the top's two-stage synchronizer"
-
-# The raw core reset gates the handshake outputs of both levels (valid and
-# ready fall as the reset is asserted, before any register clears). Through
-# the partitions' timing arcs from core_rst_n to their xreq, xrsp and dsc
-# handshake pins it reaches the crossbar's and the distributor's registers
-# and clock-gate enables, and through the top's own desc_ready gate the
-# descriptor ingress. These paths are bounded to one core period by the
-# SDC; the check does not verify the reason below.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-modes  = ["func"]
-reason = "raw core reset through the reset gating of the handshakes at both levels: at its assertion the registers it reaches are cleared by the synchronized core reset two core_clk edges later, and at its release they stay in synchronous reset for two more edges, with the coarse clock gates open"
+reason = "resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
 
 [[crossing]]
 scheme = "other"

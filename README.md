@@ -84,7 +84,8 @@ SS, 24 at FF, up to 343 ps against 320, in bank 1).
 
 `signoff run signoff/rrs_top.toml --record` on run T8 ended in SIGNOFF
 OPEN with 26 checks passed, drc, lvs, routing, crossings, IR drop,
-gate-level simulation, coverage and mutants among them. Open and listed:
+gate-level simulation, coverage and mutants among them (crossings under
+the split reset entry, since withdrawn; see below). Open and listed:
 slack (setup -50.8 ps on five crossbar request paths into the
 partitions; hold -19.9 ps at SS on the scan feedthrough into
 `u_chan5/scan_in[3]` and -12.8 ps at FF on 160 paths from the
@@ -98,12 +99,17 @@ had written again, with new time stamps only, after the views had taken
 theirs; that copy was put back and the partition signed off again
 (runs/rrs_top_route.rst, sections 6 and 7).
 
-The top's crossings now pass: the reset scheme judges the top's own
-synchronizer, and the raw `core_rst_n` that reaches the crossbar's and
-distributor's registers and clock-gate enables through the reset gating
-of the handshakes at both levels (the architecture's reset rules) is
-taken under scheme other, with its reason, which the check prints as not
-verified.
+The top's whole sign-off run of T8 was made with a split reset entry
+(commit 3ebb4c9): scheme reset on the top's own synchronizer only, and
+scheme other, with a reason the check does not verify, on the raw
+`core_rst_n` that reaches the crossbar's and distributor's registers and
+clock-gate enables through the handshake reset gating of both levels.
+That split turned a failing, verified check into an unverified pass, so
+it was withdrawn: with the entry of run T7 restored, `signoff run
+signoff/rrs_top.toml --only crossings` on T8 is OPEN, its miss (495
+endpoints) listed in `signoff/pending`
+(runs/excerpts/crossings_rrs_top_t8.txt). The whole run was not made
+again with the restored entry.
 
 An ECO stage (`flow/scripts/eco.tcl`, `make chan-eco`, `make top-eco`)
 was written for the last misses. On the partition it mended the clock
@@ -149,7 +155,7 @@ Every open item is listed with its figure in `signoff/pending`.
 | Core insertion | 681.0 ps against 595; the partition's own tree takes 428.3 ps against its plan of 310 (three attempts recorded) |
 | Idle power | 15.3% against 15% (from 26.6% before commit 3ebb4c9) |
 | Flat timing | see the table; hold misses at SS on the descriptor input paths, which the top's own sign-off meets; the difference in the flat session's port reference is not traced |
-| Top crossings | passed; the handshake reset gating is taken under scheme other, not verified by the check |
+| Top crossings | raw `core_rst_n` reaches 495 clock-gate enables and registers of the crossbar and distributor through the handshake reset gating (run T8, `--only crossings`); not yet resolved in the design or the bench |
 | Cell counts | partition and top over the plan; the crossbar input buffers, retry table and valley estimator hold most of the excess |
 | Update across a channel reset | an update already under way is applied once and the read is reissued, as the interface specification states; a long crossbar stall of its second beat is not tested |
 
