@@ -21,7 +21,7 @@ CHAN_SIGNED_ODB     = $(CHAN_SIGNED_RESULTS)/6_final.odb
 CHAN_VIEWS         = $(CHAN_WORK)/views
 
 # Threads of every partition run, pinned so that runs repeat exactly
-CHAN_THREADS ?= 8
+CHAN_THREADS ?= 10
 
 # The platform overwrites DONT_USE_CELLS, so it is given on the command
 # line. Scan flops (SDFH) and clock gates (ICG) are allowed, DFFHQx4 is

@@ -27,7 +27,7 @@ TOP_CHAN_DEPS ?= chan-views
 TOP_DONT_USE = $(CHAN_DONT_USE)
 
 # Threads of each flow step, pinned so that runs repeat
-TOP_THREADS ?= 4
+TOP_THREADS ?= 10
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) \

@@ -161,7 +161,7 @@ export TOP_CLOCK_TRUNK_TCL  = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
 export TOP_TRUNK_BUF       ?= BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STEP      ?= 140
 export TOP_CLOCK_WINDOW    ?= 40
-# The trunk at double width and spacing, and the target of the top's
+# The trunk at double spacing, and the target of the top's
 # registers corrected on a global route of the tree (top_cts_post.tcl)
 export TOP_TRUNK_NDR       ?= 1
 export TOP_BALANCE_ON_GRT  ?= 1

@@ -142,10 +142,14 @@ foreach half [list $west $east] {
 puts [format "top_clock_trunk: %d buffers (%s, step %.0f um), spine line at %.1f um, columns %s" \
         $::trunk_count $trunk_master_name $::trunk_step $spine_y $columns]
 
-# Trunk wires at double width and spacing, which halves their resistance
-# on the long runs along the spine and to the partition pins
+# Trunk wires at double spacing, which lowers their coupling on the long
+# runs along the spine and to the partition pins. Not at double width:
+# M4 to M7 carry the rectangle-only rule (LEF58_RECTONLY), and a wide
+# wire joined to a default via or wire makes an L-shaped polygon. Run T9
+# began detailed routing with 984 such markers on M5 and still had 69
+# after 20 iterations and 97 minutes (runs/rrs_top_route.rst, section 9).
 if {[info exists ::env(TOP_TRUNK_NDR)] && $::env(TOP_TRUNK_NDR)} {
-  create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+  create_ndr -name clock_trunk -spacing {M5:M7 *2}
   set trunk_nets [list [$core_net getName]]
   foreach net [$block getNets] {
     if {[string match clk_trunk_* [$net getName]]} {
@@ -155,7 +159,7 @@ if {[info exists ::env(TOP_TRUNK_NDR)] && $::env(TOP_TRUNK_NDR)} {
   foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
   }
-  puts "top_clock_trunk: [llength $trunk_nets] trunk nets at double width and spacing"
+  puts "top_clock_trunk: [llength $trunk_nets] trunk nets at double spacing"
 }
 
 # --------------------------------------------------------------------------
