@@ -22,7 +22,7 @@ TOP_REVISION_ARGS     = FLOW_VARIANT=eco_revision ECO_SDC=$(ROOT)/constraints/rr
 top-eco-revision: top-final
 	$(MAKE) --no-print-directory $(TOP_REVISION_RESULTS)/6_final.gds
 
-$(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_ROUTED_ODB) $(ROOT)/flow/scripts/eco_revision.tcl \
+$(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_ROUTED_ODB) $(ROOT)/flow/scripts/eco_revision.tcl $(ROOT)/flow/scripts/eco_route.tcl \
     $(ROOT)/constraints/rrs_top_eco.func.sdc $(ROOT)/constraints/rrs_top.func.sdc
 	mkdir -p $(@D)
 	cp $(TOP_ROUTED_ODB) $(@D)/6_eco_start.odb

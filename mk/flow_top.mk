@@ -98,7 +98,7 @@ top-eco-image: top-eco
 	DEF=$(TOP_WORK)/rrs_top_eco.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_eco.png \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_route.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc

@@ -310,3 +310,33 @@ Detailed routing was still running when these records were written (172
 to 310 markers in its later passes), so T9 has no sign-off run, flat
 timing or target figures yet, and the reconciliation of the partition's
 views with flat timing on T9's boundary paths is still to be done.
+
+9 Run T9, Detailed Route Stopped
+================================
+
+Run T9's detailed route was stopped at the end of session time, 97
+minutes and 20 iterations in, with 157 markers left. Its first iteration
+ended with 18,207 markers, 984 of them Rect Only on M5, 107 on M6 and 4
+on M7 (T8, without the trunk rule, needed 16 iterations and 73 minutes
+in all). The later iterations (``5_2_route.tmp.log``)::
+
+    [INFO DRT-0199]   Number of violations = 169.   (16th)
+    [INFO DRT-0199]   Number of violations = 359.   (17th)
+    [INFO DRT-0199]   Number of violations = 183.   (19th)
+    Viol/Layer          M2     M3     M5     M6
+    EOL                  1      0     12      0
+    Metal Spacing        0     14     31      6
+    Rect Only            0      0     69      3
+    Short                1     36      2      1
+    eolKeepOut           3      0      4      0
+
+Cause: the technology file gives M4 to M7 the rectangle-only rule
+(LEF58_RECTONLY), and a double-width trunk wire joined to a via or a
+wire of default width forms an L-shaped polygon at every junction. The
+router cannot clear those without giving up the width. The trunk rule
+is now double spacing alone (commit 5969112, ``top_clock_trunk.tcl``),
+which keeps the trunk apart from its neighbours; its wires are of
+default width again, so the trunk's resistance is that of T8.
+
+T9's database of that route was not kept; the release run rel_a
+(commit 5969112) builds the top again with the new rule.

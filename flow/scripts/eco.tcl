@@ -126,9 +126,8 @@ proc split_clock_leaves {block span_um} {
 # Cells as they stand, without the fillers
 # --------------------------------------------------------------------------
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+interp alias {} cell_state {} eco_route::cell_state
 
 remove_fillers
 set before [dict create]
@@ -215,78 +214,8 @@ dict for {name entry} $before {
   }
 }
 
-# A net that lost a cell (a removed buffer's input, say) has its wires
-# still, but no driver or sink at one end: it is found by its pins.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict set nets [$net getName] $net
-  }
-}
-# Wires of other nets may now run over the pins of a new or moved cell.
-# Every net whose guide on M1 to M3 touches such a cell is routed again
-# as well (run C11: 939 markers were left after two router passes when
-# only the cells' own nets were).
-set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-      dict lappend bins $x,$y $cell
-    }
-  }
-}
-proc touches_changed_cell {bins bin area} {
-  lassign $area x0 y0 x1 y1
-  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
-      if {![dict exists $bins $x,$y]} {
-        continue
-      }
-      foreach cell [dict get $bins $x,$y] {
-        lassign $cell cx0 cy0 cx1 cy1
-        if {$x0 <= $cx1 && $cx0 <= $x1 && $y0 <= $cy1 && $cy0 <= $y1} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-set crossing 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] ni {M1 M2 M3}} {
-      continue
-    }
-    set box [$guide getBox]
-    if {[touches_changed_cell $bins $bin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
-      dict set nets [$net getName] $net
-      incr crossing
-      break
-    }
-  }
-}
-
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $added cells added, $changed resized or moved, $removed removed,\
-      [dict size $nets] nets to route again ($crossing of them pass a changed cell)"
+set nets [eco_route::select $block $before $nets]
+puts "eco: $added cells added, $changed resized or moved, $removed removed"
 
 global_route -end_incremental
 
@@ -294,37 +223,8 @@ global_route -end_incremental
 # Detailed routing of the changed nets
 # --------------------------------------------------------------------------
 
-# The detailed router routes every net that has a guide, over the wires
-# that it already has: on run C11 with no edit at all it counted 488,254
-# violations at 30% of its first pass. Only the changed nets keep their
-# guides, so that every other net keeps its wires as they stand and the
-# router works around them.
-set kept 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-    $net clearGuides
-    incr kept
-  }
-}
-puts "eco: $kept nets keep their wires"
-set pin_args {}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend pin_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend pin_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$pin_args]
-# With nothing changed the router has no guide to read (DRT-0626), and
-# every wire stands as it is
-if {[dict size $nets] > 0} {
-  detailed_route {*}$route_args
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # --------------------------------------------------------------------------
 # Fill, supplies and the result

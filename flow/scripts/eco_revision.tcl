@@ -92,9 +92,8 @@ eco_report "base layout with the revision's budgets"
 # Cells as they stand, without the fillers
 # --------------------------------------------------------------------------
 
-proc cell_state {inst} {
-  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+interp alias {} cell_state {} eco_route::cell_state
 
 # Sign-off counts the start's standard cells that have signal pins, which
 # leaves out taps and the partitions
@@ -449,23 +448,7 @@ foreach name $desc_pins {
   dict set nets [$net getName] $net
 }
 
-# A net that lost a cell (a removed buffer's input, say) has its wires
-# still, but no driver or sink at one end: it is found by its pins.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    dict set nets [$net getName] $net
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $nets] nets to route again"
+set nets [eco_route::select $block $before $nets]
 
 global_route -end_incremental
 
@@ -473,28 +456,8 @@ global_route -end_incremental
 # Detailed routing of the changed nets
 # --------------------------------------------------------------------------
 
-# The detailed router routes every net that has a guide, over the wires
-# that it already has, so only the changed nets keep their guides and
-# every other net keeps its wires as they stand.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-    $net clearGuides
-  }
-}
-set pin_args {}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-  lappend pin_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-  lappend pin_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_revision_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_revision_maze.log -verbose 1 {*}$pin_args]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_revision_antennas.log
+eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_revision_drc.rpt \
+  $::env(RESULTS_DIR)/eco_revision_maze.log $::env(REPORTS_DIR)/6_eco_revision_antennas.log
 
 # --------------------------------------------------------------------------
 # Fill, supplies and the result

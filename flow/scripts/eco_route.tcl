@@ -1,0 +1,216 @@
+# ==========================================================================
+# eco_route.tcl -- incremental routing of an ECO round on a routed level
+# ==========================================================================
+
+# Sourced by eco.tcl (repair round) and eco_revision.tcl (the revision).
+# Both call, after detailed placement of the new and changed cells:
+#
+#   eco_route::select $block $before $nets
+#       adds to the dict nets (name -> dbNet) the nets that lost a cell
+#       and the unchanged nets whose M1 to M3 guides pass a changed cell,
+#       and destroys the wires of every selected net
+#   eco_route::route $block $nets $drc $maze $antennas
+#       keeps the wires of every other net, routes the selected nets,
+#       repairs antennas and reports them
+#
+# before is a dict of cell name -> {master location orientation} taken
+# ahead of the edits (eco_route::cell_state).
+
+namespace eval eco_route {
+  variable kept_guides [dict create]
+  variable selected [dict create]
+}
+
+proc eco_route::cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# --------------------------------------------------------------------------
+# Nets to route again
+# --------------------------------------------------------------------------
+
+proc eco_route::touches {bins bin area} {
+  lassign $area x0 y0 x1 y1
+  for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+    for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach cell [dict get $bins $x,$y] {
+        lassign $cell cx0 cy0 cx1 cy1
+        if {$x0 <= $cx1 && $cx0 <= $x1 && $y0 <= $cy1 && $cy0 <= $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_route::select {block before nets} {
+  variable selected
+  # A net that lost a cell (a removed buffer's input, say) has its wires
+  # still, but no driver or sink at one end: it is found by its pins.
+  set orphans 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      dict set nets [$net getName] $net
+      incr orphans
+    }
+  }
+
+  # Wires of other nets may run over the pins of a new or moved cell.
+  # Every net whose guide on M1 to M3 touches such a cell is routed again
+  # as well (run C11: 939 markers were left after two router passes when
+  # only the cells' own nets were).
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict lappend bins $x,$y $cell
+      }
+    }
+  }
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} {
+        continue
+      }
+      set box [$guide getBox]
+      if {[touches $bins $bin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+        dict set nets [$net getName] $net
+        incr crossing
+        break
+      }
+    }
+  }
+
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco_route: [dict size $nets] nets to route again ($orphans lost a cell,\
+        $crossing pass a changed cell)"
+  set selected $nets
+  return $nets
+}
+
+# --------------------------------------------------------------------------
+# Detailed routing of the selected nets
+# --------------------------------------------------------------------------
+
+# The router can stop with DRT-1231 on a pin of an unchanged net next to a
+# changed cell, whose kept wire now blocks every access point (run C11:
+# u_roq/wl[5][1]$_DFFE_PP_/SI after two passes). The net of that pin is
+# returned, or an empty string when the message names no such pin.
+proc eco_route::blocked_pin_net {block message} {
+  if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    return ""
+  }
+  set cut [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$cut - 1}]]
+  set term_name [string range $pin [expr {$cut + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm $term_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  return [$iterm getNet]
+}
+
+# One detailed route; a net blocked at a pin loses its wires, gets its
+# guides back and the route runs again, up to retries times. Any other
+# error stops the stage. Returns the number of nets so added.
+proc eco_route::detailed {block route_args retries} {
+  variable kept_guides
+  variable selected
+  for {set round 0} {1} {incr round} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      return $round
+    }
+    set net [blocked_pin_net $block $message]
+    if {$net eq "" || $round >= $retries || ![dict exists $kept_guides [$net getName]]} {
+      error "eco_route: detailed routing failed: $message"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    foreach guide [dict get $kept_guides [$net getName]] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+    }
+    dict unset kept_guides [$net getName]
+    dict set selected [$net getName] $net
+    puts "eco_route: [$net getName] blocked at a pin ($message), routed again with its guides"
+  }
+}
+
+proc eco_route::route {block nets drc_report maze_log antenna_report} {
+  variable kept_guides
+  # The detailed router routes every net that has a guide, over the wires
+  # that it already has: on run C11 with no edit at all it counted 488,254
+  # violations at 30% of its first pass. Only the selected nets keep their
+  # guides, so that every other net keeps its wires as they stand and the
+  # router works around them. Their guides are kept aside for a net that
+  # the router finds blocked.
+  set kept 0
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+      set guides {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+      }
+      dict set kept_guides [$net getName] $guides
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "eco_route: $kept nets keep their wires"
+
+  set pin_args {}
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+    lappend pin_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+    lappend pin_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  set route_args [list -output_drc $drc_report -output_maze $maze_log -verbose 1 {*}$pin_args]
+  set retries [expr {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES] ? $::env(ECO_ACCESS_RETRIES) : 5}]
+
+  # With nothing selected the router has no guide to read (DRT-0626), and
+  # every wire stands as it is
+  if {[dict size $nets] > 0} {
+    set blocked [detailed $block $route_args $retries]
+    if {[repair_antennas]} {
+      incr blocked [detailed $block $route_args $retries]
+    }
+    puts "eco_route: $blocked nets routed again after a blocked pin"
+  }
+  check_antennas -report_file $antenna_report
+}
