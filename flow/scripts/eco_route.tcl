@@ -10,7 +10,8 @@
 #       and the unchanged nets whose M1 to M3 guides pass a changed cell,
 #       and destroys the wires of every selected net
 #   eco_route::route $block $nets $drc $maze $antennas
-#       keeps the wires of every other net, routes the selected nets,
+#       routes again every net (ECO_ROUTE_SCOPE all, the default) or the
+#       selected nets between the kept wires of the others (changed),
 #       repairs antennas and reports them
 #
 # before is a dict of cell name -> {master location orientation} taken
@@ -170,47 +171,69 @@ proc eco_route::detailed {block route_args retries} {
 
 proc eco_route::route {block nets drc_report maze_log antenna_report} {
   variable kept_guides
-  # The detailed router routes every net that has a guide, over the wires
-  # that it already has: on run C11 with no edit at all it counted 488,254
-  # violations at 30% of its first pass. Only the selected nets keep their
-  # guides, so that every other net keeps its wires as they stand and the
-  # router works around them. Their guides are kept aside for a net that
-  # the router finds blocked.
-  set kept 0
-  set kept_guides [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $nets [$net getName]]} {
-      set guides {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
-                          [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
-      }
-      dict set kept_guides [$net getName] $guides
-      $net clearGuides
-      incr kept
-    }
+  set scope [expr {[env_var_exists_and_non_empty ECO_ROUTE_SCOPE] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
+  if {$scope ni {all changed}} {
+    utl::error FLW 947 "ECO_ROUTE_SCOPE is $scope, not all or changed"
   }
-  puts "eco_route: $kept nets keep their wires"
-
-  set pin_args {}
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
-    lappend pin_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-  }
-  if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
-    lappend pin_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-  }
-  set route_args [list -output_drc $drc_report -output_maze $maze_log -verbose 1 {*}$pin_args]
-  set retries [expr {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES] ? $::env(ECO_ACCESS_RETRIES) : 5}]
 
   # With nothing selected the router has no guide to read (DRT-0626), and
   # every wire stands as it is
-  if {[dict size $nets] > 0} {
-    set blocked [detailed $block $route_args $retries]
-    if {[repair_antennas]} {
-      incr blocked [detailed $block $route_args $retries]
-    }
-    puts "eco_route: $blocked nets routed again after a blocked pin"
+  if {[dict size $nets] == 0} {
+    check_antennas -report_file $antenna_report
+    return
   }
+
+  # Scope all: every net loses its wires and is routed again on its
+  # guides, with the arguments of the flow's own route step. On run C12,
+  # routing the changed nets alone between kept wires left 2,327 markers
+  # in the router's first pass and then stopped on a pin without access
+  # point (DRT-1231), so that scope is kept for study only.
+  set kept 0
+  set kept_guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    if {$scope eq "all"} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    dict set kept_guides [$net getName] $guides
+    $net clearGuides
+    incr kept
+  }
+  puts "eco_route: scope $scope, $kept nets keep their wires"
+
+  set route_args [list -output_drc $drc_report -output_maze $maze_log -verbose 1]
+  foreach {variable flag} {
+    dbProcessNode               -db_process_node
+    OR_SEED                     -or_seed
+    OR_K                        -or_k
+    VIA_IN_PIN_MIN_LAYER        -via_in_pin_bottom_layer
+    VIA_IN_PIN_MAX_LAYER        -via_in_pin_top_layer
+    DISABLE_VIA_GEN             -disable_via_gen
+    REPAIR_PDN_VIA_LAYER        -repair_pdn_vias
+    DETAILED_ROUTE_END_ITERATION -droute_end_iter
+  } {
+    if {[env_var_exists_and_non_empty $variable]} {
+      lappend route_args $flag $::env($variable)
+    }
+  }
+  set retries [expr {[env_var_exists_and_non_empty ECO_ACCESS_RETRIES] ? $::env(ECO_ACCESS_RETRIES) : 5}]
+
+  set blocked [detailed $block $route_args $retries]
+  if {[repair_antennas]} {
+    incr blocked [detailed $block $route_args $retries]
+  }
+  puts "eco_route: $blocked nets routed again after a blocked pin"
   check_antennas -report_file $antenna_report
 }
