@@ -40,7 +40,11 @@ if {!$scan_enable_free} {
 # Drivers, loads and variation
 # --------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for integration are written without the driver, because
+# write_timing_model would count it into every arc
+if {![info exists ::rrs_abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

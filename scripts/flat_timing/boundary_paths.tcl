@@ -1,0 +1,79 @@
+# ==========================================================================
+# boundary_paths.tcl -- partition boundary paths, views against flat
+# ==========================================================================
+
+# BOUNDARY_SESSION views times the top with the partitions' Liberty views,
+# as the top's sign-off does; flat times both netlists with both SPEFs.
+# BOUNDARY_CORNER and BOUNDARY_OUT as in flat_timing.tcl, and the files of
+# load_block.tcl. BOUNDARY_PINS lists partition pins (u_chan4/xreq_rx_side)
+# whose worst setup and hold paths are reported in full in both sessions.
+
+set session      $::env(BOUNDARY_SESSION)
+set block_corner $::env(BOUNDARY_CORNER)
+set block_mode   func
+set block_level  block
+set out          $::env(BOUNDARY_OUT)
+file mkdir $out
+
+if {$session eq "flat"} {
+  source [file join [file dirname [info script]] load_block.tcl]
+} elseif {$session eq "views"} {
+  set platform $::env(FLOW_HOME)/platforms/asap7
+  set corner_tag [dict get {slow SS typical TT fast FF} $block_corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner_tag}_nldm_*.lib*]] {
+      if {![string match *250407* $lib]} {
+        read_liberty $lib
+      }
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+  foreach name {CHAN_VIEW TOP_NETLIST TOP_SPEF} {
+    if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+      puts "Error: $name does not name a readable file"
+      exit 2
+    }
+  }
+  read_liberty $::env(CHAN_VIEW)
+  read_verilog $::env(TOP_NETLIST)
+  link_design rrs_top
+  read_spef $::env(TOP_SPEF)
+  unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+  set ::clock_tree_built 1
+  read_sdc $::env(ROOT)/constraints/rrs_top.func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $::env(TOP_SPEF)
+} else {
+  puts "Error: BOUNDARY_SESSION is $session, not views or flat"
+  exit 2
+}
+
+# --------------------------------------------------------------------------
+# Worst paths at each pin
+# --------------------------------------------------------------------------
+
+set stem $out/${session}_$block_corner
+set report [open $stem.paths w]
+close $report
+set found 0
+foreach name $::env(BOUNDARY_PINS) {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    puts "Error: $name is not one pin of the top"
+    exit 2
+  }
+  foreach side {max min} {
+    set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      puts "Error: no $side path through $name"
+      exit 2
+    }
+    set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+    puts [format "boundary_%s_%s %s %s %.1f ps" $session $block_corner $name $side $slack]
+    report_checks -through $pin -path_delay $side -format full_clock_expanded \
+      -fields {slew cap input_pins} -digits 1 >> $stem.paths
+    incr found
+  }
+}
+puts "boundary_paths: $found paths of the $session session at $block_corner in $stem.paths"
