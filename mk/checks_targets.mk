@@ -23,7 +23,7 @@ FLAT_SESSIONS = func-slow func-fast shift-slow shift-fast
 
 .PHONY: targets targets-negative flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) \
   target-utilization target-channels target-slvt target-clock-block target-clock-chan target-idle-power \
-  target-reset-pins
+  target-reset-pins target-power-groups
 
 targets: flat-timing target-utilization target-channels target-slvt target-clock-block \
   target-clock-chan target-idle-power target-reset-pins
@@ -90,14 +90,28 @@ target-idle-power:
 	  --top-netlist $(TOP_FINAL_NETLIST) --chan-netlist $(CHAN_FINAL_NETLIST) \
 	  --top-spef $(TOP_FINAL_SPEF) --chan-spef $(CHAN_FINAL_SPEF) --out $(TARGETS_OUT)/power
 
+# Power by group from the VCDs that target-idle-power leaves, which must
+# run first. No limit applies, so the only failure is a breakdown that
+# cannot be made or does not add up to report_power's total.
+POWER_SCOPE = power_window/bench/dut
+POWER_RUNS  = idle $(TARGETS_OUT)/power/idle.vcd workload $(TARGETS_OUT)/power/workload.vcd
+
+target-power-groups:
+	mkdir -p $(TARGETS_OUT)/power_groups
+	$(FLAT_FILES) POWER_OUT=$(TARGETS_OUT)/power_groups POWER_SCOPE=$(POWER_SCOPE) POWER_RUNS="$(POWER_RUNS)" \
+	  $(STA) $(ROOT)/scripts/targets/power_groups.tcl > $(TARGETS_OUT)/power_groups/power_groups.log 2>&1; \
+	  status=$$?; grep -E '^(note|Error|power_groups_)' $(TARGETS_OUT)/power_groups/power_groups.log; \
+	  test $$status -ne 0 || cat $(TARGETS_OUT)/power_groups/power_groups.txt; exit $$status
+
 # --------------------------------------------------------------------------
 # Each check seen to fail
 # --------------------------------------------------------------------------
 
-# A tighter limit on the same databases, a crafted power report, and a
-# timing session without its partition SPEF. Each must end with its own
-# exit code for a miss (1) or for a check that cannot run (2), so that a
-# missing database does not pass for a miss.
+# A tighter limit on the same databases, a crafted power report, a
+# timing session without its partition SPEF, and a power breakdown
+# without its idle VCD. Each must end with its own exit code for a miss
+# (1) or for a check that cannot run (2), so that a missing database
+# does not pass for a miss.
 expect_status = status=$$?; test $$status -eq $(1) || { echo "exit $$status, $(1) expected"; exit 1; }
 
 targets-negative:
@@ -127,4 +141,27 @@ targets-negative:
 	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
 	  > $(TARGETS_OUT)/negative/flat_reference.log 2>&1; $(call expect_status,2); \
 	  grep '^Error: core_clk reaches no register' $(TARGETS_OUT)/negative/flat_reference.log
+	$(FLAT_FILES) POWER_OUT=$(TARGETS_OUT)/negative POWER_SCOPE=$(POWER_SCOPE) \
+	  POWER_RUNS="idle $(TARGETS_OUT)/negative/missing.vcd workload $(TARGETS_OUT)/power/workload.vcd" \
+	  $(STA) $(ROOT)/scripts/targets/power_groups.tcl > $(TARGETS_OUT)/negative/power_groups.log 2>&1; \
+	  $(call expect_status,2); grep '^Error: no VCD for idle' $(TARGETS_OUT)/negative/power_groups.log
 	@echo "targets-negative: every check failed as it must"
+
+# --------------------------------------------------------------------------
+# Boundary paths, the partitions' views against flat timing
+# --------------------------------------------------------------------------
+
+BOUNDARY_PINS ?= u_chan4/xreq_rx_side u_chan1/xrsp_tx_data[40] u_chan5/scan_in[3]
+
+.PHONY: boundary-paths
+boundary-paths:
+	mkdir -p $(TARGETS_OUT)/boundary
+	for corner in slow fast; do \
+	  for session in views flat; do \
+	    $(FLAT_FILES) CHAN_VIEW=$(CHAN_VIEWS)/rrs_chan_$$corner.lib BOUNDARY_SESSION=$$session \
+	    BOUNDARY_CORNER=$$corner BOUNDARY_OUT=$(TARGETS_OUT)/boundary BOUNDARY_PINS="$(BOUNDARY_PINS)" \
+	      $(STA) $(ROOT)/scripts/flat_timing/boundary_paths.tcl \
+	      > $(TARGETS_OUT)/boundary/$${session}_$$corner.log 2>&1 || exit 1; \
+	    grep '^boundary_' $(TARGETS_OUT)/boundary/$${session}_$$corner.log; \
+	  done; \
+	done

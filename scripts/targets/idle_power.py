@@ -70,8 +70,26 @@ def main():
     # because the bench's main process, fully unrolled, takes the C++
     # compiler longer than the whole rest of the build. A limit of 4 makes
     # Verilator emit C++ that does not compile.
+    # Verilator 5.046 stops with an internal error (V3Localize) when the
+    # bench's own code is traced, so tracing stays on for the dut alone.
+    # A scope whose instance line is not traced loses its variables, which
+    # is why the dut's instance line is found and left on.
+    bench_path = os.path.join(args.root, "tb/rrs_top_tb.sv")
+    dut_lines = [number for number, line in enumerate(open(bench_path), 1)
+                 if re.match(r"\s*rrs_top\s+dut\s*\(", line)]
+    if len(dut_lines) != 1:
+        fail(f"idle_power_pct finds {len(dut_lines)} dut instances of rrs_top in {bench_path}", 2)
+    tracing = f"{args.out}/bench_tracing.vlt"
+    config = ("`verilator_config\n"
+              f"tracing_off -file \"*rrs_top_tb.sv\" -lines 1-{dut_lines[0] - 1}\n"
+              f"tracing_off -file \"*rrs_top_tb.sv\" -lines {dut_lines[0] + 1}-99999\n"
+              "tracing_off -file \"*rrs_tb_pkg.sv\"\n")
+    if not os.path.isfile(tracing) or open(tracing).read() != config:
+        with open(tracing, "w") as handle:
+            handle.write(config)
+
     bench = [f"{args.out}/cells.v", f"{HERE}/fakeram_models.sv", args.chan_netlist, args.top_netlist,
-             "tb/rrs_tb_pkg.sv", "tb/rrs_top_tb.sv", f"{HERE}/power_window.sv"]
+             "tb/rrs_tb_pkg.sv", "tb/rrs_top_tb.sv", f"{HERE}/power_window.sv", tracing]
     simulator = f"{args.out}/obj/sim"
     fresh = os.path.isfile(simulator) and all(
         os.path.getmtime(source) < os.path.getmtime(simulator)

@@ -48,9 +48,17 @@ foreach {run vcd} $::env(POWER_RUNS) {
   set handle [open $out/${run}_annotation.txt]
   set annotation [read $handle]
   close $handle
-  if {[regexp {vcd\s+(\d+)} $annotation -> from_vcd] && [regexp {unannotated\s+(\d+)} $annotation -> missing]} {
-    puts [format "note: %s switching of %.1f%% of the pins from the VCD" $run \
-            [expr {100.0 * $from_vcd / ($from_vcd + $missing)}]]
+  # A VCD that misses part of the design leaves those pins at the default
+  # activity, which reads as a plausible but wrong figure
+  if {![regexp {vcd\s+(\d+)} $annotation -> from_vcd] || ![regexp {unannotated\s+(\d+)} $annotation -> missing]} {
+    puts "Error: the activity annotation of $run cannot be read"
+    exit 2
+  }
+  set annotated_pct [expr {100.0 * $from_vcd / ($from_vcd + $missing)}]
+  puts [format "note: %s switching of %.1f%% of the pins from the VCD" $run $annotated_pct]
+  if {$annotated_pct < 95.0} {
+    puts "Error: only [format %.1f $annotated_pct]% of the pins of $run are annotated from its VCD"
+    exit 2
   }
   set power_mw [expr {1000.0 * [cell_power $out/${run}_power.txt]}]
   puts [format "standard_cell_power_mw_%s %.4f" $run $power_mw]
