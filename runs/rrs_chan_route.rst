@@ -404,3 +404,53 @@ SIGNOFF PASS with 28 checks passed, gate-level simulation 24 of 24
 among them (excerpts/signoff_rrs_chan_c12_pass.txt). Its figures are
 those of the first run (setup +21.2 ps, hold +3.6 ps, 18.4 mW, IR drop
 0.18%); the bench's idle window moved 1.2 ns earlier.
+
+13 Routing ECO with Edits on Run C12
+====================================
+
+The ECO stage was run twice on C12's routed partition (variant ``eco``,
+scripts of commits d232aac and b75cc5a, ``ECO_HOLD_MARGIN`` 5 ps). Both
+made the same edits: three clock leaves split, three slew buffers and 11
+hold buffers, so 17 cells added and 3 moved, with 340 nets selected
+(304 of them pass a changed cell).
+
+The first run routed the selected nets alone, between the kept wires of
+the other 34,639. The router's first pass counted 2,327 markers at 80%
+and then stopped::
+
+    [ERROR DRT-1231] Pin u_roq/wl\[4\]\[4\]$_DFFE_PP_/SE does not have access point
+
+The net of that pin was itself a selected one (the scan enable), so the
+retry that gives a blocked net its guides back could not apply. The kept
+wires of the neighbours had taken every access point of the pin.
+
+The second run (``ECO_ROUTE_SCOPE`` all, now the default) removed every
+wire after the incremental global route and routed the whole partition
+again on its guides, with the arguments of the flow's own route step.
+Its markers by pass were 13,231, 1,800, 1,246, 13, 3, 3 and 0, in 1 h
+51 min on five threads. Sign-off on the variant (``--only
+routing,drc,lvs,slack,clocks,electrical -D run=.../eco``)::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: wire_length_um=2.2611e+05 period_ns=1.25 setup_slack_ns=0.02215 hold_slack_ns=0.004377
+
+The table compares the base with the ECO variant.
+
+============================  ===========  ===========
+Figure                        C12 base     C12 ECO
+============================  ===========  ===========
+Setup slack at SS             +21.2 ps     +22.2 ps
+Hold slack                    +3.6 ps      +4.4 ps
+Wire length                   226,050 um   226,110 um
+Cells added / moved           --           17 / 3
+============================  ===========  ===========
+
+A routing ECO with edits is thereby legal, at the cost of a full
+detailed route; the unchanged nets do not keep their wires, which the
+closure item asked for. The changed-nets scope stays in the script
+(``ECO_ROUTE_SCOPE=changed``) and is not used.
