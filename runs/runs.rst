@@ -38,6 +38,7 @@ T8     rrs_top   3ebb4c9   GDS, sign-off    -50.8      -146.9 -19.9     0       
 C11    rrs_chan  d5850b4   GDS, ECO         --         --     --        0         0      92.88 x 184.68
 C12    rrs_chan  4dc8777   GDS, sign-off    +21.2      0      +3.6      0         0      92.88 x 184.68
 T9     rrs_top   160e2d5   detailed route   +39.3      0      +1.9      0         --     412.13 x 457.92
+C13    rrs_chan  5969112   GDS, sign-off    +40.0      0      +7.7      0         0      92.88 x 184.68
 =====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -96,6 +97,14 @@ T8 ran on the views of C10 as the flow routed it. The ECO of C10 (section
 8) is not signed off, because its routing breaks the rules that
 sign-off's routing checks read, and no ECO was run on T8. T8's TNS is the
 sum of the five missing endpoints.
+
+Release run rel_a is ``make signoff`` on a clean clone of commit 5969112
+(ten threads at both levels). Its partition is run C13, whose synthesis
+differs from C12's by 6.3 um2 of cell area although the RTL that synthesis
+reads is the same; the netlists differ in the source paths that Yosys
+records, and ABC's result follows them. C13 signs off (SIGNOFF PASS, 27
+checks, excerpts/signoff_rrs_chan_c13_pass.txt). Its top is recorded in
+rrs_top_route.rst, section 10.
 
 RTL freeze
 ==========

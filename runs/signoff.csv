@@ -11,19 +11,19 @@ rrs_chan,bench_stall_waiting_per_reset,1.4
 rrs_chan,bench_sweep_waiting_per_reset,0.15
 rrs_chan,bench_window_end_ns,3336.9
 rrs_chan,bench_window_start_ns,836.9
-rrs_chan,cell_area_um2,5299.19
+rrs_chan,cell_area_um2,5333.76
 rrs_chan,core_area_um2,17153.1
 rrs_chan,die_area_um2,17962.6
-rrs_chan,excepted_endpoints,4170
+rrs_chan,excepted_endpoints,4164
 rrs_chan,exceptions,20
-rrs_chan,hold_slack_ns,0.003624
+rrs_chan,hold_slack_ns,0.00768
 rrs_chan,max_delays_ns,11.55
 rrs_chan,period_ns,1.25
-rrs_chan,power_mw,18.4383
-rrs_chan,setup_slack_ns,0.021243
-rrs_chan,synth_cells,31938
-rrs_chan,timed_endpoints,30456
-rrs_chan,wire_length_um,226049
+rrs_chan,power_mw,18.4236
+rrs_chan,setup_slack_ns,0.039967
+rrs_chan,synth_cells,31988
+rrs_chan,timed_endpoints,30484
+rrs_chan,wire_length_um,229272
 rrs_top,bench_command_rate_pct,100
 rrs_top,bench_distinct_row_burst_cycles,13
 rrs_top,bench_estimate_sequence_reads,49
