@@ -100,9 +100,11 @@ sum of the five missing endpoints.
 
 Release run rel_a is ``make signoff`` on a clean clone of commit 5969112
 (ten threads at both levels). Its partition is run C13, whose synthesis
-differs from C12's by 6.3 um2 of cell area although the RTL that synthesis
-reads is the same; the netlists differ in the source paths that Yosys
-records, and ABC's result follows them. C13 signs off (SIGNOFF PASS, 27
+differs from C12's by 6.3 um2 of cell area (9,041.9 against 9,035.7 um2
+in the synthesis report) although the RTL that synthesis reads is the
+same. The netlists also differ in the source paths that Yosys records
+(the clone's folder against the worktree's); whether those change ABC's
+result was not traced. C13 signs off (SIGNOFF PASS, 27
 checks, excerpts/signoff_rrs_chan_c13_pass.txt). Its top is recorded in
 rrs_top_route.rst, section 10.
 
