@@ -177,9 +177,6 @@ export TOP_SDC                = $(SDC_FILE)
 # Clock trunks run on M5 to M7
 export MIN_CLK_ROUTING_LAYER = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_grt_layers.tcl
-# Grid vias of the outermost rails are taken out of the channel pin
-# columns before detailed routing (top_strip_vias.tcl)
-export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/top_strip_vias.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # The routed partition's layout is merged into the top's GDS
