@@ -268,10 +268,8 @@ set mirror_twice [expr {$region_west + $region_east}]
 set east_span [expr {double([$die xMax] - $region_east)}]
 
 set mirrored 0
-set free_cells [dict create]
 foreach name $desc_pins {
   set cone [port_cone [$block findBTerm $name]]
-  set free_cells [dict merge $free_cells $cone]
   dict for {cell inst} $cone {
     set box [$inst getBBox]
     if {[$box xMin] < $region_east} {
@@ -291,54 +289,11 @@ puts "eco: $mirrored cells of the descriptor cones mirrored to the west of the i
 # Repair of the port paths alone
 # --------------------------------------------------------------------------
 
-foreach port [get_ports {ch*_cmd_valid ch*_cmd_data[*] ch*_cmd_ready}] {
-  set free_cells [dict merge $free_cells [port_cone [$block findBTerm [get_full_name $port]]]]
-}
-
-# A net is free when a cone cell or a port drives it, or when it feeds
-# cone cells alone. A register's output that also serves other logic, and
-# the reset tree, stay held.
-proc owned {net cells} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    set inside [dict exists $cells [[$iterm getInst] getName]]
-    if {[$iterm isOutputSignal] && $inside} {
-      return 1
-    }
-    if {[$iterm isInputSignal] && !$inside} {
-      incr loads
-    }
-  }
-  return [expr {[llength [$net getBTerms]] > 0 || $loads == 0}]
-}
-
-set free_nets [dict create]
-dict for {cell inst} $free_cells {
-  foreach iterm [$inst getITerms] {
-    set net [signal_net $iterm]
-    if {$net ne "" && [owned $net $free_cells]} {
-      dict set free_nets [$net getName] 1
-    }
-  }
-}
-
-# Every other cell and net is held with dont_touch, so that the repair
-# changes only the descriptor and command paths. The base's own misses
-# elsewhere are the base's to mend.
-set held {}
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch] && ![dict exists $free_cells [$inst getName]]} {
-    $inst setDoNotTouch 1
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-puts "eco: [dict size $free_cells] cells and [dict size $free_nets] nets of the port paths free for repair"
+# Nothing is held with dont_touch. The repair works only on endpoints
+# below their margin, which are the port paths, and a held net or cell on
+# such a path stops it (run rel_a: ODB-0373 when repair_timing buffered a
+# net that feeds the descriptor gate's enable). A changed cell on a clock
+# net still fails the stage below.
 
 # The moved cells have no wires yet, so every net is estimated from
 # placement until the routed result is extracted again
@@ -362,9 +317,6 @@ if {[port_worst 1] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
-foreach object $held {
-  $object setDoNotTouch 0
-}
 eco_report "port paths repaired"
 
 # --------------------------------------------------------------------------
