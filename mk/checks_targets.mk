@@ -151,7 +151,7 @@ targets-negative:
 # Boundary paths, the partitions' views against flat timing
 # --------------------------------------------------------------------------
 
-BOUNDARY_PINS ?= u_chan4/xreq_rx_side u_chan1/xrsp_tx_data[40] u_chan5/scan_in[3]
+BOUNDARY_PINS ?= u_chan*/xreq_rx_side* u_chan*/xreq_rx_data* u_chan*/xrsp_tx_data* u_chan*/scan_in*
 
 .PHONY: boundary-paths
 boundary-paths:
@@ -160,6 +160,7 @@ boundary-paths:
 	  for session in views flat; do \
 	    $(FLAT_FILES) CHAN_VIEW=$(CHAN_VIEWS)/rrs_chan_$$corner.lib BOUNDARY_SESSION=$$session \
 	    BOUNDARY_CORNER=$$corner BOUNDARY_OUT=$(TARGETS_OUT)/boundary BOUNDARY_PINS="$(BOUNDARY_PINS)" \
+	    BOUNDARY_CHOSEN=$(TARGETS_OUT)/boundary/chosen_$$corner.txt \
 	      $(STA) $(ROOT)/scripts/flat_timing/boundary_paths.tcl \
 	      > $(TARGETS_OUT)/boundary/$${session}_$$corner.log 2>&1 || exit 1; \
 	    grep '^boundary_' $(TARGETS_OUT)/boundary/$${session}_$$corner.log; \

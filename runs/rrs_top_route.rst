@@ -340,3 +340,106 @@ default width again, so the trunk's resistance is that of T8.
 
 T9's database of that route was not kept; the release run rel_a
 (commit 5969112) builds the top again with the new rule.
+
+10 Release Run rel_a: Runs T10 and T11
+======================================
+
+Release run rel_a is ``make signoff`` on a clean clone of commit 5969112
+(trunk rule at double spacing only, ten threads). Its partition is run
+C13 (SIGNOFF PASS, runs.rst), and its top is run T11.
+
+The tree step of T11, on C13's views::
+
+    cts_post: partition insertion delay 365.7 ps
+    cts_post: global route moves the partition pins 298.2 -> 282.8 ps and
+              the top's registers 444.3 -> 439.7 ps
+    cts_post: target of the top's registers corrected by -10.8 ps to
+              653.1 ps (placement parasitics)
+    cts_post: top registers 613.2 to 664.4 ps against the window 613.1 to
+              653.1, 0 delay buffers out, 51 pad buffers in
+
+Global routing had no overflow (14.8%). Its repair left one endpoint
+under the 40 ps setup margin (+38.4 ps, ``u_chan7/core_rst_n``) and
+added 134 hold buffers for 160 endpoints. Detailed routing began with
+17,029 markers, no Rect Only among them, and ended clean after 18 passes
+and 111 minutes (five cores from the 11th pass on). Most markers of the
+later passes lay between the north-edge channel pins and the stacked
+grid vias under the M7 straps (75 of 113 after ten passes). Run T10
+(commit cfe0c9a) took those vias out of the pin columns before detailed
+routing, from T11's global route; it was stopped in its third pass once
+T11 had routed clean, and the hook was reverted.
+
+The top's whole sign-off inside rel_a (excerpts/signoff_rrs_top_t11.txt)
+ended in SIGNOFF FAIL with 24 checks passed:
+
+    fail setup/func/SS: -0.063755 ns, u_xbar/u_request/g_input[2].u_buffer/out_tag[4]$_SDFFE_PN0P_/QN
+         to u_chan4/xreq_rx_data[30]; 6 of 10416 endpoints miss, by 0.1997 ns in all
+    fail hold/func/SS: -0.015071 ns, scan_in[27] to u_chan6/scan_in[3]; 1 of 10398 endpoints miss
+    fail slew/func/SS: 34 pins over; worst u_xbar/u_request/_6400_/A2 0.3605 ns (at most 0.32)
+    fail levels: rrs_chan: no run of its own has judged this GDS
+    fail record: figures of runs T8 and C12 in runs/signoff.csv
+
+Hold at TT and FF now passes (160 endpoints at FF in T8). The levels
+item fails because rel_a judged C13 in the same make run without a
+record of its own; the partition's run with ``--record`` (C13) came
+after. The partition's sign-off inside rel_a failed only its record item
+for the same reason.
+
+The project's targets on C13 and T11 (commit 7bda7d7 and later scripts,
+make targets with the build of rel_a):
+
+==============================  ==========  ==========  ===========
+Target                          T8 / C10    T11 / C13   Limit
+==============================  ==========  ==========  ===========
+Core insertion, block           681.0 ps    585.3 ps    595 ps
+Skew, block                     70.0 ps     53.5 ps     100 ps
+Partition insertion             428.3 ps    360.1 ps    310 (plan)
+Skew, partition                 --          39.1 ps     80 ps
+SLVT share, top / block         27.3 / 16.1 27.7 / 16.1 35%
+Idle power against workload     15.3%       14.4%       15%
+==============================  ==========  ==========  ===========
+
+Idle power is 5.647 mW against 39.299 mW at TT, with 98.6% of the pins
+annotated from the VCDs. By group (``make target-power-groups``), idle
+power is other logic 1.160 mW, hold buffers 1.000 mW, registers behind
+closed gates 0.663 mW, registers behind open gates 0.401 mW, running
+clock pads 0.304 mW and the partitions' trees below their always-open
+gates 8 x 0.171 mW; leakage is 1.033 mW of the total. Part of the hold
+buffers' idle power comes from the bench, which drives noise on
+``chN_cpl_data`` while no completion is valid.
+
+Flat timing at SS (function mode) reads setup -190.1 ps and hold
+-17.7 ps. The setup misses are the raw-reset bounds, which flat timing
+adds across both levels (signoff/pending, flat_timing_block); the hold misses
+are the scan feedthrough that sign-off reads as -15.1 ps. For the
+boundary paths, ``make boundary-paths`` timed the views session (as the
+top's sign-off does) and found u_chan4/xreq_rx_data[30] at -63.8 ps with
+a library setup of -88.6 ps at the pin. The flat session of the same
+script and a direct ``report_checks -through`` both report no constrained
+path through that pin or its one load inside the partition, so the
+term-by-term comparison is still open, and flat timing may leave such
+partition inputs unconstrained.
+
+11 ECO Revision on Run T11
+==========================
+
+``flow/scripts/eco_revision.tcl`` (commit c7f309b) ran on T11's routed
+top in a work folder of its own. Its first run stopped in repair with
+ODB-0373 on a net held with dont_touch; the revision now holds nothing.
+The port slack that the stage printed, on placement parasitics for the
+repair::
+
+    eco: base layout with the revision's budgets
+    eco:   descriptor_in   setup    -51.7 ps  hold      7.7 ps
+    eco:   command_out     setup    299.6 ps  hold     71.9 ps
+    eco: descriptor pins moved
+    eco:   descriptor_in   setup   -103.3 ps  hold     52.3 ps
+    eco: port paths repaired
+    eco:   descriptor_in   setup    -62.4 ps  hold     52.3 ps
+    eco: 0 cells added, 139 moved, 1 resized, 0 removed; added and moved are 0.49% of 28336
+
+The descriptor inputs miss the 688 ps budget already on the base layout,
+at the descriptor clock gate's enable (``u_desc_gate/u_icg/ENA``), whose
+check is taken at the gate's early clock; the repair could not recover
+it. The whole design was routed again after the edits (0 markers), and
+the revision's sign-off was started on that database.

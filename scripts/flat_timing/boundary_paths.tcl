@@ -5,8 +5,9 @@
 # BOUNDARY_SESSION views times the top with the partitions' Liberty views,
 # as the top's sign-off does; flat times both netlists with both SPEFs.
 # BOUNDARY_CORNER and BOUNDARY_OUT as in flat_timing.tcl, and the files of
-# load_block.tcl. BOUNDARY_PINS lists partition pins (u_chan4/xreq_rx_side)
-# whose worst setup and hold paths are reported in full in both sessions.
+# load_block.tcl. BOUNDARY_PINS lists groups of partition pins
+# (u_chan*/xreq_rx_side*) whose worst setup and hold paths are reported in
+# full in both sessions.
 
 set session      $::env(BOUNDARY_SESSION)
 set block_corner $::env(BOUNDARY_CORNER)
@@ -50,20 +51,80 @@ if {$session eq "flat"} {
 }
 
 # --------------------------------------------------------------------------
-# Worst paths at each pin
+# Worst paths at each pin group
 # --------------------------------------------------------------------------
 
-set stem $out/${session}_$block_corner
-set report [open $stem.paths w]
-close $report
-set found 0
-foreach name $::env(BOUNDARY_PINS) {
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    puts "Error: $name is not one pin of the top"
+# The views session picks the pin of each group and side that its worst
+# path passes, and writes it to BOUNDARY_CHOSEN; the flat session reports
+# through the same pins, so that both time one path.
+proc path_pin {path_end pattern} {
+  foreach pin [[$path_end path] pins] {
+    if {[string match $pattern [get_full_name $pin]]} {
+      return [get_full_name $pin]
+    }
+  }
+  return ""
+}
+
+set chosen_file $::env(BOUNDARY_CHOSEN)
+set chosen [dict create]
+if {$session eq "flat"} {
+  if {![file readable $chosen_file]} {
+    puts "Error: no pins chosen by the views session in $chosen_file"
     exit 2
   }
+  set handle [open $chosen_file]
+  set chosen [read $handle]
+  close $handle
+}
+
+set stem $out/${session}_$block_corner
+close [open $stem.paths w]
+set found 0
+foreach pattern $::env(BOUNDARY_PINS) {
   foreach side {max min} {
+    if {$session eq "views"} {
+      set pins [get_pins -quiet $pattern]
+      if {![llength $pins]} {
+        puts "Error: $pattern matches no pin of the top"
+        exit 2
+      }
+      set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+      if {![llength $paths]} {
+        puts "Error: no $side path through $pattern"
+        exit 2
+      }
+      set name [path_pin [lindex $paths 0] $pattern]
+      if {$name eq ""} {
+        puts "Error: the worst $side path through $pattern names none of its pins"
+        exit 2
+      }
+      dict set chosen $pattern,$side $name
+    } else {
+      if {![dict exists $chosen $pattern,$side]} {
+        puts "Error: no pin chosen for $pattern $side"
+        exit 2
+      }
+      set name [dict get $chosen $pattern,$side]
+    }
+    set pin [get_pins $name]
+    # Flat, a partition pin is hierarchical, and the timer finds paths
+    # through the leaf pins of its net inside the partition
+    if {$session eq "flat"} {
+      set partition [lindex [split $name /] 0]
+      set leaves {}
+      foreach leaf [get_pins -quiet -of_objects [get_nets $name]] {
+        if {[string match $partition/* [get_full_name $leaf]] && [get_property $leaf direction] eq "input" &&
+            ![get_property $leaf is_hierarchical]} {
+          lappend leaves $leaf
+        }
+      }
+      if {![llength $leaves]} {
+        puts "Error: $name reaches no leaf pin inside $partition"
+        exit 2
+      }
+      set pin $leaves
+    }
     set paths [find_timing_paths -through $pin -path_delay $side -group_path_count 1 -sort_by_slack]
     if {![llength $paths]} {
       puts "Error: no $side path through $name"
@@ -75,5 +136,10 @@ foreach name $::env(BOUNDARY_PINS) {
       -fields {slew cap input_pins} -digits 1 >> $stem.paths
     incr found
   }
+}
+if {$session eq "views"} {
+  set handle [open $chosen_file w]
+  puts $handle $chosen
+  close $handle
 }
 puts "boundary_paths: $found paths of the $session session at $block_corner in $stem.paths"

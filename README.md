@@ -10,67 +10,68 @@ The table is interleaved over the sixteen banks of the block by
 superblock, and the top level (`rrs_top`) joins the partitions through an
 8x8 crossbar. The partition is hardened once and placed eight times.
 
-![Routed channel partition, run C10](doc/images/rrs_chan_routed.png)
+![Top of run T11 from its merged GDS](doc/images/rrs_top_t11_gds.png)
 
-The routed top of run T8 is in `doc/images/rrs_top_routed.png`. The
-placement of partition run C12 coloured by unit is
-`doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`
-(`make chan-unit-image`, `make chan-gds-image`).
+The picture is the top of run T11 from its GDS, merged with the routed
+partition (`make top-gds-image`); `doc/images/rrs_top_t11_routed.png` is
+its abstract view. The placement of partition run C12 coloured by unit is
+`doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
 
 ## Status
 
-The block is **not signed off**. The reset rule changed after RTL freeze
-(design review R12 to R14, commit 4dc8777), for a reason from a report:
-in the top's crossing check of run T8 the raw `core_rst_n` reached 495
-clock-gate enables and registers of the crossbar and the descriptor
-distributor through the handshake gating of both levels. The
-synchronizers are now plain flip-flops with the pin on the first stage's
-D input, and every port is gated by the synchronized reset behind it. Both
-levels are being rebuilt from synthesis with that RTL:
+The partition is **signed off**; the top is **not**. The figures below
+come from release run rel_a, which is `make signoff` on a clean clone of
+commit 5969112 (partition run C13, top run T11), unless a row names
+another run. The reset rule changed after RTL freeze (design review R12
+to R14, commit 4dc8777), for a reason from a report: in the top's
+crossing check of run T8 the raw `core_rst_n` reached 495 clock-gate
+enables and registers.
 
-- the partition, run C12 (built at commit 4dc8777), is routed to GDS and
-  **signed off: `signoff run signoff/rrs_chan.toml --record` gave SIGNOFF
-  PASS with 28 checks passed** (configuration and bench of commit
-  3597102, `runs/excerpts/signoff_rrs_chan_c12_pass.txt`); its first run
-  had failed gate-level simulation from random starts, which the bench now
-  handles as interface 1.3 states;
-- the top, run T9 (commit 160e2d5 with the tree hook of 9b035b9), was in
-  detailed routing when this commit was made, so its sign-off is open and
-  the top figures below are still those of run T8 (commit 3ebb4c9, the
-  reset rule before R12) unless a row says otherwise.
+- Partition, run C13: `signoff run signoff/rrs_chan.toml --record` gave
+  **SIGNOFF PASS with 27 checks passed** (`runs/excerpts/signoff_rrs_chan_c13_pass.txt`).
+  Inside rel_a the same partition failed only the record item, because
+  `runs/signoff.csv` of commit 5969112 still held C12's figures.
+- Top, run T11: SIGNOFF FAIL with 24 checks passed
+  (`runs/excerpts/signoff_rrs_top_t11.txt`): setup -63.8 ps at SS on six
+  crossbar request paths into the partitions, one scan-feedthrough hold
+  miss of -15.1 ps at SS, 34 pins over the 320 ps slew limit at SS (20 at
+  TT and FF), the levels and record items, and the crossing tool row.
+- The rest of `make signoff` in rel_a stopped at `flat-timing`, so its
+  project checks were run again from the later scripts on rel_a's build
+  (the table names them).
 
 Runs and the commits of their sources: C10 and T8 at 3ebb4c9, C11 at
-d5850b4, C12 at 4dc8777, T9 at 160e2d5 with the tree hook of 9b035b9
-(`runs/runs.rst`).
+d5850b4, C12 at 4dc8777, T9 at 160e2d5 with the tree hook of 9b035b9,
+C13 and T11 at 5969112, T10 at cfe0c9a (`runs/runs.rst`).
 
 The outlines are fixed at the dies measured at RTL freeze, 95.04 x 189.00
-um for the partition (core 92.88 x 184.68 um, 53.7% of it after synthesis
-in C12) and 412.13 x 457.92 um for the top; both are locked goals.
+um for the partition and 412.13 x 457.92 um for the top; both are locked
+goals and both are met.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of run C12 |
-| Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of run C12 |
-| Partition cells (plan) | 26,000 | 31,938 after synthesis | sign-off, run C12 |
-| Top's own cells (plan) | 17,000 | 22,012 after synthesis | sign-off, run T8 |
-| Partition setup / hold, routed | 0 ps or more | +21.2 ps (SS) / +3.6 ps (FF) | sign-off, run C12 |
-| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C12 (C10: 71.7 ps, 24 pins) |
-| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C12 |
-| Top setup / hold, routed | 0 ps or more | -50.8 ps / -19.9 ps (SS), -12.8 ps (FF), miss | sign-off, run T8 |
-| Top setup / hold at the tree and global route | 0 ps or more | +39.3 / +7.2 ps (tree), hold +1.9 ps at global route | flow logs, run T9 |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | `--only crossings` on the tree of run T9, `make target-reset-pins` on C12 |
+| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and T11 |
+| Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
+| Partition cells (plan) | 26,000 | 31,988 after synthesis | sign-off, run C13 |
+| Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
+| Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
+| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
+| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
+| Top setup / hold, routed | 0 ps or more | -63.8 ps / -15.1 ps (SS); TT and FF hold met | sign-off, run T11, miss |
+| Top slew | 320 ps | 34 pins over at SS, worst 360.5 ps | sign-off, run T11, miss |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of T11, `make target-reset-pins` on C13 |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run T8 |
-| SLVT share of cells | at most 35% | partition 14.9%, top 27.3%, block 16.1% | `make target-slvt`, runs C10 and T8 |
-| Core insertion delay | at most 595 ps | 681.0 ps | `make target-clock-block`, runs C10 and T8, miss |
-| Partition insertion (plan) | 310 ps | 391.7 ps | `make target-clock-chan`, run C12, miss (428.3 in C10) |
-| Skew within a partition | at most 80 ps | 37.2 ps | `make target-clock-chan`, run C12 |
-| Skew across the block | at most 100 ps | 70.0 ps | `make target-clock-block`, runs C10 and T8 |
-| Idle power against full load | at most 15% | 15.3% (6.051 of 39.673 mW) | `make target-idle-power`, runs C10 and T8, miss |
-| Static IR drop | at most 2% (partition), 3% (block) | 0.18% partition (C12), 0.37% top (T8) | sign-off, runs C12 and T8 |
-| Flat timing, function mode at SS / FF | 0 ps or more | hold -24.2 / -8.0 ps, miss | `make flat-timing`, runs C10 and T8, before the script took the top's own port reference |
+| SLVT share of cells | at most 35% | partition 14.9%, top 27.7%, block 16.1% | `make target-slvt`, C13 and T11 |
+| Core insertion delay | at most 595 ps | 585.3 ps | `make target-clock-block`, C13 and T11 |
+| Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
+| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-chan`, C13 |
+| Skew across the block | at most 100 ps | 53.5 ps | `make target-clock-block`, C13 and T11 |
+| Idle power against full load | at most 15% | 14.4% (5.647 of 39.299 mW) | `make target-idle-power`, C13 and T11 |
+| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and T11 |
+| Flat timing, function mode at SS / FF | 0 ps or more | setup -190.1 / -80.6 ps, hold -17.7 / -9.7 ps, miss | `make flat-timing`, C13 and T11 |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C10 and T8 |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.6% | sign-off, run C12 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | partition run: pass; bench of commit ce945bc: 26 / 17 | sign-off, run C12; bench author's run |
+| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and T11 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and T11 |
 
 Paths through an SRAM rest on typical-only SRAM models, so those are
 estimates. The run table is `runs/runs.rst`, and the records of the
@@ -79,34 +80,22 @@ Short excerpts of the sign-off reports are in `runs/excerpts/`.
 
 ### Closed in this step
 
-- Reset rule of R12 to R14 in the specification, interface and
-  integration notes, read by a reviewer who had no part in it; its ten
-  findings are rows R15 to R23 of `doc/design_review.rst`, each with its
-  test. RTL at both levels, and a bench with the new runs
-  `command_reset` and `reset_sweep` (each reset in every cycle of a
-  four-beat completion and its two-beat update, a channel reset at every
-  quarter cycle around a command transfer, an update under way at a
-  channel reset with the partition's port stalled).
-- Partition crossings verified under scheme reset (C12); the top's 495
-  raw-reset endpoints gone (T9's tree).
-- Partition clock slew and bank slews (C12): inferred gates copied by
-  location before the tree, the delay ahead of the coarse gates moved
-  below them. Partition insertion 428.3 to 391.7 ps.
-- Routing ECO, no-op round: on run C11 it passes sign-off's routing, drc
-  and lvs like the base. C10's markers came from an extraction in the ECO
-  session, which drops the router's patch wires, and from the router
-  rerouting every guided net over its old wires (`runs/rrs_chan_route.rst`,
-  sections 9 to 11).
-- Flat timing takes the top's own port reference (`make
-  targets-negative` shows it failing on a pattern with no register).
-- Top tree: trunk at double width and spacing, the target of the top's
-  registers corrected on a global route of the tree (T9: partition pins
-  298.8 to 263.2 ps, correction -21.3 ps, top registers 636.5 to 683.1 ps
-  against the window 635.8 to 675.8 ps, 4,471 hold buffers).
-- Cell breakdown by unit (`make cell-breakdown`), unit placement and GDS
-  pictures (`make chan-unit-image`, `make top-gds-image`).
-- ECO revision scripts and configuration, with the limits check and its
-  negative (`mk/eco_revision.mk`, `signoff/rrs_top_eco.toml`); not yet run.
+- Routing ECO with real edits: on C12, 17 cells added and 3 moved, the
+  whole partition routed again on its guides, and sign-off's routing,
+  drc, lvs, slack, clocks and electrical checks pass on the variant
+  (`runs/rrs_chan_route.rst`, section 13). Routing only the changed nets
+  between kept wires stopped on DRT-1231 and is not used.
+- Core insertion 585.3 ps against 595 (681.0 in T8), top skew 53.5 ps.
+- Idle power 14.4% against 15%, with a breakdown by group (`make
+  target-power-groups`). The idle simulation traces the dut alone,
+  because Verilator 5.046 stops in V3Localize on the bench's own code,
+  and the power run now fails when under 95% of the pins are annotated.
+- Top detailed routing converges with the trunk at double spacing only
+  (T9's double-width trunk broke the rectangle-only rule of M4 to M7).
+- Top hold at TT and FF (160 misses at FF in T8) is met.
+- Hand-off target (`make handoff`) and the ECO revision with its
+  sign-off added to `make signoff`; neither has run to the end inside a
+  `make signoff` yet.
 
 ### Open
 
@@ -114,42 +103,40 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top, run T9 | routing when this commit was made; sign-off, flat timing, clock and power targets on T9 not run |
-| Top timing | T8's misses stand until T9 is signed off |
-| Routing ECO with edits | on C11 the router reached 1,108 markers, then stopped on DRT-1231 at an untouched net's pin; not legal yet, not used |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop; `make target-reset-pins` stands in |
-| Core insertion | 681.0 ps (T8) against 595; partition 391.7 ps (C12) |
-| Idle power | 15.3% (C10, T8) against 15%; not yet measured on C12 and T9 |
-| Flat timing | to be measured on T9 with the top's own reference |
-| ECO revision | scripts written and checked on stand-ins; to be run on the signed-off base |
+| Top timing | -63.8 ps setup (crossbar request paths into u_chan4), -15.1 ps hold (scan feedthrough), 34 slew pins, run T11 |
+| Views against flat | the views time u_chan4/xreq_rx_data[30] at -63.8 ps; flat timing reports no constrained path through that pin, so one of the two is wrong and the term-by-term comparison is open |
+| Top ECO repair | legal only as a full detailed route (partition, run C12); not yet run on the top |
+| Flat timing | raw-reset bounds add across the levels in the flat session (-190.1 ps); the script does not split them at the partition pin |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on T11); `make target-reset-pins` stands in |
+| Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
+| ECO revision | run on T11: the descriptor inputs miss the 688 ps budget by 51.7 ps already on the base layout (the descriptor gate's enable) and by 62.4 ps after the pins move; its sign-off was started and is not recorded here |
+| Clean `make signoff` | rel_a stopped at flat timing after both sign-off runs; no PASS at the top |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
 
 - Sign-off allows twelve bench runs, so `reset_sweep`'s two seeded runs
-  (phase shifts of 0.311 and 0.622 ns) became one run that resets two
-  channels at offsets of 0.11 and 0.42 ns in every 0.625 ns step; it
-  covers other phases than the old pair, not a superset of them.
+  became one run that resets two channels at offsets of 0.11 and 0.42 ns
+  in every 0.625 ns step; it covers other phases than the old pair, not a
+  superset of them.
 - The specification does not say when the tag bits must be cleared after
   a partial overlap of the two resets, so the bench accepts either tag
   there and requires them cleared only after an overlap of 10 ns or more.
-- Not tested: the later edge of each closing and reopening pair (a
-  metastable first sample), the raw reset path delays, and a gate-level
-  reset run at several phases. Only 6 of 96 channel resets in
-  `reset_sweep` meet an update under way, which the run requires to be
-  at least one.
-- Mutants that survive the bench of commit ce945bc: 23
-  (`rrs_cpl_cdc.sv`), 26 (the `xreq_tx_valid` reset gate, which cannot
-  show at the ports in zero-delay simulation because the top's end of the
-  link closes at the same edge), and five in bank write-back, clock gating
-  and the queue.
+- Not tested: the later edge of each closing and reopening pair, the raw
+  reset path delays, and a gate-level reset run at several phases.
+- Mutants that survive the bench of commit ce945bc: 23 (`rrs_cpl_cdc.sv`),
+  26 (the `xreq_tx_valid` reset gate) and five in bank write-back, clock
+  gating and the queue.
 - The checks inside the RTL start only after the logic has been in reset
-  (simulation code, left out of synthesis). That block is repeated in the
-  ten modules that hold checks.
-- `flow/scripts/eco_revision.tcl` copies the routing sequence of
-  `flow/scripts/eco.tcl`, and lacks its latest change, which routes again
-  the nets that pass a changed cell. Neither has been shown legal with
-  edits.
+  (simulation code, left out of synthesis), and that block is repeated in
+  the ten modules that hold checks.
+- The bench drives noise on `chN_cpl_data` while no completion is valid,
+  which makes part of the idle power (hold buffers on those inputs).
+- Two clones of the same commit synthesize the partition 6.3 um2 apart
+  (C12 and C13); the source paths in the netlists differ, and the cause
+  was not traced.
+- The routing ECO routes the whole level again, so unchanged nets do not
+  keep their wires.
 
 ## Test command
 
