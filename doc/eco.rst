@@ -1,0 +1,97 @@
+.. ==========================================================================
+.. eco.rst -- ECO revision of the top
+.. ==========================================================================
+
+============================
+Praxidike-RRS ECO Revision
+============================
+
+The ECO revision moves the descriptor port (``desc_valid``,
+``desc_data[63:0]``, ``desc_ready``) from the spine's east end into the
+window kept free at its west end, and tightens two top-level budgets: the
+descriptor input delay to 688 ps (with ``desc_ready``'s output delay) and
+the read-command output delay to 625 ps. Every other pin, both outlines,
+the clock tree and the partition stay as built. This note describes its
+first run, on top run T11 of release run rel_a (commit 5969112), made
+with the scripts of commit c7f309b.
+
+1 Script
+========
+
+``flow/scripts/eco_revision.tcl`` runs in the flow's environment
+(``make top-eco-revision``, variant ``eco_revision``) on a copy of the
+routed base top and its SPEF, with ``constraints/rrs_top_eco.func.sdc``.
+Its steps are these:
+
+1. The base SPEF is read for each corner and the port slack is reported
+   at the revision's budgets.
+2. The 66 descriptor pins are placed in the west window on M4, in their
+   east-end order, with their shape and layer unchanged. The stage fails
+   if another pin stands in the window.
+3. The cells of the descriptor port cones east of the ingress region are
+   mirrored about its centre line, so that the west pins see the
+   buffering that the east pins had. Cells are moved, not added.
+4. Design repair, then setup and hold repair where a port path misses its
+   margin (10 ps setup, 5 ps hold), on placement parasitics. Nothing is
+   held with dont_touch (a held net stopped the repair with ODB-0373), and
+   the stage fails if a cell on a clock net changed.
+5. Legalization with every unchanged cell locked. Added and moved cells
+   are counted against the 3% limit of the top's standard cells.
+6. Incremental global route, then the whole top routed again on its
+   guides (``flow/scripts/eco_route.tcl``), antenna repair, fill.
+
+The partition is unchanged. Its command outputs meet the 700 ps that the
+top's 625 ps and port buffer leave them on the routed partition of run
+C12: the worst arrives 251.7 ps after the mean clock arrival, with 280.4
+ps of slack (``make eco-command-budget``).
+
+2 Counts
+========
+
+The stage's own count, of the start's standard cells with signal pins
+(the partitions and taps left out):
+
+=====================  ========
+Change                 Cells
+=====================  ========
+Added                  0
+Moved                  139
+Resized                1
+Removed                0
+Added and moved        0.49% of 28,336 (limit 3%)
+=====================  ========
+
+Sign-off's frozen check on the revision passed 6 of 6 items, with the 66
+descriptor pins listed under ``except``.
+
+3 Port Paths
+============
+
+The stage reports port slack at SS on placement parasitics:
+
+==============================  ==========  ==========  ==========
+Path                            Base        Pins moved  Repaired
+==============================  ==========  ==========  ==========
+Descriptor inputs, setup        -51.7 ps    -103.3 ps   -62.4 ps
+Descriptor output, setup        +68.8 ps    +44.8 ps    +36.7 ps
+Command inputs, setup           +127.1 ps   +149.2 ps   +149.2 ps
+Command outputs, setup          +299.6 ps   +280.8 ps   +280.8 ps
+==============================  ==========  ==========  ==========
+
+The descriptor inputs' worst endpoint is the descriptor clock gate's
+enable (``u_desc_gate/u_icg/ENA``), whose check is taken at the gate's
+own clock pin. Sign-off's summary on the extracted revision names the
+base's crossbar request paths as the worst setup misses (6 endpoints);
+whether a descriptor path is among them was not read from its reports.
+
+4 Sign-off
+==========
+
+``signoff run signoff/rrs_top_eco.toml`` on the revision: equivalence
+with the frozen RTL, frozen, placement, routing, lvs and ir pass. Slack
+misses setup by -61.9 ps on the base's crossbar request paths (-63.8 ps
+on the base) and hold by -14.9 ps on the base's scan feedthrough, and
+adds one hold miss of 0.01 ps at FF (``u_chan5/xreq_tx_data[5]``).
+Slew misses on 89 pins at SS (34 on the base), because the whole top was
+routed again. The revision is therefore not signed off, with the base's
+own misses still open (README, ``signoff/pending``).
