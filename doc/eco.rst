@@ -87,11 +87,15 @@ whether a descriptor path is among them was not read from its reports.
 4 Sign-off
 ==========
 
-``signoff run signoff/rrs_top_eco.toml`` on the revision: equivalence
-with the frozen RTL, frozen, placement, routing, lvs and ir pass. Slack
+``signoff run signoff/rrs_top_eco.toml`` on the revision ended in
+SIGNOFF FAIL with 26 checks passed (``runs/excerpts/signoff_rrs_top_eco_r1.txt``).
+Equivalence with the frozen RTL, frozen, placement, routing, drc, lvs,
+ir and the goals (0.49% of cells added or moved) pass. Slack
 misses setup by -61.9 ps on the base's crossbar request paths (-63.8 ps
 on the base) and hold by -14.9 ps on the base's scan feedthrough, and
 adds one hold miss of 0.01 ps at FF (``u_chan5/xreq_tx_data[5]``).
 Slew misses on 89 pins at SS (34 on the base), because the whole top was
 routed again. The revision is therefore not signed off, with the base's
-own misses still open (README, ``signoff/pending``).
+own misses still open (README, ``signoff/pending``). The levels item
+fails as at the base, and the record item because the revision has no
+recorded run yet.
