@@ -43,7 +43,7 @@ Its steps are these:
 The partition is unchanged. Its command outputs meet the 700 ps that the
 top's 625 ps and port buffer leave them on the routed partition of run
 C12: the worst arrives 251.7 ps after the mean clock arrival, with 280.4
-ps of slack (``make eco-command-budget``).
+ps of slack (``make eco-command-budget`` on run C12, commit 4dc8777).
 
 2 Counts
 ========
@@ -87,7 +87,8 @@ whether a descriptor path is among them was not read from its reports.
 4 Sign-off
 ==========
 
-``signoff run signoff/rrs_top_eco.toml`` on the revision ended in
+``signoff run signoff/rrs_top_eco.toml`` on the revision (revision R1,
+run T11 with the scripts of commit c7f309b) ended in
 SIGNOFF FAIL with 26 checks passed (``runs/excerpts/signoff_rrs_top_eco_r1.txt``).
 Equivalence with the frozen RTL, frozen, placement, routing, drc, lvs,
 ir and the goals (0.49% of cells added or moved) pass. Slack

@@ -41,6 +41,7 @@ T9     rrs_top   160e2d5   detailed route   +39.3      0      +1.9      0       
 C13    rrs_chan  5969112   GDS, sign-off    +40.0      0      +7.7      0         0      92.88 x 184.68
 T10    rrs_top   cfe0c9a   detailed route   --         --     --        0         --     412.13 x 457.92
 T11    rrs_top   5969112   GDS, sign-off    -63.8      -199.7 -15.1     0         0      412.13 x 457.92
+R1     rrs_top   c7f309b   ECO revision     -61.9      -231.3 -14.9     0         0      412.13 x 457.92
 =====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -108,7 +109,8 @@ same. The netlists also differ in the source paths that Yosys records
 (the clone's folder against the worktree's); whether those change ABC's
 result was not traced. C13 signs off (SIGNOFF PASS, 27
 checks, excerpts/signoff_rrs_chan_c13_pass.txt). Its top is run T11, recorded in
-rrs_top_route.rst, section 10, with run T10.
+rrs_top_route.rst, section 10, with run T10. Revision R1 is the ECO
+revision on T11 (rrs_top_route.rst, section 11, and doc/eco.rst).
 
 RTL freeze
 ==========

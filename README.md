@@ -109,8 +109,8 @@ Every open item is listed with its figure in `signoff/pending`.
 | Flat timing | raw-reset bounds add across the levels in the flat session (-190.1 ps); the script does not split them at the partition pin |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on T11); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
-| ECO revision | run on T11 (`doc/eco.rst`): SIGNOFF FAIL, 26 checks passed; equivalence, frozen (0.49% of cells moved), routing, drc and lvs pass; slack and slew fail (the base's misses, and 89 slew pins after the full reroute); the descriptor inputs miss 688 ps on placement parasitics at the descriptor gate's enable |
-| Clean `make signoff` | rel_a stopped at flat timing after both sign-off runs; no PASS at the top. CI printed CI PASS on a clean clone of ea6239a |
+| ECO revision | revision R1 on T11, scripts of commit c7f309b (`doc/eco.rst`): SIGNOFF FAIL, 26 checks passed; equivalence, frozen (0.49% of cells moved), routing, drc and lvs pass; slack and slew fail (the base's misses, and 89 slew pins after the full reroute); the descriptor inputs miss 688 ps on placement parasitics at the descriptor gate's enable |
+| Clean `make signoff` | rel_a stopped at flat timing after both sign-off runs; no PASS at the top. CI printed CI PASS on a clean clone of ea6239a; this commit changes only documents, excerpts and `signoff/pending` |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
