@@ -159,24 +159,112 @@ proc own_port_references {partitions pattern} {
   }
 }
 
+# --------------------------------------------------------------------------
+# Clock gate controls
+# --------------------------------------------------------------------------
+
+# OpenSTA passes no rising edge through an ICG whose ENA or SE the case
+# analysis holds at 1. In function mode scan_en at 0 holds the enable of
+# every always-open gate (test_mode | ~scan_en) at 1, and in shift mode
+# test_mode and scan_en at 1 hold SE of every gate at 1, so that the
+# registers behind those gates would have no clock: with scan_en held,
+# 35,446 endpoints of run T11 were unconstrained in function mode, the
+# partitions' register inputs among them. The controls that would hold a
+# gate input at 1 are therefore left free after the SDC is read: scan_en
+# in function mode, scan_en and test_mode in shift mode. Neither has an
+# input delay then, so no path starts at them. The scan flops' SI and D
+# inputs stay timed in both modes, as in sign-off's reports.
+proc release_gate_controls {mode} {
+  set controls [expr {$mode eq "shift" ? {scan_en test_mode} : {scan_en}}]
+  foreach name $controls {
+    set port [get_ports $name]
+    unset_case_analysis $port
+    set_false_path -from $port
+  }
+  puts "note: $mode mode, [join $controls { and }] left free for the clock gates"
+}
+
 if {$block_level eq "block"} {
   foreach clock_name {core_clk ch0_clk ch1_clk ch2_clk ch3_clk ch4_clk ch5_clk ch6_clk ch7_clk} {
     set ::rrs_port_reference($clock_name) ""
   }
   read_sdc $block_sdc
   set_propagated_clock [all_clocks]
+  release_gate_controls $block_mode
   set own_pattern [expr {[info exists ::env(FLAT_OWN_REGISTERS)] ? $::env(FLAT_OWN_REGISTERS) : "*"}]
   own_port_references $partitions $own_pattern
 }
 
 read_sdc $block_sdc
 set_propagated_clock [all_clocks]
+release_gate_controls $block_mode
 read_parasitics
 
 # The top's SDC does not see the SRAMs inside the partitions. They get the
 # partition SDC's 10% derate, since their Liberty is typical only.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# --------------------------------------------------------------------------
+# Raw reset bounds, split at the partition pins
+# --------------------------------------------------------------------------
+
+# Each level bounds its raw reset paths on its own: the top from its port
+# to the partition's reset pin, the partition from that pin to its
+# synchronizers' first stages (300 ps each in function mode, a quarter of
+# the period in shift mode). Flat, the top's bound from the port would run
+# on through the pin and add both levels' paths under one bound (472.7 ps
+# against 300 ps at u_chan7/u_core_reset/stage1 on run T11). Here the
+# top's bound ends at the outputs of the cells that the pin's net reaches
+# inside each partition (OpenSTA takes no input pin as an endpoint, so the
+# partition's input buffer counts to the top's side), and the paths from
+# the port on past those cells are cut for setup. The partition's own
+# segment is the partition's sign-off check, with its own SDC.
+proc split_raw_reset_bounds {partitions mode} {
+  if {$mode eq "func"} {
+    if {![info exists ::raw_reset_bound]} {
+      puts "Error: the top's function-mode SDC set no raw_reset_bound"
+      exit 2
+    }
+    set bound $::raw_reset_bound
+  } else {
+    set bound [expr {[get_property [get_clocks core_clk] period] / 4}]
+  }
+  set ends {}
+  set beyond {}
+  foreach partition $partitions {
+    foreach pin_name {core_rst_n chan_rst_n} {
+      set found 0
+      foreach leaf [get_pins -quiet -of_objects [get_nets $partition/$pin_name]] {
+        if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input" ||
+            ![string match $partition/* [get_full_name $leaf]]} {
+          continue
+        }
+        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $leaf] -filter "direction == output"] {
+          lappend ends $output
+          foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output]] {
+            if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+              lappend beyond $load
+            }
+          }
+          incr found
+        }
+      }
+      if {!$found} {
+        puts "Error: $partition/$pin_name reaches no cell output inside $partition"
+        exit 2
+      }
+    }
+  }
+  set raw_resets [get_ports {core_rst_n ch*_rst_n}]
+  set_max_delay -ignore_clock_latency $bound -from $raw_resets -to $ends
+  set_false_path -setup -from $raw_resets -through $beyond
+  puts "note: raw reset bound of $bound ps ends at [llength $ends] cell outputs inside the partitions"
+}
+
+if {$block_level eq "block"} {
+  split_raw_reset_bounds $partitions $block_mode
+}
 
 # --------------------------------------------------------------------------
 # The partitions' own crossing exceptions
