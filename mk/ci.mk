@@ -4,9 +4,9 @@
 
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-mutants ci-flow ci-early
+.PHONY: ci ci-function ci-mutants ci-flow ci-early view-merge-negative
 
-ci: ci-function ci-mutants ci-flow ci-early
+ci: ci-function ci-mutants ci-flow ci-early view-merge-negative
 	@echo "CI PASS"
 
 # Lock, design description, bench and coverage at both levels
@@ -29,3 +29,15 @@ ci-early: ci-flow
 	signoff run signoff/rrs_chan.toml --early $(CHAN_PLACED_ODB) --out $(CI_OUT)/chan_early
 	signoff run signoff/rrs_top.toml --early $(TOP_SYNTH_NETLIST) -D chan_views=build/rrs_chan/views_placed \
 	  --out $(CI_OUT)/top_early
+
+# The views' merge must refuse a hold session that differs from the setup
+# session outside the input check values (one pin capacitance changed)
+VIEWS_PLACED = $(CHAN_WORK)/views_placed
+view-merge-negative: ci-flow
+	mkdir -p $(CI_OUT)
+	sed '0,/capacitance : [0-9]/s/capacitance : \([0-9]\)/capacitance : 9\1/' \
+	  $(VIEWS_PLACED)/rrs_chan_slow_hold.lib > $(CI_OUT)/changed_hold.lib
+	! cmp -s $(VIEWS_PLACED)/rrs_chan_slow_hold.lib $(CI_OUT)/changed_hold.lib
+	$(CHAN_VIEW_MERGE) --setup $(VIEWS_PLACED)/rrs_chan_slow_setup.lib --hold $(CI_OUT)/changed_hold.lib \
+	  --out $(CI_OUT)/changed.lib; $(call expect_status,2)
+	@echo "view-merge-negative: the merge failed as it must"

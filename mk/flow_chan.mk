@@ -111,13 +111,23 @@ chan-place-check: chan-place
 chan-views: chan-final
 	$(MAKE) --no-print-directory $(CHAN_VIEWS)/views.done
 
-$(CHAN_VIEWS)/views.done: $(CHAN_SIGNED_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/constraints/rrs_chan.func.sdc
+# The slowest edge that the views allow at a partition data input: their
+# setup checks are written at it, and it is each input pin's
+# max_transition, which the top's repair and sign-off then hold
+# (write_views.tcl, view_merge.py). Hold checks are written at an ideal edge.
+CHAN_VIEW_SETUP_SLEW_PS ?= 100
+CHAN_VIEW_MERGE = $(PYTHON) $(ROOT)/flow/scripts/view_merge.py --max-transition $(CHAN_VIEW_SETUP_SLEW_PS)
+
+$(CHAN_VIEWS)/views.done: $(CHAN_SIGNED_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/scripts/view_merge.py \
+    $(ROOT)/constraints/rrs_chan.func.sdc
 	mkdir -p $(CHAN_VIEWS)
 	for corner in slow typical fast; do \
 	  VIEW_ODB=$(CHAN_SIGNED_ODB) VIEW_SPEF=$(CHAN_SIGNED_RESULTS)/6_final.spef VIEWS_DIR=$(CHAN_VIEWS) \
-	  VIEW_CORNER=$$corner ROOT=$(ROOT) \
+	  VIEW_CORNER=$$corner VIEW_SETUP_SLEW_PS=$(CHAN_VIEW_SETUP_SLEW_PS) ROOT=$(ROOT) \
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
+	  $(CHAN_VIEW_MERGE) --setup $(CHAN_VIEWS)/rrs_chan_$${corner}_setup.lib \
+	    --hold $(CHAN_VIEWS)/rrs_chan_$${corner}_hold.lib --out $(CHAN_VIEWS)/rrs_chan_$$corner.lib || exit 1; \
 	done
 	cp $(CHAN_SIGNED_RESULTS)/6_final.gds $(CHAN_SIGNED_RESULTS)/6_final.v $(CHAN_SIGNED_RESULTS)/6_final.spef $(CHAN_VIEWS)/
 	touch $@
@@ -126,9 +136,13 @@ $(CHAN_VIEWS)/views.done: $(CHAN_SIGNED_ODB) $(ROOT)/flow/scripts/write_views.tc
 chan-views-placed: chan-place
 	mkdir -p $(CHAN_WORK)/views_placed
 	for corner in slow typical fast; do \
-	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_WORK)/views_placed VIEW_CORNER=$$corner ROOT=$(ROOT) \
+	  VIEW_ODB=$(CHAN_PLACED_ODB) VIEWS_DIR=$(CHAN_WORK)/views_placed VIEW_CORNER=$$corner \
+	  VIEW_SETUP_SLEW_PS=$(CHAN_VIEW_SETUP_SLEW_PS) ROOT=$(ROOT) \
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_WORK)/views_placed/write_views_$$corner.log 2>&1 || exit 1; \
+	  $(CHAN_VIEW_MERGE) --setup $(CHAN_WORK)/views_placed/rrs_chan_$${corner}_setup.lib \
+	    --hold $(CHAN_WORK)/views_placed/rrs_chan_$${corner}_hold.lib \
+	    --out $(CHAN_WORK)/views_placed/rrs_chan_$$corner.lib || exit 1; \
 	done
 
 # Setup and hold of the placed partition at each corner

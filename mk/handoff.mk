@@ -35,15 +35,19 @@ define top_handoff
 	for corner in slow typical fast; do \
 	  VIEW_ODB=$(2)/6_final.odb VIEW_SPEF=$(2)/6_final.spef VIEW_SDC=$(3) VIEW_NAME=$(1) \
 	  VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/$(1) CHAN_VIEWS_DIR=$(CHAN_VIEWS) ROOT=$(ROOT) \
+	  VIEW_SETUP_SLEW_PS=$(CHAN_VIEW_SETUP_SLEW_PS) \
 	    openroad -no_init -threads 4 -exit $(ROOT)/flow/scripts/write_top_views.tcl \
 	    > $(HANDOFF)/$(1)/write_views_$$corner.log 2>&1 || exit 1; \
+	  $(CHAN_VIEW_MERGE) --setup $(HANDOFF)/$(1)/$(1)_$${corner}_setup.lib \
+	    --hold $(HANDOFF)/$(1)/$(1)_$${corner}_hold.lib --out $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+	  rm $(HANDOFF)/$(1)/$(1)_$${corner}_setup.lib $(HANDOFF)/$(1)/$(1)_$${corner}_hold.lib; \
 	  cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(2)/6_final.v $(HANDOFF)/$(1)/$(1).v
 endef
 
-handoff-top: top-final
+handoff-top: top-eco
 	$(call top_handoff,rrs_top,$(TOP_SIGNED_RESULTS),$(ROOT)/constraints/rrs_top.func.sdc)
 	cp $(ROOT)/constraints/rrs_top.func.sdc $(ROOT)/constraints/rrs_top.shift.sdc $(HANDOFF)/rrs_top/
 

@@ -47,7 +47,20 @@ read_spef $::env(VIEW_SPEF)
 # Views
 # --------------------------------------------------------------------------
 
-write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+# Written at an ideal input edge for the hold checks and at
+# VIEW_SETUP_SLEW_PS for the setup checks, and joined by view_merge.py
+# with that limit as each data input's max_transition, as for the
+# partition (write_views.tcl)
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition 0 $data_inputs
+write_timing_model -library_name ${name}_$corner $views/${name}_${corner}_hold.lib
+set_input_transition $::env(VIEW_SETUP_SLEW_PS) $data_inputs
+write_timing_model -library_name ${name}_$corner $views/${name}_${corner}_setup.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

@@ -54,7 +54,26 @@ if {[info exists ::env(VIEW_SPEF)]} {
 # Views
 # --------------------------------------------------------------------------
 
-write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_$corner.lib
+# write_timing_model gives each input check one value, at the transition
+# that the session sets on the port. The model is written twice: at an
+# ideal edge, for the hold checks, and at VIEW_SETUP_SLEW_PS, the slowest
+# edge that the view allows at a data input, for the setup checks.
+# view_merge.py joins the two and gives every data input that limit as its
+# max_transition, so that the top's repair and sign-off hold the pins to
+# it. Clock ports keep an ideal edge, and the mode controls carry no
+# check.
+set slew_setup $::env(VIEW_SETUP_SLEW_PS)
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {scan_en test_mode}} {
+    lappend data_inputs $port
+  }
+}
+set_input_transition 0 $data_inputs
+write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_${corner}_hold.lib
+set_input_transition $slew_setup $data_inputs
+write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_${corner}_setup.lib
+puts "write_views: $corner, [llength $data_inputs] data inputs, setup checks at $slew_setup ps"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rrs_chan.lef
 }

@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+# ==========================================================================
+# view_merge.py -- one timing view from the setup and the hold session
+# ==========================================================================
+"""Merge two timing models of the partition written in one session.
+
+write_timing_model gives each input check a single value, computed at the
+input transition that the session sets on the port. A slow edge at the pin
+lengthens the path inside the partition, which makes a setup value taken
+at a fast edge optimistic and a hold value taken at a slow edge optimistic.
+The partition's view is therefore written twice: at the slowest edge that
+the top's constraints allow at a partition input (setup and recovery
+checks taken from it) and at an ideal edge (hold and removal checks taken
+from it). Everything else, the clock-to-output arcs included, must be
+equal in both files, or the merge fails.
+
+Every input pin with a check gets --max-transition as its max_transition,
+the transition at which the setup checks were written.
+
+Usage: view_merge.py --setup SETUP.lib --hold HOLD.lib --max-transition PS --out VIEW.lib
+Exit 0 on success, 2 when the files cannot be read or do not match.
+"""
+
+import argparse
+import re
+import sys
+
+CHECK = re.compile(
+    r'(timing_type : (?P<kind>\w+);\s*'
+    r'rise_constraint\(scalar\) \{\s*values\(")(?P<rise>[-\d.eE+]+)("\);\s*\}\s*'
+    r'fall_constraint\(scalar\) \{\s*values\(")(?P<fall>[-\d.eE+]+)("\);)')
+
+FROM_HOLD = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
+FROM_SETUP = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
+
+
+def fail(message):
+    print(f"Error: {message}")
+    sys.exit(2)
+
+
+def read(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--setup", required=True)
+    parser.add_argument("--hold", required=True)
+    parser.add_argument("--max-transition", required=True, type=float)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    setup = read(args.setup)
+    hold = read(args.hold)
+    setup_checks = list(CHECK.finditer(setup))
+    hold_checks = list(CHECK.finditer(hold))
+    if not setup_checks:
+        fail(f"{args.setup} has no scalar input check")
+    if len(setup_checks) != len(hold_checks):
+        fail(f"{len(setup_checks)} input checks in {args.setup}, {len(hold_checks)} in {args.hold}")
+
+    # Outside the check values the two files must be the same text
+    def skeleton(text):
+        return CHECK.sub(lambda m: f"{m.group(1)}R{m.group(4)}F{m.group(6)}", text)
+    if skeleton(setup) != skeleton(hold):
+        fail("the two views differ outside their input check values")
+
+    counts = {"setup": 0, "hold": 0}
+    pieces = []
+    last = 0
+    for ours, theirs in zip(setup_checks, hold_checks):
+        kind = ours.group("kind")
+        if kind != theirs.group("kind"):
+            fail(f"check {kind} in {args.setup} meets {theirs.group('kind')} in {args.hold}")
+        if kind in FROM_HOLD:
+            source = theirs
+            counts["hold"] += 1
+        elif kind in FROM_SETUP:
+            source = ours
+            counts["setup"] += 1
+        else:
+            fail(f"unknown check type {kind}")
+        pieces.append(setup[last:ours.start()])
+        pieces.append(f"{ours.group(1)}{source.group('rise')}{ours.group(4)}"
+                      f"{source.group('fall')}{ours.group(6)}")
+        last = ours.end()
+    pieces.append(setup[last:])
+
+    merged = "".join(pieces)
+
+    # The limit goes to each input pin that carries a check
+    limited = 0
+
+    def limit(match):
+        nonlocal limited
+        body = match.group(0)
+        if "max_transition" in body:
+            fail(f"pin {match.group(1)} has a max_transition already")
+        if not re.search(r"timing_type : (setup|hold|recovery|removal)_", body):
+            return body
+        limited += 1
+        return body.replace("direction : input;",
+                            f"direction : input;\n      max_transition : {args.max_transition:.1f};", 1)
+    merged = re.sub(r'pin\("([^"]+)"\) \{\s*direction : input;.*?\n    \}', limit, merged, flags=re.S)
+    if not limited:
+        fail("no input pin with a check")
+
+    with open(args.out, "w") as handle:
+        handle.write(merged)
+    print(f"view_merge: {counts['setup']} setup and recovery checks from {args.setup}, "
+          f"{counts['hold']} hold and removal checks from {args.hold}, "
+          f"max_transition {args.max_transition:.1f} on {limited} input pins")
+
+
+if __name__ == "__main__":
+    main()
