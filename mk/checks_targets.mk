@@ -141,6 +141,10 @@ targets-negative:
 	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
 	  > $(TARGETS_OUT)/negative/flat_reference.log 2>&1; $(call expect_status,2); \
 	  grep '^Error: core_clk reaches no register' $(TARGETS_OUT)/negative/flat_reference.log
+	$(FLAT_FILES) FLAT_HOLD_CONTROLS=1 FLAT_SLACK_LIMIT_PS=-1e9 FLAT_MODE=func FLAT_CORNER=fast \
+	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
+	  > $(TARGETS_OUT)/negative/flat_held_controls.log 2>&1; $(call expect_status,1); \
+	  grep -E '^flat_timing_.* unconstrained_data [1-9]' $(TARGETS_OUT)/negative/flat_held_controls.log
 	$(FLAT_FILES) POWER_OUT=$(TARGETS_OUT)/negative POWER_SCOPE=$(POWER_SCOPE) \
 	  POWER_RUNS="idle $(TARGETS_OUT)/negative/missing.vcd workload $(TARGETS_OUT)/power/workload.vcd" \
 	  $(STA) $(ROOT)/scripts/targets/power_groups.tcl > $(TARGETS_OUT)/negative/power_groups.log 2>&1; \

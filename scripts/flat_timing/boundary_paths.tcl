@@ -109,12 +109,14 @@ foreach pattern $::env(BOUNDARY_PINS) {
     }
     set pin [get_pins $name]
     # Flat, a partition pin is hierarchical, and the timer finds paths
-    # through the leaf pins of its net inside the partition
+    # through the leaf pins of its net inside the partition: the loads of
+    # an input pin, the driver of an output pin
     if {$session eq "flat"} {
       set partition [lindex [split $name /] 0]
+      set direction [get_property $pin direction]
       set leaves {}
       foreach leaf [get_pins -quiet -of_objects [get_nets $name]] {
-        if {[string match $partition/* [get_full_name $leaf]] && [get_property $leaf direction] eq "input" &&
+        if {[string match $partition/* [get_full_name $leaf]] && [get_property $leaf direction] eq $direction &&
             ![get_property $leaf is_hierarchical]} {
           lappend leaves $leaf
         }

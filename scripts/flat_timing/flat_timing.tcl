@@ -35,6 +35,25 @@ set unannotated 0
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 puts "note: $unannotated unannotated and $partial partly annotated drivers"
 
+# A register data input that no constrained path reaches means a register
+# without a clock, as behind a clock gate whose enable the case analysis
+# holds at 1 (run T11: 35,446 endpoints), and fails the run. Only the
+# first stages of the reset synchronizers, which the raw-reset bounds
+# alone reach, may stand unconstrained.
+set handle [open $stem.check_setup]
+set unconstrained_data {}
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {[string match */D $name] && ![string match {*/stage1$*/D} $name]} {
+    lappend unconstrained_data $name
+  }
+}
+close $handle
+puts "note: [llength $unconstrained_data] register data inputs unconstrained"
+foreach name [lrange $unconstrained_data 0 4] {
+  puts "note:   $name"
+}
+
 # --------------------------------------------------------------------------
 # Slack
 # --------------------------------------------------------------------------
@@ -80,9 +99,9 @@ set line "flat_timing_${block_level}_${block_mode}_$block_corner"
 dict for {name value} $figures {
   append line " $name $value"
 }
-puts "$line partly_annotated $partial limit $slack_limit"
+puts "$line partly_annotated $partial unconstrained_data [llength $unconstrained_data] limit $slack_limit"
 
-set failed [expr {$partial > 0}]
+set failed [expr {$partial > 0 || [llength $unconstrained_data] > 0}]
 foreach name {setup_wns_ps hold_wns_ps} {
   if {[dict get $figures $name] < $slack_limit} {
     set failed 1

@@ -175,6 +175,11 @@ proc own_port_references {partitions pattern} {
 # input delay then, so no path starts at them. The scan flops' SI and D
 # inputs stay timed in both modes, as in sign-off's reports.
 proc release_gate_controls {mode} {
+  # FLAT_HOLD_CONTROLS=1 keeps the case analysis, for the negative case
+  if {[info exists ::env(FLAT_HOLD_CONTROLS)] && $::env(FLAT_HOLD_CONTROLS)} {
+    puts "note: $mode mode, scan controls held by case analysis (FLAT_HOLD_CONTROLS)"
+    return
+  }
   set controls [expr {$mode eq "shift" ? {scan_en test_mode} : {scan_en}}]
   foreach name $controls {
     set port [get_ports $name]
