@@ -81,6 +81,9 @@ proc eco_report {stage} {
     puts [format "eco:   %-15s setup %8s ps  hold %8s ps" $name \
             {*}[lmap value $slack {expr {$value eq "" ? "-" : [format %.1f $value]}}]]
   }
+  report_checks -path_delay max -from $::desc_inputs -group_path_count 5 -endpoint_path_count 1 \
+    -format end -digits 1
+  report_checks -path_delay max -from $::desc_inputs -fields {slew cap} -digits 1
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
@@ -286,6 +289,191 @@ foreach name $desc_pins {
 puts "eco: $mirrored cells of the descriptor cones mirrored to the west of the ingress"
 
 # --------------------------------------------------------------------------
+# A fast path from desc_valid to the descriptor clock gate's enable
+# --------------------------------------------------------------------------
+
+# The gate's enable is busy || !core_reset_n, and busy = desc_valid || ...
+# (rrs_top.sv, rrs_desc_dist.sv), so the enable is 1 whenever desc_valid
+# is. Synthesis reaches it from desc_valid through five cells, and its
+# check is taken at the gate's own clock pin, early in the tree: at 688 ps
+# the path missed by 23.4 ps in revision R1's sign-off. The enable becomes
+# desc_valid | E0, where E0 is the old enable logic with desc_valid's
+# entry tied to its value at desc_valid = 0; the two are equal whenever
+# the enable is 1 at desc_valid = 1, which sign-off's equivalence check
+# proves. Only the cells that serve the enable alone are tied; desc_valid
+# may reach them through buffers and inverters that serve other logic.
+proc logic_cone {start forward} {
+  set cone [dict create]
+  set nets [list $start]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {$forward != [$iterm isInputSignal] || [is_boundary $inst]} {
+        continue
+      }
+      dict set cone [$inst getName] $inst
+      foreach other [$inst getITerms] {
+        if {$forward == [$other isOutputSignal] && [set next [signal_net $other]] ne ""} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $cone
+}
+
+proc fast_enable_path {block gate_name port_name} {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL" || [set ena [$gate findITerm ENA]] eq "NULL" || [$ena getNet] eq "NULL"} {
+    utl::error FLW 950 "no enable net at $gate_name"
+  }
+  set ena_net  [$ena getNet]
+  set port_net [[$block findBTerm $port_name] getNet]
+
+  # Cells on the paths from the port to the enable
+  set forward  [logic_cone $port_net 1]
+  set backward [logic_cone $ena_net 0]
+  set path [dict create]
+  dict for {name inst} $forward {
+    if {[dict exists $backward $name]} {
+      dict set path $name $inst
+    }
+  }
+  if {![dict size $path]} {
+    utl::error FLW 951 "$port_name does not reach $gate_name/ENA through logic"
+  }
+
+  # A path cell serves the enable alone if every load of its output is a
+  # path cell or the gate's enable
+  proc exclusive {inst path ena} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && $load ne $ena && ![dict exists $path [[$load getInst] getName]]} {
+          return 0
+        }
+      }
+      if {[llength [[$iterm getNet] getBTerms]]} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  # The parity of desc_valid on a net reached through buffers and
+  # inverters only; any other shared cell stops the step
+  proc port_parity {net port_net} {
+    set parity 0
+    for {set depth 0} {$net ne $port_net} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || $depth > 20} {
+        return ""
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {[string match INV* $master]} {
+        set parity [expr {1 - $parity}]
+      } elseif {![string match BUF* $master]} {
+        return ""
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $parity
+  }
+
+  # Entries into the enable's own cells, and the value each gets
+  set entries {}
+  dict for {name inst} $path {
+    if {![exclusive $inst $path $ena]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [signal_net $iterm]] eq ""} {
+        continue
+      }
+      set from_port [expr {$net eq $port_net}]
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [dict exists $path [[$driver getInst] getName]] &&
+            ![exclusive [$driver getInst] $path $ena]} {
+          set from_port 1
+        }
+      }
+      if {!$from_port} {
+        continue
+      }
+      set parity [port_parity $net $port_net]
+      if {$parity eq ""} {
+        puts "eco: fast enable path left out: [$inst getName]/[[$iterm getMTerm] getName] takes\
+              $port_name through logic that other paths share"
+        return 0
+      }
+      lappend entries [list $iterm $parity]
+    }
+  }
+  if {![llength $entries]} {
+    puts "eco: fast enable path left out: no entry of $port_name into the enable's own cells"
+    return 0
+  }
+
+  # The fast input: the port's net after its input buffer, if it has one
+  set fast_net $port_net
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+        [dict exists $path [$inst getName]]} {
+      set fast_net [[$inst findITerm Y] getNet]
+    }
+  }
+
+  set lib_db [ord::get_db]
+  foreach entry $entries {
+    lassign $entry iterm parity
+    set master [$lib_db findMaster [expr {$parity ? "TIEHIx1_ASAP7_75t_SL" : "TIELOx1_ASAP7_75t_SL"}]]
+    set inst [$iterm getInst]
+    set name "[$inst getName]_[[$iterm getMTerm] getName]_desc_tie"
+    set tie [odb::dbInst_create $block $master $name]
+    set tie_net [odb::dbNet_create $block "${name}_net"]
+    [$tie findITerm [expr {$parity ? "H" : "L"}]] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    $tie setLocation {*}[$inst getLocation]
+    $tie setPlacementStatus PLACED
+    puts "eco: [$inst getName]/[[$iterm getMTerm] getName] tied to [expr {$parity ? 1 : 0}] (desc_valid = 0)"
+  }
+
+  set driver ""
+  foreach iterm [$ena_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set slow_net [odb::dbNet_create $block "desc_enable_slow"]
+  $driver disconnect
+  $driver connect $slow_net
+  set or_cell [odb::dbInst_create $block [$lib_db findMaster OR2x2_ASAP7_75t_SL] desc_enable_fast]
+  [$or_cell findITerm A] connect $fast_net
+  [$or_cell findITerm B] connect $slow_net
+  [$or_cell findITerm Y] connect $ena_net
+  $or_cell setLocation {*}[$gate getLocation]
+  $or_cell setPlacementStatus PLACED
+  puts "eco: $gate_name/ENA = [$fast_net getName] | the old enable ([dict size $path] cells on the paths, [llength $entries] entries tied)"
+  return 1
+}
+fast_enable_path $block u_desc_gate/u_icg desc_valid
+
+# --------------------------------------------------------------------------
 # Repair of the port paths alone
 # --------------------------------------------------------------------------
 
@@ -318,6 +506,10 @@ if {[port_worst 1] < $::env(ECO_HOLD_MARGIN)} {
 }
 
 eco_report "port paths repaired"
+if {[env_var_exists_and_non_empty ECO_STOP_AFTER_REPAIR]} {
+  puts "eco: stopped after the repair (ECO_STOP_AFTER_REPAIR), nothing written"
+  exit 0
+}
 
 # --------------------------------------------------------------------------
 # Legalization of new and moved cells
