@@ -12,21 +12,22 @@ ECO_OUT ?= $(BUILD)/eco_revision
 
 # Descriptor pins moved to the spine's west end, the two budgets tightened
 # and only the port paths repaired and routed again (eco_revision.tcl), on
-# a copy of the routed base top in the variant eco_revision. The flow's
-# final report and GDS follow, which sign-off reads (rrs_top_eco.toml).
+# a copy of the signed-off base top (the variant eco) in the variant
+# eco_revision. The flow's final report and GDS follow, which sign-off
+# reads (rrs_top_eco.toml).
 TOP_REVISION_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
-TOP_REVISION_THREADS ?= 8
+TOP_REVISION_THREADS ?= 10
 TOP_REVISION_ARGS     = FLOW_VARIANT=eco_revision ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_REVISION_THREADS)
 
-top-eco-revision: top-final
+top-eco-revision: top-eco
 	$(MAKE) --no-print-directory $(TOP_REVISION_RESULTS)/6_final.gds
 
-$(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_ROUTED_ODB) $(ROOT)/flow/scripts/eco_revision.tcl $(ROOT)/flow/scripts/eco_route.tcl \
+$(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_SIGNED_ODB) $(ROOT)/flow/scripts/eco_revision.tcl $(ROOT)/flow/scripts/eco_route.tcl \
     $(ROOT)/constraints/rrs_top_eco.func.sdc $(ROOT)/constraints/rrs_top.func.sdc
 	mkdir -p $(@D)
-	cp $(TOP_ROUTED_ODB) $(@D)/6_eco_start.odb
-	cp $(TOP_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	cp $(TOP_SIGNED_ODB) $(@D)/6_eco_start.odb
+	cp $(TOP_SIGNED_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
 	$(TOP_ORFS) $(TOP_REVISION_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_revision.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_revision
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc

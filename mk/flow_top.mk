@@ -12,11 +12,11 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 
-# The signed-off top is the flow's routed top (base). The ECO variant
-# (top-eco) fails sign-off's routing rules (runs/rrs_chan_route.rst,
-# section 8) and is not used.
+# The signed-off top is the ECO variant (top-eco): the flow's routed top
+# with its slew, setup and hold repaired on extracted parasitics and
+# routed again (flow/scripts/eco.tcl). The revision starts from it.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
-TOP_SIGNED_RESULTS = $(TOP_RESULTS)
+TOP_SIGNED_RESULTS = $(TOP_ECO_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
@@ -80,13 +80,16 @@ top-final: top-route
 	$(TOP_ORFS) finish
 
 # ECO on the routed top: slew, capacitance, setup and hold repaired on
-# extracted parasitics, only new and resized cells placed and only their
-# nets routed again (flow/scripts/eco.tcl), then the flow's final report
-# and GDS in the variant eco, which sign-off and the target scripts read.
-TOP_ECO_THREADS ?= 8
+# extracted parasitics, only new and resized cells placed, and the level
+# routed again on its guides (flow/scripts/eco.tcl, eco_route.tcl), then
+# the flow's final report and GDS in the variant eco, which sign-off, the
+# revision, the hand-off and the target scripts read. The partition pins'
+# max_transition in the views (view_merge.py) is among the limits that
+# the repair meets.
+TOP_ECO_THREADS ?= 10
 TOP_ECO_ARGS = FLOW_VARIANT=eco ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_ECO_THREADS) \
-  ECO_CASE_PORTS=test_mode
+  ECO_CASE_PORTS=test_mode ECO_GLOBAL_ROUTE=full
 
 .PHONY: top-eco top-eco-image
 top-eco: top-final

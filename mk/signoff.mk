@@ -2,7 +2,9 @@
 # signoff.mk -- both levels to GDS, sign-off and the project's checks
 # ==========================================================================
 
-SIGNOFF_RUNS ?= build/signoff_runs
+# Sign-off's own folder: the top's levels check reads the partition's run
+# there (build/signoff/rrs_chan), on the same GDS and RTL
+SIGNOFF_RUNS ?= build/signoff
 
 .PHONY: signoff
 
@@ -11,7 +13,7 @@ SIGNOFF_RUNS ?= build/signoff_runs
 # The target fails when any of them failed, and the summary names them.
 signoff:
 	$(MAKE) --no-print-directory chan-views
-	$(MAKE) --no-print-directory top-final top-final-image
+	$(MAKE) --no-print-directory top-final top-final-image top-eco top-eco-image
 	mkdir -p $(SIGNOFF_RUNS)
 	failed=""; \
 	$(MAKE) --no-print-directory top-eco-revision > $(SIGNOFF_RUNS)/top-eco-revision.log 2>&1 \

@@ -8,9 +8,10 @@ design  = "design.json"
 # Views of the placed or routed partition
 [vars]
 chan_views = "build/rrs_chan/views"
-# The flow's routed top; eco names the ECO variant (make top-eco), which
-# fails the routing rules and is not signed off
-top_variant = "base"
+# The signed-off top is the ECO variant (make top-eco): the flow's routed
+# top repaired on extracted parasitics and routed again; base names the
+# flow's routed top before it
+top_variant = "eco"
 
 # ==========================================================================
 # Files

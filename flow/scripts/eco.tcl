@@ -139,9 +139,17 @@ foreach inst [$block getInsts] {
 # Repair
 # --------------------------------------------------------------------------
 
-# The level's own layer settings, as in its global route step
+# The level's own layer settings, as in its global route step.
+# ECO_GLOBAL_ROUTE full routes every net globally again after the edits,
+# with the flow's arguments, in place of an incremental round: on T11,
+# whose repair added 2,552 cells, the incremental round had not ended
+# after 64 minutes in FastRoute's maze routing.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+set full_global_route [expr {[env_var_exists_and_non_empty ECO_GLOBAL_ROUTE] &&
+                             $::env(ECO_GLOBAL_ROUTE) eq "full"}]
+if {!$full_global_route} {
+  global_route -start_incremental
+}
 
 if {$edits} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -217,7 +225,16 @@ dict for {name entry} $before {
 set nets [eco_route::select $block $before $nets]
 puts "eco: $added cells added, $changed resized or moved, $removed removed"
 
-global_route -end_incremental
+if {$full_global_route} {
+  if {[env_var_exists_and_non_empty ECO_ROUTE_SCOPE] && $::env(ECO_ROUTE_SCOPE) ne "all"} {
+    utl::error FLW 948 "ECO_GLOBAL_ROUTE full needs ECO_ROUTE_SCOPE all"
+  }
+  set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
+                      "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$grt_args
+} else {
+  global_route -end_incremental
+}
 
 # --------------------------------------------------------------------------
 # Detailed routing of the changed nets
