@@ -126,11 +126,26 @@ View         Contents
 ===========  =============================================================
 GDS          layout of rrs_top, and of rrs_chan as placed in it
 LEF          abstract of rrs_top and of rrs_chan
-Liberty      timing models at SS and FF
+Liberty      timing models at SS, TT and FF, each written in a session
+             of its own
 Netlist      Verilog netlist after routing
 SPEF         extracted parasitics
 SDC          constraints for modes func and shift
 ===========  =============================================================
+
+Each input check in a timing model is a single value, which the model
+writer takes at one input transition. The models are therefore written
+twice per corner and joined: setup and recovery checks are taken at an
+input edge of 100 ps, hold and removal checks at an ideal edge, and every
+data input carries ``max_transition : 100`` (ps), so that the driving
+level's repair and sign-off hold the pin to the edge that the checks
+assume. An edge slower than 100 ps at such a pin is a violation of the
+model, not only of the pin. Clock ports have an ideal edge in the model.
+The checks carry the paths inside the level without the derate (5% early
+and late) that the using level applies to its own cells, which made one
+setup check of run T11 about 19 ps optimistic against flat timing
+(runs/rrs_top_route.rst, section 12); flat timing of both levels is
+therefore part of the block's sign-off (``make flat-timing``).
 
 The SRAMs are the kit's fakeram views, which have a typical-corner Liberty
 only, so timing and power figures that involve them are estimates.

@@ -443,3 +443,97 @@ at the descriptor clock gate's enable (``u_desc_gate/u_icg/ENA``), whose
 check is taken at the gate's early clock; the repair could not recover
 it. The whole design was routed again after the edits (0 markers), and
 the revision's sign-off was started on that database.
+
+12 Views Against Flat Timing on Run T11
+=======================================
+
+The top's sign-off times the partitions by their Liberty views; flat
+timing (``scripts/flat_timing``) times both netlists with both SPEFs in
+OpenSTA. On T11 the views gave -63.8 ps of setup into
+``u_chan4/xreq_rx_data[30]``, while the flat session found no
+constrained path through that pin or its one load. Both sides were
+wrong. All figures below are at SS in function mode, on T11 and C13 of
+release run rel_a, read in sessions of this section's scripts.
+
+Flat side: unclocked partition registers
+----------------------------------------
+
+The flat session held ``scan_en`` at 0 by case analysis, as sign-off
+does. The partitions' always-open clock gates (``u_core_free_gate``,
+``u_chan_free_gate``) have the enable ``test_mode | ~scan_en``, which the
+case analysis held at 1, and OpenSTA passes no rising edge through an ICG
+whose ENA or SE is held at 1. Every register behind those gates had no
+clock: 35,446 endpoints other than scan inputs were unconstrained, and
+``report_checks -through u_chan4/hold12742/A`` found no path (its
+``-unconstrained`` report ends at
+``u_chan4/u_xport/u_receive/out_data[30]$_SDFFCE_PN0P_``, a flip-flop with
+no clock). The flat session now leaves ``scan_en`` free after the SDC,
+and ``test_mode`` too in shift mode (commit da40181). What ``check_setup``
+still lists as unconstrained are the 25 first stages of the reset
+synchronizers, which only the raw-reset bounds reach, the 16 free-gate
+enables and the scan-enable inputs, which have no input delay then.
+
+The flat session also applied the top's raw-reset bound of 300 ps across
+the partition pin to the partition's first synchronizer stage, adding
+both levels' paths under one bound. It now ends at the outputs of the
+cells that the pin's net reaches inside each partition (OpenSTA takes no
+input pin as an endpoint), and the paths beyond are cut for setup; the
+partition's segment is its own sign-off check.
+
+Flat timing of T11 with these scripts::
+
+    flat_timing_block_func_slow  setup_wns_ps -172.5 hold_wns_ps -17.7
+    flat_timing_block_func_fast  setup_wns_ps  -71.2 hold_wns_ps  -9.7
+    flat_timing_block_shift_slow setup_wns_ps 1511.7 hold_wns_ps -17.7
+    flat_timing_block_shift_fast setup_wns_ps 1679.8 hold_wns_ps  -9.7
+
+The worst setup is the raw reset into ``u_chan7`` (472.5 ps to the output
+of the partition's input buffer ``u_chan7/input7323``, against 300 ps):
+the top drives the pin from ``place12331`` (BUFx3) over 48.8 fF, with
+359 ps of slew at the pin. The views let sign-off pass this path with
++149.9 ps, since the view's setup check at the reset pin (-229.8 ps)
+adds to the bound; the arrival at the pin is 379.9 ps. Next come the
+crossbar request paths into the partitions, the worst -133.4 ps into
+``u_chan4/u_xport/u_receive/out_data[30]``.
+
+View side: one input edge for every check
+-----------------------------------------
+
+``write_timing_model`` gives every input check one value, taken at the
+session's input transition, and the views were written with none (an
+ideal edge). The worst setup path, term by term (ps):
+
+=====================================  ===========  ===========
+Term                                   Views        Flat
+=====================================  ===========  ===========
+data arrival at the partition pin      1572.9       1573.1
+pin to register D inside (5 cells)     in the arc   258.5
+capture clock at the partition pin     1460.5       1460.5
+pin to register clock inside           in the arc   297.0
+uncertainty                            -40.0        -40.0
+register setup                         in the arc   19.3
+check at the pin (data + setup - clk)  -88.6        -19.2
+slack                                  -63.8        -133.4
+=====================================  ===========  ===========
+
+The edge at the pin is 226.4 ps. The view written at that edge gives
+-38.6 ps for the same check (+50.0 ps), and at 100 ps -58.8 ps. The
+remaining 19.4 ps lie inside the check: the flat session derates the
+partition's capture clock by 0.95 as early and its data path by 1.05 as
+late, which the view's check, a constraint and not a delay, escapes at
+the top. That split was not isolated in a run of its own.
+
+In flat timing 1,012 of the 2,472 partition data inputs see an edge over
+100 ps, the worst 715.7 ps at ``u_chan0/hold12674/A``
+(``u_chan0/xreq_rx_data[43]``, driven by ``place10025``, a BUFx2, over
+42.8 fF). Neither the flow's repair nor sign-off's slew check saw them,
+since the views' pins had no limit.
+
+Fix (commit a26649f): each view is written twice per corner and joined by
+``flow/scripts/view_merge.py``. Setup and recovery checks come from the
+session at a 100 ps input edge, hold and removal checks from the ideal
+edge, and every data input gets ``max_transition : 100``. The repair of
+the top then meets the pins' limit, and sign-off checks it. The hold
+checks at the ideal edge are pessimistic for slower edges (121.6 ps for
+``scan_in[3]`` at 0 ps, 82.2 ps at 226 ps). The derate term above is not
+in the views; flat timing covers it.
