@@ -12,11 +12,13 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 
-# The signed-off top is the ECO variant (top-eco): the flow's routed top
-# with its slew, setup and hold repaired on extracted parasitics and
-# routed again (flow/scripts/eco.tcl). The revision starts from it.
+# The signed-off top is the second ECO round (top-eco, variant eco2): the
+# flow's routed top with its slew, setup and hold repaired on extracted
+# parasitics and routed again, twice (flow/scripts/eco.tcl). The revision
+# starts from it.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
-TOP_SIGNED_RESULTS = $(TOP_ECO_RESULTS)
+TOP_ECO2_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco2
+TOP_SIGNED_RESULTS = $(TOP_ECO2_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
@@ -86,14 +88,20 @@ top-final: top-route
 # revision, the hand-off and the target scripts read. The partition pins'
 # max_transition in the views (view_merge.py) is among the limits that
 # the repair meets.
+#
+# Two rounds: a net that a round's repair creates has no parasitics in
+# that round's session (EST-0027, read as no wire), so the first round's
+# 2,552 new cells on T11 were timed without their wires (+10.9 ps in the
+# stage, -114.1 ps at sign-off). The second round repairs on the first
+# round's extraction.
 TOP_ECO_THREADS ?= 10
-TOP_ECO_ARGS = FLOW_VARIANT=eco ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
+TOP_ECO_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_ECO_THREADS) \
   ECO_CASE_PORTS=test_mode ECO_GLOBAL_ROUTE=full
 
 .PHONY: top-eco top-eco-image
 top-eco: top-final
-	$(MAKE) --no-print-directory $(TOP_ECO_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds
 
 top-eco-image: top-eco
 	echo "read_db $(TOP_SIGNED_ODB); write_def $(TOP_WORK)/rrs_top_eco.def" \
@@ -101,14 +109,22 @@ top-eco-image: top-eco
 	DEF=$(TOP_WORK)/rrs_top_eco.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_eco.png \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
+# One round: variant $(1) from the results folder $(2)
+define top_eco_round
+	mkdir -p $(TOP_WORK)/results/asap7/rrs_top/$(1)
+	cp $(2)/6_final.odb $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.odb
+	cp $(2)/6_final.sdc $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.sdc
+	cp $(2)/6_final.spef $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.spef
+	$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_ARGS) do-6_report do-gds
+endef
+
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_route.tcl
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_start.sdc
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_start.spef
-	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_ORFS) $(TOP_ECO_ARGS) do-6_report do-gds
+	$(call top_eco_round,eco,$(TOP_RESULTS))
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS))
 
 # Global routing of the placed top, only for its congestion map and the
 # spine's track use. The heatmap is dumped by the GUI, which runs without

@@ -8,10 +8,10 @@ design  = "design.json"
 # Views of the placed or routed partition
 [vars]
 chan_views = "build/rrs_chan/views"
-# The signed-off top is the ECO variant (make top-eco): the flow's routed
-# top repaired on extracted parasitics and routed again; base names the
-# flow's routed top before it
-top_variant = "eco"
+# The signed-off top is the second ECO round (make top-eco, variant eco2):
+# the flow's routed top repaired on extracted parasitics and routed again,
+# twice; eco names the first round and base the flow's routed top
+top_variant = "eco2"
 
 # ==========================================================================
 # Files
