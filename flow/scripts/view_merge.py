@@ -30,6 +30,9 @@ CHECK = re.compile(
     r'rise_constraint\(scalar\) \{\s*values\(")(?P<rise>[-\d.eE+]+)("\);\s*\}\s*'
     r'fall_constraint\(scalar\) \{\s*values\(")(?P<fall>[-\d.eE+]+)("\);)')
 
+NUMBER = re.compile(r"(-?\d+\.\d+(?:[eE][-+]?\d+)?)")
+NUMBER_TOLERANCE = 0.01
+
 FROM_HOLD = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
 FROM_SETUP = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
 
@@ -64,11 +67,24 @@ def main():
     if len(setup_checks) != len(hold_checks):
         fail(f"{len(setup_checks)} input checks in {args.setup}, {len(hold_checks)} in {args.hold}")
 
-    # Outside the check values the two files must be the same text
+    # Outside the check values the two files must be the same text, with
+    # numbers equal within NUMBER_TOLERANCE ps (a placed view's
+    # clock-to-output tables differed by 0.005 ps between the sessions)
     def skeleton(text):
         return CHECK.sub(lambda m: f"{m.group(1)}R{m.group(4)}F{m.group(6)}", text)
-    if skeleton(setup) != skeleton(hold):
+    setup_rest = NUMBER.split(skeleton(setup))
+    hold_rest = NUMBER.split(skeleton(hold))
+    if len(setup_rest) != len(hold_rest):
         fail("the two views differ outside their input check values")
+    worst = 0.0
+    for index, (ours, theirs) in enumerate(zip(setup_rest, hold_rest)):
+        if index % 2 == 0:
+            if ours != theirs:
+                fail("the two views differ outside their input check values")
+        else:
+            worst = max(worst, abs(float(ours) - float(theirs)))
+    if worst > NUMBER_TOLERANCE:
+        fail(f"the two views differ by {worst:.4f} outside their input check values")
 
     counts = {"setup": 0, "hold": 0}
     pieces = []
