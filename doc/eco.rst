@@ -51,15 +51,15 @@ ps of slack (``make eco-command-budget`` on run C12, commit 4dc8777).
 The stage's own count, of the start's standard cells with signal pins
 (the partitions and taps left out):
 
-=====================  ========
-Change                 Cells
-=====================  ========
-Added                  0
-Moved                  139
-Resized                1
-Removed                0
-Added and moved        0.49% of 28,336 (limit 3%)
-=====================  ========
+===============  ==========================
+Change           Cells
+===============  ==========================
+Added            0
+Moved            139
+Resized          1
+Removed          0
+Added and moved  0.49% of 28,336 (limit 3%)
+===============  ==========================
 
 Sign-off's frozen check on the revision passed 6 of 6 items, with the 66
 descriptor pins listed under ``except``.
@@ -69,14 +69,14 @@ descriptor pins listed under ``except``.
 
 The stage reports port slack at SS on placement parasitics:
 
-==============================  ==========  ==========  ==========
-Path                            Base        Pins moved  Repaired
-==============================  ==========  ==========  ==========
-Descriptor inputs, setup        -51.7 ps    -103.3 ps   -62.4 ps
-Descriptor output, setup        +68.8 ps    +44.8 ps    +36.7 ps
-Command inputs, setup           +127.1 ps   +149.2 ps   +149.2 ps
-Command outputs, setup          +299.6 ps   +280.8 ps   +280.8 ps
-==============================  ==========  ==========  ==========
+========================  =========  ==========  =========
+Path                      Base       Pins moved  Repaired
+========================  =========  ==========  =========
+Descriptor inputs, setup  -51.7 ps   -103.3 ps   -62.4 ps
+Descriptor output, setup  +68.8 ps   +44.8 ps    +36.7 ps
+Command inputs, setup     +127.1 ps  +149.2 ps   +149.2 ps
+Command outputs, setup    +299.6 ps  +280.8 ps   +280.8 ps
+========================  =========  ==========  =========
 
 The descriptor inputs' worst endpoint is the descriptor clock gate's
 enable (``u_desc_gate/u_icg/ENA``), whose check is taken at the gate's
@@ -100,3 +100,38 @@ routed again. The revision is therefore not signed off, with the base's
 own misses still open (README, ``signoff/pending``). The levels item
 fails as at the base, and the record item because the revision has no
 recorded run yet.
+
+5 Fast Enable Path and the Runs on E1 and E2
+============================================
+
+Revision R1 missed the 688 ps budget at the descriptor clock gate's
+enable (-23.4 ps at sign-off, ``u_desc_gate/u_icg/ENA``). The enable is
+``busy || !core_reset_n`` with ``busy = desc_valid || ...``, and synthesis
+reached it from ``desc_valid`` through five cells. Since commit a383a4d
+the stage ties ``desc_valid``'s entry into the enable's own cells to its
+value at ``desc_valid = 0`` and ORs the buffered ``desc_valid`` back in
+(one OR2x2 and one tie cell). The two forms are equal wherever the enable
+is 1 at ``desc_valid = 1``, which holds by the RTL and which sign-off's
+equivalence check must prove on the revision. The stage leaves the step
+out, with a note, where ``desc_valid`` reaches those cells through shared
+logic other than buffers and inverters.
+
+The revision then ran on the top's ECO rounds (``make top-eco``), with the
+partition views of commit a26649f. Its own figures, at SS on placement
+parasitics:
+
+===================  ========  ==========  ========
+Descriptor inputs    Start     Pins moved  Repaired
+===================  ========  ==========  ========
+R1 on T11 (c7f309b)  -51.7 ps  -103.3 ps   -62.4 ps
+R2 on E1 (d515369)   -47.3 ps  -14.1 ps    -8.1 ps
+R3 on E2 (e8fed69)   -43.9 ps  -14.1 ps    -8.1 ps
+===================  ========  ==========  ========
+
+R2 added 171 cells and moved 139 (1.00% of 30,888); R3 added 36 and
+moved 139 (0.56% of 31,095). Neither reached sign-off. R2's detailed route
+was killed by the kernel for lack of memory (26 GB, with a second top
+route and a CI run beside it) after 90 minutes, and R3 was stopped in its
+detailed route to make room for a third round of the base, since E2 does
+not sign off. The revision's routed result and its sign-off are therefore
+open; its figures in the README and ``signoff/pending`` remain R1's.

@@ -155,7 +155,7 @@ targets-negative:
 # Boundary paths, the partitions' views against flat timing
 # --------------------------------------------------------------------------
 
-BOUNDARY_PINS ?= u_chan*/xreq_rx_side* u_chan*/xreq_rx_data* u_chan*/xrsp_tx_data* u_chan*/scan_in*
+BOUNDARY_PINS ?= u_chan*/xreq_rx_side* u_chan*/xreq_rx_data* u_chan*/xreq_tx_data* u_chan*/xrsp_tx_data* u_chan*/scan_in*
 
 .PHONY: boundary-paths
 boundary-paths:

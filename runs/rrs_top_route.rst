@@ -33,28 +33,28 @@ the buffer allowance was raised to 40%.
 The following table gives the clock figures at SS after the tree, with
 placement parasitics.
 
-==================================  ===============  ===========
-Figure                              Measured         Limit
-==================================  ===============  ===========
-Partition clock pins                274 to 330 ps    220 (plan)
-Partition insertion (interim view)  220 to 393 ps    310 (plan)
-Top registers                       672 to 744 ps    --
-Core insertion                      744 ps           595
-Skew of the top's own registers     72 ps            --
-==================================  ===============  ===========
+==================================  =============  ==========
+Figure                              Measured       Limit
+==================================  =============  ==========
+Partition clock pins                274 to 330 ps  220 (plan)
+Partition insertion (interim view)  220 to 393 ps  310 (plan)
+Top registers                       672 to 744 ps  --
+Core insertion                      744 ps         595
+Skew of the top's own registers     72 ps          --
+==================================  =============  ==========
 
 2 Routing
 =========
 
 The following table gives the stages reached.
 
-==================  ===========  =====  ================  =========  ========
-Stage               WNS (ps)     TNS    Hold (ps)         Overflow   Cells
-==================  ===========  =====  ================  =========  ========
-Placement           +13.1        0      met               --         --
-Clock tree          +1.24        0      +10.0             --         28,343
-Global route        +1.07        0      +10.02            0          29,021
-==================  ===========  =====  ================  =========  ========
+============  ========  ===  =========  ========  ======
+Stage         WNS (ps)  TNS  Hold (ps)  Overflow  Cells
+============  ========  ===  =========  ========  ======
+Placement     +13.1     0    met        --        --
+Clock tree    +1.24     0    +10.0      --        28,343
+Global route  +1.07     0    +10.02     0         29,021
+============  ========  ===  =========  ========  ======
 
 Global routing used 15.0% of the resources (M4 26.3%). Its repair fixed 19
 slew and 1 capacitance violations. The first detailed route was stopped
@@ -224,14 +224,14 @@ TT), against 26.6% on C9 and T7.
 Flat timing, now with the partitions' completion-FIFO crossing
 exceptions (excerpts/flat_timing_c10_t8.txt):
 
-=================  ==========  ==========  =========================
-Session            Setup WNS   Hold WNS    Hold misses (TNS)
-=================  ==========  ==========  =========================
-func, SS           +75.8       -24.2       23 endpoints (-920.6)
-func, FF           +166.1      -8.0        23 endpoints (-68.3)
-shift, SS          +1325.8     +38.9       none
-shift, FF          +1416.1     +15.8       none
-=================  ==========  ==========  =========================
+=========  =========  ========  =====================
+Session    Setup WNS  Hold WNS  Hold misses (TNS)
+=========  =========  ========  =====================
+func, SS   +75.8      -24.2     23 endpoints (-920.6)
+func, FF   +166.1     -8.0      23 endpoints (-68.3)
+shift, SS  +1325.8    +38.9     none
+shift, FF  +1416.1    +15.8     none
+=========  =========  ========  =====================
 
 The flat hold misses are all on the descriptor input ports into
 ``u_desc_dist/u_ingress/entry_data``. The top's SDC sets their budget
@@ -370,7 +370,7 @@ routing, from T11's global route; it was stopped in its third pass once
 T11 had routed clean, and the hook was reverted.
 
 The top's whole sign-off inside rel_a (excerpts/signoff_rrs_top_t11.txt)
-ended in SIGNOFF FAIL with 24 checks passed:
+ended in SIGNOFF FAIL with 24 checks passed::
 
     fail setup/func/SS: -0.063755 ns, u_xbar/u_request/g_input[2].u_buffer/out_tag[4]$_SDFFE_PN0P_/QN
          to u_chan4/xreq_rx_data[30]; 6 of 10416 endpoints miss, by 0.1997 ns in all
@@ -388,16 +388,16 @@ for the same reason.
 The project's targets on C13 and T11 (commit 7bda7d7 and later scripts,
 make targets with the build of rel_a):
 
-==============================  ==========  ==========  ===========
-Target                          T8 / C10    T11 / C13   Limit
-==============================  ==========  ==========  ===========
-Core insertion, block           681.0 ps    585.3 ps    595 ps
-Skew, block                     70.0 ps     53.5 ps     100 ps
-Partition insertion             428.3 ps    360.1 ps    310 (plan)
-Skew, partition                 --          39.1 ps     80 ps
-SLVT share, top / block         27.3 / 16.1 27.7 / 16.1 35%
-Idle power against workload     15.3%       14.4%       15%
-==============================  ==========  ==========  ===========
+===========================  ===========  ===========  ==========
+Target                       T8 / C10     T11 / C13    Limit
+===========================  ===========  ===========  ==========
+Core insertion, block        681.0 ps     585.3 ps     595 ps
+Skew, block                  70.0 ps      53.5 ps      100 ps
+Partition insertion          428.3 ps     360.1 ps     310 (plan)
+Skew, partition              --           39.1 ps      80 ps
+SLVT share, top / block      27.3 / 16.1  27.7 / 16.1  35%
+Idle power against workload  15.3%        14.4%        15%
+===========================  ===========  ===========  ==========
 
 Idle power is 5.647 mW against 39.299 mW at TT, with 98.6% of the pins
 annotated from the VCDs. By group (``make target-power-groups``), idle
@@ -503,18 +503,18 @@ View side: one input edge for every check
 session's input transition, and the views were written with none (an
 ideal edge). The worst setup path, term by term (ps):
 
-=====================================  ===========  ===========
-Term                                   Views        Flat
-=====================================  ===========  ===========
-data arrival at the partition pin      1572.9       1573.1
-pin to register D inside (5 cells)     in the arc   258.5
-capture clock at the partition pin     1460.5       1460.5
-pin to register clock inside           in the arc   297.0
-uncertainty                            -40.0        -40.0
-register setup                         in the arc   19.3
-check at the pin (data + setup - clk)  -88.6        -19.2
-slack                                  -63.8        -133.4
-=====================================  ===========  ===========
+=====================================  ==========  ======
+Term                                   Views       Flat
+=====================================  ==========  ======
+data arrival at the partition pin      1572.9      1573.1
+pin to register D inside (5 cells)     in the arc  258.5
+capture clock at the partition pin     1460.5      1460.5
+pin to register clock inside           in the arc  297.0
+uncertainty                            -40.0       -40.0
+register setup                         in the arc  19.3
+check at the pin (data + setup - clk)  -88.6       -19.2
+slack                                  -63.8       -133.4
+=====================================  ==========  ======
 
 The edge at the pin is 226.4 ps. The view written at that edge gives
 -38.6 ps for the same check (+50.0 ps), and at 100 ps -58.8 ps. The
@@ -537,3 +537,122 @@ the top then meets the pins' limit, and sign-off checks it. The hold
 checks at the ideal edge are pessimistic for slower edges (121.6 ps for
 ``scan_in[3]`` at 0 ps, 82.2 ps at 226 ps). The derate term above is not
 in the views; flat timing covers it.
+
+13 Top ECO Rounds E1 and E2 on Run T11
+======================================
+
+``make top-eco`` repairs the routed top on its own extraction
+(``flow/scripts/eco.tcl``) and routes it again on its guides, with the
+partition views of commit a26649f (setup checks at a 100 ps input edge,
+``max_transition`` 100 ps on every partition data input), written from
+C13 in sessions of their own. Both rounds ran at 10 threads in a work
+folder of their own, with the scripts of commit d515369.
+
+Round E1 (variant ``eco``), from T11::
+
+    eco: before repair
+    worst slack max -93.6
+    worst slack min -15.1
+    [INFO RSZ-0034] Found 1133 slew violations.
+    [INFO RSZ-0038] Inserted 2475 buffers in 1133 nets.
+    [INFO RSZ-0094] Found 18 endpoints with setup violations.
+    (setup repair: -139.5 ps to +10.9 ps, 14 cells resized, 1 cloned)
+    [INFO RSZ-0046] Found 93 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 76 hold buffers.
+    eco: 2552 cells added, 29 resized or moved, 0 removed
+
+With the views' new pin limit the repair met 1,133 slew misses, almost
+all at partition inputs. Its first form closed the edits with an
+incremental global route, which had not ended after 64 minutes in
+FastRoute's maze routing (``updateDirtyRoutes``); it was stopped, and the
+stage now routes the changed nets globally in one round with the flow's
+arguments (11,002 nets, 1 min 15 s, no overflow). Detailed routing of
+the whole top on the guides then took 76 minutes and ended with no
+marker after 22 passes. The top has 4,540 cells named ``hold*`` after E1
+(4,464 in T11, 4,458 at the tree of T7).
+
+E1's sign-off (stopped after the slack, electrical, parasitics, macros,
+lvs and power checks, once they had shown that a second round was
+needed) read setup -114.1 ps at SS, 38 endpoints into ``u_chan4``, and
+hold met at every corner: the scan feedthrough's -15.1 ps is repaired.
+The slew check found 92 pins over the views' 100 ps at SS (worst 155.0
+ps at ``u_chan4/xreq_rx_side[18]``) and 14 at TT (11 at FF) over 320 ps
+on scan-enable inputs of the crossbar response arbiters. Flat timing of
+C13 and E1 (commit a2c4c56) read::
+
+    flat_timing_block_func_slow setup_wns_ps -115.3 hold_wns_ps -2.6 unconstrained_data 0
+    flat_timing_block_func_fast setup_wns_ps   19.0 hold_wns_ps -2.9 unconstrained_data 0
+
+The worst setup path is the same in both, from
+``u_xbar/u_request/g_input[2].u_buffer/out_tag[4]`` into
+``u_chan4/xreq_rx_data[62]``: -114.1 ps by the views and -115.3 ps flat,
+1.2 ps apart. Its cause is the stage: the session reads the base's SPEF,
+and a net that the repair creates has none (EST-0027), so the 2,475 new
+buffers' nets were timed without wires. A second round (E2, variant
+``eco2``) repairs on E1's own extraction; ``make top-eco`` now runs both.
+The raw reset reaches ``u_chan7``'s input buffer at 398.9 ps in flat
+timing at SS (300 ps bound), which the views pass as in T11.
+
+Round E2 (variant ``eco2``), from E1 and its extraction::
+
+    eco: before repair
+    worst slack max -114.1
+    worst slack min 2.6
+    [INFO RSZ-0034] Found 161 slew violations.
+    [INFO RSZ-0038] Inserted 163 buffers in 161 nets.
+    [INFO RSZ-0094] Found 52 endpoints with setup violations.
+    (setup repair: 41 cells resized, +10.3 ps at the end)
+    [INFO RSZ-0046] Found 43 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    eco: 207 cells added, 31 resized or moved, 0 removed
+
+The session's -114.1 ps equals sign-off's on E1. Global routing of the
+2,805 changed nets took 27 s, detailed routing 71 minutes (0 markers
+after 25 passes, peak 17.6 GB). The top has 4,584 cells named ``hold*``.
+Sign-off of E2 (``--record``, excerpts/signoff_rrs_top_e2.txt): setup
+-31.2 ps at SS on four endpoints into ``u_chan4`` (-39.8 ps in all), hold
+met at every corner, 19 pins over 320 ps at SS (worst 336.7 ps at
+``u_xbar/u_request/_5827_/B1``), TT and FF slew met, every partition
+input within its 100 ps.
+
+Flat timing of C13 and E2 (commit a2c4c56)::
+
+    flat_timing_block_func_slow  setup_wns_ps  -97.3 hold_wns_ps  0.8 unconstrained_data 0
+    flat_timing_block_func_fast  setup_wns_ps   21.2 hold_wns_ps -2.0 unconstrained_data 0
+    flat_timing_block_shift_slow setup_wns_ps 1523.7 hold_wns_ps  0.8 unconstrained_data 0
+    flat_timing_block_shift_fast setup_wns_ps 1713.4 hold_wns_ps -2.0 unconstrained_data 0
+
+Views against flat, from ``make boundary-paths`` on C13 and E2 (ps; the
+views session reads OpenROAD's SPEF, as the flow does):
+
+===============================  ======  =====  =====
+Pin, check                       Corner  Views  Flat
+===============================  ======  =====  =====
+u_chan4/xreq_rx_data[62], setup  SS      -31.2  -31.8
+u_chan0/xreq_rx_side[9], setup   SS      -4.8   -10.3
+u_chan3/xrsp_tx_data[63], setup  SS      794.2  784.1
+u_chan1/xrsp_tx_data[2], hold    FF      4.7    -0.9
+u_chan2/xreq_rx_data[60], hold   FF      98.1   83.9
+u_chan4/scan_in[3], hold         FF      18.8   5.5
+u_chan1/scan_in[3], hold         SS      66.1   49.7
+===============================  ======  =====  =====
+
+The worst path of each direction agrees within 10 ps: into the
+partitions at setup (0.6 ps apart) and out of them at hold (5.6 ps).
+Hold into the partitions reads 13 to 16 ps better by the views. The
+views' hold checks are taken at an ideal input edge, which is
+pessimistic, so the difference must lie elsewhere; it fits the
+partition's capture clock, which flat timing derates by 1.05 as late for
+hold while the view's check, a constraint, escapes the top's derate: 5%
+of the partition's clock path of about 300 ps is 15 ps. That was not
+isolated in a run of its own. The same term would explain the 19.4 ps by
+which T11's setup check was optimistic at equal edges (section 12); at
+setup on E2 the views' 100 ps edge against faster real edges offsets it. The flat setup
+miss of -97.3 ps is the raw ``core_rst_n`` into ``u_chan7`` (397.3 ps to
+its input buffer's output against 300 ps), which the views pass.
+
+Round E3 (variant ``eco3``) started from E2 with a setup margin of 40 ps,
+the amount by which E2's stage had been optimistic (+10.3 ps in the
+stage against -31.2 ps at sign-off): 15 slew buffers, 36 cells resized,
+one cloned, 9 hold buffers (25 cells added), +40.1 ps at the end of its
+repair.

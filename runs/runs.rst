@@ -14,35 +14,41 @@ whole sign-off run on extracted parasitics once routed. Overflow is that
 of the global route. DRC is the router's marker count. Area is the core
 of a partition and the die of the top.
 
-=====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
-Run    Level     Commit    Stage reached    WNS (ps)   TNS    Hold      Overflow  DRC    Area (um)
-=====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
-C1     rrs_chan  none      placement        +0.7       0      +0.2      0         --     98.28 x 194.40
-C2     rrs_chan  3c73e80   placement        +8.9       0      +0.0      0         --     92.88 x 182.52
-T1     rrs_top   1e31413   placement        +19.4      0      +15.6     0         --     412.13 x 453.60
-C3     rrs_chan  30faaac   placement        +84.7      0      +1.2      --        --     92.88 x 185.76
-T2     rrs_top   30faaac   placement        +13.3      0      +15.6     0         --     412.13 x 457.92
-C4     rrs_chan  f624094   detailed route   +3.1       0      +10.0     0         2      92.88 x 185.76
-C5     rrs_chan  684483d   GDS              -4.7       -19.7  -2.2      0         2      92.88 x 185.76
-T3     rrs_top   552598c   global route     +1.07      0      +10.02    0         --     412.13 x 457.92
-C6     rrs_chan  497ca97   GDS, sign-off    +14.6      0      +1.1      0         0      92.88 x 185.76
-C7     rrs_chan  f154449   GDS, sign-off    +2.7       0      +1.3      0         0      93.96 x 184.68
-T4     rrs_top   f154449   clock tree       +7.03      0      +10.04    --        --     416.02 x 457.92
-T5     rrs_top   none      clock tree       +15.54     0      +6.36     --        --     416.02 x 457.92
-T6     rrs_top   901cad4   clock tree       +15.66     0      +6.89     --        --     416.02 x 457.92
-C8     rrs_chan  d1944c0   GDS, sign-off    +31.8      0      +4.3      0         0      93.96 x 184.68
-C9     rrs_chan  901cad4   GDS, sign-off    +34.7      0      +2.7      0         0      93.96 x 184.68
-T7     rrs_top   7d75325   GDS, sign-off    -45.5      -133.6 -10.8     0         0      416.02 x 457.92
-C10    rrs_chan  3ebb4c9   GDS, sign-off    +40.9      0      +1.6      0         0      92.88 x 184.68
-T8     rrs_top   3ebb4c9   GDS, sign-off    -50.8      -146.9 -19.9     0         0      412.13 x 457.92
-C11    rrs_chan  d5850b4   GDS, ECO         --         --     --        0         0      92.88 x 184.68
-C12    rrs_chan  4dc8777   GDS, sign-off    +21.2      0      +3.6      0         0      92.88 x 184.68
-T9     rrs_top   160e2d5   detailed route   +39.3      0      +1.9      0         --     412.13 x 457.92
-C13    rrs_chan  5969112   GDS, sign-off    +40.0      0      +7.7      0         0      92.88 x 184.68
-T10    rrs_top   cfe0c9a   detailed route   --         --     --        0         --     412.13 x 457.92
-T11    rrs_top   5969112   GDS, sign-off    -63.8      -199.7 -15.1     0         0      412.13 x 457.92
-R1     rrs_top   c7f309b   ECO revision     -61.9      -231.3 -14.9     0         0      412.13 x 457.92
-=====  ========  ========  ===============  =========  =====  ========  ========  =====  ================
+===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
+Run  Level     Commit   Stage reached   WNS (ps)  TNS     Hold    Overflow  DRC  Area (um)
+===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
+C1   rrs_chan  none     placement       +0.7      0       +0.2    0         --   98.28 x 194.40
+C2   rrs_chan  3c73e80  placement       +8.9      0       +0.0    0         --   92.88 x 182.52
+T1   rrs_top   1e31413  placement       +19.4     0       +15.6   0         --   412.13 x 453.60
+C3   rrs_chan  30faaac  placement       +84.7     0       +1.2    --        --   92.88 x 185.76
+T2   rrs_top   30faaac  placement       +13.3     0       +15.6   0         --   412.13 x 457.92
+C4   rrs_chan  f624094  detailed route  +3.1      0       +10.0   0         2    92.88 x 185.76
+C5   rrs_chan  684483d  GDS             -4.7      -19.7   -2.2    0         2    92.88 x 185.76
+T3   rrs_top   552598c  global route    +1.07     0       +10.02  0         --   412.13 x 457.92
+C6   rrs_chan  497ca97  GDS, sign-off   +14.6     0       +1.1    0         0    92.88 x 185.76
+C7   rrs_chan  f154449  GDS, sign-off   +2.7      0       +1.3    0         0    93.96 x 184.68
+T4   rrs_top   f154449  clock tree      +7.03     0       +10.04  --        --   416.02 x 457.92
+T5   rrs_top   none     clock tree      +15.54    0       +6.36   --        --   416.02 x 457.92
+T6   rrs_top   901cad4  clock tree      +15.66    0       +6.89   --        --   416.02 x 457.92
+C8   rrs_chan  d1944c0  GDS, sign-off   +31.8     0       +4.3    0         0    93.96 x 184.68
+C9   rrs_chan  901cad4  GDS, sign-off   +34.7     0       +2.7    0         0    93.96 x 184.68
+T7   rrs_top   7d75325  GDS, sign-off   -45.5     -133.6  -10.8   0         0    416.02 x 457.92
+C10  rrs_chan  3ebb4c9  GDS, sign-off   +40.9     0       +1.6    0         0    92.88 x 184.68
+T8   rrs_top   3ebb4c9  GDS, sign-off   -50.8     -146.9  -19.9   0         0    412.13 x 457.92
+C11  rrs_chan  d5850b4  GDS, ECO        --        --      --      0         0    92.88 x 184.68
+C12  rrs_chan  4dc8777  GDS, sign-off   +21.2     0       +3.6    0         0    92.88 x 184.68
+T9   rrs_top   160e2d5  detailed route  +39.3     0       +1.9    0         --   412.13 x 457.92
+C13  rrs_chan  5969112  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T10  rrs_top   cfe0c9a  detailed route  --        --      --      0         --   412.13 x 457.92
+T11  rrs_top   5969112  GDS, sign-off   -63.8     -199.7  -15.1   0         0    412.13 x 457.92
+R1   rrs_top   c7f309b  ECO revision    -61.9     -231.3  -14.9   0         0    412.13 x 457.92
+T12  rrs_top   d515369  global route    +42.0     0       +10.0   0         --   412.13 x 457.92
+E1   rrs_top   d515369  ECO round 1     -114.1    -1367   met     0         0    412.13 x 457.92
+R2   rrs_top   d515369  ECO revision    --        --      --      --        --   412.13 x 457.92
+E2   rrs_top   d515369  ECO round 2     -31.2     -39.8   met     0         0    412.13 x 457.92
+R3   rrs_top   e8fed69  ECO revision    --        --      --      --        --   412.13 x 457.92
+E3   rrs_top   e8fed69  detailed route  --        --      --      0         --   412.13 x 457.92
+===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
 with ``ROQ_DEPTH`` at 32 (38,650 cells after synthesis). It fixed the depth
@@ -111,6 +117,22 @@ result was not traced. C13 signs off (SIGNOFF PASS, 27
 checks, excerpts/signoff_rrs_chan_c13_pass.txt). Its top is run T11, recorded in
 rrs_top_route.rst, section 10, with run T10. Revision R1 is the ECO
 revision on T11 (rrs_top_route.rst, section 11, and doc/eco.rst).
+
+The partition's views were written again from C13 with the scripts of
+commit a26649f (setup checks at a 100 ps input edge, every data input
+limited to 100 ps), and C13 was signed again in sign-off's own folder
+for the top's levels check (SIGNOFF PASS, 28 checks,
+excerpts/signoff_rrs_chan_c13_levels.txt). T12 is a trial of the top's
+flow from synthesis on those views, at 4 threads and stopped after global
+route; its figures are the flow's after the repair at global route (the
+placement repair met 1,419 slew misses, most at partition inputs, with
+3,856 buffers). E1 to E3 are the rounds of ``make top-eco`` on T11 with
+those views, each routed again in full at 10 threads
+(rrs_top_route.rst, section 13); their figures are from sign-off, E1's
+from a sign-off run stopped after its slack and electrical checks. E1
+and E2 show hold as met at every corner. R2 and R3 are the ECO revision
+on E1 and E2 (doc/eco.rst, section 5): R2 was killed by the kernel for
+lack of memory in detailed routing, and R3 was stopped there for E3.
 
 RTL freeze
 ==========

@@ -10,92 +10,102 @@ The table is interleaved over the sixteen banks of the block by
 superblock, and the top level (`rrs_top`) joins the partitions through an
 8x8 crossbar. The partition is hardened once and placed eight times.
 
-![Top of run T11 from its merged GDS](doc/images/rrs_top_t11_gds.png)
+![Top of run E2 from its merged GDS](doc/images/rrs_top_e2_gds.png)
 
-The picture is the top of run T11 from its GDS, merged with the routed
-partition (`make top-gds-image`); `doc/images/rrs_top_t11_routed.png` is
-its abstract view. The placement of partition run C12 coloured by unit is
+The picture is the top of run E2, the second round of the top's ECO,
+from its GDS merged with the routed partition (`make top-gds-image`);
+`doc/images/rrs_top_t11_gds.png` is run T11 before the ECO and
+`doc/images/rrs_top_t11_routed.png` its abstract view. The placement of partition run C12 coloured by unit is
 `doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
 
 ## Status
 
-The partition is **signed off**; the top is **not**. The figures below
-come from release run rel_a, which is `make signoff` on a clean clone of
-commit 5969112 (partition run C13, top run T11), unless a row names
-another run. The reset rule changed after RTL freeze (design review R12
-to R14, commit 4dc8777), for a reason from a report: in the top's
-crossing check of run T8 the raw `core_rst_n` reached 495 clock-gate
-enables and registers.
+The partition is **signed off**; the top is **not**. Figures come from
+sign-off and from the project's scripts at commit e8fed69 on the
+databases named in each row: partition run C13 and top run T11 of release
+run rel_a (`make signoff` on a clean clone of 5969112), and the rounds E1
+and E2 of the top's ECO (`make top-eco`), made from T11 in work folders
+of their own with the scripts of commit d515369. Runs and the commits of
+their sources are in `runs/runs.rst`.
 
-- Partition, run C13: `signoff run signoff/rrs_chan.toml --record` gave
-  **SIGNOFF PASS with 27 checks passed** (`runs/excerpts/signoff_rrs_chan_c13_pass.txt`).
-  Inside rel_a the same partition failed only the record item, because
-  `runs/signoff.csv` of commit 5969112 still held C12's figures.
-- Top, run T11: SIGNOFF FAIL with 24 checks passed
-  (`runs/excerpts/signoff_rrs_top_t11.txt`): setup -63.8 ps at SS on six
-  crossbar request paths into the partitions, one scan-feedthrough hold
-  miss of -15.1 ps at SS, 34 pins over the 320 ps slew limit at SS (20 at
-  TT and FF), the levels and record items, and the crossing tool row.
-- The rest of `make signoff` in rel_a stopped at `flat-timing`, so its
-  project checks were run again from the later scripts on rel_a's build
-  (the table names them).
+- Partition, run C13: **SIGNOFF PASS, 28 checks**, in sign-off's own
+  folder, where the top's levels check reads it
+  (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`; the `--record` run of
+  rel_a is `signoff_rrs_chan_c13_pass.txt`).
+- Top, run E2: sign-off fails its slack and electrical checks (its drc,
+  mutants, levels and record items had not ended when this was written):
+  setup -31.2 ps at SS on four
+  crossbar request paths into `u_chan4`, and 19 pins over the 320 ps slew
+  limit at SS (worst 336.7 ps in the crossbar request logic). Hold is met
+  at every corner, TT and FF slew are met, and every partition input
+  meets its 100 ps limit. Equivalence, routing, lvs, ir, clocks and the
+  bench pass; the crossing tool row stands as before.
+- Top, run E3: a third ECO round from E2 with a setup margin of 40 ps was in detailed routing when this was written.
+- ECO revision: its stage now meets the descriptor budget's worst
+  endpoint with a fast path into the descriptor clock gate's enable
+  (-8.1 ps on placement parasitics against -62.4 ps in R1); its runs on
+  E1 and E2 did not reach sign-off (`doc/eco.rst`, section 5). Its last
+  sign-off is R1's (SIGNOFF FAIL, 26 checks passed).
 
-Runs and the commits of their sources: C10 and T8 at 3ebb4c9, C11 at
-d5850b4, C12 at 4dc8777, T9 at 160e2d5 with the tree hook of 9b035b9,
-C13 and T11 at 5969112, T10 at cfe0c9a (`runs/runs.rst`).
+What this step found and changed:
 
-The outlines are fixed at the dies measured at RTL freeze, 95.04 x 189.00
-um for the partition and 412.13 x 457.92 um for the top; both are locked
-goals and both are met.
+- Flat timing left the registers behind the partitions' always-open clock
+  gates untimed: the case analysis on `scan_en` held their enable at 1,
+  and OpenSTA passes no clock through such a gate (35,446 endpoints on
+  T11). The flat session now leaves the scan controls free after reading
+  the SDC, fails on any unconstrained register data input (seen to fail
+  with the controls held), and splits the raw-reset bound at the
+  partition pins (`runs/rrs_top_route.rst`, section 12).
+- The partition's views took every input check at an ideal edge, while
+  the top drove partition inputs at up to 716 ps, and their pins had no
+  limit that the repair or sign-off saw. The views now take setup checks
+  at a 100 ps edge and hold checks at an ideal edge, and every data input
+  carries `max_transition` 100 ps (`flow/scripts/view_merge.py`).
+- Views against flat on E2, worst path of each direction
+  (`make boundary-paths`): into the partitions, setup -31.2 ps against
+  -31.8 ps at SS; out of the partitions, hold +4.7 ps against -0.9 ps at
+  FF. Hold into the partitions reads 13 to 16 ps better by the views
+  (`scan_in[3]` at FF 18.8 against 5.5 ps): the views' checks carry the
+  partition's own clock path without the top's 5% derate. That term is
+  not in the views; flat timing covers it.
+- The top's ECO repairs on its own extraction and routes the whole top
+  again on its guides. Nets that a round creates have no parasitics in
+  that round, so a round is optimistic by what their wires cost (E1:
+  +10.9 ps in the stage, -114.1 ps at sign-off; E2: +10.3 ps and -31.2
+  ps); `make top-eco` runs two rounds.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and T11 |
+| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and E2 |
 | Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
 | Partition cells (plan) | 26,000 | 31,988 after synthesis | sign-off, run C13 |
 | Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
 | Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
-| Top setup / hold, routed | 0 ps or more | -63.8 ps / -15.1 ps (SS); TT and FF hold met | sign-off, run T11, miss |
-| Top slew | 320 ps | 34 pins over at SS, worst 360.5 ps | sign-off, run T11, miss |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of T11, `make target-reset-pins` on C13 |
-| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run T8 |
-| SLVT share of cells | at most 35% | partition 14.9%, top 27.7%, block 16.1% | `make target-slvt`, C13 and T11 |
-| Core insertion delay | at most 595 ps | 585.3 ps | `make target-clock-block`, C13 and T11 |
+| Top setup / hold, routed | 0 ps or more | -31.2 ps (SS) / met at every corner | sign-off, run E2, miss |
+| Top slew | 320 ps; 100 ps at partition inputs | 19 pins over at SS, worst 336.7 ps; partition inputs met | sign-off, run E2, miss |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E2, `make target-reset-pins` on C13 |
+| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E2 |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.5%, block 16.1% | `make target-slvt`, C13 and E2 |
+| Core insertion delay | at most 595 ps | 582.8 ps | `make target-clock-block`, C13 and E2 |
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
-| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-chan`, C13 |
-| Skew across the block | at most 100 ps | 53.5 ps | `make target-clock-block`, C13 and T11 |
-| Idle power against full load | at most 15% | 14.4% (5.647 of 39.299 mW) | `make target-idle-power`, C13 and T11 |
-| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and T11 |
-| Flat timing, function mode at SS / FF | 0 ps or more | setup -190.1 / -80.6 ps, hold -17.7 / -9.7 ps, miss | `make flat-timing`, C13 and T11 |
+| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E2 |
+| Skew across the block | at most 100 ps | 51.3 ps | `make target-clock-block`, C13 and E2 |
+| Idle power against full load | at most 15% | 14.3% (5.645 of 39.514 mW) | `make target-idle-power`, C13 and E2 |
+| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E2 |
+| Flat timing, function mode at SS / FF | 0 ps or more | setup -97.3 / +21.2 ps, hold +0.8 / -2.0 ps, miss | `make flat-timing`, C13 and E2 |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C10 and T8 |
-| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and T11 |
+| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E2 |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and T11 |
 
-Paths through an SRAM rest on typical-only SRAM models, so those are
-estimates. The run table is `runs/runs.rst`, and the records of the
-routed runs are `runs/rrs_chan_route.rst` and `runs/rrs_top_route.rst`.
-Short excerpts of the sign-off reports are in `runs/excerpts/`.
-
-### Closed in this step
-
-- Routing ECO with real edits: on C12, 17 cells added and 3 moved, the
-  whole partition routed again on its guides, and sign-off's routing,
-  drc, lvs, slack, clocks and electrical checks pass on the variant
-  (`runs/rrs_chan_route.rst`, section 13). Routing only the changed nets
-  between kept wires stopped on DRT-1231 and is not used.
-- Core insertion 585.3 ps against 595 (681.0 in T8), top skew 53.5 ps.
-- Idle power 14.4% against 15%, with a breakdown by group (`make
-  target-power-groups`). The idle simulation traces the dut alone,
-  because Verilator 5.046 stops in V3Localize on the bench's own code,
-  and the power run now fails when under 95% of the pins are annotated.
-- Top detailed routing converges with the trunk at double spacing only
-  (T9's double-width trunk broke the rectangle-only rule of M4 to M7).
-- Top hold at TT and FF (160 misses at FF in T8) is met.
-- Hand-off target (`make handoff`) and the ECO revision with its
-  sign-off added to `make signoff`; neither has run to the end inside a
-  `make signoff` yet.
+The flat setup miss at SS is the raw `core_rst_n` reaching `u_chan7`'s
+input buffer at 397.3 ps against the top's 300 ps; sign-off's views pass
+that path, because the partition view's setup check at its reset pin
+(-229.8 ps) adds to the bound. Paths through an SRAM rest on
+typical-only SRAM models, so those are estimates. The records of the
+routed runs are `runs/rrs_chan_route.rst` and `runs/rrs_top_route.rst`,
+and short excerpts of the sign-off reports are in `runs/excerpts/`.
 
 ### Open
 
@@ -103,14 +113,15 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top timing | -63.8 ps setup (crossbar request paths into u_chan4), -15.1 ps hold (scan feedthrough), 34 slew pins, run T11 |
-| Views against flat | the views time u_chan4/xreq_rx_data[30] at -63.8 ps; flat timing reports no constrained path through that pin, so one of the two is wrong and the term-by-term comparison is open |
-| Top ECO repair | legal only as a full detailed route (partition, run C12); not yet run on the top |
-| Flat timing | raw-reset bounds add across the levels in the flat session (-190.1 ps); the script does not split them at the partition pin |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on T11); `make target-reset-pins` stands in |
+| Top timing and slew | E2: -31.2 ps setup (4 endpoints), 19 slew pins at SS; a third round (E3) was started |
+| Raw reset into the partitions | flat timing: 397.3 ps to `u_chan7`'s input buffer against 300 ps (E2); the views cannot see it, so no repair has aimed at it |
+| Views against flat | agree within 10 ps on the worst path of each direction (E2); hold into the partitions 13 to 16 ps optimistic by the views (the top's derate on the partition's clock path is not in the views) |
+| Top ECO | each round is blind to the wires of the nets it creates, and routes the whole top again; unchanged nets do not keep their wires |
+| ECO revision | the fast enable path is in the stage; no routed revision since R1 (R2 killed for lack of memory, R3 stopped for E3); R1's sign-off misses stand in `signoff/pending` |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
-| ECO revision | revision R1 on T11, scripts of commit c7f309b (`doc/eco.rst`): SIGNOFF FAIL, 26 checks passed; equivalence, frozen (0.49% of cells moved), routing, drc and lvs pass; slack and slew fail (the base's misses, and 89 slew pins after the full reroute); the descriptor inputs miss 688 ps on placement parasitics at the descriptor gate's enable |
-| Clean `make signoff` | rel_a stopped at flat timing after both sign-off runs; no PASS at the top. CI printed CI PASS on a clean clone of ea6239a; this commit changes only documents, excerpts and `signoff/pending` |
+| Hand-off | `make handoff` writes both levels' views (Liberty at a 100 ps setup edge, checked on T11's top at SS); not yet run to the end |
+| Clean `make signoff` | not run since rel_a; with the ECO's rounds and the revision each routing the whole top again, one run is longer than a session. CI printed CI PASS on a clean clone of 96794d4 |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
@@ -135,8 +146,15 @@ Every open item is listed with its figure in `signoff/pending`.
 - Two clones of the same commit synthesize the partition 6.3 um2 apart
   (C12 and C13); the source paths in the netlists differ, and the cause
   was not traced.
-- The routing ECO routes the whole level again, so unchanged nets do not
-  keep their wires.
+- The views' input checks are single values: setup at a 100 ps edge is
+  pessimistic for faster edges, hold at an ideal edge for slower ones,
+  and neither carries the using level's derate.
+- The flat raw-reset check ends at the partitions' input buffers, so it
+  counts that buffer to the top's side; the partition's own segment is
+  its sign-off's check.
+- The ECO revision's fast enable path rests on the enable being 1
+  whenever `desc_valid` is; sign-off's equivalence check must prove it on
+  each revision, and none has been signed off with it yet.
 
 ## Test command
 
@@ -150,10 +168,12 @@ at both levels, the partition flow through placement with its checks
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the placed partition's views and the top's synthesis on them, and
 `signoff run --early` on the placed partition and on the synthesized top,
-and the check that holds the ECO revision's limits file to the locked one
-(with its negative). A clean clone of commit b65aa20, run with only `PATH` in its environment
-and an empty HOME, printed CI PASS in 37 minutes on this machine, beside
-the top's detailed routing.
+the check that holds the ECO revision's limits file to the locked one
+(with its negative), and the check that the views' merge refuses two
+sessions that differ outside their input checks. A clean clone of commit
+96794d4, run with only `PATH` in its environment and an empty HOME,
+printed CI PASS in about 40 minutes on this machine, beside two detailed
+routes of the top.
 
 ## Tools
 
