@@ -656,3 +656,24 @@ the amount by which E2's stage had been optimistic (+10.3 ps in the
 stage against -31.2 ps at sign-off): 15 slew buffers, 36 cells resized,
 one cloned, 9 hold buffers (25 cells added), +40.1 ps at the end of its
 repair.
+
+E3's detailed route ended with no marker. Sign-off limited to slack,
+electrical, equivalence and routing (the scripts of commit e8fed69): setup
+-29.2 ps at SS on four endpoints (-52.2 ps in all, worst into
+``u_chan0/xreq_rx_side[9]``), hold met, and 49 pins over 320 ps at SS (28
+at TT, 41 at FF, worst 345.7 ps at FF at ``u_xbar/u_request/_8029_/A2``);
+equivalence and routing pass. The margin bought nothing at setup, and the
+slew misses rose, all on crossbar request nets that the round routed
+again.
+
+Three rounds (-114.1, -31.2 and -29.2 ps of setup; 92 partition inputs
+and 14 scan-enable pins, then 19 and 49 pins of slew) have not closed the
+top. What limits them is the same in each: a round repairs on the
+previous extraction, is blind to the wires of the nets it creates, and
+then routes the whole top again, which moves the long crossbar request
+nets between the spine and ``u_chan0`` and ``u_chan4`` by tens of ps
+(E3: +40.1 ps in the stage, -29.2 ps after routing). A round that routes
+only its changed nets and keeps the rest, or a repair that estimates its
+new nets' wires, is the next attempt. E2 stays the signed-off candidate
+of ``make top-eco``.
+

@@ -47,7 +47,7 @@ E1   rrs_top   d515369  ECO round 1     -114.1    -1367   met     0         0   
 R2   rrs_top   d515369  ECO revision    --        --      --      --        --   412.13 x 457.92
 E2   rrs_top   d515369  ECO round 2     -31.2     -39.8   met     0         0    412.13 x 457.92
 R3   rrs_top   e8fed69  ECO revision    --        --      --      --        --   412.13 x 457.92
-E3   rrs_top   e8fed69  detailed route  --        --      --      0         --   412.13 x 457.92
+E3   rrs_top   e8fed69  ECO round 3     -29.2     -52.2   met     0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -133,6 +133,9 @@ from a sign-off run stopped after its slack and electrical checks. E1
 and E2 show hold as met at every corner. R2 and R3 are the ECO revision
 on E1 and E2 (doc/eco.rst, section 5): R2 was killed by the kernel for
 lack of memory in detailed routing, and R3 was stopped there for E3.
+E3 is a third round from E2 with a setup margin of 40 ps, run by hand
+(``make top-eco`` runs two rounds); its figures are from a sign-off run
+limited to slack, electrical, equivalence and routing.
 
 RTL freeze
 ==========

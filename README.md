@@ -40,7 +40,13 @@ their sources are in `runs/runs.rst`.
   at every corner, TT and FF slew are met, and every partition input
   meets its 100 ps limit. Equivalence, routing, lvs, ir, clocks and the
   bench pass; the crossing tool row stands as before.
-- Top, run E3: a third ECO round from E2 with a setup margin of 40 ps was in detailed routing when this was written.
+- Top, run E3: a third ECO round from E2 with a setup margin of 40 ps,
+  signed off only for slack, electrical, equivalence and routing: setup
+  -29.2 ps (4 endpoints), 49 slew pins at SS, 28 at TT and 41 at FF;
+  equivalence and routing pass. Three rounds have not closed the top:
+  each routes the whole top again, which moves the long crossbar request
+  nets by tens of ps, and none sees the wires of the nets it creates
+  (`runs/rrs_top_route.rst`, section 13).
 - ECO revision: its stage now meets the descriptor budget's worst
   endpoint with a fast path into the descriptor clock gate's enable
   (-8.1 ps on placement parasitics against -62.4 ps in R1); its runs on
@@ -113,7 +119,7 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top timing and slew | E2: -31.2 ps setup (4 endpoints), 19 slew pins at SS; a third round (E3) was started |
+| Top timing and slew | E2: -31.2 ps setup (4 endpoints), 19 slew pins at SS; E3 (third round, 40 ps margin): -29.2 ps, 49 slew pins at SS. Three rounds missed; limited by the whole-top reroute of each round and by repairs blind to their new nets' wires |
 | Raw reset into the partitions | flat timing: 397.3 ps to `u_chan7`'s input buffer against 300 ps (E2); the views cannot see it, so no repair has aimed at it |
 | Views against flat | agree within 10 ps on the worst path of each direction (E2); hold into the partitions 13 to 16 ps optimistic by the views (the top's derate on the partition's clock path is not in the views) |
 | Top ECO | each round is blind to the wires of the nets it creates, and routes the whole top again; unchanged nets do not keep their wires |
