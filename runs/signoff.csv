@@ -24,6 +24,8 @@ rrs_chan,setup_slack_ns,0.039967
 rrs_chan,synth_cells,31988
 rrs_chan,timed_endpoints,30484
 rrs_chan,wire_length_um,229272
+rrs_top,bench_command_first_edge_max,16
+rrs_top,bench_command_first_edge_min,5
 rrs_top,bench_command_rate_pct,100
 rrs_top,bench_distinct_row_burst_cycles,13
 rrs_top,bench_estimate_sequence_reads,49
@@ -32,18 +34,20 @@ rrs_top,bench_response_backlog_cycles,19
 rrs_top,bench_round_trip_cycles,8
 rrs_top,bench_round_trip_hazard_cycles,11
 rrs_top,bench_same_row_burst_cycles,13
-rrs_top,bench_window_end_ns,3338.1
-rrs_top,bench_window_start_ns,838.1
-rrs_top,cell_area_um2,3866.56
+rrs_top,bench_stall_waiting_per_reset,1.4
+rrs_top,bench_sweep_waiting_per_reset,0.15
+rrs_top,bench_window_end_ns,3336.9
+rrs_top,bench_window_start_ns,836.9
+rrs_top,cell_area_um2,4072.11
 rrs_top,core_area_um2,187882
 rrs_top,die_area_um2,188722
-rrs_top,excepted_endpoints,2318
+rrs_top,excepted_endpoints,1098
 rrs_top,exceptions,10
-rrs_top,hold_slack_ns,-0.019883
-rrs_top,max_delays_ns,3.75
+rrs_top,hold_slack_ns,0.003707
+rrs_top,max_delays_ns,2.8
 rrs_top,period_ns,1.25
-rrs_top,power_mw,154.066
-rrs_top,setup_slack_ns,-0.050805
-rrs_top,synth_cells,22012
-rrs_top,timed_endpoints,22215
-rrs_top,wire_length_um,596028
+rrs_top,power_mw,6.94086
+rrs_top,setup_slack_ns,-0.031218
+rrs_top,synth_cells,22011
+rrs_top,timed_endpoints,22217
+rrs_top,wire_length_um,605996

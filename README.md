@@ -32,8 +32,12 @@ their sources are in `runs/runs.rst`.
   folder, where the top's levels check reads it
   (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`; the `--record` run of
   rel_a is `signoff_rrs_chan_c13_pass.txt`).
-- Top, run E2: sign-off fails its slack and electrical checks (its drc,
-  mutants, levels and record items had not ended when this was written):
+- Top, run E2: **SIGNOFF FAIL with 24 checks passed** (`--record`,
+  `runs/excerpts/signoff_rrs_top_e2.txt`; drc, routing, lvs, equivalence,
+  gatesim, mutants, ir and clocks pass). It fails slack and electrical,
+  and levels because the partition GDS in the views folder was a copy
+  differing from the file that C13's sign-off judged in its timestamps
+  only; with the judged file, `--only levels` passes. Slack and slew:
   setup -31.2 ps at SS on four
   crossbar request paths into `u_chan4`, and 19 pins over the 320 ps slew
   limit at SS (worst 336.7 ps in the crossbar request logic). Hold is met
@@ -47,9 +51,9 @@ their sources are in `runs/runs.rst`.
   each routes the whole top again, which moves the long crossbar request
   nets by tens of ps, and none sees the wires of the nets it creates
   (`runs/rrs_top_route.rst`, section 13).
-- ECO revision: its stage now meets the descriptor budget's worst
-  endpoint with a fast path into the descriptor clock gate's enable
-  (-8.1 ps on placement parasitics against -62.4 ps in R1); its runs on
+- ECO revision: its stage now narrows the descriptor budget's miss with
+  a fast path into the descriptor clock gate's enable (-8.1 ps on
+  placement parasitics against -62.4 ps in R1, not met); its runs on
   E1 and E2 did not reach sign-off (`doc/eco.rst`, section 5). Its last
   sign-off is R1's (SIGNOFF FAIL, 26 checks passed).
 
@@ -103,7 +107,7 @@ What this step found and changed:
 | Flat timing, function mode at SS / FF | 0 ps or more | setup -97.3 / +21.2 ps, hold +0.8 / -2.0 ps, miss | `make flat-timing`, C13 and E2 |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C10 and T8 |
 | Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E2 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and T11 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E2 |
 
 The flat setup miss at SS is the raw `core_rst_n` reaching `u_chan7`'s
 input buffer at 397.3 ps against the top's 300 ps; sign-off's views pass
