@@ -578,7 +578,7 @@ hold met at every corner: the scan feedthrough's -15.1 ps is repaired.
 The slew check found 92 pins over the views' 100 ps at SS (worst 155.0
 ps at ``u_chan4/xreq_rx_side[18]``) and 14 at TT (11 at FF) over 320 ps
 on scan-enable inputs of the crossbar response arbiters. Flat timing of
-C13 and E1 (commit a2c4c56) read::
+C13 and E1 (scripts of commit d515369, flat scripts as in a2c4c56) read::
 
     flat_timing_block_func_slow setup_wns_ps -115.3 hold_wns_ps -2.6 unconstrained_data 0
     flat_timing_block_func_fast setup_wns_ps   19.0 hold_wns_ps -2.9 unconstrained_data 0
@@ -615,7 +615,8 @@ met at every corner, 19 pins over 320 ps at SS (worst 336.7 ps at
 ``u_xbar/u_request/_5827_/B1``), TT and FF slew met, every partition
 input within its 100 ps.
 
-Flat timing of C13 and E2 (commit a2c4c56)::
+Flat timing of C13 and E2 (scripts of commit e8fed69, whose flat scripts
+are those of a2c4c56; excerpts/flat_targets_c13_e2.txt)::
 
     flat_timing_block_func_slow  setup_wns_ps  -97.3 hold_wns_ps  0.8 unconstrained_data 0
     flat_timing_block_func_fast  setup_wns_ps   21.2 hold_wns_ps -2.0 unconstrained_data 0
@@ -658,7 +659,8 @@ one cloned, 9 hold buffers (25 cells added), +40.1 ps at the end of its
 repair.
 
 E3's detailed route ended with no marker. Sign-off limited to slack,
-electrical, equivalence and routing (the scripts of commit e8fed69): setup
+electrical, equivalence and routing (the scripts of commit e8fed69,
+excerpts/signoff_rrs_top_e3_partial.txt): setup
 -29.2 ps at SS on four endpoints (-52.2 ps in all, worst into
 ``u_chan0/xreq_rx_side[9]``), hold met, and 49 pins over 320 ps at SS (28
 at TT, 41 at FF, worst 345.7 ps at FF at ``u_xbar/u_request/_8029_/A2``);

@@ -45,7 +45,8 @@ their sources are in `runs/runs.rst`.
   meets its 100 ps limit. Equivalence, routing, lvs, ir, clocks and the
   bench pass; the crossing tool row stands as before.
 - Top, run E3: a third ECO round from E2 with a setup margin of 40 ps,
-  signed off only for slack, electrical, equivalence and routing: setup
+  signed off only for slack, electrical, equivalence and routing
+  (`runs/excerpts/signoff_rrs_top_e3_partial.txt`): setup
   -29.2 ps (4 endpoints), 49 slew pins at SS, 28 at TT and 41 at FF;
   equivalence and routing pass. Three rounds have not closed the top:
   each routes the whole top again, which moves the long crossbar request
@@ -72,7 +73,7 @@ What this step found and changed:
   at a 100 ps edge and hold checks at an ideal edge, and every data input
   carries `max_transition` 100 ps (`flow/scripts/view_merge.py`).
 - Views against flat on E2, worst path of each direction
-  (`make boundary-paths`): into the partitions, setup -31.2 ps against
+  (`make boundary-paths`, `runs/excerpts/flat_targets_c13_e2.txt`): into the partitions, setup -31.2 ps against
   -31.8 ps at SS; out of the partitions, hold +4.7 ps against -0.9 ps at
   FF. Hold into the partitions reads 13 to 16 ps better by the views
   (`scan_in[3]` at FF 18.8 against 5.5 ps): the views' checks carry the
@@ -162,6 +163,13 @@ Every open item is listed with its figure in `signoff/pending`.
 - The flat raw-reset check ends at the partitions' input buffers, so it
   counts that buffer to the top's side; the partition's own segment is
   its sign-off's check.
+- The views' merge (`flow/scripts/view_merge.py`) was relaxed after a
+  CI failure on a clean clone of e8fed69: the two sessions' files must
+  still match as text outside the input checks, but their numbers now
+  only within 0.01 ps, since the placed partition's clock-to-output
+  tables differed by 0.005 ps between the sessions; the merged view keeps
+  the setup session's values there. A capacitance changed by 90 fF still
+  fails the merge (`make ci`, view-merge-negative).
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
   each revision, and none has been signed off with it yet.
