@@ -12,13 +12,16 @@ TOP_SYNTH_NETLIST = $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 
-# The signed-off top is the second ECO round (top-eco, variant eco2): the
-# flow's routed top with its slew, setup and hold repaired on extracted
-# parasitics and routed again, twice (flow/scripts/eco.tcl). The revision
-# starts from it.
+# The signed-off top is the threshold-voltage round (top-eco, variant
+# eco_vt) after two ECO rounds: the flow's routed top with its slew,
+# setup and hold repaired on extracted parasitics and routed again, twice
+# (eco, eco2, flow/scripts/eco.tcl), and then cells swapped between
+# threshold-voltage flavours in place (flow/scripts/eco_vt.tcl). The
+# revision starts from it.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
 TOP_ECO2_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco2
-TOP_SIGNED_RESULTS = $(TOP_ECO2_RESULTS)
+TOP_ECOVT_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_vt
+TOP_SIGNED_RESULTS = $(TOP_ECOVT_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
@@ -101,7 +104,7 @@ TOP_ECO_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
 
 .PHONY: top-eco top-eco-image
 top-eco: top-final
-	$(MAKE) --no-print-directory $(TOP_ECO2_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(TOP_ECOVT_RESULTS)/6_final.gds
 
 top-eco-image: top-eco
 	echo "read_db $(TOP_SIGNED_ODB); write_def $(TOP_WORK)/rrs_top_eco.def" \
@@ -125,6 +128,28 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/
 
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds
 	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS))
+
+# Threshold-voltage round: what the two rounds left of setup, of the pin
+# slew limit and of the raw reset's bound to the partition pins is taken
+# by swapping cells between flavours in place (the three flavours share
+# outline, pins and obstructions): cells on failing paths and drivers of
+# slow nets to SLVT, loads of a net still over the slew limit one flavour
+# slower (smaller inputs) where setup allows. No cell moves and no wire
+# changes, so the round reads the exact extraction of the round before.
+# Hold keeps ECO_HOLD_MARGIN: a swap on a path under it is undone.
+TOP_ECOVT_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
+  ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_THREADS=$(TOP_ECO_THREADS) \
+  ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \
+  ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
+
+$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
+	mkdir -p $(@D)
+	cp $(TOP_ECO2_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_ECO2_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(TOP_ECO2_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) do-6_report do-gds
 
 # Global routing of the placed top, only for its congestion map and the
 # spine's track use. The heatmap is dumped by the GUI, which runs without

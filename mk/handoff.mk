@@ -52,6 +52,6 @@ handoff-top: top-eco
 	cp $(ROOT)/constraints/rrs_top.func.sdc $(ROOT)/constraints/rrs_top.shift.sdc $(HANDOFF)/rrs_top/
 
 handoff-top-eco: top-eco-revision
-	$(call top_handoff,rrs_top_eco,$(TOP_REVISION_RESULTS),$(ROOT)/constraints/rrs_top_eco.func.sdc)
+	$(call top_handoff,rrs_top_eco,$(TOP_REVISION_VT_RESULTS),$(ROOT)/constraints/rrs_top_eco.func.sdc)
 	cp $(ROOT)/constraints/rrs_top_eco.func.sdc $(ROOT)/constraints/rrs_top_eco.shift.sdc \
 	  $(ROOT)/constraints/rrs_top.func.sdc $(ROOT)/constraints/rrs_top.shift.sdc $(HANDOFF)/rrs_top_eco/

@@ -8,10 +8,10 @@ design  = "design.json"
 # Views of the placed or routed partition
 [vars]
 chan_views = "build/rrs_chan/views"
-# The signed-off top is the second ECO round (make top-eco, variant eco2):
-# the flow's routed top repaired on extracted parasitics and routed again,
-# twice; eco names the first round and base the flow's routed top
-top_variant = "eco2"
+# The signed-off top is the threshold-voltage round (make top-eco,
+# variant eco_vt) after three ECO rounds (eco, eco2, eco3) on the flow's
+# routed top (base)
+top_variant = "eco_vt"
 
 # ==========================================================================
 # Files

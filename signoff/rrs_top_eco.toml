@@ -10,7 +10,7 @@ design  = "design.json"
 # Views of the routed partition, which the revision leaves unchanged
 [vars]
 chan_views  = "build/rrs_chan/views"
-top_variant = "eco_revision"
+top_variant = "eco_revision_vt"
 
 # ==========================================================================
 # Files
@@ -30,7 +30,7 @@ gds   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.gds"
 # Ports, logic, clock tree, pins and outline as in the routed base. Only
 # the descriptor pins move.
 [frozen]
-start  = "build/rrs_top/results/asap7/rrs_top/eco2/6_final.odb"
+start  = "build/rrs_top/results/asap7/rrs_top/eco_vt/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["desc_valid", "desc_ready", "desc_data"]
 reason = "the ECO revision moves the descriptor pins from the spine's east end into the window kept free at its west end"

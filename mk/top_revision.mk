@@ -1,5 +1,6 @@
 # ==========================================================================
-# eco_revision.mk -- ECO revision of the top and its checks
+# top_revision.mk -- ECO revision of the top and its checks (read after
+# flow_top.mk, whose variables its rules name)
 # ==========================================================================
 
 ECO_OUT ?= $(BUILD)/eco_revision
@@ -11,17 +12,33 @@ ECO_OUT ?= $(BUILD)/eco_revision
 # --------------------------------------------------------------------------
 
 # Descriptor pins moved to the spine's west end, the two budgets tightened
-# and only the port paths repaired and routed again (eco_revision.tcl), on
-# a copy of the signed-off base top (the variant eco) in the variant
-# eco_revision. The flow's final report and GDS follow, which sign-off
-# reads (rrs_top_eco.toml).
-TOP_REVISION_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
+# and only the port paths repaired (eco_revision.tcl), on a copy of the
+# signed-off base top (TOP_SIGNED_RESULTS) in the variant eco_revision.
+# The flow's final report and GDS follow. The revision routes every net
+# again, which moves the base's long crossbar nets, so a threshold-voltage
+# round (eco_vt.tcl, variant eco_revision_vt) then reads the revision's
+# own extraction; sign-off reads its result (rrs_top_eco.toml).
+TOP_REVISION_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
+TOP_REVISION_VT_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_vt
 TOP_REVISION_THREADS ?= 10
 TOP_REVISION_ARGS     = FLOW_VARIANT=eco_revision ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_REVISION_THREADS)
+TOP_REVISION_VT_ARGS  = FLOW_VARIANT=eco_revision_vt ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
+  ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_THREADS=$(TOP_REVISION_THREADS) \
+  ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \
+  ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
 
 top-eco-revision: top-eco
-	$(MAKE) --no-print-directory $(TOP_REVISION_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(TOP_REVISION_VT_RESULTS)/6_final.gds
+
+$(TOP_REVISION_VT_RESULTS)/6_final.gds: $(TOP_REVISION_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
+	mkdir -p $(@D)
+	cp $(TOP_REVISION_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_REVISION_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(TOP_REVISION_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	$(TOP_ORFS) $(TOP_REVISION_VT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(TOP_ORFS) $(TOP_REVISION_VT_ARGS) do-6_report do-gds
 
 $(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_SIGNED_ODB) $(ROOT)/flow/scripts/eco_revision.tcl $(ROOT)/flow/scripts/eco_route.tcl \
     $(ROOT)/constraints/rrs_top_eco.func.sdc $(ROOT)/constraints/rrs_top.func.sdc
