@@ -679,3 +679,103 @@ only its changed nets and keeps the rest, or a repair that estimates its
 new nets' wires, is the next attempt. E2 stays the signed-off candidate
 of ``make top-eco``.
 
+
+14 Third Attempts at the Top: Changed Nets Alone, Then Threshold Voltage
+========================================================================
+
+Two further attempts followed the three rounds of section 13, each aimed
+at the cause found there: every round routed the whole top again.
+
+Round E3b (variant ``eco3``, on E2, by hand with the scripts of commit
+ac7f58a and an electrical-repair-only option of ``eco.tcl`` that was not
+kept) repaired slew alone, to 5% inside the limit, and routed only the
+changed nets between the kept wires of every other net
+(``ECO_ROUTE_SCOPE=changed``, incremental global route)::
+
+    eco: before repair
+    worst slack max -31.2
+    worst slack min 3.7
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    eco_route: 32 nets to route again (0 lost a cell, 30 pass a changed cell)
+    eco: 1 cells added, 0 resized or moved, 0 removed
+    eco_route: scope changed, 33465 nets keep their wires
+
+The session's -31.2 ps equals sign-off's on E2. The router's first pass
+over the die then found 1,295 violations, most far from the one new
+buffer, and eleven passes (45 minutes, peak 19.2 GB) brought them only to
+364 (1,295, 428, 398, 372, 367, 367, 367, 367, 365, 364, 364). The run was
+stopped as not converging. Routing the changed nets between kept wires
+did not converge on this top, as it had not on the partition's run C12
+(``runs/rrs_chan_route.rst``, section 13: 2,327 markers, then DRT-1231),
+so the ECO rounds keep ``ECO_ROUTE_SCOPE=all``.
+
+Round E4 (variant ``eco_vt``, ``make top-eco``, commit cd9438e) changes
+no cell's place and no wire: ``flow/scripts/eco_vt.tcl`` swaps cells
+between ASAP7's threshold-voltage flavours, whose layouts differ in their
+implant layers only (outline, pins and obstructions are equal in the
+LEFs), so E2's extraction stays exact and the round's slack is the
+sign-off's. Cells on paths under 3 ps of setup go to SLVT, as do the
+cells on the raw reset's path to a partition reset pin over its 300 ps
+and the drivers of nets within 30 ps of the 320 ps slew limit; a net
+still over the limit less 8 ps gets lighter loads (an RVT input is 3 to
+7% smaller than the SLVT one), a load kept only where every path through
+it still meets setup by 3 ps; clock-network cells and registers are not
+touched, and a swap on a path under 3 ps of hold is undone. On E2, at 10
+threads::
+
+    eco_vt: before
+    worst slack max -31.2
+    worst slack min 3.7
+    tns max -39.8
+    eco_vt: setup pass 1, 5 endpoints under 3 ps, 23 cells to SLVT
+    eco_vt: raw reset at u_chan3/core_rst_n 339.3 ps, 2 cells to SLVT, now 313.4 ps (bound 300)
+    eco_vt: raw reset at u_chan7/core_rst_n 337.7 ps, 1 cells to SLVT, now 319.5 ps (bound 300)
+    eco_vt: 3 drivers of nets within 30 ps of the 320 ps slew limit to SLVT
+    eco_vt: net u_xbar/u_request/net10247, worst pin slew 322.9 ps, 316.7 ps with lighter loads
+    eco_vt: 90 load swaps to a slower flavour
+    eco_vt: after
+    worst slack max 8.1
+    worst slack min 3.7
+    tns max 0.0
+    eco_vt: 93 cells changed flavour, none moved, no wire changed
+    eco_vt: SLVT 8239 of 31068 standard cells (26.5%)
+
+The two other nets that the slew step names (``net12539`` at 518.7 ps and
+``xrsp_rx_data[506]`` at 433.8 ps) are constant under sign-off's case
+analysis, which holds ``scan_en`` and ``test_mode`` in each mode while
+this stage leaves the scan controls free as the flow does; a session
+set up as sign-off's (E2, SS, its SPEF, scan_en held low) reports no
+slew above 250 ps on either. They are listed in the README.
+
+Sign-off of E4 (``signoff run signoff/rrs_top.toml --record``, commit
+cd9438e with the pending rows of E2's setup and slew removed,
+excerpts/signoff_rrs_top_e4.txt): **SIGNOFF OPEN, 27 checks passed**,
+open only in crossings, whose tool row stands (the same 16 items as on
+T11 and E2). Slack passes at every corner and mode (setup +8.1 ps at SS,
+hold +3.7 ps), electrical passes (no pin over 320 ps at any corner, every
+partition input within its 100 ps), and drc, lvs, routing, equivalence,
+gatesim, mutants, ir, levels and the goals pass. The recorded power,
+154.33 mW against E2's 6.94 mW, counts the eight partitions' own runs
+now that the levels check finds C13's run on the same GDS (8 x 18.4 mW
+and the top's own).
+
+The project's scripts on C13 and E4 (scripts of commit cd9438e)::
+
+    flat_timing_block_func_slow  setup_wns_ps  -71.2 hold_wns_ps  0.8 unconstrained_data 0
+    flat_timing_block_func_fast  setup_wns_ps   30.2 hold_wns_ps -2.0 unconstrained_data 0
+    flat_timing_block_shift_slow setup_wns_ps 1523.7 hold_wns_ps  0.8 unconstrained_data 0
+    flat_timing_block_shift_fast setup_wns_ps 1713.4 hold_wns_ps -2.0 unconstrained_data 0
+    slvt_share_pct_top 26.5, partition_channel_um 10.37, reset_pins_failing 0
+    clock_insertion_ps_block 582.8, clock_skew_ps_block 51.3, clock_skew_ps_partition 39.1
+
+The flat setup miss is the raw ``core_rst_n`` into ``u_chan7``: 315.7 ps
+to the partition pin and 371.2 ps to the output of the partition's input
+buffer, against the top's 300 ps, with every cell on the top's segment
+now SLVT; it needs the segment buffered again, which no round has done.
+The flat hold miss at FF (-2.0 ps) is ``u_chan1/xreq_tx_data[44]``
+straight into a crossbar register, with no cell between, which the views
+read as +3.7 ps; it needs a hold buffer. Views against flat at SS, worst
+setup into the partitions: +14.7 ps by the views, +8.8 ps flat
+(``u_chan0/xreq_rx_side[11]``). Both misses stay in ``signoff/pending``
+(flat_timing_block). E4 is the signed top of ``make top-eco``.

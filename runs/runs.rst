@@ -48,6 +48,8 @@ R2   rrs_top   d515369  ECO revision    --        --      --      --        --  
 E2   rrs_top   d515369  ECO round 2     -31.2     -39.8   met     0         0    412.13 x 457.92
 R3   rrs_top   e8fed69  ECO revision    --        --      --      --        --   412.13 x 457.92
 E3   rrs_top   e8fed69  ECO round 3     -29.2     -52.2   met     0         0    412.13 x 457.92
+E3b  rrs_top   ac7f58a  ECO, stopped    --        --      --      0         364  412.13 x 457.92
+E4   rrs_top   cd9438e  Vt round        +8.1      0       +3.7    0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -136,6 +138,13 @@ lack of memory in detailed routing, and R3 was stopped there for E3.
 E3 is a third round from E2 with a setup margin of 40 ps, run by hand
 (``make top-eco`` runs two rounds); its figures are from a sign-off run
 limited to slack, electrical, equivalence and routing.
+E3b is a third round from E2 that repaired slew alone and routed only
+its changed nets between the kept wires of the rest; its detailed route
+was stopped after eleven passes at 364 markers (DRC column: the router's
+count when stopped). E4 is the threshold-voltage round of
+``make top-eco`` on E2 (variant ``eco_vt``, rrs_top_route.rst, section
+14): no cell moved and no wire changed; its figures are from its whole
+sign-off run (SIGNOFF OPEN, the crossing tool row only).
 
 RTL freeze
 ==========

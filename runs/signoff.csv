@@ -46,8 +46,8 @@ rrs_top,exceptions,10
 rrs_top,hold_slack_ns,0.003707
 rrs_top,max_delays_ns,2.8
 rrs_top,period_ns,1.25
-rrs_top,power_mw,6.94086
-rrs_top,setup_slack_ns,-0.031218
+rrs_top,power_mw,154.33
+rrs_top,setup_slack_ns,0.008094
 rrs_top,synth_cells,22011
 rrs_top,timed_endpoints,22217
 rrs_top,wire_length_um,605996

@@ -14,49 +14,48 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 
 The picture is the top of run E2, the second round of the top's ECO,
 from its GDS merged with the routed partition (`make top-gds-image`);
+the signed top E4 has E2's placement and wires, with 93 cells of another
+threshold-voltage flavour;
 `doc/images/rrs_top_t11_gds.png` is run T11 before the ECO and
 `doc/images/rrs_top_t11_routed.png` its abstract view. The placement of partition run C12 coloured by unit is
 `doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
 
 ## Status
 
-The partition is **signed off**; the top is **not**. Figures come from
-sign-off and from the project's scripts at commit e8fed69 on the
-databases named in each row: partition run C13 and top run T11 of release
-run rel_a (`make signoff` on a clean clone of 5969112), and the rounds E1
-and E2 of the top's ECO (`make top-eco`), made from T11 in work folders
-of their own with the scripts of commit d515369. Runs and the commits of
-their sources are in `runs/runs.rst`.
+The partition is **signed off**. The top is **SIGNOFF OPEN**: every check
+passes but crossings, whose open item is a tool row (below). Figures come
+from sign-off and from the project's scripts on the databases named in
+each row: partition run C13 and top run T11 of release run rel_a (`make
+signoff` on a clean clone of 5969112), the rounds E1 and E2 of the top's
+ECO made from T11 with the scripts of commit d515369, and E4, the
+threshold-voltage round on E2 (`make top-eco`, commit cd9438e). Runs and
+the commits of their sources are in `runs/runs.rst`.
 
 - Partition, run C13: **SIGNOFF PASS, 28 checks**, in sign-off's own
   folder, where the top's levels check reads it
   (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`; the `--record` run of
   rel_a is `signoff_rrs_chan_c13_pass.txt`).
-- Top, run E2: **SIGNOFF FAIL with 24 checks passed** (`--record`,
-  `runs/excerpts/signoff_rrs_top_e2.txt`; drc, routing, lvs, equivalence,
-  gatesim, mutants, ir and clocks pass). It fails slack and electrical,
-  and levels because the partition GDS in the views folder was a copy
-  differing from the file that C13's sign-off judged in its timestamps
-  only; with the judged file, `--only levels` passes. Slack and slew:
-  setup -31.2 ps at SS on four
-  crossbar request paths into `u_chan4`, and 19 pins over the 320 ps slew
-  limit at SS (worst 336.7 ps in the crossbar request logic). Hold is met
-  at every corner, TT and FF slew are met, and every partition input
-  meets its 100 ps limit. Equivalence, routing, lvs, ir, clocks and the
-  bench pass; the crossing tool row stands as before.
-- Top, run E3: a third ECO round from E2 with a setup margin of 40 ps,
-  signed off only for slack, electrical, equivalence and routing
-  (`runs/excerpts/signoff_rrs_top_e3_partial.txt`): setup
-  -29.2 ps (4 endpoints), 49 slew pins at SS, 28 at TT and 41 at FF;
-  equivalence and routing pass. Three rounds have not closed the top:
-  each routes the whole top again, which moves the long crossbar request
-  nets by tens of ps, and none sees the wires of the nets it creates
-  (`runs/rrs_top_route.rst`, section 13).
-- ECO revision: its stage now narrows the descriptor budget's miss with
-  a fast path into the descriptor clock gate's enable (-8.1 ps on
-  placement parasitics against -62.4 ps in R1, not met); its runs on
-  E1 and E2 did not reach sign-off (`doc/eco.rst`, section 5). Its last
-  sign-off is R1's (SIGNOFF FAIL, 26 checks passed).
+- Top, run E4: **SIGNOFF OPEN, 27 checks passed** (`--record` at commit
+  cd9438e, `runs/excerpts/signoff_rrs_top_e4.txt`): setup +8.1 ps at SS,
+  hold +3.7 ps, no pin over the 320 ps slew limit at any corner and every
+  partition input within 100 ps; drc, lvs, routing, equivalence, gatesim,
+  mutants, ir, levels and the goals pass. Open: crossings, the tool row
+  (the top's check takes a hardened partition's reset pin for no
+  flip-flop; same 16 items on T11, E2 and E4, signoff 1.6d).
+- E4 is E2 with 93 cells swapped between threshold-voltage flavours in
+  place (`flow/scripts/eco_vt.tcl`): no cell moved and no wire changed,
+  so the round reads E2's extraction exactly, and its -31.2 ps at its
+  start equals sign-off's on E2 (`runs/rrs_top_route.rst`, section 14).
+  E2 had missed setup by 31.2 ps and slew on 19 pins (SIGNOFF FAIL, 24
+  checks passed); E3 (a third repair round with a 40 ps margin) and E3b
+  (slew repair with only the changed nets routed, stopped at 364 router
+  markers after eleven passes) had not closed it.
+- ECO revision: its stage narrows the descriptor budget's miss with a
+  fast path into the descriptor clock gate's enable (-8.1 ps on
+  placement parasitics against -62.4 ps in R1); R4, on E4, and its own
+  threshold-voltage round are described in `doc/eco.rst`, section 6.
+  The last completed sign-off of a revision is R1's (SIGNOFF FAIL, 26
+  checks passed).
 
 What this step found and changed:
 
@@ -87,33 +86,35 @@ What this step found and changed:
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and E2 |
+| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and E4 |
 | Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
 | Partition cells (plan) | 26,000 | 31,988 after synthesis | sign-off, run C13 |
 | Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
 | Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
-| Top setup / hold, routed | 0 ps or more | -31.2 ps (SS) / met at every corner | sign-off, run E2, miss |
-| Top slew | 320 ps; 100 ps at partition inputs | 19 pins over at SS, worst 336.7 ps; partition inputs met | sign-off, run E2, miss |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E2, `make target-reset-pins` on C13 |
-| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E2 |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.5%, block 16.1% | `make target-slvt`, C13 and E2 |
-| Core insertion delay | at most 595 ps | 582.8 ps | `make target-clock-block`, C13 and E2 |
+| Top setup / hold, routed | 0 ps or more | +8.1 ps (SS) / +3.7 ps | sign-off, run E4 |
+| Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off, run E4 |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, `make target-reset-pins` on C13 |
+| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E4 |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.5%, block 16.1% | `make target-slvt`, C13 and E4 |
+| Core insertion delay | at most 595 ps | 582.8 ps | `make target-clock-block`, C13 and E4 |
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
-| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E2 |
-| Skew across the block | at most 100 ps | 51.3 ps | `make target-clock-block`, C13 and E2 |
+| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E4 |
+| Skew across the block | at most 100 ps | 51.3 ps | `make target-clock-block`, C13 and E4 |
 | Idle power against full load | at most 15% | 14.3% (5.645 of 39.514 mW) | `make target-idle-power`, C13 and E2 |
-| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E2 |
-| Flat timing, function mode at SS / FF | 0 ps or more | setup -97.3 / +21.2 ps, hold +0.8 / -2.0 ps, miss | `make flat-timing`, C13 and E2 |
+| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E4 |
+| Flat timing, function mode at SS / FF | 0 ps or more | setup -71.2 / +30.2 ps, hold +0.8 / -2.0 ps, miss | `make flat-timing`, C13 and E4 |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C10 and T8 |
-| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E2 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E2 |
+| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E4 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E4 |
 
 The flat setup miss at SS is the raw `core_rst_n` reaching `u_chan7`'s
-input buffer at 397.3 ps against the top's 300 ps; sign-off's views pass
-that path, because the partition view's setup check at its reset pin
-(-229.8 ps) adds to the bound. Paths through an SRAM rest on
+input buffer at 371.2 ps against the top's 300 ps (315.7 ps at the
+partition pin, every cell of the top's segment now SLVT); sign-off's views
+pass that path, because the partition view's setup check at its reset pin
+adds to the bound. The flat hold miss at FF is `u_chan1/xreq_tx_data[44]`
+straight into a crossbar register, which the views read as +3.7 ps. Paths through an SRAM rest on
 typical-only SRAM models, so those are estimates. The records of the
 routed runs are `runs/rrs_chan_route.rst` and `runs/rrs_top_route.rst`,
 and short excerpts of the sign-off reports are in `runs/excerpts/`.
@@ -124,12 +125,12 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Top timing and slew | E2: -31.2 ps setup (4 endpoints), 19 slew pins at SS; E3 (third round, 40 ps margin): -29.2 ps, 49 slew pins at SS. Three rounds missed; limited by the whole-top reroute of each round and by repairs blind to their new nets' wires |
-| Raw reset into the partitions | flat timing: 397.3 ps to `u_chan7`'s input buffer against 300 ps (E2); the views cannot see it, so no repair has aimed at it |
+| Raw reset into the partitions | flat timing: 371.2 ps to `u_chan7`'s input buffer against 300 ps (E4; 397.3 ps on E2); the threshold-voltage round took the top's segment to the pin from 337.7 to 319.5 ps, and the rest needs the segment buffered again |
+| Flat hold at FF | -2.0 ps on `u_chan1/xreq_tx_data[44]` into a crossbar register (views +3.7 ps); needs a hold buffer, which no round after E2 added |
 | Views against flat | agree within 10 ps on the worst path of each direction (E2); hold into the partitions 13 to 16 ps optimistic by the views (the top's derate on the partition's clock path is not in the views) |
-| Top ECO | each round is blind to the wires of the nets it creates, and routes the whole top again; unchanged nets do not keep their wires |
+| Top ECO | each repair round is blind to the wires of the nets it creates and routes the whole top again; routing only the changed nets did not converge (E3b); the threshold-voltage round closes what that leaves, without moving a wire |
 | ECO revision | the fast enable path is in the stage; no routed revision since R1 (R2 killed for lack of memory, R3 stopped for E3); R1's sign-off misses stand in `signoff/pending` |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2); `make target-reset-pins` stands in |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2 and E4); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` writes both levels' views (Liberty at a 100 ps setup edge, checked on T11's top at SS); not yet run to the end |
 | Clean `make signoff` | not run since rel_a; with the ECO's rounds and the revision each routing the whole top again, one run is longer than a session. CI printed CI PASS on a clean clone of 96794d4 |
@@ -170,6 +171,18 @@ Every open item is listed with its figure in `signoff/pending`.
   tables differed by 0.005 ps between the sessions; the merged view keeps
   the setup session's values there. A capacitance changed by 90 fF still
   fails the merge (`make ci`, view-merge-negative).
+- The threshold-voltage round (`flow/scripts/eco_vt.tcl`) leaves the scan
+  controls free, as the flow does; it then names two nets that are
+  constant in both sign-off modes, the scan enable's tree (518.7 ps at a
+  pin on E2) and `xrsp_rx_data[506]` (433.8 ps), and cannot change them.
+  Sign-off computes no slew on constant nets, so those edges are judged
+  by nothing; the partitions' `scan_en` and `test_mode` pins carry no
+  slew limit in the views.
+- The round cannot mend hold at the top: the short paths there run from a
+  partition pin straight to a register, or through RVT hold buffers.
+- The round's slack is read in the flow's two-corner session on the
+  flow's own extraction; on E2 it equalled sign-off's (-31.2 ps) and its
+  result sign-off's (+8.1 ps), but that match is not checked by a script.
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
   each revision, and none has been signed off with it yet.
