@@ -32,7 +32,7 @@ signoff:
 	  ( signoff run signoff/$$level.toml --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1; \
 	    echo $$? > $(SIGNOFF_RUNS)/$$level.status ) & \
 	done; \
-	for check in checks-sim targets targets-negative; do \
+	for check in checks-sim targets targets-negative eco-checks; do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_RUNS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	done; \
 	wait; \

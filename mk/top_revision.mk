@@ -89,3 +89,30 @@ eco-command-budget:
 	  openroad -no_init -no_splash -threads 2 -exit $(ROOT)/scripts/eco/command_budget.tcl \
 	  > $(ECO_OUT)/command_budget.log 2>&1; status=$$?; \
 	  grep -E '^(note|command_budget|Error)' $(ECO_OUT)/command_budget.log; exit $$status
+
+# --------------------------------------------------------------------------
+# The project's scripts on the revision
+# --------------------------------------------------------------------------
+
+# Flat timing at the revision's budgets (its own SDC), scan shift through
+# every chain of the revised top, and the targets that the revision can
+# change, on the revision's final databases, each in folders of its own
+ECO_CHECK_FILES = TOP_FINAL_ODB=$(TOP_REVISION_VT_RESULTS)/6_final.odb \
+  TOP_FINAL_NETLIST=$(TOP_REVISION_VT_RESULTS)/6_final.v \
+  TOP_FINAL_SPEF=$(TOP_REVISION_VT_RESULTS)/6_final.spef \
+  TARGETS_OUT=$(BUILD)/targets_eco
+
+.PHONY: eco-checks
+eco-checks:
+	failed=""; \
+	for session in $(FLAT_SESSIONS); do \
+	  FLAT_TOP_CONSTRAINTS=rrs_top_eco $(MAKE) --no-print-directory flat-timing-$$session $(ECO_CHECK_FILES) \
+	    || failed="$$failed flat-timing-$$session"; \
+	done; \
+	for target in target-channels target-slvt target-clock-block; do \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_FILES) || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_ODB=$(TOP_REVISION_VT_RESULTS)/6_final.odb \
+	  SIM_CHECKS_OUT=$(BUILD)/checks_sim_eco || failed="$$failed scan-top"; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: every check passed"

@@ -9,7 +9,7 @@ design  = "design.json"
 [vars]
 chan_views = "build/rrs_chan/views"
 # The signed-off top is the threshold-voltage round (make top-eco,
-# variant eco_vt) after three ECO rounds (eco, eco2, eco3) on the flow's
+# variant eco_vt) after two ECO rounds (eco, eco2) on the flow's
 # routed top (base)
 top_variant = "eco_vt"
 

@@ -28,12 +28,17 @@ gds   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.gds"
 # ==========================================================================
 
 # Ports, logic, clock tree, pins and outline as in the routed base. Only
-# the descriptor pins move.
+# the descriptor pins move, and the descriptor clock gate's enable gets a
+# fast path from desc_valid (a tie and an OR2, doc/eco.rst section 5),
+# which changes the logic ahead of the gate of the descriptor
+# distributor's registers (their clock's enable, not their data). The
+# logic item therefore leaves those registers out; the equivalence and
+# RTL checks still compare them with the frozen RTL.
 [frozen]
 start  = "build/rrs_top/results/asap7/rrs_top/eco_vt/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "outline"]
-except = ["desc_valid", "desc_ready", "desc_data"]
-reason = "the ECO revision moves the descriptor pins from the spine's east end into the window kept free at its west end"
+except = ["desc_valid", "desc_ready", "desc_data", "u_desc_dist.*"]
+reason = "the ECO revision moves the descriptor pins from the spine's east end into the window kept free at its west end, and gives the descriptor clock gate's enable a fast path from desc_valid, equal to the old enable (proved by the equivalence check), which the logic item reads as a change on the descriptor distributor's registers"
 
 # Cells added or moved, as a share of the start database's standard
 # cells (placed cells now, less those added, plus those removed). The
@@ -100,22 +105,15 @@ reason = "scan enables are joined after the floorplan and the chains are stitche
 # Crossings
 # ==========================================================================
 
-# The raw resets enter each partition at its reset pins, which are no
-# flip-flops here (the channel resets go nowhere else). The partition
-# releases them through its own two-stage synchronizers, which its own
-# sign-off judges under scheme reset; here they are not verified.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ch*_rst_n"]
-to     = ["u_chan*"]
-modes  = ["func"]
-reason = "raw resets into the partitions' reset pins, synchronized inside each partition, whose own crossings check judges them"
-
+# Each raw reset reaches only the first stage of a plain two-stage
+# synchronizer: the top's own for core_rst_n, and behind the partitions'
+# reset pins, whose function-mode timing views show each pin as a
+# synchronizer input, the partitions' own.
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n"]
+from   = ["core_rst_n", "ch*_rst_n"]
 modes  = ["func"]
-reason = "resets are asserted asynchronously and released through a two-stage synchronizer in their own domain"
+reason = "resets are asserted and released on their domain's clock through two-stage synchronizers, the top's own and the partitions'"
 
 [[crossing]]
 scheme = "other"

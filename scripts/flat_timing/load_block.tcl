@@ -70,7 +70,17 @@ if {$block_level eq "block"} {
     puts "Error: [llength $partitions] partition instances in the top netlist, 8 expected"
     exit 2
   }
-  set block_sdc $root/constraints/rrs_top.$block_mode.sdc
+  # The ECO revision is timed at its own budgets (FLAT_TOP_CONSTRAINTS
+  # rrs_top_eco)
+  set top_constraints rrs_top
+  if {[info exists ::env(FLAT_TOP_CONSTRAINTS)] && $::env(FLAT_TOP_CONSTRAINTS) ne ""} {
+    set top_constraints $::env(FLAT_TOP_CONSTRAINTS)
+  }
+  set block_sdc $root/constraints/$top_constraints.$block_mode.sdc
+  if {![file isfile $block_sdc]} {
+    puts "Error: no SDC $block_sdc"
+    exit 2
+  }
 } else {
   link_design rrs_chan
   set block_sdc $root/constraints/rrs_chan.$block_mode.sdc

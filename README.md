@@ -102,7 +102,7 @@ What this step found and changed:
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E4 |
 | Skew across the block | at most 100 ps | 51.3 ps | `make target-clock-block`, C13 and E4 |
-| Idle power against full load | at most 15% | 14.3% (5.645 of 39.514 mW) | `make target-idle-power`, C13 and E2 |
+| Idle power against full load | at most 15% | 14.3% (5.646 of 39.515 mW) | `make target-idle-power`, C13 and E4 |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E4 |
 | Flat timing, function mode at SS / FF | 0 ps or more | setup -71.2 / +30.2 ps, hold +0.8 / -2.0 ps, miss | `make flat-timing`, C13 and E4 |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C10 and T8 |
