@@ -11,9 +11,11 @@ The ECO revision moves the descriptor port (``desc_valid``,
 window kept free at its west end, and tightens two top-level budgets: the
 descriptor input delay to 688 ps (with ``desc_ready``'s output delay) and
 the read-command output delay to 625 ps. Every other pin, both outlines,
-the clock tree and the partition stay as built. This note describes its
-first run, on top run T11 of release run rel_a (commit 5969112), made
-with the scripts of commit c7f309b.
+the clock tree and the partition stay as built. Sections 1 to 4
+describe its first run, on top run T11 of release run rel_a (commit
+5969112), made with the scripts of commit c7f309b; section 6 its run R4
+on the signed base top E4 and its sign-off (SIGNOFF OPEN, the crossing
+tool row only).
 
 1 Script
 ========
@@ -133,5 +135,78 @@ moved 139 (0.56% of 31,095). Neither reached sign-off. R2's detailed route
 was killed by the kernel for lack of memory (26 GB, with a second top
 route and a CI run beside it) after 90 minutes, and R3 was stopped in its
 detailed route to make room for a third round of the base, since E2 does
-not sign off. The revision's routed result and its sign-off are therefore
-open; its figures in the README and ``signoff/pending`` remain R1's.
+not sign off. Section 6 gives the revision on the signed base E4.
+
+6 Revision R4 on E4, and Its Threshold-Voltage Round
+====================================================
+
+``make top-eco-revision`` now starts from the signed base top E4 (variant
+``eco_vt``, ``runs/rrs_top_route.rst`` section 14) and ends with the
+threshold-voltage round of the base (``flow/scripts/eco_vt.tcl``, variant
+``eco_revision_vt``) on the revision's own extraction, since the
+revision routes every net again. R4 ran by hand at 10 threads with the
+scripts of commit cd9438e (the same commands as the make targets); its
+stage::
+
+    eco: base layout with the revision's budgets
+    eco:   descriptor_in   setup    -43.9 ps  hold     10.7 ps
+    eco:   command_out     setup    304.7 ps  hold     71.7 ps
+    eco: 66 descriptor pins moved to the west window on M4
+    eco: 139 cells of the descriptor cones mirrored to the west of the ingress
+    eco: u_desc_dist/_1232_/A tied to 0 (desc_valid = 0)
+    eco: u_desc_gate/u_icg/ENA = net7326 | the old enable (6 cells on the paths, 1 entries tied)
+    eco:   descriptor_in   setup    -14.1 ps  hold     52.3 ps
+    [INFO RSZ-0034] Found 34 slew violations.
+    [INFO RSZ-0038] Inserted 34 buffers in 34 nets.
+    eco: port paths repaired
+    eco:   descriptor_in   setup     -8.1 ps  hold     52.3 ps
+    eco:   command_out     setup    280.8 ps  hold     89.5 ps
+    eco: 36 cells added, 139 moved, 0 resized, 0 removed; added and moved are 0.56% of 31095
+    eco_route: 730 nets to route again (0 lost a cell, 448 pass a changed cell)
+
+Detailed routing of the whole top took 98 minutes beside a sign-off run
+(0 markers). On the routed revision's extraction the threshold-voltage
+round read setup +9.3 ps and hold +0.9 ps before any swap; it swapped
+two cells on the raw reset's path to ``u_chan6`` (303.6 to 280.2 ps) and
+found the paths to ``u_chan3`` and ``u_chan7`` (325.7 and 331.4 ps
+against the top's 300 ps) already all SLVT::
+
+    eco_vt: before
+    worst slack max 9.3
+    worst slack min 0.9
+    eco_vt: setup pass 1, 0 endpoints under 3 ps, 0 cells to SLVT
+    eco_vt: net u_xbar/u_request/net10247, worst pin slew 316.7 ps, 316.7 ps with lighter loads
+    eco_vt: after
+    worst slack max 9.3
+    worst slack min 0.9
+    eco_vt: 2 cells changed flavour, none moved, no wire changed
+
+Sign-off of R4v (``signoff run signoff/rrs_top_eco.toml --record``,
+configuration of commit c8873ee,
+``runs/excerpts/signoff_rrs_top_eco_r4v.txt``): **SIGNOFF OPEN, 28 checks
+passed**, open only in crossings, the base's tool row. Setup +9.3 ps at
+SS and hold +0.9 ps, slew met at every corner, equivalence and RTL with
+the frozen design, frozen, drc, lvs, routing, gatesim, mutants, ir,
+levels and the goals pass; the frozen check counts 36 cells added, 139
+moved and 3 resized, 0.56% of the start's standard cells against 3%
+(``eco_changed_cells_pct``), and 18,966 nets routed again.
+
+Two changes of the configuration came with it (commit c8873ee). The fast
+enable path changes the logic ahead of the descriptor clock gate, and
+the frozen check's logic item, which allows only sizes, buffers,
+inverter pairs, clones and pin swaps, read that as 664 changes on the
+descriptor distributor's registers ("its logic differs from
+u_desc_gate.u_icg.GCLK on"); those registers are now listed under the
+frozen table's ``except`` with that reason, and the equivalence and RTL
+checks still compare them. The revision's raw-reset crossings had been
+listed under scheme ``other``, unverified, since R1; they now take the
+base's entries under scheme ``reset`` and with them the base's tool row.
+
+The project's scripts on R4v (``make eco-checks``, commit c8873ee):
+flat timing at the revision's budgets misses setup by -83.0 ps at SS on
+the raw reset into ``u_chan7`` (383.0 ps to its input buffer) and hold by
+-3.8 ps at SS and FF from ``u_chan6``'s crossbar outputs into the
+request buffers, which the views read as met; the same two classes as on
+the base (``signoff/pending``, flat_timing_block). Shift-mode setup is
+met. Channels 10.37 um, SLVT 26.5% at the top, core insertion 583.9 ps,
+block skew 49.6 ps.

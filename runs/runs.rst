@@ -50,6 +50,7 @@ R3   rrs_top   e8fed69  ECO revision    --        --      --      --        --  
 E3   rrs_top   e8fed69  ECO round 3     -29.2     -52.2   met     0         0    412.13 x 457.92
 E3b  rrs_top   ac7f58a  ECO, stopped    --        --      --      0         364  412.13 x 457.92
 E4   rrs_top   cd9438e  Vt round        +8.1      0       +3.7    0         0    412.13 x 457.92
+R4v  rrs_top   cd9438e  ECO revision    +9.3      0       +0.9    0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -144,7 +145,10 @@ was stopped after eleven passes at 364 markers (DRC column: the router's
 count when stopped). E4 is the threshold-voltage round of
 ``make top-eco`` on E2 (variant ``eco_vt``, rrs_top_route.rst, section
 14): no cell moved and no wire changed; its figures are from its whole
-sign-off run (SIGNOFF OPEN, the crossing tool row only).
+sign-off run (SIGNOFF OPEN, the crossing tool row only). R4v is the ECO
+revision R4 on E4 with its own threshold-voltage round
+(``make top-eco-revision``, doc/eco.rst section 6; SIGNOFF OPEN, the
+same tool row only).
 
 RTL freeze
 ==========

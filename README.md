@@ -50,12 +50,15 @@ the commits of their sources are in `runs/runs.rst`.
   checks passed); E3 (a third repair round with a 40 ps margin) and E3b
   (slew repair with only the changed nets routed, stopped at 364 router
   markers after eleven passes) had not closed it.
-- ECO revision: its stage narrows the descriptor budget's miss with a
-  fast path into the descriptor clock gate's enable (-8.1 ps on
-  placement parasitics against -62.4 ps in R1); R4, on E4, and its own
-  threshold-voltage round are described in `doc/eco.rst`, section 6.
-  The last completed sign-off of a revision is R1's (SIGNOFF FAIL, 26
-  checks passed).
+- ECO revision, run R4v (revision R4 on E4 with its own
+  threshold-voltage round, `make top-eco-revision`): **SIGNOFF OPEN, 28
+  checks passed** (`--record` with the configuration of commit c8873ee,
+  `runs/excerpts/signoff_rrs_top_eco_r4v.txt`), open only in the same
+  crossing tool row. Setup +9.3 ps, hold +0.9 ps, slew met; equivalence
+  and RTL with the frozen design, frozen, drc and lvs pass; 0.56% of the
+  top's cells added or moved (3% allowed). The frozen check's logic item
+  leaves out the descriptor distributor's registers, whose clock gate's
+  enable has the revision's fast path (`doc/eco.rst`, section 6).
 
 What this step found and changed:
 
@@ -129,11 +132,11 @@ Every open item is listed with its figure in `signoff/pending`.
 | Flat hold at FF | -2.0 ps on `u_chan1/xreq_tx_data[44]` into a crossbar register (views +3.7 ps); needs a hold buffer, which no round after E2 added |
 | Views against flat | agree within 10 ps on the worst path of each direction (E2); hold into the partitions 13 to 16 ps optimistic by the views (the top's derate on the partition's clock path is not in the views) |
 | Top ECO | each repair round is blind to the wires of the nets it creates and routes the whole top again; routing only the changed nets did not converge (E3b); the threshold-voltage round closes what that leaves, without moving a wire |
-| ECO revision | the fast enable path is in the stage; no routed revision since R1 (R2 killed for lack of memory, R3 stopped for E3); R1's sign-off misses stand in `signoff/pending` |
+| ECO revision | R4v signed with the crossing tool row open; flat timing at its budgets: -83.0 ps (raw reset) and -3.8 ps hold (partition outputs into the crossbar), as on the base |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2 and E4); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` writes both levels' views (Liberty at a 100 ps setup edge, checked on T11's top at SS); not yet run to the end |
-| Clean `make signoff` | not run since rel_a; with the ECO's rounds and the revision each routing the whole top again, one run is longer than a session. CI printed CI PASS on a clean clone of 96794d4 |
+| Clean `make signoff` | a run on a clean clone of 919e3c3 (only PATH, the kit paths and an empty HOME) started in this step's work and had not ended when this README was written; from rel_a on, one run is longer than a session (two repair rounds and the revision each route the whole top again) |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
@@ -180,6 +183,9 @@ Every open item is listed with its figure in `signoff/pending`.
   slew limit in the views.
 - The round cannot mend hold at the top: the short paths there run from a
   partition pin straight to a register, or through RVT hold buffers.
+- The frozen check of the revision leaves the descriptor distributor's
+  registers out of its logic item (the fast enable path); their function
+  rests on the equivalence and RTL checks alone.
 - The round's slack is read in the flow's two-corner session on the
   flow's own extraction; on E2 it equalled sign-off's (-31.2 ps) and its
   result sign-off's (+8.1 ps), but that match is not checked by a script.
