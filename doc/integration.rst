@@ -149,3 +149,21 @@ therefore part of the block's sign-off (``make flat-timing``).
 
 The SRAMs are the kit's fakeram views, which have a typical-corner Liberty
 only, so timing and power figures that involve them are estimates.
+
+``make handoff`` writes the views to ``build/handoff/rrs_chan``,
+``build/handoff/rrs_top`` (the base, run E4) and
+``build/handoff/rrs_top_eco`` (the ECO revision, run R4v), each with the
+SDC of both modes; the revision's folder also holds the base's SDC for
+comparison. Its listing for C13, E4 and R4v is
+``runs/excerpts/handoff_e4_r4v.txt``. The two revisions differ in the
+descriptor pins' place (section 4), the two tighter budgets (section 3),
+and their layouts: the revision routed every net of the top again, and
+36 cells were added and 139 moved (``doc/eco.rst``, section 6). The
+partition is the same in both.
+
+Neither revision meets flat timing of both levels in full: the raw
+``core_rst_n`` reaches ``u_chan7``'s pin after the top's 300 ps bound
+(315.7 ps by flat timing on E4, 331.4 ps in the revision's
+threshold-voltage round), and a few partition outputs reach crossbar registers 2 to 4 ps
+inside the hold requirement at FF, which the timing models read as met
+(``signoff/pending``, flat_timing_block).

@@ -135,7 +135,7 @@ Every open item is listed with its figure in `signoff/pending`.
 | ECO revision | R4v signed with the crossing tool row open; flat timing at its budgets: -83.0 ps (raw reset) and -3.8 ps hold (partition outputs into the crossbar), as on the base |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2 and E4); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
-| Hand-off | `make handoff` writes both levels' views (Liberty at a 100 ps setup edge, checked on T11's top at SS); not yet run to the end |
+| Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, the base E4 and the revision R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet from a clean checkout |
 | Clean `make signoff` | a run on a clean clone of 919e3c3 (only PATH, the kit paths and an empty HOME) started in this step's work and had not ended when this README was written; from rel_a on, one run is longer than a session (two repair rounds and the revision each route the whole top again) |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
