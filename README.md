@@ -15,7 +15,10 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 The picture is the top of run E2, the second round of the top's ECO,
 from its GDS merged with the routed partition (`make top-gds-image`);
 the signed top E4 has E2's placement and wires, with 93 cells of another
-threshold-voltage flavour;
+threshold-voltage flavour; `doc/images/rrs_top_r4v_gds.png` is the ECO
+revision R4v from its merged GDS (`make top-gds-image
+TOP_GDS=<revision GDS>`), with the descriptor port at the spine's west
+end;
 `doc/images/rrs_top_t11_gds.png` is run T11 before the ECO and
 `doc/images/rrs_top_t11_routed.png` its abstract view. The placement of partition run C12 coloured by unit is
 `doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
