@@ -25,8 +25,10 @@ end;
 
 ## Status
 
-The partition is **signed off**. The top is **SIGNOFF OPEN**: every check
-passes but crossings, whose open item is a tool row (below). Figures come
+The partition is **signed off**. The top and its ECO revision are
+**SIGNOFF OPEN**, so not signed off: every check passes but crossings,
+whose open item is a tool row (below). Flat timing of both levels, the
+project's own check, still misses on two classes of path (below). Figures come
 from sign-off and from the project's scripts on the databases named in
 each row: partition run C13 and top run T11 of release run rel_a (`make
 signoff` on a clean clone of 5969112), the rounds E1 and E2 of the top's
@@ -64,6 +66,15 @@ the commits of their sources are in `runs/runs.rst`.
   enable has the revision's fast path (`doc/eco.rst`, section 6).
 
 What this step found and changed:
+
+- A round that swaps threshold-voltage flavours in place closes what the
+  repair rounds leave, because it moves no wire and so is timed on the
+  exact extraction: E2's -31.2 ps and 19 slew pins to E4's +8.1 ps and
+  none. Routing only the changed nets between kept wires did not
+  converge on the top (E3b), as it had not on the partition.
+- The revision's frozen check reads the fast enable path as a logic
+  change of the registers behind the descriptor clock gate; those are
+  listed as an exception, and equivalence covers them.
 
 - Flat timing left the registers behind the partitions' always-open clock
   gates untimed: the case analysis on `scan_en` held their enable at 1,
