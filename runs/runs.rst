@@ -51,6 +51,7 @@ E3   rrs_top   e8fed69  ECO round 3     -29.2     -52.2   met     0         0   
 E3b  rrs_top   ac7f58a  ECO, stopped    --        --      --      0         364  412.13 x 457.92
 E4   rrs_top   cd9438e  Vt round        +8.1      0       +3.7    0         0    412.13 x 457.92
 R4v  rrs_top   cd9438e  ECO revision    +9.3      0       +0.9    0         0    412.13 x 457.92
+C14  rrs_chan  919e3c3  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -148,7 +149,10 @@ count when stopped). E4 is the threshold-voltage round of
 sign-off run (SIGNOFF OPEN, the crossing tool row only). R4v is the ECO
 revision R4 on E4 with its own threshold-voltage round
 (``make top-eco-revision``, doc/eco.rst section 6; SIGNOFF OPEN, the
-same tool row only).
+same tool row only). C14 is the partition of release run rel_b, ``make
+signoff`` on a clean clone of 919e3c3: SIGNOFF PASS, 28 checks, with
+C13's figures (excerpts/signoff_rrs_chan_c14_rel_b.txt); the run's top
+was still being routed when this table was last written.
 
 RTL freeze
 ==========

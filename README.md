@@ -150,7 +150,7 @@ Every open item is listed with its figure in `signoff/pending`.
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2 and E4); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, the base E4 and the revision R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet from a clean checkout |
-| Clean `make signoff` | a run on a clean clone of 919e3c3 (only PATH, the kit paths and an empty HOME) started in this step's work and had not ended when this README was written; from rel_a on, one run is longer than a session (two repair rounds and the revision each route the whole top again) |
+| Clean `make signoff` | release run rel_b on a clean clone of 919e3c3 (only PATH, the kit paths and an empty HOME): its partition C14 gave SIGNOFF PASS, 28 checks, with C13's figures (`runs/excerpts/signoff_rrs_chan_c14_rel_b.txt`); its top was in detailed routing when this README was written. With two repair rounds and the revision each routing the whole top again, one run is longer than a session |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
