@@ -183,11 +183,16 @@ against the top's 300 ps) already all SLVT::
 
 Sign-off of R4v (``signoff run signoff/rrs_top_eco.toml --record``,
 configuration of commit c8873ee,
-``runs/excerpts/signoff_rrs_top_eco_r4v.txt``): **SIGNOFF OPEN, 28 checks
-passed**, open only in crossings, the base's tool row. Setup +9.3 ps at
-SS and hold +0.9 ps, slew met at every corner, equivalence and RTL with
-the frozen design, frozen, drc, lvs, routing, gatesim, mutants, ir,
-levels and the goals pass; the frozen check counts 36 cells added, 139
+``runs/excerpts/signoff_rrs_top_eco_r4v.txt``): SIGNOFF OPEN, 28 checks
+passed, open only in crossings, the base's tool row. That run's
+configuration listed the descriptor distributor's registers under the
+frozen table's ``except`` (below); the exception has since been taken
+out, and ``--only frozen`` with the configuration as it now stands reads
+frozen OPEN (5 of 6 items, the logic item under its pending row), so the
+revision stands open in crossings and frozen. Setup +9.3 ps at SS and
+hold +0.9 ps, slew met at every corner, equivalence and RTL with the
+frozen design, drc, lvs, routing, gatesim, mutants, ir, levels and the
+goals pass; the frozen check counts 36 cells added, 139
 moved and 3 resized, 0.56% of the start's standard cells against 3%
 (``eco_changed_cells_pct``), and 18,966 nets routed again.
 
@@ -196,13 +201,18 @@ enable path changes the logic ahead of the descriptor clock gate, and
 the frozen check's logic item, which allows only sizes, buffers,
 inverter pairs, clones and pin swaps, read that as 664 changes on the
 descriptor distributor's registers ("its logic differs from
-u_desc_gate.u_icg.GCLK on"); those registers are now listed under the
-frozen table's ``except`` with that reason, and the equivalence and RTL
-checks still compare them. The revision's raw-reset crossings had been
+u_desc_gate.u_icg.GCLK on"). Commit c8873ee listed those registers under
+the frozen table's ``except``, which made the item pass; that was a
+loosened check, and it has been taken out again: the miss stands in
+``signoff/pending`` (rrs_top_eco:frozen:logic) with its figure, while the
+equivalence and RTL checks pass on the same layout. The revision's raw-reset crossings had been
 listed under scheme ``other``, unverified, since R1; they now take the
 base's entries under scheme ``reset`` and with them the base's tool row.
 
-The project's scripts on R4v (``make eco-checks``, commit c8873ee):
+``FLAT_TOP_CONSTRAINTS`` names the SDC that flat timing reads for the
+top; a name with no SDC stops the session with exit 2 (seen with
+``rrs_top_missing``). The project's scripts on R4v (``make eco-checks``,
+commit c8873ee):
 flat timing at the revision's budgets misses setup by -83.0 ps at SS on
 the raw reset into ``u_chan7`` (383.0 ps to its input buffer) and hold by
 -3.8 ps at SS and FF from ``u_chan6``'s crossbar outputs into the

@@ -148,8 +148,9 @@ count when stopped). E4 is the threshold-voltage round of
 14): no cell moved and no wire changed; its figures are from its whole
 sign-off run (SIGNOFF OPEN, the crossing tool row only). R4v is the ECO
 revision R4 on E4 with its own threshold-voltage round
-(``make top-eco-revision``, doc/eco.rst section 6; SIGNOFF OPEN, the
-same tool row only). C14 is the partition of release run rel_b, ``make
+(``make top-eco-revision``, doc/eco.rst section 6; SIGNOFF OPEN in the
+same tool row, with the frozen logic item excepted for the fast enable
+path; without that exception, since removed, frozen is open too). C14 is the partition of release run rel_b, ``make
 signoff`` on a clean clone of 919e3c3: SIGNOFF PASS, 28 checks, with
 C13's figures (excerpts/signoff_rrs_chan_c14_rel_b.txt); the run's top
 was still being routed when this table was last written.

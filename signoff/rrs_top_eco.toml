@@ -28,17 +28,15 @@ gds   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.gds"
 # ==========================================================================
 
 # Ports, logic, clock tree, pins and outline as in the routed base. Only
-# the descriptor pins move, and the descriptor clock gate's enable gets a
-# fast path from desc_valid (a tie and an OR2, doc/eco.rst section 5),
-# which changes the logic ahead of the gate of the descriptor
-# distributor's registers (their clock's enable, not their data). The
-# logic item therefore leaves those registers out; the equivalence and
-# RTL checks still compare them with the frozen RTL.
+# the descriptor pins move. The descriptor clock gate's enable gets a fast
+# path from desc_valid (a tie and an OR2, doc/eco.rst section 5), which
+# the logic item reads as a change on the descriptor distributor's
+# registers; that miss stands in signoff/pending, not as an exception.
 [frozen]
 start  = "build/rrs_top/results/asap7/rrs_top/eco_vt/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "outline"]
-except = ["desc_valid", "desc_ready", "desc_data", "u_desc_dist.*"]
-reason = "the ECO revision moves the descriptor pins from the spine's east end into the window kept free at its west end, and gives the descriptor clock gate's enable a fast path from desc_valid, equal to the old enable (proved by the equivalence check), which the logic item reads as a change on the descriptor distributor's registers"
+except = ["desc_valid", "desc_ready", "desc_data"]
+reason = "the ECO revision moves the descriptor pins from the spine's east end into the window kept free at its west end"
 
 # Cells added or moved, as a share of the start database's standard
 # cells (placed cells now, less those added, plus those removed). The

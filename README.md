@@ -26,8 +26,9 @@ end;
 ## Status
 
 The partition is **signed off**. The top and its ECO revision are
-**SIGNOFF OPEN**, so not signed off: every check passes but crossings,
-whose open item is a tool row (below). Flat timing of both levels, the
+**SIGNOFF OPEN**, so not signed off: at the top every check passes but
+crossings, whose open item is a tool row, and the revision is open in
+that row and in the frozen check's logic item (below). Flat timing of both levels, the
 project's own check, still misses on two classes of path (below). Figures come
 from sign-off and from the project's scripts on the databases named in
 each row: partition run C13 and top run T11 of release run rel_a (`make
@@ -58,12 +59,14 @@ the commits of their sources are in `runs/runs.rst`.
 - ECO revision, run R4v (revision R4 on E4 with its own
   threshold-voltage round, `make top-eco-revision`): **SIGNOFF OPEN, 28
   checks passed** (`--record` with the configuration of commit c8873ee,
-  `runs/excerpts/signoff_rrs_top_eco_r4v.txt`), open only in the same
-  crossing tool row. Setup +9.3 ps, hold +0.9 ps, slew met; equivalence
-  and RTL with the frozen design, frozen, drc and lvs pass; 0.56% of the
-  top's cells added or moved (3% allowed). The frozen check's logic item
-  leaves out the descriptor distributor's registers, whose clock gate's
-  enable has the revision's fast path (`doc/eco.rst`, section 6).
+  `runs/excerpts/signoff_rrs_top_eco_r4v.txt`), open in the same
+  crossing tool row; that run excepted the descriptor distributor's
+  registers from the frozen logic item, and with the exception taken out
+  again `--only frozen` reads frozen OPEN: the fast enable path reads as
+  664 logic changes (pending row rrs_top_eco:frozen:logic). Setup +9.3
+  ps, hold +0.9 ps, slew met; equivalence and RTL with the frozen design,
+  drc and lvs pass; 0.56% of the top's cells added or moved (3% allowed)
+  (`doc/eco.rst`, section 6).
 
 What this step found and changed:
 
@@ -73,8 +76,8 @@ What this step found and changed:
   none. Routing only the changed nets between kept wires did not
   converge on the top (E3b), as it had not on the partition.
 - The revision's frozen check reads the fast enable path as a logic
-  change of the registers behind the descriptor clock gate; those are
-  listed as an exception, and equivalence covers them.
+  change of the 664 registers behind the descriptor clock gate; it is a
+  listed miss, while equivalence passes.
 
 - Flat timing left the registers behind the partitions' always-open clock
   gates untimed: the case analysis on `scan_en` held their enable at 1,
@@ -146,7 +149,7 @@ Every open item is listed with its figure in `signoff/pending`.
 | Flat hold at FF | -2.0 ps on `u_chan1/xreq_tx_data[44]` into a crossbar register (views +3.7 ps); needs a hold buffer, which no round after E2 added |
 | Views against flat | agree within 10 ps on the worst path of each direction (E2); hold into the partitions 13 to 16 ps optimistic by the views (the top's derate on the partition's clock path is not in the views) |
 | Top ECO | each repair round is blind to the wires of the nets it creates and routes the whole top again; routing only the changed nets did not converge (E3b); the threshold-voltage round closes what that leaves, without moving a wire |
-| ECO revision | R4v signed with the crossing tool row open; flat timing at its budgets: -83.0 ps (raw reset) and -3.8 ps hold (partition outputs into the crossbar), as on the base |
+| ECO revision | R4v: crossing tool row, and frozen logic (664 changes from the fast enable path, pending row; equivalence passes); flat timing at its budgets: -83.0 ps (raw reset) and -3.8 ps hold (partition outputs into the crossbar), as on the base |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2 and E4); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, the base E4 and the revision R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet from a clean checkout |
@@ -197,9 +200,10 @@ Every open item is listed with its figure in `signoff/pending`.
   slew limit in the views.
 - The round cannot mend hold at the top: the short paths there run from a
   partition pin straight to a register, or through RVT hold buffers.
-- The frozen check of the revision leaves the descriptor distributor's
-  registers out of its logic item (the fast enable path); their function
-  rests on the equivalence and RTL checks alone.
+- The revision's sign-off with --record (R4v) ran with the descriptor
+  distributor's registers excepted from the frozen logic item; the
+  exception was taken out afterwards and only the frozen check was run
+  again without it (OPEN under its pending row).
 - The round's slack is read in the flow's two-corner session on the
   flow's own extraction; on E2 it equalled sign-off's (-31.2 ps) and its
   result sign-off's (+8.1 ps), but that match is not checked by a script.
