@@ -220,3 +220,37 @@ request buffers, which the views read as met; the same two classes as on
 the base (``signoff/pending``, flat_timing_block). Shift-mode setup is
 met. Channels 10.37 um, SLVT 26.5% at the top, core insertion 583.9 ps,
 block skew 49.6 ps.
+
+7 The Enable Path Within the Frozen Logic
+=========================================
+
+The frozen check's logic item allows sizes, buffers, inverter pairs,
+clones and swaps of like pins, and the fast enable path of section 5 is
+none of these. Two further attempts kept the enable's logic and let the
+repair of the stage do the rest (``ECO_ENABLE_PATH``, default ``fast``;
+``flow/scripts/eco_revision.tcl`` on E4, stopped after the repair with
+``ECO_STOP_AFTER_REPAIR``, placement parasitics, SS). With ``moves``, the
+stage takes the inverter pair on the path out (``u_desc_dist/_1238_`` and
+``_61_``) and moves the three cells that serve the enable alone next to
+the gate, so that the enable's own net is short:
+
+====================================  ==========  ==========
+Descriptor inputs at SS               Pins moved  Repaired
+====================================  ==========  ==========
+``fast``, the fast path (R4)          -14.1 ps    -8.1 ps
+no change of the path                 -103.3 ps   -55.8 ps
+``moves``, pair out, cells moved      -78.7 ps    -46.3 ps
+====================================  ==========  ==========
+
+After ``moves`` the path runs from the west pin through the input
+buffer, an inverter, the AND5 of the busy terms and the NAND2 into the
+gate's enable (1531.5 ps against 1477.8 ps required), and the check is
+taken at the gate's own clock pin, 317.3 ps into the tree against the
+port reference's 636.8 ps. With the fast path the same stage read -8.1 ps
+and its routed revision +9.3 ps. If the routed figure gains the same
+17.4 ps over the stage's, ``moves`` would still miss the 688 ps budget
+by about 29 ps; it was not routed. Together with R1
+(-23.4 ps at sign-off, the repair alone on T11) that makes three
+attempts that keep the logic and miss the budget, and the fast path
+stays: the revision meets its budget and the frozen logic item stays
+open under its pending row, since no clock cell may change.

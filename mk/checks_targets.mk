@@ -107,7 +107,8 @@ target-power-groups:
 # Each check seen to fail
 # --------------------------------------------------------------------------
 
-# A tighter limit on the same databases, a crafted power report, a
+# A tighter limit on the same databases (the raw reset bound of flat
+# timing among them), a crafted power report, a
 # timing session without its partition SPEF, and a power breakdown
 # without its idle VCD. Each must end with its own exit code for a miss
 # (1) or for a check that cannot run (2), so that a missing database
@@ -145,6 +146,10 @@ targets-negative:
 	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
 	  > $(TARGETS_OUT)/negative/flat_held_controls.log 2>&1; $(call expect_status,1); \
 	  grep -E '^flat_timing_.* unconstrained_data [1-9]' $(TARGETS_OUT)/negative/flat_held_controls.log
+	$(FLAT_FILES) FLAT_RAW_RESET_BOUND_PS=100 FLAT_SLACK_LIMIT_PS=-1e9 FLAT_MODE=func FLAT_CORNER=slow \
+	  FLAT_OUT=$(TARGETS_OUT)/negative $(STA) $(ROOT)/scripts/flat_timing/flat_timing.tcl \
+	  > $(TARGETS_OUT)/negative/flat_raw_reset.log 2>&1; $(call expect_status,1); \
+	  grep '^raw reset over its bound of 100 ps' $(TARGETS_OUT)/negative/flat_raw_reset.log
 	$(FLAT_FILES) POWER_OUT=$(TARGETS_OUT)/negative POWER_SCOPE=$(POWER_SCOPE) \
 	  POWER_RUNS="idle $(TARGETS_OUT)/negative/missing.vcd workload $(TARGETS_OUT)/power/workload.vcd" \
 	  $(STA) $(ROOT)/scripts/targets/power_groups.tcl > $(TARGETS_OUT)/negative/power_groups.log 2>&1; \

@@ -20,6 +20,7 @@ TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 # revision starts from it.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
 TOP_ECO2_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco2
+TOP_BOUNDARY_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_boundary
 TOP_ECOVT_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_vt
 TOP_SIGNED_RESULTS = $(TOP_ECOVT_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
@@ -129,6 +130,28 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds
 	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS))
 
+# Boundary round: the raw core_rst_n gets a trunk of its own along the
+# spine to the partition pins (the repair's tree reached u_chan7 at 319.5
+# ps on run E4, which the view's setup check at the pin hides), and the top
+# registers that the partitions' outputs reach under 10 ps of hold at the
+# views get a hold buffer, since flat timing reads those paths up to 5.7
+# ps worse than the views (flow/scripts/eco_boundary.tcl). Every net is
+# routed again.
+TOP_BOUNDARY_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc ECO_THREADS=$(TOP_ECO_THREADS) \
+  ECO_RESET_PORT=core_rst_n ECO_RESET_TRUNK_CELL=BUFx16f_ASAP7_75t_SL ECO_RESET_TAP_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R
+
+$(TOP_BOUNDARY_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_boundary.tcl \
+    $(ROOT)/flow/scripts/eco_route.tcl
+	mkdir -p $(@D)
+	cp $(TOP_ECO2_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_ECO2_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(TOP_ECO2_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	$(TOP_ORFS) FLOW_VARIANT=eco_boundary $(TOP_BOUNDARY_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_boundary.tcl \
+	  RUN_LOG_NAME_STEM=6_eco_boundary
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco_boundary $(TOP_BOUNDARY_ARGS) do-6_report do-gds
+
 # Threshold-voltage round: what the two rounds left of setup, of the pin
 # slew limit and of the raw reset's bound to the partition pins is taken
 # by swapping cells between flavours in place (the three flavours share
@@ -142,11 +165,11 @@ TOP_ECOVT_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \
   ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
 
-$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
+$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_BOUNDARY_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
 	mkdir -p $(@D)
-	cp $(TOP_ECO2_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
-	cp $(TOP_ECO2_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
-	cp $(TOP_ECO2_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	cp $(TOP_BOUNDARY_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_BOUNDARY_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(TOP_BOUNDARY_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) do-6_report do-gds

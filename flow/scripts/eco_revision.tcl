@@ -471,7 +471,108 @@ proc fast_enable_path {block gate_name port_name} {
   puts "eco: $gate_name/ENA = [$fast_net getName] | the old enable ([dict size $path] cells on the paths, [llength $entries] entries tied)"
   return 1
 }
-fast_enable_path $block u_desc_gate/u_icg desc_valid
+
+# The same path within the frozen logic: an inverter pair on it is taken
+# out, and the cells that serve the enable alone are moved next to the
+# gate, so that the enable's last net is short and the long wire from the
+# west window is the port's, which the repair buffers. The logic keeps
+# its gates.
+proc enable_path_moves {block gate_name port_name} {
+  set gate [$block findInst $gate_name]
+  set ena  [$gate findITerm ENA]
+  set ena_net  [$ena getNet]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set forward  [logic_cone $port_net 1]
+  set backward [logic_cone $ena_net 0]
+  set path [dict create]
+  dict for {name inst} $forward {
+    if {[dict exists $backward $name]} {
+      dict set path $name $inst
+    }
+  }
+
+  # Only loads of the output, and whether one is outside the path
+  proc output_loads {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        if {[llength [[$iterm getNet] getBTerms]]} {
+          return ""
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    return $loads
+  }
+
+  set pairs 0
+  set removed [dict create]
+  dict for {name inst} $path {
+    if {[dict exists $removed $name] || ![string match INV* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads [output_loads $inst]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set second [[lindex $loads 0] getInst]
+    if {![string match INV* [[$second getMaster] getName]] || ![dict exists $path [$second getName]]} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set middle    [[$inst findITerm Y] getNet]
+    set output    [[$second findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    puts "eco: inverter pair [$inst getName] and [$second getName] taken off the enable path"
+    dict set removed [$second getName] 1
+    dict set removed $name 1
+    odb::dbInst_destroy $second
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $middle
+    odb::dbNet_destroy $output
+    incr pairs
+  }
+
+  set moved 0
+  dict for {name inst} $path {
+    if {[dict exists $removed $name]} {
+      continue
+    }
+    set loads [output_loads $inst]
+    set alone [expr {[llength $loads] > 0}]
+    foreach load $loads {
+      if {$load ne $ena && ![dict exists $path [[$load getInst] getName]]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      $inst setLocation {*}[$gate getLocation]
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "eco: enable path of $gate_name: $pairs inverter pairs out, $moved cells moved next to the gate"
+}
+
+# ECO_ENABLE_PATH fast (the default) restructures the enable, moves keeps
+# its logic
+set enable_path [expr {[env_var_exists_and_non_empty ECO_ENABLE_PATH] ? $::env(ECO_ENABLE_PATH) : "fast"}]
+if {$enable_path eq "fast"} {
+  fast_enable_path $block u_desc_gate/u_icg desc_valid
+} elseif {$enable_path eq "moves"} {
+  enable_path_moves $block u_desc_gate/u_icg desc_valid
+} else {
+  utl::error FLW 952 "ECO_ENABLE_PATH is $enable_path, not fast or moves"
+}
 
 # --------------------------------------------------------------------------
 # Repair of the port paths alone

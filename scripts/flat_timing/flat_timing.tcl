@@ -66,6 +66,20 @@ foreach {check side} {setup max hold min} {
   dict set figures ${check}_tns_ps [format %.1f $total]
 }
 
+# The top's part of each raw reset path, up to the partitions
+set reset_arrivals {}
+if {$block_level eq "block"} {
+  set reset_arrivals [raw_reset_pin_arrivals]
+  lassign [lindex $reset_arrivals 0] name arrival
+  dict set figures raw_reset_pin_ps [format %.1f $arrival]
+  set handle [open $stem.raw_reset w]
+  puts $handle "raw reset arrival at the first cell inputs inside the partitions, bound $raw_reset_pin_bound ps"
+  foreach entry $reset_arrivals {
+    puts $handle [format "%-40s %8.1f" {*}$entry]
+  }
+  close $handle
+}
+
 set summary [open $stem.summary w]
 puts $summary "mode $block_mode corner $block_corner level $block_level"
 dict for {name value} $figures {
@@ -102,6 +116,10 @@ dict for {name value} $figures {
 puts "$line partly_annotated $partial unconstrained_data [llength $unconstrained_data] limit $slack_limit"
 
 set failed [expr {$partial > 0 || [llength $unconstrained_data] > 0}]
+if {[dict exists $figures raw_reset_pin_ps] && [dict get $figures raw_reset_pin_ps] > $raw_reset_pin_bound} {
+  puts "raw reset over its bound of $raw_reset_pin_bound ps at [lindex $reset_arrivals 0 0]"
+  set failed 1
+}
 foreach name {setup_wns_ps hold_wns_ps} {
   if {[dict get $figures $name] < $slack_limit} {
     set failed 1

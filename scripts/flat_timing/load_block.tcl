@@ -224,17 +224,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_*]
 # Raw reset bounds, split at the partition pins
 # --------------------------------------------------------------------------
 
-# Each level bounds its raw reset paths on its own: the top from its port
-# to the partition's reset pin, the partition from that pin to its
-# synchronizers' first stages (300 ps each in function mode, a quarter of
-# the period in shift mode). Flat, the top's bound from the port would run
-# on through the pin and add both levels' paths under one bound (472.7 ps
-# against 300 ps at u_chan7/u_core_reset/stage1 on run T11). Here the
-# top's bound ends at the outputs of the cells that the pin's net reaches
-# inside each partition (OpenSTA takes no input pin as an endpoint, so the
-# partition's input buffer counts to the top's side), and the paths from
-# the port on past those cells are cut for setup. The partition's own
-# segment is the partition's sign-off check, with its own SDC.
+# Each level bounds its raw reset paths on its own (300 ps each in function
+# mode, a quarter of the period in shift mode): the top from its port to
+# the partition's reset pin, the partition from that pin to its
+# synchronizers' first stages, so at most twice the bound from the port.
+# Flat, the top's bound from the port would run on through the pin and
+# put both levels' paths under one bound (472.7 ps against 300 ps at
+# u_chan7/u_core_reset/stage1 on run T11). The paths into the partitions
+# therefore take twice the bound, and the top's part is read on its own
+# (raw_reset_pin_arrivals). OpenSTA takes neither a hierarchical pin nor
+# a cell input as an endpoint, so that part is read at the first cell
+# inputs inside each partition, which adds the partition's wire from its
+# pin to them.
 proc split_raw_reset_bounds {partitions mode} {
   if {$mode eq "func"} {
     if {![info exists ::raw_reset_bound]} {
@@ -245,8 +246,11 @@ proc split_raw_reset_bounds {partitions mode} {
   } else {
     set bound [expr {[get_property [get_clocks core_clk] period] / 4}]
   }
-  set ends {}
-  set beyond {}
+  if {[info exists ::env(FLAT_RAW_RESET_BOUND_PS)] && $::env(FLAT_RAW_RESET_BOUND_PS) ne ""} {
+    set bound $::env(FLAT_RAW_RESET_BOUND_PS)
+    puts "note: raw reset bound set to $bound ps (FLAT_RAW_RESET_BOUND_PS)"
+  }
+  set entries {}
   foreach partition $partitions {
     foreach pin_name {core_rst_n chan_rst_n} {
       set found 0
@@ -255,26 +259,46 @@ proc split_raw_reset_bounds {partitions mode} {
             ![string match $partition/* [get_full_name $leaf]]} {
           continue
         }
-        foreach output [get_pins -quiet -of_objects [get_cells -of_objects $leaf] -filter "direction == output"] {
-          lappend ends $output
-          foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output]] {
-            if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
-              lappend beyond $load
-            }
-          }
-          incr found
-        }
+        lappend entries $leaf
+        incr found
       }
       if {!$found} {
-        puts "Error: $partition/$pin_name reaches no cell output inside $partition"
+        puts "Error: $partition/$pin_name reaches no cell input inside $partition"
         exit 2
       }
     }
   }
+  set ::raw_reset_entries $entries
+  set ::raw_reset_pin_bound $bound
   set raw_resets [get_ports {core_rst_n ch*_rst_n}]
-  set_max_delay -ignore_clock_latency $bound -from $raw_resets -to $ends
-  set_false_path -setup -from $raw_resets -through $beyond
-  puts "note: raw reset bound of $bound ps ends at [llength $ends] cell outputs inside the partitions"
+  set_max_delay -ignore_clock_latency [expr {2 * $bound}] -from $raw_resets -through $entries
+  puts "note: raw reset bound of $bound ps to [llength $entries] cell inputs inside the partitions,\
+        [expr {2 * $bound}] ps beyond them"
+}
+
+# The latest arrival from a raw reset port at each entry, as a list of
+# {pin arrival} pairs, latest first. An entry that no path reaches fails
+# the run.
+proc raw_reset_pin_arrivals {} {
+  set raw_resets [get_ports {core_rst_n ch*_rst_n}]
+  set arrivals {}
+  foreach leaf $::raw_reset_entries {
+    set name [get_full_name $leaf]
+    set arrival ""
+    foreach path [find_timing_paths -from $raw_resets -through $leaf -path_delay max] {
+      foreach point [get_property $path points] {
+        if {[get_full_name [get_property $point pin]] eq $name} {
+          set arrival [get_property $point arrival]
+        }
+      }
+    }
+    if {$arrival eq ""} {
+      puts "Error: no raw reset path reaches $name"
+      exit 2
+    }
+    lappend arrivals [list $name $arrival]
+  }
+  return [lsort -real -decreasing -index 1 $arrivals]
 }
 
 if {$block_level eq "block"} {

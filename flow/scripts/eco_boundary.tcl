@@ -1,0 +1,334 @@
+# ==========================================================================
+# eco_boundary.tcl -- raw reset trunk and boundary hold on the routed top
+# ==========================================================================
+
+# Runs in the flow's environment (FLOW_VARIANT eco_boundary) on the routed,
+# filled top of the second repair round, copied in as 6_eco_start.odb with
+# its SDC and SPEF, and writes 6_1_fill.odb.
+#
+# Two edits that the repair rounds cannot make, because the top's own
+# timing does not show what they fix:
+#
+# - The raw core_rst_n reaches the partition pins through the repair's
+#   tree of small buffers (319.5 ps to u_chan7 on run E4, against the
+#   top's 300 ps). The partition view's setup check at the reset pin adds
+#   214 ps to that bound, so repair sees no miss. The tree is replaced by a
+#   trunk along the spine with a tap buffer at each pair of pins.
+# - The views read hold at the partitions' crossbar outputs up to 5.7 ps
+#   better than flat timing (run E4: +3.7 ps against -2.0 ps at FF). Every
+#   top register that such a path reaches below ECO_BOUNDARY_HOLD_MARGIN
+#   at the views gets a buffer ahead of its data pin, where setup allows.
+#
+# ECO_SDC                      the top's function-mode SDC
+# ECO_THREADS                  threads of every step
+# ECO_RESET_PORT               raw reset port whose partition pins get the trunk
+# ECO_RESET_TRUNK_CELL         trunk buffer
+# ECO_RESET_TAP_CELL           tap buffer, one for each pair of partition pins
+# ECO_BOUNDARY_HOLD_MARGIN     hold margin at the views, ps
+# ECO_BOUNDARY_SETUP_FLOOR     setup slack that a buffered register keeps at least, ps
+# ECO_BOUNDARY_HOLD_CELL       the hold buffer
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set_thread_count $::env(ECO_THREADS)
+
+# --------------------------------------------------------------------------
+# Constraints and parasitics
+# --------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
+}
+
+set reset_pins [get_pins [list u_chan*/$::env(ECO_RESET_PORT)]]
+set partition_outputs [get_pins -filter "direction == output" u_chan*/*]
+
+proc boundary_report {stage} {
+  puts "eco_boundary: $stage"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay min -format end -group_path_count 5
+  foreach pin [lsort [lmap pin $::reset_pins {get_full_name $pin}]] {
+    set path [lindex [find_timing_paths -through [get_pins $pin] -path_delay max] 0]
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    puts [format "eco_boundary:   %-22s raw reset arrival %6.1f ps" $pin $arrival]
+  }
+  set path [lindex [find_timing_paths -through $::partition_outputs -path_delay min -sort_by_slack] 0]
+  puts [format "eco_boundary:   worst hold from a partition output %.1f ps at %s" \
+          [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+boundary_report "before"
+
+source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+interp alias {} cell_state {} eco_route::cell_state
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# --------------------------------------------------------------------------
+# Boundary hold
+# --------------------------------------------------------------------------
+
+# Chosen on the base's extraction, before any edit. The buffer stands at
+# the register, on a net of its own, so that the other loads of the
+# partition output keep their timing.
+set hold_margin  $::env(ECO_BOUNDARY_HOLD_MARGIN)
+set setup_floor  $::env(ECO_BOUNDARY_SETUP_FLOOR)
+set hold_master  [[ord::get_db] findMaster $::env(ECO_BOUNDARY_HOLD_CELL)]
+
+# A search frees the paths of the one before, so the endpoints are taken
+# first and their setup slack read after
+set hold_pins [lmap path [find_timing_paths -through $partition_outputs -path_delay min \
+                            -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  get_property $path endpoint
+}]
+set hold_ends {}
+set kept_for_setup 0
+foreach pin $hold_pins {
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  if {$setup < $setup_floor} {
+    incr kept_for_setup
+    continue
+  }
+  lappend hold_ends [sta::sta_to_db_pin $pin]
+}
+
+set serial 0
+foreach iterm $hold_ends {
+  set inst [$iterm getInst]
+  set net  [$iterm getNet]
+  set buffer [odb::dbInst_create $block $hold_master "boundary_hold_$serial"]
+  set buffered [odb::dbNet_create $block "boundary_hold_net_$serial"]
+  $iterm disconnect
+  $iterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr serial
+}
+puts "eco_boundary: $serial registers buffered for hold under $hold_margin ps,\
+      $kept_for_setup left out for setup under $setup_floor ps"
+
+# --------------------------------------------------------------------------
+# Raw reset trunk
+# --------------------------------------------------------------------------
+
+# The port's input buffer stays and drives the trunk. Every buffer of the
+# old tree goes, and its loads (the partition pins and the top's own
+# synchronizer) move to the tap buffers. The partition pins stand in
+# pairs, one above and one below the spine at the same x, and each pair
+# gets a tap on the spine's centre line. Trunk buffers stand halfway
+# between taps.
+# ECO_RESET_TRUNK 0 leaves the tree as it is, to read it on the same
+# global route
+if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} {
+  set port        [$block findBTerm $::env(ECO_RESET_PORT)]
+  set input_cell  ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_cell [$iterm getInst]
+    }
+  }
+  if {$input_cell eq ""} {
+    utl::error FLW 960 "$::env(ECO_RESET_PORT) has no input buffer"
+  }
+  set trunk_net [[$input_cell findITerm Y] getNet]
+
+  proc tree_loads {net old_cells} {
+    upvar $old_cells cells
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend cells $inst
+        lappend loads {*}[tree_loads [[$inst findITerm Y] getNet] cells]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    return $loads
+  }
+  set old_cells {}
+  set loads [tree_loads $trunk_net old_cells]
+  foreach inst $old_cells {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+
+  proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  # Columns of partition pins, west to east, and the other loads
+  set columns [dict create]
+  set own_loads {}
+  set ys {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [pin_centre $iterm] x y
+      dict lappend columns $x $iterm
+      lappend ys $y
+    } else {
+      lappend own_loads $iterm
+    }
+  }
+  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set column_xs [lsort -integer [dict keys $columns]]
+
+  proc new_buffer {block master name input x y} {
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $output
+  }
+
+  set trunk_master [[ord::get_db] findMaster $::env(ECO_RESET_TRUNK_CELL)]
+  set tap_master   [[ord::get_db] findMaster $::env(ECO_RESET_TAP_CELL)]
+  set net $trunk_net
+  set taps {}
+  for {set index 0} {$index < [llength $column_xs]} {incr index} {
+    set x [lindex $column_xs $index]
+    set tap [new_buffer $block $tap_master "reset_tap_$index" $net $x $spine_y]
+    foreach iterm [dict get $columns $x] {
+      $iterm connect $tap
+    }
+    lappend taps [list $x $tap]
+    if {$index + 1 < [llength $column_xs]} {
+      set next [lindex $column_xs [expr {$index + 1}]]
+      set net [new_buffer $block $trunk_master "reset_trunk_$index" $net [expr {($x + $next) / 2}] $spine_y]
+    }
+  }
+
+  # The top's own synchronizer takes the tap nearest to it
+  set own_x [expr {[tcl::mathop::+ 0 {*}[lmap iterm $own_loads {lindex [pin_centre $iterm] 0}]] / max(1, [llength $own_loads])}]
+  set own_tap ""
+  foreach entry $taps {
+    lassign $entry x tap
+    if {$own_tap eq "" || abs($x - $own_x) < abs($own_tap_x - $own_x)} {
+      set own_tap   $tap
+      set own_tap_x $x
+    }
+  }
+  foreach iterm $own_loads {
+    $iterm connect $own_tap
+  }
+  puts "eco_boundary: [llength $old_cells] reset tree buffers replaced by [llength $column_xs] taps\
+        and [expr {[llength $column_xs] - 1}] trunk buffers at y [format %.1f [expr {double($spine_y) / $dbu}]] um,\
+        [llength $own_loads] own loads on the tap at x [format %.1f [expr {double($own_tap_x) / $dbu}]] um"
+}
+
+# --------------------------------------------------------------------------
+# Legalization with the unchanged cells locked
+# --------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    if {[string match reset_* [$inst getName]]} {
+      puts [format "eco_boundary:   %-16s %-24s at %7.1f %7.1f" [$inst getName] \
+              [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+}
+
+# The edits judged on placement parasitics, which the same reading of the
+# unedited top calibrates. The global route's estimate is no judge here:
+# nets whose wires the selection below destroys read almost no wire.
+estimate_parasitics -placement
+boundary_report "legalized (placement parasitics)"
+if {[env_var_exists_and_non_empty ECO_STOP_AFTER_PLACEMENT] && $::env(ECO_STOP_AFTER_PLACEMENT)} {
+  puts "eco_boundary: stopped after legalization (ECO_STOP_AFTER_PLACEMENT)"
+  exit 1
+}
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set added 0
+set changed 0
+set removed 0
+set nets [dict create]
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name entry} $before {
+  if {![dict exists $now $name]} {
+    incr removed
+  }
+}
+set nets [eco_route::select $block $before $nets]
+puts "eco_boundary: $added cells added, $changed moved, $removed removed"
+
+set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
+                    "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$grt_args
+
+
+eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
+  $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/6_eco_antennas.log
+
+# --------------------------------------------------------------------------
+# Fill, supplies and the result
+# --------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

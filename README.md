@@ -37,6 +37,13 @@ ECO made from T11 with the scripts of commit d515369, and E4, the
 threshold-voltage round on E2 (`make top-eco`, commit cd9438e). Runs and
 the commits of their sources are in `runs/runs.rst`.
 
+`make top-eco` now runs a boundary round between E2 and the
+threshold-voltage round (`flow/scripts/eco_boundary.tcl`): the raw
+`core_rst_n` gets a trunk of its own to the partition pins, and the top
+registers that partition outputs reach under 10 ps of hold at the views
+get a hold buffer. Its routed result (run E5) is being built; every
+figure below is still from E4.
+
 - Partition, run C13: **SIGNOFF PASS, 28 checks**, in sign-off's own
   folder, where the top's levels check reads it
   (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`; the `--record` run of
@@ -181,9 +188,11 @@ Every open item is listed with its figure in `signoff/pending`.
 - The views' input checks are single values: setup at a 100 ps edge is
   pessimistic for faster edges, hold at an ideal edge for slower ones,
   and neither carries the using level's derate.
-- The flat raw-reset check ends at the partitions' input buffers, so it
-  counts that buffer to the top's side; the partition's own segment is
-  its sign-off's check.
+- Flat timing reads the top's part of a raw reset path at the first cell
+  inputs inside each partition, so it counts the partition's wire from
+  its pin to the top's side (15 ps at `u_chan7` on E4); the partition's
+  own segment is bounded flat only as part of the 600 ps from the port,
+  and alone by the partition's sign-off.
 - The views' merge (`flow/scripts/view_merge.py`) was relaxed after a
   CI failure on a clean clone of e8fed69: the two sessions' files must
   still match as text outside the input checks, but their numbers now
