@@ -136,10 +136,13 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds
 # registers that the partitions' outputs reach under 10 ps of hold at the
 # views get a hold buffer, since flat timing reads those paths up to 5.7
 # ps worse than the views (flow/scripts/eco_boundary.tcl). Every net is
-# routed again.
+# routed again, so buffers and inverters that drive a pin within 40 ps of
+# the slew limit are upsized first.
 TOP_BOUNDARY_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc ECO_THREADS=$(TOP_ECO_THREADS) \
   ECO_RESET_PORT=core_rst_n ECO_RESET_TRUNK_CELL=BUFx16f_ASAP7_75t_SL ECO_RESET_TAP_CELL=BUFx12f_ASAP7_75t_SL \
-  ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R
+  ECO_RESET_TRUNK_OFFSET_UM=-10 ECO_RESET_TRUNK_STAGES=2 \
+  ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R \
+  ECO_BOUNDARY_SLEW_LIMIT_PS=320 ECO_BOUNDARY_SLEW_MARGIN_PS=40
 
 $(TOP_BOUNDARY_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_boundary.tcl \
     $(ROOT)/flow/scripts/eco_route.tcl

@@ -779,3 +779,103 @@ read as +3.7 ps; it needs a hold buffer. Views against flat at SS, worst
 setup into the partitions: +14.7 ps by the views, +8.8 ps flat
 (``u_chan0/xreq_rx_side[11]``). Both misses stay in ``signoff/pending``
 (flat_timing_block). E4 is the signed top of ``make top-eco``.
+
+15 Boundary Round: Raw Reset Trunk and Boundary Hold (Run E5)
+=============================================================
+
+Flat timing of C13 and E4 left two classes of miss that the top's own
+sign-off does not see. The raw ``core_rst_n`` reached ``u_chan7``'s pin
+at 319.5 ps through the repair's tree of small buffers (two BUFx3 in
+series and 58.8 to 80.2 ps edges on its long nets), against the top's
+300 ps; the partition view's setup check at the reset pin adds 214.2 ps
+to that bound, so no repair saw a miss. Hold from the partitions'
+crossbar outputs into the crossbar buffers read up to 5.7 ps worse flat
+than by the views (-2.0 against +3.7 ps at FF).
+
+The flat scripts first changed to the specification's bound (section 2:
+at most 300 ps in each level, so at most 600 ps from the port). The
+top's part is read at the first cell inputs inside each partition, the
+whole path into a partition is bounded at 600 ps, and a top part over
+300 ps fails the run (seen to fail with ``FLAT_RAW_RESET_BOUND_PS=100``).
+On C13 and E4 that reads setup +4.5 ps at SS (the earlier -71.2 ps had
+counted the partition's input buffer to the top) and the raw reset at
+334.5 ps at ``u_chan7/input7323/A``, a miss.
+
+The boundary round (``flow/scripts/eco_boundary.tcl``, variant
+``eco_boundary`` between E2 and the threshold-voltage round) makes two
+edits on E2's extraction and routes the whole top again: every buffer of
+``core_rst_n``'s tree (19) gives way to a trunk of three BUFx16f and a
+BUFx12f tap for each pair of partition pins, and each top register that a
+partition output reaches under 10 ps of hold at the views gets a BUFx2
+(RVT) ahead of its data pin, where setup keeps 30 ps. The edits were
+judged on placement parasitics against the same reading of the unedited
+top; the global route's estimate was no judge, since after the edits it
+read long nets with almost no wire (``desc_data[14]``'s net 9.3 ps
+against 35.4 ps on the extraction, and hold -62.4 ps that the extraction
+does not have)::
+
+    eco_boundary: before
+    eco_boundary:   u_chan7/core_rst_n     raw reset arrival  345.7 ps
+    eco_boundary:   worst hold from a partition output 3.7 ps at u_xbar/u_request/g_input[1].u_buffer/entry_data[139]$_DFFE_PP_/D
+    eco_boundary: 268 registers buffered for hold under 10 ps, 0 left out for setup under 30 ps
+    eco_boundary: 19 reset tree buffers replaced by 4 taps and 3 trunk buffers at y 228.4 um, 2 own loads on the tap at x 251.7 um
+    eco_boundary: legalized (placement parasitics)
+    eco_boundary:   u_chan7/core_rst_n     raw reset arrival  241.7 ps
+
+The unedited top read 383.6 ps at ``u_chan7`` on the same placement
+parasitics. Run E5 (scripts of commit 9bd1c5f, by hand at 7 threads
+beside the release run) routed in 90 minutes to 0 markers (peak 27.4
+GB), and its threshold-voltage round swapped 92 cells::
+
+    eco_vt: before
+    worst slack max -39.1
+    worst slack min 7.3
+    eco_vt: net u_xbar/u_request/net10247, worst pin slew 354.4 ps, 347.6 ps with lighter loads
+    eco_vt: net u_xbar/u_request/net11048, worst pin slew 329.8 ps, 329.1 ps with lighter loads
+    eco_vt: after
+    worst slack max 6.1
+    worst slack min 7.3
+    eco_vt: SLVT 8235 of 31324 standard cells (26.3%)
+
+Sign-off of E5 (``--record``, configuration of commit c6b935f):
+**SIGNOFF FAIL, 26 checks passed**. Setup +6.1 ps at SS, hold +7.3 ps
+at FF (+3.7 on E4), drc, lvs, routing, equivalence, gatesim, mutants, ir,
+levels and goals pass; crossings is open in its tool row, and electrical
+fails on 27 pins over 320 ps at SS, the loads of two nets in the request
+crossbar whose wires the new route made longer (``net10247``, a BUFx5
+to 73 loads: 322.9 ps on E2, 354.4 ps here)::
+
+    fail slew/func/SS: 27 pins over; worst u_xbar/u_request/_5827_/B1 0.3476 ns (at most 0.32)
+
+The project's scripts on C13 and E5 (scripts of commit 9bd1c5f)::
+
+    flat_timing_block_func_slow  setup_wns_ps    6.8 hold_wns_ps 10.7 raw_reset_pin_ps 294.0
+    flat_timing_block_func_fast  setup_wns_ps  107.2 hold_wns_ps  0.5 raw_reset_pin_ps 238.8
+    flat_timing_block_shift_slow setup_wns_ps 1502.9 hold_wns_ps 10.7 raw_reset_pin_ps 269.0
+    flat_timing_block_shift_fast setup_wns_ps 1686.9 hold_wns_ps  0.5 raw_reset_pin_ps 238.8
+    slvt_share_pct_top 26.3, partition_channel_um 10.37, reset_pins_failing 0
+    clock_insertion_ps_block 595.3 (limit 595), clock_skew_ps_block 62.8, clock_skew_ps_partition 39.1
+
+Flat timing passes in both modes at SS and FF for the first time. The
+trunk reaches ``u_chan7``'s pin at 277.7 ps (flow extraction); its
+segments are slow (edges of 60.5, 97.0 and 122.1 ps at the trunk
+buffers' inputs), so the margin is 22 ps at the pin and 6 ps at the first
+cell inside the partition. Core insertion rose from 582.8 to 595.3 ps,
+over the 595 ps limit: the partitions ``u_chan2`` and ``u_chan6`` are
+clocked 12 ps later than on E4 (``u_chan3`` and ``u_chan7`` 4 ps). The
+reset trunk's buffers stood beside the core clock's own trunk buffers,
+which sit on the same line and columns (``clk_trunk_buf_08`` at 251.7,
+228.4 um, beside ``reset_tap_2``), and the clock's routes to those pins
+came out longer.
+
+Three changes followed, all in ``eco_boundary.tcl``: the reset trunk
+stands 10 um below the spine's centre line (``ECO_RESET_TRUNK_OFFSET_UM``),
+it has two buffers between taps in place of one
+(``ECO_RESET_TRUNK_STAGES``, segments of about 35 um), and a buffer or inverter that drives a pin within 40 ps of the slew
+limit on the start's extraction takes the smallest size of its flavour
+with twice its drive (on E2 one driver, ``net10247``'s BUFx5 to BUFx10).
+A run with the slew step alone (E5b) was stopped in its detailed route
+once E5's clock figures were read, and run E5c carries all three. On
+placement parasitics the offset trunk reads 252.5 ps at ``u_chan3`` with
+one buffer between taps and 250.0 ps with two; that reading does not
+show the trunk's slow routed segments, which the split is meant for.

@@ -52,6 +52,9 @@ E3b  rrs_top   ac7f58a  ECO, stopped    --        --      --      0         364 
 E4   rrs_top   cd9438e  Vt round        +8.1      0       +3.7    0         0    412.13 x 457.92
 R4v  rrs_top   cd9438e  ECO revision    +9.3      0       +0.9    0         0    412.13 x 457.92
 C14  rrs_chan  919e3c3  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T13  rrs_top   919e3c3  GDS (rel_b)     --        --      --      0         0    412.13 x 457.92
+E5   rrs_top   9bd1c5f  boundary, Vt    +6.1      0       +7.3    0         0    412.13 x 457.92
+E5b  rrs_top   --       boundary, stop  --        --      --      0         --   412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -152,8 +155,17 @@ revision R4 on E4 with its own threshold-voltage round
 same tool row, with the frozen logic item excepted for the fast enable
 path; without that exception, since removed, frozen is open too). C14 is the partition of release run rel_b, ``make
 signoff`` on a clean clone of 919e3c3: SIGNOFF PASS, 28 checks, with
-C13's figures (excerpts/signoff_rrs_chan_c14_rel_b.txt); the run's top
-was still being routed when this table was last written.
+C13's figures (excerpts/signoff_rrs_chan_c14_rel_b.txt). T13 is that
+run's routed top: the partition's views now carry the 100 ps input limit,
+so its repair differs from T11's (187,174 instances against 183,232). Its
+first repair round was written (its session read -36.4 ps of setup and
+-4.7 ps of hold at its start), and its second round was ended by the
+kernel for lack of memory beside run E5's detailed route; the release run
+goes on from there. E5 is the boundary round on E2 with its
+threshold-voltage round (rrs_top_route.rst, section 15): SIGNOFF FAIL in
+electrical (27 pins over the slew limit), flat timing met in both modes,
+core insertion 595.3 ps against 595. E5b, the same with the slew step,
+was stopped in its detailed route.
 
 RTL freeze
 ==========

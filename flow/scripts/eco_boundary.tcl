@@ -7,7 +7,8 @@
 # its SDC and SPEF, and writes 6_1_fill.odb.
 #
 # Two edits that the repair rounds cannot make, because the top's own
-# timing does not show what they fix:
+# timing does not show what they fix, and slew headroom for the wires
+# that the round routes again:
 #
 # - The raw core_rst_n reaches the partition pins through the repair's
 #   tree of small buffers (319.5 ps to u_chan7 on run E4, against the
@@ -24,9 +25,13 @@
 # ECO_RESET_PORT               raw reset port whose partition pins get the trunk
 # ECO_RESET_TRUNK_CELL         trunk buffer
 # ECO_RESET_TAP_CELL           tap buffer, one for each pair of partition pins
+# ECO_RESET_TRUNK_OFFSET_UM    the trunk's offset from the spine's centre line, um
+# ECO_RESET_TRUNK_STAGES       trunk buffers between two taps
 # ECO_BOUNDARY_HOLD_MARGIN     hold margin at the views, ps
 # ECO_BOUNDARY_SETUP_FLOOR     setup slack that a buffered register keeps at least, ps
 # ECO_BOUNDARY_HOLD_CELL       the hold buffer
+# ECO_BOUNDARY_SLEW_LIMIT_PS   pin slew limit, ps
+# ECO_BOUNDARY_SLEW_MARGIN_PS  drivers of pins within this of the limit are upsized
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -122,6 +127,80 @@ puts "eco_boundary: $serial registers buffered for hold under $hold_margin ps,\
       $kept_for_setup left out for setup under $setup_floor ps"
 
 # --------------------------------------------------------------------------
+# Slew headroom
+# --------------------------------------------------------------------------
+
+# The round routes the whole top again, and a net's slew moves with its
+# new wires (u_xbar/u_request/net10247: 322.9 ps on E2's extraction, 354.4
+# ps after the first boundary round, against 320 ps). A buffer or inverter
+# that drives a pin within ECO_BOUNDARY_SLEW_MARGIN_PS of the limit on the
+# start's extraction takes the smallest size of its flavour with at least
+# twice its drive.
+set slew_limit  $::env(ECO_BOUNDARY_SLEW_LIMIT_PS)
+set slew_margin $::env(ECO_BOUNDARY_SLEW_MARGIN_PS)
+
+# Buffers and inverters with a whole drive number (the fractional
+# x1p* and xp* sizes are not used by the flow)
+proc drive_of {master_name} {
+  if {[regexp {^(BUF|INV)x(\d+)f?_ASAP7_75t_(L|R|SL)$} $master_name -> kind drive flavour]} {
+    return [list $kind $drive $flavour]
+  }
+  return ""
+}
+
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[set entry [drive_of $name]] ne ""} {
+      lassign $entry kind drive flavour
+      dict lappend sizes $kind,$flavour [list $drive $name]
+    }
+  }
+}
+
+set upsized {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set worst 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins -quiet [$iterm getName]]
+    if {$pin ne "" && [set slew [get_property $pin slew_max]] ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst <= $slew_limit - $slew_margin || $driver eq "" ||
+      [set entry [drive_of [[$driver getMaster] getName]]] eq ""} {
+    continue
+  }
+  lassign $entry kind drive flavour
+  set choice ""
+  foreach size [lsort -integer -index 0 [dict get $sizes $kind,$flavour]] {
+    lassign $size size_drive size_name
+    if {$size_drive >= 2 * $drive} {
+      set choice $size_name
+      break
+    }
+  }
+  if {$choice eq ""} {
+    continue
+  }
+  lappend upsized [format "%s %s to %s (%.1f ps)" [$net getName] [[$driver getMaster] getName] $choice $worst]
+  $driver swapMaster [[ord::get_db] findMaster $choice]
+}
+puts "eco_boundary: [llength $upsized] drivers of nets within $slew_margin ps of the $slew_limit ps slew limit upsized"
+foreach line $upsized {
+  puts "eco_boundary:   $line"
+}
+
+# --------------------------------------------------------------------------
 # Raw reset trunk
 # --------------------------------------------------------------------------
 
@@ -129,8 +208,10 @@ puts "eco_boundary: $serial registers buffered for hold under $hold_margin ps,\
 # old tree goes, and its loads (the partition pins and the top's own
 # synchronizer) move to the tap buffers. The partition pins stand in
 # pairs, one above and one below the spine at the same x, and each pair
-# gets a tap on the spine's centre line. Trunk buffers stand halfway
-# between taps.
+# gets a tap on the trunk's line. Trunk buffers stand evenly between
+# taps: with one between two taps, the 105 um segments of run E5 gave
+# edges of up to 122 ps at the next buffer.
+#
 # ECO_RESET_TRUNK 0 leaves the tree as it is, to read it on the same
 # global route
 if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} {
@@ -194,7 +275,13 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
       lappend own_loads $iterm
     }
   }
-  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  # The core clock's own trunk runs on the spine's centre line, with its
+  # buffers at the same columns and midpoints (clk_trunk_buf_08 at 251.7,
+  # 228.4 um). The first boundary round put the reset buffers beside them,
+  # and the clock's routes to u_chan2 and u_chan6 came out 12 ps slower, so
+  # the reset trunk stands ECO_RESET_TRUNK_OFFSET_UM off that line.
+  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 +
+                     round($::env(ECO_RESET_TRUNK_OFFSET_UM) * $dbu)}]
   set column_xs [lsort -integer [dict keys $columns]]
 
   proc new_buffer {block master name input x y} {
@@ -208,6 +295,7 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
   }
 
   set trunk_master [[ord::get_db] findMaster $::env(ECO_RESET_TRUNK_CELL)]
+  set trunk_stages $::env(ECO_RESET_TRUNK_STAGES)
   set tap_master   [[ord::get_db] findMaster $::env(ECO_RESET_TAP_CELL)]
   set net $trunk_net
   set taps {}
@@ -220,7 +308,10 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
     lappend taps [list $x $tap]
     if {$index + 1 < [llength $column_xs]} {
       set next [lindex $column_xs [expr {$index + 1}]]
-      set net [new_buffer $block $trunk_master "reset_trunk_$index" $net [expr {($x + $next) / 2}] $spine_y]
+      for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+        set trunk_x [expr {$x + ($next - $x) * $stage / ($trunk_stages + 1)}]
+        set net [new_buffer $block $trunk_master "reset_trunk_${index}_$stage" $net $trunk_x $spine_y]
+      }
     }
   }
 
@@ -238,7 +329,7 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
     $iterm connect $own_tap
   }
   puts "eco_boundary: [llength $old_cells] reset tree buffers replaced by [llength $column_xs] taps\
-        and [expr {[llength $column_xs] - 1}] trunk buffers at y [format %.1f [expr {double($spine_y) / $dbu}]] um,\
+        and [expr {([llength $column_xs] - 1) * $trunk_stages}] trunk buffers at y [format %.1f [expr {double($spine_y) / $dbu}]] um,\
         [llength $own_loads] own loads on the tap at x [format %.1f [expr {double($own_tap_x) / $dbu}]] um"
 }
 

@@ -41,8 +41,16 @@ the commits of their sources are in `runs/runs.rst`.
 threshold-voltage round (`flow/scripts/eco_boundary.tcl`): the raw
 `core_rst_n` gets a trunk of its own to the partition pins, and the top
 registers that partition outputs reach under 10 ps of hold at the views
-get a hold buffer. Its routed result (run E5) is being built; every
-figure below is still from E4.
+get a hold buffer. Its first routed result, run E5 (E2 with the
+boundary round and its threshold-voltage round, commit 9bd1c5f), passes
+flat timing in both modes at SS and FF (raw reset 294.0 ps against 300,
+hold +0.5 ps at FF), but fails sign-off's electrical check (27 pins over
+the slew limit, two crossbar nets that the new route made longer) and
+reads core insertion 595.3 ps against 595, since its reset buffers stood
+beside the clock trunk's (`runs/rrs_top_route.rst`, section 15). The
+round now upsizes drivers near the slew limit, offsets the reset trunk
+from the clock trunk and splits its segments; that run, E5c, is being
+built. The rows below stay those of E4 until it is signed.
 
 - Partition, run C13: **SIGNOFF PASS, 28 checks**, in sign-off's own
   folder, where the top's levels check reads it
