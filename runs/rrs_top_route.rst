@@ -879,3 +879,40 @@ once E5's clock figures were read, and run E5c carries all three. On
 placement parasitics the offset trunk reads 252.5 ps at ``u_chan3`` with
 one buffer between taps and 250.0 ps with two; that reading does not
 show the trunk's slow routed segments, which the split is meant for.
+
+Run E5c (scripts of commit 344f531 with two trunk buffers between taps,
+by hand at 12 threads, the release run stopped) upsized one driver
+(``net10247``'s BUFx5 to BUFx10, 336.7 ps on E2's extraction), set the
+trunk at y 218.4 um and routed in 62 minutes to 0 markers (peak 35.2
+GB). Its threshold-voltage round::
+
+    eco_vt: before
+    worst slack max -39.3
+    worst slack min 6.2
+    eco_vt: raw reset at u_chan3/core_rst_n 316.9 ps, 0 cells to SLVT, now 316.9 ps (bound 300)
+    eco_vt: raw reset at u_chan7/core_rst_n 310.6 ps, 0 cells to SLVT, now 310.6 ps (bound 300)
+    eco_vt: after
+    worst slack max 7.9
+    worst slack min 6.2
+    eco_vt: 51 cells changed flavour, none moved, no wire changed
+    eco_vt: SLVT 8291 of 31327 standard cells (26.5%)
+
+Sign-off's slack and electrical checks on E5c (``--only
+slack,electrical``) pass: setup +7.9 ps at SS, hold +6.2 ps at FF, no pin
+over 320 ps at any corner. The clock came back with the offset: core
+insertion 584.4 ps, block skew 51.5 ps, partition skew 39.1 ps. Flat
+timing (scripts of commit 344f531)::
+
+    flat_timing_block_func_slow  setup_wns_ps   7.1 hold_wns_ps  4.8 raw_reset_pin_ps 333.0
+    flat_timing_block_func_fast  setup_wns_ps  96.2 hold_wns_ps  0.5 raw_reset_pin_ps 256.1
+
+The boundary hold holds (+0.5 ps at FF flat, -2.0 ps on E4), but the
+split trunk is slower than E5's: every stage adds a buffer of 23 to 31
+ps, and the segment that passes each tap stays 70 um long, with 60 ps
+edges and 20 ps of wire, so ``u_chan3``'s pin is reached at 316.9 ps and
+its first cell at 333.0 ps, against 300. The flow therefore goes back to
+one buffer between taps, with the offset kept (``mk/flow_top.mk``); that
+combination has not been routed yet. The trunk's wire delays (19 to 40
+ps on 70 to 105 um) are those of the lower metals, and a trunk on the
+upper layers or with wider wires is the next step if one buffer with the
+offset does not leave margin.

@@ -55,6 +55,7 @@ C14  rrs_chan  919e3c3  GDS, sign-off   +40.0     0       +7.7    0         0   
 T13  rrs_top   919e3c3  GDS (rel_b)     --        --      --      0         0    412.13 x 457.92
 E5   rrs_top   9bd1c5f  boundary, Vt    +6.1      0       +7.3    0         0    412.13 x 457.92
 E5b  rrs_top   --       boundary, stop  --        --      --      0         --   412.13 x 457.92
+E5c  rrs_top   344f531  boundary, Vt    +7.9      0       +6.2    0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -165,7 +166,10 @@ goes on from there. E5 is the boundary round on E2 with its
 threshold-voltage round (rrs_top_route.rst, section 15): SIGNOFF FAIL in
 electrical (27 pins over the slew limit), flat timing met in both modes,
 core insertion 595.3 ps against 595. E5b, the same with the slew step,
-was stopped in its detailed route.
+was stopped in its detailed route. E5c adds the slew step, the reset
+trunk off the clock trunk's line and two trunk buffers between taps
+(section 15): slack and electrical pass at sign-off, insertion 584.4 ps,
+flat hold met, and the raw reset 316.9 ps at ``u_chan3``'s pin.
 
 RTL freeze
 ==========

@@ -208,9 +208,10 @@ foreach line $upsized {
 # old tree goes, and its loads (the partition pins and the top's own
 # synchronizer) move to the tap buffers. The partition pins stand in
 # pairs, one above and one below the spine at the same x, and each pair
-# gets a tap on the trunk's line. Trunk buffers stand evenly between
-# taps: with one between two taps, the 105 um segments of run E5 gave
-# edges of up to 122 ps at the next buffer.
+# gets a tap on the trunk's line. ECO_RESET_TRUNK_STAGES buffers stand
+# evenly between two taps. One (run E5) reached u_chan7's pin at 277.7
+# ps; two (run E5c) at 316.9 ps, since each segment that passes a tap
+# stays 70 um long and every stage adds its buffer.
 #
 # ECO_RESET_TRUNK 0 leaves the tree as it is, to read it on the same
 # global route

@@ -26,133 +26,108 @@ end;
 ## Status
 
 The partition is **signed off**. The top and its ECO revision are
-**SIGNOFF OPEN**, so not signed off: at the top every check passes but
-crossings, whose open item is a tool row, and the revision is open in
-that row and in the frozen check's logic item (below). Flat timing of both levels, the
-project's own check, still misses on two classes of path (below). Figures come
-from sign-off and from the project's scripts on the databases named in
-each row: partition run C13 and top run T11 of release run rel_a (`make
-signoff` on a clean clone of 5969112), the rounds E1 and E2 of the top's
-ECO made from T11 with the scripts of commit d515369, and E4, the
-threshold-voltage round on E2 (`make top-eco`, commit cd9438e). Runs and
-the commits of their sources are in `runs/runs.rst`.
+**not signed off**. The last top signed in full, E4, is SIGNOFF OPEN in
+the crossing tool row only; the newest top, E5c, adds the boundary round
+and passes sign-off's slack and electrical checks, and its whole sign-off
+run had not ended when this README was written. The revision R4v (on E4)
+is open in the crossing tool row and in the frozen check's logic item.
+Flat timing, the project's own check, now meets every path of E5c but
+the raw reset into `u_chan3` and `u_chan7`. Runs and the commits of
+their sources are in `runs/runs.rst`; figures below name their run.
 
-`make top-eco` now runs a boundary round between E2 and the
-threshold-voltage round (`flow/scripts/eco_boundary.tcl`): the raw
-`core_rst_n` gets a trunk of its own to the partition pins, and the top
-registers that partition outputs reach under 10 ps of hold at the views
-get a hold buffer. Its first routed result, run E5 (E2 with the
-boundary round and its threshold-voltage round, commit 9bd1c5f), passes
-flat timing in both modes at SS and FF (raw reset 294.0 ps against 300,
-hold +0.5 ps at FF), but fails sign-off's electrical check (27 pins over
-the slew limit, two crossbar nets that the new route made longer) and
-reads core insertion 595.3 ps against 595, since its reset buffers stood
-beside the clock trunk's (`runs/rrs_top_route.rst`, section 15). The
-round now upsizes drivers near the slew limit, offsets the reset trunk
-from the clock trunk and splits its segments; that run, E5c, is being
-built. The rows below stay those of E4 until it is signed.
-
-- Partition, run C13: **SIGNOFF PASS, 28 checks**, in sign-off's own
-  folder, where the top's levels check reads it
-  (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`; the `--record` run of
-  rel_a is `signoff_rrs_chan_c13_pass.txt`).
-- Top, run E4: **SIGNOFF OPEN, 27 checks passed** (`--record` at commit
-  cd9438e, `runs/excerpts/signoff_rrs_top_e4.txt`): setup +8.1 ps at SS,
-  hold +3.7 ps, no pin over the 320 ps slew limit at any corner and every
-  partition input within 100 ps; drc, lvs, routing, equivalence, gatesim,
-  mutants, ir, levels and the goals pass. Open: crossings, the tool row
-  (the top's check takes a hardened partition's reset pin for no
-  flip-flop; same 16 items on T11, E2 and E4, signoff 1.6d).
-- E4 is E2 with 93 cells swapped between threshold-voltage flavours in
-  place (`flow/scripts/eco_vt.tcl`): no cell moved and no wire changed,
-  so the round reads E2's extraction exactly, and its -31.2 ps at its
-  start equals sign-off's on E2 (`runs/rrs_top_route.rst`, section 14).
-  E2 had missed setup by 31.2 ps and slew on 19 pins (SIGNOFF FAIL, 24
-  checks passed); E3 (a third repair round with a 40 ps margin) and E3b
-  (slew repair with only the changed nets routed, stopped at 364 router
-  markers after eleven passes) had not closed it.
-- ECO revision, run R4v (revision R4 on E4 with its own
-  threshold-voltage round, `make top-eco-revision`): **SIGNOFF OPEN, 28
-  checks passed** (`--record` with the configuration of commit c8873ee,
-  `runs/excerpts/signoff_rrs_top_eco_r4v.txt`), open in the same
-  crossing tool row; that run excepted the descriptor distributor's
-  registers from the frozen logic item, and with the exception taken out
-  again `--only frozen` reads frozen OPEN: the fast enable path reads as
-  664 logic changes (pending row rrs_top_eco:frozen:logic). Setup +9.3
-  ps, hold +0.9 ps, slew met; equivalence and RTL with the frozen design,
-  drc and lvs pass; 0.56% of the top's cells added or moved (3% allowed)
-  (`doc/eco.rst`, section 6).
+- Partition, run C13 (release run rel_a, clean clone of 5969112):
+  **SIGNOFF PASS, 28 checks** (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`),
+  and again as C14 in release run rel_b (clean clone of 919e3c3, same
+  figures, `runs/excerpts/signoff_rrs_chan_c14_rel_b.txt`).
+- Top, run E4 (E2 with its threshold-voltage round, commit cd9438e):
+  **SIGNOFF OPEN, 27 checks passed** (`runs/excerpts/signoff_rrs_top_e4.txt`):
+  setup +8.1 ps at SS, hold +3.7 ps, slew met; open only in crossings,
+  the tool row (the top's check takes a hardened partition's reset pin
+  for no flip-flop; the same 16 items again with signoff 1.6d on E4 in
+  this step).
+- Top, run E5 (the boundary round on E2 and its threshold-voltage round,
+  commit 9bd1c5f): **SIGNOFF FAIL, 26 checks passed**, electrical failed
+  on 27 pins over 320 ps (`runs/excerpts/signoff_rrs_top_e5.txt`); flat
+  timing met in both modes, core insertion 595.3 ps against 595.
+- Top, run E5c (the boundary round with its slew step, the reset trunk
+  off the clock trunk's line and two trunk buffers between taps, commit
+  344f531): sign-off's slack and electrical checks pass (setup +7.9 ps at
+  SS, hold +6.2 ps at FF, no pin over 320 ps); core insertion 584.4 ps;
+  flat timing met but the raw reset (333.0 ps to `u_chan3`'s first cell
+  against 300 ps).
+- ECO revision, run R4v (revision R4 on E4, commit cd9438e): **SIGNOFF
+  OPEN, 28 checks passed** with the configuration of c8873ee, whose
+  frozen exception has since been taken out; `--only frozen` now reads
+  OPEN (664 logic changes from the fast enable path, pending row). Setup
+  +9.3 ps, hold +0.9 ps, 0.56% of the top's cells added or moved (3%
+  allowed) (`doc/eco.rst`, sections 6 and 7). It has not yet been run on
+  the boundary round.
 
 What this step found and changed:
 
-- A round that swaps threshold-voltage flavours in place closes what the
-  repair rounds leave, because it moves no wire and so is timed on the
-  exact extraction: E2's -31.2 ps and 19 slew pins to E4's +8.1 ps and
-  none. Routing only the changed nets between kept wires did not
-  converge on the top (E3b), as it had not on the partition.
-- The revision's frozen check reads the fast enable path as a logic
-  change of the 664 registers behind the descriptor clock gate; it is a
-  listed miss, while equivalence passes.
-
-- Flat timing left the registers behind the partitions' always-open clock
-  gates untimed: the case analysis on `scan_en` held their enable at 1,
-  and OpenSTA passes no clock through such a gate (35,446 endpoints on
-  T11). The flat session now leaves the scan controls free after reading
-  the SDC, fails on any unconstrained register data input (seen to fail
-  with the controls held), and splits the raw-reset bound at the
-  partition pins (`runs/rrs_top_route.rst`, section 12).
-- The partition's views took every input check at an ideal edge, while
-  the top drove partition inputs at up to 716 ps, and their pins had no
-  limit that the repair or sign-off saw. The views now take setup checks
-  at a 100 ps edge and hold checks at an ideal edge, and every data input
-  carries `max_transition` 100 ps (`flow/scripts/view_merge.py`).
-- Views against flat on E2, worst path of each direction
-  (`make boundary-paths`, `runs/excerpts/flat_targets_c13_e2.txt`): into the partitions, setup -31.2 ps against
-  -31.8 ps at SS; out of the partitions, hold +4.7 ps against -0.9 ps at
-  FF. Hold into the partitions reads 13 to 16 ps better by the views
-  (`scan_in[3]` at FF 18.8 against 5.5 ps): the views' checks carry the
-  partition's own clock path without the top's 5% derate. That term is
-  not in the views; flat timing covers it.
-- The top's ECO repairs on its own extraction and routes the whole top
-  again on its guides. Nets that a round creates have no parasitics in
-  that round, so a round is optimistic by what their wires cost (E1:
-  +10.9 ps in the stage, -114.1 ps at sign-off; E2: +10.3 ps and -31.2
-  ps); `make top-eco` runs two rounds.
+- The boundary round (`flow/scripts/eco_boundary.tcl`, between E2 and the
+  threshold-voltage round in `make top-eco`) fixes at their cause the
+  two flat misses that the top's sign-off cannot see. The raw
+  `core_rst_n` gets a trunk of its own to the partition pins, since the
+  partition view's setup check at a reset pin adds 214.2 ps to the top's
+  300 ps bound and no repair saw the 319.5 ps of E4. The 268 top
+  registers that partition outputs reach under 10 ps of hold at the
+  views get a hold buffer, since flat timing reads those paths up to 5.7
+  ps worse: flat hold at FF went from -2.0 ps (E4) to +0.5 ps (E5, E5c).
+- The round reroutes the whole top, and two things moved with the
+  wires: crossbar nets near the slew limit went over it (E5), so drivers
+  within 40 ps of the limit are upsized first, and reset buffers beside
+  the clock trunk's buffers made the clock 12 ps later at `u_chan2` and
+  `u_chan6` (E5), so the reset trunk stands 10 um off that line (E5c:
+  584.4 ps). Two buffers between taps made the trunk slower, not faster
+  (E5: 277.7 ps at `u_chan7`'s pin; E5c: 316.9 ps at `u_chan3`'s), so the
+  flow has one again; that combination has not been routed yet.
+- Flat timing now bounds a raw reset as the specification does: 300 ps
+  for the top's part, read at the first cell inputs inside the
+  partitions, and 600 ps for the whole path (seen to fail at a 100 ps
+  bound). The earlier -71.2 ps on E4 had counted the partition's input
+  buffer to the top.
+- The revision's enable path was tried twice more within the frozen
+  logic (the path unchanged, and an inverter pair taken out with the
+  enable's cells moved to the gate): -55.8 and -46.3 ps at the stage,
+  where the fast path reads -8.1 ps and +9.3 ps routed (`doc/eco.rst`,
+  section 7). The fast path stays, and the frozen logic item stays
+  pending.
+- Release run rel_b routed its top (T13) and the first repair round; its
+  second round was ended by the kernel for lack of memory beside E5's
+  detailed route (27.4 GB at its peak), which had been given precedence.
+  It goes on from there.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and E4 |
+| Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and E5 |
 | Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
 | Partition cells (plan) | 26,000 | 31,988 after synthesis | sign-off, run C13 |
 | Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
 | Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
-| Top setup / hold, routed | 0 ps or more | +8.1 ps (SS) / +3.7 ps | sign-off, run E4 |
-| Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off, run E4 |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, `make target-reset-pins` on C13 |
-| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E4 |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.5%, block 16.1% | `make target-slvt`, C13 and E4 |
-| Core insertion delay | at most 595 ps | 582.8 ps | `make target-clock-block`, C13 and E4 |
+| Top setup / hold, routed | 0 ps or more | +7.9 ps (SS) / +6.2 ps (FF) | sign-off `--only slack,electrical`, run E5c |
+| Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off `--only slack,electrical`, run E5c |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4 and E5, `make target-reset-pins` on C13 and E5 |
+| Raw reset, top's part | at most 300 ps | 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; 277.7 / 294.0 ps on E5 | threshold-voltage round and `make flat-timing`, runs E5c and E5 |
+| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, runs E4 and E5 |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.5%, block 16.1% | `make target-slvt` on E5 (26.3%), Vt round of E5c (26.5%) |
+| Core insertion delay | at most 595 ps | 584.4 ps | `make target-clock-block`, C13 and E5c (595.3 ps on E5) |
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
-| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E4 |
-| Skew across the block | at most 100 ps | 51.3 ps | `make target-clock-block`, C13 and E4 |
-| Idle power against full load | at most 15% | 14.3% (5.646 of 39.515 mW) | `make target-idle-power`, C13 and E4 |
-| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E4 |
-| Flat timing, function mode at SS / FF | 0 ps or more | setup -71.2 / +30.2 ps, hold +0.8 / -2.0 ps, miss | `make flat-timing`, C13 and E4 |
-| Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan`, `make scan-top`, runs C10 and T8 |
-| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E4 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E4 |
+| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
+| Skew across the block | at most 100 ps | 51.5 ps | `make target-clock-block`, C13 and E5c |
+| Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW) | `make target-idle-power`, C13 and E5 |
+| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5 |
+| Flat timing, function mode at SS / FF | 0 ps or more | setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps; raw reset miss | `make flat-timing`, C13 and E5c |
+| Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5) |
+| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5 |
 
-The flat setup miss at SS is the raw `core_rst_n` reaching `u_chan7`'s
-input buffer at 371.2 ps against the top's 300 ps (315.7 ps at the
-partition pin, every cell of the top's segment now SLVT); sign-off's views
-pass that path, because the partition view's setup check at its reset pin
-adds to the bound. The flat hold miss at FF is `u_chan1/xreq_tx_data[44]`
-straight into a crossbar register, which the views read as +3.7 ps. Paths through an SRAM rest on
-typical-only SRAM models, so those are estimates. The records of the
-routed runs are `runs/rrs_chan_route.rst` and `runs/rrs_top_route.rst`,
-and short excerpts of the sign-off reports are in `runs/excerpts/`.
+Paths through an SRAM rest on typical-only SRAM models, so those are
+estimates. The records of the routed runs are `runs/rrs_chan_route.rst`
+and `runs/rrs_top_route.rst`, and short excerpts of the sign-off reports
+are in `runs/excerpts/`.
 
 ### Open
 
@@ -160,15 +135,13 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Raw reset into the partitions | flat timing: 371.2 ps to `u_chan7`'s input buffer against 300 ps (E4; 397.3 ps on E2); the threshold-voltage round took the top's segment to the pin from 337.7 to 319.5 ps, and the rest needs the segment buffered again |
-| Flat hold at FF | -2.0 ps on `u_chan1/xreq_tx_data[44]` into a crossbar register (views +3.7 ps); needs a hold buffer, which no round after E2 added |
-| Views against flat | agree within 10 ps on the worst path of each direction (E2); hold into the partitions 13 to 16 ps optimistic by the views (the top's derate on the partition's clock path is not in the views) |
-| Top ECO | each repair round is blind to the wires of the nets it creates and routes the whole top again; routing only the changed nets did not converge (E3b); the threshold-voltage round closes what that leaves, without moving a wire |
-| ECO revision | R4v: crossing tool row, and frozen logic (664 changes from the fast enable path, pending row; equivalence passes); flat timing at its budgets: -83.0 ps (raw reset) and -3.8 ps hold (partition outputs into the crossbar), as on the base |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d, again on E2 and E4); `make target-reset-pins` stands in |
+| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer with the trunk off the clock trunk's line, not yet routed |
+| Top sign-off of E5c | slack and electrical pass; the whole run had not ended when this was written (E4 remains the last top signed in full) |
+| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on the boundary round |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
-| Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, the base E4 and the revision R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet from a clean checkout |
-| Clean `make signoff` | release run rel_b on a clean clone of 919e3c3 (only PATH, the kit paths and an empty HOME): its partition C14 gave SIGNOFF PASS, 28 checks, with C13's figures (`runs/excerpts/signoff_rrs_chan_c14_rel_b.txt`); its top was in detailed routing when this README was written. With two repair rounds and the revision each routing the whole top again, one run is longer than a session |
+| Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
+| Clean `make signoff` | release run rel_b (clean clone of 919e3c3, pulled to c6b935f before its top was started again; those commits change no flow file of the top's base or its repair rounds): partition C14 SIGNOFF PASS; top T13 routed and its first repair round written; its second round was ended for lack of memory and goes on in the same folder. One run is longer than a session (every repair round, the boundary round and the revision route the whole top again) |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
@@ -180,8 +153,9 @@ Every open item is listed with its figure in `signoff/pending`.
 - The specification does not say when the tag bits must be cleared after
   a partial overlap of the two resets, so the bench accepts either tag
   there and requires them cleared only after an overlap of 10 ns or more.
-- Not tested: the later edge of each closing and reopening pair, the raw
-  reset path delays, and a gate-level reset run at several phases.
+- Not tested: the later edge of each closing and reopening pair, and a
+  gate-level reset run at several phases. The raw reset path delays are
+  checked by flat timing only, not simulated.
 - Mutants that survive the bench of commit ce945bc: 23 (`rrs_cpl_cdc.sv`),
   26 (the `xreq_tx_valid` reset gate) and five in bank write-back, clock
   gating and the queue.
@@ -224,6 +198,11 @@ Every open item is listed with its figure in `signoff/pending`.
 - The round's slack is read in the flow's two-corner session on the
   flow's own extraction; on E2 it equalled sign-off's (-31.2 ps) and its
   result sign-off's (+8.1 ps), but that match is not checked by a script.
+- The boundary round's hold margin (10 ps at the views) rests on the
+  views' optimism seen on E4 (5.7 ps at most); flat hold at FF on E5 and
+  E5c is +0.5 ps, so little is left. Its reset trunk was judged on
+  placement parasitics, which read 241.7 ps where the routed E5 reads
+  277.7 ps and do not show the lower metals' wire delay.
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
   each revision, and none has been signed off with it yet.
