@@ -161,9 +161,14 @@ and their layouts: the revision routed every net of the top again, and
 36 cells were added and 139 moved (``doc/eco.rst``, section 6). The
 partition is the same in both.
 
-Neither revision meets flat timing of both levels in full: the raw
-``core_rst_n`` reaches ``u_chan7``'s pin after the top's 300 ps bound
-(315.7 ps by flat timing on E4, 331.4 ps in the revision's
-threshold-voltage round), and a few partition outputs reach crossbar registers 2 to 4 ps
-inside the hold requirement at FF, which the timing models read as met
-(``signoff/pending``, flat_timing_block).
+Neither revision meets flat timing of both levels in full. On the base,
+the boundary round (``runs/rrs_top_route.rst``, section 15) gives the raw
+``core_rst_n`` a trunk of its own to the partition pins and buffers the
+crossbar registers that partition outputs reach with little hold, so that
+flat hold is met (+0.5 ps at FF on run E5c); its reset trunk still
+reaches ``u_chan3``'s pin at 316.9 ps against the top's 300 ps on E5c
+(277.7 ps on E5). The revision R4v predates the boundary round: its raw
+``core_rst_n`` reaches ``u_chan7``'s pin after 300 ps (331.4 ps in its
+threshold-voltage round), and a few partition outputs reach crossbar
+registers 2 to 4 ps inside the hold requirement at FF, which the timing
+models read as met (``signoff/pending``, flat_timing_block).
