@@ -168,7 +168,7 @@ electrical (27 pins over the slew limit), flat timing met in both modes,
 core insertion 595.3 ps against 595. E5b, the same with the slew step,
 was stopped in its detailed route. E5c adds the slew step, the reset
 trunk off the clock trunk's line and two trunk buffers between taps
-(section 15): slack and electrical pass at sign-off, insertion 584.4 ps,
+(section 15): SIGNOFF OPEN in the crossing tool row only, insertion 584.4 ps,
 flat hold met, and the raw reset 316.9 ps at ``u_chan3``'s pin.
 
 RTL freeze

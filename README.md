@@ -26,10 +26,8 @@ end;
 ## Status
 
 The partition is **signed off**. The top and its ECO revision are
-**not signed off**. The last top signed in full, E4, is SIGNOFF OPEN in
-the crossing tool row only; the newest top, E5c, adds the boundary round
-and passes sign-off's slack and electrical checks, and its whole sign-off
-run had not ended when this README was written. The revision R4v (on E4)
+**not signed off**. The newest top, E5c, adds the boundary round and is
+SIGNOFF OPEN in the crossing tool row only, as E4 was. The revision R4v (on E4)
 is open in the crossing tool row and in the frozen check's logic item.
 Flat timing, the project's own check, now meets every path of E5c but
 the raw reset into `u_chan3` and `u_chan7`. Runs and the commits of
@@ -51,10 +49,12 @@ their sources are in `runs/runs.rst`; figures below name their run.
   timing met in both modes, core insertion 595.3 ps against 595.
 - Top, run E5c (the boundary round with its slew step, the reset trunk
   off the clock trunk's line and two trunk buffers between taps, commit
-  344f531): sign-off's slack and electrical checks pass (setup +7.9 ps at
-  SS, hold +6.2 ps at FF, no pin over 320 ps); core insertion 584.4 ps;
-  flat timing met but the raw reset (333.0 ps to `u_chan3`'s first cell
-  against 300 ps).
+  344f531): **SIGNOFF OPEN, 27 checks passed** (`--record`,
+  `runs/excerpts/signoff_rrs_top_e5c.txt`), open only in the crossing
+  tool row: setup +7.9 ps at SS, hold +6.2 ps at FF, no pin over 320 ps,
+  drc, lvs, routing, equivalence, gatesim, mutants, ir, levels and goals
+  pass; core insertion 584.4 ps; flat timing met but the raw reset
+  (333.0 ps to `u_chan3`'s first cell against 300 ps).
 - ECO revision, run R4v (revision R4 on E4, commit cd9438e): **SIGNOFF
   OPEN, 28 checks passed** with the configuration of c8873ee, whose
   frozen exception has since been taken out; `--only frozen` now reads
@@ -107,22 +107,22 @@ What this step found and changed:
 | Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
-| Top setup / hold, routed | 0 ps or more | +7.9 ps (SS) / +6.2 ps (FF) | sign-off `--only slack,electrical`, run E5c |
-| Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off `--only slack,electrical`, run E5c |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4 and E5, `make target-reset-pins` on C13 and E5 |
+| Top setup / hold, routed | 0 ps or more | +7.9 ps (SS) / +6.2 ps (FF) | sign-off, run E5c |
+| Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off, run E5c |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5 and E5c, `make target-reset-pins` on C13 and E5c |
 | Raw reset, top's part | at most 300 ps | 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; 277.7 / 294.0 ps on E5 | threshold-voltage round and `make flat-timing`, runs E5c and E5 |
-| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, runs E4 and E5 |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.5%, block 16.1% | `make target-slvt` on E5 (26.3%), Vt round of E5c (26.5%) |
+| Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% | `make target-slvt`, C13 and E5c |
 | Core insertion delay | at most 595 ps | 584.4 ps | `make target-clock-block`, C13 and E5c (595.3 ps on E5) |
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
 | Skew across the block | at most 100 ps | 51.5 ps | `make target-clock-block`, C13 and E5c |
 | Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW) | `make target-idle-power`, C13 and E5 |
-| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5 |
+| Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps; raw reset miss | `make flat-timing`, C13 and E5c |
-| Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5) |
-| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5 |
+| Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
+| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5c |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5c |
 
 Paths through an SRAM rest on typical-only SRAM models, so those are
 estimates. The records of the routed runs are `runs/rrs_chan_route.rst`
@@ -136,7 +136,6 @@ Every open item is listed with its figure in `signoff/pending`.
 | Item | State |
 |---|---|
 | Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer with the trunk off the clock trunk's line, not yet routed |
-| Top sign-off of E5c | slack and electrical pass; the whole run had not ended when this was written (E4 remains the last top signed in full) |
 | ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on the boundary round |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
