@@ -38,19 +38,19 @@ rrs_top,bench_stall_waiting_per_reset,1.4
 rrs_top,bench_sweep_waiting_per_reset,0.15
 rrs_top,bench_window_end_ns,3336.9
 rrs_top,bench_window_start_ns,836.9
-rrs_top,cell_area_um2,4072.11
+rrs_top,cell_area_um2,4090.78
 rrs_top,core_area_um2,187882
 rrs_top,die_area_um2,188722
 rrs_top,excepted_endpoints,1098
 rrs_top,exceptions,10
-rrs_top,hold_slack_ns,0.003707
+rrs_top,hold_slack_ns,0.006159
 rrs_top,max_delays_ns,2.8
 rrs_top,period_ns,1.25
-rrs_top,power_mw,154.33
-rrs_top,setup_slack_ns,0.008094
+rrs_top,power_mw,154.361
+rrs_top,setup_slack_ns,0.007889
 rrs_top,synth_cells,22011
 rrs_top,timed_endpoints,22217
-rrs_top,wire_length_um,605996
+rrs_top,wire_length_um,607419
 rrs_top_eco,bench_command_first_edge_max,16
 rrs_top_eco,bench_command_first_edge_min,5
 rrs_top_eco,bench_command_rate_pct,100
