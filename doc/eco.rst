@@ -228,7 +228,7 @@ The frozen check's logic item allows sizes, buffers, inverter pairs,
 clones and swaps of like pins, and the fast enable path of section 5 is
 none of these. Two further attempts kept the enable's logic and let the
 repair of the stage do the rest (``ECO_ENABLE_PATH``, default ``fast``;
-``flow/scripts/eco_revision.tcl`` on E4, stopped after the repair with
+``flow/scripts/eco_revision.tcl`` of commit 9bd1c5f on E4, stopped after the repair with
 ``ECO_STOP_AFTER_REPAIR``, placement parasitics, SS). With ``moves``, the
 stage takes the inverter pair on the path out (``u_desc_dist/_1238_`` and
 ``_61_``) and moves the three cells that serve the enable alone next to

@@ -10,12 +10,13 @@ The table is interleaved over the sixteen banks of the block by
 superblock, and the top level (`rrs_top`) joins the partitions through an
 8x8 crossbar. The partition is hardened once and placed eight times.
 
-![Top of run E2 from its merged GDS](doc/images/rrs_top_e2_gds.png)
+![Top of run E5c from its merged GDS](doc/images/rrs_top_e5c_gds.png)
 
-The picture is the top of run E2, the second round of the top's ECO,
-from its GDS merged with the routed partition (`make top-gds-image`);
-the signed top E4 has E2's placement and wires, with 93 cells of another
-threshold-voltage flavour; `doc/images/rrs_top_r4v_gds.png` is the ECO
+The picture is the top of run E5c (the boundary round on E2 with its
+threshold-voltage round, commit 344f531) from its GDS merged with the
+routed partition (`make top-gds-image`);
+`doc/images/rrs_top_e2_gds.png` is run E2, whose placement and wires E4
+keeps; `doc/images/rrs_top_r4v_gds.png` is the ECO
 revision R4v from its merged GDS (`make top-gds-image
 TOP_GDS=<revision GDS>`), with the descriptor port at the spine's west
 end;
@@ -86,7 +87,10 @@ What this step found and changed:
   for the top's part, read at the first cell inputs inside the
   partitions, and 600 ps for the whole path (seen to fail at a 100 ps
   bound). The earlier -71.2 ps on E4 had counted the partition's input
-  buffer to the top.
+  buffer to the top. The new reading is looser than the old one by that
+  buffer's delay (371.2 against 334.5 ps on E4, 36.7 ps), which belongs to
+  the partition's own 300 ps and is bounded by the partition's sign-off
+  (C13, PASS) and flat by the 600 ps of the whole path.
 - The revision's enable path was tried twice more within the frozen
   logic (the path unchanged, and an inverter pair taken out with the
   enable's cells moved to the gate): -55.8 and -46.3 ps at the stage,
