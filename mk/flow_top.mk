@@ -140,10 +140,11 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds
 # the slew limit are upsized first. The reset trunk stands 10 um off the
 # clock trunk's line (E5, on it: core insertion 595.3 ps; E5c, off it:
 # 584.4 ps) with one buffer between taps (E5: 277.7 ps at u_chan7's pin;
-# E5c, with two: 316.9 ps).
+# E5c, with two: 316.9 ps). Its wires take the clock layers, M5 to M7,
+# since each 70 um segment on the signal layers took 19 to 40 ps.
 TOP_BOUNDARY_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc ECO_THREADS=$(TOP_ECO_THREADS) \
   ECO_RESET_PORT=core_rst_n ECO_RESET_TRUNK_CELL=BUFx16f_ASAP7_75t_SL ECO_RESET_TAP_CELL=BUFx12f_ASAP7_75t_SL \
-  ECO_RESET_TRUNK_OFFSET_UM=-10 ECO_RESET_TRUNK_STAGES=1 \
+  ECO_RESET_TRUNK_OFFSET_UM=-10 ECO_RESET_TRUNK_STAGES=1 ECO_RESET_TRUNK_UPPER=1 \
   ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R \
   ECO_BOUNDARY_SLEW_LIMIT_PS=320 ECO_BOUNDARY_SLEW_MARGIN_PS=40
 

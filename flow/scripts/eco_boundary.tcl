@@ -27,6 +27,7 @@
 # ECO_RESET_TAP_CELL           tap buffer, one for each pair of partition pins
 # ECO_RESET_TRUNK_OFFSET_UM    the trunk's offset from the spine's centre line, um
 # ECO_RESET_TRUNK_STAGES       trunk buffers between two taps
+# ECO_RESET_TRUNK_UPPER        1: the trunk's nets take the clock layers in the global route
 # ECO_BOUNDARY_HOLD_MARGIN     hold margin at the views, ps
 # ECO_BOUNDARY_SETUP_FLOOR     setup slack that a buffered register keeps at least, ps
 # ECO_BOUNDARY_HOLD_CELL       the hold buffer
@@ -300,9 +301,11 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
   set tap_master   [[ord::get_db] findMaster $::env(ECO_RESET_TAP_CELL)]
   set net $trunk_net
   set taps {}
+  set trunk_nets [list $trunk_net]
   for {set index 0} {$index < [llength $column_xs]} {incr index} {
     set x [lindex $column_xs $index]
     set tap [new_buffer $block $tap_master "reset_tap_$index" $net $x $spine_y]
+    lappend trunk_nets $tap
     foreach iterm [dict get $columns $x] {
       $iterm connect $tap
     }
@@ -312,6 +315,7 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
       for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
         set trunk_x [expr {$x + ($next - $x) * $stage / ($trunk_stages + 1)}]
         set net [new_buffer $block $trunk_master "reset_trunk_${index}_$stage" $net $trunk_x $spine_y]
+        lappend trunk_nets $net
       }
     }
   }
@@ -329,6 +333,19 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
   foreach iterm $own_loads {
     $iterm connect $own_tap
   }
+
+  # The trunk's 70 um segments took 19 to 40 ps of wire delay each as
+  # signal nets (runs E5 and E5c), the resistance of the lower layers, and
+  # the wires were most of the raw reset's bound. The global router has no
+  # layer range for a single net but gives the clock network M5 to M7
+  # (top_grt_layers.tcl), so a clock on the input buffer's output stands
+  # for the global route only.
+  if {[env_var_exists_and_non_empty ECO_RESET_TRUNK_UPPER] && $::env(ECO_RESET_TRUNK_UPPER)} {
+    set trunk_source [get_pins [$input_cell getName]/Y]
+  } else {
+    set trunk_nets {}
+  }
+
   puts "eco_boundary: [llength $old_cells] reset tree buffers replaced by [llength $column_xs] taps\
         and [expr {([llength $column_xs] - 1) * $trunk_stages}] trunk buffers at y [format %.1f [expr {double($spine_y) / $dbu}]] um,\
         [llength $own_loads] own loads on the tap at x [format %.1f [expr {double($own_tap_x) / $dbu}]] um"
@@ -406,10 +423,50 @@ dict for {name entry} $before {
 set nets [eco_route::select $block $before $nets]
 puts "eco_boundary: $added cells added, $changed moved, $removed removed"
 
+# Trunk on the clock layers
+#
+# The router marks the clock network's nets CLOCK in the database. The
+# trunk's nets are signal nets again before detailed routing, which
+# follows their guides, and other nets newly marked are counted.
+set clock_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+if {[info exists trunk_source]} {
+  create_clock -name reset_trunk_layers -period 10000 $trunk_source
+}
+
 set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
                     "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
 global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$grt_args
 
+if {[info exists trunk_source]} {
+  delete_clock [get_clocks reset_trunk_layers]
+  foreach trunk $trunk_nets {
+    $trunk setSigType SIGNAL
+    dict set clock_nets [$trunk getName] 1
+  }
+  set others 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_nets [$net getName]]} {
+      incr others
+    }
+  }
+  set lengths [dict create]
+  foreach trunk $trunk_nets {
+    foreach guide [$trunk getGuides] {
+      set box [$guide getBox]
+      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  set summary {}
+  foreach layer [lsort [dict keys $lengths]] {
+    lappend summary "$layer [format %.1f [expr {double([dict get $lengths $layer]) / $dbu}]]"
+  }
+  puts "eco_boundary: reset trunk guides (um) [join $summary {, }]; $others other nets newly marked CLOCK"
+}
 
 eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
   $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/6_eco_antennas.log
