@@ -64,7 +64,14 @@ their sources are in `runs/runs.rst`; figures below name their run.
   allowed) (`doc/eco.rst`, sections 6 and 7). It has not yet been run on
   the boundary round.
 
-What this step found and changed:
+The build machine was replaced before the current step, and every build
+result was lost with it, release run rel_b's included. Release run rel_c
+(a clean clone of 6a109f6, pulled to b208a40 while its partition was in
+placement, a pull that changes only the boundary round) rebuilds both
+levels from synthesis. The figures below come from the runs they name,
+made before the replacement.
+
+The step before found and changed:
 
 - The boundary round (`flow/scripts/eco_boundary.tcl`, between E2 and the
   threshold-voltage round in `make top-eco`) fixes at their cause the
@@ -139,12 +146,12 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer with the trunk off the clock trunk's line, not yet routed |
+| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer, the trunk off the clock trunk's line and its wires on the clock layers (b208a40), not yet routed |
 | ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on the boundary round |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
-| Clean `make signoff` | release run rel_b (clean clone of 919e3c3, pulled to c6b935f before its top was started again; those commits change no flow file of the top's base or its repair rounds): partition C14 SIGNOFF PASS; top T13 routed and its first repair round written; its second round was ended for lack of memory and goes on in the same folder. One run is longer than a session (every repair round, the boundary round and the revision route the whole top again) |
+| Clean `make signoff` | release run rel_c (clean clone of 6a109f6, pulled to b208a40 in the partition's placement), started on the new machine; rel_b (partition C14 SIGNOFF PASS, top T13 routed) was lost with the old machine. One run is longer than a session (every repair round, the boundary round and the revision route the whole top again) |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
