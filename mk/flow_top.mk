@@ -33,7 +33,7 @@ TOP_CHAN_DEPS ?= chan-views
 TOP_DONT_USE = $(CHAN_DONT_USE)
 
 # Threads of each flow step, pinned so that runs repeat
-TOP_THREADS ?= 10
+TOP_THREADS ?= 12
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_CONFIG) \
@@ -98,7 +98,7 @@ top-final: top-route
 # 2,552 new cells on T11 were timed without their wires (+10.9 ps in the
 # stage, -114.1 ps at sign-off). The second round repairs on the first
 # round's extraction.
-TOP_ECO_THREADS ?= 10
+TOP_ECO_THREADS ?= 12
 TOP_ECO_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_ECO_THREADS) \
   ECO_CASE_PORTS=test_mode ECO_GLOBAL_ROUTE=full

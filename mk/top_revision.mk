@@ -20,7 +20,7 @@ ECO_OUT ?= $(BUILD)/eco_revision
 # own extraction; sign-off reads its result (rrs_top_eco.toml).
 TOP_REVISION_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
 TOP_REVISION_VT_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_vt
-TOP_REVISION_THREADS ?= 10
+TOP_REVISION_THREADS ?= 12
 TOP_REVISION_ARGS     = FLOW_VARIANT=eco_revision ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_REVISION_THREADS)
 TOP_REVISION_VT_ARGS  = FLOW_VARIANT=eco_revision_vt ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
