@@ -33,6 +33,8 @@
 # ECO_BOUNDARY_HOLD_CELL       the hold buffer
 # ECO_BOUNDARY_SLEW_LIMIT_PS   pin slew limit, ps
 # ECO_BOUNDARY_SLEW_MARGIN_PS  drivers of pins within this of the limit are upsized
+# ECO_STOP_AFTER_PLACEMENT     1: stop after legalization, for study
+# ECO_STOP_AFTER_GLOBAL_ROUTE  1: stop after the global route, for study
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -466,6 +468,12 @@ if {[info exists trunk_source]} {
     lappend summary "$layer [format %.1f [expr {double([dict get $lengths $layer]) / $dbu}]]"
   }
   puts "eco_boundary: reset trunk guides (um) [join $summary {, }]; $others other nets newly marked CLOCK"
+}
+if {[env_var_exists_and_non_empty ECO_STOP_AFTER_GLOBAL_ROUTE] && $::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
+  estimate_parasitics -global_routing
+  boundary_report "global route (global-route parasitics)"
+  puts "eco_boundary: stopped after global routing (ECO_STOP_AFTER_GLOBAL_ROUTE)"
+  exit 1
 }
 
 eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
