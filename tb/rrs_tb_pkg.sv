@@ -20,6 +20,7 @@ package rrs_tb_pkg;
   localparam int  FIXED_STAGES    = 5;
   localparam int  ROUND_TRIP_MAX  = 11;
   localparam int  SWEEP_CYCLES    = 256;
+  localparam int  QUEUE_DEPTH     = 16;
 
   // An update whose completion ended this long before a descriptor is taken
   // must be seen by that descriptor's lookup. Anything later may or may not.

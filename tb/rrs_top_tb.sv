@@ -1206,6 +1206,40 @@ module rrs_top_tb;
   // Oldest first
   // ------------------------------------------------------------------------
 
+  // Each partition's queue holds QUEUE_DEPTH reads. All but one wait on
+  // seven dies whose completions are held, and the last, for the eighth
+  // die, must still be taken and issued at the uncontended latency.
+  task automatic queue_capacity();
+    read_c held[$];
+    read_c last[$];
+    int    owner;
+
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+      for (int n = 0; n < 8; n++) begin
+        held.push_back(new_read(n, i % 7, {4'(i), 1'(n % 2), 3'((n + i) % 8)}, 8'h5e, i % 7));
+        held[held.size() - 1].hold = 1;
+        send_read(held[held.size() - 1]);
+      end
+    for (int i = 0; i < 7 * 8; i++)
+      wait_command(held[i], 1, 300);
+    wait_cycles(20);
+
+    for (int n = 0; n < 8; n++) begin
+      owner = (n + 3) % 8;
+      last.push_back(new_read(n, 7, {4'hf, 1'b1, 3'(owner)}, 8'h5e, owner % 7));
+      send_read(last[n]);
+    end
+    foreach (last[n]) begin
+      wait_command(last[n], 1, 100);
+      if (last[n].commands != 0 && last[n].latency() > DESC_TO_CMD)
+        error($sformatf("channel %0d with %0d reads queued: the last read took %0d cycles from descriptor to command, limit %0d",
+                        n, QUEUE_DEPTH, last[n].latency(), DESC_TO_CMD));
+    end
+    foreach (held[i])
+      held[i].hold = 0;
+    drain(2000);
+  endtask
+
   // Channel 0 keeps eight reads between their first command and their
   // retry while eight more reads are taken. In the second round the
   // retrying reads are the later eight of sixteen.
@@ -1421,6 +1455,12 @@ module rrs_top_tb;
     wait_cycles(800);
     stop_traffic();
     drain(4000);
+    for (int n = 0; n < 8; n++) begin
+      sequencer[n].ready_pct = 100;
+      sequencer[n].gap_pct = 0;
+    end
+
+    queue_capacity();
   endtask
 
   // ------------------------------------------------------------------------
