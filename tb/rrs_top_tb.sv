@@ -999,6 +999,39 @@ module rrs_top_tb;
     // so updates to the row meet in flight and any order gives one result.
     for (int bank = 0; bank < 16; bank++)
       same_row_rounds(bank);
+
+    uncontended_rounds();
+  endtask
+
+  // Every bank takes eight uncontended lookups in a row, one a round from
+  // a different channel. Completions are held until the last round, so no
+  // update reaches a bank between its lookups. Each read must meet the
+  // uncontended latency.
+  task automatic uncontended_rounds();
+    read_c reads[$];
+    read_c round_reads[$];
+    int    owner;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      reads.delete();
+      for (int round = 0; round < 8; round++) begin
+        round_reads.delete();
+        for (int n = 0; n < 8; n++) begin
+          owner = (n + round) % 8;
+          round_reads.push_back(new_read(n, round, {4'(round), 1'(bank), 3'(owner)}, 8'hb1, owner % 7));
+          round_reads[n].hold = 1;
+          send_read(round_reads[n]);
+        end
+        foreach (round_reads[n])
+          wait_command(round_reads[n], 1, 100);
+        void'(burst_check(round_reads, DESC_TO_CMD, $sformatf("uncontended lookups to bank %0d, round %0d", bank, round)));
+        foreach (round_reads[n])
+          reads.push_back(round_reads[n]);
+      end
+      foreach (reads[i])
+        reads[i].hold = 0;
+      drain(800);
+    end
   endtask
 
   // Each round reads the row at a new level with its completions held, so
