@@ -1001,6 +1001,21 @@ module rrs_top_tb;
       same_row_rounds(bank);
 
     uncontended_rounds();
+    burst_with_update();
+  endtask
+
+  task automatic wait_ended(read_c reads[$], int limit);
+    bit all_ended;
+    for (int i = 0; i < limit; i++) begin
+      all_ended = 1;
+      foreach (reads[k])
+        if (!reads[k].ended)
+          all_ended = 0;
+      if (all_ended)
+        return;
+      @(posedge core_clk);
+    end
+    error($sformatf("reads not ended within %0d cycles", limit));
   endtask
 
   // Every bank takes eight uncontended lookups in a row, one a round from
@@ -1032,6 +1047,54 @@ module rrs_top_tb;
         reads[i].hold = 0;
       drain(800);
     end
+  endtask
+
+  // Seven reads to one partition at one descriptor per cycle, while the
+  // completion of an earlier read on the eighth die is released a cycle
+  // later in each round. Its update takes two beats of the partition's
+  // request port, so the lookups behind it, and their commands, lose two
+  // cycles and no more.
+  task automatic burst_with_update();
+    read_c early;
+    read_c reads[$];
+    int    span;
+    int    widest = 0;
+    int    met = 0;
+
+    for (int offset = 2; offset < 14; offset++) begin
+      early = new_read(3, 7, {4'(offset), 4'h7}, 8'h2c, offset % 7);
+      early.hold = 1;
+      send_read(early);
+      wait_command(early, 1, 100);
+      wait_cycles(40);
+
+      early.hold = 0;
+      wait_cycles(offset);
+      reads.delete();
+      for (int d = 0; d < 7; d++) begin
+        reads.push_back(new_read(3, d, {4'(offset), 1'(d % 2), 3'(d)}, 8'h2d, d));
+        send_read(reads[d]);
+      end
+      reads.push_back(early);
+      wait_ended(reads, 400);
+
+      for (int d = 1; d < 7; d++)
+        if (reads[d].first_edge <= reads[d - 1].first_edge)
+          error($sformatf("burst with an update, round %0d: read %0d was issued before the older read %0d",
+                          offset, reads[d].id, reads[d - 1].id));
+      span = int'(reads[6].first_edge - reads[0].first_edge);
+      if (span > 6)
+        met++;
+      if (span > widest)
+        widest = span;
+      if (span > 8)
+        error($sformatf("burst with an update, round %0d: seven commands took %0d cycles, limit 9 with one update",
+                        offset, span + 1));
+    end
+    $display("burst with an update: seven commands in %0d cycles at most, %0d rounds met the update", widest + 1, met);
+    if (met == 0)
+      error("burst with an update: no update met the burst");
+    drain(400);
   endtask
 
   // Each round reads the row at a new level with its completions held, so
