@@ -1002,6 +1002,7 @@ module rrs_top_tb;
 
     uncontended_rounds();
     burst_with_update();
+    late_and_early_answers();
   endtask
 
   task automatic wait_ended(read_c reads[$], int limit);
@@ -1095,6 +1096,51 @@ module rrs_top_tb;
     if (met == 0)
       error("burst with an update: no update met the burst");
     drain(400);
+  endtask
+
+  // An update to bank 1 of partition 0 and a lookup of its row, then one or
+  // two reads later a lookup of bank 0, with the update a cycle further on
+  // in each round. The bank 1 lookup can meet the unfinished update and
+  // answer in the cycle in which bank 0 would answer its own lookup, and
+  // both answers must arrive.
+  task automatic late_and_early_answers();
+    read_c       first;
+    read_c       late;
+    read_c       early;
+    completion_c item;
+    int          delay;
+    int          gap;
+    int          met = 0;
+
+    for (int round = 0; round < 16; round++) begin
+      delay = round % 8;
+      gap = 1 + round / 8;
+      first = new_read(1, round % 8, {4'(round), 1'b1, 3'd0}, 8'h3a, 2);
+      send_read(first);
+      wait_command(first, 1, 100);
+      item = sequencer[1].queue[sequencer[1].queue.size() - 1];
+      while (!item.done && $realtime < watchdog_ns)
+        @(posedge core_clk);
+      wait_cycles(delay);
+
+      late = new_read(2, round % 8, {4'(round), 1'b1, 3'd0}, 8'h3b, 4);
+      send_read(late);
+      for (int g = 0; g < gap; g++)
+        send_read(new_read(3, (round + g) % 8, {4'(round), 1'(g), 3'd5}, 8'h3c, g));
+      early = new_read(4, round % 8, {4'(round), 1'b0, 3'd0}, 8'h3d, 5);
+      send_read(early);
+      wait_command(late, 1, 100);
+      wait_command(early, 1, 100);
+      if (late.commands != 0 && late.latency() > DESC_TO_CMD_HAZ)
+        error($sformatf("late and early answers, round %0d: the same-row lookup took %0d cycles from descriptor to command, limit %0d",
+                        round, late.latency(), DESC_TO_CMD_HAZ));
+      if (late.commands != 0 && late.latency() > DESC_TO_CMD)
+        met++;
+    end
+    $display("late and early answers: %0d of 16 rounds met the unfinished update", met);
+    if (met == 0)
+      error("late and early answers: no lookup met the unfinished update");
+    drain(800);
   endtask
 
   // Each round reads the row at a new level with its completions held, so
