@@ -1003,6 +1003,7 @@ module rrs_top_tb;
     uncontended_rounds();
     burst_with_update();
     late_and_early_answers();
+    idle_bank_stream();
   endtask
 
   task automatic wait_ended(read_c reads[$], int limit);
@@ -1140,6 +1141,61 @@ module rrs_top_tb;
     $display("late and early answers: %0d of 16 rounds met the unfinished update", met);
     if (met == 0)
       error("late and early answers: no lookup met the unfinished update");
+    drain(800);
+  endtask
+
+  // Two updates reach bank 1 of partition 1 together, and lookups of other
+  // rows follow them, a cycle later in each round, so the updates wait for
+  // their write-backs when the traffic stops. After an idle time ten
+  // lookups of fresh rows reach the bank on consecutive cycles. Nothing is
+  // left to write back by then, so each must meet the uncontended latency.
+  task automatic idle_bank_stream();
+    read_c updates[$];
+    read_c lookups[$];
+    read_c stream[$];
+    read_c all_reads[$];
+
+    for (int round = 0; round < 8; round++) begin
+      updates.delete();
+      lookups.delete();
+      stream.delete();
+      for (int c = 0; c < 2; c++) begin
+        updates.push_back(new_read(2 + c, round, {4'(round), 1'b1, 3'd1}, {4'(c), 4'h1}, c));
+        updates[c].hold = 1;
+        send_read(updates[c]);
+      end
+      foreach (updates[c])
+        wait_command(updates[c], 1, 100);
+      wait_cycles(40);
+
+      foreach (updates[c])
+        updates[c].hold = 0;
+      wait_cycles(8 + round);
+      for (int d = 0; d < 6; d++) begin
+        lookups.push_back(new_read(4, d, {4'(round), 1'b1, 3'd1}, {4'(2 + d), 4'h1}, d));
+        lookups[d].hold = 1;
+        send_read(lookups[d]);
+      end
+      wait_cycles(60);
+
+      for (int i = 0; i < 10; i++) begin
+        stream.push_back(new_read(5 + i / 8, i % 8, {4'(8 + round), 1'b1, 3'd1}, {4'(i), 4'h1}, i % 7));
+        stream[i].hold = 1;
+        send_read(stream[i]);
+      end
+      foreach (stream[i])
+        wait_command(stream[i], 1, 100);
+      void'(burst_check(stream, DESC_TO_CMD, $sformatf("lookups to an idle bank, round %0d", round)));
+
+      all_reads = updates;
+      foreach (lookups[i])
+        all_reads.push_back(lookups[i]);
+      foreach (stream[i])
+        all_reads.push_back(stream[i]);
+      foreach (all_reads[i])
+        all_reads[i].hold = 0;
+      wait_ended(all_reads, 600);
+    end
     drain(800);
   endtask
 
