@@ -999,6 +999,204 @@ module rrs_top_tb;
     // so updates to the row meet in flight and any order gives one result.
     for (int bank = 0; bank < 16; bank++)
       same_row_rounds(bank);
+
+    uncontended_rounds();
+    burst_with_update();
+    late_and_early_answers();
+    idle_bank_stream();
+  endtask
+
+  task automatic wait_ended(read_c reads[$], int limit);
+    bit all_ended;
+    for (int i = 0; i < limit; i++) begin
+      all_ended = 1;
+      foreach (reads[k])
+        if (!reads[k].ended)
+          all_ended = 0;
+      if (all_ended)
+        return;
+      @(posedge core_clk);
+    end
+    error($sformatf("reads not ended within %0d cycles", limit));
+  endtask
+
+  // Every bank takes eight uncontended lookups in a row, one a round from
+  // a different channel. Completions are held until the last round, so no
+  // update reaches a bank between its lookups. Each read must meet the
+  // uncontended latency.
+  task automatic uncontended_rounds();
+    read_c reads[$];
+    read_c round_reads[$];
+    int    owner;
+
+    for (int bank = 0; bank < 2; bank++) begin
+      reads.delete();
+      for (int round = 0; round < 8; round++) begin
+        round_reads.delete();
+        for (int n = 0; n < 8; n++) begin
+          owner = (n + round) % 8;
+          round_reads.push_back(new_read(n, round, {4'(round), 1'(bank), 3'(owner)}, 8'hb1, owner % 7));
+          round_reads[n].hold = 1;
+          send_read(round_reads[n]);
+        end
+        foreach (round_reads[n])
+          wait_command(round_reads[n], 1, 100);
+        void'(burst_check(round_reads, DESC_TO_CMD, $sformatf("uncontended lookups to bank %0d, round %0d", bank, round)));
+        foreach (round_reads[n])
+          reads.push_back(round_reads[n]);
+      end
+      foreach (reads[i])
+        reads[i].hold = 0;
+      drain(800);
+    end
+  endtask
+
+  // Seven reads to one partition at one descriptor per cycle, while the
+  // completion of an earlier read on the eighth die is released a cycle
+  // later in each round. Its update takes two beats of the partition's
+  // request port, so the lookups behind it, and their commands, lose two
+  // cycles and no more.
+  task automatic burst_with_update();
+    read_c early;
+    read_c reads[$];
+    int    span;
+    int    widest = 0;
+    int    met = 0;
+
+    for (int offset = 2; offset < 14; offset++) begin
+      early = new_read(3, 7, {4'(offset), 4'h7}, 8'h2c, offset % 7);
+      early.hold = 1;
+      send_read(early);
+      wait_command(early, 1, 100);
+      wait_cycles(40);
+
+      early.hold = 0;
+      wait_cycles(offset);
+      reads.delete();
+      for (int d = 0; d < 7; d++) begin
+        reads.push_back(new_read(3, d, {4'(offset), 1'(d % 2), 3'(d)}, 8'h2d, d));
+        send_read(reads[d]);
+      end
+      reads.push_back(early);
+      wait_ended(reads, 400);
+
+      for (int d = 1; d < 7; d++)
+        if (reads[d].first_edge <= reads[d - 1].first_edge)
+          error($sformatf("burst with an update, round %0d: read %0d was issued before the older read %0d",
+                          offset, reads[d].id, reads[d - 1].id));
+      span = int'(reads[6].first_edge - reads[0].first_edge);
+      if (span > 6)
+        met++;
+      if (span > widest)
+        widest = span;
+      if (span > 8)
+        error($sformatf("burst with an update, round %0d: seven commands took %0d cycles, limit 9 with one update",
+                        offset, span + 1));
+    end
+    $display("burst with an update: seven commands in %0d cycles at most, %0d rounds met the update", widest + 1, met);
+    if (met == 0)
+      error("burst with an update: no update met the burst");
+    drain(400);
+  endtask
+
+  // An update to bank 1 of partition 0 and a lookup of its row, then one or
+  // two reads later a lookup of bank 0, with the update a cycle further on
+  // in each round. The bank 1 lookup can meet the unfinished update and
+  // answer in the cycle in which bank 0 would answer its own lookup, and
+  // both answers must arrive.
+  task automatic late_and_early_answers();
+    read_c       first;
+    read_c       late;
+    read_c       early;
+    completion_c item;
+    int          delay;
+    int          gap;
+    int          met = 0;
+
+    for (int round = 0; round < 16; round++) begin
+      delay = round % 8;
+      gap = 1 + round / 8;
+      first = new_read(1, round % 8, {4'(round), 1'b1, 3'd0}, 8'h3a, 2);
+      send_read(first);
+      wait_command(first, 1, 100);
+      item = sequencer[1].queue[sequencer[1].queue.size() - 1];
+      while (!item.done && $realtime < watchdog_ns)
+        @(posedge core_clk);
+      wait_cycles(delay);
+
+      late = new_read(2, round % 8, {4'(round), 1'b1, 3'd0}, 8'h3b, 4);
+      send_read(late);
+      for (int g = 0; g < gap; g++)
+        send_read(new_read(3, (round + g) % 8, {4'(round), 1'(g), 3'd5}, 8'h3c, g));
+      early = new_read(4, round % 8, {4'(round), 1'b0, 3'd0}, 8'h3d, 5);
+      send_read(early);
+      wait_command(late, 1, 100);
+      wait_command(early, 1, 100);
+      if (late.commands != 0 && late.latency() > DESC_TO_CMD_HAZ)
+        error($sformatf("late and early answers, round %0d: the same-row lookup took %0d cycles from descriptor to command, limit %0d",
+                        round, late.latency(), DESC_TO_CMD_HAZ));
+      if (late.commands != 0 && late.latency() > DESC_TO_CMD)
+        met++;
+    end
+    $display("late and early answers: %0d of 16 rounds met the unfinished update", met);
+    if (met == 0)
+      error("late and early answers: no lookup met the unfinished update");
+    drain(800);
+  endtask
+
+  // Two updates reach bank 1 of partition 1 together, and lookups of other
+  // rows follow them, a cycle later in each round, so the updates wait for
+  // their write-backs when the traffic stops. After an idle time ten
+  // lookups of fresh rows reach the bank on consecutive cycles. Nothing is
+  // left to write back by then, so each must meet the uncontended latency.
+  task automatic idle_bank_stream();
+    read_c updates[$];
+    read_c lookups[$];
+    read_c stream[$];
+    read_c all_reads[$];
+
+    for (int round = 0; round < 8; round++) begin
+      updates.delete();
+      lookups.delete();
+      stream.delete();
+      for (int c = 0; c < 2; c++) begin
+        updates.push_back(new_read(2 + c, round, {4'(round), 1'b1, 3'd1}, {4'(c), 4'h1}, c));
+        updates[c].hold = 1;
+        send_read(updates[c]);
+      end
+      foreach (updates[c])
+        wait_command(updates[c], 1, 100);
+      wait_cycles(40);
+
+      foreach (updates[c])
+        updates[c].hold = 0;
+      wait_cycles(8 + round);
+      for (int d = 0; d < 6; d++) begin
+        lookups.push_back(new_read(4, d, {4'(round), 1'b1, 3'd1}, {4'(2 + d), 4'h1}, d));
+        lookups[d].hold = 1;
+        send_read(lookups[d]);
+      end
+      wait_cycles(60);
+
+      for (int i = 0; i < 10; i++) begin
+        stream.push_back(new_read(5 + i / 8, i % 8, {4'(8 + round), 1'b1, 3'd1}, {4'(i), 4'h1}, i % 7));
+        stream[i].hold = 1;
+        send_read(stream[i]);
+      end
+      foreach (stream[i])
+        wait_command(stream[i], 1, 100);
+      void'(burst_check(stream, DESC_TO_CMD, $sformatf("lookups to an idle bank, round %0d", round)));
+
+      all_reads = updates;
+      foreach (lookups[i])
+        all_reads.push_back(lookups[i]);
+      foreach (stream[i])
+        all_reads.push_back(stream[i]);
+      foreach (all_reads[i])
+        all_reads[i].hold = 0;
+      wait_ended(all_reads, 600);
+    end
+    drain(800);
   endtask
 
   // Each round reads the row at a new level with its completions held, so
@@ -1205,6 +1403,40 @@ module rrs_top_tb;
   // ------------------------------------------------------------------------
   // Oldest first
   // ------------------------------------------------------------------------
+
+  // Each partition's queue holds QUEUE_DEPTH reads. All but one wait on
+  // seven dies whose completions are held, and the last, for the eighth
+  // die, must still be taken and issued at the uncontended latency.
+  task automatic queue_capacity();
+    read_c held[$];
+    read_c last[$];
+    int    owner;
+
+    for (int i = 0; i < QUEUE_DEPTH - 1; i++)
+      for (int n = 0; n < 8; n++) begin
+        held.push_back(new_read(n, i % 7, {4'(i), 1'(n % 2), 3'((n + i) % 8)}, 8'h5e, i % 7));
+        held[held.size() - 1].hold = 1;
+        send_read(held[held.size() - 1]);
+      end
+    for (int i = 0; i < 7 * 8; i++)
+      wait_command(held[i], 1, 300);
+    wait_cycles(20);
+
+    for (int n = 0; n < 8; n++) begin
+      owner = (n + 3) % 8;
+      last.push_back(new_read(n, 7, {4'hf, 1'b1, 3'(owner)}, 8'h5e, owner % 7));
+      send_read(last[n]);
+    end
+    foreach (last[n]) begin
+      wait_command(last[n], 1, 100);
+      if (last[n].commands != 0 && last[n].latency() > DESC_TO_CMD)
+        error($sformatf("channel %0d with %0d reads queued: the last read took %0d cycles from descriptor to command, limit %0d",
+                        n, QUEUE_DEPTH, last[n].latency(), DESC_TO_CMD));
+    end
+    foreach (held[i])
+      held[i].hold = 0;
+    drain(2000);
+  endtask
 
   // Channel 0 keeps eight reads between their first command and their
   // retry while eight more reads are taken. In the second round the
@@ -1421,6 +1653,12 @@ module rrs_top_tb;
     wait_cycles(800);
     stop_traffic();
     drain(4000);
+    for (int n = 0; n < 8; n++) begin
+      sequencer[n].ready_pct = 100;
+      sequencer[n].gap_pct = 0;
+    end
+
+    queue_capacity();
   endtask
 
   // ------------------------------------------------------------------------
