@@ -166,9 +166,19 @@ Every open item is listed with its figure in `signoff/pending`.
 - Not tested: the later edge of each closing and reopening pair, and a
   gate-level reset run at several phases. The raw reset path delays are
   checked by flat timing only, not simulated.
-- Mutants that survive the bench of commit ce945bc: 23 (`rrs_cpl_cdc.sv`),
-  26 (the `xreq_tx_valid` reset gate) and five in bank write-back, clock
-  gating and the queue.
+- Mutants that survive the bench of commit fbf7611, from sign-off's
+  mutants check at both levels: in the partition's draw 18 and 103 (a
+  bank's clock gate held open, which changes clock power only) and 98 (an
+  update's second beat waiting at the receive buffer, which the crossbar
+  never makes it do); in the top's draw 23 (`rrs_cpl_cdc.sv`, a third
+  beat popped without its first, which the beat framing rules out), 26
+  (the `xreq_tx_valid` reset gate, visible only while the top's own input
+  is in reset, which a bench without delays cannot separate from a clock
+  edge) and 99 (the bank's write-back priority stall removed, which makes
+  the design faster and changes no data; the bench does not assert the
+  stall). Five new bench phases catch six of the twelve survivors of the
+  bench before (partition 29 of 30 and 18 of 20 caught, top 28 of 30 and
+  19 of 20, against 27, 18, 26 and 17).
 - The checks inside the RTL start only after the logic has been in reset
   (simulation code, left out of synthesis), and that block is repeated in
   the ten modules that hold checks.
