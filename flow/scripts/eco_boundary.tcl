@@ -436,8 +436,21 @@ foreach net [$block getNets] {
     dict set clock_nets [$net getName] 1
   }
 }
+# The clock must stop at the trunk's loads, or it goes on through the top's
+# reset synchronizer into the reset tree and the gates behind it (683 nets
+# on T14). The clock network ignores set_sense there, so the loads' arcs
+# are disabled for the step.
 if {[info exists trunk_source]} {
   create_clock -name reset_trunk_layers -period 10000 $trunk_source
+  set trunk_loads {}
+  foreach trunk $trunk_nets {
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isInputSignal] && ![string match reset_t* [[$iterm getInst] getName]]} {
+        lappend trunk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_disable_timing $trunk_loads
 }
 
 set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
@@ -446,15 +459,19 @@ global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*
 
 if {[info exists trunk_source]} {
   delete_clock [get_clocks reset_trunk_layers]
+  unset_disable_timing $trunk_loads
   foreach trunk $trunk_nets {
     $trunk setSigType SIGNAL
     dict set clock_nets [$trunk getName] 1
   }
-  set others 0
+  set others {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_nets [$net getName]]} {
-      incr others
+      lappend others [$net getName]
     }
+  }
+  if {[llength $others] > 0} {
+    puts "eco_boundary: nets newly marked CLOCK beside the trunk: [lrange $others 0 9]"
   }
   set lengths [dict create]
   foreach trunk $trunk_nets {
@@ -467,7 +484,7 @@ if {[info exists trunk_source]} {
   foreach layer [lsort [dict keys $lengths]] {
     lappend summary "$layer [format %.1f [expr {double([dict get $lengths $layer]) / $dbu}]]"
   }
-  puts "eco_boundary: reset trunk guides (um) [join $summary {, }]; $others other nets newly marked CLOCK"
+  puts "eco_boundary: reset trunk guides (um) [join $summary {, }]; [llength $others] other nets newly marked CLOCK"
 }
 if {[env_var_exists_and_non_empty ECO_STOP_AFTER_GLOBAL_ROUTE] && $::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
   estimate_parasitics -global_routing
