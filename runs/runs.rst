@@ -56,6 +56,8 @@ T13  rrs_top   919e3c3  GDS (rel_b)     --        --      --      0         0   
 E5   rrs_top   9bd1c5f  boundary, Vt    +6.1      0       +7.3    0         0    412.13 x 457.92
 E5b  rrs_top   --       boundary, stop  --        --      --      0         --   412.13 x 457.92
 E5c  rrs_top   344f531  boundary, Vt    +7.9      0       +6.2    0         0    412.13 x 457.92
+C15  rrs_chan  6a109f6  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T14  rrs_top   4d91d31  GDS (rel_c)     --        --      --      0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -170,6 +172,15 @@ was stopped in its detailed route. E5c adds the slew step, the reset
 trunk off the clock trunk's line and two trunk buffers between taps
 (section 15): SIGNOFF OPEN in the crossing tool row only, insertion 584.4 ps,
 flat hold met, and the raw reset 316.9 ps at ``u_chan3``'s pin.
+
+The build machine was replaced after E5c, and its results were lost.
+C15 and T14 are release run rel_c on the new machine (rrs_top_route.rst,
+section 16): ``make signoff`` on a clean clone of 6a109f6, pulled to
+4d91d31 before the top's synthesis and later to 6c6b6f4, whose changes
+lie in the boundary round and the bench. C15 signs off with C13's
+figures (excerpts/signoff_rrs_chan_c15_rel_c.txt). T14 routed to 0
+markers and, like T13, reads -36.4 ps of setup and -4.7 ps of hold at
+the start of its first repair round.
 
 RTL freeze
 ==========

@@ -37,7 +37,9 @@ their sources are in `runs/runs.rst`; figures below name their run.
 - Partition, run C13 (release run rel_a, clean clone of 5969112):
   **SIGNOFF PASS, 28 checks** (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`),
   and again as C14 in release run rel_b (clean clone of 919e3c3, same
-  figures, `runs/excerpts/signoff_rrs_chan_c14_rel_b.txt`).
+  figures, `runs/excerpts/signoff_rrs_chan_c14_rel_b.txt`) and as C15
+  in release run rel_c on the new machine (clean clone of 6a109f6, same
+  figures, `runs/excerpts/signoff_rrs_chan_c15_rel_c.txt`).
 - Top, run E4 (E2 with its threshold-voltage round, commit cd9438e):
   **SIGNOFF OPEN, 27 checks passed** (`runs/excerpts/signoff_rrs_top_e4.txt`):
   setup +8.1 ps at SS, hold +3.7 ps, slew met; open only in crossings,
@@ -66,10 +68,23 @@ their sources are in `runs/runs.rst`; figures below name their run.
 
 The build machine was replaced before the current step, and every build
 result was lost with it, release run rel_b's included. Release run rel_c
-(a clean clone of 6a109f6, pulled to b208a40 while its partition was in
-placement, a pull that changes only the boundary round) rebuilds both
-levels from synthesis. The figures below come from the runs they name,
-made before the replacement.
+(a clean clone of 6a109f6, pulled to 6c6b6f4 before its top reached
+what the later commits change) rebuilds both levels from synthesis. Its
+partition C15 signed off, and its top T14 routed to 0 markers and reads
+the same start as T13 (`runs/rrs_top_route.rst`, section 16). The top's
+figures below come from the runs they name, made before the
+replacement. In this step:
+
+- The reset trunk's wires take the clock layers, M5 to M7, in the
+  boundary round's global route: a clock on the port buffer's output
+  stands for that step only and stops at the trunk's loads. On T14's
+  global route the worst partition pin is reached at 169.3 ps
+  (`u_chan3`), against 281.7 ps with the trunk on the signal layers; the
+  routed figure comes with rel_c's boundary round.
+- Five bench phases catch six of the twelve mutants that survived
+  (see Known weaknesses).
+- The crossing check's tool row was tried again on T14's tree database,
+  with the same 16 items.
 
 The step before found and changed:
 
