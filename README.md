@@ -257,10 +257,9 @@ supply), the placed partition's views and the top's synthesis on them, and
 the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the check that the views' merge refuses two
 sessions that differ outside their input checks. A clean clone of commit
-684cb09, run with only `PATH` in its environment and an empty HOME,
-printed CI PASS on this machine, beside run E5c's sign-off; the commits
-after it change documents, records, the boundary round's script and the
-top's ECO settings, which CI does not run.
+1e306f8, run with only `PATH` in its environment and an empty HOME,
+printed CI PASS on the new machine in 46 minutes, beside release run
+rel_c's first repair round; the commit after it changes a document.
 
 ## Tools
 
