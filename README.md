@@ -258,7 +258,7 @@ the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the check that the views' merge refuses two
 sessions that differ outside their input checks. A clean clone of commit
 1e306f8, run with only `PATH` in its environment and an empty HOME,
-printed CI PASS on the new machine in 46 minutes, beside release run
+printed CI PASS on the new machine in 36 minutes, beside release run
 rel_c's first repair round; the commit after it changes a document.
 
 ## Tools
