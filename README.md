@@ -82,7 +82,9 @@ replacement. In this step:
   (`u_chan3`), against 281.7 ps with the trunk on the signal layers; the
   routed figure comes with rel_c's boundary round.
 - Five bench phases catch six of the twelve mutants that survived
-  (see Known weaknesses).
+  (see Known weaknesses). With them, `signoff run --only gatesim,bench`
+  on C15 passes (24 of 24 gate-level runs); the top's gate-level runs on
+  the new bench come with rel_c's sign-off.
 - The crossing check's tool row was tried again on T14's tree database,
   with the same 16 items.
 
