@@ -78,12 +78,14 @@ replacement. In this step:
 - The reset trunk's wires take the clock layers, M5 to M7, in the
   boundary round's global route: a clock on the port buffer's output
   stands for that step only and stops at the trunk's loads. On T14's
-  global route the worst partition pin is reached at 169.3 ps
-  (`u_chan3`), against 281.7 ps with the trunk on the signal layers; the
-  routed figure comes with rel_c's boundary round.
+  global route (scripts of 6c6b6f4, stopped after the global route) the
+  worst partition pin is reached at 169.3 ps (`u_chan3`), against 281.7
+  ps with the trunk on the signal layers (scripts of e127adc); the
+  routed figure comes with rel_c's boundary round. T14's pictures are
+  `doc/images/rrs_top_t14_gds.png` and `doc/images/rrs_top_t14_routed.png`.
 - Five bench phases catch six of the twelve mutants that survived
-  (see Known weaknesses). With them, `signoff run --only gatesim,bench`
-  on C15 passes (24 of 24 gate-level runs); the top's gate-level runs on
+  (see Known weaknesses). With them (commit fbf7611),
+  `signoff run --only gatesim,bench` on C15 passes (24 of 24 gate-level runs); the top's gate-level runs on
   the new bench come with rel_c's sign-off.
 - The crossing check's tool row was tried again on T14's tree database,
   with the same 16 items.
