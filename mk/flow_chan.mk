@@ -89,7 +89,8 @@ chan-eco-noop: chan-final
 $(CHAN_ECO_RESULTS)/6_final.gds: ECO_VARIANT_ARGS = FLOW_VARIANT=eco ECO_EDITS=1
 $(CHAN_ECO_NOOP_RESULTS)/6_final.gds: ECO_VARIANT_ARGS = FLOW_VARIANT=eco_noop ECO_EDITS=0
 
-$(CHAN_ECO_RESULTS)/6_final.gds $(CHAN_ECO_NOOP_RESULTS)/6_final.gds: $(CHAN_ROUTED_ODB) $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_route.tcl
+$(CHAN_ECO_RESULTS)/6_final.gds $(CHAN_ECO_NOOP_RESULTS)/6_final.gds: $(CHAN_ROUTED_ODB) $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_route.tcl \
+    $(ROOT)/flow/scripts/eco_repair.tcl
 	mkdir -p $(@D)
 	cp $(CHAN_ROUTED_ODB) $(@D)/6_eco_start.odb
 	cp $(CHAN_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc

@@ -13,14 +13,13 @@ TOP_PLACED_ODB    = $(TOP_RESULTS)/3_6_place_repair_timing.odb
 TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 
 # The signed-off top is the threshold-voltage round (top-eco, variant
-# eco_vt) after two ECO rounds: the flow's routed top with its slew,
-# setup and hold repaired on extracted parasitics and routed again, twice
-# (eco, eco2, flow/scripts/eco.tcl), and then cells swapped between
-# threshold-voltage flavours in place (flow/scripts/eco_vt.tcl). The
-# revision starts from it.
+# eco_vt) after two rounds on the flow's routed top: the boundary round
+# with the first repair (variant eco, flow/scripts/eco_boundary.tcl), the
+# second repair on its extraction (eco2, flow/scripts/eco.tcl), each
+# routed again, and then cells swapped between threshold-voltage flavours
+# in place (flow/scripts/eco_vt.tcl). The revision starts from it.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
 TOP_ECO2_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco2
-TOP_BOUNDARY_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_boundary
 TOP_ECOVT_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_vt
 TOP_SIGNED_RESULTS = $(TOP_ECOVT_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
@@ -85,23 +84,48 @@ top-final: top-route
 	test -f $(CHAN_VIEWS)/6_final.gds || { echo "partition GDS $(CHAN_VIEWS)/6_final.gds is missing"; exit 1; }
 	$(TOP_ORFS) finish
 
-# ECO on the routed top: slew, capacitance, setup and hold repaired on
-# extracted parasitics, only new and resized cells placed, and the level
-# routed again on its guides (flow/scripts/eco.tcl, eco_route.tcl), then
-# the flow's final report and GDS in the variant eco, which sign-off, the
-# revision, the hand-off and the target scripts read. The partition pins'
-# max_transition in the views (view_merge.py) is among the limits that
-# the repair meets.
+# ECO rounds on the routed top, each on the extraction of the one before,
+# with only new and resized cells placed and the level routed again on
+# its guides (flow/scripts/eco_route.tcl); the flow's final report and
+# GDS follow in each round's variant. Sign-off, the revision, the
+# hand-off and the target scripts read the last round (eco_vt).
 #
-# Two rounds: a net that a round's repair creates has no parasitics in
-# that round's session (EST-0027, read as no wire), so the first round's
-# 2,552 new cells on T11 were timed without their wires (+10.9 ps in the
-# stage, -114.1 ps at sign-off). The second round repairs on the first
-# round's extraction.
+# First round (variant eco, flow/scripts/eco_boundary.tcl with
+# ECO_BOUNDARY_REPAIR=1): two edits that the top's own timing cannot ask
+# for, then the repair of slew, capacitance, setup and hold
+# (flow/scripts/eco_repair.tcl). The raw core_rst_n gets a trunk of its
+# own along the spine to the partition pins (the repair's tree reached
+# u_chan7 at 319.5 ps on run E4, which the view's setup check at the pin
+# hides), and the top registers that the partitions' outputs reach under
+# 10 ps of hold at the views get a hold buffer, since flat timing reads
+# those paths up to 5.7 ps worse than the views. Buffers and inverters
+# that drive a pin within 40 ps of the slew limit are upsized first,
+# since every net is routed again. The reset trunk stands 10 um off the
+# clock trunk's line (E5, on it: core insertion 595.3 ps; E5c, off it:
+# 584.4 ps) with one buffer between taps (E5: 277.7 ps at u_chan7's pin;
+# E5c, with two: 316.9 ps). Its wires take the clock layers, M5 to M7,
+# since each 70 um segment on the signal layers took 19 to 40 ps. Until
+# this round, the boundary edits were a round of their own after the two
+# repair rounds (E5, E5c), and every round routes the whole top again
+# (71 to 76 minutes at 10 threads); joined with the first repair, the
+# chain routes the top three times (base and two rounds) instead of four.
+#
+# Second round (variant eco2, flow/scripts/eco.tcl): a net that a round
+# creates has no parasitics in that round's session (EST-0027, read as no
+# wire), so the first round's new cells are timed without their wires
+# (T11: 2,552 new cells, +10.9 ps in the stage, -114.1 ps at sign-off).
+# The second round repairs on the first round's extraction, and the reset
+# trunk keeps the clock layers in its global route.
 TOP_ECO_THREADS ?= 12
 TOP_ECO_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_ECO_THREADS) \
-  ECO_CASE_PORTS=test_mode ECO_GLOBAL_ROUTE=full
+  ECO_CASE_PORTS=test_mode ECO_GLOBAL_ROUTE=full \
+  ECO_RESET_PORT=core_rst_n ECO_RESET_TRUNK_UPPER=1
+TOP_BOUNDARY_ARGS = $(TOP_ECO_ARGS) ECO_BOUNDARY_REPAIR=1 \
+  ECO_RESET_TRUNK_CELL=BUFx16f_ASAP7_75t_SL ECO_RESET_TAP_CELL=BUFx12f_ASAP7_75t_SL \
+  ECO_RESET_TRUNK_OFFSET_UM=-10 ECO_RESET_TRUNK_STAGES=1 \
+  ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R \
+  ECO_BOUNDARY_SLEW_LIMIT_PS=320 ECO_BOUNDARY_SLEW_MARGIN_PS=40
 
 .PHONY: top-eco top-eco-image
 top-eco: top-final
@@ -113,51 +137,25 @@ top-eco-image: top-eco
 	DEF=$(TOP_WORK)/rrs_top_eco.def LEFS="$(TOP_IMAGE_LEFS)" IMAGE=$(TOP_WORK)/rrs_top_eco.png \
 	  klayout -b -r $(ROOT)/flow/scripts/layout_image.py
 
-# One round: variant $(1) from the results folder $(2)
+# One round: variant $(1) from the results folder $(2), script $(3),
+# arguments $(4)
 define top_eco_round
 	mkdir -p $(TOP_WORK)/results/asap7/rrs_top/$(1)
 	cp $(2)/6_final.odb $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.odb
 	cp $(2)/6_final.sdc $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.sdc
 	cp $(2)/6_final.spef $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.spef
-	$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) FLOW_VARIANT=$(1) $(4) run RUN_SCRIPT=$(ROOT)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=6_$(3)
 	cp $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=$(1) $(TOP_ECO_ARGS) do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(1) $(4) do-6_report do-gds
 endef
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(ROOT)/flow/scripts/eco_route.tcl
-	$(call top_eco_round,eco,$(TOP_RESULTS))
+TOP_ECO_SCRIPTS = $(ROOT)/flow/scripts/eco_route.tcl $(ROOT)/flow/scripts/eco_repair.tcl
 
-$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds
-	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS))
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_boundary.tcl $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,eco,$(TOP_RESULTS),eco_boundary,$(TOP_BOUNDARY_ARGS))
 
-# Boundary round: the raw core_rst_n gets a trunk of its own along the
-# spine to the partition pins (the repair's tree reached u_chan7 at 319.5
-# ps on run E4, which the view's setup check at the pin hides), and the top
-# registers that the partitions' outputs reach under 10 ps of hold at the
-# views get a hold buffer, since flat timing reads those paths up to 5.7
-# ps worse than the views (flow/scripts/eco_boundary.tcl). Every net is
-# routed again, so buffers and inverters that drive a pin within 40 ps of
-# the slew limit are upsized first. The reset trunk stands 10 um off the
-# clock trunk's line (E5, on it: core insertion 595.3 ps; E5c, off it:
-# 584.4 ps) with one buffer between taps (E5: 277.7 ps at u_chan7's pin;
-# E5c, with two: 316.9 ps). Its wires take the clock layers, M5 to M7,
-# since each 70 um segment on the signal layers took 19 to 40 ps.
-TOP_BOUNDARY_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc ECO_THREADS=$(TOP_ECO_THREADS) \
-  ECO_RESET_PORT=core_rst_n ECO_RESET_TRUNK_CELL=BUFx16f_ASAP7_75t_SL ECO_RESET_TAP_CELL=BUFx12f_ASAP7_75t_SL \
-  ECO_RESET_TRUNK_OFFSET_UM=-10 ECO_RESET_TRUNK_STAGES=1 ECO_RESET_TRUNK_UPPER=1 \
-  ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R \
-  ECO_BOUNDARY_SLEW_LIMIT_PS=320 ECO_BOUNDARY_SLEW_MARGIN_PS=40
-
-$(TOP_BOUNDARY_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_boundary.tcl \
-    $(ROOT)/flow/scripts/eco_route.tcl
-	mkdir -p $(@D)
-	cp $(TOP_ECO2_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
-	cp $(TOP_ECO2_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
-	cp $(TOP_ECO2_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
-	$(TOP_ORFS) FLOW_VARIANT=eco_boundary $(TOP_BOUNDARY_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_boundary.tcl \
-	  RUN_LOG_NAME_STEM=6_eco_boundary
-	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco_boundary $(TOP_BOUNDARY_ARGS) do-6_report do-gds
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SCRIPTS)
+	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),eco,$(TOP_ECO_ARGS))
 
 # Threshold-voltage round: what the two rounds left of setup, of the pin
 # slew limit and of the raw reset's bound to the partition pins is taken
@@ -172,11 +170,11 @@ TOP_ECOVT_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \
   ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
 
-$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_BOUNDARY_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
+$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
 	mkdir -p $(@D)
-	cp $(TOP_BOUNDARY_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
-	cp $(TOP_BOUNDARY_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
-	cp $(TOP_BOUNDARY_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	cp $(TOP_ECO2_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_ECO2_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(TOP_ECO2_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) do-6_report do-gds

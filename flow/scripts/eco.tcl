@@ -14,6 +14,9 @@
 # ECO_THREADS       threads of every step
 # ECO_CASE_PORTS    input ports held low by case analysis in function mode
 # ECO_CLOCK_LEAF_SPAN_UM  clock leaves wider than this are split (optional)
+# ECO_GLOBAL_ROUTE  full: every net is routed globally again
+# ECO_RESET_TRUNK_UPPER, ECO_RESET_PORT  with a full global route, the raw
+#                   reset trunk of the boundary round keeps the clock layers
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -127,6 +130,7 @@ proc split_clock_leaves {block span_um} {
 # --------------------------------------------------------------------------
 
 source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_repair.tcl]
 interp alias {} cell_state {} eco_route::cell_state
 
 remove_fillers
@@ -152,25 +156,10 @@ if {!$full_global_route} {
 }
 
 if {$edits} {
-  set_dont_use $::env(DONT_USE_CELLS)
-
-  # repair_design skips a net whose value case analysis fixes, and the
-  # flow buffers no port under case analysis. ECO_CASE_PORTS (test_mode,
-  # held low in function mode) are freed for the electrical repair alone,
-  # so that their nets across the die get a buffer tree, and held again
-  # after it.
-  set case_ports [get_ports $::env(ECO_CASE_PORTS)]
-  unset_case_analysis $case_ports
   if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SPAN_UM]} {
     puts "eco: [split_clock_leaves $block $::env(ECO_CLOCK_LEAF_SPAN_UM)] clock leaves split"
   }
-
-  set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
-  set cap_margin  [expr {[env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0}]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-  set_case_analysis 0 $case_ports
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  eco_repair
 }
 
 # Unchanged cells are locked, so that legalization moves only new,
@@ -231,7 +220,16 @@ if {$full_global_route} {
   }
   set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
                       "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
-  global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$grt_args
+  # The raw reset trunk of the boundary round keeps the clock layers
+  # (ECO_RESET_TRUNK_UPPER with ECO_RESET_PORT, eco_route::global_route_round)
+  set trunk_source ""
+  set trunk_nets {}
+  if {[env_var_exists_and_non_empty ECO_RESET_TRUNK_UPPER] && $::env(ECO_RESET_TRUNK_UPPER)} {
+    lassign [eco_route::reset_trunk $block $::env(ECO_RESET_PORT)] trunk_source trunk_nets
+    puts "eco: reset trunk of $::env(ECO_RESET_PORT), [llength $trunk_nets] nets from [$trunk_source getName]"
+  }
+  eco_route::global_route_round $block $grt_args $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+    $trunk_source $trunk_nets eco
 } else {
   global_route -end_incremental
 }

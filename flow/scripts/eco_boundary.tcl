@@ -33,6 +33,8 @@
 # ECO_BOUNDARY_HOLD_CELL       the hold buffer
 # ECO_BOUNDARY_SLEW_LIMIT_PS   pin slew limit, ps
 # ECO_BOUNDARY_SLEW_MARGIN_PS  drivers of pins within this of the limit are upsized
+# ECO_BOUNDARY_REPAIR          1: the first repair round as well (eco_repair.tcl,
+#                              with ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CASE_PORTS)
 # ECO_STOP_AFTER_PLACEMENT     1: stop after legalization, for study
 # ECO_STOP_AFTER_GLOBAL_ROUTE  1: stop after the global route, for study
 
@@ -343,7 +345,7 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
   # (top_grt_layers.tcl), so a clock on the input buffer's output stands
   # for the global route only.
   if {[env_var_exists_and_non_empty ECO_RESET_TRUNK_UPPER] && $::env(ECO_RESET_TRUNK_UPPER)} {
-    set trunk_source [get_pins [$input_cell getName]/Y]
+    set trunk_source $input_cell
   } else {
     set trunk_nets {}
   }
@@ -351,6 +353,22 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
   puts "eco_boundary: [llength $old_cells] reset tree buffers replaced by [llength $column_xs] taps\
         and [expr {([llength $column_xs] - 1) * $trunk_stages}] trunk buffers at y [format %.1f [expr {double($spine_y) / $dbu}]] um,\
         [llength $own_loads] own loads on the tap at x [format %.1f [expr {double($own_tap_x) / $dbu}]] um"
+}
+
+# --------------------------------------------------------------------------
+# First repair round (ECO_BOUNDARY_REPAIR)
+# --------------------------------------------------------------------------
+
+# With ECO_BOUNDARY_REPAIR 1 the round is also the level's first repair
+# round (eco_repair.tcl, as in eco.tcl), on the start's extraction, after
+# the edits above, so that the whole top is routed again once for both.
+# The second repair round (eco.tcl) then reads this round's extraction and
+# keeps the trunk on the clock layers (ECO_RESET_TRUNK_UPPER there).
+if {[env_var_exists_and_non_empty ECO_BOUNDARY_REPAIR] && $::env(ECO_BOUNDARY_REPAIR)} {
+  source [file join [file dirname [file normalize [info script]]] eco_repair.tcl]
+  boundary_report "edited, before repair (start's extraction, new nets without wires)"
+  eco_repair
+  boundary_report "repaired (start's extraction, new nets without wires)"
 }
 
 # --------------------------------------------------------------------------
@@ -425,66 +443,14 @@ dict for {name entry} $before {
 set nets [eco_route::select $block $before $nets]
 puts "eco_boundary: $added cells added, $changed moved, $removed removed"
 
-# Trunk on the clock layers
-#
-# The router marks the clock network's nets CLOCK in the database. The
-# trunk's nets are signal nets again before detailed routing, which
-# follows their guides, and other nets newly marked are counted.
-set clock_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_nets [$net getName] 1
-  }
-}
-# The clock must stop at the trunk's loads, or it goes on through the top's
-# reset synchronizer into the reset tree and the gates behind it (683 nets
-# on T14). The clock network ignores set_sense there, so the loads' arcs
-# are disabled for the step.
-if {[info exists trunk_source]} {
-  create_clock -name reset_trunk_layers -period 10000 $trunk_source
-  set trunk_loads {}
-  foreach trunk $trunk_nets {
-    foreach iterm [$trunk getITerms] {
-      if {[$iterm isInputSignal] && ![string match reset_t* [[$iterm getInst] getName]]} {
-        lappend trunk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  set_disable_timing $trunk_loads
-}
-
+# Trunk on the clock layers (eco_route::global_route_round)
 set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
                     "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt {*}$grt_args
-
 if {[info exists trunk_source]} {
-  delete_clock [get_clocks reset_trunk_layers]
-  unset_disable_timing $trunk_loads
-  foreach trunk $trunk_nets {
-    $trunk setSigType SIGNAL
-    dict set clock_nets [$trunk getName] 1
-  }
-  set others {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_nets [$net getName]]} {
-      lappend others [$net getName]
-    }
-  }
-  if {[llength $others] > 0} {
-    puts "eco_boundary: nets newly marked CLOCK beside the trunk: [lrange $others 0 9]"
-  }
-  set lengths [dict create]
-  foreach trunk $trunk_nets {
-    foreach guide [$trunk getGuides] {
-      set box [$guide getBox]
-      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
-    }
-  }
-  set summary {}
-  foreach layer [lsort [dict keys $lengths]] {
-    lappend summary "$layer [format %.1f [expr {double([dict get $lengths $layer]) / $dbu}]]"
-  }
-  puts "eco_boundary: reset trunk guides (um) [join $summary {, }]; [llength $others] other nets newly marked CLOCK"
+  eco_route::global_route_round $block $grt_args $::env(REPORTS_DIR)/6_eco_congestion.rpt \
+    $trunk_source $trunk_nets eco_boundary
+} else {
+  eco_route::global_route_round $block $grt_args $::env(REPORTS_DIR)/6_eco_congestion.rpt "" {} eco_boundary
 }
 if {[env_var_exists_and_non_empty ECO_STOP_AFTER_GLOBAL_ROUTE] && $::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
   estimate_parasitics -global_routing

@@ -13,6 +13,12 @@
 #       routes again every net (ECO_ROUTE_SCOPE all, the default) or the
 #       selected nets between the kept wires of the others (changed),
 #       repairs antennas and reports them
+#   eco_route::reset_trunk $block $port
+#       the nets of the raw reset trunk that eco_boundary.tcl builds from
+#       the port's input buffer (cells reset_tap_*, reset_trunk_*)
+#   eco_route::global_route_round $block $grt_args $report $source $trunk_nets $tag
+#       the global route of the round; with a source cell, the trunk's
+#       nets take the clock layers
 #
 # before is a dict of cell name -> {master location orientation} taken
 # ahead of the edits (eco_route::cell_state).
@@ -236,4 +242,107 @@ proc eco_route::route {block nets drc_report maze_log antenna_report} {
   }
   puts "eco_route: $blocked nets routed again after a blocked pin"
   check_antennas -report_file $antenna_report
+}
+
+# --------------------------------------------------------------------------
+# Raw reset trunk on the clock layers
+# --------------------------------------------------------------------------
+
+# The trunk of the port's raw reset, as eco_boundary.tcl builds it: the
+# input buffer's output net and the output nets of the tap and trunk
+# buffers behind it. Returns {input buffer} {nets}; a port without input
+# buffer or without trunk cells is an error, since the round was asked to
+# keep a trunk that is not there.
+proc eco_route::reset_trunk {block port_name} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} {
+    utl::error FLW 961 "reset trunk: no port $port_name"
+  }
+  set input_cell ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_cell [$iterm getInst]
+    }
+  }
+  if {$input_cell eq ""} {
+    utl::error FLW 962 "reset trunk: $port_name has no input buffer"
+  }
+  set nets [list [[$input_cell findITerm Y] getNet]]
+  set cells 0
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match reset_t* [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        incr cells
+      }
+    }
+  }
+  if {$cells == 0} {
+    utl::error FLW 963 "reset trunk: no tap or trunk buffer behind $port_name"
+  }
+  return [list $input_cell $nets]
+}
+
+# The round's global route. The router gives the clock network M5 to M7
+# and has no layer range for a single net, so with a source cell (the
+# trunk's input buffer) a clock on its output stands for this step only.
+# The clock must stop at the trunk's loads, or it goes on through the
+# top's reset synchronizer into the reset tree and the gates behind it
+# (683 nets on T14); the clock network ignores set_sense there, so the
+# loads' arcs are disabled for the step. The router marks the clock
+# network's nets CLOCK in the database: the trunk's nets are signal nets
+# again afterwards, and other nets newly marked are counted.
+proc eco_route::global_route_round {block grt_args report source trunk_nets tag} {
+  if {$source eq ""} {
+    ::global_route -congestion_report_file $report {*}$grt_args
+    return
+  }
+  set clock_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_nets [$net getName] 1
+    }
+  }
+  create_clock -name reset_trunk_layers -period 10000 [get_pins [$source getName]/Y]
+  set trunk_loads {}
+  foreach trunk $trunk_nets {
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isInputSignal] && ![string match reset_t* [[$iterm getInst] getName]]} {
+        lappend trunk_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set_disable_timing $trunk_loads
+
+  ::global_route -congestion_report_file $report {*}$grt_args
+
+  delete_clock [get_clocks reset_trunk_layers]
+  unset_disable_timing $trunk_loads
+  foreach trunk $trunk_nets {
+    $trunk setSigType SIGNAL
+    dict set clock_nets [$trunk getName] 1
+  }
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $clock_nets [$net getName]]} {
+      lappend others [$net getName]
+    }
+  }
+  if {[llength $others] > 0} {
+    puts "$tag: nets newly marked CLOCK beside the trunk: [lrange $others 0 9]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set lengths [dict create]
+  foreach trunk $trunk_nets {
+    foreach guide [$trunk getGuides] {
+      set box [$guide getBox]
+      dict incr lengths [[$guide getLayer] getName] [expr {max([$box dx], [$box dy])}]
+    }
+  }
+  set summary {}
+  foreach layer [lsort [dict keys $lengths]] {
+    lappend summary "$layer [format %.1f [expr {double([dict get $lengths $layer]) / $dbu}]]"
+  }
+  puts "$tag: reset trunk guides (um) [join $summary {, }]; [llength $others] other nets newly marked CLOCK"
 }
