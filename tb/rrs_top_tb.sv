@@ -1004,6 +1004,7 @@ module rrs_top_tb;
     burst_with_update();
     late_and_early_answers();
     idle_bank_stream();
+    write_back_priority();
   endtask
 
   task automatic wait_ended(read_c reads[$], int limit);
@@ -1196,6 +1197,117 @@ module rrs_top_tb;
         all_reads[i].hold = 0;
       wait_ended(all_reads, 600);
     end
+    drain(800);
+  endtask
+
+  // In each bank in turn, one update meets a stream of lookups of other
+  // rows of the bank, one a cycle from seven channels, with the update
+  // released at four points around the stream. Sorted by edge, the
+  // stream's commands follow the bank's grants. The update leaves a gap of
+  // two cycles, since its first beat grants nothing and its last beat is
+  // granted. Its entry is ready four cycles after its grant, and every
+  // lookup reads the estimate SRAM, so after eight cycles of waiting it
+  // holds back one grant: the eleventh lookup after the update is followed
+  // by a gap of one cycle. An update granted one to four cycles before the
+  // stream leaves that gap alone, after the eighth to eleventh lookup.
+  localparam int PRIORITY_STREAM = 28;
+  localparam int PRIORITY_LEADS [4] = '{-18, -11, -4, 3};
+
+  task automatic write_back_priority();
+    read_c  update;
+    read_c  stream[$];
+    read_c  all_reads[$];
+    longint edges[$];
+    int     owner;
+    int     bank;
+    int     lead;
+    int     update_gap;
+    int     stall_gap;
+    int     step;
+    int     met;
+    int     total_met = 0;
+    int     ahead = 0;
+    string  what;
+
+    for (int target = 0; target < 16; target++) begin
+      owner = target % 8;
+      bank = target / 8;
+      met = 0;
+      foreach (PRIORITY_LEADS[round]) begin
+        lead = PRIORITY_LEADS[round];
+        what = $sformatf("write-back priority, partition %0d bank %0d, update released at %0d", owner, bank, lead);
+        update = new_read(0, round, {4'd15, 1'(bank), 3'(owner)}, {4'(target), 4'h9}, round);
+        update.hold = 1;
+        send_read(update);
+        wait_command(update, 1, 100);
+        wait_cycles(40);
+
+        // the update released lead cycles after the stream starts
+        stream.delete();
+        for (int i = 0; i < PRIORITY_STREAM; i++)
+          stream.push_back(new_read(1 + i % 7, i / 7, {4'(i % 15), 1'(bank), 3'(owner)},
+                                    {4'(4 * round + i / 15), 4'h9}, i % 7));
+        if (lead < 0) begin
+          update.hold = 0;
+          wait_cycles(-lead);
+        end
+        foreach (stream[i]) begin
+          stream[i].hold = 1;
+          send_read(stream[i]);
+        end
+        if (lead >= 0) begin
+          wait_cycles(lead);
+          update.hold = 0;
+        end
+        foreach (stream[i])
+          wait_command(stream[i], 1, 200);
+
+        // gaps between the stream's commands in edge order
+        edges.delete();
+        foreach (stream[i])
+          edges.push_back(stream[i].first_edge);
+        edges.sort();
+        update_gap = -1;
+        stall_gap = -1;
+        for (int i = 1; i < edges.size(); i++) begin
+          step = int'(edges[i] - edges[i - 1]);
+          if (step == 3 && update_gap < 0 && stall_gap < 0)
+            update_gap = i;
+          else if (step == 2 && stall_gap < 0)
+            stall_gap = i;
+          else if (step != 1)
+            error($sformatf("%s: commands %0d and %0d of the stream %0d edges apart", what, i - 1, i, step));
+        end
+        if (board.verbose != 0)
+          $display("%s: update before command %0d, grant held back before command %0d", what, update_gap, stall_gap);
+
+        if (update_gap >= 0 && update_gap + 11 < edges.size()) begin
+          met++;
+          if (stall_gap != update_gap + 11)
+            error($sformatf("%s: update before command %0d, so a grant is held back before command %0d, seen before %0d",
+                            what, update_gap, update_gap + 11, stall_gap));
+        end else if (update_gap >= 0 && stall_gap >= 0)
+          error($sformatf("%s: update before command %0d, too late for the grant held back before command %0d",
+                          what, update_gap, stall_gap));
+        else if (update_gap < 0 && stall_gap >= 0) begin
+          ahead++;
+          if (stall_gap < 8 || stall_gap > 11)
+            error($sformatf("%s: update before the stream, grant held back before command %0d, expected 8 to 11",
+                            what, stall_gap));
+        end
+
+        all_reads = stream;
+        all_reads.push_back(update);
+        foreach (all_reads[i])
+          all_reads[i].hold = 0;
+        wait_ended(all_reads, 600);
+      end
+      if (met == 0)
+        error($sformatf("write-back priority, partition %0d bank %0d: no update met enough of the stream to hold back a grant",
+                        owner, bank));
+      total_met += met;
+    end
+    $display("write-back priority: %0d of 64 rounds held back a grant inside the stream, %0d before it", total_met, ahead);
     drain(800);
   endtask
 
