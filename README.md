@@ -185,19 +185,34 @@ Every open item is listed with its figure in `signoff/pending`.
 - Not tested: the later edge of each closing and reopening pair, and a
   gate-level reset run at several phases. The raw reset path delays are
   checked by flat timing only, not simulated.
-- Mutants that survive the bench of commit fbf7611, from sign-off's
-  mutants check at both levels: in the partition's draw 18 and 103 (a
-  bank's clock gate held open, which changes clock power only) and 98 (an
-  update's second beat waiting at the receive buffer, which the crossbar
-  never makes it do); in the top's draw 23 (`rrs_cpl_cdc.sv`, a third
-  beat popped without its first, which the beat framing rules out), 26
-  (the `xreq_tx_valid` reset gate, visible only while the top's own input
-  is in reset, which a bench without delays cannot separate from a clock
-  edge) and 99 (the bank's write-back priority stall removed, which makes
-  the design faster and changes no data; the bench does not assert the
-  stall). Five new bench phases catch six of the twelve survivors of the
-  bench before (partition 29 of 30 and 18 of 20 caught, top 28 of 30 and
-  19 of 20, against 27, 18, 26 and 17).
+- Mutants that survive the bench of commit e662446, from sign-off's
+  mutants check at both levels (partition 29 of 30 and 18 of 20 caught,
+  top 28 of 30 and 20 of 20), and why no port test reaches them.
+  Partition draw 18 and 103 hold a bank's clock gate open, which only
+  gives clock edges to registers that then load what they already hold.
+  The gate's enable is given in the Design Specification (section 2.1),
+  but its output can be seen only from inside the design, and sign-off's
+  design check fails a bench that reaches there (`bench/inside`, tried
+  with a monitor bound into the kit ICG). Partition draw 98 loads the
+  register of an update's first beat from every beat at the head of the
+  receive buffer, which matters only while an update's last beat waits
+  there. A bank never holds that beat: the first beat's cycle grants
+  nothing, so a waiting head entry is written back then and the
+  write-back priority stall never falls on the last beat, the in-flight
+  table does not fill at one update per two cycles, and no update
+  reaches a bank during its sweep. Top draw 23 (`rrs_cpl_cdc.sv`) takes
+  the die of a freed beat 3 from the last beat 1 popped. Outside a
+  channel reset that is the beat 1 of the same completion. The FIFO
+  words popped while the read side follows the write pointer in a
+  channel reset can name another die, but that reset clears every die's
+  outstanding and stale bits in those cycles. Top draw 26 takes the
+  reset gate off `u_chan7`'s `xreq_tx_valid`. The top's `xreq_tx_ready`
+  closes at the same edge in a bench without delays, so no transfer
+  changes. The two ends close an edge apart only when their
+  synchronizers resolve the reset pin differently. The latency run's
+  write-back priority phase (commit e662446) catches top draw 99, the
+  bank that never holds back a grant for its waiting write-back: the gap
+  after the eleventh lookup behind an update is then missing.
 - The checks inside the RTL start only after the logic has been in reset
   (simulation code, left out of synthesis), and that block is repeated in
   the ten modules that hold checks.
