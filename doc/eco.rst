@@ -45,7 +45,10 @@ Its steps are these:
 The partition is unchanged. Its command outputs meet the 700 ps that the
 top's 625 ps and port buffer leave them on the routed partition of run
 C12: the worst arrives 251.7 ps after the mean clock arrival, with 280.4
-ps of slack (``make eco-command-budget`` on run C12, commit 4dc8777).
+ps of slack (``make eco-command-budget`` on run C12, commit 4dc8777). On
+run C16, the partition of release run rel_d, the worst
+(``u_cmd_out/cmd_valid``) arrives 282.5 ps after it, with 266.1 ps of
+slack (commit 286a071).
 
 2 Counts
 ========
