@@ -58,6 +58,9 @@ E5b  rrs_top   --       boundary, stop  --        --      --      0         --  
 E5c  rrs_top   344f531  boundary, Vt    +7.9      0       +6.2    0         0    412.13 x 457.92
 C15  rrs_chan  6a109f6  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
 T14  rrs_top   4d91d31  GDS (rel_c)     --        --      --      0         0    412.13 x 457.92
+C16  rrs_chan  3ec5c96  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T15  rrs_top   ba15c78  detailed route  --        --      --      0         --   412.13 x 457.92
+C17  rrs_chan  faabace  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -181,6 +184,19 @@ lie in the boundary round and the bench. C15 signs off with C13's
 figures (excerpts/signoff_rrs_chan_c15_rel_c.txt). T14 routed to 0
 markers and, like T13, reads -36.4 ps of setup and -4.7 ps of hold at
 the start of its first repair round.
+
+C16 and T15 are release run rel_d, ``make signoff`` on a clean clone of
+830d41d on the machine that followed rel_c's, pulled to 3ec5c96 in the
+partition's synthesis and to ba15c78 after the top's synthesis had
+started. C16 signs off with C13's figures
+(excerpts/signoff_rrs_chan_c16_rel_d.txt). T15 reached its detailed
+route (16,695 markers after the first iteration), and the run was lost
+with that machine; its figures at the tree and global route are in
+rrs_top_route.rst, section 17. C17 is the partition of release run
+rel_e, a clean clone of faabace on the machine after that, and signs off
+with the same figures (excerpts/signoff_rrs_chan_c17_rel_e.txt); its
+detailed route took 50 minutes at 10 threads (0 markers at its end,
+peak 16.1 GB).
 
 RTL freeze
 ==========

@@ -38,8 +38,9 @@ their sources are in `runs/runs.rst`; figures below name their run.
   **SIGNOFF PASS, 28 checks** (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`),
   and again as C14 in release run rel_b (clean clone of 919e3c3, same
   figures, `runs/excerpts/signoff_rrs_chan_c14_rel_b.txt`) and as C15
-  in release run rel_c on the new machine (clean clone of 6a109f6, same
-  figures, `runs/excerpts/signoff_rrs_chan_c15_rel_c.txt`).
+  in release run rel_c (clean clone of 6a109f6, same figures,
+  `runs/excerpts/signoff_rrs_chan_c15_rel_c.txt`), as C16 in rel_d and
+  as C17 in rel_e, each on a replaced machine (same figures).
 - Top, run E4 (E2 with its threshold-voltage round, commit cd9438e):
   **SIGNOFF OPEN, 27 checks passed** (`runs/excerpts/signoff_rrs_top_e4.txt`):
   setup +8.1 ps at SS, hold +3.7 ps, slew met; open only in crossings,
@@ -66,67 +67,66 @@ their sources are in `runs/runs.rst`; figures below name their run.
   allowed) (`doc/eco.rst`, sections 6 and 7). It has not yet been run on
   the boundary round.
 
-The build machine was replaced before the current step, and every build
-result was lost with it, release run rel_b's included. Release run rel_c
-(a clean clone of 6a109f6, pulled to 6c6b6f4 before its top reached
-what the later commits change) rebuilds both levels from synthesis. Its
-partition C15 signed off, and its top T14 routed to 0 markers and reads
-the same start as T13 (`runs/rrs_top_route.rst`, section 16). The top's
-figures below come from the runs they name, made before the
-replacement. In this step:
+The build machine was replaced twice more, and every build result went
+with it each time. Release runs rel_d (a clean clone of 830d41d, pulled
+to ba15c78) and rel_e (a clean clone of faabace) rebuilt both levels from
+synthesis, each on the machine of its step. Their partitions C16 and C17
+signed off with C13's figures (SIGNOFF PASS, 28 checks,
+`runs/excerpts/signoff_rrs_chan_c16_rel_d.txt`,
+`runs/excerpts/signoff_rrs_chan_c17_rel_e.txt`). rel_d's top T15 was
+lost in its detailed route; rel_e's top is described in
+`runs/rrs_top_route.rst`, section 17, with the stage that it had reached
+when the step ended. The top's figures below come from the runs they
+name, made before the replacements. In this step:
 
-- The reset trunk's wires take the clock layers, M5 to M7, in the
-  boundary round's global route: a clock on the port buffer's output
-  stands for that step only and stops at the trunk's loads. On T14's
-  global route (scripts of 6c6b6f4, stopped after the global route) the
-  worst partition pin is reached at 169.3 ps (`u_chan3`), against 281.7
-  ps with the trunk on the signal layers (scripts of e127adc); the
-  routed figure comes with rel_c's boundary round. T14's pictures are
-  `doc/images/rrs_top_t14_gds.png` and `doc/images/rrs_top_t14_routed.png`.
-- Five bench phases catch six of the twelve mutants that survived
-  (see Known weaknesses). With them (commit fbf7611),
-  `signoff run --only gatesim,bench` on C15 passes (24 of 24 gate-level runs); the top's gate-level runs on
-  the new bench come with rel_c's sign-off.
-- The crossing check's tool row was tried again on T14's tree database,
-  with the same 16 items.
+- The ECO chain is shorter (commit 3ec5c96). The boundary edits (the raw
+  reset's own trunk to the partition pins, the boundary hold buffers and
+  the slew upsizing) open the first repair round (`eco_boundary.tcl`
+  with `ECO_BOUNDARY_REPAIR=1`, variant `eco`) instead of forming a round
+  of their own after two repair rounds. The second round (`eco2`)
+  repairs on the first round's extraction and keeps the reset trunk on
+  the clock layers, M5 to M7, in its global route. The
+  threshold-voltage round follows. The top is routed three times
+  instead of four, since every round routes the whole top again.
+- The latency run's write-back priority phase (commit e662446) catches
+  top mutant 99; the top now catches 20 of 20 control mutants and the
+  partition 18 of 20 (see Known weaknesses).
+- The crossing check's tool row was tried again on T15's tree database
+  with signoff 1.6d, for both top configurations: the same 16 items
+  (`runs/excerpts/crossings_rrs_top_t15_tree.txt`).
+- `make ci` on a clean clone of faabace printed CI PASS (see Test
+  command).
 
-The step before found and changed:
+Earlier steps found and changed:
 
-- The boundary round (`flow/scripts/eco_boundary.tcl`, between E2 and the
-  threshold-voltage round in `make top-eco`) fixes at their cause the
-  two flat misses that the top's sign-off cannot see. The raw
+- The boundary edits (`flow/scripts/eco_boundary.tcl`) fix at their
+  cause the two flat misses that the top's sign-off cannot see. The raw
   `core_rst_n` gets a trunk of its own to the partition pins, since the
   partition view's setup check at a reset pin adds 214.2 ps to the top's
   300 ps bound and no repair saw the 319.5 ps of E4. The 268 top
   registers that partition outputs reach under 10 ps of hold at the
   views get a hold buffer, since flat timing reads those paths up to 5.7
   ps worse: flat hold at FF went from -2.0 ps (E4) to +0.5 ps (E5, E5c).
-- The round reroutes the whole top, and two things moved with the
+- Every round reroutes the whole top, and two things moved with the
   wires: crossbar nets near the slew limit went over it (E5), so drivers
   within 40 ps of the limit are upsized first, and reset buffers beside
   the clock trunk's buffers made the clock 12 ps later at `u_chan2` and
   `u_chan6` (E5), so the reset trunk stands 10 um off that line (E5c:
   584.4 ps). Two buffers between taps made the trunk slower, not faster
   (E5: 277.7 ps at `u_chan7`'s pin; E5c: 316.9 ps at `u_chan3`'s), so the
-  flow has one again; that combination has not been routed yet.
-- Flat timing now bounds a raw reset as the specification does: 300 ps
-  for the top's part, read at the first cell inputs inside the
-  partitions, and 600 ps for the whole path (seen to fail at a 100 ps
-  bound). The earlier -71.2 ps on E4 had counted the partition's input
-  buffer to the top. The new reading is looser than the old one by that
-  buffer's delay (371.2 against 334.5 ps on E4, 36.7 ps), which belongs to
-  the partition's own 300 ps and is bounded by the partition's sign-off
-  (C13, PASS) and flat by the 600 ps of the whole path.
+  flow has one again.
+- The reset trunk's wires take the clock layers in the global route: a
+  clock on the port buffer's output stands for that step only and stops
+  at the trunk's loads. On T14's global route the worst partition pin is
+  reached at 169.3 ps (`u_chan3`), against 281.7 ps with the trunk on the
+  signal layers; no routed figure of that trunk exists yet.
+- Flat timing bounds a raw reset as the specification does: 300 ps for
+  the top's part, read at the first cell inputs inside the partitions,
+  and 600 ps for the whole path (seen to fail at a 100 ps bound).
 - The revision's enable path was tried twice more within the frozen
-  logic (the path unchanged, and an inverter pair taken out with the
-  enable's cells moved to the gate): -55.8 and -46.3 ps at the stage,
-  where the fast path reads -8.1 ps and +9.3 ps routed (`doc/eco.rst`,
-  section 7). The fast path stays, and the frozen logic item stays
-  pending.
-- Release run rel_b routed its top (T13) and the first repair round; its
-  second round was ended by the kernel for lack of memory beside E5's
-  detailed route (27.4 GB at its peak), which had been given precedence.
-  It goes on from there.
+  logic: -55.8 and -46.3 ps at the stage, where the fast path reads -8.1
+  ps and +9.3 ps routed (`doc/eco.rst`, section 7). The fast path stays,
+  and the frozen logic item stays pending.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -165,12 +165,12 @@ Every open item is listed with its figure in `signoff/pending`.
 
 | Item | State |
 |---|---|
-| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer, the trunk off the clock trunk's line and its wires on the clock layers (b208a40), not yet routed |
-| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on the boundary round |
+| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer, the trunk off the clock trunk's line and its wires on the clock layers in both repair rounds (3ec5c96), not yet routed on a finished round |
+| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on a base with the boundary edits |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
-| Clean `make signoff` | release run rel_c (clean clone of 6a109f6, pulled to b208a40 in the partition's placement), started on the new machine; rel_b (partition C14 SIGNOFF PASS, top T13 routed) was lost with the old machine. One run is longer than a session (every repair round, the boundary round and the revision route the whole top again) |
+| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top: `runs/rrs_top_route.rst`, section 17). A release here takes longer than a session: the top is routed in full by its base, its two repair rounds, the revision, and the hand-off and two top sign-offs follow (about 9 hours on this machine by the stage times of rel_e, estimated, not measured end to end) |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
@@ -276,9 +276,11 @@ supply), the placed partition's views and the top's synthesis on them, and
 the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the check that the views' merge refuses two
 sessions that differ outside their input checks. A clean clone of commit
-1e306f8, run with only `PATH` in its environment and an empty HOME,
-printed CI PASS on the new machine in 36 minutes, beside release run
-rel_c's first repair round; the commit after it changes a document.
+faabace, run with only `PATH` and the partition's and top's thread
+counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside release run rel_e)
+in its environment and an empty HOME, printed CI PASS on this step's
+machine in 27 minutes; the commits after it change documents and
+records. CI itself runs with the default thread counts.
 
 ## Tools
 
