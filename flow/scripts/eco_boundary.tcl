@@ -2,9 +2,9 @@
 # eco_boundary.tcl -- raw reset trunk and boundary hold on the routed top
 # ==========================================================================
 
-# Runs in the flow's environment (FLOW_VARIANT eco_boundary) on the routed,
-# filled top of the second repair round, copied in as 6_eco_start.odb with
-# its SDC and SPEF, and writes 6_1_fill.odb.
+# Runs in the flow's environment (FLOW_VARIANT eco, the first ECO round) on
+# the flow's routed, filled top, copied in as 6_eco_start.odb with its SDC
+# and SPEF, and writes 6_1_fill.odb.
 #
 # Two edits that the repair rounds cannot make, because the top's own
 # timing does not show what they fix, and slew headroom for the wires
@@ -447,6 +447,11 @@ puts "eco_boundary: $added cells added, $changed moved, $removed removed"
 set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) :
                     "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
 if {[info exists trunk_source]} {
+  # The trunk's nets are found again from the port after the repair and
+  # legalization, as the second round finds them, so that a net that the
+  # repair split or replaced is neither missed nor read after its end
+  lassign [eco_route::reset_trunk $block $::env(ECO_RESET_PORT)] trunk_source trunk_nets
+  puts "eco_boundary: reset trunk of $::env(ECO_RESET_PORT), [llength $trunk_nets] nets from [$trunk_source getName]"
   eco_route::global_route_round $block $grt_args $::env(REPORTS_DIR)/6_eco_congestion.rpt \
     $trunk_source $trunk_nets eco_boundary
 } else {
