@@ -162,14 +162,16 @@ and their layouts: the revision routed every net of the top again, and
 partition is the same in both.
 
 Neither revision meets flat timing of both levels in full. On the base,
-the boundary round (``runs/rrs_top_route.rst``, section 15) gives the raw
-``core_rst_n`` a trunk of its own to the partition pins and buffers the
+the boundary edits (``runs/rrs_top_route.rst``, section 15; since commit
+3ec5c96 at the start of the first repair round, section 17) give the raw
+``core_rst_n`` a trunk of its own to the partition pins and buffer the
 crossbar registers that partition outputs reach with little hold, so that
 flat hold is met (+0.5 ps at FF on run E5c); its reset trunk still
 reaches ``u_chan3``'s pin at 316.9 ps against the top's 300 ps on E5c
 (277.7 ps on E5). The flow now routes that trunk on M5 to M7, which
 reads 169.3 ps at ``u_chan3`` on the global route of run T14 (section
-16 of the same record); its routed figure is not yet measured. The revision R4v predates the boundary round: its raw
+16 of the same record); its routed figure is not yet measured. The
+revision R4v predates the boundary edits: its raw
 ``core_rst_n`` reaches ``u_chan7``'s pin after 300 ps (331.4 ps in its
 threshold-voltage round), and a few partition outputs reach crossbar
 registers 2 to 4 ps inside the hold requirement at FF, which the timing
