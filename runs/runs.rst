@@ -61,6 +61,7 @@ T14  rrs_top   4d91d31  GDS (rel_c)     --        --      --      0         0   
 C16  rrs_chan  3ec5c96  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
 T15  rrs_top   ba15c78  detailed route  --        --      --      0         --   412.13 x 457.92
 C17  rrs_chan  faabace  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T16  rrs_top   faabace  GDS (rel_e)     --        --      --      0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -196,7 +197,8 @@ rrs_top_route.rst, section 17. C17 is the partition of release run
 rel_e, a clean clone of faabace on the machine after that, and signs off
 with the same figures (excerpts/signoff_rrs_chan_c17_rel_e.txt); its
 detailed route took 50 minutes at 10 threads (0 markers at its end,
-peak 16.1 GB).
+peak 16.1 GB). T16 is rel_e's top, routed to 0 markers in 61 minutes at
+12 threads; its ECO rounds are recorded in rrs_top_route.rst, section 17.
 
 RTL freeze
 ==========
