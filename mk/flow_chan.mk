@@ -64,7 +64,13 @@ chan-cts: chan-place
 chan-route: chan-cts
 	$(CHAN_ORFS) route
 
+# The flow's GDS merge depends on a phony check, so its finish target
+# would merge again at every call (see top-final in flow_top.mk); it runs
+# only when the routed partition is newer than its GDS.
 chan-final: chan-route
+	$(MAKE) --no-print-directory $(CHAN_RESULTS)/6_final.gds
+
+$(CHAN_RESULTS)/6_final.gds: $(CHAN_RESULTS)/5_route.odb
 	$(CHAN_ORFS) finish
 
 # ECO on the routed partition: long clock leaves split, slew,

@@ -79,9 +79,17 @@ top-route: top-grt
 	$(TOP_ORFS) route
 
 # Metal fill, final reports and the GDS, merged with the routed
-# partition's GDS
+# partition's GDS. The flow's GDS merge depends on a phony check, so each
+# call of its finish target merges again and dates the GDS anew, and every
+# ECO round after it was then out of date: in release run rel_e the
+# revision's own make began the first round again after the third had
+# finished. The finish runs only when the routed top or the partition's
+# GDS is newer than the top's GDS.
 top-final: top-route
 	test -f $(CHAN_VIEWS)/6_final.gds || { echo "partition GDS $(CHAN_VIEWS)/6_final.gds is missing"; exit 1; }
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(CHAN_VIEWS)/6_final.gds
 	$(TOP_ORFS) finish
 
 # ECO rounds on the routed top, each on the extraction of the one before,
