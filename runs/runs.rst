@@ -62,6 +62,9 @@ C16  rrs_chan  3ec5c96  GDS, sign-off   +40.0     0       +7.7    0         0   
 T15  rrs_top   ba15c78  detailed route  --        --      --      0         --   412.13 x 457.92
 C17  rrs_chan  faabace  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
 T16  rrs_top   faabace  GDS (rel_e)     --        --      --      0         0    412.13 x 457.92
+E6   rrs_top   7ec782b  ECO round 1     --        --      --      0         0    412.13 x 457.92
+E7   rrs_top   7ec782b  ECO round 2     --        --      --      0         0    412.13 x 457.92
+E7v  rrs_top   7ec782b  Vt round        +6.4      0       +5.9    0         0    412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -199,6 +202,11 @@ with the same figures (excerpts/signoff_rrs_chan_c17_rel_e.txt); its
 detailed route took 50 minutes at 10 threads (0 markers at its end,
 peak 16.1 GB). T16 is rel_e's top, routed to 0 markers in 61 minutes at
 12 threads; its ECO rounds are recorded in rrs_top_route.rst, section 17.
+E6 and E7 are the two repair rounds of the chain of 3ec5c96 on T16, the
+first with the boundary edits, and E7v their threshold-voltage round;
+E7v's figures are from its sign-off run's slack check (electrical failed
+there, 43 pins over the slew limit at SS), and E6 and E7 were judged by
+flat timing only.
 
 RTL freeze
 ==========
