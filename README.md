@@ -27,11 +27,13 @@ end;
 ## Status
 
 The partition is **signed off**. The top and its ECO revision are
-**not signed off**. The newest top, E5c, adds the boundary round and is
-SIGNOFF OPEN in the crossing tool row only, as E4 was. The revision R4v (on E4)
-is open in the crossing tool row and in the frozen check's logic item.
-Flat timing, the project's own check, now meets every path of E5c but
-the raw reset into `u_chan3` and `u_chan7`. Runs and the commits of
+**not signed off**. The best top, E5c (the boundary round on E2), is
+SIGNOFF OPEN in the crossing tool row only, as E4 was; flat timing, the
+project's own check, meets every path of E5c but the raw reset into
+`u_chan3` and `u_chan7`. The newest top, E7v (the shorter ECO chain, in
+release run rel_e), meets that raw reset but fails sign-off's slew and
+clock-slew checks. The revision R4v (on E4) is open in the crossing tool
+row and in the frozen check's logic item. Runs and the commits of
 their sources are in `runs/runs.rst`; figures below name their run.
 
 - Partition, run C13 (release run rel_a, clean clone of 5969112):
@@ -66,6 +68,15 @@ their sources are in `runs/runs.rst`; figures below name their run.
   +9.3 ps, hold +0.9 ps, 0.56% of the top's cells added or moved (3%
   allowed) (`doc/eco.rst`, sections 6 and 7). It has not yet been run on
   the boundary round.
+- Top, run E7v (release run rel_e: T16, the two rounds of the chain of
+  3ec5c96 and their threshold-voltage round, scripts of 7ec782b):
+  **SIGNOFF FAIL** in electrical (43 pins over 320 ps at SS, worst
+  358.4 ps) and clocks (72.7 ps of clock slew at TT at one register pin),
+  open in the crossing tool row; slack passes (setup +6.4 ps at SS, hold
+  +5.9 ps at FF), as do the other checks that had finished when the step
+  ended (`runs/excerpts/signoff_rrs_top_e7v_partial.txt`). Flat timing
+  meets the raw reset for the first time with the trunk routed on the
+  clock layers (242.8 ps to `u_chan3`'s first cell; E5c 333.0 ps).
 
 The build machine was replaced twice more, and every build result went
 with it each time. Release runs rel_d (a clean clone of 830d41d, pulled
@@ -74,9 +85,13 @@ synthesis, each on the machine of its step. Their partitions C16 and C17
 signed off with C13's figures (SIGNOFF PASS, 28 checks,
 `runs/excerpts/signoff_rrs_chan_c16_rel_d.txt`,
 `runs/excerpts/signoff_rrs_chan_c17_rel_e.txt`). rel_d's top T15 was
-lost in its detailed route; rel_e's top is described in
-`runs/rrs_top_route.rst`, section 17, with the stage that it had reached
-when the step ended. The top's figures below come from the runs they
+lost in its detailed route. rel_e's top T16 and its rounds E6, E7 and
+E7v routed to 0 markers each (`runs/rrs_top_route.rst`, section 17);
+E7v is the run above. The revision did not start: its make ran the
+first round again, since the flow's GDS merge hangs on a phony check and
+each call of the base's finish dated the base's GDS anew. The finish
+targets now run only when their inputs are newer (commit 2600326), and
+rel_e was stopped there. The top's other figures come from the runs they
 name, made before the replacements. In this step:
 
 - The ECO chain is shorter (commit 3ec5c96). The boundary edits (the raw
@@ -140,7 +155,7 @@ Earlier steps found and changed:
 | Top setup / hold, routed | 0 ps or more | +7.9 ps (SS) / +6.2 ps (FF) | sign-off, run E5c |
 | Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off, run E5c |
 | Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5 and E5c, `make target-reset-pins` on C13 and E5c |
-| Raw reset, top's part | at most 300 ps | 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; 277.7 / 294.0 ps on E5 | threshold-voltage round and `make flat-timing`, runs E5c and E5 |
+| Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v (not signed off): 242.8 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c and E7v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
 | SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% | `make target-slvt`, C13 and E5c |
 | Core insertion delay | at most 595 ps | 584.4 ps | `make target-clock-block`, C13 and E5c (595.3 ps on E5) |
@@ -149,7 +164,7 @@ Earlier steps found and changed:
 | Skew across the block | at most 100 ps | 51.5 ps | `make target-clock-block`, C13 and E5c |
 | Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW) | `make target-idle-power`, C13 and E5 |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
-| Flat timing, function mode at SS / FF | 0 ps or more | setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps; raw reset miss | `make flat-timing`, C13 and E5c |
+| Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
 | Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5c |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5c |
@@ -161,16 +176,21 @@ are in `runs/excerpts/`.
 
 ### Open
 
-Every open item is listed with its figure in `signoff/pending`.
+Every open item of the signed-off runs is listed with its figure in
+`signoff/pending`. The two sign-off failures of E7v, the newest chain's
+top, are defects of the flow under work and have no pending row; they
+are in the table below.
 
 | Item | State |
 |---|---|
-| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps); E5 met it with one (277.7 ps) but missed slew and insertion; the flow now has one buffer, the trunk off the clock trunk's line and its wires on the clock layers in both repair rounds (3ec5c96), not yet routed on a finished round |
+| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps). The chain of 3ec5c96 (one buffer between taps, the trunk off the clock trunk's line, its wires on M5 to M7) meets it on E7v, 242.8 ps to `u_chan3`'s first cell (flat, with C17), but E7v is not signed off |
+| Top slew and clock slew on the chain of 3ec5c96 | E7v: sign-off's electrical check fails on 43 pins over 320 ps at SS (worst 358.4 ps), the loads of two crossbar select nets of 77 and 84 loads on one BUFx12 each, which the second round's repair could not close without the new nets' wires; its clock check fails at one register pin, 72.7 ps at TT against 60, on a leaf of nine registers over 54 um whose wire every round routes again. Next: a fanout bound in the top's repair, and clock wires kept in the rounds (`runs/rrs_top_route.rst`, section 17) |
+| Top flat hold on the scan feedthrough | E7v: -0.4 ps at FF from `scan_in[3]` into the first scan cells of `u_chan0` and `u_chan4`, which the views read as met |
 | ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on a base with the boundary edits |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
-| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top: `runs/rrs_top_route.rst`, section 17). A release here takes longer than a session: the top is routed in full by its base, its two repair rounds, the revision, and the hand-off and two top sign-offs follow (about 9 hours on this machine by the stage times of rel_e, estimated, not measured end to end) |
+| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16 and rounds E6, E7, E7v routed, E7v SIGNOFF FAIL; stopped before the revision, whose make ran the first round again until commit 2600326). A release here takes longer than a session: by rel_e's stage times, about 5 hours to E7v at 10 and 12 threads, and the revision, its round, the hand-off and two top sign-offs follow |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
