@@ -20,6 +20,7 @@ keeps; `doc/images/rrs_top_r4v_gds.png` is the ECO
 revision R4v from its merged GDS (`make top-gds-image
 TOP_GDS=<revision GDS>`), with the descriptor port at the spine's west
 end;
+`doc/images/rrs_top_e7v_routed.png` is run E7v's abstract view (`make top-eco-image` in release run rel_e);
 `doc/images/rrs_top_t11_gds.png` is run T11 before the ECO and
 `doc/images/rrs_top_t11_routed.png` its abstract view. The placement of partition run C12 coloured by unit is
 `doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
