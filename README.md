@@ -32,8 +32,8 @@ The partition is **signed off**. The top and its ECO revision are
 SIGNOFF OPEN in the crossing tool row only, as E4 was; flat timing, the
 project's own check, meets every path of E5c but the raw reset into
 `u_chan3` and `u_chan7`. The newest top, E7v (the shorter ECO chain, in
-release run rel_e), meets that raw reset but fails sign-off's slew and
-clock-slew checks. The revision R4v (on E4) is open in the crossing tool
+release run rel_e), meets that raw reset but fails sign-off's slew,
+clock-slew and routing checks. The revision R4v (on E4) is open in the crossing tool
 row and in the frozen check's logic item. Runs and the commits of
 their sources are in `runs/runs.rst`; figures below name their run.
 
@@ -72,8 +72,9 @@ their sources are in `runs/runs.rst`; figures below name their run.
 - Top, run E7v (release run rel_e: T16, the two rounds of the chain of
   3ec5c96 and their threshold-voltage round, scripts of 7ec782b):
   **SIGNOFF FAIL** in electrical (43 pins over 320 ps at SS, worst
-  358.4 ps) and clocks (72.7 ps of clock slew at TT at one register pin),
-  open in the crossing tool row; slack passes (setup +6.4 ps at SS, hold
+  358.4 ps), clocks (72.7 ps of clock slew at TT at one register pin) and
+  routing (one M3 corner-spacing marker from E7's route), open in the
+  crossing tool row; slack passes (setup +6.4 ps at SS, hold
   +5.9 ps at FF), as do the other checks that had finished when the step
   ended (`runs/excerpts/signoff_rrs_top_e7v_partial.txt`). Flat timing
   meets the raw reset for the first time with the trunk routed on the
@@ -186,6 +187,7 @@ are in the table below.
 |---|---|
 | Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps). The chain of 3ec5c96 (one buffer between taps, the trunk off the clock trunk's line, its wires on M5 to M7) meets it on E7v, 242.8 ps to `u_chan3`'s first cell (flat, with C17), but E7v is not signed off |
 | Top slew and clock slew on the chain of 3ec5c96 | E7v: sign-off's electrical check fails on 43 pins over 320 ps at SS (worst 358.4 ps), the loads of two crossbar select nets of 77 and 84 loads on one BUFx12 each, which the second round's repair could not close without the new nets' wires; its clock check fails at one register pin, 72.7 ps at TT against 60, on a leaf of nine registers over 54 um whose wire every round routes again. Next: a fanout bound in the top's repair, and clock wires kept in the rounds (`runs/rrs_top_route.rst`, section 17) |
+| Top routing on E7 and E7v | one M3 corner-spacing marker in the crossbar's response buffer (sign-off's routing check), where the router counted 0 |
 | Top flat hold on the scan feedthrough | E7v: -0.4 ps at FF from `scan_in[3]` into the first scan cells of `u_chan0` and `u_chan4`, which the views read as met |
 | ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on a base with the boundary edits |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
