@@ -76,7 +76,9 @@ their sources are in `runs/runs.rst`; figures below name their run.
   routing (one M3 corner-spacing marker from E7's route), open in the
   crossing tool row; slack passes (setup +6.4 ps at SS, hold
   +5.9 ps at FF), as do the other checks that had finished when the step
-  ended (`runs/excerpts/signoff_rrs_top_e7v_partial.txt`). Flat timing
+  ended, the top's 24 gate-level runs and its mutants on the bench of
+  e662446 among them; drc, levels and goals had not finished
+  (`runs/excerpts/signoff_rrs_top_e7v_partial.txt`). Flat timing
   meets the raw reset for the first time with the trunk routed on the
   clock layers (242.8 ps to `u_chan3`'s first cell; E5c 333.0 ps).
 
