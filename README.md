@@ -71,14 +71,16 @@ their sources are in `runs/runs.rst`; figures below name their run.
   the boundary round.
 - Top, run E7v (release run rel_e: T16, the two rounds of the chain of
   3ec5c96 and their threshold-voltage round, scripts of 7ec782b):
-  **SIGNOFF FAIL** in electrical (43 pins over 320 ps at SS, worst
-  358.4 ps), clocks (72.7 ps of clock slew at TT at one register pin) and
-  routing (one M3 corner-spacing marker from E7's route), open in the
-  crossing tool row; slack passes (setup +6.4 ps at SS, hold
-  +5.9 ps at FF), as do the other checks that had finished when the step
-  ended, the top's 24 gate-level runs and its mutants on the bench of
-  e662446 among them; drc, levels and goals had not finished
-  (`runs/excerpts/signoff_rrs_top_e7v_partial.txt`). Flat timing
+  **SIGNOFF FAIL, 24 checks passed** (`runs/excerpts/signoff_rrs_top_e7v.txt`):
+  electrical (43 pins over 320 ps at SS, worst 358.4 ps), clocks (72.7
+  ps of clock slew at TT at one register pin), routing (one M3
+  corner-spacing marker from E7's route), levels (the partition's GDS
+  had been merged again after its own sign-off by the defect that
+  2600326 fixes; not traced further) and record (power 6.92 mW against
+  the 154.36 mW recorded from E2) fail, crossings is open in its tool
+  row; slack passes (setup +6.4 ps at SS, hold +5.9 ps at FF), as do
+  drc, lvs, ir, power, the top's 24 gate-level runs and its mutants on
+  the bench of e662446. Flat timing
   meets the raw reset for the first time with the trunk routed on the
   clock layers (242.8 ps to `u_chan3`'s first cell; E5c 333.0 ps).
 
@@ -301,11 +303,11 @@ supply), the placed partition's views and the top's synthesis on them, and
 the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the check that the views' merge refuses two
 sessions that differ outside their input checks. A clean clone of commit
-faabace, run with only `PATH` and the partition's and top's thread
-counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside release run rel_e)
-in its environment and an empty HOME, printed CI PASS on this step's
-machine in 27 minutes; the commits after it change documents and
-records. CI itself runs with the default thread counts.
+6860542, run with only `PATH` and the partition's and top's thread
+counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside other runs) in its
+environment and an empty HOME, printed CI PASS on this step's machine in
+28 minutes (and faabace in 27); the commits after it change documents
+and records. CI itself runs with the default thread counts.
 
 ## Tools
 
