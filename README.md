@@ -75,9 +75,9 @@ their sources are in `runs/runs.rst`; figures below name their run.
   electrical (43 pins over 320 ps at SS, worst 358.4 ps), clocks (72.7
   ps of clock slew at TT at one register pin), routing (one M3
   corner-spacing marker from E7's route), levels (the partition's GDS
-  had been merged again after its own sign-off by the defect that
-  2600326 fixes; not traced further) and record (power 6.92 mW against
-  the 154.36 mW recorded from E2) fail, crossings is open in its tool
+  was merged again at 01:57, after its own sign-off, by the defect that
+  2600326 fixes, the likely cause; not traced) and record (power 6.92 mW
+  against the 154.36 mW that `runs/signoff.csv` holds) fail, crossings is open in its tool
   row; slack passes (setup +6.4 ps at SS, hold +5.9 ps at FF), as do
   drc, lvs, ir, power, the top's 24 gate-level runs and its mutants on
   the bench of e662446. Flat timing
