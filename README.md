@@ -182,10 +182,11 @@ are in `runs/excerpts/`.
 
 ### Open
 
-Every open item of the signed-off runs is listed with its figure in
-`signoff/pending`. The two sign-off failures of E7v, the newest chain's
-top, are defects of the flow under work and have no pending row; they
-are in the table below.
+Every open item is listed with its figure in `signoff/pending`, E7v's
+sign-off failures included (electrical, clocks, routing, levels and
+record, each with its run; with those rows, `--only electrical,clocks`
+on E7v reads OPEN, seen once; the routing, levels and record rows were
+not run against sign-off in this step). They are in the table below.
 
 | Item | State |
 |---|---|
