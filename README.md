@@ -33,7 +33,8 @@ SIGNOFF OPEN in the crossing tool row only, as E4 was; flat timing, the
 project's own check, meets every path of E5c but the raw reset into
 `u_chan3` and `u_chan7`. The newest top, E7v (the shorter ECO chain, in
 release run rel_e), meets that raw reset but fails sign-off's slew,
-clock-slew and routing checks. The revision R4v (on E4) is open in the crossing tool
+clock-slew, routing, levels and record checks (SIGNOFF FAIL, run before
+those items had pending rows). The revision R4v (on E4) is open in the crossing tool
 row and in the frozen check's logic item. Runs and the commits of
 their sources are in `runs/runs.rst`; figures below name their run.
 
@@ -115,8 +116,8 @@ name, made before the replacements. In this step:
 - The crossing check's tool row was tried again on T15's tree database
   with signoff 1.6d, for both top configurations: the same 16 items
   (`runs/excerpts/crossings_rrs_top_t15_tree.txt`).
-- `make ci` on a clean clone of faabace printed CI PASS (see Test
-  command).
+- `make ci` on clean clones of faabace and 6860542 printed CI PASS (see
+  Test command).
 
 Earlier steps found and changed:
 
@@ -140,7 +141,7 @@ Earlier steps found and changed:
   clock on the port buffer's output stands for that step only and stops
   at the trunk's loads. On T14's global route the worst partition pin is
   reached at 169.3 ps (`u_chan3`), against 281.7 ps with the trunk on the
-  signal layers; no routed figure of that trunk exists yet.
+  signal layers; routed, it reads 242.8 ps to `u_chan3`'s first cell on E7v (flat).
 - Flat timing bounds a raw reset as the specification does: 300 ps for
   the top's part, read at the first cell inputs inside the partitions,
   and 600 ps for the whole path (seen to fail at a 100 ps bound).
