@@ -108,7 +108,13 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(CHAN_VIEWS)/6_final.gds
 # 10 ps of hold at the views get a hold buffer, since flat timing reads
 # those paths up to 5.7 ps worse than the views. Buffers and inverters
 # that drive a pin within 40 ps of the slew limit are upsized first,
-# since every net is routed again. The reset trunk stands 10 um off the
+# since every net is routed again; a net of more than 32 loads within 80
+# ps of it has its loads split by location among clones of its driver
+# instead (E7v: two crossbar select nets of 77 and 84 loads, upsized on
+# E6, at 358.4 ps), the scan feedthrough into the partitions gets hold
+# buffers like the boundary registers (E7v, flat: -0.4 ps at FF), and
+# register leaves of the tree over 70 um are split in two (E7v: 72.7 ps
+# of clock slew at TT on a 54 x 30 um leaf). The reset trunk stands 10 um off the
 # clock trunk's line (E5, on it: core insertion 595.3 ps; E5c, off it:
 # 584.4 ps) with one buffer between taps (E5: 277.7 ps at u_chan7's pin;
 # E5c, with two: 316.9 ps). Its wires take the clock layers, M5 to M7,
@@ -133,7 +139,8 @@ TOP_BOUNDARY_ARGS = $(TOP_ECO_ARGS) ECO_BOUNDARY_REPAIR=1 \
   ECO_RESET_TRUNK_CELL=BUFx16f_ASAP7_75t_SL ECO_RESET_TAP_CELL=BUFx12f_ASAP7_75t_SL \
   ECO_RESET_TRUNK_OFFSET_UM=-10 ECO_RESET_TRUNK_STAGES=1 \
   ECO_BOUNDARY_HOLD_MARGIN=10 ECO_BOUNDARY_SETUP_FLOOR=30 ECO_BOUNDARY_HOLD_CELL=BUFx2_ASAP7_75t_R \
-  ECO_BOUNDARY_SLEW_LIMIT_PS=320 ECO_BOUNDARY_SLEW_MARGIN_PS=40
+  ECO_BOUNDARY_SLEW_LIMIT_PS=320 ECO_BOUNDARY_SLEW_MARGIN_PS=40 \
+  ECO_BOUNDARY_SPLIT_LOADS=32 ECO_BOUNDARY_SPLIT_MARGIN_PS=80 ECO_CLOCK_LEAF_SPAN_UM=70
 
 .PHONY: top-eco top-eco-image
 top-eco: top-final
@@ -159,7 +166,8 @@ endef
 
 TOP_ECO_SCRIPTS = $(ROOT)/flow/scripts/eco_route.tcl $(ROOT)/flow/scripts/eco_repair.tcl
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_boundary.tcl $(TOP_ECO_SCRIPTS)
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_boundary.tcl \
+    $(ROOT)/flow/scripts/eco_split.tcl $(TOP_ECO_SCRIPTS)
 	$(call top_eco_round,eco,$(TOP_RESULTS),eco_boundary,$(TOP_BOUNDARY_ARGS))
 
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SCRIPTS)

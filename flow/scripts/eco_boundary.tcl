@@ -19,6 +19,11 @@
 #   better than flat timing (run E4: +3.7 ps against -2.0 ps at FF). Every
 #   top register that such a path reaches below ECO_BOUNDARY_HOLD_MARGIN
 #   at the views gets a buffer ahead of its data pin, where setup allows.
+#   The same holds for a partition input that a top input port reaches
+#   (the scan feedthrough).
+# - Nets whose slew is mostly their wire's (many loads over a wide area)
+#   are split among clones of their driver, and clock leaves over a wide
+#   area are split in two (eco_split.tcl).
 #
 # ECO_SDC                      the top's function-mode SDC
 # ECO_THREADS                  threads of every step
@@ -33,6 +38,11 @@
 # ECO_BOUNDARY_HOLD_CELL       the hold buffer
 # ECO_BOUNDARY_SLEW_LIMIT_PS   pin slew limit, ps
 # ECO_BOUNDARY_SLEW_MARGIN_PS  drivers of pins within this of the limit are upsized
+# ECO_BOUNDARY_SPLIT_LOADS     a net of more loads within ECO_BOUNDARY_SPLIT_MARGIN_PS
+#                              of the limit is split among clones of its driver,
+#                              in groups of at most this many loads
+# ECO_BOUNDARY_SPLIT_MARGIN_PS see ECO_BOUNDARY_SPLIT_LOADS
+# ECO_CLOCK_LEAF_SPAN_UM       register leaves wider than this are split (optional)
 # ECO_BOUNDARY_REPAIR          1: the first repair round as well (eco_repair.tcl,
 #                              with ECO_SETUP_MARGIN, ECO_HOLD_MARGIN, ECO_CASE_PORTS)
 # ECO_STOP_AFTER_PLACEMENT     1: stop after legalization, for study
@@ -77,6 +87,7 @@ boundary_report "before"
 
 source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 interp alias {} cell_state {} eco_route::cell_state
+source [file join [file dirname [file normalize [info script]]] eco_split.tcl]
 
 remove_fillers
 set before [dict create]
@@ -131,6 +142,57 @@ foreach iterm $hold_ends {
 puts "eco_boundary: $serial registers buffered for hold under $hold_margin ps,\
       $kept_for_setup left out for setup under $setup_floor ps"
 
+# Scan feedthrough: a top input port that reaches a partition's input
+# through the top's buffers (scan_in into each partition's first scan
+# cell) is timed at the view's hold check on the pin, which flat timing
+# reads worse (run E7v with C17: -0.4 ps at FF from scan_in[3] into the
+# first scan cells of u_chan0 and u_chan4, where the views read the pins
+# as met; the views' worst hold at FF was +5.9 ps). A
+# partition input that such a path reaches under ECO_BOUNDARY_HOLD_MARGIN
+# at the views gets a buffer of its own ahead of the pin, placed at the
+# net's driver, where setup allows.
+set partition_inputs [get_pins -filter "direction == input" u_chan*/*]
+set feed_paths [find_timing_paths -from [all_inputs -no_clocks] -to $partition_inputs -path_delay min \
+                  -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
+set feed_pins [lmap path $feed_paths {get_property $path endpoint}]
+set feed_ends {}
+set feed_kept 0
+foreach pin $feed_pins {
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+  if {$setup ne "" && $setup < $setup_floor} {
+    incr feed_kept
+    continue
+  }
+  lappend feed_ends [sta::sta_to_db_pin $pin]
+}
+set feed_serial 0
+foreach iterm $feed_ends {
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block $hold_master "boundary_feed_hold_$feed_serial"]
+  set buffered [odb::dbNet_create $block "boundary_feed_hold_net_$feed_serial"]
+  $iterm disconnect
+  $iterm connect $buffered
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  if {$driver ne ""} {
+    lassign [$driver getLocation] x y
+  } else {
+    lassign [eco_split::centre [list [eco_split::point $iterm]]] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco_boundary:   feedthrough hold buffer at [$iterm getName]"
+  incr feed_serial
+}
+puts "eco_boundary: $feed_serial partition inputs fed from a top input buffered for hold under\
+      $hold_margin ps, $feed_kept left out for setup under $setup_floor ps"
+
 # --------------------------------------------------------------------------
 # Slew headroom
 # --------------------------------------------------------------------------
@@ -164,6 +226,16 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# A stronger driver does not shorten the wire: a net of more than
+# ECO_BOUNDARY_SPLIT_LOADS loads within ECO_BOUNDARY_SPLIT_MARGIN_PS of
+# the limit has its loads split by location among clones of its driver
+# instead (eco_split.tcl). E6 upsized the drivers of net16208 (77 loads)
+# and net16073 (84 loads), which E7's route left at 376.9 ps. The margin
+# is wider than the upsizing's, since such a net's slew is mostly its
+# wire's and moves most with the new route.
+set split_loads  $::env(ECO_BOUNDARY_SPLIT_LOADS)
+set split_margin $::env(ECO_BOUNDARY_SPLIT_MARGIN_PS)
+set split_nets {}
 set upsized {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -181,8 +253,19 @@ foreach net [$block getNets] {
       set worst $slew
     }
   }
-  if {$worst <= $slew_limit - $slew_margin || $driver eq "" ||
-      [set entry [drive_of [[$driver getMaster] getName]]] eq ""} {
+  if {$driver eq "" || [set entry [drive_of [[$driver getMaster] getName]]] eq ""} {
+    continue
+  }
+  lassign [eco_split::loads $net] driver points
+  if {[llength $points] > $split_loads && $worst > $slew_limit - $split_margin} {
+    set groups [eco_split::groups $points $split_loads]
+    eco_split::split $block $net $driver $groups
+    lappend split_nets [format "%s %d loads over %.1f um on %s in %d groups (%.1f ps)" [$net getName] \
+                          [llength $points] [eco_split::span_um $block $points] \
+                          [[$driver getMaster] getName] [llength $groups] $worst]
+    continue
+  }
+  if {$worst <= $slew_limit - $slew_margin} {
     continue
   }
   lassign $entry kind drive flavour
@@ -199,6 +282,11 @@ foreach net [$block getNets] {
   }
   lappend upsized [format "%s %s to %s (%.1f ps)" [$net getName] [[$driver getMaster] getName] $choice $worst]
   $driver swapMaster [[ord::get_db] findMaster $choice]
+}
+puts "eco_boundary: [llength $split_nets] nets of more than $split_loads loads within $split_margin ps of the\
+      $slew_limit ps slew limit split among clones of their driver"
+foreach line $split_nets {
+  puts "eco_boundary:   $line"
 }
 puts "eco_boundary: [llength $upsized] drivers of nets within $slew_margin ps of the $slew_limit ps slew limit upsized"
 foreach line $upsized {
@@ -353,6 +441,26 @@ if {![env_var_exists_and_non_empty ECO_RESET_TRUNK] || $::env(ECO_RESET_TRUNK)} 
   puts "eco_boundary: [llength $old_cells] reset tree buffers replaced by [llength $column_xs] taps\
         and [expr {([llength $column_xs] - 1) * $trunk_stages}] trunk buffers at y [format %.1f [expr {double($spine_y) / $dbu}]] um,\
         [llength $own_loads] own loads on the tap at x [format %.1f [expr {double($own_tap_x) / $dbu}]] um"
+}
+
+# --------------------------------------------------------------------------
+# Clock leaves
+# --------------------------------------------------------------------------
+
+# A leaf of the tree whose registers spread over more than
+# ECO_CLOCK_LEAF_SPAN_UM (half perimeter) is split in two halves, each on
+# a buffer of the leaf's cell at its centre (eco_split::clock_leaves).
+# T16's leaf clknet_3_2_0 of u_xbar/u_response/g_input[2].u_buffer's gate
+# _401_ holds nine registers over 54 x 30 um on one BUFx8; its farthest
+# register read 72.7 ps of clock slew at TT on E7v, against 60 ps. The
+# next three leaves of T16, of the same buffer's gates, span 74.6 to 77.1
+# um, and every other register leaf 61.4 um or less.
+if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SPAN_UM]} {
+  set leaves [eco_split::clock_leaves $block $::env(ECO_CLOCK_LEAF_SPAN_UM)]
+  puts "eco_boundary: [llength $leaves] clock leaves over $::env(ECO_CLOCK_LEAF_SPAN_UM) um split"
+  foreach leaf $leaves {
+    puts "eco_boundary:   $leaf"
+  }
 }
 
 # --------------------------------------------------------------------------
