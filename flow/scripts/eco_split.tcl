@@ -94,10 +94,21 @@ proc eco_split::loads {net} {
   return [list $driver $points]
 }
 
-# Clock leaves: a buffer on a CLOCK net whose loads are all register clock
-# pins (4 or more) spread over more than span_um (half perimeter) is split
-# in two halves along the wider side. Returns the leaves split, each as
-# {net loads span}.
+# A cell whose outputs drive nothing: the tree builder's dummy loads
+# (clkload*, an inverter that only balances a leaf's capacitance)
+proc eco_split::dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Clock leaves: a buffer on a CLOCK net whose loads are register clock
+# pins (4 or more, with the tree builder's dummy loads among them) spread
+# over more than span_um (half perimeter) is split in two halves along the
+# wider side. Returns the leaves split, each as {net loads span}.
 proc eco_split::clock_leaves {block span_um} {
   set split {}
   foreach net [$block getNets] {
@@ -111,7 +122,8 @@ proc eco_split::clock_leaves {block span_um} {
     }
     set registers 1
     foreach point $points {
-      if {![[[[lindex $point 2] getInst] getMaster] isSequential]} {
+      set inst [[lindex $point 2] getInst]
+      if {![[$inst getMaster] isSequential] && ![dummy_load $inst]} {
         set registers 0
         break
       }
