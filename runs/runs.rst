@@ -65,6 +65,10 @@ T16  rrs_top   faabace  GDS (rel_e)     --        --      --      0         0   
 E6   rrs_top   7ec782b  ECO round 1     --        --      --      0         0    412.13 x 457.92
 E7   rrs_top   7ec782b  ECO round 2     --        --      --      0         0    412.13 x 457.92
 E7v  rrs_top   7ec782b  Vt round        +6.4      0       +5.9    0         0    412.13 x 457.92
+E8   rrs_top   345c8f6  ECO round 1     --        --      --      0         0    412.13 x 457.92
+E9   rrs_top   345c8f6  ECO round 2     --        --      --      0         0    412.13 x 457.92
+E9v  rrs_top   345c8f6  Vt round        +3.2      0       +7.8    0         0    412.13 x 457.92
+R5   rrs_top   345c8f6  ECO revision    --        --      --      --        --   412.13 x 457.92
 ===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -207,6 +211,13 @@ first with the boundary edits, and E7v their threshold-voltage round;
 E7v's figures are from its sign-off run's slack check (electrical failed
 there, 43 pins over the slew limit at SS), and E6 and E7 were judged by
 flat timing only.
+E8 and E9 are the two rounds again on T16, with the first round of
+commit 345c8f6 (crossbar nets near the slew limit split among clones of
+their driver, the long register leaves split in two, hold buffers on
+the scan feedthrough), and E9v their threshold-voltage round; E8 and E9
+were judged by sign-off's electrical, clock and routing checks, E9v by
+its whole sign-off run (rrs_top_route.rst, section 18). R5 is the ECO
+revision on E9v (``make top-eco-revision`` in rel_e).
 
 RTL freeze
 ==========

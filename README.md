@@ -10,11 +10,13 @@ The table is interleaved over the sixteen banks of the block by
 superblock, and the top level (`rrs_top`) joins the partitions through an
 8x8 crossbar. The partition is hardened once and placed eight times.
 
-![Top of run E5c from its merged GDS](doc/images/rrs_top_e5c_gds.png)
+![Top of run E9v from its merged GDS](doc/images/rrs_top_e9v_gds.png)
 
-The picture is the top of run E5c (the boundary round on E2 with its
-threshold-voltage round, commit 344f531) from its GDS merged with the
-routed partition (`make top-gds-image`);
+The picture is the top of run E9v (release run rel_e: T16 with the two
+ECO rounds of commit 345c8f6 and their threshold-voltage round) from its
+GDS merged with the routed partition (`make top-gds-image`);
+`doc/images/rrs_top_e5c_gds.png` is run E5c (the boundary round on E2
+with its threshold-voltage round, commit 344f531);
 `doc/images/rrs_top_e2_gds.png` is run E2, whose placement and wires E4
 keeps; `doc/images/rrs_top_r4v_gds.png` is the ECO
 revision R4v from its merged GDS (`make top-gds-image
@@ -28,16 +30,36 @@ end;
 ## Status
 
 The partition is **signed off**. The top and its ECO revision are
-**not signed off**. The best top, E5c (the boundary round on E2), is
-SIGNOFF OPEN in the crossing tool row only, as E4 was; flat timing, the
-project's own check, meets every path of E5c but the raw reset into
-`u_chan3` and `u_chan7`. The newest top, E7v (the shorter ECO chain, in
-release run rel_e), meets that raw reset but fails sign-off's slew,
-clock-slew, routing, levels and record checks (SIGNOFF FAIL, run before
-those items had pending rows). The revision R4v (on E4) is open in the crossing tool
-row and in the frozen check's logic item. Runs and the commits of
-their sources are in `runs/runs.rst`; figures below name their run.
+**not signed off**. The newest top, E9v (release run rel_e, the chain of
+commit 345c8f6 on T16), passes 25 checks of sign-off, among them slack,
+clocks, routing, drc and lvs; it is open under pending rows in one
+partition input's slew (162.9 ps at SS against the views' 100 ps) and
+in the crossing tool row, and fails levels and record, because the
+partition's GDS in that run was merged again after the top had copied
+it (the defect that commit 2600326 fixes), so no partition run had
+judged the top's copy (MD5 b109f786 against c2d169ac). Flat timing, the
+project's own check, meets every path of E9v but one scan feedthrough
+hold path at FF (-1.0 ps), and meets the raw reset (243.7 ps against
+300). E5c (the older chain) remains SIGNOFF OPEN in the crossing tool row
+only, with the raw reset missed in flat timing. The revision R4v (on
+E4) is open in the crossing tool row and in the frozen check's logic
+item. Runs and the commits of their sources are in `runs/runs.rst`;
+figures below name their run. The figures of this step come from
+release run rel_e at commit 157dc42 (the flow of 345c8f6).
 
+- Top, run E9v (release run rel_e: T16, the rounds E8 and E9 of commit
+  345c8f6 and their threshold-voltage round): **SIGNOFF FAIL, 25 checks
+  passed** (`runs/excerpts/signoff_rrs_top_e9v.txt`, `runs/rrs_top_route.rst`
+  section 18): setup +3.2 ps at SS, hold +7.8 ps at FF, clock slew 38.4
+  ps (E7v 72.7), no pin over 320 ps (E7v 43), no routing marker (E7v
+  one), drc, lvs, ir, power, gatesim (24 runs), mutants and goals pass;
+  open: electrical (one partition input, `u_chan5/xreq_rx_data[24]`,
+  162.9 ps at SS, behind a BUFx2 that the second round placed 77 um from
+  the pin while the new net had no wire) and crossings (tool row);
+  fail: levels and record (above). Flat timing with C17: setup +9.8 ps
+  and hold +4.1 ps at SS, hold -1.0 ps at FF on the feedthrough from
+  `scan_in[7]` into `u_chan1`, raw reset 243.7 ps; core insertion 582.7
+  ps against 595.
 - Partition, run C13 (release run rel_a, clean clone of 5969112):
   **SIGNOFF PASS, 28 checks** (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`),
   and again as C14 in release run rel_b (clean clone of 919e3c3, same
@@ -85,39 +107,34 @@ their sources are in `runs/runs.rst`; figures below name their run.
   meets the raw reset for the first time with the trunk routed on the
   clock layers (242.8 ps to `u_chan3`'s first cell; E5c 333.0 ps).
 
-The build machine was replaced twice more, and every build result went
-with it each time. Release runs rel_d (a clean clone of 830d41d, pulled
-to ba15c78) and rel_e (a clean clone of faabace) rebuilt both levels from
-synthesis, each on the machine of its step. Their partitions C16 and C17
-signed off with C13's figures (SIGNOFF PASS, 28 checks,
-`runs/excerpts/signoff_rrs_chan_c16_rel_d.txt`,
-`runs/excerpts/signoff_rrs_chan_c17_rel_e.txt`). rel_d's top T15 was
-lost in its detailed route. rel_e's top T16 and its rounds E6, E7 and
-E7v routed to 0 markers each (`runs/rrs_top_route.rst`, section 17);
-E7v is the run above. The revision did not start: its make ran the
-first round again, since the flow's GDS merge hangs on a phony check and
-each call of the base's finish dated the base's GDS anew. The finish
-targets now run only when their inputs are newer (commit 2600326), and
-rel_e was stopped there. The top's other figures come from the runs they
-name, made before the replacements. In this step:
+The build machine of the last step stayed, and with it release run
+rel_e (a clean clone of faabace, pulled to each commit it ran). Its
+partition C17 and its top T16 are the starting point of this step. In
+this step:
 
-- The ECO chain is shorter (commit 3ec5c96). The boundary edits (the raw
-  reset's own trunk to the partition pins, the boundary hold buffers and
-  the slew upsizing) open the first repair round (`eco_boundary.tcl`
-  with `ECO_BOUNDARY_REPAIR=1`, variant `eco`) instead of forming a round
-  of their own after two repair rounds. The second round (`eco2`)
-  repairs on the first round's extraction and keeps the reset trunk on
-  the clock layers, M5 to M7, in its global route. The
-  threshold-voltage round follows. The top is routed three times
-  instead of four, since every round routes the whole top again.
-- The latency run's write-back priority phase (commit e662446) catches
-  top mutant 99; the top now catches 20 of 20 control mutants and the
-  partition 18 of 20 (see Known weaknesses).
-- The crossing check's tool row was tried again on T15's tree database
-  with signoff 1.6d, for both top configurations: the same 16 items
-  (`runs/excerpts/crossings_rrs_top_t15_tree.txt`).
-- `make ci` on clean clones of faabace and 6860542 printed CI PASS (see
-  Test command).
+- The first ECO round fixes each of E7v's failures at its cause, before
+  any route (commits f7ddb34 and 345c8f6, `flow/scripts/eco_split.tcl`):
+  a net of more than 32 loads within 80 ps of the 320 ps slew limit has
+  its loads split by location among clones of its driver (32 crossbar
+  nets on T16, 59 clones), since a stronger driver does not shorten the
+  wire that made E7v's 358.4 ps; register leaves of the tree over 70 um
+  are split in two (the four leaves of one response buffer's gates,
+  74.6 to 84.6 um; E7v read 72.7 ps of clock slew on the widest); and a
+  partition input that a top input reaches (the scan feedthrough) gets a
+  hold buffer under the 10 ps boundary margin, as the boundary registers
+  do (four pins).
+- Release run rel_e ran the chain again on T16 (`make top-eco`, 3 hours
+  9 minutes for the three rounds): E8 and E9 routed to 0 markers each,
+  and E9v is the run above. Sign-off's clock and routing checks pass on
+  it, and the electrical check finds one partition input over the views'
+  100 ps where E7v had 43 pins over 320 ps.
+- The partition was signed again in rel_e (SIGNOFF PASS, 28 checks);
+  the top's levels check still needs the partition run on the top's
+  copy of the GDS (see the Open table).
+- The ECO revision R5 on E9v was started (`make top-eco-revision`); see
+  the Open table.
+- The crossing check's tool row was tried again in E9v's sign-off with
+  signoff 1.6d: the same 16 items.
 
 Earlier steps found and changed:
 
@@ -159,19 +176,19 @@ Earlier steps found and changed:
 | Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
-| Top setup / hold, routed | 0 ps or more | +7.9 ps (SS) / +6.2 ps (FF) | sign-off, run E5c |
-| Top slew | 320 ps; 100 ps at partition inputs | met at every corner | sign-off, run E5c |
+| Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps | sign-off, runs E5c and E9v |
+| Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: no pin over 320 ps, one partition input at 162.9 ps (SS), miss | sign-off, runs E5c and E9v |
 | Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5 and E5c, `make target-reset-pins` on C13 and E5c |
-| Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v (not signed off): 242.8 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c and E7v (C17) |
+| Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v and E9v (not signed off): 242.8 and 243.7 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v and E9v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% | `make target-slvt`, C13 and E5c |
-| Core insertion delay | at most 595 ps | 584.4 ps | `make target-clock-block`, C13 and E5c (595.3 ps on E5) |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%) | `make target-slvt`, C13 and E5c, C17 and E9v |
+| Core insertion delay | at most 595 ps | 584.4 ps (E9v: 582.7 ps) | `make target-clock-block`, C13 and E5c, C17 and E9v (595.3 ps on E5) |
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
-| Skew across the block | at most 100 ps | 51.5 ps | `make target-clock-block`, C13 and E5c |
+| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps) | `make target-clock-block`, C13 and E5c, C17 and E9v |
 | Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW) | `make target-idle-power`, C13 and E5 |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
-| Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v |
+| Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v and E9v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
 | Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5c |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5c |
@@ -183,23 +200,24 @@ are in `runs/excerpts/`.
 
 ### Open
 
-Every open item is listed with its figure in `signoff/pending`, E7v's
-sign-off failures included (electrical, clocks, routing, levels and
-record, each with its run; with those rows, `--only electrical,clocks`
-on E7v reads OPEN, seen once; the routing, levels and record rows were
-not run against sign-off in this step). They are in the table below.
+Every open item is listed with its figure in `signoff/pending`, E9v's
+included (electrical, each mode and corner; flat timing). The rows of
+E7v's clock, routing, levels and record failures were removed after
+sign-off read "nothing fails" under the first two on E9 (the levels and
+record failures of E9v come from the partition's re-merged GDS, above).
+They are in the table below.
 
 | Item | State |
 |---|---|
-| Raw reset into the partitions | E5c: 316.9 ps at `u_chan3`'s pin against 300 ps (two trunk buffers between taps). The chain of 3ec5c96 (one buffer between taps, the trunk off the clock trunk's line, its wires on M5 to M7) meets it on E7v, 242.8 ps to `u_chan3`'s first cell (flat, with C17), but E7v is not signed off |
-| Top slew and clock slew on the chain of 3ec5c96 | E7v: sign-off's electrical check fails on 43 pins over 320 ps at SS (worst 358.4 ps), the loads of two crossbar select nets of 77 and 84 loads on one BUFx12 each, which the second round's repair could not close without the new nets' wires; its clock check fails at one register pin, 72.7 ps at TT against 60, on a leaf of nine registers over 54 um whose wire every round routes again. Next: a fanout bound in the top's repair, and clock wires kept in the rounds (`runs/rrs_top_route.rst`, section 17) |
-| Top routing on E7 and E7v | one M3 corner-spacing marker in the crossbar's response buffer (sign-off's routing check), where the router counted 0 |
-| Top flat hold on the scan feedthrough | E7v: -0.4 ps at FF from `scan_in[3]` into the first scan cells of `u_chan0` and `u_chan4`, which the views read as met |
-| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold; not yet run on a base with the boundary edits |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again on E4 in this step); `make target-reset-pins` stands in |
+| Raw reset into the partitions | met on E9v, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
+| Top slew on the chain of 345c8f6 | E9v: one partition input over the views' 100 ps input limit at every corner, `u_chan5/xreq_rx_data[24]` at 162.9 ps at SS, behind a BUFx2 that the second round's repair inserted 77 um from the pin while the new net had no wire; no pin over 320 ps (E7v: 43). Next: time a round's new nets on estimated wires before its repair ends (`runs/rrs_top_route.rst`, section 18) |
+| Top levels and record on E9v | the partition's GDS was merged again after the top's views copied it (defect fixed in 2600326), so the partition runs judged another copy; a partition run on the top's copy and the top's levels, power and record checks were run after E9v's sign-off (see section 18 of the route record) |
+| Top flat hold on the scan feedthrough | E9v: -1.0 ps at FF from `scan_in[7]` into `u_chan1`'s first scan cell, which has a hold buffer at the views' 10 ps margin; the feedthrough into `u_chan0` and `u_chan4` (E7v: -0.4 ps) is met |
+| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold. R5 on E9v (`make top-eco-revision` in rel_e): 66 descriptor pins moved, 11 cells added and 139 moved (0.48% of 31,466); at the stage the descriptor input reads -19.1 ps of setup at SS after the port repair (R4 on E4 read -8.1 ps there with the fast path), in the route record, section 18; not routed to its end in this step |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again in E9v's sign-off in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
-| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16 and rounds E6, E7, E7v routed, E7v SIGNOFF FAIL; stopped before the revision, whose make ran the first round again until commit 2600326). A release here takes longer than a session: by rel_e's stage times, about 5 hours to E7v at 10 and 12 threads, and the revision, its round, the hand-off and two top sign-offs follow |
+| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then rounds E6, E7, E7v and, with the first round of 345c8f6, E8, E9, E9v; E9v SIGNOFF FAIL in levels and record only beside its pending rows). A release here takes longer than a session: by rel_e's stage times about 5 hours to the first chain's E7v and 3 hours 9 minutes for the three rounds of 345c8f6, then the revision, its round, the hand-off and two top sign-offs |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
