@@ -37,7 +37,9 @@ partition input's slew (162.9 ps at SS against the views' 100 ps) and
 in the crossing tool row, and fails levels and record, because the
 partition's GDS in that run was merged again after the top had copied
 it (the defect that commit 2600326 fixes), so no partition run had
-judged the top's copy (MD5 b109f786 against c2d169ac). Flat timing, the
+judged the top's copy (MD5 b109f786 against c2d169ac); with the
+partition signed again on that copy, both pass in a run of their own
+(`--only levels,power,record`). Flat timing, the
 project's own check, meets every path of E9v but one scan feedthrough
 hold path at FF (-1.0 ps), and meets the raw reset (243.7 ps against
 300). E5c (the older chain) remains SIGNOFF OPEN in the crossing tool row
@@ -56,7 +58,8 @@ release run rel_e at commit 157dc42 (the flow of 345c8f6).
   open: electrical (one partition input, `u_chan5/xreq_rx_data[24]`,
   162.9 ps at SS, behind a BUFx2 that the second round placed 77 um from
   the pin while the new net had no wire) and crossings (tool row);
-  fail: levels and record (above). Flat timing with C17: setup +9.8 ps
+  fail: levels and record (above; they pass in a second run with the
+  partition signed on the top's copy, 154.31 mW). Flat timing with C17: setup +9.8 ps
   and hold +4.1 ps at SS, hold -1.0 ps at FF on the feedthrough from
   `scan_in[7]` into `u_chan1`, raw reset 243.7 ps; core insertion 582.7
   ps against 595.
@@ -128,11 +131,13 @@ this step:
   and E9v is the run above. Sign-off's clock and routing checks pass on
   it, and the electrical check finds one partition input over the views'
   100 ps where E7v had 43 pins over 320 ps.
-- The partition was signed again in rel_e (SIGNOFF PASS, 28 checks);
-  the top's levels check still needs the partition run on the top's
-  copy of the GDS (see the Open table).
-- The ECO revision R5 on E9v was started (`make top-eco-revision`); see
-  the Open table.
+- The partition was signed again in rel_e on the top's copy of its GDS
+  (SIGNOFF PASS, 28 checks, `runs/excerpts/signoff_rrs_chan_c17_rel_e_views_gds.txt`),
+  after which the top's levels, power and record checks pass on E9v
+  (`--only levels,power,record`: 154.31 mW against the recorded 154.36).
+  Those three and the 25 of E9v's whole run are two runs, not one.
+- The ECO revision R5 on E9v was started (`make top-eco-revision`) and
+  stopped in its detailed route to free the machine; see the Open table.
 - The crossing check's tool row was tried again in E9v's sign-off with
   signoff 1.6d: the same 16 items.
 
@@ -211,9 +216,9 @@ They are in the table below.
 |---|---|
 | Raw reset into the partitions | met on E9v, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top slew on the chain of 345c8f6 | E9v: one partition input over the views' 100 ps input limit at every corner, `u_chan5/xreq_rx_data[24]` at 162.9 ps at SS, behind a BUFx2 that the second round's repair inserted 77 um from the pin while the new net had no wire; no pin over 320 ps (E7v: 43). Next: time a round's new nets on estimated wires before its repair ends (`runs/rrs_top_route.rst`, section 18) |
-| Top levels and record on E9v | the partition's GDS was merged again after the top's views copied it (defect fixed in 2600326), so the partition runs judged another copy; a partition run on the top's copy and the top's levels, power and record checks were run after E9v's sign-off (see section 18 of the route record) |
+| One whole sign-off run of E9v | E9v's whole run failed levels and record, since the partition's GDS had been merged again after the top's views copied it (defect fixed in 2600326); with the partition signed on the top's copy, `--only levels,power,record` passes. A single whole run with all checks in it was started at the end of this step |
 | Top flat hold on the scan feedthrough | E9v: -1.0 ps at FF from `scan_in[7]` into `u_chan1`'s first scan cell, which has a hold buffer at the views' 10 ps margin; the feedthrough into `u_chan0` and `u_chan4` (E7v: -0.4 ps) is met |
-| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold. R5 on E9v (`make top-eco-revision` in rel_e): 66 descriptor pins moved, 11 cells added and 139 moved (0.48% of 31,466); at the stage the descriptor input reads -19.1 ps of setup at SS after the port repair (R4 on E4 read -8.1 ps there with the fast path), in the route record, section 18; not routed to its end in this step |
+| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold. R5 on E9v (`make top-eco-revision` in rel_e): 66 descriptor pins moved, 11 cells added and 139 moved (0.48% of 31,466); at the stage the descriptor input reads -19.1 ps of setup at SS after the port repair (R4 on E4 read -8.1 ps there with the fast path), in the route record, section 18; stopped after the fourth detailed-route iteration (184 markers) to free the machine; no routed result |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again in E9v's sign-off in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
