@@ -191,7 +191,7 @@ Earlier steps found and changed:
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
 | Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps) | `make target-clock-block`, C13 and E5c, C17 and E9v |
-| Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW) | `make target-idle-power`, C13 and E5 |
+| Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW) | `make target-idle-power`, C13 and E5, C17 and E9v |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v and E9v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
@@ -328,11 +328,12 @@ supply), the placed partition's views and the top's synthesis on them, and
 the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the check that the views' merge refuses two
 sessions that differ outside their input checks. A clean clone of commit
-6860542, run with only `PATH` and the partition's and top's thread
+eb68f6d, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-28 minutes (and faabace in 27); the commits after it change documents
-and records. CI itself runs with the default thread counts.
+31 minutes (6860542 and faabace in 28 and 27 on the last step's); the
+commits after it change documents and records. CI itself runs with the
+default thread counts.
 
 ## Tools
 
