@@ -143,6 +143,14 @@ this step:
 
 Earlier steps found and changed:
 
+- The ECO chain is shorter (commit 3ec5c96): the boundary edits (the
+  raw reset's own trunk to the partition pins, the boundary hold
+  buffers and the slew step) open the first repair round instead of
+  forming a round of their own, the second round repairs on the first
+  round's extraction, and the threshold-voltage round follows; the top
+  is routed three times instead of four. The finish targets run only
+  when their inputs are newer (commit 2600326), since the flow's GDS
+  merge depends on a phony check.
 - The boundary edits (`flow/scripts/eco_boundary.tcl`) fix at their
   cause the two flat misses that the top's sign-off cannot see. The raw
   `core_rst_n` gets a trunk of its own to the partition pins, since the
