@@ -170,7 +170,11 @@ flat hold is met (+0.5 ps at FF on run E5c); its reset trunk still
 reaches ``u_chan3``'s pin at 316.9 ps against the top's 300 ps on E5c
 (277.7 ps on E5). The flow now routes that trunk on M5 to M7, which
 reads 169.3 ps at ``u_chan3`` on the global route of run T14 (section
-16 of the same record); its routed figure is not yet measured. The
+16 of the same record). Routed, on runs E7v and E9v of the chain of
+commits 3ec5c96 and 345c8f6, flat timing reads 242.8 and 243.7 ps to
+``u_chan3``'s first cell, within the 300 ps; E9v's flat hold misses by
+1.0 ps at FF on one scan feedthrough into ``u_chan1`` (sections 17 and
+18). Neither is signed off, and neither has hand-off views yet. The
 revision R4v predates the boundary edits: its raw
 ``core_rst_n`` reaches ``u_chan7``'s pin after 300 ps (331.4 ps in its
 threshold-voltage round), and a few partition outputs reach crossbar
