@@ -317,6 +317,15 @@ They are in the table below.
   E5c is +0.5 ps, so little is left. Its reset trunk was judged on
   placement parasitics, which read 241.7 ps where the routed E5 reads
   277.7 ps and do not show the lower metals' wire delay.
+- Each ECO round's repair reads the nets that it creates as having no
+  wire (EST-0027), and every round routes the whole top again, so a
+  repair buffer can stand far from its loads (E9v: a BUFx2 77 um from
+  `u_chan5/xreq_rx_data[24]`, 162.9 ps at SS) and a net repaired on one
+  round's wires can move in the next route (E8's three pins into
+  `u_chan1`, repaired, and E9's pin into `u_chan5`).
+- The first round's feedthrough hold margin is taken at the views (10
+  ps), and flat timing reads the feedthrough into `u_chan1` more than 10
+  ps worse (E9v: -1.0 ps at FF with a 12.8 ps buffer in the path).
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
   each revision, and none has been signed off with it yet.
