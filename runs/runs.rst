@@ -216,7 +216,8 @@ commit 345c8f6 (crossbar nets near the slew limit split among clones of
 their driver, the long register leaves split in two, hold buffers on
 the scan feedthrough), and E9v their threshold-voltage round; E8 and E9
 were judged by sign-off's electrical, clock and routing checks, E9v by
-its whole sign-off run (rrs_top_route.rst, section 18). R5 is the ECO
+its whole sign-off runs (the second SIGNOFF OPEN, 27 checks passed;
+rrs_top_route.rst, section 18). R5 is the ECO
 revision on E9v (``make top-eco-revision`` in rel_e).
 
 RTL freeze

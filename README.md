@@ -31,10 +31,11 @@ end;
 
 The partition is **signed off**. The top and its ECO revision are
 **not signed off**. The newest top, E9v (release run rel_e, the chain of
-commit 345c8f6 on T16), passes 25 checks of sign-off, among them slack,
-clocks, routing, drc and lvs; it is open under pending rows in one
-partition input's slew (162.9 ps at SS against the views' 100 ps) and
-in the crossing tool row, and fails levels and record, because the
+commit 345c8f6 on T16), is **SIGNOFF OPEN, 27 checks passed** in one
+whole run (`runs/excerpts/signoff_rrs_top_e9v_second.txt`), open only
+under pending rows: one partition input's slew (162.9 ps at SS against
+the views' 100 ps) and the crossing tool row. Its first whole run failed
+levels and record, because the
 partition's GDS in that run was merged again after the top had copied
 it (the defect that commit 2600326 fixes), so no partition run had
 judged the top's copy (MD5 b109f786 against c2d169ac); with the
@@ -50,16 +51,17 @@ figures below name their run. The figures of this step come from
 release run rel_e at commit 157dc42 (the flow of 345c8f6).
 
 - Top, run E9v (release run rel_e: T16, the rounds E8 and E9 of commit
-  345c8f6 and their threshold-voltage round): **SIGNOFF FAIL, 25 checks
-  passed** (`runs/excerpts/signoff_rrs_top_e9v.txt`, `runs/rrs_top_route.rst`
-  section 18): setup +3.2 ps at SS, hold +7.8 ps at FF, clock slew 38.4
+  345c8f6 and their threshold-voltage round): **SIGNOFF OPEN, 27 checks
+  passed** in its second whole run (`runs/excerpts/signoff_rrs_top_e9v_second.txt`;
+  the first, `runs/excerpts/signoff_rrs_top_e9v.txt`, SIGNOFF FAIL with
+  25; `runs/rrs_top_route.rst` section 18): setup +3.2 ps at SS, hold +7.8 ps at FF, clock slew 38.4
   ps (E7v 72.7), no pin over 320 ps (E7v 43), no routing marker (E7v
   one), drc, lvs, ir, power, gatesim (24 runs), mutants and goals pass;
   open: electrical (one partition input, `u_chan5/xreq_rx_data[24]`,
   162.9 ps at SS, behind a BUFx2 that the second round placed 77 um from
   the pin while the new net had no wire) and crossings (tool row);
-  fail: levels and record (above; they pass in a second run with the
-  partition signed on the top's copy, 154.31 mW). Flat timing with C17: setup +9.8 ps
+  levels and record failed in the first run (above) and pass in the
+  second, with the partition signed on the top's copy (154.31 mW). Flat timing with C17: setup +9.8 ps
   and hold +4.1 ps at SS, hold -1.0 ps at FF on the feedthrough from
   `scan_in[7]` into `u_chan1`, raw reset 243.7 ps; core insertion 582.7
   ps against 595.
@@ -135,7 +137,7 @@ this step:
   (SIGNOFF PASS, 28 checks, `runs/excerpts/signoff_rrs_chan_c17_rel_e_views_gds.txt`),
   after which the top's levels, power and record checks pass on E9v
   (`--only levels,power,record`: 154.31 mW against the recorded 154.36).
-  Those three and the 25 of E9v's whole run are two runs, not one.
+  A second whole run of E9v then read SIGNOFF OPEN, 27 checks passed.
 - The ECO revision R5 on E9v was started (`make top-eco-revision`) and
   stopped in its detailed route to free the machine; see the Open table.
 - The crossing check's tool row was tried again in E9v's sign-off with
@@ -224,7 +226,7 @@ They are in the table below.
 |---|---|
 | Raw reset into the partitions | met on E9v, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top slew on the chain of 345c8f6 | E9v: one partition input over the views' 100 ps input limit at every corner, `u_chan5/xreq_rx_data[24]` at 162.9 ps at SS, behind a BUFx2 that the second round's repair inserted 77 um from the pin while the new net had no wire; no pin over 320 ps (E7v: 43). Next: time a round's new nets on estimated wires before its repair ends (`runs/rrs_top_route.rst`, section 18) |
-| One whole sign-off run of E9v | E9v's whole run failed levels and record, since the partition's GDS had been merged again after the top's views copied it (defect fixed in 2600326); with the partition signed on the top's copy, `--only levels,power,record` passes. A single whole run with all checks in it was started at the end of this step |
+| Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); the second, with the partition signed on the top's copy, passes both. A clean run must show it without that step |
 | Top flat hold on the scan feedthrough | E9v: -1.0 ps at FF from `scan_in[7]` into `u_chan1`'s first scan cell, which has a hold buffer at the views' 10 ps margin; the feedthrough into `u_chan0` and `u_chan4` (E7v: -0.4 ps) is met |
 | ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold. R5 on E9v (`make top-eco-revision` in rel_e): 66 descriptor pins moved, 11 cells added and 139 moved (0.48% of 31,466); at the stage the descriptor input reads -19.1 ps of setup at SS after the port repair (R4 on E4 read -8.1 ps there with the fast path), in the route record, section 18; stopped after the fourth detailed-route iteration (184 markers) to free the machine; no routed result |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again in E9v's sign-off in this step); `make target-reset-pins` stands in |
