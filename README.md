@@ -193,7 +193,7 @@ Earlier steps found and changed:
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
 | Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps | sign-off, runs E5c and E9v |
 | Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: no pin over 320 ps, one partition input at 162.9 ps (SS), miss | sign-off, runs E5c and E9v |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5 and E5c, `make target-reset-pins` on C13 and E5c |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5, E5c and E9v, `make target-reset-pins` on C13 and E5c (C17 and E9v: 0 failing) |
 | Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v and E9v (not signed off): 242.8 and 243.7 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v and E9v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
 | SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%) | `make target-slvt`, C13 and E5c, C17 and E9v |
@@ -232,7 +232,7 @@ They are in the table below.
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again in E9v's sign-off in this step); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
-| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then rounds E6, E7, E7v and, with the first round of 345c8f6, E8, E9, E9v; E9v SIGNOFF FAIL in levels and record only beside its pending rows). A release here takes longer than a session: by rel_e's stage times about 5 hours to the first chain's E7v and 3 hours 9 minutes for the three rounds of 345c8f6, then the revision, its round, the hand-off and two top sign-offs |
+| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then rounds E6, E7, E7v and, with the first round of 345c8f6, E8, E9, E9v; E9v SIGNOFF FAIL in levels and record in its first whole run, from the partition's re-merged GDS, and SIGNOFF OPEN, 27 checks passed, in its second after the partition was signed on the top's copy). A release here takes longer than a session: by rel_e's stage times about 5 hours to the first chain's E7v and 3 hours 9 minutes for the three rounds of 345c8f6, then the revision, its round, the hand-off and two top sign-offs |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
