@@ -16,10 +16,14 @@ TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 # eco_vt) after two rounds on the flow's routed top: the boundary round
 # with the first repair (variant eco, flow/scripts/eco_boundary.tcl), the
 # second repair on its extraction (eco2, flow/scripts/eco.tcl), each
-# routed again, and then cells swapped between threshold-voltage flavours
-# in place (flow/scripts/eco_vt.tcl). The revision starts from it.
+# routed again, the drivers of pins that the second round's extraction
+# shows over their slew limit swapped to stronger cells (eco_pin,
+# flow/scripts/eco_pin.tcl, only their nets routed again), and then cells
+# swapped between threshold-voltage flavours in place
+# (flow/scripts/eco_vt.tcl). The revision starts from it.
 TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
 TOP_ECO2_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco2
+TOP_ECOPIN_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_pin
 TOP_ECOVT_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_vt
 TOP_SIGNED_RESULTS = $(TOP_ECOVT_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
@@ -173,6 +177,25 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/
 $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SCRIPTS)
 	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),eco,$(TOP_ECO_ARGS))
 
+# Pin round (variant eco_pin, flow/scripts/eco_pin.tcl): a round's new
+# nets are timed without their wires in its own session (EST-0027), so a
+# buffer that the second round places far from its load is judged as if
+# it had none (E9: wire23290, a BUFx2 77 um from u_chan5/xreq_rx_data[24],
+# 162.9 ps at SS against the view's 100 ps). On the second round's
+# extraction, the driver of each pin over its own limit is swapped to the
+# smallest stronger cell of its kind and flavour that brings the net's
+# pins 10 ps under their limit and keeps setup and hold through it; no
+# cell is added, so the round creates no net without wire. Only the
+# swapped cells move, and only their nets and those whose guides pass them
+# are routed again, the others keeping their wires.
+TOP_ECOPIN_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
+  ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_THREADS=$(TOP_ECO_THREADS) \
+  ECO_PIN_SLEW_MARGIN_PS=10 ECO_ROUTE_SCOPE=changed
+
+$(TOP_ECOPIN_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_pin.tcl \
+    $(ROOT)/flow/scripts/eco_route.tcl
+	$(call top_eco_round,eco_pin,$(TOP_ECO2_RESULTS),eco_pin,$(TOP_ECOPIN_ARGS))
+
 # Threshold-voltage round: what the two rounds left of setup, of the pin
 # slew limit and of the raw reset's bound to the partition pins is taken
 # by swapping cells between flavours in place (the three flavours share
@@ -186,11 +209,11 @@ TOP_ECOVT_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \
   ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
 
-$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
+$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECOPIN_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
 	mkdir -p $(@D)
-	cp $(TOP_ECO2_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
-	cp $(TOP_ECO2_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
-	cp $(TOP_ECO2_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	cp $(TOP_ECOPIN_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_ECOPIN_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(TOP_ECOPIN_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) do-6_report do-gds
