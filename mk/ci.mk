@@ -31,13 +31,28 @@ ci-early: ci-flow
 	  --out $(CI_OUT)/top_early
 
 # The views' merge must refuse a hold session that differs from the setup
-# session outside the input check values (one pin capacitance changed)
+# session outside the input check values (one pin capacitance changed), a
+# hold check without a derate figure (the first hold figure left out), and a derate
+# line that does not parse. Each refusal is read by its message, so that
+# an error of the command line cannot pass for one.
 VIEWS_PLACED = $(CHAN_WORK)/views_placed
+VIEW_MERGE_PLACED = $(CHAN_VIEW_MERGE) --setup $(VIEWS_PLACED)/rrs_chan_slow_setup.lib
 view-merge-negative: ci-flow
 	mkdir -p $(CI_OUT)
 	sed '0,/capacitance : [0-9]/s/capacitance : \([0-9]\)/capacitance : 9\1/' \
 	  $(VIEWS_PLACED)/rrs_chan_slow_hold.lib > $(CI_OUT)/changed_hold.lib
 	! cmp -s $(VIEWS_PLACED)/rrs_chan_slow_hold.lib $(CI_OUT)/changed_hold.lib
-	$(CHAN_VIEW_MERGE) --setup $(VIEWS_PLACED)/rrs_chan_slow_setup.lib --hold $(CI_OUT)/changed_hold.lib \
-	  --out $(CI_OUT)/changed.lib; $(call expect_status,2)
-	@echo "view-merge-negative: the merge failed as it must"
+	$(VIEW_MERGE_PLACED) --hold $(CI_OUT)/changed_hold.lib --derate $(VIEWS_PLACED)/rrs_chan_slow_derate.txt \
+	  --out $(CI_OUT)/changed.lib > $(CI_OUT)/changed.log; $(call expect_status,2); \
+	  grep 'differ' $(CI_OUT)/changed.log
+	awk '$$2 == "hold" && !cut { cut = 1; next } { print }' $(VIEWS_PLACED)/rrs_chan_slow_derate.txt \
+	  > $(CI_OUT)/short_derate.txt
+	$(VIEW_MERGE_PLACED) --hold $(VIEWS_PLACED)/rrs_chan_slow_hold.lib --derate $(CI_OUT)/short_derate.txt \
+	  --out $(CI_OUT)/short.lib > $(CI_OUT)/short.log; $(call expect_status,2); \
+	  grep 'no derate figure' $(CI_OUT)/short.log
+	sed '2s/ [-0-9.]*$$/ x/' $(VIEWS_PLACED)/rrs_chan_slow_derate.txt > $(CI_OUT)/bad_derate.txt
+	! cmp -s $(VIEWS_PLACED)/rrs_chan_slow_derate.txt $(CI_OUT)/bad_derate.txt
+	$(VIEW_MERGE_PLACED) --hold $(VIEWS_PLACED)/rrs_chan_slow_hold.lib --derate $(CI_OUT)/bad_derate.txt \
+	  --out $(CI_OUT)/bad.lib > $(CI_OUT)/bad.log; $(call expect_status,2); \
+	  grep 'does not parse' $(CI_OUT)/bad.log
+	@echo "view-merge-negative: the merge failed as it must, three times"

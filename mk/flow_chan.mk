@@ -123,9 +123,17 @@ chan-views: chan-final
 # max_transition, which the top's repair and sign-off then hold
 # (write_views.tcl, view_merge.py). Hold checks are written at an ideal edge.
 CHAN_VIEW_SETUP_SLEW_PS ?= 100
-CHAN_VIEW_MERGE = $(PYTHON) $(ROOT)/flow/scripts/view_merge.py --max-transition $(CHAN_VIEW_SETUP_SLEW_PS)
+# The hold checks take the partition's own derates, which
+# write_timing_model leaves out (view_derate.tcl); the setup checks keep
+# their plain values, written at that slowest edge and at an ideal clock
+# edge, which on run E9v made them 8.1 ps pessimistic against flat timing
+# on the worst boundary setup path even without the derates, and 34.0 ps
+# with them (runs/rrs_top_route.rst section 19).
+CHAN_VIEW_MERGE = $(PYTHON) $(ROOT)/flow/scripts/view_merge.py --max-transition $(CHAN_VIEW_SETUP_SLEW_PS) \
+  --derate-checks hold
 
 $(CHAN_VIEWS)/views.done: $(CHAN_SIGNED_ODB) $(ROOT)/flow/scripts/write_views.tcl $(ROOT)/flow/scripts/view_merge.py \
+    $(ROOT)/flow/scripts/view_derate.tcl \
     $(ROOT)/constraints/rrs_chan.func.sdc
 	mkdir -p $(CHAN_VIEWS)
 	for corner in slow typical fast; do \
@@ -134,7 +142,8 @@ $(CHAN_VIEWS)/views.done: $(CHAN_SIGNED_ODB) $(ROOT)/flow/scripts/write_views.tc
 	    openroad -no_init -exit $(ROOT)/flow/scripts/write_views.tcl \
 	    > $(CHAN_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
 	  $(CHAN_VIEW_MERGE) --setup $(CHAN_VIEWS)/rrs_chan_$${corner}_setup.lib \
-	    --hold $(CHAN_VIEWS)/rrs_chan_$${corner}_hold.lib --out $(CHAN_VIEWS)/rrs_chan_$$corner.lib || exit 1; \
+	    --hold $(CHAN_VIEWS)/rrs_chan_$${corner}_hold.lib --derate $(CHAN_VIEWS)/rrs_chan_$${corner}_derate.txt \
+	    --out $(CHAN_VIEWS)/rrs_chan_$$corner.lib || exit 1; \
 	done
 	cp $(CHAN_SIGNED_RESULTS)/6_final.gds $(CHAN_SIGNED_RESULTS)/6_final.v $(CHAN_SIGNED_RESULTS)/6_final.spef $(CHAN_VIEWS)/
 	touch $@
@@ -149,6 +158,7 @@ chan-views-placed: chan-place
 	    > $(CHAN_WORK)/views_placed/write_views_$$corner.log 2>&1 || exit 1; \
 	  $(CHAN_VIEW_MERGE) --setup $(CHAN_WORK)/views_placed/rrs_chan_$${corner}_setup.lib \
 	    --hold $(CHAN_WORK)/views_placed/rrs_chan_$${corner}_hold.lib \
+	    --derate $(CHAN_WORK)/views_placed/rrs_chan_$${corner}_derate.txt \
 	    --out $(CHAN_WORK)/views_placed/rrs_chan_$$corner.lib || exit 1; \
 	done
 

@@ -186,11 +186,13 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/scr
 # smallest stronger cell of its kind and flavour that brings the net's
 # pins 10 ps under their limit and keeps setup and hold through it; no
 # cell is added, so the round creates no net without wire. Only the
-# swapped cells move, and only their nets and those whose guides pass them
-# are routed again, the others keeping their wires.
+# swapped cells move; the top is routed again on its guides like every
+# round (ECO_ROUTE_SCOPE all): with the other nets' wires kept (scope
+# changed), the router left 401 markers after its second pass on E9 and
+# stopped on a scan-enable pin without access point (DRT-1231).
 TOP_ECOPIN_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_THREADS=$(TOP_ECO_THREADS) \
-  ECO_PIN_SLEW_MARGIN_PS=10 ECO_ROUTE_SCOPE=changed
+  ECO_PIN_SLEW_MARGIN_PS=10
 
 $(TOP_ECOPIN_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_pin.tcl \
     $(ROOT)/flow/scripts/eco_route.tcl

@@ -39,8 +39,10 @@ define top_handoff
 	    openroad -no_init -threads 4 -exit $(ROOT)/flow/scripts/write_top_views.tcl \
 	    > $(HANDOFF)/$(1)/write_views_$$corner.log 2>&1 || exit 1; \
 	  $(CHAN_VIEW_MERGE) --setup $(HANDOFF)/$(1)/$(1)_$${corner}_setup.lib \
-	    --hold $(HANDOFF)/$(1)/$(1)_$${corner}_hold.lib --out $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
-	  rm $(HANDOFF)/$(1)/$(1)_$${corner}_setup.lib $(HANDOFF)/$(1)/$(1)_$${corner}_hold.lib; \
+	    --hold $(HANDOFF)/$(1)/$(1)_$${corner}_hold.lib --derate $(HANDOFF)/$(1)/$(1)_$${corner}_derate.txt \
+	    --out $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
+	  rm $(HANDOFF)/$(1)/$(1)_$${corner}_setup.lib $(HANDOFF)/$(1)/$(1)_$${corner}_hold.lib \
+	    $(HANDOFF)/$(1)/$(1)_$${corner}_derate.txt; \
 	  cp $(2)/6_final.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef; \
 	done
 	cp $(2)/6_final.gds $(HANDOFF)/$(1)/$(1).gds

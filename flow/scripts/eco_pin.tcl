@@ -17,17 +17,20 @@
 # inverter of the same flavour (dbInst swapMaster keeps the connections,
 # and the net keeps its extracted parasitics), the smallest one that
 # brings every pin of the net to its limit less ECO_PIN_SLEW_MARGIN_PS and
-# keeps setup and hold through the cell. The round adds no cell and no
-# net, so it creates nothing that its own session would time without
-# wire. The swapped cells alone are legalized, and only their nets and
-# the nets whose guides pass them are routed again.
+# keeps setup and hold through the cell. That adds no cell and no net,
+# so it creates nothing that its own session would time without wire.
+# Hold is then repaired at the views, whose input checks now carry the
+# partition's derates (view_derate.tcl). The new and swapped cells alone
+# are legalized; the global route is
+# incremental, and the detailed route follows ECO_ROUTE_SCOPE
+# (eco_route.tcl: all, the default, routes every net again on its guides).
 #
 # ECO_SDC                 the level's function-mode SDC
 # ECO_SETUP_MARGIN        setup margin, ps
-# ECO_HOLD_MARGIN         hold margin, ps
+# ECO_HOLD_MARGIN         hold margin of the swaps and of the hold repair, ps
 # ECO_PIN_SLEW_MARGIN_PS  a repaired net's pins end at their limit less this
 # ECO_THREADS             threads
-# ECO_ROUTE_SCOPE         changed: the other nets keep their wires
+# ECO_ROUTE_SCOPE         all (default) or changed (eco_route.tcl)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -245,7 +248,21 @@ if {[llength $unrepaired] > 0 || [llength $left] > 0} {
 }
 
 # --------------------------------------------------------------------------
-# Legalization of the swapped cells, routing of their nets
+# Hold at the partitions' views
+# --------------------------------------------------------------------------
+
+# The views carry the partition's own derates at their input checks since
+# view_derate.tcl; without them the second round repaired the boundary
+# paths against checks that were up to 10 ps short at FF (E9v: views +9.8
+# ps at u_chan1/scan_in[3], flat timing -1.0 ps). Hold is repaired here
+# with ECO_HOLD_MARGIN. A hold buffer's new net has no wire in this
+# session, which makes its delay, and so the hold that it adds, read
+# short, never long.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# --------------------------------------------------------------------------
+# Legalization of the new and swapped cells, routing
 # --------------------------------------------------------------------------
 
 set locked {}
@@ -262,9 +279,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Nets of every new, swapped or moved cell
 set nets [dict create]
-foreach name [dict keys $swapped] {
-  foreach iterm [[$block findInst $name] getITerms] {
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[dict get $before $name] eq [cell_state $inst]} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set nets [$net getName] $net
@@ -272,7 +301,7 @@ foreach name [dict keys $swapped] {
   }
 }
 set nets [eco_route::select $block $before $nets]
-puts "eco_pin: [dict size $swapped] drivers swapped, none added or removed"
+puts "eco_pin: [dict size $swapped] drivers swapped, $added hold cells added, $changed cells swapped or moved in all"
 global_route -end_incremental
 eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
   $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/6_eco_antennas.log

@@ -17,7 +17,17 @@ equal in both files, or the merge fails.
 Every input pin with a check gets --max-transition as its max_transition,
 the transition at which the setup checks were written.
 
-Usage: view_merge.py --setup SETUP.lib --hold HOLD.lib --max-transition PS --out VIEW.lib
+write_timing_model leaves the session's timing derates out, so each check
+is taken at plain delays. --derate names the file that view_derate.tcl
+writes for the corner, one line a pin and check ("pin setup|hold rise
+fall", ps), and --derate-checks the kinds of check that take the figures
+(hold, setup, or both, comma-separated): each such check value is moved
+by its figure, the difference between the pin's slack with and without
+the level's derates. A check of those kinds without a figure, or a figure
+of those kinds without a check, fails the merge.
+
+Usage: view_merge.py --setup SETUP.lib --hold HOLD.lib --max-transition PS
+                     --derate DERATE.txt --derate-checks hold --out VIEW.lib
 Exit 0 on success, 2 when the files cannot be read or do not match.
 """
 
@@ -50,13 +60,47 @@ def read(path):
         fail(f"cannot read {path}: {error}")
 
 
+def read_derate(path):
+    """{(pin, check): (rise, fall)} from write_views.tcl's derate file."""
+    figures = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 4 or fields[1] not in ("setup", "hold"):
+            fail(f"{path} line {number} does not parse: {line}")
+        try:
+            rise, fall = float(fields[2]), float(fields[3])
+        except ValueError:
+            fail(f"{path} line {number} does not parse: {line}")
+        if (fields[0], fields[1]) in figures:
+            fail(f"{path} line {number}: a second figure for {fields[0]} {fields[1]}")
+        figures[(fields[0], fields[1])] = (rise, fall)
+    if not figures:
+        fail(f"{path} has no figure")
+    return figures
+
+
+PIN = re.compile(r'pin\("([^"]+)"\) \{')
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--setup", required=True)
     parser.add_argument("--hold", required=True)
     parser.add_argument("--max-transition", required=True, type=float)
+    parser.add_argument("--derate", required=True)
+    parser.add_argument("--derate-checks", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    moved = set(args.derate_checks.split(","))
+    if not moved or not moved <= {"setup", "hold"}:
+        fail(f"--derate-checks {args.derate_checks}: hold, setup or both")
+    derate = {key: value for key, value in read_derate(args.derate).items() if key[1] in moved}
+    if not derate:
+        fail(f"{args.derate} has no figure for {args.derate_checks}")
+    used = set()
+    pins = [(match.start(), match.group(1)) for match in PIN.finditer(read(args.setup))]
 
     setup = read(args.setup)
     hold = read(args.hold)
@@ -101,11 +145,28 @@ def main():
             counts["setup"] += 1
         else:
             fail(f"unknown check type {kind}")
+        pin = None
+        for start, name in pins:
+            if start > ours.start():
+                break
+            pin = name
+        check = "hold" if kind in FROM_HOLD else "setup"
+        rise_shift, fall_shift = 0.0, 0.0
+        if check in moved:
+            if pin is None or (pin, check) not in derate:
+                fail(f"no derate figure for the {kind} check of pin {pin}")
+            used.add((pin, check))
+            rise_shift, fall_shift = derate[(pin, check)]
+        rise = float(source.group("rise")) + rise_shift
+        fall = float(source.group("fall")) + fall_shift
         pieces.append(setup[last:ours.start()])
-        pieces.append(f"{ours.group(1)}{source.group('rise')}{ours.group(4)}"
-                      f"{source.group('fall')}{ours.group(6)}")
+        pieces.append(f"{ours.group(1)}{rise:.5f}{ours.group(4)}"
+                      f"{fall:.5f}{ours.group(6)}")
         last = ours.end()
     pieces.append(setup[last:])
+    unused = sorted(set(derate) - used)
+    if unused:
+        fail(f"{len(unused)} derate figures without a check, first {unused[0][0]} {unused[0][1]}")
 
     merged = "".join(pieces)
 
@@ -130,7 +191,8 @@ def main():
         handle.write(merged)
     print(f"view_merge: {counts['setup']} setup and recovery checks from {args.setup}, "
           f"{counts['hold']} hold and removal checks from {args.hold}, "
-          f"max_transition {args.max_transition:.1f} on {limited} input pins")
+          f"max_transition {args.max_transition:.1f} on {limited} input pins, "
+          f"{len(used)} {args.derate_checks} checks moved by the derates of {args.derate}")
 
 
 if __name__ == "__main__":

@@ -61,6 +61,11 @@ set_input_transition 0 $data_inputs
 write_timing_model -library_name ${name}_$corner $views/${name}_${corner}_hold.lib
 set_input_transition $::env(VIEW_SETUP_SLEW_PS) $data_inputs
 write_timing_model -library_name ${name}_$corner $views/${name}_${corner}_setup.lib
+# write_timing_model leaves the derates out: the figures that move each
+# input check by them, for view_merge.py (view_derate.tcl)
+source [file join [file dirname [file normalize [info script]]] view_derate.tcl]
+view_derate::write $data_inputs $::env(VIEW_SETUP_SLEW_PS) $views/${name}_${corner}_hold.lib \
+  $views/${name}_${corner}_derate.txt
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
 }

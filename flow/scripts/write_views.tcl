@@ -74,6 +74,12 @@ write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_${corner}_hold
 set_input_transition $slew_setup $data_inputs
 write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_${corner}_setup.lib
 puts "write_views: $corner, [llength $data_inputs] data inputs, setup checks at $slew_setup ps"
+
+# write_timing_model leaves the derates out: the figures that move each
+# input check by them, for view_merge.py (view_derate.tcl)
+source [file join [file dirname [file normalize [info script]]] view_derate.tcl]
+view_derate::write $data_inputs $slew_setup $views/rrs_chan_${corner}_hold.lib \
+  $views/rrs_chan_${corner}_derate.txt
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/rrs_chan.lef
 }
