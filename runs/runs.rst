@@ -14,62 +14,64 @@ whole sign-off run on extracted parasitics once routed. Overflow is that
 of the global route. DRC is the router's marker count. Area is the core
 of a partition and the die of the top.
 
-===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
-Run  Level     Commit   Stage reached   WNS (ps)  TNS     Hold    Overflow  DRC  Area (um)
-===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
-C1   rrs_chan  none     placement       +0.7      0       +0.2    0         --   98.28 x 194.40
-C2   rrs_chan  3c73e80  placement       +8.9      0       +0.0    0         --   92.88 x 182.52
-T1   rrs_top   1e31413  placement       +19.4     0       +15.6   0         --   412.13 x 453.60
-C3   rrs_chan  30faaac  placement       +84.7     0       +1.2    --        --   92.88 x 185.76
-T2   rrs_top   30faaac  placement       +13.3     0       +15.6   0         --   412.13 x 457.92
-C4   rrs_chan  f624094  detailed route  +3.1      0       +10.0   0         2    92.88 x 185.76
-C5   rrs_chan  684483d  GDS             -4.7      -19.7   -2.2    0         2    92.88 x 185.76
-T3   rrs_top   552598c  global route    +1.07     0       +10.02  0         --   412.13 x 457.92
-C6   rrs_chan  497ca97  GDS, sign-off   +14.6     0       +1.1    0         0    92.88 x 185.76
-C7   rrs_chan  f154449  GDS, sign-off   +2.7      0       +1.3    0         0    93.96 x 184.68
-T4   rrs_top   f154449  clock tree      +7.03     0       +10.04  --        --   416.02 x 457.92
-T5   rrs_top   none     clock tree      +15.54    0       +6.36   --        --   416.02 x 457.92
-T6   rrs_top   901cad4  clock tree      +15.66    0       +6.89   --        --   416.02 x 457.92
-C8   rrs_chan  d1944c0  GDS, sign-off   +31.8     0       +4.3    0         0    93.96 x 184.68
-C9   rrs_chan  901cad4  GDS, sign-off   +34.7     0       +2.7    0         0    93.96 x 184.68
-T7   rrs_top   7d75325  GDS, sign-off   -45.5     -133.6  -10.8   0         0    416.02 x 457.92
-C10  rrs_chan  3ebb4c9  GDS, sign-off   +40.9     0       +1.6    0         0    92.88 x 184.68
-T8   rrs_top   3ebb4c9  GDS, sign-off   -50.8     -146.9  -19.9   0         0    412.13 x 457.92
-C11  rrs_chan  d5850b4  GDS, ECO        --        --      --      0         0    92.88 x 184.68
-C12  rrs_chan  4dc8777  GDS, sign-off   +21.2     0       +3.6    0         0    92.88 x 184.68
-T9   rrs_top   160e2d5  detailed route  +39.3     0       +1.9    0         --   412.13 x 457.92
-C13  rrs_chan  5969112  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
-T10  rrs_top   cfe0c9a  detailed route  --        --      --      0         --   412.13 x 457.92
-T11  rrs_top   5969112  GDS, sign-off   -63.8     -199.7  -15.1   0         0    412.13 x 457.92
-R1   rrs_top   c7f309b  ECO revision    -61.9     -231.3  -14.9   0         0    412.13 x 457.92
-T12  rrs_top   d515369  global route    +42.0     0       +10.0   0         --   412.13 x 457.92
-E1   rrs_top   d515369  ECO round 1     -114.1    -1367   met     0         0    412.13 x 457.92
-R2   rrs_top   d515369  ECO revision    --        --      --      --        --   412.13 x 457.92
-E2   rrs_top   d515369  ECO round 2     -31.2     -39.8   met     0         0    412.13 x 457.92
-R3   rrs_top   e8fed69  ECO revision    --        --      --      --        --   412.13 x 457.92
-E3   rrs_top   e8fed69  ECO round 3     -29.2     -52.2   met     0         0    412.13 x 457.92
-E3b  rrs_top   ac7f58a  ECO, stopped    --        --      --      0         364  412.13 x 457.92
-E4   rrs_top   cd9438e  Vt round        +8.1      0       +3.7    0         0    412.13 x 457.92
-R4v  rrs_top   cd9438e  ECO revision    +9.3      0       +0.9    0         0    412.13 x 457.92
-C14  rrs_chan  919e3c3  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
-T13  rrs_top   919e3c3  GDS (rel_b)     --        --      --      0         0    412.13 x 457.92
-E5   rrs_top   9bd1c5f  boundary, Vt    +6.1      0       +7.3    0         0    412.13 x 457.92
-E5b  rrs_top   --       boundary, stop  --        --      --      0         --   412.13 x 457.92
-E5c  rrs_top   344f531  boundary, Vt    +7.9      0       +6.2    0         0    412.13 x 457.92
-C15  rrs_chan  6a109f6  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
-T14  rrs_top   4d91d31  GDS (rel_c)     --        --      --      0         0    412.13 x 457.92
-C16  rrs_chan  3ec5c96  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
-T15  rrs_top   ba15c78  detailed route  --        --      --      0         --   412.13 x 457.92
-C17  rrs_chan  faabace  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
-T16  rrs_top   faabace  GDS (rel_e)     --        --      --      0         0    412.13 x 457.92
-E6   rrs_top   7ec782b  ECO round 1     --        --      --      0         0    412.13 x 457.92
-E7   rrs_top   7ec782b  ECO round 2     --        --      --      0         0    412.13 x 457.92
-E7v  rrs_top   7ec782b  Vt round        +6.4      0       +5.9    0         0    412.13 x 457.92
-E8   rrs_top   345c8f6  ECO round 1     --        --      --      0         0    412.13 x 457.92
-E9   rrs_top   345c8f6  ECO round 2     --        --      --      0         0    412.13 x 457.92
-E9v  rrs_top   345c8f6  Vt round        +3.2      0       +7.8    0         0    412.13 x 457.92
-R5   rrs_top   345c8f6  ECO revision    --        --      --      --        --   412.13 x 457.92
-===  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
+====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
+Run   Level     Commit   Stage reached   WNS (ps)  TNS     Hold    Overflow  DRC  Area (um)
+====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
+C1    rrs_chan  none     placement       +0.7      0       +0.2    0         --   98.28 x 194.40
+C2    rrs_chan  3c73e80  placement       +8.9      0       +0.0    0         --   92.88 x 182.52
+T1    rrs_top   1e31413  placement       +19.4     0       +15.6   0         --   412.13 x 453.60
+C3    rrs_chan  30faaac  placement       +84.7     0       +1.2    --        --   92.88 x 185.76
+T2    rrs_top   30faaac  placement       +13.3     0       +15.6   0         --   412.13 x 457.92
+C4    rrs_chan  f624094  detailed route  +3.1      0       +10.0   0         2    92.88 x 185.76
+C5    rrs_chan  684483d  GDS             -4.7      -19.7   -2.2    0         2    92.88 x 185.76
+T3    rrs_top   552598c  global route    +1.07     0       +10.02  0         --   412.13 x 457.92
+C6    rrs_chan  497ca97  GDS, sign-off   +14.6     0       +1.1    0         0    92.88 x 185.76
+C7    rrs_chan  f154449  GDS, sign-off   +2.7      0       +1.3    0         0    93.96 x 184.68
+T4    rrs_top   f154449  clock tree      +7.03     0       +10.04  --        --   416.02 x 457.92
+T5    rrs_top   none     clock tree      +15.54    0       +6.36   --        --   416.02 x 457.92
+T6    rrs_top   901cad4  clock tree      +15.66    0       +6.89   --        --   416.02 x 457.92
+C8    rrs_chan  d1944c0  GDS, sign-off   +31.8     0       +4.3    0         0    93.96 x 184.68
+C9    rrs_chan  901cad4  GDS, sign-off   +34.7     0       +2.7    0         0    93.96 x 184.68
+T7    rrs_top   7d75325  GDS, sign-off   -45.5     -133.6  -10.8   0         0    416.02 x 457.92
+C10   rrs_chan  3ebb4c9  GDS, sign-off   +40.9     0       +1.6    0         0    92.88 x 184.68
+T8    rrs_top   3ebb4c9  GDS, sign-off   -50.8     -146.9  -19.9   0         0    412.13 x 457.92
+C11   rrs_chan  d5850b4  GDS, ECO        --        --      --      0         0    92.88 x 184.68
+C12   rrs_chan  4dc8777  GDS, sign-off   +21.2     0       +3.6    0         0    92.88 x 184.68
+T9    rrs_top   160e2d5  detailed route  +39.3     0       +1.9    0         --   412.13 x 457.92
+C13   rrs_chan  5969112  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T10   rrs_top   cfe0c9a  detailed route  --        --      --      0         --   412.13 x 457.92
+T11   rrs_top   5969112  GDS, sign-off   -63.8     -199.7  -15.1   0         0    412.13 x 457.92
+R1    rrs_top   c7f309b  ECO revision    -61.9     -231.3  -14.9   0         0    412.13 x 457.92
+T12   rrs_top   d515369  global route    +42.0     0       +10.0   0         --   412.13 x 457.92
+E1    rrs_top   d515369  ECO round 1     -114.1    -1367   met     0         0    412.13 x 457.92
+R2    rrs_top   d515369  ECO revision    --        --      --      --        --   412.13 x 457.92
+E2    rrs_top   d515369  ECO round 2     -31.2     -39.8   met     0         0    412.13 x 457.92
+R3    rrs_top   e8fed69  ECO revision    --        --      --      --        --   412.13 x 457.92
+E3    rrs_top   e8fed69  ECO round 3     -29.2     -52.2   met     0         0    412.13 x 457.92
+E3b   rrs_top   ac7f58a  ECO, stopped    --        --      --      0         364  412.13 x 457.92
+E4    rrs_top   cd9438e  Vt round        +8.1      0       +3.7    0         0    412.13 x 457.92
+R4v   rrs_top   cd9438e  ECO revision    +9.3      0       +0.9    0         0    412.13 x 457.92
+C14   rrs_chan  919e3c3  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T13   rrs_top   919e3c3  GDS (rel_b)     --        --      --      0         0    412.13 x 457.92
+E5    rrs_top   9bd1c5f  boundary, Vt    +6.1      0       +7.3    0         0    412.13 x 457.92
+E5b   rrs_top   --       boundary, stop  --        --      --      0         --   412.13 x 457.92
+E5c   rrs_top   344f531  boundary, Vt    +7.9      0       +6.2    0         0    412.13 x 457.92
+C15   rrs_chan  6a109f6  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T14   rrs_top   4d91d31  GDS (rel_c)     --        --      --      0         0    412.13 x 457.92
+C16   rrs_chan  3ec5c96  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T15   rrs_top   ba15c78  detailed route  --        --      --      0         --   412.13 x 457.92
+C17   rrs_chan  faabace  GDS, sign-off   +40.0     0       +7.7    0         0    92.88 x 184.68
+T16   rrs_top   faabace  GDS (rel_e)     --        --      --      0         0    412.13 x 457.92
+E6    rrs_top   7ec782b  ECO round 1     --        --      --      0         0    412.13 x 457.92
+E7    rrs_top   7ec782b  ECO round 2     --        --      --      0         0    412.13 x 457.92
+E7v   rrs_top   7ec782b  Vt round        +6.4      0       +5.9    0         0    412.13 x 457.92
+E8    rrs_top   345c8f6  ECO round 1     --        --      --      0         0    412.13 x 457.92
+E9    rrs_top   345c8f6  ECO round 2     --        --      --      0         0    412.13 x 457.92
+E9v   rrs_top   345c8f6  Vt round        +3.2      0       +7.8    0         0    412.13 x 457.92
+R5    rrs_top   345c8f6  ECO revision    --        --      --      --        --   412.13 x 457.92
+E10   rrs_top   1687104  ECO pin round   --        --      --      0         0    412.13 x 457.92
+E10v  rrs_top   1687104  Vt round        +5.8      0       +3.2    0         1    412.13 x 457.92
+====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
 with ``ROQ_DEPTH`` at 32 (38,650 cells after synthesis). It fixed the depth
@@ -219,6 +221,14 @@ were judged by sign-off's electrical, clock and routing checks, E9v by
 its whole sign-off runs (the second SIGNOFF OPEN, 27 checks passed;
 rrs_top_route.rst, section 18). R5 is the ECO
 revision on E9v (``make top-eco-revision`` in rel_e).
+E10 is the pin round of commit 1687104 on E9 (drivers of pins over
+their own slew limit on E9's extraction swapped to stronger cells, then
+hold repaired at the partition's views, whose hold checks now carry the
+partition's derates), and E10v its threshold-voltage round; E10v's DRC
+column is sign-off's routing check (one M3 corner-spacing marker, the
+router's own count being 0), its whole sign-off SIGNOFF FAIL in that
+check only, open in the crossing tool row (rrs_top_route.rst, section
+19).
 
 RTL freeze
 ==========
