@@ -15,7 +15,8 @@ the clock tree and the partition stay as built. Sections 1 to 4
 describe its first run, on top run T11 of release run rel_a (commit
 5969112), made with the scripts of commit c7f309b; section 6 its run R4
 on the signed base top E4 and its sign-off (SIGNOFF OPEN, the crossing
-tool row only).
+tool row only); section 8 its run R6 on the newest base, E10v, which
+misses the descriptor budget.
 
 1 Script
 ========
@@ -257,3 +258,53 @@ by about 29 ps; it was not routed. Together with R1
 attempts that keep the logic and miss the budget, and the fast path
 stays: the revision meets its budget and the frozen logic item stays
 open under its pending row, since no clock cell may change.
+
+8 Run R6 on the base E10v
+=========================
+
+Run R6 is the revision on E10v (release run rel_e at commit 3c54aea's
+flow, ``make`` of the revision's threshold-voltage GDS, with the views
+of C17 that carry the partition's derates in their hold checks), and
+R6v its threshold-voltage round. From ``6_eco_revision.log``::
+
+    eco: base layout with the revision's budgets
+    eco:   descriptor_in   setup    -32.2 ps  hold      9.8 ps
+    eco: 66 descriptor pins moved to the west window on M4
+    eco: 139 cells of the descriptor cones mirrored to the west of the ingress
+    eco: u_desc_gate/u_icg/ENA = net9246 | the old enable (6 cells on the paths, 1 entries tied)
+    eco:   descriptor_in   setup    -31.3 ps  hold     54.4 ps
+    [INFO RSZ-0038] Inserted 8 buffers in 4 nets.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    eco: port paths repaired
+    eco:   descriptor_in   setup    -19.1 ps  hold     54.4 ps
+    eco:   descriptor_out  setup     63.1 ps  hold    193.3 ps
+    eco:   command_in      setup    120.5 ps  hold      6.0 ps
+    eco:   command_out     setup    279.6 ps  hold     87.4 ps
+    eco: 10 cells added, 139 moved, 1 resized, 0 removed; added and moved are 0.47% of 31478
+
+R6 routed to 0 markers (detailed route 86.6 minutes at 12 threads beside
+E10v's sign-off, peak 28.6 GB). Its threshold-voltage round read setup
+-28.9 ps at SS before and after it (8 cells changed flavour; hold +2.8
+ps), all of it on the descriptor enable, ``u_desc_gate/u_icg/ENA``; the
+next worst endpoint is +5.0 ps. The routed path at SS, from the top's
+timing on R6v's databases with the views (-24.8 ps there, since the
+flow's session leaves the scan controls free)::
+
+    688.0 1296.4 v input external delay
+     80.8 1377.2 v desc_valid (in)                 26.6 fF, slew 58.0 ps
+     46.9 1424.1 v wire9247/Y (BUFx12f_ASAP7_75t_SL)
+     54.0 1478.1 v desc_enable_fast/Y (OR2x2_ASAP7_75t_SL)
+          1453.3   data required time (the gate's clock pin at 1530.9 ps)
+
+The port's own net runs 128 um from the west pin at x = 0 to
+``wire9247`` at x = 127.9 um, where the mirroring of step 3 put it, and
+takes 80.8 ps; the buffer's net runs another 91 um to the fast path's
+OR2 beside the gate at x = 218.6 um. The stage's repair read -19.1 ps on
+placement parasitics and could not repair it (RSZ-0062); routed, the
+two long nets read 10 ps slower than that. On R4 (base E4 at -43.9 ps)
+moving the pins took the path to -14.1 ps, the repair to -8.1 ps, and
+the route to +9.3 ps; on R6 moving the pins gained only 0.9 ps (-32.2
+to -31.3 ps), since the mirrored buffer stands as far from the west pin
+as it stood from the east one. Next: buffer the port net at the west pin
+and along the spine towards the gate on the upper layers, as the raw
+reset's trunk is, before the repair.

@@ -9,9 +9,9 @@ design  = "design.json"
 [vars]
 chan_views = "build/rrs_chan/views"
 # The signed-off top is the threshold-voltage round (make top-eco,
-# variant eco_vt) after two ECO rounds on the flow's routed top (base):
-# the boundary round with the first repair (eco) and the second repair
-# (eco2)
+# variant eco_vt) after three ECO rounds on the flow's routed top (base):
+# the boundary round with the first repair (eco), the second repair
+# (eco2) and the pin round (eco_pin)
 top_variant = "eco_vt"
 
 # ==========================================================================

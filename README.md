@@ -10,11 +10,12 @@ The table is interleaved over the sixteen banks of the block by
 superblock, and the top level (`rrs_top`) joins the partitions through an
 8x8 crossbar. The partition is hardened once and placed eight times.
 
-![Top of run E9v from its merged GDS](doc/images/rrs_top_e9v_gds.png)
+![Top of run E10v from its merged GDS](doc/images/rrs_top_e10v_gds.png)
 
-The picture is the top of run E9v (release run rel_e: T16 with the two
-ECO rounds of commit 345c8f6 and their threshold-voltage round) from its
-GDS merged with the routed partition (`make top-gds-image`);
+The picture is the top of run E10v (release run rel_e: T16 with the two
+ECO rounds of commit 345c8f6, the pin round of commit 1687104 and their
+threshold-voltage round) from its GDS merged with the routed partition
+(`make top-gds-image`); `doc/images/rrs_top_e9v_gds.png` is run E9v;
 `doc/images/rrs_top_e5c_gds.png` is run E5c (the boundary round on E2
 with its threshold-voltage round, commit 344f531);
 `doc/images/rrs_top_e2_gds.png` is run E2, whose placement and wires E4
@@ -30,41 +31,49 @@ end;
 ## Status
 
 The partition is **signed off**. The top and its ECO revision are
-**not signed off**. The newest top, E9v (release run rel_e, the chain of
-commit 345c8f6 on T16), is **SIGNOFF OPEN, 27 checks passed** in one
-whole run (`runs/excerpts/signoff_rrs_top_e9v_second.txt`), open only
-under pending rows: one partition input's slew (162.9 ps at SS against
-the views' 100 ps) and the crossing tool row. Its first whole run failed
-levels and record, because the
-partition's GDS in that run was merged again after the top had copied
-it (the defect that commit 2600326 fixes), so no partition run had
-judged the top's copy (MD5 b109f786 against c2d169ac); with the
-partition signed again on that copy, both pass in a run of their own
-(`--only levels,power,record`). Flat timing, the
-project's own check, meets every path of E9v but one scan feedthrough
-hold path at FF (-1.0 ps), and meets the raw reset (243.7 ps against
-300). E5c (the older chain) remains SIGNOFF OPEN in the crossing tool row
-only, with the raw reset missed in flat timing. The revision R4v (on
-E4) is open in the crossing tool row and in the frozen check's logic
-item. Runs and the commits of their sources are in `runs/runs.rst`;
-figures below name their run. The figures of this step come from
-release run rel_e at commit 157dc42 (the flow of 345c8f6).
+**not signed off**. The newest top, E10v (release run rel_e: T16, the
+rounds E8 and E9 of commit 345c8f6, the pin round E10 of commit 1687104
+and their threshold-voltage round), is **SIGNOFF FAIL, 27 checks
+passed**, failed only in routing (one M3 corner-spacing marker that the
+router's own count does not see, the same two nets and point as on E7v,
+now a pending row) and open in the crossing tool row
+(`runs/excerpts/signoff_rrs_top_e10v.txt`). Its partition-input slew,
+E9v's one electrical miss, passes: the pin round swapped that pin's
+driver on the second round's extraction. The partition's views now carry
+the partition's own derates in their hold checks, which
+`write_timing_model` leaves out; E10v's setup (+5.8 ps) and hold (+3.2
+ps) are read on those views. Flat timing, the project's own check,
+meets every path of E10v but three crossbar response registers behind
+`u_chan2` at FF (-1.0 ps); the scan feedthrough that missed on E9v is
+met, and the raw reset reads 240.3 ps against 300. The revision R6v (on
+E10v) misses the descriptor budget by 24.8 ps at SS, and is open in the
+frozen logic item, the crossing row and the same routing marker (Open
+table below). Runs and the commits of their sources
+are in `runs/runs.rst`; figures below name their run. The figures of
+this step come from release run rel_e at commits 1687104 to 279e135.
 
-- Top, run E9v (release run rel_e: T16, the rounds E8 and E9 of commit
-  345c8f6 and their threshold-voltage round): **SIGNOFF OPEN, 27 checks
-  passed** in its second whole run (`runs/excerpts/signoff_rrs_top_e9v_second.txt`;
-  the first, `runs/excerpts/signoff_rrs_top_e9v.txt`, SIGNOFF FAIL with
-  25; `runs/rrs_top_route.rst` section 18): setup +3.2 ps at SS, hold +7.8 ps at FF, clock slew 38.4
-  ps (E7v 72.7), no pin over 320 ps (E7v 43), no routing marker (E7v
-  one), drc, lvs, ir, power, gatesim (24 runs), mutants and goals pass;
-  open: electrical (one partition input, `u_chan5/xreq_rx_data[24]`,
-  162.9 ps at SS, behind a BUFx2 that the second round placed 77 um from
-  the pin while the new net had no wire) and crossings (tool row);
-  levels and record failed in the first run (above) and pass in the
-  second, with the partition signed on the top's copy (154.31 mW). Flat timing with C17: setup +9.8 ps
-  and hold +4.1 ps at SS, hold -1.0 ps at FF on the feedthrough from
-  `scan_in[7]` into `u_chan1`, raw reset 243.7 ps; core insertion 582.7
-  ps against 595.
+- Top, run E10v (release run rel_e, commit 1687104): **SIGNOFF FAIL, 27
+  checks passed** (`runs/excerpts/signoff_rrs_top_e10v.txt`,
+  `runs/rrs_top_route.rst` section 19): setup +5.8 ps at SS, hold +3.2
+  ps at FF, electrical passes (E9v: one partition input at 162.9 ps),
+  clocks, drc, lvs, ir, power (154.31 mW), gatesim, mutants, levels,
+  record and goals pass; routing fails on one M3 corner-spacing marker,
+  now a pending row under which `--only routing` reads OPEN, and
+  crossings is open in its tool row. Flat timing with
+  C17: setup +11.6 ps and hold +8.1 ps at SS, hold -1.0 ps at FF on
+  three response-buffer registers of the crossbar behind `u_chan2`, raw
+  reset 240.3 ps; core insertion 585.3 ps against 595, block skew 56.5
+  ps.
+- Top, run E9v (release run rel_e, commit 157dc42, the flow of 345c8f6):
+  **SIGNOFF OPEN, 27 checks passed** in its second whole run
+  (`runs/excerpts/signoff_rrs_top_e9v_second.txt`; the first,
+  `runs/excerpts/signoff_rrs_top_e9v.txt`, SIGNOFF FAIL with 25 in levels
+  and record from the partition's re-merged GDS; `runs/rrs_top_route.rst`
+  section 18), on the views of that time, without the partition's
+  derates: setup +3.2 ps, hold +7.8 ps; open in electrical (one
+  partition input at 162.9 ps against the views' 100 ps) and in the
+  crossing tool row. Flat timing: hold -1.0 ps at FF on the scan
+  feedthrough into `u_chan1`, which the views read at +9.8 ps.
 - Partition, run C13 (release run rel_a, clean clone of 5969112):
   **SIGNOFF PASS, 28 checks** (`runs/excerpts/signoff_rrs_chan_c13_levels.txt`),
   and again as C14 in release run rel_b (clean clone of 919e3c3, same
@@ -114,37 +123,56 @@ release run rel_e at commit 157dc42 (the flow of 345c8f6).
 
 The build machine of the last step stayed, and with it release run
 rel_e (a clean clone of faabace, pulled to each commit it ran). Its
-partition C17 and its top T16 are the starting point of this step. In
-this step:
+partition C17, its top T16 and the rounds E8 and E9 are the starting
+point of this step. In this step:
+
+- The partition's views were reconciled with flat timing term by term
+  (`runs/rrs_top_route.rst` section 19). OpenSTA's `write_timing_model`
+  leaves `set_timing_derate` out, so the views' input checks carried
+  none of the partition's 0.95 and 1.05, and the top derated only its
+  own side of a boundary path: on E9v the views read +9.8 ps of hold at
+  `u_chan1/scan_in[3]` at FF, flat timing -1.0 ps. The hold checks now
+  take the partition's derates, measured in each view's own session as
+  the difference that they make to each pin's slack
+  (`flow/scripts/view_derate.tcl`, `view_merge.py --derate-checks
+  hold`; 8.9 to 14.2 ps at FF, 15.6 to 25.5 ps at SS): the views then
+  read -0.1 ps on that path against flat's -1.0. The setup checks keep
+  their plain values: written at the 100 ps edge that a pin allows and
+  at an ideal clock edge, they were already 6.6 ps pessimistic against
+  flat timing on E9v's worst setup path (+3.2 ps against +9.8), and
+  32.5 ps with the derates added (-22.7 ps).
+- A pin round (`flow/scripts/eco_pin.tcl`, variant `eco_pin`, between
+  the second round and the threshold-voltage round) swaps the driver of
+  each pin over its own slew limit on the second round's extraction to
+  the smallest stronger cell of its kind and flavour (a round's repair
+  reads the nets that it creates without wire), and then repairs hold at
+  the views. On E9 it swapped `wire23290` from BUFx2 to BUFx12f (162.9
+  ps at `u_chan5/xreq_rx_data[24]` to 89.1 ps on the same extraction)
+  and added twelve hold buffers on partition inputs fed from top ports.
+  Run E10 routed to 0 markers in 55.8 minutes; with its threshold-voltage
+  round E10v the two took 70 minutes.
+- The crossing tool row was tried again, alone on E9v and in E10v's
+  sign-off: the same 16 items with signoff 1.6d.
+- The views' merge refuses a hold check without a derate figure and a
+  derate line that does not parse, each read by its message in CI
+  (`make ci`, view-merge-negative); a clean clone of 1687104 printed CI
+  PASS.
+- The ECO revision R6 was run on E10v (`make top-eco-revision` in
+  rel_e); see the Open table.
+
+Earlier steps found and changed:
 
 - The first ECO round fixes each of E7v's failures at its cause, before
   any route (commits f7ddb34 and 345c8f6, `flow/scripts/eco_split.tcl`):
   a net of more than 32 loads within 80 ps of the 320 ps slew limit has
   its loads split by location among clones of its driver (32 crossbar
-  nets on T16, 59 clones), since a stronger driver does not shorten the
-  wire that made E7v's 358.4 ps; register leaves of the tree over 70 um
-  are split in two (the four leaves of one response buffer's gates,
-  74.6 to 84.6 um; E7v read 72.7 ps of clock slew on the widest); and a
-  partition input that a top input reaches (the scan feedthrough) gets a
-  hold buffer under the 10 ps boundary margin, as the boundary registers
-  do (four pins).
-- Release run rel_e ran the chain again on T16 (`make top-eco`, 3 hours
-  9 minutes for the three rounds): E8 and E9 routed to 0 markers each,
-  and E9v is the run above. Sign-off's clock and routing checks pass on
-  it, and the electrical check finds one partition input over the views'
-  100 ps where E7v had 43 pins over 320 ps.
-- The partition was signed again in rel_e on the top's copy of its GDS
-  (SIGNOFF PASS, 28 checks, `runs/excerpts/signoff_rrs_chan_c17_rel_e_views_gds.txt`),
-  after which the top's levels, power and record checks pass on E9v
-  (`--only levels,power,record`: 154.31 mW against the recorded 154.36).
-  A second whole run of E9v then read SIGNOFF OPEN, 27 checks passed.
-- The ECO revision R5 on E9v was started (`make top-eco-revision`) and
-  stopped in its detailed route to free the machine; see the Open table.
-- The crossing check's tool row was tried again in E9v's sign-off with
-  signoff 1.6d: the same 16 items.
-
-Earlier steps found and changed:
-
+  nets on T16, 59 clones); register leaves of the tree over 70 um are
+  split in two; a partition input that a top input reaches (the scan
+  feedthrough) gets a hold buffer under the 10 ps boundary margin. With
+  it, E8, E9 and E9v took 3 hours 9 minutes on T16, and E9v's second
+  whole sign-off read SIGNOFF OPEN, 27 checks passed, after the
+  partition was signed again on the top's copy of its GDS
+  (`runs/excerpts/signoff_rrs_chan_c17_rel_e_views_gds.txt`).
 - The ECO chain is shorter (commit 3ec5c96): the boundary edits (the
   raw reset's own trunk to the partition pins, the boundary hold
   buffers and the slew step) open the first repair round instead of
@@ -191,19 +219,19 @@ Earlier steps found and changed:
 | Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
-| Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps | sign-off, runs E5c and E9v |
-| Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: no pin over 320 ps, one partition input at 162.9 ps (SS), miss | sign-off, runs E5c and E9v |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5, E5c and E9v, `make target-reset-pins` on C13 and E5c (C17 and E9v: 0 failing) |
-| Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v and E9v (not signed off): 242.8 and 243.7 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v and E9v (C17) |
+| Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs E5c, E9v and E10v |
+| Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs E5c, E9v and E10v |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
+| Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v, E9v and E10v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%) | `make target-slvt`, C13 and E5c, C17 and E9v |
-| Core insertion delay | at most 595 ps | 584.4 ps (E9v: 582.7 ps) | `make target-clock-block`, C13 and E5c, C17 and E9v (595.3 ps on E5) |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v |
+| Core insertion delay | at most 595 ps | 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5) |
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
-| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps) | `make target-clock-block`, C13 and E5c, C17 and E9v |
+| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v |
 | Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW) | `make target-idle-power`, C13 and E5, C17 and E9v |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
-| Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v and E9v |
+| Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
 | Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5c |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5c |
@@ -215,24 +243,22 @@ are in `runs/excerpts/`.
 
 ### Open
 
-Every open item is listed with its figure in `signoff/pending`, E9v's
-included (electrical, each mode and corner; flat timing). The rows of
-E7v's clock, routing, levels and record failures were removed after
-sign-off read "nothing fails" under the first two on E9 (the levels and
-record failures of E9v come from the partition's re-merged GDS, above).
-They are in the table below.
+Every open item is listed with its figure in `signoff/pending`, E10v's
+included (routing; flat timing). E9v's six electrical rows were removed
+after sign-off read "nothing fails" under them on E10v. They are in the
+table below.
 
 | Item | State |
 |---|---|
-| Raw reset into the partitions | met on E9v, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
-| Top slew on the chain of 345c8f6 | E9v: one partition input over the views' 100 ps input limit at every corner, `u_chan5/xreq_rx_data[24]` at 162.9 ps at SS, behind a BUFx2 that the second round's repair inserted 77 um from the pin while the new net had no wire; no pin over 320 ps (E7v: 43). Next: time a round's new nets on estimated wires before its repair ends (`runs/rrs_top_route.rst`, section 18) |
-| Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); the second, with the partition signed on the top's copy, passes both. A clean run must show it without that step |
-| Top flat hold on the scan feedthrough | E9v: -1.0 ps at FF from `scan_in[7]` into `u_chan1`'s first scan cell, which has a hold buffer at the views' 10 ps margin; the feedthrough into `u_chan0` and `u_chan4` (E7v: -0.4 ps) is met |
-| ECO revision | R4v on E4: crossing tool row, and frozen logic (664 changes from the fast enable path; three logic-keeping attempts miss the descriptor budget, `doc/eco.rst` section 7); flat timing at its budgets -83.0 ps (raw reset) and -3.8 ps hold. R5 on E9v (`make top-eco-revision` in rel_e): 66 descriptor pins moved, 11 cells added and 139 moved (0.48% of 31,466); at the stage the descriptor input reads -19.1 ps of setup at SS after the port repair (R4 on E4 read -8.1 ps there with the fast path), in the route record, section 18; stopped after the fourth detailed-route iteration (184 markers) to free the machine; no routed result |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again in E9v's sign-off in this step); `make target-reset-pins` stands in |
+| Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
+| Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v, none on E8 or E9 (pending row). Next: a scripted last stage that routes a marker's two nets again with the other wires kept, judged by sign-off's routing check |
+| Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
+| Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
+| ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v) and the crossing tool row; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off in this step, the same 16 items); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
-| Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not yet for the boundary round, nor from a clean checkout |
-| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then rounds E6, E7, E7v and, with the first round of 345c8f6, E8, E9, E9v; E9v SIGNOFF FAIL in levels and record in its first whole run, from the partition's re-merged GDS, and SIGNOFF OPEN, 27 checks passed, in its second after the partition was signed on the top's copy). A release here takes longer than a session: by rel_e's stage times about 5 hours to the first chain's E7v and 3 hours 9 minutes for the three rounds of 345c8f6, then the revision, its round, the hand-off and two top sign-offs |
+| Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
+| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
@@ -284,8 +310,22 @@ They are in the table below.
   (C12 and C13); the source paths in the netlists differ, and the cause
   was not traced.
 - The views' input checks are single values: setup at a 100 ps edge is
-  pessimistic for faster edges, hold at an ideal edge for slower ones,
-  and neither carries the using level's derate.
+  pessimistic for faster edges, hold at an ideal edge for slower ones.
+  The hold checks carry the level's own derates, measured as the
+  difference that they make to each pin's worst slack in the view's
+  session (`flow/scripts/view_derate.tcl`); the setup checks do not,
+  since with them the views read E9v's worst boundary setup path 32.5 ps
+  more pessimistic than flat timing, and the two pessimistic terms (the
+  100 ps edge at the pin, the ideal clock edge) were not separated. Flat
+  timing remains the check of setup across the boundary. Each clock pin
+  keeps an ideal edge in the views: on the feedthrough into `u_chan1`
+  the corrected view still reads hold 0.9 ps better than flat timing.
+- The views' clock-to-output arcs read a partition-to-top hold path at
+  FF 5.9 ps better than flat timing (E10v, `u_chan2` into the crossbar's
+  response buffer: the arc 256.0 ps at plain delays against 250.1 ps
+  flat); the cause of that term was not traced. The first round's 10 ps
+  hold margin at the views covered it on T16's extraction, but later
+  routes moved those paths (E10v: flat -1.0 ps on three registers).
 - Flat timing reads the top's part of a raw reset path at the first cell
   inputs inside each partition, so it counts the partition's wire from
   its pin to the top's side (15 ps at `u_chan7` on E4); the partition's
@@ -323,11 +363,20 @@ They are in the table below.
   wire (EST-0027), and every round routes the whole top again, so a
   repair buffer can stand far from its loads (E9v: a BUFx2 77 um from
   `u_chan5/xreq_rx_data[24]`, 162.9 ps at SS) and a net repaired on one
-  round's wires can move in the next route (E8's three pins into
-  `u_chan1`, repaired, and E9's pin into `u_chan5`).
-- The first round's feedthrough hold margin is taken at the views (10
-  ps), and flat timing reads the feedthrough into `u_chan1` more than 10
-  ps worse (E9v: -1.0 ps at FF with a 12.8 ps buffer in the path).
+  round's wires can move in the next route. The pin round now repairs
+  the second round's slew misses on its extraction by swapping drivers,
+  which adds no net; its hold buffers are new nets, timed without wire
+  (which reads their delay short), and its own route is again judged
+  only at sign-off.
+- The router's own rules do not hold one M3 corner of the crossbar's
+  response buffer for `u_chan4` (`net17605` and `net17635` at (134.667,
+  209.173) um): sign-off found it on E7v and E10v, whose routes ended at
+  0 markers by the router's count, and not on E8 or E9.
+- The first round's boundary hold margins are taken at the views (10
+  ps). On E9v flat timing read the feedthrough into `u_chan1` 10.8 ps
+  worse than the views of that time (-1.0 ps at FF); the views' hold
+  checks now carry the partition's derates and the pin round repairs
+  hold at them (E10v: met).
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
   each revision, and none has been signed off with it yet.
