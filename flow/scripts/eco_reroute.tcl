@@ -30,6 +30,10 @@ set nets [dict create]
 foreach name $::env(ECO_REROUTE_NETS) {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
+    # The database keeps the brackets of hierarchical names escaped
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
     utl::error FLW 990 "eco_reroute: no net $name"
   }
   set wire [$net getWire]
