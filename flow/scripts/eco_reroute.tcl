@@ -26,6 +26,11 @@ set ::env(ECO_ROUTE_SCOPE) changed
 source [file join [file dirname [file normalize [info script]]] eco_route.tcl]
 
 remove_fillers
+# The routed database keeps no guides for them: the nets get new ones
+# from an incremental global route, which takes a net whose pins were
+# connected again as changed
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
 set nets [dict create]
 foreach name $::env(ECO_REROUTE_NETS) {
   set net [$block findNet $name]
@@ -40,9 +45,16 @@ foreach name $::env(ECO_REROUTE_NETS) {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   dict set nets $name $net
 }
-puts "eco_reroute: [dict size $nets] nets lose their wires"
+global_route -end_incremental
+puts "eco_reroute: [dict size $nets] nets lose their wires, [llength [lsort -unique [concat {*}[dict values [dict map {name net} $nets {llength [$net getGuides]}]]]]] guide counts"
 eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
   $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/6_eco_antennas.log
 
