@@ -51,10 +51,10 @@ foreach name $::env(ECO_REROUTE_NETS) {
       $iterm connect $net
     }
   }
-  dict set nets $name $net
+  dict set nets [$net getName] $net
 }
 global_route -end_incremental
-puts "eco_reroute: [dict size $nets] nets lose their wires, [llength [lsort -unique [concat {*}[dict values [dict map {name net} $nets {llength [$net getGuides]}]]]]] guide counts"
+puts "eco_reroute: [dict size $nets] nets lose their wires and get new guides"
 eco_route::route $block $nets $::env(REPORTS_DIR)/6_eco_drc.rpt \
   $::env(RESULTS_DIR)/eco_maze.log $::env(REPORTS_DIR)/6_eco_antennas.log
 
