@@ -308,3 +308,22 @@ to -31.3 ps), since the mirrored buffer stands as far from the west pin
 as it stood from the east one. Next: buffer the port net at the west pin
 and along the spine towards the gate on the upper layers, as the raw
 reset's trunk is, before the repair.
+
+R6v's whole sign-off (``signoff run signoff/rrs_top_eco.toml`` in
+rel_e's tree at commit 3c54aea; excerpt
+``runs/excerpts/signoff_rrs_top_eco_r6v.txt``) ended SIGNOFF FAIL with 25
+checks passed: slack fails on that one endpoint (-24.8 ps at SS), routing
+on the M3 corner-spacing marker of its base E10v (the same two nets and
+point), and record on the figures recorded from R4v (setup, and the
+changed cells, 0.47% against R4v's 0.56%); frozen is open in its logic
+item (664 changes, as on R4v) and crossings in the tool row. Frozen's
+other items pass: the clock tree, the other pins and the outline are
+the base's, and 0.47% of the top's cells were added or moved (3%
+allowed). Equivalence, rtl, electrical (no pin over its limit), clocks,
+drc, lvs, ir, power (154.33 mW), gatesim and mutants pass, and hold is
++2.8 ps. The slack and routing misses are pending rows since this run.
+The project's checks on R6v (``make eco-checks`` in rel_e): flat timing
+at the revision's budgets reads setup -24.8 ps at SS on the same path,
+hold -2.4 ps at FF on twelve registers of the crossbar's response buffer
+behind ``u_chan2`` (the class that E10v reads at -1.0 ps), shift mode
+setup met, and the raw reset 260.1 ps (met).

@@ -46,9 +46,11 @@ ps) are read on those views. Flat timing, the project's own check,
 meets every path of E10v but three crossbar response registers behind
 `u_chan2` at FF (-1.0 ps); the scan feedthrough that missed on E9v is
 met, and the raw reset reads 240.3 ps against 300. The revision R6v (on
-E10v) misses the descriptor budget by 24.8 ps at SS, and is open in the
-frozen logic item, the crossing row and the same routing marker (Open
-table below). Runs and the commits of their sources
+E10v) is **SIGNOFF FAIL, 25 checks passed**
+(`runs/excerpts/signoff_rrs_top_eco_r6v.txt`): it misses the descriptor
+budget by 24.8 ps at SS, has the same routing marker, and fails record
+against R4v's figures; it is open in the frozen logic item and the
+crossing row (Open table below, `doc/eco.rst` section 8). Runs and the commits of their sources
 are in `runs/runs.rst`; figures below name their run. The figures of
 this step come from release run rel_e at commits 1687104 to 279e135.
 
@@ -254,7 +256,7 @@ table below.
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v, none on E8 or E9 (pending row). Next: a scripted last stage that routes a marker's two nets again with the other wires kept, judged by sign-off's routing check |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
-| ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v) and the crossing tool row; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
+| ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off in this step, the same 16 items); `make target-reset-pins` stands in |
 | Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
