@@ -11,7 +11,10 @@
 # Sign-off's routing check finds a corner-spacing marker on M3 that the
 # router's own count does not (E7v, E10v and R6v: the same two nets of
 # the crossbar's response buffer for u_chan4). This stage is a trial of
-# routing those two nets again alone; it is not part of the chain.
+# routing those two nets again alone; it is not part of the chain. On
+# E10v the router's count stood at 376 markers after five iterations
+# (419 after the first), all in the kept wires, and the trial was stopped
+# (runs/rrs_top_route.rst section 19).
 #
 # ECO_REROUTE_NETS  the nets, by full name
 # ECO_THREADS       threads

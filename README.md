@@ -253,7 +253,7 @@ table below.
 | Item | State |
 |---|---|
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
-| Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v, none on E8 or E9 (pending row). Next: a scripted last stage that routes a marker's two nets again with the other wires kept, judged by sign-off's routing check |
+| Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
 | ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
