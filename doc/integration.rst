@@ -141,11 +141,22 @@ data input carries ``max_transition : 100`` (ps), so that the driving
 level's repair and sign-off hold the pin to the edge that the checks
 assume. An edge slower than 100 ps at such a pin is a violation of the
 model, not only of the pin. Clock ports have an ideal edge in the model.
-The checks carry the paths inside the level without the derate (5% early
-and late) that the using level applies to its own cells, which made one
-setup check of run T11 about 19 ps optimistic against flat timing
-(runs/rrs_top_route.rst, section 12); flat timing of both levels is
-therefore part of the block's sign-off (``make flat-timing``).
+The model writer leaves the level's own derates (5% early and late, 10%
+on the SRAMs) out of every check. Since commit 1687104 the hold and
+removal checks carry them: each is moved by the difference that the
+derates make to the pin's worst slack in the writer's session
+(``flow/scripts/view_derate.tcl``; 8.9 to 14.2 ps at FF on the
+partition), which brought the partition's views to within 0.9 ps of flat
+timing on the worst boundary hold path of run E9v. The setup and
+recovery checks keep their plain values; taken at the 100 ps input edge
+and an ideal clock edge, they read the worst boundary setup path of E9v
+6.6 ps more pessimistic than flat timing, but one setup check of run T11
+read about 19 ps optimistic (runs/rrs_top_route.rst, sections 12 and
+19). The clock-to-output arcs are single values too and read a
+partition-to-top hold path of E10v 5.9 ps better than flat timing. Flat
+timing of both levels is therefore part of the block's sign-off (``make
+flat-timing``). The views of the hand-off of commit c8873ee (E4 and R4v)
+predate the derates in the hold checks.
 
 The SRAMs are the kit's fakeram views, which have a typical-corner Liberty
 only, so timing and power figures that involve them are estimates.
