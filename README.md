@@ -52,7 +52,9 @@ budget by 24.8 ps at SS, has the same routing marker, and fails record
 against R4v's figures; it is open in the frozen logic item and the
 crossing row (Open table below, `doc/eco.rst` section 8). Runs and the commits of their sources
 are in `runs/runs.rst`; figures below name their run. The figures of
-this step come from release run rel_e at commits 1687104 to 279e135.
+this step come from release run rel_e at commits 1687104 to 3c54aea
+(the views, E10, E10v and their sign-off at 1687104 and 279e135, R6 and
+R6v at 3c54aea).
 
 - Top, run E10v (release run rel_e, commit 1687104): **SIGNOFF FAIL, 27
   checks passed** (`runs/excerpts/signoff_rrs_top_e10v.txt`,
@@ -157,8 +159,8 @@ point of this step. In this step:
   sign-off: the same 16 items with signoff 1.6d.
 - The views' merge refuses a hold check without a derate figure and a
   derate line that does not parse, each read by its message in CI
-  (`make ci`, view-merge-negative); a clean clone of 1687104 printed CI
-  PASS.
+  (`make ci`, view-merge-negative); clean clones of 1687104 and 4335128
+  printed CI PASS (41 and 37 minutes at 4 threads).
 - The ECO revision R6 was run on E10v (`make top-eco-revision` in
   rel_e); see the Open table.
 
@@ -396,14 +398,15 @@ constraint that matches nothing, an illegal macro or an unconnected
 supply), the placed partition's views and the top's synthesis on them, and
 `signoff run --early` on the placed partition and on the synthesized top,
 the check that holds the ECO revision's limits file to the locked one
-(with its negative), and the check that the views' merge refuses two
-sessions that differ outside their input checks. A clean clone of commit
-eb68f6d, run with only `PATH` and the partition's and top's thread
+(with its negative), and the checks that the views' merge refuses two
+sessions that differ outside their input checks, a hold check without a
+derate figure and a derate line that does not parse. A clean clone of
+commit 4335128, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-31 minutes (6860542 and faabace in 28 and 27 on the last step's); the
-commits after it change documents and records. CI itself runs with the
-default thread counts.
+37 minutes (1687104 in 41 minutes beside a top route); the commits after
+it change documents, records, pending rows and a trial script outside
+the chain. CI itself runs with the default thread counts.
 
 ## Tools
 
