@@ -233,7 +233,7 @@ Earlier steps found and changed:
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
 | Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v |
-| Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW) | `make target-idle-power`, C13 and E5, C17 and E9v |
+| Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW; with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C13 and E5, C17 with E9v and E10v |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
