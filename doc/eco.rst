@@ -262,8 +262,8 @@ open under its pending row, since no clock cell may change.
 8 Run R6 on the base E10v
 =========================
 
-Run R6 is the revision on E10v (release run rel_e at commit 3c54aea's
-flow, ``make`` of the revision's threshold-voltage GDS, with the views
+Run R6 is the revision on E10v (release run rel_e at commit 1687104,
+``make`` of the revision's threshold-voltage GDS, with the views
 of C17 that carry the partition's derates in their hold checks), and
 R6v its threshold-voltage round. From ``6_eco_revision.log``::
 

@@ -71,8 +71,8 @@ E9v   rrs_top   345c8f6  Vt round        +3.2      0       +7.8    0         0  
 R5    rrs_top   345c8f6  ECO revision    --        --      --      --        --   412.13 x 457.92
 E10   rrs_top   1687104  ECO pin round   --        --      --      0         0    412.13 x 457.92
 E10v  rrs_top   1687104  Vt round        +5.8      0       +3.2    0         1    412.13 x 457.92
-R6    rrs_top   3c54aea  ECO revision    --        --      --      0         0    412.13 x 457.92
-R6v   rrs_top   3c54aea  Vt round        -24.8     -24.8   +2.8    0         1    412.13 x 457.92
+R6    rrs_top   1687104  ECO revision    --        --      --      0         0    412.13 x 457.92
+R6v   rrs_top   1687104  Vt round        -24.8     -24.8   +2.8    0         1    412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,

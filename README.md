@@ -53,8 +53,8 @@ against R4v's figures; it is open in the frozen logic item and the
 crossing row (Open table below, `doc/eco.rst` section 8). Runs and the commits of their sources
 are in `runs/runs.rst`; figures below name their run. The figures of
 this step come from release run rel_e at commits 1687104 to 3c54aea
-(the views, E10, E10v and their sign-off at 1687104 and 279e135, R6 and
-R6v at 3c54aea).
+(the views, E10, E10v, R6 and R6v made at 1687104; E10v signed at
+279e135, R6v at 3c54aea; the flow is the same at all three).
 
 - Top, run E10v (release run rel_e, commit 1687104): **SIGNOFF FAIL, 27
   checks passed** (`runs/excerpts/signoff_rrs_top_e10v.txt`,
