@@ -286,8 +286,8 @@ R6 routed to 0 markers (detailed route 86.6 minutes at 12 threads beside
 E10v's sign-off, peak 28.6 GB). Its threshold-voltage round read setup
 -28.9 ps at SS before and after it (8 cells changed flavour; hold +2.8
 ps), all of it on the descriptor enable, ``u_desc_gate/u_icg/ENA``; the
-next worst endpoint is +5.0 ps. The routed path at SS, from the top's
-timing on R6v's databases with the views (-24.8 ps there, since the
+next worst endpoint is +5.0 ps. The routed path at SS, from a one-off
+session (script not in the repository) timing R6v's databases with the views (-24.8 ps there, since the
 flow's session leaves the scan controls free)::
 
     688.0 1296.4 v input external delay

@@ -15,7 +15,9 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 The picture is the top of run E10v (release run rel_e: T16 with the two
 ECO rounds of commit 345c8f6, the pin round of commit 1687104 and their
 threshold-voltage round) from its GDS merged with the routed partition
-(`make top-gds-image`); `doc/images/rrs_top_e9v_gds.png` is run E9v;
+(`make top-gds-image`); `doc/images/rrs_top_r6v_gds.png` is the ECO
+revision R6v on it (`make top-gds-image TOP_GDS=<revision GDS>` in
+rel_e); `doc/images/rrs_top_e9v_gds.png` is run E9v;
 `doc/images/rrs_top_e5c_gds.png` is run E5c (the boundary round on E2
 with its threshold-voltage round, commit 344f531);
 `doc/images/rrs_top_e2_gds.png` is run E2, whose placement and wires E4
