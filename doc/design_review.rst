@@ -186,8 +186,8 @@ check that does not exist yet.
        die's first read carries tag 1 again, and a duplicate of the
        abandoned completion would be accepted.
      - moderate
-     - Tag bits are kept through a channel reset and cleared only while
-       both resets are asserted. A command that leaves the command
+     - Tag bits are kept through a channel reset and cleared when both
+       resets overlap (interface 1.2). A command that leaves the command
        register after the port has dropped ``cmd_valid`` does not change
        the tag.
      - channel_reset, reset_sweep

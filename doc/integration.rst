@@ -27,7 +27,8 @@ chN_clk     400 MHz    flash bus sequencer of channel   asynchronous to
                                                         other
 ==========  =========  ===============================  =====================
 
-In scan shift every clock port runs at 100 MHz. The core clock insertion
+A channel clock may stop between completions while its reset is not
+asserted. In scan shift every clock port runs at 100 MHz. The core clock insertion
 delay inside the block is at most 595 ps at SS, with skew of at most
 100 ps across the block. The block's timing model gives the latency to
 its port registers.

@@ -124,7 +124,10 @@ completion and once more by the completion of the reissued command. An
 update that has started is never cut short, because the bank needs both of
 its beats.
 
-The tag bits are cleared only while both resets are asserted.
+The tag bits are cleared when both reset pins are low together for at
+least 10 ns, and kept when the pins do not overlap, except that
+``chN_rst_n`` falling within 5 ns after ``core_rst_n`` rises may clear
+them. After a shorter overlap either outcome can occur.
 
 1.3 Ports During Reset
 ----------------------
@@ -390,8 +393,11 @@ and frees the die. After a channel reset the sequencer has dropped it, the
 outstanding bit is cleared, and the read is issued again with the inverse
 tag. An accepted or stale completion clears the outstanding bit. Both
 bits are kept through a core reset. A channel reset clears the
-outstanding bits and keeps the tag bits, and both are cleared while both
-resets are asserted. After a core reset every die whose outstanding bit
+outstanding bits and keeps the tag bits. The tag bits are cleared when
+both reset pins are low together for at least 10 ns, and kept when the
+pins do not overlap, except that ``chN_rst_n`` falling within 5 ns after
+``core_rst_n`` rises may clear them. After a shorter overlap either
+outcome can occur. After a core reset every die whose outstanding bit
 is set is marked stale until its completion arrives. A completion drained
 during a core reset clears its die's outstanding bit at its last beat
 (section 1.2).
@@ -433,9 +439,10 @@ and the order between requests of one partition is kept.
 6.3 Two Reads for One Die
 -------------------------
 
-Two reads for one die are issued one after the other. The younger waits
-in the reorder queue until the older has ended, even if its estimate
-arrived first.
+Two reads for one die are issued one after the other, older and younger
+in the order in which the partition accepted them. The younger waits in
+the reorder queue until the older has ended, even if its estimate arrived
+first.
 
 6.4 Configuration Against Reads in Flight
 -----------------------------------------
@@ -445,12 +452,15 @@ after it has accepted the packet. Up to three commands that were formed
 before and still wait in the partition (in the command register, its skid
 buffer and the pick register) keep their offsets. A read that is already
 outstanding is not changed; its next retry, if any, uses the new table.
+A step count write decides every completion whose last beat is taken
+after the partition has accepted the packet. A completion taken before it
+may be decided by either count.
 
 7 Throughput and Latency
 ========================
 
 The following table gives the rates and latencies that the design
-guarantees without contention. A cycle is a core clock cycle.
+guarantees. A cycle is a core clock cycle.
 
 ==========================================  ===========================
 Figure                                      Value
@@ -466,5 +476,13 @@ Commands over 8 channels, per 100 cycles    100 with completions back
                                             to back
 ==========================================  ===========================
 
+The figures hold without contention. Under contention a request waits for
+the requests ahead of it in round-robin and arrival order, and no further
+bound is given. A lookup that asks for ``xreq_tx`` in the same cycle as an
+update of its own partition to the row is contention. Descriptor to
+command is then at most 17 cycles.
+
 A sweep of one superblock sends every lookup and update to one bank, so
-the block then completes about one read per two cycles.
+the block then completes about one read per three cycles, because the
+owner partition's request port carries the lookup and both update beats
+of every read.

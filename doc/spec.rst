@@ -667,7 +667,7 @@ Every ISSUED entry returns to READY with its step and its die kept, and
 is issued again after the reset. The tag bits are kept, so the reissued
 command carries the inverse of the abandoned command's tag, and a late
 completion of the abandoned command is dropped by rule 3. The tag bits
-are cleared only while both resets are asserted.
+are cleared when both resets overlap, as interface 1.2 gives.
 
 ``cmd_valid`` stays open until the channel reset reaches the core domain,
 so a command can still be transferred at the first two or three core
@@ -844,14 +844,19 @@ pick is registered at edge 11 and the command register is loaded at
 edge 12. With ``cmd_ready`` at 1 the command is transferred at edge 13.
 The descriptor to command latency, from transfer to transfer, is
 therefore the round trip plus 5 cycles: 13 cycles uncontended and at
-most 16 at a same-row hazard, the limits of interface 7. A
-testbench finds the round trip as that latency less 5.
+most 16 at a same-row hazard, the limits of interface 7. A lookup that
+asks for xreq_tx in the same cycle as its own partition's update to the
+row waits for both update beats, and its descriptor reaches the command
+port in at most 17 cycles. A testbench finds the round trip as that
+latency less 5.
 
 Updates to different rows need a read and a write of single-port SRAMs
 each, so a bank serves them at one per two cycles, which is also the rate
 at which a 64-bit port delivers two-beat updates. A read sweep of one
-superblock sends every update to one partition's port, and the block then
-completes about one read per two cycles.
+superblock sends every lookup and update to one partition's port, and the
+block then completes about one read per three cycles, because the owner
+partition's request port carries the lookup and both update beats of
+every read.
 
 7 Protocol Models
 =================

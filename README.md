@@ -273,9 +273,6 @@ table below.
   became one run that resets two channels at offsets of 0.11 and 0.42 ns
   in every 0.625 ns step; it covers other phases than the old pair, not a
   superset of them.
-- The specification does not say when the tag bits must be cleared after
-  a partial overlap of the two resets, so the bench accepts either tag
-  there and requires them cleared only after an overlap of 10 ns or more.
 - Not tested: the later edge of each closing and reopening pair, and a
   gate-level reset run at several phases. The raw reset path delays are
   checked by flat timing only, not simulated.
