@@ -54,7 +54,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
-    # Cell models from the typical Liberty
+    # Cell functions, from the typical Liberty
     libraries = [path for path in sorted(glob.glob(f"{platform}/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*"))
                  if "250407" not in path]
     code, text = run([sys.executable, f"{HERE}/liberty_models.py", "--liberty", *libraries,
@@ -147,7 +147,7 @@ def judge(text, limit):
     workload = float(power["workload"])
     if workload <= 0.0:
         fail("idle_power_pct workload power is zero", 2)
-    print(f"note: standard-cell power idle {idle:.3f} mW, workload {workload:.3f} mW at TT")
+    print(f"note: standard-cell power idle {idle:.3f} mW, workload {workload:.3f} mW at SS")
     share = 100.0 * idle / workload
     print(f"idle_power_pct {share:.1f} limit {limit:g}")
     sys.stdout.flush()

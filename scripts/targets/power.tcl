@@ -2,12 +2,12 @@
 # power.tcl -- standard-cell power of the idle and workload runs
 # ==========================================================================
 
-# The block at the typical corner with its SPEF, each run's switching
+# The block at SS, the corner of the targets, with its SPEF, each run's switching
 # from its VCD. POWER_RUNS holds name and VCD pairs.
 
 set block_level  block
 set block_mode   func
-set block_corner typical
+set block_corner slow
 set out          $::env(POWER_OUT)
 set scope        $::env(POWER_SCOPE)
 file mkdir $out

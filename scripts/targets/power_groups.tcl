@@ -6,7 +6,7 @@
 # the bench's partition instances
 set block_level  [expr {[info exists ::env(POWER_LEVEL)] ? $::env(POWER_LEVEL) : "block"}]
 set block_mode   func
-set block_corner typical
+set block_corner slow
 
 foreach name {POWER_OUT POWER_SCOPE POWER_RUNS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
