@@ -112,9 +112,9 @@ for {set chain 0} {$chain < 36} {incr chain} {
 
 set raw_resets [get_ports {core_rst_n ch*_rst_n}]
 
-# With test_mode at 1 the raw resets bypass their synchronizers. Their
-# paths are bounded by a quarter of the shift period, as in function mode
-# they are bounded by one core cycle.
+# With test_mode at 1 the raw resets bypass their synchronizers, so their
+# paths are bounded by a quarter of the shift period (300 ps in function
+# mode, where they reach only the synchronizers' first stages).
 set_max_delay -ignore_clock_latency [expr {$shift_period / 4}] -from $raw_resets
 # The tester changes resets only with the clocks stopped, so the raw path
 # has no hold requirement.

@@ -84,11 +84,10 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_check.tcl
 export CHECK_SDC_FILE                = $(SDC_FILE)
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 
-# Hold is repaired with 10 ps to spare, because hold inside a partition
-# reads a few ps worse in flat timing of the whole block.
 # Sign-off of run C7 read +2.7 ps of setup and +1.3 ps of hold against the
-# flow's 0 and 10, and flat timing loses a few picoseconds of hold inside a
-# block, so the partition keeps margins of 10 and 15 ps.
+# flow's margins of 0 and 10 ps, and flat timing of the whole block reads
+# hold inside a partition a few ps worse, so the partition keeps margins
+# of 10 ps for setup and 15 ps for hold.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
 
