@@ -649,9 +649,9 @@ outstanding bit is set as stale. A completion is decided in this order:
    tag. The die then
    takes a new command.
 3. If its tag differs from the die's tag bit, it is dropped.
-4. Otherwise it is accepted, and waits until ``rrs_xport`` takes its
-   update. The outstanding bit is then cleared, and the read either ends
-   or returns to READY at the next step.
+4. Otherwise it is accepted, and waits until ``rrs_xport`` takes the
+   second beat of its update. The outstanding bit is then cleared, and the
+   read either ends or returns to READY at the next step.
 
 A dropped completion leaves the completion register in one cycle. Because the bits are kept, two core resets
 in a row still leave the die busy until its completion arrives, and no
@@ -692,6 +692,18 @@ reads the FIFO, discards beats until a beat 0, assembles beats 0 to 3,
 saturates each 12-bit bin to 255 and passes die, tag, pass and sixteen
 8-bit bins to the retry state machines. An accepted completion sends a
 two-beat update to the owning bank through ``rrs_xport``.
+
+The first beat of the update copies its header (sb, wlg, level and
+applied offset) into ``rrs_xport``, and the second beat is sent from that
+copy and from the bins of the completion register. While the second beat
+waits, the last beat of the next completion is not popped, so those bins
+stay in place. A channel reset that reaches the core domain between the
+two beats clears the completion register and returns the read to READY
+at the same step, but the update still leaves whole, with the header and
+bins of its own completion. Its second beat retires nothing, because no
+other completion can have entered the register. This is the second
+outcome of interface 1.2. A completion flushed before its first beat has
+left gives the first.
 
 A beat 3 that is popped without its beat 0 (during a core reset, or after
 one) is registered with its die for one cycle and clears that die's

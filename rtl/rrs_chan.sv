@@ -355,6 +355,7 @@ module rrs_chan #(
   logic         cpl_ready_reg;
   logic         done_valid;
   logic         done_retire;
+  logic         upd_busy;
   logic [2:0]   done_die;
   logic         done_tag;
   logic         done_pass;
@@ -378,6 +379,7 @@ module rrs_chan #(
     .chan_rst_core_n (chan_rst_core_n),
     .done_valid      (done_valid),
     .done_retire     (done_retire),
+    .done_bins_held  (upd_busy),
     .done_die        (done_die),
     .done_tag        (done_tag),
     .done_pass       (done_pass),
@@ -479,6 +481,7 @@ module rrs_chan #(
     .upd_level     (die_level[done_die]),
     .upd_applied   (die_applied[done_die]),
     .upd_bins      (done_bins),
+    .upd_busy      (upd_busy),
     .rsp_valid     (rsp_valid),
     .rsp_entry     (rsp_entry),
     .rsp_data      (rsp_data),

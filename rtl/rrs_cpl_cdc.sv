@@ -21,6 +21,7 @@ module rrs_cpl_cdc (
   input  logic         chan_rst_core_n,
   output logic         done_valid,
   input  logic         done_retire,
+  input  logic         done_bins_held,
   output logic [2:0]   done_die,
   output logic         done_tag,
   output logic         done_pass,
@@ -185,8 +186,11 @@ module rrs_cpl_cdc (
   logic [63:0]  beat2;
   logic [191:0] counts;
 
+  // The next completion waits while the completion register is full, or
+  // while an update's second beat still reads done_bins after a channel
+  // reset has flushed the register.
   assign word_last = (word_beat == 2'd3) & (expect_beat == 2'd3);
-  assign pop       = ~empty & ~(word_last & done_valid);
+  assign pop       = ~empty & ~(word_last & (done_valid | done_bins_held));
   assign counts    = {word[63:0], beat2, beat1};
 
   // A beat out of order waits for the next beat 0. Nothing is assembled

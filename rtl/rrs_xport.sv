@@ -23,6 +23,7 @@ module rrs_xport (
   input  logic [2:0]   upd_level,
   input  logic [7:0]   upd_applied,
   input  logic [127:0] upd_bins,
+  output logic         upd_busy,
 
   // Lookup responses to the reorder queue
   output logic         rsp_valid,
@@ -71,6 +72,14 @@ module rrs_xport (
   logic        take_lookup;
   logic [33:0] lookup_side;
   logic [33:0] update_side;
+  logic [7:0]  held_sb;
+  logic [3:0]  held_wlg;
+  logic [2:0]  held_level;
+  logic [7:0]  held_applied;
+  logic [7:0]  side_sb;
+  logic [3:0]  side_wlg;
+  logic [2:0]  side_level;
+  logic [7:0]  side_applied;
 
   // Lookups and updates take turns
   assign take_update = !second_beat && upd_valid && (!lkp_valid || prefer_update);
@@ -79,8 +88,16 @@ module rrs_xport (
   assign upd_ready   = tx_advance && second_beat;
   assign tx_valid    = second_beat || take_update || take_lookup;
 
+  // The second beat takes the header copied at the first beat, because a
+  // channel reset between the beats can flush the completion and reissue
+  // its read, which reloads the retry state machine's fields.
+  assign side_sb      = second_beat ? held_sb      : upd_sb;
+  assign side_wlg     = second_beat ? held_wlg     : upd_wlg;
+  assign side_level   = second_beat ? held_level   : upd_level;
+  assign side_applied = second_beat ? held_applied : upd_applied;
+
   assign lookup_side = {lkp_entry, part_id, 8'd0, 3'd0, lkp_sb[7:4], lkp_wlg, lkp_sb[3], 1'b0, 1'b1, lkp_sb[2:0]};
-  assign update_side = {6'd0, 3'd0, upd_applied, upd_level, upd_sb[7:4], upd_wlg, upd_sb[3], 1'b1, second_beat, upd_sb[2:0]};
+  assign update_side = {6'd0, 3'd0, side_applied, side_level, side_sb[7:4], side_wlg, side_sb[3], 1'b1, second_beat, side_sb[2:0]};
 
   always_comb begin
     if (second_beat) begin
@@ -106,6 +123,20 @@ module rrs_xport (
       end
     end
   end
+
+  // Header of the update between its beats
+  always_ff @(posedge clk) begin
+    if (tx_advance && take_update) begin
+      held_sb      <= upd_sb;
+      held_wlg     <= upd_wlg;
+      held_level   <= upd_level;
+      held_applied <= upd_applied;
+    end
+  end
+
+  // The completion path keeps the bins in place until the second beat
+  // has left
+  assign upd_busy = second_beat;
 
   // xreq_tx is the head of a two-entry buffer. Its ready is a flop, so the
   // port's xreq_tx_ready reaches no further than this buffer and never the
