@@ -581,13 +581,19 @@ LOOKUP, and its lookup is taken by ``rrs_xport`` at the same edge.
 flip-flop, so ``xreq_tx_ready`` reaches no further than that buffer, and
 the reorder queue and the descriptor input see only registered state. An
 empty buffer loads ``xreq_tx`` at the same edge, so the buffer adds no
-cycle to the round trip. A
-configuration packet at the head is written into the retry table at the
-next edge and never waits. ``dsc_ready`` falls when the skid register
-would be filled, which happens while the queue is full or the lookup port
-is busy, and it stays low from a core reset until both banks have ended
-their sweep. The partition does not check descriptors again, because the
-top drops malformed ones.
+cycle to the round trip.
+
+A configuration packet is written into the retry table at the edge after
+it is accepted, from the head register or from the skid register,
+whichever took it. A packet enters the skid only behind a read that holds
+the head, because the queue is full or the lookup port is busy, and it is
+written from there without waiting for that read. It never moves to the
+head, so the two registers never hold a packet in the same cycle.
+``dsc_ready`` falls when the skid register would be filled. Behind a
+waiting read it stays low until that read leaves, and behind a
+configuration packet for one cycle. It stays low from a core reset until
+both banks have ended their sweep. The partition does not check
+descriptors again, because the top drops malformed ones.
 
 An entry holds die, sb, wl, level, the estimate offsets and a state
 (FREE, LOOKUP, READY, ISSUED). Age is the order of allocation, kept in a
@@ -624,10 +630,12 @@ A read is issued first at step 0, with its estimate's offsets. At step s
 (1 to 16) each offset is the estimate's offset plus delta k of table step
 s-1, saturated to -128 and +127 (interface 4.1). The estimate from the
 read's lookup is kept for all of its retries. The table is read when the
-command is formed, so a packet at the head at edge E is written at edge
-E+1 and reaches every command that enters the command register at edge
-E+2 or later. Up to two commands already held in the command register
-keep the old offsets (interface 6.4). The retry bit of the command is 1 when the step is not 0.
+command is formed, so a packet accepted at edge E is written at edge E+1
+and reaches every command that enters the command register at edge E+2
+or later. The read in the pick register at edge E and the two commands
+in the command register and its skid can keep the old offsets
+(interface 6.4). The retry bit of the command is 1 when the step is not
+0.
 
 The retry state machine of the die keeps the applied offset of the read's
 level, because the bins of the completion are measured around it and the

@@ -38,6 +38,10 @@ module rrs_dsc_in (
   logic [63:0] skid;
   logic        accept;
   logic        head_is_read;
+  logic        head_config;
+  logic        skid_is_read;
+  logic        skid_config;
+  logic        skid_keep;
   logic        pop;
   logic        head_free;
   logic        skid_full_next;
@@ -51,17 +55,26 @@ module rrs_dsc_in (
   assign read_wl      = head[47:40];
   assign read_level   = head[39:37];
 
-  assign cfg_valid = head_valid & (head[63:62] == KIND_CONFIG);
-  assign cfg_op    = head[61:60];
-  assign cfg_index = head[59:56];
-  assign cfg_value = head[55:0];
+  // A configuration packet is written from whichever register took it, so
+  // that it never waits behind a read that holds the head. Only one of the
+  // two can hold one, because a packet enters the skid only behind a read.
+  assign skid_is_read = skid[63:62] == KIND_READ;
+  assign head_config  = head_valid & (head[63:62] == KIND_CONFIG);
+  assign skid_config  = skid_valid & (skid[63:62] == KIND_CONFIG);
 
-  // Configuration packets and malformed kinds leave the head at once
+  assign cfg_valid = head_config | skid_config;
+  assign cfg_op    = skid_config ? skid[61:60] : head[61:60];
+  assign cfg_index = skid_config ? skid[59:56] : head[59:56];
+  assign cfg_value = skid_config ? skid[55:0]  : head[55:0];
+
+  // Configuration packets and malformed kinds leave either register at
+  // once. Only a read in the skid moves on to the head.
   assign pop       = head_valid & (~head_is_read | read_ready);
   assign head_free = ~head_valid | pop;
+  assign skid_keep = skid_valid & skid_is_read;
   assign accept    = dsc_valid & dsc_ready;
 
-  assign skid_full_next = head_free ? (skid_valid & accept) : (skid_valid | accept);
+  assign skid_full_next = head_free ? (skid_keep & accept) : (skid_keep | accept);
   assign ready_next     = init_done & ~skid_full_next;
 
   // Head and skid
@@ -72,27 +85,44 @@ module rrs_dsc_in (
       dsc_ready  <= 1'b0;
     end else begin
       if (head_free) begin
-        head_valid <= skid_valid | accept;
-        skid_valid <= skid_valid & accept;
-      end else begin
-        skid_valid <= skid_valid | accept;
+        head_valid <= skid_keep | accept;
       end
-      dsc_ready <= ready_next;
+      skid_valid <= skid_full_next;
+      dsc_ready  <= ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_free) begin
-      if (skid_valid) begin
+      if (skid_keep) begin
         head <= skid;
       end else if (accept) begin
         head <= dsc_data;
       end
     end
-    if (accept && !(head_free && !skid_valid)) begin
+    if (accept && !(head_free && !skid_keep)) begin
       skid <= dsc_data;
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks start once the logic has been in reset. A reset view
+  // comes up unknown for the first edges after power-up.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
+      one_table_write: assert (!(head_config && skid_config));
+      skid_never_overflows: assert (!(accept && skid_keep && !head_free));
+    end
+  end
+`endif
 
   // The queue's clock runs while a descriptor is held here. The port
   // itself is not in the term, because it arrives too late in the cycle for
