@@ -600,11 +600,20 @@ An entry holds die, sb, wl, level, the estimate offsets and a state
 triangular age matrix. The response writes the offsets and moves the
 entry to READY. A response for an entry that is not in LOOKUP is ignored.
 
-Each cycle the queue picks the oldest READY entry whose die has no read
-outstanding and is not owned by another entry. The picked entry becomes
-ISSUED and owns its die until the read ends, so a retrying read keeps its
-die and a younger read for the same die waits, even if its estimate
-arrived first (interface 6.3). The pick register loads only when the
+Reads of one die are issued in the order of allocation, which is the
+order in which the partition accepted them (interface 6.3). A register
+per die holds the die's youngest entry and whether it is still allocated.
+At allocation an entry records that entry as its predecessor and sets a
+wait bit when the predecessor is still allocated. The wait bit clears
+when the predecessor is freed. Reads of one die end in allocation order,
+so the predecessor is the last of the older reads of the die to end. The
+wait bit is a register, so the pick cycle gains one input per entry and
+no compare between entries.
+
+Each cycle the queue picks the oldest READY entry that does not wait,
+whose die has no read outstanding and is not owned by another entry. The
+picked entry becomes ISSUED and owns its die until the read ends, so a
+retrying read keeps its die. The pick register loads only when the
 command register has room. The command is formed from the pick register
 and registered in ``rrs_cmd_out`` at the next edge, which has an output
 register and a skid register. Eight reads to eight free dies give

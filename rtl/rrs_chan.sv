@@ -247,6 +247,7 @@ module rrs_chan #(
   logic [55:0] pick_offsets;
   logic        done_fire;
   logic [5:0]  done_entry;
+  logic [2:0]  done_die;
   logic        done_end;
   logic        roq_busy;
 
@@ -284,6 +285,7 @@ module rrs_chan #(
     .pick_offsets    (pick_offsets),
     .done_valid      (done_fire),
     .done_entry      (done_entry),
+    .done_die        (done_die),
     .done_end        (done_end),
     .busy            (roq_busy)
   );
@@ -356,7 +358,6 @@ module rrs_chan #(
   logic         done_valid;
   logic         done_retire;
   logic         upd_busy;
-  logic [2:0]   done_die;
   logic         done_tag;
   logic         done_pass;
   logic [127:0] done_bins;

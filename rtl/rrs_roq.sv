@@ -52,6 +52,7 @@ module rrs_roq #(
   // Completion of an issued read
   input  logic        done_valid,
   input  logic [5:0]  done_entry,
+  input  logic [2:0]  done_die,
   input  logic        done_end,
 
   output logic        busy
@@ -113,6 +114,56 @@ module rrs_roq #(
   assign lkp_wlg     = alloc_wl[7:4];
 
   // ------------------------------------------------------------------------
+  // Order of reads per die
+  // ------------------------------------------------------------------------
+
+  // An entry waits for the entry allocated just before it for the same die,
+  // so that it is never issued ahead of an older read still in LOOKUP.
+  // Reads of one die end in allocation order, so that entry is the last of
+  // the older ones to be freed.
+  logic [INDEX-1:0] die_last      [8];
+  logic [7:0]       die_last_live;
+  logic [INDEX-1:0] previous      [DEPTH];
+  logic [DEPTH-1:0] waiting;
+  logic             end_fire;
+  logic             alloc_waits;
+
+  assign end_fire    = done_valid & done_end;
+  assign alloc_waits = die_last_live[alloc_die] & ~(end_fire & (INDEX'(done_entry) == die_last[alloc_die]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting       <= '0;
+      die_last_live <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc_fire && free_index == INDEX'(i)) begin
+          waiting[i] <= alloc_waits;
+        end else if (end_fire && previous[i] == INDEX'(done_entry)) begin
+          waiting[i] <= 1'b0;
+        end
+      end
+      if (end_fire && die_last[done_die] == INDEX'(done_entry)) begin
+        die_last_live[done_die] <= 1'b0;
+      end
+      if (alloc_fire) begin
+        die_last_live[alloc_die] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_fire) begin
+      die_last[alloc_die] <= free_index;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (alloc_fire && free_index == INDEX'(i)) begin
+        previous[i] <= die_last[alloc_die];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Oldest-first pick
   // ------------------------------------------------------------------------
 
@@ -125,6 +176,7 @@ module rrs_roq #(
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       eligible[i] = (state[i] == READY)
+                  & ~waiting[i]
                   & ~die_outstanding[die[i]]
                   & (holds_die[i] | ~die_owned[die[i]]);
     end
@@ -255,6 +307,7 @@ module rrs_roq #(
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       single_grant: assert ((grant & (grant - 1'b1)) == '0);
+      ended_entry_not_waiting: assert (!(end_fire && waiting[INDEX'(done_entry)]));
       response_for_lookup: assert (!rsp_valid || (rsp_entry < 6'(DEPTH) && state[INDEX'(rsp_entry)] == LOOKUP));
     end
   end
