@@ -86,6 +86,8 @@ module rrs_roq #(
 
   logic [DEPTH-1:0] free_vec;
   logic [INDEX-1:0] free_index;
+  logic [DEPTH-1:0] lowest_free;
+  logic [DEPTH-1:0] alloc_entry;
   logic             has_free;
   logic             alloc_fire;
 
@@ -105,10 +107,14 @@ module rrs_roq #(
     end
   end
 
+  // The entry writes take the handshake last, because lkp_ready comes
+  // late from the lookup and update arbitration of rrs_xport.
+  assign lowest_free = free_vec & (~free_vec + 1'b1);
   assign has_free    = |free_vec;
   assign lkp_valid   = alloc_valid & has_free;
   assign alloc_ready = has_free & lkp_ready;
   assign alloc_fire  = alloc_valid & alloc_ready;
+  assign alloc_entry = lowest_free & {DEPTH{alloc_fire}};
   assign lkp_entry   = 6'(free_index);
   assign lkp_sb      = alloc_sb;
   assign lkp_wlg     = alloc_wl[7:4];
@@ -137,7 +143,7 @@ module rrs_roq #(
       die_last_live <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (alloc_fire && free_index == INDEX'(i)) begin
+        if (alloc_entry[i]) begin
           waiting[i] <= alloc_waits;
         end else if (end_fire && previous[i] == INDEX'(done_entry)) begin
           waiting[i] <= 1'b0;
@@ -157,7 +163,7 @@ module rrs_roq #(
       die_last[alloc_die] <= free_index;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_fire && free_index == INDEX'(i)) begin
+      if (alloc_entry[i]) begin
         previous[i] <= die_last[alloc_die];
       end
     end
@@ -221,7 +227,7 @@ module rrs_roq #(
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (alloc_fire && free_index == INDEX'(i)) begin
+        if (alloc_entry[i]) begin
           state[i]     <= LOOKUP;
           holds_die[i] <= 1'b0;
         end
@@ -245,7 +251,7 @@ module rrs_roq #(
   // Payload and age, written before they are read
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_fire && free_index == INDEX'(i)) begin
+      if (alloc_entry[i]) begin
         die[i]   <= alloc_die;
         sb[i]    <= alloc_sb;
         wl[i]    <= alloc_wl;
