@@ -581,24 +581,39 @@ LOOKUP, and its lookup is taken by ``rrs_xport`` at the same edge.
 flip-flop, so ``xreq_tx_ready`` reaches no further than that buffer, and
 the reorder queue and the descriptor input see only registered state. An
 empty buffer loads ``xreq_tx`` at the same edge, so the buffer adds no
-cycle to the round trip. A
-configuration packet at the head is written into the retry table at the
-next edge and never waits. ``dsc_ready`` falls when the skid register
-would be filled, which happens while the queue is full or the lookup port
-is busy, and it stays low from a core reset until both banks have ended
-their sweep. The partition does not check descriptors again, because the
-top drops malformed ones.
+cycle to the round trip.
+
+A configuration packet is written into the retry table at the edge after
+it is accepted, from the head register or from the skid register,
+whichever took it. A packet enters the skid only behind a read that holds
+the head, because the queue is full or the lookup port is busy, and it is
+written from there without waiting for that read. It never moves to the
+head, so the two registers never hold a packet in the same cycle.
+``dsc_ready`` falls when the skid register would be filled. Behind a
+waiting read it stays low until that read leaves, and behind a
+configuration packet for one cycle. It stays low from a core reset until
+both banks have ended their sweep. The partition does not check
+descriptors again, because the top drops malformed ones.
 
 An entry holds die, sb, wl, level, the estimate offsets and a state
 (FREE, LOOKUP, READY, ISSUED). Age is the order of allocation, kept in a
 triangular age matrix. The response writes the offsets and moves the
 entry to READY. A response for an entry that is not in LOOKUP is ignored.
 
-Each cycle the queue picks the oldest READY entry whose die has no read
-outstanding and is not owned by another entry. The picked entry becomes
-ISSUED and owns its die until the read ends, so a retrying read keeps its
-die and a younger read for the same die waits, even if its estimate
-arrived first (interface 6.3). The pick register loads only when the
+Reads of one die are issued in the order of allocation, which is the
+order in which the partition accepted them (interface 6.3). A register
+per die holds the die's youngest entry and whether it is still allocated.
+At allocation an entry records that entry as its predecessor and sets a
+wait bit when the predecessor is still allocated. The wait bit clears
+when the predecessor is freed. Reads of one die end in allocation order,
+so the predecessor is the last of the older reads of the die to end. The
+wait bit is a register, so the pick cycle gains one input per entry and
+no compare between entries.
+
+Each cycle the queue picks the oldest READY entry that does not wait,
+whose die has no read outstanding and is not owned by another entry. The
+picked entry becomes ISSUED and owns its die until the read ends, so a
+retrying read keeps its die. The pick register loads only when the
 command register has room. The command is formed from the pick register
 and registered in ``rrs_cmd_out`` at the next edge, which has an output
 register and a skid register. Eight reads to eight free dies give
@@ -624,10 +639,12 @@ A read is issued first at step 0, with its estimate's offsets. At step s
 (1 to 16) each offset is the estimate's offset plus delta k of table step
 s-1, saturated to -128 and +127 (interface 4.1). The estimate from the
 read's lookup is kept for all of its retries. The table is read when the
-command is formed, so a packet at the head at edge E is written at edge
-E+1 and reaches every command that enters the command register at edge
-E+2 or later. Up to two commands already held in the command register
-keep the old offsets (interface 6.4). The retry bit of the command is 1 when the step is not 0.
+command is formed, so a packet accepted at edge E is written at edge E+1
+and reaches every command that enters the command register at edge E+2
+or later. The read in the pick register at edge E and the two commands
+in the command register and its skid can keep the old offsets
+(interface 6.4). The retry bit of the command is 1 when the step is not
+0.
 
 The retry state machine of the die keeps the applied offset of the read's
 level, because the bins of the completion are measured around it and the
@@ -649,9 +666,9 @@ outstanding bit is set as stale. A completion is decided in this order:
    tag. The die then
    takes a new command.
 3. If its tag differs from the die's tag bit, it is dropped.
-4. Otherwise it is accepted, and waits until ``rrs_xport`` takes its
-   update. The outstanding bit is then cleared, and the read either ends
-   or returns to READY at the next step.
+4. Otherwise it is accepted, and waits until ``rrs_xport`` takes the
+   second beat of its update. The outstanding bit is then cleared, and the
+   read either ends or returns to READY at the next step.
 
 A dropped completion leaves the completion register in one cycle. Because the bits are kept, two core resets
 in a row still leave the die busy until its completion arrives, and no
@@ -692,6 +709,18 @@ reads the FIFO, discards beats until a beat 0, assembles beats 0 to 3,
 saturates each 12-bit bin to 255 and passes die, tag, pass and sixteen
 8-bit bins to the retry state machines. An accepted completion sends a
 two-beat update to the owning bank through ``rrs_xport``.
+
+The first beat of the update copies its header (sb, wlg, level and
+applied offset) into ``rrs_xport``, and the second beat is sent from that
+copy and from the bins of the completion register. While the second beat
+waits, the last beat of the next completion is not popped, so those bins
+stay in place. A channel reset that reaches the core domain between the
+two beats clears the completion register and returns the read to READY
+at the same step, but the update still leaves whole, with the header and
+bins of its own completion. Its second beat retires nothing, because no
+other completion can have entered the register. This is the second
+outcome of interface 1.2. A completion flushed before its first beat has
+left gives the first.
 
 A beat 3 that is popped without its beat 0 (during a core reset, or after
 one) is registered with its die for one cycle and clears that die's

@@ -247,6 +247,7 @@ module rrs_chan #(
   logic [55:0] pick_offsets;
   logic        done_fire;
   logic [5:0]  done_entry;
+  logic [2:0]  done_die;
   logic        done_end;
   logic        roq_busy;
 
@@ -284,6 +285,7 @@ module rrs_chan #(
     .pick_offsets    (pick_offsets),
     .done_valid      (done_fire),
     .done_entry      (done_entry),
+    .done_die        (done_die),
     .done_end        (done_end),
     .busy            (roq_busy)
   );
@@ -355,7 +357,7 @@ module rrs_chan #(
   logic         cpl_ready_reg;
   logic         done_valid;
   logic         done_retire;
-  logic [2:0]   done_die;
+  logic         upd_busy;
   logic         done_tag;
   logic         done_pass;
   logic [127:0] done_bins;
@@ -378,6 +380,7 @@ module rrs_chan #(
     .chan_rst_core_n (chan_rst_core_n),
     .done_valid      (done_valid),
     .done_retire     (done_retire),
+    .done_bins_held  (upd_busy),
     .done_die        (done_die),
     .done_tag        (done_tag),
     .done_pass       (done_pass),
@@ -479,6 +482,7 @@ module rrs_chan #(
     .upd_level     (die_level[done_die]),
     .upd_applied   (die_applied[done_die]),
     .upd_bins      (done_bins),
+    .upd_busy      (upd_busy),
     .rsp_valid     (rsp_valid),
     .rsp_entry     (rsp_entry),
     .rsp_data      (rsp_data),

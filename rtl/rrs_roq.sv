@@ -52,6 +52,7 @@ module rrs_roq #(
   // Completion of an issued read
   input  logic        done_valid,
   input  logic [5:0]  done_entry,
+  input  logic [2:0]  done_die,
   input  logic        done_end,
 
   output logic        busy
@@ -85,6 +86,8 @@ module rrs_roq #(
 
   logic [DEPTH-1:0] free_vec;
   logic [INDEX-1:0] free_index;
+  logic [DEPTH-1:0] lowest_free;
+  logic [DEPTH-1:0] alloc_entry;
   logic             has_free;
   logic             alloc_fire;
 
@@ -104,13 +107,67 @@ module rrs_roq #(
     end
   end
 
+  // The entry writes take the handshake last, because lkp_ready comes
+  // late from the lookup and update arbitration of rrs_xport.
+  assign lowest_free = free_vec & (~free_vec + 1'b1);
   assign has_free    = |free_vec;
   assign lkp_valid   = alloc_valid & has_free;
   assign alloc_ready = has_free & lkp_ready;
   assign alloc_fire  = alloc_valid & alloc_ready;
+  assign alloc_entry = lowest_free & {DEPTH{alloc_fire}};
   assign lkp_entry   = 6'(free_index);
   assign lkp_sb      = alloc_sb;
   assign lkp_wlg     = alloc_wl[7:4];
+
+  // ------------------------------------------------------------------------
+  // Order of reads per die
+  // ------------------------------------------------------------------------
+
+  // An entry waits for the entry allocated just before it for the same die,
+  // so that it is never issued ahead of an older read still in LOOKUP.
+  // Reads of one die end in allocation order, so that entry is the last of
+  // the older ones to be freed.
+  logic [INDEX-1:0] die_last      [8];
+  logic [7:0]       die_last_live;
+  logic [INDEX-1:0] previous      [DEPTH];
+  logic [DEPTH-1:0] waiting;
+  logic             end_fire;
+  logic             alloc_waits;
+
+  assign end_fire    = done_valid & done_end;
+  assign alloc_waits = die_last_live[alloc_die] & ~(end_fire & (INDEX'(done_entry) == die_last[alloc_die]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting       <= '0;
+      die_last_live <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (alloc_entry[i]) begin
+          waiting[i] <= alloc_waits;
+        end else if (end_fire && previous[i] == INDEX'(done_entry)) begin
+          waiting[i] <= 1'b0;
+        end
+      end
+      if (end_fire && die_last[done_die] == INDEX'(done_entry)) begin
+        die_last_live[done_die] <= 1'b0;
+      end
+      if (alloc_fire) begin
+        die_last_live[alloc_die] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_fire) begin
+      die_last[alloc_die] <= free_index;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      if (alloc_entry[i]) begin
+        previous[i] <= die_last[alloc_die];
+      end
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Oldest-first pick
@@ -125,6 +182,7 @@ module rrs_roq #(
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       eligible[i] = (state[i] == READY)
+                  & ~waiting[i]
                   & ~die_outstanding[die[i]]
                   & (holds_die[i] | ~die_owned[die[i]]);
     end
@@ -169,7 +227,7 @@ module rrs_roq #(
       end
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (alloc_fire && free_index == INDEX'(i)) begin
+        if (alloc_entry[i]) begin
           state[i]     <= LOOKUP;
           holds_die[i] <= 1'b0;
         end
@@ -193,7 +251,7 @@ module rrs_roq #(
   // Payload and age, written before they are read
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (alloc_fire && free_index == INDEX'(i)) begin
+      if (alloc_entry[i]) begin
         die[i]   <= alloc_die;
         sb[i]    <= alloc_sb;
         wl[i]    <= alloc_wl;
@@ -255,6 +313,7 @@ module rrs_roq #(
   always_ff @(posedge clk) begin
     if (rst_n && checks_armed) begin
       single_grant: assert ((grant & (grant - 1'b1)) == '0);
+      ended_entry_not_waiting: assert (!(end_fire && waiting[INDEX'(done_entry)]));
       response_for_lookup: assert (!rsp_valid || (rsp_entry < 6'(DEPTH) && state[INDEX'(rsp_entry)] == LOOKUP));
     end
   end
