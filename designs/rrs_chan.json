@@ -72,8 +72,8 @@
       "+test=estimates",
       "+test=core_reset",
       "+test=channel_reset",
-      "+test=reset_sweep +seed=1",
-      "+test=reset_sweep +seed=2",
+      "+test=reset_sweep",
+      "+test=command_reset",
       "+test=random_reset +seed=3",
       "+test=retry +test_mode"
     ]
