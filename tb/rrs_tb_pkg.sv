@@ -536,6 +536,19 @@ package rrs_tb_pkg;
       return found;
     endfunction
 
+    // a younger read of the die that the command's fields name
+    function read_c younger_read(die_c die, logic [79:0] data);
+      int first = 1;
+      foreach (die.queue[0].options[i])
+        if (die.queue[0].options[i] < 0)
+          first = 2;
+      for (int i = first; i < die.queue.size(); i++)
+        if (int'(data[69:62]) == die.queue[i].sb && int'(data[77:70]) == die.queue[i].wl
+            && int'(data[58:56]) == die.queue[i].level)
+          return die.queue[i];
+      return null;
+    endfunction
+
     // A dropped command was taken while the channel reset was asserted. The
     // partition has recorded it, so it inverts the die's tag, but the
     // sequencer never serves it.
@@ -543,6 +556,7 @@ package rrs_tb_pkg;
                             real ns, bit taken_in_reset, output int step);
       die_c  die = die_of(channel, int'(data[61:59]));
       read_c head;
+      read_c younger;
       read_c choice_read[$];
       int    choice_step[$];
       int    pick;
@@ -584,9 +598,17 @@ package rrs_tb_pkg;
       foreach (choice_read[i])
         if (pick < 0 && command_matches(choice_read[i], choice_step[i], data, tag, present_ns))
           pick = i;
+
+      // Reads of one die are issued in the order in which they were taken,
+      // each after the older one has ended
       if (pick < 0) begin
-        fail($sformatf("channel %0d command %h, expected %s", channel, data,
-                       expected_text(choice_read[0], choice_step[0], tag)));
+        younger = younger_read(die, data);
+        if (younger != null)
+          fail($sformatf("channel %0d die %0d: command %h is for read %0d, issued before the older read %0d has ended",
+                         channel, data[61:59], data, younger.id, head.id));
+        else
+          fail($sformatf("channel %0d command %h, expected %s", channel, data,
+                         expected_text(choice_read[0], choice_step[0], tag)));
         pick = 0;
       end
       read = choice_read[pick];

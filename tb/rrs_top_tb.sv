@@ -1602,6 +1602,51 @@ module rrs_top_tb;
     end
   endtask
 
+  // Read A of channel 3 die 3 looks up a row whose update from channel 0
+  // is still in flight, a cycle later in each round, so that its estimate
+  // can arrive late. Read B of the same die follows in the next descriptor
+  // with a row of an idle owner, and must still wait until A has ended.
+  task automatic younger_behind_late_estimate();
+    read_c       update;
+    read_c       older;
+    read_c       younger;
+    completion_c item;
+    int          gap;
+    int          late = 0;
+
+    for (int delay = 0; delay < 12; delay++) begin
+      update = new_read(0, delay % 8, {4'(delay), 1'b0, 3'd5}, 8'h47, 2);
+      send_read(update);
+      wait_command(update, 1, 100);
+      item = sequencer[0].queue[sequencer[0].queue.size() - 1];
+      while (!item.done && $realtime < watchdog_ns)
+        @(posedge core_clk);
+      wait_cycles(delay);
+
+      older = new_read(3, 3, {4'(delay), 1'b0, 3'd5}, 8'h4b, 4);
+      younger = new_read(3, 3, {4'(delay), 1'b1, 3'd1}, 8'h4b, 6);
+      send_read(older);
+      send_read(younger);
+      drain(400);
+      if (older.commands != 1 || younger.commands != 1) begin
+        error($sformatf("younger read behind a late estimate, round %0d: reads got %0d and %0d commands, expected 1 each",
+                        delay, older.commands, younger.commands));
+        continue;
+      end
+      if (younger.first_edge <= older.first_edge)
+        error($sformatf("younger read behind a late estimate, round %0d: read %0d was issued before the older read %0d",
+                        delay, younger.id, older.id));
+
+      // A's estimate came after B's would have, uncontended
+      gap = int'(younger.desc_edge - older.desc_edge);
+      if (older.latency() > DESC_TO_CMD + gap)
+        late++;
+    end
+    $display("younger read behind a late estimate: %0d of 12 rounds gave the older read its estimate after the younger read's", late);
+    if (late == 0)
+      error("younger read behind a late estimate: no round delayed the older read's estimate past the younger read's");
+  endtask
+
   // Sixty-four reads from all channels at one descriptor per cycle, each
   // row read twice by its own channel. With a second partition, channel 1
   // takes every other descriptor and sends every second one of its own
@@ -1746,6 +1791,7 @@ module rrs_top_tb;
         error($sformatf("read %0d was issued before the older read %0d", reads[i].id, reads[i - 1].id));
 
     retries_across_allocation();
+    younger_behind_late_estimate();
 
     // every bank crowded by all channels at one read per cycle, then with
     // a quarter of the reads sent to a second partition
