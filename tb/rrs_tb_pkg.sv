@@ -351,6 +351,8 @@ package rrs_tb_pkg;
     row_c     rows [int];
     table_c   versions[$];
     int       floor_version [8];
+    int       table_version [8];
+    int       table_grace [8];
     longint   commands [8];
     longint   total_commands;
     longint   dropped_commands;
@@ -486,6 +488,26 @@ package rrs_tb_pkg;
                      read.id, channel, die, read.sb, read.wl, read.level));
     endfunction
 
+    // ---------------------------------------------------- table acceptance
+
+    // Once a partition is known to have accepted a table write, every
+    // command it forms uses it. Up to three commands formed before the
+    // write can still wait in the partition, so the table binds from the
+    // fourth command at the port after that point.
+    function void table_accepted(int channel, int version);
+      table_version[channel] = version;
+      table_grace[channel] = 3;
+    endfunction
+
+    function void table_count(int channel);
+      if (table_version[channel] <= floor_version[channel])
+        return;
+      if (table_grace[channel] == 0)
+        floor_version[channel] = table_version[channel];
+      else
+        table_grace[channel]--;
+    endfunction
+
     // ------------------------------------------------------------- commands
 
     function bit estimate_allowed(read_c read, logic [55:0] offsets, real present_ns);
@@ -565,6 +587,7 @@ package rrs_tb_pkg;
 
       now_ns = ns;
       step = 0;
+      table_count(channel);
       if (taken_in_reset)
         dropped_commands++;
       else begin

@@ -1426,6 +1426,60 @@ module rrs_top_tb;
                       offset_of(reads[1].applied, 3), estimate, delta, limit));
   endtask
 
+  // Channel 2 fills its queue with eight reads on their first command,
+  // their completions held, and eight younger reads of the same dies. One
+  // more read then waits for an entry, and a step 0 write follows it. A
+  // second copy of the write can leave the distributor only after the
+  // partition has accepted the first, so a read of channel 5 behind it
+  // marks that point. The held reads then fail and retry at step 1, all
+  // formed after the write was accepted.
+  task automatic table_write_behind_full_queue();
+    logic [55:0] old_deltas = {7{8'h05}};
+    logic [55:0] new_deltas = {7{8'hf6}};
+    read_c       held[$];
+    read_c       waiting[$];
+    read_c       extra;
+    read_c       marker;
+    int          version;
+    int          renewed = 0;
+
+    send(step_word(0, old_deltas));
+    send(count_word(16));
+    for (int d = 0; d < 8; d++) begin
+      held.push_back(new_read(2, d, {4'(d), 1'b0, 3'(d)}, 8'h6e, d % 7, 1));
+      held[d].hold = 1;
+      send_read(held[d]);
+    end
+    foreach (held[d])
+      wait_command(held[d], 1, 200);
+    for (int i = 0; i < QUEUE_DEPTH - 8; i++) begin
+      waiting.push_back(new_read(2, i % 8, {4'(i), 1'b1, 3'(i % 8)}, 8'h6f, i % 7));
+      send_read(waiting[i]);
+    end
+    extra = new_read(2, 0, 8'hf7, 8'h6f, 3);
+    send_read(extra);
+    wait_cycles(30);
+
+    version = board.versions.size();
+    send(step_word(0, new_deltas));
+    send(step_word(0, new_deltas));
+    marker = new_read(5, 4, 8'hf8, 8'h6f, 1);
+    send_read(marker);
+    wait_command(marker, 1, 100);
+    board.table_accepted(2, version);
+
+    foreach (held[d])
+      held[d].hold = 0;
+    drain(3000);
+    foreach (held[d])
+      if (held[d].commands == 2 && held[d].applied == retry_offsets(held[d].estimate, new_deltas))
+        renewed++;
+    $display("table write behind a full queue: %0d of 8 retries used the new deltas", renewed);
+    if (renewed != 8)
+      error($sformatf("table write behind a full queue: %0d of 8 retries, each formed after the write was accepted, used it",
+                      renewed));
+  endtask
+
   task automatic test_retry();
     read_c reads[$];
     read_c warm;
@@ -1510,6 +1564,8 @@ module rrs_top_tb;
     foreach (reads[n])
       if (reads[n].commands != 17)
         error($sformatf("channel %0d: read failing every step got %0d commands, expected 17", n, reads[n].commands));
+
+    table_write_behind_full_queue();
   endtask
 
   // ------------------------------------------------------------------------
