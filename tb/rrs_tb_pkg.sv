@@ -188,11 +188,14 @@ package rrs_tb_pkg;
     int           completions;
     int           delivered_steps[$];
     int           delivered_applied[$];
+    logic [127:0] delivered_counts[$];
     longint       command_edges[$];
     bit           tags[$];
     int           options[$];
     bit           fixed_bins;
     logic [191:0] bin_counts;
+    logic [191:0] later_bins;
+    bit           later_distinct;
     bit           ended;
 
     function new(int id, int channel, int die, int sb, int wl, int level);

@@ -229,7 +229,8 @@ module rrs_top_tb;
   endfunction
 
   // Bins fall off linearly on both sides of a valley that is fixed per row
-  // and level, so repeated reads of one row converge on it.
+  // and level, so repeated reads of one row converge on it. A read with
+  // fixed bins can give every completion after its first other bins.
   function automatic logic [191:0] make_bins(read_c read, int applied);
     logic [191:0] bin_counts;
     int           truth;
@@ -237,6 +238,8 @@ module rrs_top_tb;
     int           value;
     if (read == null)
       return {noise64(), noise64(), noise64()};
+    if (read.fixed_bins && read.later_distinct && read.commands > 1)
+      return read.later_bins;
     if (read.fixed_bins)
       return read.bin_counts;
     truth = ((read.row * 37 + read.level * 11) % 97) - 48;
@@ -415,6 +418,7 @@ module rrs_top_tb;
               item.read.completions++;
               item.read.delivered_steps.push_back(item.step);
               item.read.delivered_applied.push_back(item.applied);
+              item.read.delivered_counts.push_back(saturate_bins(item.bin_counts));
             end
             item.end_ns = $realtime;
             item.done = 1;
@@ -2559,10 +2563,8 @@ module rrs_top_tb;
   function automatic int row_outcome(read_c read, logic [55:0] seen, output int open_count);
     int         open_at[$];
     row_state_t state;
-    logic [127:0] counts;
     int         next_step;
     bit         fits;
-    counts = saturate_bins(read.bin_counts);
     open_count = 0;
     foreach (read.delivered_steps[i]) begin
       next_step = (i + 1 < read.delivered_steps.size()) ? read.delivered_steps[i + 1] : -1;
@@ -2579,7 +2581,7 @@ module rrs_top_tb;
           if (open_at[j] == i && !mask[j])
             fits = 0;
         if (fits)
-          state = apply_update(state, read.level, read.delivered_applied[i], counts);
+          state = apply_update(state, read.level, read.delivered_applied[i], read.delivered_counts[i]);
       end
       if (state.offsets == seen)
         return $countones(mask);
@@ -2588,12 +2590,17 @@ module rrs_top_tb;
   endfunction
 
   // One read per point, pass at step pass_step, with its row owned by
-  // another partition and its valley in the second beat of the update.
+  // another partition. The first completion has its valley in the second
+  // beat of the update and every later one in the first beat, so an update
+  // that joined the beats of two completions gives a row that no outcome
+  // gives.
   function automatic read_c sweep_read(int n, int die, int k, int owner);
     read_c read = fresh_read(n, die, owner, k % 7);
     read.pass_step = k % 2;
     read.fixed_bins = 1;
     read.bin_counts = valley_bins(10 + k % 5, 23 + k % 17, k % 4);
+    read.later_distinct = 1;
+    read.later_bins = valley_bins(5 - k % 5, 29 + k % 13, k % 3);
     return read;
   endfunction
 
