@@ -279,6 +279,14 @@ table below.
 - Not tested: the later edge of each closing and reopening pair, and a
   gate-level reset run at several phases. The raw reset path delays are
   checked by flat timing only, not simulated.
+- Not reached from the top's ports: an update under way at a channel
+  reset whose second beat waits until the next completion has arrived.
+  That needs the partition's request port held for at least 45 ns (the
+  20 ns reset, the reopening of `cpl_ready` and four beats), and the
+  crossbar's round robin holds it for at most seven packets of two beats
+  (15 cycles seen in the bench). The reset sweep gives every later
+  completion of a read other bins than its first, so a joined update
+  would show in its row.
 - Mutants that survive the bench of commit e662446, from sign-off's
   mutants check at both levels (partition 29 of 30 and 18 of 20 caught,
   top 28 of 30 and 20 of 20), and why no port test reaches them.
