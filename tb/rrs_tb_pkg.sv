@@ -188,11 +188,14 @@ package rrs_tb_pkg;
     int           completions;
     int           delivered_steps[$];
     int           delivered_applied[$];
+    logic [127:0] delivered_counts[$];
     longint       command_edges[$];
     bit           tags[$];
     int           options[$];
     bit           fixed_bins;
     logic [191:0] bin_counts;
+    logic [191:0] later_bins;
+    bit           later_distinct;
     bit           ended;
 
     function new(int id, int channel, int die, int sb, int wl, int level);
@@ -351,6 +354,8 @@ package rrs_tb_pkg;
     row_c     rows [int];
     table_c   versions[$];
     int       floor_version [8];
+    int       table_version [8];
+    int       table_grace [8];
     longint   commands [8];
     longint   total_commands;
     longint   dropped_commands;
@@ -486,6 +491,26 @@ package rrs_tb_pkg;
                      read.id, channel, die, read.sb, read.wl, read.level));
     endfunction
 
+    // ---------------------------------------------------- table acceptance
+
+    // Once a partition is known to have accepted a table write, every
+    // command it forms uses it. Up to three commands formed before the
+    // write can still wait in the partition, so the table binds from the
+    // fourth command at the port after that point.
+    function void table_accepted(int channel, int version);
+      table_version[channel] = version;
+      table_grace[channel] = 3;
+    endfunction
+
+    function void table_count(int channel);
+      if (table_version[channel] <= floor_version[channel])
+        return;
+      if (table_grace[channel] == 0)
+        floor_version[channel] = table_version[channel];
+      else
+        table_grace[channel]--;
+    endfunction
+
     // ------------------------------------------------------------- commands
 
     function bit estimate_allowed(read_c read, logic [55:0] offsets, real present_ns);
@@ -536,6 +561,19 @@ package rrs_tb_pkg;
       return found;
     endfunction
 
+    // a younger read of the die that the command's fields name
+    function read_c younger_read(die_c die, logic [79:0] data);
+      int first = 1;
+      foreach (die.queue[0].options[i])
+        if (die.queue[0].options[i] < 0)
+          first = 2;
+      for (int i = first; i < die.queue.size(); i++)
+        if (int'(data[69:62]) == die.queue[i].sb && int'(data[77:70]) == die.queue[i].wl
+            && int'(data[58:56]) == die.queue[i].level)
+          return die.queue[i];
+      return null;
+    endfunction
+
     // A dropped command was taken while the channel reset was asserted. The
     // partition has recorded it, so it inverts the die's tag, but the
     // sequencer never serves it.
@@ -543,6 +581,7 @@ package rrs_tb_pkg;
                             real ns, bit taken_in_reset, output int step);
       die_c  die = die_of(channel, int'(data[61:59]));
       read_c head;
+      read_c younger;
       read_c choice_read[$];
       int    choice_step[$];
       int    pick;
@@ -551,6 +590,7 @@ package rrs_tb_pkg;
 
       now_ns = ns;
       step = 0;
+      table_count(channel);
       if (taken_in_reset)
         dropped_commands++;
       else begin
@@ -584,9 +624,17 @@ package rrs_tb_pkg;
       foreach (choice_read[i])
         if (pick < 0 && command_matches(choice_read[i], choice_step[i], data, tag, present_ns))
           pick = i;
+
+      // Reads of one die are issued in the order in which they were taken,
+      // each after the older one has ended
       if (pick < 0) begin
-        fail($sformatf("channel %0d command %h, expected %s", channel, data,
-                       expected_text(choice_read[0], choice_step[0], tag)));
+        younger = younger_read(die, data);
+        if (younger != null)
+          fail($sformatf("channel %0d die %0d: command %h is for read %0d, issued before the older read %0d has ended",
+                         channel, data[61:59], data, younger.id, head.id));
+        else
+          fail($sformatf("channel %0d command %h, expected %s", channel, data,
+                         expected_text(choice_read[0], choice_step[0], tag)));
         pick = 0;
       end
       read = choice_read[pick];

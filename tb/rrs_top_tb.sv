@@ -229,7 +229,8 @@ module rrs_top_tb;
   endfunction
 
   // Bins fall off linearly on both sides of a valley that is fixed per row
-  // and level, so repeated reads of one row converge on it.
+  // and level, so repeated reads of one row converge on it. A read with
+  // fixed bins can give every completion after its first other bins.
   function automatic logic [191:0] make_bins(read_c read, int applied);
     logic [191:0] bin_counts;
     int           truth;
@@ -237,6 +238,8 @@ module rrs_top_tb;
     int           value;
     if (read == null)
       return {noise64(), noise64(), noise64()};
+    if (read.fixed_bins && read.later_distinct && read.commands > 1)
+      return read.later_bins;
     if (read.fixed_bins)
       return read.bin_counts;
     truth = ((read.row * 37 + read.level * 11) % 97) - 48;
@@ -415,6 +418,7 @@ module rrs_top_tb;
               item.read.completions++;
               item.read.delivered_steps.push_back(item.step);
               item.read.delivered_applied.push_back(item.applied);
+              item.read.delivered_counts.push_back(saturate_bins(item.bin_counts));
             end
             item.end_ns = $realtime;
             item.done = 1;
@@ -1426,6 +1430,60 @@ module rrs_top_tb;
                       offset_of(reads[1].applied, 3), estimate, delta, limit));
   endtask
 
+  // Channel 2 fills its queue with eight reads on their first command,
+  // their completions held, and eight younger reads of the same dies. One
+  // more read then waits for an entry, and a step 0 write follows it. A
+  // second copy of the write can leave the distributor only after the
+  // partition has accepted the first, so a read of channel 5 behind it
+  // marks that point. The held reads then fail and retry at step 1, all
+  // formed after the write was accepted.
+  task automatic table_write_behind_full_queue();
+    logic [55:0] old_deltas = {7{8'h05}};
+    logic [55:0] new_deltas = {7{8'hf6}};
+    read_c       held[$];
+    read_c       waiting[$];
+    read_c       extra;
+    read_c       marker;
+    int          version;
+    int          renewed = 0;
+
+    send(step_word(0, old_deltas));
+    send(count_word(16));
+    for (int d = 0; d < 8; d++) begin
+      held.push_back(new_read(2, d, {4'(d), 1'b0, 3'(d)}, 8'h6e, d % 7, 1));
+      held[d].hold = 1;
+      send_read(held[d]);
+    end
+    foreach (held[d])
+      wait_command(held[d], 1, 200);
+    for (int i = 0; i < QUEUE_DEPTH - 8; i++) begin
+      waiting.push_back(new_read(2, i % 8, {4'(i), 1'b1, 3'(i % 8)}, 8'h6f, i % 7));
+      send_read(waiting[i]);
+    end
+    extra = new_read(2, 0, 8'hf7, 8'h6f, 3);
+    send_read(extra);
+    wait_cycles(30);
+
+    version = board.versions.size();
+    send(step_word(0, new_deltas));
+    send(step_word(0, new_deltas));
+    marker = new_read(5, 4, 8'hf8, 8'h6f, 1);
+    send_read(marker);
+    wait_command(marker, 1, 100);
+    board.table_accepted(2, version);
+
+    foreach (held[d])
+      held[d].hold = 0;
+    drain(3000);
+    foreach (held[d])
+      if (held[d].commands == 2 && held[d].applied == retry_offsets(held[d].estimate, new_deltas))
+        renewed++;
+    $display("table write behind a full queue: %0d of 8 retries used the new deltas", renewed);
+    if (renewed != 8)
+      error($sformatf("table write behind a full queue: %0d of 8 retries, each formed after the write was accepted, used it",
+                      renewed));
+  endtask
+
   task automatic test_retry();
     read_c reads[$];
     read_c warm;
@@ -1510,6 +1568,8 @@ module rrs_top_tb;
     foreach (reads[n])
       if (reads[n].commands != 17)
         error($sformatf("channel %0d: read failing every step got %0d commands, expected 17", n, reads[n].commands));
+
+    table_write_behind_full_queue();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1600,6 +1660,51 @@ module rrs_top_tb;
         else if (later[d].first_edge < retrying[d].command_edges[1])
           error($sformatf("round %0d die %0d: a later read was issued before the retry of the older one", round, d));
     end
+  endtask
+
+  // Read A of channel 3 die 3 looks up a row whose update from channel 0
+  // is still in flight, a cycle later in each round, so that its estimate
+  // can arrive late. Read B of the same die follows in the next descriptor
+  // with a row of an idle owner, and must still wait until A has ended.
+  task automatic younger_behind_late_estimate();
+    read_c       update;
+    read_c       older;
+    read_c       younger;
+    completion_c item;
+    int          gap;
+    int          late = 0;
+
+    for (int delay = 0; delay < 12; delay++) begin
+      update = new_read(0, delay % 8, {4'(delay), 1'b0, 3'd5}, 8'h47, 2);
+      send_read(update);
+      wait_command(update, 1, 100);
+      item = sequencer[0].queue[sequencer[0].queue.size() - 1];
+      while (!item.done && $realtime < watchdog_ns)
+        @(posedge core_clk);
+      wait_cycles(delay);
+
+      older = new_read(3, 3, {4'(delay), 1'b0, 3'd5}, 8'h4b, 4);
+      younger = new_read(3, 3, {4'(delay), 1'b1, 3'd1}, 8'h4b, 6);
+      send_read(older);
+      send_read(younger);
+      drain(400);
+      if (older.commands != 1 || younger.commands != 1) begin
+        error($sformatf("younger read behind a late estimate, round %0d: reads got %0d and %0d commands, expected 1 each",
+                        delay, older.commands, younger.commands));
+        continue;
+      end
+      if (younger.first_edge <= older.first_edge)
+        error($sformatf("younger read behind a late estimate, round %0d: read %0d was issued before the older read %0d",
+                        delay, younger.id, older.id));
+
+      // A's estimate came after B's would have, uncontended
+      gap = int'(younger.desc_edge - older.desc_edge);
+      if (older.latency() > DESC_TO_CMD + gap)
+        late++;
+    end
+    $display("younger read behind a late estimate: %0d of 12 rounds gave the older read its estimate after the younger read's", late);
+    if (late == 0)
+      error("younger read behind a late estimate: no round delayed the older read's estimate past the younger read's");
   endtask
 
   // Sixty-four reads from all channels at one descriptor per cycle, each
@@ -1746,6 +1851,7 @@ module rrs_top_tb;
         error($sformatf("read %0d was issued before the older read %0d", reads[i].id, reads[i - 1].id));
 
     retries_across_allocation();
+    younger_behind_late_estimate();
 
     // every bank crowded by all channels at one read per cycle, then with
     // a quarter of the reads sent to a second partition
@@ -2457,10 +2563,8 @@ module rrs_top_tb;
   function automatic int row_outcome(read_c read, logic [55:0] seen, output int open_count);
     int         open_at[$];
     row_state_t state;
-    logic [127:0] counts;
     int         next_step;
     bit         fits;
-    counts = saturate_bins(read.bin_counts);
     open_count = 0;
     foreach (read.delivered_steps[i]) begin
       next_step = (i + 1 < read.delivered_steps.size()) ? read.delivered_steps[i + 1] : -1;
@@ -2477,7 +2581,7 @@ module rrs_top_tb;
           if (open_at[j] == i && !mask[j])
             fits = 0;
         if (fits)
-          state = apply_update(state, read.level, read.delivered_applied[i], counts);
+          state = apply_update(state, read.level, read.delivered_applied[i], read.delivered_counts[i]);
       end
       if (state.offsets == seen)
         return $countones(mask);
@@ -2486,12 +2590,17 @@ module rrs_top_tb;
   endfunction
 
   // One read per point, pass at step pass_step, with its row owned by
-  // another partition and its valley in the second beat of the update.
+  // another partition. The first completion has its valley in the second
+  // beat of the update and every later one in the first beat, so an update
+  // that joined the beats of two completions gives a row that no outcome
+  // gives.
   function automatic read_c sweep_read(int n, int die, int k, int owner);
     read_c read = fresh_read(n, die, owner, k % 7);
     read.pass_step = k % 2;
     read.fixed_bins = 1;
     read.bin_counts = valley_bins(10 + k % 5, 23 + k % 17, k % 4);
+    read.later_distinct = 1;
+    read.later_bins = valley_bins(5 - k % 5, 29 + k % 13, k % 3);
     return read;
   endfunction
 
