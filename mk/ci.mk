@@ -6,7 +6,7 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-mutants ci-flow ci-early view-merge-negative
 
-ci: ci-function ci-mutants ci-flow ci-early view-merge-negative
+ci: chan-bench ci-function ci-mutants ci-flow ci-early view-merge-negative
 	@echo "CI PASS"
 
 # Lock, design description, bench and coverage at both levels
