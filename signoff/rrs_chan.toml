@@ -78,6 +78,20 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # ==========================================================================
+# Benches
+# ==========================================================================
+
+# The partition alone, with the crossbar's ready held as long as a test
+# needs. Sign-off runs it in coverage and mutants only, so make chan-bench
+# runs it as a check of its own.
+[[extra_bench]]
+top       = "rrs_chan_tb"
+files     = ["tb/rrs_chan_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=joined", "+test=owners", "+test=stalls +seed=1", "+test=stalls +seed=2",
+             "+test=stalls +seed=3"]
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 
