@@ -279,14 +279,18 @@ table below.
 - Not tested: the later edge of each closing and reopening pair, and a
   gate-level reset run at several phases. The raw reset path delays are
   checked by flat timing only, not simulated.
-- Not reached from the top's ports: an update under way at a channel
-  reset whose second beat waits until the next completion has arrived.
-  That needs the partition's request port held for at least 45 ns (the
-  20 ns reset, the reopening of `cpl_ready` and four beats), and the
-  crossbar's round robin holds it for at most seven packets of two beats
-  (15 cycles seen in the bench). The reset sweep gives every later
-  completion of a read other bins than its first, so a joined update
-  would show in its row.
+- The top's bench cannot reach an update under way at a channel reset
+  whose second beat waits until the next completion has arrived. That
+  needs the partition's request port held for at least 45 ns (the 20 ns
+  reset, the reopening of `cpl_ready` and four beats), and the crossbar's
+  round robin holds it for at most seven packets of two beats (15 cycles
+  seen in the bench). The partition bench (`tb/rrs_chan_tb.sv`,
+  `make chan-bench`) tests it instead. It drives `rrs_chan` alone, holds
+  `xreq_tx_ready` as long as a run needs, and checks that every update
+  leaves whole, with the bins of one completion, to the owner of its own
+  row. Its runs `joined` and `owners` hold one update across a reset
+  until the reissued read has completed, and `stalls` repeats stalls of
+  up to 120 cycles around channel resets.
 - Mutants that survive the bench of commit e662446, from sign-off's
   mutants check at both levels (partition 29 of 30 and 18 of 20 caught,
   top 28 of 30 and 20 of 20), and why no port test reaches them.
@@ -401,8 +405,9 @@ table below.
 
     make ci
 
-which runs `signoff run --only lock,design,bench,coverage` and the mutants
-at both levels, the partition flow through placement with its checks
+which runs the partition bench (`make chan-bench`),
+`signoff run --only lock,design,bench,coverage` and the mutants at both
+levels, the partition flow through placement with its checks
 (`chan-place-check`, which fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected
 supply), the placed partition's views and the top's synthesis on them, and
@@ -430,7 +435,7 @@ OpenSTA (`sta`) for flat timing, and `rumur` for `make model`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | testbench |
+| `tb/` | testbenches of the top and of the partition |
 | `model/` | reference model, case generator, Murphi models |
 | `doc/` | specification, interface, review table, integration notes |
 | `constraints/` | SDC by level and mode |
