@@ -1100,3 +1100,11 @@ eight channels per 100 core cycles, 100 when every channel's completions
 arrive back to back), an idle run for the idle power ratio, retries,
 configuration, bank hazards, one command per cycle per partition, the
 lookup round trip and each reset.
+
+A partition testbench (``tb/rrs_chan_tb.sv``) drives one ``rrs_chan`` at
+its ports, with the crossbar and the owner banks modelled at packet
+level. It holds ``xreq_tx_ready`` low for as long as a case needs, which
+the top's crossbar never does for more than about 15 cycles, and checks
+that every estimate update across a channel reset leaves whole, with the
+bins of one completion, to the owner of its own row (interface 1.2, 5.1
+and 6.2).
