@@ -6,7 +6,9 @@ CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-mutants ci-flow ci-early view-merge-negative
 
-ci: ci-function ci-mutants ci-flow ci-early view-merge-negative
+# The hand-off SDC check's negative case needs only the synthesized
+# partition (handoff.mk)
+ci: ci-function ci-mutants ci-flow ci-early view-merge-negative handoff-sdc-negative
 	@echo "CI PASS"
 
 # Lock, design description, bench and coverage at both levels

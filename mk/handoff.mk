@@ -4,9 +4,51 @@
 
 HANDOFF ?= $(BUILD)/handoff
 
-.PHONY: handoff handoff-chan handoff-top handoff-top-eco
+.PHONY: handoff handoff-chan handoff-top handoff-top-eco handoff-sdc-negative
 
 handoff: handoff-chan handoff-top handoff-top-eco
+
+# --------------------------------------------------------------------------
+# Hand-off SDC check seen to fail
+# --------------------------------------------------------------------------
+
+# The check must pass the plain case of tests/cases on the synthesized
+# partition and fail each fault made in it, read by its message: a source
+# line, an env read, a proc, a reference pin left in, an output without
+# its delay, and a command that does not end.
+HANDOFF_NEGATIVE = $(BUILD)/handoff_negative
+HANDOFF_CASE     = $(ROOT)/tests/cases/handoff_chan_func.sdc
+handoff_case = CHECK_SDC=$(HANDOFF_NEGATIVE)/$(1).sdc CHECK_NETLIST=$(CHAN_SYNTH_NETLIST) \
+  CHECK_DESIGN=rrs_chan CHECK_CORNER=slow $(STA) $(ROOT)/scripts/handoff/check_sdc.tcl \
+  > $(HANDOFF_NEGATIVE)/$(1).log 2>&1
+
+handoff-sdc-negative: chan-synth
+	mkdir -p $(HANDOFF_NEGATIVE)
+	cp $(HANDOFF_CASE) $(HANDOFF_NEGATIVE)/plain.sdc
+	$(call handoff_case,plain); $(call expect_status,0)
+	sed '/^set_units/i source /opt/signoff/sdc.tcl' $(HANDOFF_CASE) > $(HANDOFF_NEGATIVE)/source.sdc
+	$(call handoff_case,source); $(call expect_status,1); \
+	  grep 'invalid command name "source"' $(HANDOFF_NEGATIVE)/source.log
+	sed 's/-period 1250 /-period $$::env(CORE_PERIOD) /' $(HANDOFF_CASE) > $(HANDOFF_NEGATIVE)/env.sdc
+	! cmp -s $(HANDOFF_CASE) $(HANDOFF_NEGATIVE)/env.sdc
+	$(call handoff_case,env); $(call expect_status,1); \
+	  grep 'can.t read "::env(CORE_PERIOD)"' $(HANDOFF_NEGATIVE)/env.log
+	sed '$$a proc budget {} { return 750 }' $(HANDOFF_CASE) > $(HANDOFF_NEGATIVE)/proc.sdc
+	$(call handoff_case,proc); $(call expect_status,1); \
+	  grep 'invalid command name "proc"' $(HANDOFF_NEGATIVE)/proc.log
+	sed 's/-max \[get_ports {cmd_ready}\]/-reference_pin [get_ports {core_clk}] &/' $(HANDOFF_CASE) \
+	  > $(HANDOFF_NEGATIVE)/reference.sdc
+	! cmp -s $(HANDOFF_CASE) $(HANDOFF_NEGATIVE)/reference.sdc
+	$(call handoff_case,reference); $(call expect_status,1); \
+	  grep 'cmd_ready counts from the reference pin core_clk' $(HANDOFF_NEGATIVE)/reference.log
+	sed 's/{cmd_valid cmd_data\[\*\]}/{cmd_data[*]}/' $(HANDOFF_CASE) > $(HANDOFF_NEGATIVE)/port.sdc
+	! cmp -s $(HANDOFF_CASE) $(HANDOFF_NEGATIVE)/port.sdc
+	$(call handoff_case,port); $(call expect_status,1); \
+	  grep 'cmd_valid has no output delay' $(HANDOFF_NEGATIVE)/port.log
+	sed '$$a set_load 10 [get_ports {cmd_valid}' $(HANDOFF_CASE) > $(HANDOFF_NEGATIVE)/unended.sdc
+	$(call handoff_case,unended); $(call expect_status,1); \
+	  grep 'the command does not end' $(HANDOFF_NEGATIVE)/unended.log
+	@echo "handoff-sdc-negative: the check failed as it must, six times"
 
 # --------------------------------------------------------------------------
 # Partition, the same in both revisions
