@@ -2,11 +2,67 @@
 # handoff.mk -- views for chip integration, both revisions
 # ==========================================================================
 
-HANDOFF ?= $(BUILD)/handoff
+HANDOFF      ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
 
 .PHONY: handoff handoff-chan handoff-top handoff-top-eco handoff-sdc-negative
+.PHONY: handoff-sdc-chan handoff-sdc-check handoff-sdc-check-chan handoff-sdc-check-top
+.PHONY: handoff-sdc-check-top-eco
 
 handoff: handoff-chan handoff-top handoff-top-eco
+
+# --------------------------------------------------------------------------
+# Plain SDC of each mode and corner
+# --------------------------------------------------------------------------
+
+HANDOFF_MODES   = func shift
+HANDOFF_CORNERS = slow typical fast
+
+# The constraints count each port budget from a register's clock arrival
+# on the layout (at_mean_arrival). The hand-off SDC has each of those
+# delays as a number from the ideal clock edge, written from the level's
+# database, SPEF and one corner's Liberty (write_handoff_sdc.tcl).
+# Arguments: level, database, SPEF (empty before routing), constraints,
+# partition views for a top.
+define handoff_sdc
+	mkdir -p $(HANDOFF)/$(1) $(HANDOFF_WORK)
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    VIEW_ODB=$(2) VIEW_SPEF=$(3) VIEW_SDC=$(ROOT)/constraints/$(4).$$mode.sdc VIEW_NAME=$(1) \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/$(1) VIEW_WORK_DIR=$(HANDOFF_WORK) \
+	    CHAN_VIEWS_DIR=$(5) \
+	      openroad -no_init -threads 4 -exit $(ROOT)/flow/scripts/write_handoff_sdc.tcl \
+	      > $(HANDOFF)/$(1)/write_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    grep '^write_handoff_sdc' $(HANDOFF)/$(1)/write_sdc_$${mode}_$$corner.log; \
+	  done; \
+	done
+endef
+
+# Each written SDC read in plain OpenSTA on the level's hand-off netlist
+# and Liberty (scripts/handoff/check_sdc.tcl). Arguments: level, design,
+# folder of the partition's views for a top.
+define handoff_sdc_check
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    CHECK_SDC=$(HANDOFF)/$(1)/$(1)_$${mode}_$$corner.sdc CHECK_NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	    CHECK_DESIGN=$(2) CHECK_CORNER=$$corner CHECK_LIBERTY=$(if $(3),$(3)/rrs_chan_$$corner.lib) \
+	      $(STA) $(ROOT)/scripts/handoff/check_sdc.tcl > $(HANDOFF)/$(1)/check_sdc_$${mode}_$$corner.log 2>&1; \
+	    status=$$?; grep -E '^(Error|handoff_sdc_check)' $(HANDOFF)/$(1)/check_sdc_$${mode}_$$corner.log; \
+	    test $$status -eq 0 || exit 1; \
+	  done; \
+	done
+endef
+
+handoff-sdc-check: handoff-sdc-check-chan handoff-sdc-check-top handoff-sdc-check-top-eco
+
+handoff-sdc-check-chan:
+	$(call handoff_sdc_check,rrs_chan,rrs_chan,)
+
+handoff-sdc-check-top:
+	$(call handoff_sdc_check,rrs_top,rrs_top,$(CHAN_VIEWS))
+
+handoff-sdc-check-top-eco:
+	$(call handoff_sdc_check,rrs_top_eco,rrs_top,$(CHAN_VIEWS))
 
 # --------------------------------------------------------------------------
 # Hand-off SDC check seen to fail
@@ -65,7 +121,16 @@ handoff-chan: chan-views
 	  cp $(CHAN_VIEWS)/rrs_chan_$$corner.lib $(HANDOFF)/rrs_chan/; \
 	  cp $(CHAN_VIEWS)/6_final.spef $(HANDOFF)/rrs_chan/rrs_chan_$$corner.spef; \
 	done
-	cp $(ROOT)/constraints/rrs_chan.func.sdc $(ROOT)/constraints/rrs_chan.shift.sdc $(HANDOFF)/rrs_chan/
+	$(MAKE) --no-print-directory handoff-sdc-chan
+
+# The SDC alone, on the signed-off partition unless HANDOFF_CHAN_ODB and
+# HANDOFF_CHAN_SPEF name another stage. The folder must hold its netlist.
+HANDOFF_CHAN_ODB  ?= $(CHAN_SIGNED_ODB)
+HANDOFF_CHAN_SPEF ?= $(CHAN_SIGNED_RESULTS)/6_final.spef
+
+handoff-sdc-chan:
+	$(call handoff_sdc,rrs_chan,$(HANDOFF_CHAN_ODB),$(HANDOFF_CHAN_SPEF),rrs_chan,)
+	$(call handoff_sdc_check,rrs_chan,rrs_chan,)
 
 # --------------------------------------------------------------------------
 # Top of each revision
@@ -93,9 +158,10 @@ endef
 
 handoff-top: top-eco
 	$(call top_handoff,rrs_top,$(TOP_SIGNED_RESULTS),$(ROOT)/constraints/rrs_top.func.sdc)
-	cp $(ROOT)/constraints/rrs_top.func.sdc $(ROOT)/constraints/rrs_top.shift.sdc $(HANDOFF)/rrs_top/
+	$(call handoff_sdc,rrs_top,$(TOP_SIGNED_RESULTS)/6_final.odb,$(TOP_SIGNED_RESULTS)/6_final.spef,rrs_top,$(CHAN_VIEWS))
+	$(call handoff_sdc_check,rrs_top,rrs_top,$(CHAN_VIEWS))
 
 handoff-top-eco: top-eco-revision
 	$(call top_handoff,rrs_top_eco,$(TOP_REVISION_VT_RESULTS),$(ROOT)/constraints/rrs_top_eco.func.sdc)
-	cp $(ROOT)/constraints/rrs_top_eco.func.sdc $(ROOT)/constraints/rrs_top_eco.shift.sdc \
-	  $(ROOT)/constraints/rrs_top.func.sdc $(ROOT)/constraints/rrs_top.shift.sdc $(HANDOFF)/rrs_top_eco/
+	$(call handoff_sdc,rrs_top_eco,$(TOP_REVISION_VT_RESULTS)/6_final.odb,$(TOP_REVISION_VT_RESULTS)/6_final.spef,rrs_top_eco,$(CHAN_VIEWS))
+	$(call handoff_sdc_check,rrs_top_eco,rrs_top,$(CHAN_VIEWS))

@@ -2,8 +2,8 @@
 # handoff_chan_func.sdc -- plain partition SDC for the hand-off check
 # ==========================================================================
 
-# Function-mode budgets of the partition, counted from an ideal clock
-# edge with a reference arrival of 380 ps early and 420 ps late
+# Function-mode budgets of the partition from an ideal clock edge, with
+# a reference arrival of 380 ps early and 420 ps late
 
 set_units -time ps -capacitance fF
 
@@ -26,20 +26,20 @@ set_load 10 [get_ports {dsc_ready xreq_tx_* xrsp_tx_* xreq_rx_ready xrsp_rx_read
 # Spine ports
 set_input_delay 1170 -clock core_clk -max [get_ports {dsc_valid dsc_data[*] part_id[*] xreq_rx_valid xreq_rx_data[*] xreq_rx_side[*] xrsp_rx_valid xrsp_rx_data[*] xrsp_rx_side[*] xreq_tx_ready xrsp_tx_ready scan_in[0] scan_in[1] scan_in[2]}]
 set_input_delay 380 -clock core_clk -min [get_ports {dsc_valid dsc_data[*] part_id[*] xreq_rx_valid xreq_rx_data[*] xreq_rx_side[*] xrsp_rx_valid xrsp_rx_data[*] xrsp_rx_side[*] xreq_tx_ready xrsp_tx_ready scan_in[0] scan_in[1] scan_in[2]}]
-set_output_delay 370 -clock core_clk -max [get_ports {dsc_ready xreq_tx_valid xreq_tx_data[*] xreq_tx_side[*] xrsp_tx_valid xrsp_tx_data[*] xrsp_tx_side[*] xreq_rx_ready xrsp_rx_ready scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay -420 -clock core_clk -min [get_ports {dsc_ready xreq_tx_valid xreq_tx_data[*] xreq_tx_side[*] xrsp_tx_valid xrsp_tx_data[*] xrsp_tx_side[*] xreq_rx_ready xrsp_rx_ready scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay 330 -clock core_clk -max [get_ports {dsc_ready xreq_tx_valid xreq_tx_data[*] xreq_tx_side[*] xrsp_tx_valid xrsp_tx_data[*] xrsp_tx_side[*] xreq_rx_ready xrsp_rx_ready scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay -380 -clock core_clk -min [get_ports {dsc_ready xreq_tx_valid xreq_tx_data[*] xreq_tx_side[*] xrsp_tx_valid xrsp_tx_data[*] xrsp_tx_side[*] xreq_rx_ready xrsp_rx_ready scan_out[0] scan_out[1] scan_out[2]}]
 
 # Read commands
 set_input_delay 1120 -clock core_clk -max [get_ports {cmd_ready}]
 set_input_delay 380 -clock core_clk -min [get_ports {cmd_ready}]
-set_output_delay 320 -clock core_clk -max [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay -420 -clock core_clk -min [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay 280 -clock core_clk -max [get_ports {cmd_valid cmd_data[*]}]
+set_output_delay -380 -clock core_clk -min [get_ports {cmd_valid cmd_data[*]}]
 
 # Completions
 set_input_delay 1495 -clock chan_clk -max [get_ports {cpl_valid cpl_data[*] scan_in[3]}]
 set_input_delay 380 -clock chan_clk -min [get_ports {cpl_valid cpl_data[*] scan_in[3]}]
-set_output_delay 695 -clock chan_clk -max [get_ports {cpl_ready scan_out[3]}]
-set_output_delay -420 -clock chan_clk -min [get_ports {cpl_ready scan_out[3]}]
+set_output_delay 655 -clock chan_clk -max [get_ports {cpl_ready scan_out[3]}]
+set_output_delay -380 -clock chan_clk -min [get_ports {cpl_ready scan_out[3]}]
 
 # Raw resets
 set_max_delay 300 -ignore_clock_latency -from [get_ports {core_rst_n chan_rst_n}]
