@@ -131,7 +131,7 @@ Liberty      timing models at SS, TT and FF, each written in a session
              of its own
 Netlist      Verilog netlist after routing
 SPEF         extracted parasitics
-SDC          constraints for modes func and shift
+SDC          plain constraints for modes func and shift at SS, TT and FF
 ===========  =============================================================
 
 Each input check in a timing model is a single value, which the model
@@ -159,14 +159,44 @@ timing of both levels is therefore part of the block's sign-off (``make
 flat-timing``). The views of the hand-off of commit c8873ee (E4 and R4v)
 predate the derates in the hold checks.
 
+The level's constraints count each port budget from the clock arrival at
+one register, the one nearest the mean arrival of the level's registers,
+which only a timer that loads the layout can find. The hand-off SDC gives
+every port delay as a number from the ideal clock edge instead, in one
+file for each mode and corner (``rrs_chan_func_slow.sdc`` and so on). An
+input's delay is its budget plus that register's clock arrival at the
+corner, and an output's is its budget less the arrival, with the late
+arrival in ``-max`` delays and the early one in ``-min`` delays, as the
+sign-off timer takes a reference pin. The header of each file names the
+register with its arrivals and the mean. The arrivals are taken with the
+scan controls held by case analysis and with the kit's clock gates read
+so that a gate held open passes the clock, as sign-off reads them. A timer
+that reads the kit's clock-gate Liberty unchanged leaves the registers
+behind the always-open gates unclocked in function mode.
+
+On the partition after clock tree synthesis, with wires estimated from
+placement, the hand-off SDC gave every port the same setup and hold slack
+as the level's constraints, in both modes at SS and FF. The exceptions are
+the raw-reset paths of shift mode that end at an output port. Their 10 ns
+bound (``set_max_delay -ignore_clock_latency``) counts the output delay
+without the reference arrival in the constraints and with it in the
+hand-off SDC, which reads them up to that arrival (0.42 ns at SS) looser,
+against more than 5.5 ns of slack. No routed level has been handed off
+with these files yet.
+
+``make handoff`` reads each file in plain OpenSTA on the level's hand-off
+netlist and Liberty (``make handoff-sdc-check``), and fails on any Tcl
+beyond SDC (``source``, a variable or env, a proc), a reference pin, a
+port without its input or output delays, a warning or a command that does
+not end.
+
 The SRAMs are the kit's fakeram views, which have a typical-corner Liberty
 only, so timing and power figures that involve them are estimates.
 
 ``make handoff`` writes the views to ``build/handoff/rrs_chan``,
 ``build/handoff/rrs_top`` (the base, run E4) and
-``build/handoff/rrs_top_eco`` (the ECO revision, run R4v), each with the
-SDC of both modes; the revision's folder also holds the base's SDC for
-comparison. Its listing for C13, E4 and R4v is
+``build/handoff/rrs_top_eco`` (the ECO revision, run R4v). Its listing
+for C13, E4 and R4v is
 ``runs/excerpts/handoff_e4_r4v.txt``. The two revisions differ in the
 descriptor pins' place (section 4), the two tighter budgets (section 3),
 and their layouts: the revision routed every net of the top again, and
