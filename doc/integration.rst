@@ -174,10 +174,11 @@ so that a gate held open passes the clock, as sign-off reads them. A timer
 that reads the kit's clock-gate Liberty unchanged leaves the registers
 behind the always-open gates unclocked in function mode.
 
-On the partition after clock tree synthesis, with wires estimated from
-placement, the hand-off SDC gave every port the same setup and hold slack
-as the level's constraints, in both modes at SS and FF. The exceptions are
-the raw-reset paths of shift mode that end at an output port. Their 10 ns
+With wires estimated from placement, the hand-off SDC gave every port the
+same setup and hold slack as the level's constraints, on the partition
+after clock tree synthesis in both modes at SS and FF, and on the placed
+top of both revisions in function mode at SS. The exceptions are the
+partition's raw-reset paths of shift mode that end at an output port. Their 10 ns
 bound (``set_max_delay -ignore_clock_latency``) counts the output delay
 without the reference arrival in the constraints and with it in the
 hand-off SDC, which reads them up to that arrival (0.42 ns at SS) looser,

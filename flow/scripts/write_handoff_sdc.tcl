@@ -166,7 +166,10 @@ if {$count == 0} {
 
 set written [file join $::env(VIEWS_DIR) ${name}_${mode}_${corner}.sdc]
 set output [open $written w]
-puts $output "# $name, mode $mode, corner $corner"
+puts $output "# $name, mode $mode, corner $corner, [file tail $::env(VIEW_ODB)]"
+if {$spef eq ""} {
+  puts $output "# Wires estimated from placement, without a SPEF"
+}
 puts $output "# Port delays count from the ideal clock edge. Each includes the clock"
 puts $output "# arrival at the register that the constraints take as reference, added"
 puts $output "# to an input's budget and taken from an output's, late for -max and"
