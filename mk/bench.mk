@@ -7,7 +7,7 @@ CHAN_BENCH_BIN   := $(CHAN_BENCH_OUT)/obj/rrs_chan_tb
 CHAN_BENCH_JOBS  ?= 3
 CHAN_BENCH_RTL   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/rrs_chan.json'))['files']))")
 CHAN_BENCH_SRAMS := scripts/xcheck/fakeram_256x64.v scripts/xcheck/fakeram_256x128.v
-CHAN_BENCH_RUNS  := test=joined test=owners test=stalls,seed=1 test=stalls,seed=2 test=stalls,seed=3
+CHAN_BENCH_RUNS  := test=joined test=owners test=table test=stalls,seed=1 test=stalls,seed=2 test=stalls,seed=3
 
 .PHONY: chan-bench
 

@@ -88,8 +88,8 @@ output_ns = [0.0, 4.0]
 top       = "rrs_chan_tb"
 files     = ["tb/rrs_chan_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=joined", "+test=owners", "+test=stalls +seed=1", "+test=stalls +seed=2",
-             "+test=stalls +seed=3"]
+plusargs  = ["+test=joined", "+test=owners", "+test=table", "+test=stalls +seed=1",
+             "+test=stalls +seed=2", "+test=stalls +seed=3"]
 
 # ==========================================================================
 # Scan

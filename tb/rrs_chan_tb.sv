@@ -183,6 +183,7 @@ module rrs_chan_tb;
   bit           die_tag [8];
   int           die_commands [8];
   int           die_delivered [8];
+  logic [55:0]  table_steps [16];
 
   string test_name = "joined";
   int    seed = 1;
@@ -280,12 +281,19 @@ module rrs_chan_tb;
     return (level % 2 == 1) ? -size : size;
   endfunction
 
+  function automatic logic [55:0] step_deltas(int index, int sign);
+    logic [55:0] deltas;
+    for (int k = 0; k < 7; k++)
+      deltas[8*k +: 8] = 8'(sign * delta(index, k));
+    return deltas;
+  endfunction
+
   function automatic logic [55:0] step_offsets(logic [55:0] estimate, int step);
     logic [55:0] result;
     result = estimate;
     if (step != 0)
       for (int k = 0; k < 7; k++)
-        result[8*k +: 8] = 8'(saturate8(offset_of(estimate, k) + delta(step - 1, k)));
+        result[8*k +: 8] = 8'(saturate8(offset_of(estimate, k) + offset_of(table_steps[step - 1], k)));
     return result;
   endfunction
 
@@ -318,10 +326,7 @@ module rrs_chan_tb;
     return {2'b00, PART_ID, 3'(read.die), read.sb, read.wl, 3'(read.level), 37'd0};
   endfunction
 
-  function automatic logic [63:0] step_word(int index);
-    logic [55:0] deltas;
-    for (int k = 0; k < 7; k++)
-      deltas[8*k +: 8] = 8'(delta(index, k));
+  function automatic logic [63:0] step_word(int index, logic [55:0] deltas);
     return {2'b01, 2'b00, 4'(index), deltas};
   endfunction
 
@@ -341,6 +346,13 @@ module rrs_chan_tb;
       last_activity_ns = $realtime;
       if (dsc_reads[0] != null)
         lookups.push_back(dsc_reads[0]);
+
+      // The bench's table changes at the edge that takes a step write. A
+      // run writes it only while no command is in flight, because commands
+      // formed before the write can keep the old offsets (interface 6.4).
+      if (dsc_data[63:60] == 4'b0100)
+        table_steps[dsc_data[59:56]] = dsc_data[55:0];
+
       void'(dsc_words.pop_front());
       void'(dsc_reads.pop_front());
     end
@@ -358,7 +370,7 @@ module rrs_chan_tb;
 
   function automatic void configure();
     for (int index = 0; index < STEP_COUNT; index++) begin
-      dsc_words.push_back(step_word(index));
+      dsc_words.push_back(step_word(index, step_deltas(index, 1)));
       dsc_reads.push_back(null);
     end
     dsc_words.push_back(count_word(STEP_COUNT));
@@ -946,6 +958,80 @@ module rrs_chan_tb;
     finish_run();
   endtask
 
+  // The reissued read takes a new applied offset while the second beat of
+  // its held update waits, and the update must still carry its own header.
+  task automatic test_table();
+    read_c       read;
+    completion_c first;
+    completion_c second;
+    int          index;
+    int          applied;
+
+    configure();
+    hold[0] = 1;
+    read = add_read(0, 8'd180, 8'd112, 4);
+    wait_commands(0, 1);
+
+    // step 0 completes, read issued at step 1
+    hold[0] = 0;
+    wait_delivered(0, 1);
+    hold[0] = 1;
+    wait_commands(0, 2);
+    expect_that(read.last.step == 1, "read issued again at step 1");
+
+    // a lookup waits in xreq_tx
+    tx_stall = 1;
+    wait_cycles(2);
+    void'(add_read(1, 8'd9, 8'd16, 1));
+    while (!xreq_tx_valid)
+      @(posedge core_clk);
+    wait_cycles(2);
+
+    // step 1 completion, its update held behind the lookup
+    hold[0] = 0;
+    wait_delivered(0, 2);
+    hold[0] = 1;
+    first = read.last;
+    wait_cycles(20);
+    expect_that(first.delivered && !first.matched && tx_stall, "step 1 completion taken, update not yet sent");
+
+    // Step 1 is rewritten with its deltas negated while the channel reset
+    // holds the read back, so its next command is formed after the write
+    // and its applied offset differs even when saturated.
+    index = first.step - 1;
+    fork
+      channel_reset(RESET_NS);
+      begin
+        wait_cycles(4);
+        dsc_words.push_back(step_word(index, step_deltas(index, -1)));
+        dsc_reads.push_back(null);
+        while (dsc_words.size() != 0)
+          @(posedge core_clk);
+        expect_that(!chan_rst_n, "table write taken during the channel reset");
+      end
+    join
+
+    // reissued at step 1 with the new deltas, update still held
+    wait_commands(0, 3);
+    second = read.last;
+    applied = saturate8(offset_of(read.estimate, read.level) - delta(index, read.level));
+    expect_that(second.step == first.step && second.applied == applied && applied != first.applied,
+                $sformatf("read issued again at step 1 with applied offset %0d after %0d", applied, first.applied));
+    expect_that(!first.matched && tx_stall, "reissued command taken while the held update waits");
+
+    // reissued read completes before the port opens
+    hold[0] = 0;
+    wait_delivered(0, 3);
+    wait_cycles(20);
+    expect_that(second.delivered && !second.matched, "reissued completion taken before xreq_tx_ready rises");
+
+    // held update leaves first
+    tx_stall = 0;
+    wait_cycles(20);
+    expect_that(first.matched, "update of the step 1 completion sent once the port opens");
+    finish_run();
+  endtask
+
   // Stalls with channel resets
   task automatic test_stalls();
     int          read_total;
@@ -1010,6 +1096,7 @@ module rrs_chan_tb;
     case (test_name)
       "joined": test_joined();
       "owners": test_owners();
+      "table": test_table();
       "stalls": test_stalls();
       default: begin
         fail($sformatf("unknown test %s", test_name));
