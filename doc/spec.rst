@@ -1142,3 +1142,7 @@ the top's crossbar never does for more than about 15 cycles, and checks
 that every estimate update across a channel reset leaves whole, with the
 bins of one completion, to the owner of its own row (interface 1.2, 5.1
 and 6.2).
+In one of its runs the retry table is rewritten at the read's step during
+the channel reset, so the reissued command takes a new applied offset
+while the second beat of the held update waits. That update must still
+carry the header of its first beat (section 5.5).
