@@ -286,36 +286,50 @@ table below.
   `xreq_tx_ready` as long as a run needs, and checks that every update
   leaves whole, with the bins of one completion, to the owner of its own
   row. Its runs `joined` and `owners` hold one update across a reset
-  until the reissued read has completed, and `stalls` repeats stalls of
-  up to 120 cycles around channel resets.
-- Mutants that survive the bench of commit e662446, from sign-off's
-  mutants check at both levels (partition 29 of 30 and 18 of 20 caught,
-  top 28 of 30 and 20 of 20), and why no port test reaches them.
-  Partition draw 18 and 103 hold a bank's clock gate open, which only
-  gives clock edges to registers that then load what they already hold.
-  The gate's enable is given in the Design Specification (section 2.1),
-  but its output can be seen only from inside the design, and sign-off's
-  design check fails a bench that reaches there (`bench/inside`, tried
-  with a monitor bound into the kit ICG). Partition draw 98 loads the
-  register of an update's first beat from every beat at the head of the
-  receive buffer, which matters only while an update's last beat waits
-  there. A bank never holds that beat: the first beat's cycle grants
-  nothing, so a waiting head entry is written back then and the
-  write-back priority stall never falls on the last beat, the in-flight
-  table does not fill at one update per two cycles, and no update
-  reaches a bank during its sweep. Top draw 23 (`rrs_cpl_cdc.sv`) takes
-  the die of a freed beat 3 from the last beat 1 popped. Outside a
-  channel reset that is the beat 1 of the same completion. The FIFO
-  words popped while the read side follows the write pointer in a
-  channel reset can name another die, but that reset clears every die's
-  outstanding and stale bits in those cycles. Top draw 26 takes the
-  reset gate off `u_chan7`'s `xreq_tx_valid`. The top's `xreq_tx_ready`
-  closes at the same edge in a bench without delays, so no transfer
-  changes. The two ends close an edge apart only when their
-  synchronizers resolve the reset pin differently. The latency run's
-  write-back priority phase (commit e662446) catches top draw 99, the
-  bank that never holds back a grant for its waiting write-back: the gap
-  after the eleventh lookup behind an update is then missing.
+  until the reissued read has completed, `table` also changes the read's
+  retry step in the table before the reissue, and `stalls` repeats stalls
+  of up to 120 cycles around channel resets.
+- Mutants that survive the benches of commit 8cb923c, from sign-off's
+  mutants check at both levels in CI (clean clone of 8cb923c: partition
+  27 of 30 and 16 of 20 caught, top 28 of 30 and 19 of 20), and why no
+  port test reaches them. Partition draws 18 and 102 hold a bank's clock
+  gate open, which only gives clock edges to registers that then load
+  what they already hold, and draw 99 enables a bank's count SRAM in
+  every cycle, which writes the last pending row again with the counts
+  that it already holds. The gate's
+  enable is given in the Design Specification (section 2.1), but its
+  output can be seen only from inside the design, and sign-off's design
+  check fails a bench that reaches there (`bench/inside`, tried with a
+  monitor bound into the kit ICG). Partition draws 19 and 20 take the
+  die's ownership away from a picked read (`owned` in the retry state
+  machine, `holds_die` in the queue). Since the per-die order repair, a
+  younger read of the die also waits on its wait bit until the picked
+  read has ended, so by reasoning no port sequence tells the two apart;
+  no proof was run. Partition draw 94 removes one pair of the queue's
+  48-by-48 grant terms (an older eligible entry at the higher index no
+  longer holds back the younger one). It shows only when exactly those
+  two entries are eligible together with the higher index older, which
+  no run reaches. Partition draw 97 loads the register of an update's
+  first beat from every beat at the head of the receive buffer, which
+  matters only while an update's last beat waits there. A bank never
+  holds that beat: the first beat's cycle grants nothing, so a waiting
+  head entry is written back then and the write-back priority stall never
+  falls on the last beat. Top draw 23 (`rrs_cpl_cdc.sv`) takes the die of
+  a freed beat 3 from the last beat 1 popped. Outside a channel reset
+  that is the beat 1 of the same completion. The FIFO words popped while
+  the read side follows the write pointer in a channel reset can name
+  another die, but that reset clears every die's outstanding and stale
+  bits in those cycles. Top draw 27 takes the reset gate off `u_chan7`'s
+  `xreq_tx_valid`. The top's `xreq_tx_ready` closes at the same edge in a
+  bench without delays, so no transfer changes. The two ends close an
+  edge apart only when their synchronizers resolve the reset pin
+  differently. Top draw 94 reloads the update header's copy in
+  `u_chan1`'s `rrs_xport` in every cycle. The copy differs from the live
+  fields only when a table write reaches the read's step while the second
+  beat waits across a channel reset, which the top's crossbar never holds
+  that long (see above). The partition bench's `table` run fails under
+  the same change (a one-off edit of `rrs_xport.sv` in a scratch clone,
+  not committed).
 - The checks inside the RTL start only after the logic has been in reset
   (simulation code, left out of synthesis), and that block is repeated in
   the ten modules that hold checks.
