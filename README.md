@@ -360,13 +360,17 @@ table below.
   its pin to the top's side (15 ps at `u_chan7` on E4); the partition's
   own segment is bounded flat only as part of the 600 ps from the port,
   and alone by the partition's sign-off.
-- The views' merge (`flow/scripts/view_merge.py`) was relaxed after a
-  CI failure on a clean clone of e8fed69: the two sessions' files must
-  still match as text outside the input checks, but their numbers now
-  only within 0.01 ps, since the placed partition's clock-to-output
-  tables differed by 0.005 ps between the sessions; the merged view keeps
-  the setup session's values there. A capacitance changed by 90 fF still
-  fails the merge (`make ci`, view-merge-negative).
+- The views' merge (`flow/scripts/view_merge.py`) requires the hold
+  and setup files to match as text outside the input checks, with their
+  numbers equal within 0.05 ps. The two files are written at different
+  transitions on the data inputs, the raw resets among them, and a raw
+  reset's transition reaches the merged output slew of the reset-gated
+  `dsc_ready`, `xreq_tx_valid`, `xreq_rx_ready`, `xrsp_tx_valid` and
+  `xrsp_rx_ready`, so their clock-to-output tables differ: by 0.005 ps
+  on e8fed69's placed partition and by 0.0154 ps at FF on 8cb923c's,
+  which failed CI at the old bound of 0.01 ps. The merged view keeps the
+  setup file's values there. A capacitance changed by 90 fF still fails
+  the merge (`make ci`, view-merge-negative).
 - The threshold-voltage round (`flow/scripts/eco_vt.tcl`) leaves the scan
   controls free, as the flow does; it then names two nets that are
   constant in both sign-off modes, the scan enable's tree (518.7 ps at a
