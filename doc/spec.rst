@@ -32,34 +32,31 @@ sign-off configuration names and the flow design names.
 
 The following table gives the planned size of each level and the
 standard cells after synthesis, with the SRAMs counted apart, for the
-partition in run C10 (commit 3ebb4c9, ``ROQ_DEPTH`` of 16) and for the top
-in run T8 (same commit). The partition's rows by unit are of run C11
-(commit d5850b4), which synthesized the same RTL to the same 32,205
-cells. With the reset rule of section 3 (run C12, commit 4dc8777) the
-partition synthesizes to 31,938 cells; the top has not been synthesized
-with it yet.
+partition in run C18 (commit 3e44226, ``ROQ_DEPTH`` of 16) and for the
+top's own logic in run T11 (commit 5969112, whose top-level RTL is the
+same).
 
 ========================  ========  ======  =============  ============  =================
 Level or unit             Module    Copies  Planned cells  Synthesized   SRAMs per copy
 ========================  ========  ======  =============  ============  =================
-Channel partition         rrs_chan  8       26,000         32,205        2 fakeram_256x64,
+Channel partition         rrs_chan  8       26,000         32,630        2 fakeram_256x64,
                                                                          2 fakeram_256x128
-u_xport.g_bank[*].u_bank            2                      9,169
-u_xport.u_valley                    1                      4,204
+u_xport.g_bank[*].u_bank            2                      9,161
+u_xport.u_valley                    1                      4,265
 u_xport.u_transmit                  1                      750
 u_xport.u_receive                   1                      728
-u_xport, own logic                                         2,214
-u_roq                               1                      5,688
+u_xport, own logic                                         2,255
+u_roq                               1                      6,158
 u_retry_table                       1                      3,444
-u_cpl_cdc                           1                      2,274
-g_die[*].u_retry_fsm                8                      1,440
-u_cmd_out                           1                      1,215
-u_dsc_in                            1                      441
+u_cpl_cdc                           1                      2,243
+g_die[*].u_retry_fsm                8                      1,280
+u_cmd_out                           1                      1,218
+u_dsc_in                            1                      480
 clock gates                         8                      8
-synchronizers                       6                      34
-rrs_chan, own logic                                        596
-Top level                 rrs_top   1       17,000 (own)   22,012 (own)  none
-Block                                       about 225,000  279,652       32
+synchronizers                       5                      27
+rrs_chan, own logic                                        613
+Top level                 rrs_top   1       17,000 (own)   22,011 (own)  none
+Block                                       about 225,000  283,051       32
 ========================  ========  ======  =============  ============  =================
 
 The reorder queue depth ``ROQ_DEPTH`` sets most of a partition's size. It
