@@ -113,6 +113,10 @@ export RRS_SDC                = $(SDC_FILE)
 # um) are copied by location before the tree (cts_pre.tcl)
 export CHAN_GATE_SPAN_UM ?= 60
 
+# Register leaves of the built tree wider than this (width plus height,
+# um) are split in two (cts_post.tcl)
+export CHAN_CLOCK_LEAF_SPAN_UM ?= 70
+
 # Delay buffers of the tree builder come out of late core_clk branches
 # after the tree, down to this window above the earliest register (ps)
 export CLOCK_BALANCE_TCL = $(FLOW_SCRIPTS)/clock_balance.tcl

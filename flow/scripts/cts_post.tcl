@@ -74,6 +74,22 @@ foreach entry $::rrs_sram_clocks {
 }
 
 # --------------------------------------------------------------------------
+# Long register leaves
+# --------------------------------------------------------------------------
+
+# The tree builder halves a sparse group's region alternately across and
+# along it, so a tall, narrow group gets leaves that run most of its
+# height (run C18: the free clock's registers, 84.5 um, 64.7 ps of clock
+# slew at TT). A register leaf wider than CHAN_CLOCK_LEAF_SPAN_UM is cut
+# in two by location, each half under a buffer of the leaf's cell at its
+# centre, at the same depth.
+source [file join [file dirname [info script]] eco_split.tcl]
+foreach leaf [eco_split::clock_leaves $block $::env(CHAN_CLOCK_LEAF_SPAN_UM)] {
+  lassign $leaf net_name loads span
+  puts "cts_post: clock leaf $net_name split, $loads loads over $span um"
+}
+
+# --------------------------------------------------------------------------
 # Constraints on the built tree, then repair
 # --------------------------------------------------------------------------
 

@@ -2,9 +2,10 @@
 # eco_split.tcl -- a net's loads split by location among clones of its driver
 # ==========================================================================
 
-# Sourced by eco_boundary.tcl. A buffer or inverter whose loads spread
-# over a wide area drives long wires on the resistive lower layers, and
-# the far loads see a slow edge however strong the driver is (run E7v:
+# Sourced by eco_boundary.tcl and cts_post.tcl. A buffer or inverter
+# whose loads spread over a wide area drives long wires on the resistive
+# lower layers, and the far loads see a slow edge however strong the
+# driver is (run E7v:
 # u_xbar/u_request/net16208, 77 loads on one BUFx12, 358.4 ps at SS
 # against 320 ps after the first round had upsized its driver). The loads
 # are cut into location groups, each group gets a clone of the driver on
