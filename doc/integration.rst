@@ -28,9 +28,9 @@ chN_clk     400 MHz    flash bus sequencer of channel   asynchronous to
 ==========  =========  ===============================  =====================
 
 A channel clock may stop between completions while its reset is not
-asserted. In scan shift every clock port runs at 100 MHz. The core clock insertion
-delay inside the block is at most 595 ps at SS, with skew of at most
-100 ps across the block. The block's timing model gives the latency to
+asserted. In scan shift every clock port runs at 100 MHz. The core clock
+insertion delay inside the block is at most 595 ps at SS, with skew of at
+most 100 ps across the block. The block's timing model gives the latency to
 its port registers.
 
 2 Resets
@@ -178,8 +178,8 @@ With wires estimated from placement, the hand-off SDC gave every port the
 same setup and hold slack as the level's constraints, on the partition
 after clock tree synthesis in both modes at SS and FF, and on the placed
 top of both revisions in function mode at SS. The exceptions are the
-partition's raw-reset paths of shift mode that end at an output port. Their 10 ns
-bound (``set_max_delay -ignore_clock_latency``) counts the output delay
+partition's raw-reset paths of shift mode that end at an output port.
+Their 10 ns bound (``set_max_delay -ignore_clock_latency``) counts the output delay
 without the reference arrival in the constraints and with it in the
 hand-off SDC, which reads them up to that arrival (0.42 ns at SS) looser,
 against more than 5.5 ns of slack. No routed level has been handed off

@@ -454,3 +454,48 @@ A routing ECO with edits is thereby legal, at the cost of a full
 detailed route; the unchanged nets do not keep their wires, which the
 closure item asked for. The changed-nets scope stays in the script
 (``ECO_ROUTE_SCOPE=changed``) and is not used.
+
+14 Runs C18 and C19, the Repaired RTL
+=====================================
+
+The RTL was repaired at the partition's ports in commit 766e864: the
+second beat of an estimate update is sent from a copy of its header and
+from a completion register that stays in place until the beat has left,
+a configuration packet in the descriptor skid register is written at the
+next edge, and a younger read of a die waits on a registered wait bit
+until the older read has ended. Both levels are therefore laid out
+again from synthesis.
+
+Run C18 is the partition of release run rel_f, ``make signoff`` on a
+clean clone of 3e44226 with only PATH, the kit paths and an empty HOME,
+pulled to 509f3cc before its views were written. Synthesis gave 32,630
+cells (C17: 31,988); the reorder queue grew by 470 cells with its
+per-die wait bits and predecessor registers. Detailed routing ended with
+no marker after 59 minutes at 10 threads (peak 16.3 GB). Sign-off
+(excerpts/signoff_rrs_chan_c18_rel_f.txt) failed in clocks and record::
+
+    FAIL  clocks       14 of 16 items passed, 352 s
+            fail slew/func/TT: 64.685 ps (at most 60), u_dsc_in/skid_valid$_SDFF_PN0_/CLK; 3 of 7336 pins over
+
+The three registers hang on ``clknet_2_3__leaf_core_free_clk_regs``, a
+leaf of the free clock's register tree whose BUFx12 stands at y = 135.8
+um and whose farthest sinks, ``u_dsc_in``'s, at y = 67.8 um (84.5 um
+half perimeter, the only register leaf over 64 um of 849). The tree
+builder's log shows the cause: the 42 registers of that tree stand in a
+region 12.8 um wide and 110 um tall, which the builder halves once across
+and once along, so each of its four leaves covers half of the height::
+
+    [INFO CTS-0025]     Width:  12.7600.
+    [INFO CTS-0026]     Height: 110.0311.
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+
+The tree stage now cuts a register leaf wider than 70 um (width plus
+height) in two by location (``cts_post.tcl`` with
+``eco_split::clock_leaves``, ``CHAN_CLOCK_LEAF_SPAN_UM``, commit
+f08ac3e), each half under a BUFx12 at its centre, so the branch keeps its
+depth. Record failed on figures that the new RTL changes (cells, wire
+length, setup slack, excepted endpoints, one bench figure) and on two new
+bench figures not yet recorded. Setup was +65.9 ps at SS and hold +4.4
+ps at FF. Release run rel_f was stopped when its top had reached
+detailed placement, and release run rel_g was started on a clean clone of
+f08ac3e.
