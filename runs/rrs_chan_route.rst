@@ -499,3 +499,31 @@ bench figures not yet recorded. Setup was +65.9 ps at SS and hold +4.4
 ps at FF. Release run rel_f was stopped when its top had reached
 detailed placement, and release run rel_g was started on a clean clone of
 f08ac3e.
+
+Run C19 is the partition of release run rel_g, ``make signoff`` on a
+clean clone of f08ac3e in the same way. Its tree stage split the one
+leaf (``cts_post: clock leaf clknet_2_3__leaf_core_free_clk_regs split,
+8 loads over 84.5 um``) and read the same register window as C18's
+(404.7 to 444.5 ps after the pads), since both halves keep the depth.
+Detailed routing ended with no marker after 51 minutes at 10 threads
+(peak 16.5 GB). Sign-off (excerpts/signoff_rrs_chan_c19_rel_g.txt)
+passed every check but record, whose recorded figures are C13's::
+
+    PASS  clocks       16 of 16 items passed, 396 s
+    FAIL  record       21 of 27 items passed, 0 s
+    SIGNOFF FAIL rrs_chan (not signed off): 27 passed; failed: record
+
+==========================  ===========  ===========
+Figure                      C18          C19
+==========================  ===========  ===========
+Cells after synthesis       32,630       32,630
+Setup slack at SS           +65.9 ps     +66.0 ps
+Hold slack at FF            +4.4 ps      +5.5 ps
+Clock slew at TT, worst     64.7 ps      met (60)
+Wire length                 234,100 um   234,210 um
+Power (sign-off, TT)        18.507 mW    18.516 mW
+==========================  ===========  ===========
+
+The mutants check drew partition draw 105, a grant term of the queue,
+among its survivors (15 of 20 control mutants caught against the bar of
+14), where CI's run on 8cb923c had caught it.

@@ -73,6 +73,8 @@ E10   rrs_top   1687104  ECO pin round   --        --      --      0         0  
 E10v  rrs_top   1687104  Vt round        +5.8      0       +3.2    0         1    412.13 x 457.92
 R6    rrs_top   1687104  ECO revision    --        --      --      0         0    412.13 x 457.92
 R6v   rrs_top   1687104  Vt round        -24.8     -24.8   +2.8    0         1    412.13 x 457.92
+C18   rrs_chan  3e44226  GDS, sign-off   +65.9     0       +4.4    0         0    92.88 x 184.68
+C19   rrs_chan  f08ac3e  GDS, sign-off   +66.0     0       +5.5    0         0    92.88 x 184.68
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -250,6 +252,15 @@ C7 named the 386 data registers of each partition's crossbar skid
 buffers, whose synchronous reset over the load enable kept them off any
 clock gate; their reset now goes through the load enable (15.3% on runs
 C10 and T8). The RTL is frozen at commit 3ebb4c9.
+
+Two RTL changes followed the freeze, each with its reason. Commit 4dc8777
+changed the reset rule after the top's crossing check of run T8 named 495
+endpoints of the raw core reset. Commit 766e864 repaired three faults at
+the partition's ports, each shown by a test that failed before it (an
+update's second beat after a channel reset, a configuration packet held
+in the descriptor skid register, and the order of two reads of one die),
+and runs C18 and C19 lay the repaired RTL out (rrs_chan_route.rst,
+section 14).
 
 The measured outlines are these. The partition's standard cells take
 4,857 um2 after synthesis and 5,340 um2 after routing, with 4,213 um2 of

@@ -12,7 +12,8 @@ superblock, and the top level (`rrs_top`) joins the partitions through an
 
 ![Top of run E10v from its merged GDS](doc/images/rrs_top_e10v_gds.png)
 
-The picture is the top of run E10v (release run rel_e: T16 with the two
+The picture is the top of run E10v of the previous RTL (release run
+rel_e: T16 with the two
 ECO rounds of commit 345c8f6, the pin round of commit 1687104 and their
 threshold-voltage round) from its GDS merged with the routed partition
 (`make top-gds-image`); `doc/images/rrs_top_r6v_gds.png` is the ECO
@@ -29,11 +30,50 @@ end;
 `doc/images/rrs_top_t11_gds.png` is run T11 before the ECO and
 `doc/images/rrs_top_t11_routed.png` its abstract view. The placement of partition run C12 coloured by unit is
 `doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
+The partition of the repaired RTL, run C19, is
+`doc/images/rrs_chan_c19_gds.png` (`make chan-gds-image` in release run
+rel_g).
 
 ## Status
 
-The partition is **signed off**. The top and its ECO revision are
-**not signed off**. The newest top, E10v (release run rel_e: T16, the
+The RTL was repaired at commit 766e864 at three faults of the
+partition's ports (table below), so the layouts listed under "Layouts of
+the previous RTL" are of the RTL before it, and no layout of the
+repaired RTL is signed off yet. The repaired RTL is laid out in release
+run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
+kit paths and an empty HOME:
+
+- Partition, run C19: **SIGNOFF FAIL, 27 checks passed**, failed only
+  in record, whose figures are those of the previous RTL's C13
+  (`runs/excerpts/signoff_rrs_chan_c19_rel_g.txt`): 32,630 cells after
+  synthesis, setup +66.0 ps at SS, hold +5.5 ps at FF, clocks, slew,
+  crossings, drc, lvs, routing, equivalence, gatesim, coverage and
+  mutants pass. Its predecessor C18 (release run rel_f, clean clone of
+  3e44226) missed the clock slew limit at TT on one long leaf of the free
+  clock (64.7 ps against 60), which the tree stage now splits (commit
+  f08ac3e, `runs/rrs_chan_route.rst` section 14).
+- Top, run T17: was in its clock tree stage when this commit was made. Its ECO
+  rounds, the ECO revision, the hand-off and the top's sign-offs have not
+  run on the repaired RTL.
+
+The following table gives the three repairs and the tests that failed
+before them and pass after them.
+
+| Fault | Repair | Test |
+|---|---|---|
+| An estimate update under way at a channel reset left with the next completion's second beat, or with its two beats to two owners | 9d3a998: the second beat is sent from a copy of its header, and the completion register keeps its bins until the beat has left | partition bench, `make chan-bench` (runs `joined`, `owners`, `table`, `stalls`), also an extra bench of the partition's sign-off; the top's crossbar never holds the port long enough (Known weaknesses) |
+| A configuration packet in the descriptor skid register waited behind a read with no free entry, without bound | ab13a19: a packet is written into the retry table from either register at the next edge | top bench, `retry` and `retry +test_mode` (table write behind a full queue) |
+| A younger read of a die was issued before an older one still waiting for its estimate | 381871e and b827544: a registered wait bit per entry, cleared when the die's previous entry is freed | top bench, `order` (late older estimate), and the scoreboard's per-die order check in every run |
+
+The partition's sign-off runs the top's twelve bench runs
+(`designs/rrs_chan.json`). The idle power target is read at SS
+(`make target-idle-power`), and `make handoff` writes plain SDC for each
+level, mode and corner (`doc/integration.rst` section 6).
+
+### Layouts of the previous RTL
+
+The partition was **signed off** on the previous RTL (runs C13 to C17).
+The top and its ECO revision were **not signed off**. The newest top, E10v (release run rel_e: T16, the
 rounds E8 and E9 of commit 345c8f6, the pin round E10 of commit 1687104
 and their threshold-voltage round), is **SIGNOFF FAIL, 27 checks
 passed**, failed only in routing (one M3 corner-spacing marker that the
@@ -216,15 +256,19 @@ Earlier steps found and changed:
   ps and +9.3 ps routed (`doc/eco.rst`, section 7). The fast path stays,
   and the frozen logic item stays pending.
 
+The following table gives the targets against the measured results.
+The figures are of the previous RTL's runs, unless a row names run C18 or
+C19 of the repaired RTL.
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Commands over 8 channels per 100 cycles | at least 95 | 100 | bench `test=workload`, sign-off of C13 and E5 |
 | Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
-| Partition cells (plan) | 26,000 | 31,988 after synthesis | sign-off, run C13 |
+| Partition cells (plan) | 26,000 | 32,630 after synthesis (C13: 31,988) | sign-off, run C19 |
 | Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
-| Partition setup / hold, routed | 0 ps or more | +40.0 ps (SS) / +7.7 ps (FF) | sign-off, run C13 |
-| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met | sign-off, run C13 |
-| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, run C13 |
+| Partition setup / hold, routed | 0 ps or more | +66.0 ps (SS) / +5.5 ps (FF) (C13: +40.0 / +7.7 ps) | sign-off, run C19 |
+| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met (C18: 64.7 ps clock slew, miss) | sign-off, run C19 |
+| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13 and C19 |
 | Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs E5c, E9v and E10v |
 | Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs E5c, E9v and E10v |
 | Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
@@ -235,12 +279,12 @@ Earlier steps found and changed:
 | Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
 | Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v |
-| Idle power against full load | at most 15% | 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW; with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C13 and E5, C17 with E9v and E10v |
+| Idle power against full load | at most 15% at SS | not measured at SS (Open table); at TT on the previous RTL 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW; with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, then at TT, C13 and E5, C17 with E9v and E10v |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
-| Coverage, lines / branches | 90% / 90% | met | sign-off, C13 and E5c |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels | sign-off, C13 and E5c |
+| Coverage, lines / branches | 90% / 90% | met (C19: 100% / 99.7%) | sign-off, C13, E5c and C19 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19: 27 of 30 / 15 of 20) | sign-off, C13, E5c and C19 |
 
 Paths through an SRAM rest on typical-only SRAM models, so those are
 estimates. The records of the routed runs are `runs/rrs_chan_route.rst`
@@ -256,6 +300,8 @@ table below.
 
 | Item | State |
 |---|---|
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 signed but for record (figures of the previous RTL; `--record` run below); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. The top and revision rows below are of the previous RTL |
+| Idle power at SS | Not measured on the repaired RTL: `make target-idle-power` needs the final netlists of both levels of one run, and T17's are not built. The target now reads SS; at TT the previous RTL's E10v gave 14.3%. One-off OpenSTA sessions on C18's routed partition (scripts not committed) read its standard-cell leakage as 0.481 mW at SS against 0.062 mW at TT without constraints (LVT cells, the flip-flops among them, 52% of it at SS, SLVT 45%), and 0.606 mW at SS with the partition's constraints, so a miss at SS is likely. A trial threshold-voltage recovery in the second session (cells whose worst setup slack exceeds a threshold go to RVT, and swaps on paths under 10 ps of setup or 5 ps of hold margin are undone, at thresholds of 200, 120 and 60 ps) took 14,286 cells to RVT and the leakage at SS to 0.187 mW, with setup +10.5 ps and hold +8.5 ps in that session; a further step at 30 ps broke setup (-43.9 ps). Next: measure on T17's final netlists, and make that recovery a scripted round of both levels if the target is missed |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
@@ -292,7 +338,10 @@ table below.
 - Mutants that survive the benches of commit 8cb923c, from sign-off's
   mutants check at both levels in CI (clean clone of 8cb923c: partition
   27 of 30 and 16 of 20 caught, top 28 of 30 and 19 of 20), and why no
-  port test reaches them. Partition draws 18 and 102 hold a bank's clock
+  port test reaches them. In run C19's whole sign-off the partition's
+  draw 105, of the same grant term as draw 94, survived as well (15 of
+  20); CI's run had caught it, and the cause of the difference was not
+  traced. Partition draws 18 and 102 hold a bank's clock
   gate open, which only gives clock edges to registers that then load
   what they already hold, and draw 99 enables a bank's count SRAM in
   every cycle, which writes the last pending row again with the counts
@@ -305,9 +354,9 @@ table below.
   machine, `holds_die` in the queue). Since the per-die order repair, a
   younger read of the die also waits on its wait bit until the picked
   read has ended, so by reasoning no port sequence tells the two apart;
-  no proof was run. Partition draw 94 removes one pair of the queue's
-  48-by-48 grant terms (an older eligible entry at the higher index no
-  longer holds back the younger one). It shows only when exactly those
+  no proof was run. Partition draws 94 and 105 remove one pair of the
+  queue's 16-by-16 grant terms (an older eligible entry at the higher
+  index no longer holds back the younger one). Each shows only when exactly those
   two entries are eligible together with the higher index older, which
   no run reaches. Partition draw 97 loads the register of an update's
   first beat from every beat at the head of the receive buffer, which
