@@ -527,3 +527,8 @@ Power (sign-off, TT)        18.507 mW    18.516 mW
 The mutants check drew partition draw 105, a grant term of the queue,
 among its survivors (15 of 20 control mutants caught against the bar of
 14), where CI's run on 8cb923c had caught it.
+
+A second sign-off of C19 with ``--record`` (``-j 4``, beside the top's
+flow) wrote C19's figures to signoff.csv and read SIGNOFF PASS, 27
+checks (excerpts/signoff_rrs_chan_c19_rel_g_record.txt), with the same
+survivors.

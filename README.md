@@ -38,13 +38,17 @@ rel_g).
 
 The RTL was repaired at commit 766e864 at three faults of the
 partition's ports (table below), so the layouts listed under "Layouts of
-the previous RTL" are of the RTL before it, and no layout of the
-repaired RTL is signed off yet. The repaired RTL is laid out in release
+the previous RTL" are of the RTL before it. The partition of the
+repaired RTL is **signed off** (run C19); its top and ECO revision are
+not laid out to the end yet. The repaired RTL is laid out in release
 run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
 kit paths and an empty HOME:
 
-- Partition, run C19: **SIGNOFF FAIL, 27 checks passed**, failed only
-  in record, whose figures are those of the previous RTL's C13
+- Partition, run C19: **SIGNOFF PASS, 27 checks**, in a sign-off run
+  with `--record`, which wrote its figures to `runs/signoff.csv`
+  (`runs/excerpts/signoff_rrs_chan_c19_rel_g_record.txt`). The release
+  run's own sign-off of C19 before it failed only in record, against the
+  previous RTL's figures of C13
   (`runs/excerpts/signoff_rrs_chan_c19_rel_g.txt`): 32,630 cells after
   synthesis, setup +66.0 ps at SS, hold +5.5 ps at FF, clocks, slew,
   crossings, drc, lvs, routing, equivalence, gatesim, coverage and
@@ -52,7 +56,7 @@ kit paths and an empty HOME:
   3e44226) missed the clock slew limit at TT on one long leaf of the free
   clock (64.7 ps against 60), which the tree stage now splits (commit
   f08ac3e, `runs/rrs_chan_route.rst` section 14).
-- Top, run T17: was in its clock tree stage when this commit was made. Its ECO
+- Top, run T17: was in its detailed route when this commit was made (about 12,500 markers at 80% of its second iteration). Its ECO
   rounds, the ECO revision, the hand-off and the top's sign-offs have not
   run on the repaired RTL.
 
@@ -300,7 +304,7 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 signed but for record (figures of the previous RTL; `--record` run below); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. The top and revision rows below are of the previous RTL |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 SIGNOFF PASS (with `--record`); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. The top and revision rows below are of the previous RTL |
 | Idle power at SS | Not measured on the repaired RTL: `make target-idle-power` needs the final netlists of both levels of one run, and T17's are not built. The target now reads SS; at TT the previous RTL's E10v gave 14.3%. One-off OpenSTA sessions on C18's routed partition (scripts not committed) read its standard-cell leakage as 0.481 mW at SS against 0.062 mW at TT without constraints (LVT cells, the flip-flops among them, 52% of it at SS, SLVT 45%), and 0.606 mW at SS with the partition's constraints, so a miss at SS is likely. A trial threshold-voltage recovery in the second session (cells whose worst setup slack exceeds a threshold go to RVT, and swaps on paths under 10 ps of setup or 5 ps of hold margin are undone, at thresholds of 200, 120 and 60 ps) took 14,286 cells to RVT and the leakage at SS to 0.187 mW, with setup +10.5 ps and hold +8.5 ps in that session; a further step at 30 ps broke setup (-43.9 ps). Next: measure on T17's final netlists, and make that recovery a scripted round of both levels if the target is missed |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
