@@ -304,7 +304,7 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 SIGNOFF PASS (with `--record`); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. The top and revision rows below are of the previous RTL |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 SIGNOFF PASS (with `--record`); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. T17's tree read the partition's insertion delay in C19's slow view as 395.5 ps (T11 on C13: 365.7 ps), which puts the block's registers about 30 ps later against the 595 ps core insertion limit; the cause was not traced (`runs/rrs_top_route.rst` section 20). The top and revision rows below are of the previous RTL |
 | Idle power at SS | Not measured on the repaired RTL: `make target-idle-power` needs the final netlists of both levels of one run, and T17's are not built. The target now reads SS; at TT the previous RTL's E10v gave 14.3%. One-off OpenSTA sessions on C18's routed partition (scripts not committed) read its standard-cell leakage as 0.481 mW at SS against 0.062 mW at TT without constraints (LVT cells, the flip-flops among them, 52% of it at SS, SLVT 45%), and 0.606 mW at SS with the partition's constraints, so a miss at SS is likely. A trial threshold-voltage recovery in the second session (cells whose worst setup slack exceeds a threshold go to RVT, and swaps on paths under 10 ps of setup or 5 ps of hold margin are undone, at thresholds of 200, 120 and 60 ps) took 14,286 cells to RVT and the leakage at SS to 0.187 mW, with setup +10.5 ps and hold +8.5 ps in that session; a further step at 30 ps broke setup (-43.9 ps). Next: measure on T17's final netlists, and make that recovery a scripted round of both levels if the target is missed |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
