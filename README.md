@@ -56,9 +56,10 @@ kit paths and an empty HOME:
   3e44226) missed the clock slew limit at TT on one long leaf of the free
   clock (64.7 ps against 60), which the tree stage now splits (commit
   f08ac3e, `runs/rrs_chan_route.rst` section 14).
-- Top, run T17: was in its detailed route when this commit was made (17,544 markers after the first iteration). Its ECO
-  rounds, the ECO revision, the hand-off and the top's sign-offs have not
-  run on the repaired RTL.
+- Top, run T17: was in its detailed route when this commit was made
+  (17,544 markers after the first iteration). Its ECO rounds, the ECO
+  revision, the hand-off and the top's sign-offs have not run on the
+  repaired RTL.
 
 The following table gives the three repairs and the tests that failed
 before them and pass after them.
