@@ -177,7 +177,9 @@ behind the always-open gates unclocked in function mode.
 With wires estimated from placement, the hand-off SDC gave every port the
 same setup and hold slack as the level's constraints, on the partition
 after clock tree synthesis in both modes at SS and FF, and on the placed
-top of both revisions in function mode at SS. The exceptions are the
+top of both revisions in function mode at SS. Those layouts were built
+from commit cc54b04 (the RTL before 766e864) for this comparison alone,
+in sessions whose scripts are not in the repository. The exceptions are the
 partition's raw-reset paths of shift mode that end at an output port.
 Their 10 ns bound (``set_max_delay -ignore_clock_latency``) counts the output delay
 without the reference arrival in the constraints and with it in the

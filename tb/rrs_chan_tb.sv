@@ -813,6 +813,16 @@ module rrs_chan_tb;
     #0.1;
   endtask
 
+  // A lookup of die 1 waits in xreq_tx with the port closed
+  task automatic stall_behind_lookup();
+    tx_stall = 1;
+    wait_cycles(2);
+    void'(add_read(1, 8'd9, 8'd16, 1));
+    while (!xreq_tx_valid)
+      @(posedge core_clk);
+    wait_cycles(2);
+  endtask
+
   task automatic wait_commands(int die, int count);
     while (die_commands[die] < count)
       @(posedge core_clk);
@@ -879,13 +889,7 @@ module rrs_chan_tb;
     read = add_read(0, 8'd140, 8'd224, 3);
     wait_commands(0, 1);
 
-    // a lookup waits in xreq_tx
-    tx_stall = 1;
-    wait_cycles(2);
-    void'(add_read(1, 8'd9, 8'd16, 1));
-    while (!xreq_tx_valid)
-      @(posedge core_clk);
-    wait_cycles(2);
+    stall_behind_lookup();
 
     // first completion, its update held behind the lookup
     hold[0] = 0;
@@ -924,13 +928,7 @@ module rrs_chan_tb;
     wait_commands(7, 1);
     wait_commands(0, 1);
 
-    // a lookup waits in xreq_tx
-    tx_stall = 1;
-    wait_cycles(2);
-    void'(add_read(1, 8'd9, 8'd16, 1));
-    while (!xreq_tx_valid)
-      @(posedge core_clk);
-    wait_cycles(2);
+    stall_behind_lookup();
 
     // die 7 completes, die 0 does not
     hold[7] = 0;
@@ -979,13 +977,7 @@ module rrs_chan_tb;
     wait_commands(0, 2);
     expect_that(read.last.step == 1, "read issued again at step 1");
 
-    // a lookup waits in xreq_tx
-    tx_stall = 1;
-    wait_cycles(2);
-    void'(add_read(1, 8'd9, 8'd16, 1));
-    while (!xreq_tx_valid)
-      @(posedge core_clk);
-    wait_cycles(2);
+    stall_behind_lookup();
 
     // step 1 completion, its update held behind the lookup
     hold[0] = 0;

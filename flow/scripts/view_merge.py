@@ -41,7 +41,7 @@ CHECK = re.compile(
     r'fall_constraint\(scalar\) \{\s*values\(")(?P<fall>[-\d.eE+]+)("\);)')
 
 NUMBER = re.compile(r"(-?\d+\.\d+(?:[eE][-+]?\d+)?)")
-NUMBER_TOLERANCE = 0.05
+NUMBER_TOLERANCE = 0.01
 
 FROM_HOLD = ("hold_rising", "hold_falling", "removal_rising", "removal_falling")
 FROM_SETUP = ("setup_rising", "setup_falling", "recovery_rising", "recovery_falling")
@@ -112,9 +112,8 @@ def main():
         fail(f"{len(setup_checks)} input checks in {args.setup}, {len(hold_checks)} in {args.hold}")
 
     # Outside the check values the two files must be the same text, with
-    # numbers equal within NUMBER_TOLERANCE ps. The raw resets' transition
-    # reaches the merged slew of the reset-gated valid and ready outputs,
-    # which moved their clock-to-output tables by up to 0.016 ps at FF.
+    # numbers equal within NUMBER_TOLERANCE ps (a placed view's
+    # clock-to-output tables differed by 0.005 ps between the sessions)
     def skeleton(text):
         return CHECK.sub(lambda m: f"{m.group(1)}R{m.group(4)}F{m.group(6)}", text)
     setup_rest = NUMBER.split(skeleton(setup))

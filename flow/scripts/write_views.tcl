@@ -70,6 +70,11 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_transition 0 $data_inputs
+# The raw resets keep the setup edge in both models. Their transition
+# reaches the merged output slew of the reset-gated valid and ready
+# outputs, and their hold checks are unused, since the top times no hold
+# from a raw reset.
+set_input_transition $slew_setup [get_ports {core_rst_n chan_rst_n}]
 write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_${corner}_hold.lib
 set_input_transition $slew_setup $data_inputs
 write_timing_model -library_name rrs_chan_$corner $views/rrs_chan_${corner}_setup.lib

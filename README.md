@@ -306,7 +306,7 @@ table below.
 | Item | State |
 |---|---|
 | Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 SIGNOFF PASS (with `--record`); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. T17's tree read the partition's insertion delay in C19's slow view as 395.5 ps (T11 on C13: 365.7 ps), which puts the block's registers about 30 ps later against the 595 ps core insertion limit; the cause was not traced (`runs/rrs_top_route.rst` section 20). The top and revision rows below are of the previous RTL |
-| Idle power at SS | Not measured on the repaired RTL: `make target-idle-power` needs the final netlists of both levels of one run, and T17's are not built. The target now reads SS; at TT the previous RTL's E10v gave 14.3%. One-off OpenSTA sessions on C18's routed partition (scripts not committed) read its standard-cell leakage as 0.481 mW at SS against 0.062 mW at TT without constraints (LVT cells, the flip-flops among them, 52% of it at SS, SLVT 45%), and 0.606 mW at SS with the partition's constraints, so a miss at SS is likely. A trial threshold-voltage recovery in the second session (cells whose worst setup slack exceeds a threshold go to RVT, and swaps on paths under 10 ps of setup or 5 ps of hold margin are undone, at thresholds of 200, 120 and 60 ps) took 14,286 cells to RVT and the leakage at SS to 0.187 mW, with setup +10.5 ps and hold +8.5 ps in that session; a further step at 30 ps broke setup (-43.9 ps). Next: measure on T17's final netlists, and make that recovery a scripted round of both levels if the target is missed |
+| Idle power at SS | Not measured on the repaired RTL: `make target-idle-power` needs the final netlists of both levels of one run, and T17's are not built. The target now reads SS; at TT the previous RTL's E10v gave 14.3%. One-off OpenSTA sessions on C18's routed partition (scripts not committed) read its standard-cell leakage as 0.481 mW at SS against 0.062 mW at TT without constraints (LVT cells, the flip-flops among them, 52% of it at SS, SLVT 45%), and 0.606 mW at SS with the partition's constraints, so a miss at SS is likely. A trial threshold-voltage recovery in the second session (cells whose worst setup slack exceeds a threshold go to RVT, and swaps on paths under 10 ps of setup or 5 ps of hold margin are undone, at thresholds of 200, 120 and 60 ps) took 14,286 cells to RVT and the leakage at SS to 0.187 mW, with setup +10.5 ps and hold +8.5 ps in that session; a further step at 30 ps broke setup (-43.9 ps). Next: measure on T17's final netlists, and make that recovery a scripted round of both levels if the target is missed (pending row `idle_power_pct`) |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
@@ -386,7 +386,7 @@ table below.
   not committed).
 - The checks inside the RTL start only after the logic has been in reset
   (simulation code, left out of synthesis), and that block is repeated in
-  the ten modules that hold checks.
+  the eleven modules that hold checks.
 - The bench drives noise on `chN_cpl_data` while no completion is valid,
   which makes part of the idle power (hold buffers on those inputs).
 - Two clones of the same commit synthesize the partition 6.3 um2 apart
@@ -414,17 +414,21 @@ table below.
   its pin to the top's side (15 ps at `u_chan7` on E4); the partition's
   own segment is bounded flat only as part of the 600 ps from the port,
   and alone by the partition's sign-off.
-- The views' merge (`flow/scripts/view_merge.py`) requires the hold
-  and setup files to match as text outside the input checks, with their
-  numbers equal within 0.05 ps. The two files are written at different
-  transitions on the data inputs, the raw resets among them, and a raw
-  reset's transition reaches the merged output slew of the reset-gated
-  `dsc_ready`, `xreq_tx_valid`, `xreq_rx_ready`, `xrsp_tx_valid` and
-  `xrsp_rx_ready`, so their clock-to-output tables differ: by 0.005 ps
-  on e8fed69's placed partition and by 0.0154 ps at FF on 8cb923c's,
-  which failed CI at the old bound of 0.01 ps. The merged view keeps the
-  setup file's values there. A capacitance changed by 90 fF still fails
-  the merge (`make ci`, view-merge-negative).
+- The views' merge (`flow/scripts/view_merge.py`) was relaxed after a
+  CI failure on a clean clone of e8fed69: the two sessions' files must
+  still match as text outside the input checks, but their numbers now
+  only within 0.01 ps, since the placed partition's clock-to-output
+  tables differed by 0.005 ps between the sessions; the merged view keeps
+  the setup session's values there. A capacitance changed by 90 fF still
+  fails the merge (`make ci`, view-merge-negative). A clean clone of
+  8cb923c failed that bound by 0.0154 ps at FF, in the clock-to-output
+  tables of the reset-gated valid and ready outputs: the raw resets'
+  transition (0 in the hold model, 100 ps in the setup model) reaches
+  their merged output slew. Both models now take the raw resets at the
+  setup edge (`flow/scripts/write_views.tcl`), which left no difference
+  at all on that partition; the views' hold checks at the reset pins are
+  then taken at that edge, and no check uses them, since both levels time
+  no hold from a raw reset.
 - The threshold-voltage round (`flow/scripts/eco_vt.tcl`) leaves the scan
   controls free, as the flow does; it then names two nets that are
   constant in both sign-off modes, the scan enable's tree (518.7 ps at a
