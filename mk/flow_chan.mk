@@ -12,11 +12,13 @@ CHAN_SYNTH_NETLIST = $(CHAN_RESULTS)/1_2_yosys.v
 CHAN_PLACED_ODB    = $(CHAN_RESULTS)/3_6_place_repair_timing.odb
 CHAN_ROUTED_ODB    = $(CHAN_RESULTS)/6_final.odb
 
-# The signed-off partition is the flow's routed one (base). The ECO
-# variant (chan-eco) fails sign-off's routing rules (runs/rrs_chan_route.rst,
-# section 8) and is not used.
+# The signed-off partition is the threshold-voltage round (variant vt)
+# on the flow's routed one (base). The ECO variant (chan-eco) fails
+# sign-off's routing rules (runs/rrs_chan_route.rst, section 8) and is
+# not used.
 CHAN_ECO_RESULTS    = $(CHAN_WORK)/results/asap7/rrs_chan/eco
-CHAN_SIGNED_RESULTS = $(CHAN_RESULTS)
+CHAN_VT_RESULTS     = $(CHAN_WORK)/results/asap7/rrs_chan/vt
+CHAN_SIGNED_RESULTS = $(CHAN_VT_RESULTS)
 CHAN_SIGNED_ODB     = $(CHAN_SIGNED_RESULTS)/6_final.odb
 CHAN_VIEWS         = $(CHAN_WORK)/views
 
@@ -69,9 +71,35 @@ chan-route: chan-cts
 # only when the routed partition is newer than its GDS.
 chan-final: chan-route
 	$(MAKE) --no-print-directory $(CHAN_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(CHAN_VT_RESULTS)/6_final.gds
 
 $(CHAN_RESULTS)/6_final.gds: $(CHAN_RESULTS)/5_route.odb
 	$(CHAN_ORFS) finish
+
+# Threshold-voltage round on the routed partition (variant vt,
+# flow/scripts/eco_vt.tcl with flow/scripts/vt_leakage.tcl): logic cells
+# with setup slack go from LVT or SLVT to RVT in tiers of slack, each swap
+# kept only where every path through it keeps the setup margin, its net
+# stays clear of the slew limit and hold keeps its margin. The plan gives
+# logic with slack to RVT; the flow's repairs leave it LVT and SLVT, whose
+# leakage at SS is about seven times that at TT. Cells swap in place, so
+# no wire changes and the extraction stays exact; the flow's final report
+# and GDS follow in the variant. The round's own passes for setup and
+# slew find nothing to do on a partition that meets both.
+CHAN_VT_ARGS = FLOW_VARIANT=vt ECO_SDC=$(ROOT)/constraints/rrs_chan.func.sdc \
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(CHAN_THREADS) \
+  ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=0 \
+  ECO_LEAKAGE_TIERS_PS="200 120 60" ECO_LEAKAGE_SETUP_MARGIN_PS=15 ECO_LEAKAGE_SLEW_MARGIN_PS=40
+
+$(CHAN_VT_RESULTS)/6_final.gds: $(CHAN_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl \
+    $(ROOT)/flow/scripts/vt_leakage.tcl
+	mkdir -p $(@D)
+	cp $(CHAN_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(CHAN_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc
+	cp $(CHAN_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	$(CHAN_ORFS) $(CHAN_VT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	$(CHAN_ORFS) $(CHAN_VT_ARGS) do-6_report do-gds
 
 # ECO on the routed partition: long clock leaves split, slew,
 # capacitance, setup and hold repaired on extracted parasitics, only new

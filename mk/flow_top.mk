@@ -205,13 +205,18 @@ $(TOP_ECOPIN_RESULTS)/6_final.gds: $(TOP_ECO2_RESULTS)/6_final.gds $(ROOT)/flow/
 # slow nets to SLVT, loads of a net still over the slew limit one flavour
 # slower (smaller inputs) where setup allows. No cell moves and no wire
 # changes, so the round reads the exact extraction of the round before.
-# Hold keeps ECO_HOLD_MARGIN: a swap on a path under it is undone.
+# Hold keeps ECO_HOLD_MARGIN: a swap on a path under it is undone. Last,
+# logic with setup slack goes to RVT for leakage, as in the partition's
+# round (flow/scripts/vt_leakage.tcl, mk/flow_chan.mk), each swap kept
+# only where its paths keep 15 ps of setup.
 TOP_ECOVT_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_THREADS=$(TOP_ECO_THREADS) \
   ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \
-  ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
+  ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300 \
+  ECO_LEAKAGE_TIERS_PS="200 120 60" ECO_LEAKAGE_SETUP_MARGIN_PS=15 ECO_LEAKAGE_SLEW_MARGIN_PS=40
 
-$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECOPIN_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
+$(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECOPIN_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl \
+    $(ROOT)/flow/scripts/vt_leakage.tcl
 	mkdir -p $(@D)
 	cp $(TOP_ECOPIN_RESULTS)/6_final.odb $(@D)/6_eco_start.odb
 	cp $(TOP_ECOPIN_RESULTS)/6_final.sdc $(@D)/6_eco_start.sdc

@@ -64,7 +64,7 @@ chan-unit-image:
 
 # CHAN_GDS is the top flow's name for the partition's copy in its views,
 # so the partition's own GDS goes by another name here
-CHAN_ROUTED_GDS ?= $(CHAN_WORK)/results/asap7/rrs_chan/base/6_final.gds
+CHAN_ROUTED_GDS ?= $(CHAN_SIGNED_RESULTS)/6_final.gds
 CHAN_GDS_IMAGE  ?= $(CHAN_WORK)/rrs_chan_gds.png
 TOP_GDS         ?= $(TOP_SIGNED_RESULTS)/6_final.gds
 TOP_GDS_IMAGE   ?= $(TOP_WORK)/rrs_top_gds.png

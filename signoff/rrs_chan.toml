@@ -6,10 +6,12 @@ include = "signoff/rrs_chan.limits.toml"
 design  = "designs/rrs_chan.json"
 
 # A stage other than the final one is named with -D stage=NAME. The
-# signed-off partition is the flow's routed one (base); -D run=...eco names
-# the ECO variant (make chan-eco), which fails the routing rules.
+# signed-off partition is the threshold-voltage round (variant vt) on the
+# flow's routed one (base); -D run=...base names the routed partition
+# before that round, -D run=...eco the ECO variant (make chan-eco), which
+# fails the routing rules.
 [vars]
-run   = "build/rrs_chan/results/asap7/rrs_chan/base"
+run   = "build/rrs_chan/results/asap7/rrs_chan/vt"
 flow  = "build/rrs_chan/results/asap7/rrs_chan/base"
 stage = "6_final"
 

@@ -19,7 +19,8 @@
 # reroutes the top and sees its new nets without wires (EST-0027).
 #
 # Clock-network cells (a cell that drives a clock net) are never touched,
-# so latencies stay as they are.
+# so latencies stay as they are. With ECO_LEAKAGE_TIERS_PS set, logic
+# with setup slack then goes to RVT (vt_leakage.tcl), in the same way.
 #
 # ECO_SDC              the level's function-mode SDC
 # ECO_SETUP_MARGIN     setup margin, ps
@@ -30,6 +31,7 @@
 # ECO_RESET_PINS       pins whose raw-reset arrival is bounded (optional)
 # ECO_RESET_BOUND_PS   that bound, ps
 # ECO_THREADS          threads
+# ECO_LEAKAGE_*        leakage recovery to RVT, optional (vt_leakage.tcl)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -145,7 +147,11 @@ proc swap_up {inst} {
   swap_to $inst $new
 }
 
-# Cells on a path, by their output pins
+# Cells on a path, by their output pins. The database keeps the brackets
+# of a flattened hierarchical name escaped (u_xport/g_bank\[0\].u_bank/...),
+# where the timer's full name has them plain, so the instance is mapped
+# by object, not looked up by name: a lookup by name missed every cell
+# under a generate block.
 proc path_cells {path_end} {
   set cells {}
   foreach point [get_property $path_end points] {
@@ -154,10 +160,11 @@ proc path_cells {path_end} {
         [get_property $pin direction] ne "output"} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL"} {
-      lappend cells $inst
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || $inst eq ""} {
+      utl::error FLW 961 "eco_vt: no database instance for [get_full_name $pin]"
     }
+    lappend cells $inst
   }
   return $cells
 }
@@ -387,6 +394,14 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   if {!$undone} {
     break
   }
+}
+
+# --------------------------------------------------------------------------
+# Leakage recovery (optional): logic with setup slack to RVT
+# --------------------------------------------------------------------------
+
+if {[env_var_exists_and_non_empty ECO_LEAKAGE_TIERS_PS]} {
+  source [file join [file dirname [info script]] vt_leakage.tcl]
 }
 
 # --------------------------------------------------------------------------
