@@ -532,3 +532,65 @@ A second sign-off of C19 with ``--record`` (``-j 4``, beside the top's
 flow) wrote C19's figures to signoff.csv and read SIGNOFF PASS, 27
 checks (excerpts/signoff_rrs_chan_c19_rel_g_record.txt), with the same
 survivors.
+
+15 Run C19v, Leakage Recovered to RVT
+=====================================
+
+The plan gives logic with slack to RVT, to recover leakage, but the
+flow's repairs leave it LVT and SLVT. At SS, 0.63 V and 100 C, C19's
+standard cells leaked 0.606 mW (report_power at the slow corner in the
+round's session, with the partition's constraints), where at TT they
+leak about a tenth of that. The partition's signed-off database is now a
+threshold-voltage round on the routed partition (variant ``vt``,
+``flow/scripts/eco_vt.tcl`` with ``flow/scripts/vt_leakage.tcl``, commit
+7d5a8d2): logic cells whose worst setup slack exceeds 200, 120 and then
+60 ps go to RVT in place, and a swap is undone on every path that falls
+under 15 ps of setup, on every net that comes within 40 ps of the slew
+limit and on every path under the 5 ps hold margin. Flip-flops, clock
+gates, ties and clock-network cells keep their flavour, so the tree and
+its latencies are those of C19.
+
+The first trial of the round, in this tree on C19's database, ended at
+-33.3 ps on paths through ``u_xport/g_bank[0].u_bank``: eco_vt.tcl's
+path_cells looked each cell up by the timer's name, with plain brackets,
+where the database keeps them escaped, so no cell under a generate block
+was ever undone (nor, in the top's round, swapped for setup or undone for
+hold). It now maps each instance by object and stops on a cell it
+cannot map (same commit).
+
+Run C19v is that round in release run rel_g, whose clone of f08ac3e was
+pulled to 7d5a8d2 after C19 was built, so make kept C19 and ran the round,
+the views and the sign-off again::
+
+    vt_leakage: standard-cell leakage at SS before 0.6060 mW
+    vt_leakage: tier 200 ps, 6896 cells to RVT, undone 229 for setup (2 passes), 4 for slew, 0 for hold; worst setup slack 22.0 ps
+    vt_leakage: tier 120 ps, 608 cells to RVT, undone 145 for setup (3 passes), 0 for slew, 0 for hold; worst setup slack 22.0 ps
+    vt_leakage: tier 60 ps, 295 cells to RVT, undone 321 for setup (4 passes), 0 for slew, 0 for hold; worst setup slack 22.0 ps
+    vt_leakage: 7100 cells to RVT, standard-cell leakage at SS 0.3579 mW, was 0.6060 mW
+    eco_vt: SLVT 825 of 35521 standard cells (2.3%)
+
+Of the 0.358 mW left, the LVT flip-flops leak 0.202 mW and the clock
+network 0.095 mW (the trial's report_power at SS, which read 0.355 mW in
+all). The release run's sign-off of C19v
+(excerpts/signoff_rrs_chan_c19v_rel_g.txt) passed every check but
+record, which compares with C19's recorded setup slack::
+
+    FAIL  record       28 of 29 items passed, 0 s
+            fail setup_slack_ns: 0.02197, recorded as 0.065959 (within 0.025)
+    SIGNOFF FAIL rrs_chan (not signed off): 27 passed; failed: record
+
+==========================  ===========  ===========
+Figure                      C19          C19v
+==========================  ===========  ===========
+Setup slack at SS           +66.0 ps     +22.0 ps
+Hold slack at FF            +5.5 ps      +7.4 ps
+Leakage at SS (round)       0.606 mW     0.358 mW
+Power (sign-off, TT)        18.516 mW    18.382 mW
+Wire length                 234,210 um   234,210 um
+==========================  ===========  ===========
+
+The setup slack is traded for leakage by design: every swap keeps 15 ps
+on its paths in the round's session, which read C19v's worst setup
+slack as 22.0 ps, as sign-off did (on C19 the session read 73.5 ps
+against sign-off's 66.0). The mutants' survivors are C19's (draws 18, 19, 20,
+94, 97, 99, 102 and 105).
