@@ -594,3 +594,8 @@ on its paths in the round's session, which read C19v's worst setup
 slack as 22.0 ps, as sign-off did (on C19 the session read 73.5 ps
 against sign-off's 66.0). The mutants' survivors are C19's (draws 18, 19, 20,
 94, 97, 99, 102 and 105).
+
+A second sign-off of C19v with ``--record`` (``-j 3``, beside the top's
+flow) wrote C19v's figures to signoff.csv and read SIGNOFF PASS, 27
+checks (excerpts/signoff_rrs_chan_c19v_rel_g_record.txt), with the same
+survivors: the partition of the repaired RTL is signed off as C19v.

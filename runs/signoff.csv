@@ -18,11 +18,11 @@ rrs_chan,core_area_um2,17153.1
 rrs_chan,die_area_um2,17962.6
 rrs_chan,excepted_endpoints,4198
 rrs_chan,exceptions,20
-rrs_chan,hold_slack_ns,0.00551
+rrs_chan,hold_slack_ns,0.00735
 rrs_chan,max_delays_ns,11.55
 rrs_chan,period_ns,1.25
-rrs_chan,power_mw,18.5162
-rrs_chan,setup_slack_ns,0.065959
+rrs_chan,power_mw,18.3817
+rrs_chan,setup_slack_ns,0.02197
 rrs_chan,synth_cells,32630
 rrs_chan,timed_endpoints,31036
 rrs_chan,wire_length_um,234214
