@@ -39,27 +39,34 @@ rel_g).
 The RTL was repaired at commit 766e864 at three faults of the
 partition's ports (table below), so the layouts listed under "Layouts of
 the previous RTL" are of the RTL before it. The partition of the
-repaired RTL is **signed off** (run C19); its top and ECO revision are
+repaired RTL is **signed off** (run C19v); its top and ECO revision are
 not laid out to the end yet. The repaired RTL is laid out in release
 run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
-kit paths and an empty HOME:
+kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
+was routed:
 
-- Partition, run C19: **SIGNOFF PASS, 27 checks**, in a sign-off run
+- Partition, run C19v: **SIGNOFF PASS, 27 checks**, in a sign-off run
   with `--record`, which wrote its figures to `runs/signoff.csv`
-  (`runs/excerpts/signoff_rrs_chan_c19_rel_g_record.txt`). The release
-  run's own sign-off of C19 before it failed only in record, against the
-  previous RTL's figures of C13
-  (`runs/excerpts/signoff_rrs_chan_c19_rel_g.txt`): 32,630 cells after
-  synthesis, setup +66.0 ps at SS, hold +5.5 ps at FF, clocks, slew,
+  (`runs/excerpts/signoff_rrs_chan_c19v_rel_g_record.txt`). C19v is the
+  routed partition C19 with a threshold-voltage round that takes logic
+  with setup slack to RVT for leakage, as the plan asks (commit 7d5a8d2,
+  `runs/rrs_chan_route.rst` section 15): 7,100 cells to RVT, standard-cell
+  leakage at SS 0.606 -> 0.358 mW, setup +66.0 -> +22.0 ps at SS, hold
+  +5.5 -> +7.4 ps at FF. The release run's own sign-off of C19v before it
+  failed only in record, against C19's recorded setup slack
+  (`runs/excerpts/signoff_rrs_chan_c19v_rel_g.txt`); clocks, slew,
   crossings, drc, lvs, routing, equivalence, gatesim, coverage and
-  mutants pass. Its predecessor C18 (release run rel_f, clean clone of
-  3e44226) missed the clock slew limit at TT on one long leaf of the free
-  clock (64.7 ps against 60), which the tree stage now splits (commit
-  f08ac3e, `runs/rrs_chan_route.rst` section 14).
-- Top, run T17: was in its detailed route when this commit was made
-  (17,544 markers after the first iteration). Its ECO rounds, the ECO
-  revision, the hand-off and the top's sign-offs have not run on the
-  repaired RTL.
+  mutants pass. C19 itself was signed off in the same way before the
+  round (`runs/excerpts/signoff_rrs_chan_c19_rel_g_record.txt`). Its
+  predecessor C18 (release run rel_f, clean clone of 3e44226) missed the
+  clock slew limit at TT on one long leaf of the free clock (64.7 ps
+  against 60), which the tree stage now splits (commit f08ac3e,
+  `runs/rrs_chan_route.rst` section 14).
+- Top, run T18 on C19v's views: TOPSTATE
+  Its ECO rounds, the ECO revision, the hand-off and the top's
+  sign-offs have not run on the repaired RTL. Run T17, on C19's views,
+  was stopped in its detailed route when the partition got its
+  threshold-voltage round.
 
 The following table gives the three repairs and the tests that failed
 before them and pass after them.
@@ -271,25 +278,25 @@ C19 of the repaired RTL.
 | Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
 | Partition cells (plan) | 26,000 | 32,630 after synthesis (C13: 31,988) | sign-off, run C19 |
 | Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
-| Partition setup / hold, routed | 0 ps or more | +66.0 ps (SS) / +5.5 ps (FF) (C13: +40.0 / +7.7 ps) | sign-off, run C19 |
-| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met (C18: 64.7 ps clock slew, miss) | sign-off, run C19 |
-| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13 and C19 |
+| Partition setup / hold, routed | 0 ps or more | +22.0 ps (SS) / +7.4 ps (FF) after the leakage round (C19: +66.0 / +5.5 ps; C13: +40.0 / +7.7 ps) | sign-off, runs C19v and C19 |
+| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met (C18: 64.7 ps clock slew, miss) | sign-off, runs C19 and C19v |
+| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13, C19 and C19v |
 | Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs E5c, E9v and E10v |
 | Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs E5c, E9v and E10v |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v, E9v and E10v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
 | SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v |
 | Core insertion delay | at most 595 ps | 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5) |
-| Partition insertion (plan) | 310 ps | 360.1 ps | `make target-clock-chan`, C13, miss of the plan |
-| Skew within a partition | at most 80 ps | 39.1 ps | `make target-clock-block`, C13 and E5c |
+| Partition insertion (plan) | 310 ps | 385.4 ps on C19 (C13: 360.1 ps) | `make target-clock-chan`, C19 and C13, miss of the plan |
+| Skew within a partition | at most 80 ps | 39.1 ps (C19 alone: 43.1 ps) | `make target-clock-block`, C13 and E5c; `make target-clock-chan`, C19 |
 | Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v |
 | Idle power against full load | at most 15% at SS | not measured at SS (Open table); at TT on the previous RTL 14.3% (5.651 of 39.548 mW; C17 with E9v: 5.650 of 39.517 mW; with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, then at TT, C13 and E5, C17 with E9v and E10v |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
-| Coverage, lines / branches | 90% / 90% | met (C19: 100% / 99.7%) | sign-off, C13, E5c and C19 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19: 27 of 30 / 15 of 20) | sign-off, C13, E5c and C19 |
+| Coverage, lines / branches | 90% / 90% | met (C19 and C19v: 100% / 99.7%) | sign-off, C13, E5c, C19 and C19v |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19 and C19v: 27 of 30 / 15 of 20) | sign-off, C13, E5c, C19 and C19v |
 
 Paths through an SRAM rest on typical-only SRAM models, so those are
 estimates. The records of the routed runs are `runs/rrs_chan_route.rst`
@@ -305,15 +312,15 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e): partition C19 SIGNOFF PASS (with `--record`); top T17 not finished, its ECO rounds, the revision, the hand-off and both top sign-offs not run. T17's tree read the partition's insertion delay in C19's slow view as 395.5 ps (T11 on C13: 365.7 ps), which puts the block's registers about 30 ps later against the 595 ps core insertion limit; the cause was not traced (`runs/rrs_top_route.rst` section 20). The top and revision rows below are of the previous RTL |
-| Idle power at SS | Not measured on the repaired RTL: `make target-idle-power` needs the final netlists of both levels of one run, and T17's are not built. The target now reads SS; at TT the previous RTL's E10v gave 14.3%. One-off OpenSTA sessions on C18's routed partition (scripts not committed) read its standard-cell leakage as 0.481 mW at SS against 0.062 mW at TT without constraints (LVT cells, the flip-flops among them, 52% of it at SS, SLVT 45%), and 0.606 mW at SS with the partition's constraints, so a miss at SS is likely. A trial threshold-voltage recovery in the second session (cells whose worst setup slack exceeds a threshold go to RVT, and swaps on paths under 10 ps of setup or 5 ps of hold margin are undone, at thresholds of 200, 120 and 60 ps) took 14,286 cells to RVT and the leakage at SS to 0.187 mW, with setup +10.5 ps and hold +8.5 ps in that session; a further step at 30 ps broke setup (-43.9 ps). Next: measure on T17's final netlists, and make that recovery a scripted round of both levels if the target is missed (pending row `idle_power_pct`) |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2 after C19 was routed): partition C19v SIGNOFF PASS (with `--record`); top T18 on C19v's views TOPOPEN; its ECO rounds, the revision, the hand-off and both top sign-offs not run. The top and revision rows below are of the previous RTL |
+| Idle power at SS | IDLESTATE The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; of the rest, the LVT flip-flops leak 0.202 mW and the clock network 0.095 mW, both LVT by the plan. The top's threshold-voltage round recovers its logic in the same way (not run yet on the repaired RTL). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure (pending row `idle_power_pct`) |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
 | ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off in this step, the same 16 items); `make target-reset-pins` stands in |
-| Partition insertion | 360.1 ps against the plan's 310 (the block's 595 ps is met) |
+| Partition insertion | 385.4 ps on C19 against the plan's 310 (C13: 360.1 ps; the leakage round of C19v changes no clock cell). The deepest branch without delay buffers runs through bank 0's coarse gate of `u_xport` (ICGx1, 43.9 ps at SS), three buffer levels on nets of up to 42.8 fF, an inferred gate and three more levels; the other branches are padded to it. What made it 25.3 ps later than C13 was not traced. The top's tree reads the longest clock tree path of the slow view as 395.5 ps (T11 on C13: 365.7 ps), which puts the block's 595 ps limit at risk (pending row) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
 | Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
