@@ -76,6 +76,8 @@ R6v   rrs_top   1687104  Vt round        -24.8     -24.8   +2.8    0         1  
 C18   rrs_chan  3e44226  GDS, sign-off   +65.9     0       +4.4    0         0    92.88 x 184.68
 C19   rrs_chan  f08ac3e  GDS, sign-off   +66.0     0       +5.5    0         0    92.88 x 184.68
 C19v  rrs_chan  7d5a8d2  Vt round        +22.0     0       +7.4    0         0    92.88 x 184.68
+T17   rrs_top   f08ac3e  detailed route  --        --      --      0         --   412.13 x 457.92
+T18   rrs_top   7d5a8d2  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -263,7 +265,9 @@ in the descriptor skid register, and the order of two reads of one die),
 and runs C18 and C19 lay the repaired RTL out (rrs_chan_route.rst,
 section 14). Run C19v is C19 with the threshold-voltage round that takes
 logic with setup slack to RVT for leakage (rrs_chan_route.rst, section
-15); the top is laid out on its views.
+15); the top is laid out on its views as run T18 (rrs_top_route.rst,
+section 21) after run T17 on C19's views was stopped in its detailed
+route (section 20).
 
 The measured outlines are these. The partition's standard cells take
 4,857 um2 after synthesis and 5,340 um2 after routing, with 4,213 um2 of
