@@ -55,8 +55,13 @@ chan-place:
 
 # The clock tree starts from the repaired placement. The flow's own copy
 # rule would take the placement before repair, so the copy is made here.
-$(CHAN_RESULTS)/3_place.odb: $(CHAN_PLACED_ODB)
-	cp $< $@
+# The flow's tree stage depends on this copy alone, so the copy is made
+# again when the tree's scripts or the configuration change, and the tree
+# and every stage after it are built again.
+CHAN_CTS_INPUTS = $(ROOT)/flow/scripts/cts_pre.tcl $(ROOT)/flow/scripts/cts_post.tcl \
+  $(ROOT)/flow/scripts/clock_balance.tcl $(ROOT)/flow/scripts/eco_split.tcl $(CHAN_CONFIG)
+$(CHAN_RESULTS)/3_place.odb: $(CHAN_PLACED_ODB) $(CHAN_CTS_INPUTS)
+	cp $(CHAN_PLACED_ODB) $@
 
 chan-cts: chan-place
 	$(MAKE) --no-print-directory $(CHAN_RESULTS)/3_place.odb

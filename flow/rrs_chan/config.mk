@@ -113,6 +113,14 @@ export RRS_SDC                = $(SDC_FILE)
 # um) are copied by location before the tree (cts_pre.tcl)
 export CHAN_GATE_SPAN_UM ?= 60
 
+# Cell of the RTL's coarse gates (u_icg), set before the tree
+# (cts_pre.tcl). As ICGx1 they drove their unit's root buffers with up to
+# 133 ps of slew at SS (u_core_free_gate: 75.6 ps into 10.6 fF on C19's
+# tree); ICGx4, the same gate with a stronger output and the same clock
+# pin load, took the tree stage's register window from 404.7-444.5 ps to
+# 379.6-419.5 ps on C19's placement.
+export CHAN_COARSE_GATE_CELL ?= ICGx4_ASAP7_75t_L
+
 # Register leaves of the built tree wider than this (width plus height,
 # um) are split in two (cts_post.tcl)
 export CHAN_CLOCK_LEAF_SPAN_UM ?= 70

@@ -24,6 +24,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # --------------------------------------------------------------------------
+# Coarse clock gates' size (optional)
+# --------------------------------------------------------------------------
+
+# The RTL's coarse gates (u_icg of each gate wrapper) are ICGx1. Each
+# drives the root buffer of its unit's tree, and on run C19 the deepest
+# branch took 43.9 ps at SS in bank 0's gate of u_xport. With
+# CHAN_COARSE_GATE_CELL set, they take that cell before the tree is built.
+if {[info exists ::env(CHAN_COARSE_GATE_CELL)] && $::env(CHAN_COARSE_GATE_CELL) ne ""} {
+  set coarse_master [[ord::get_db] findMaster $::env(CHAN_COARSE_GATE_CELL)]
+  if {$coarse_master eq "NULL"} {
+    utl::error FLW 912 "no master $::env(CHAN_COARSE_GATE_CELL) for the coarse clock gates"
+  }
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *u_icg [$inst getName]]} {
+      $inst swapMaster $coarse_master
+      incr resized
+    }
+  }
+  puts "cts_pre: $resized coarse clock gates to $::env(CHAN_COARSE_GATE_CELL)"
+}
+
+# --------------------------------------------------------------------------
 # Inferred clock gates cloned by location
 # --------------------------------------------------------------------------
 
