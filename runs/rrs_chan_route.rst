@@ -599,3 +599,50 @@ A second sign-off of C19v with ``--record`` (``-j 3``, beside the top's
 flow) wrote C19v's figures to signoff.csv and read SIGNOFF PASS, 27
 checks (excerpts/signoff_rrs_chan_c19v_rel_g_record.txt), with the same
 survivors: the partition of the repaired RTL is signed off as C19v.
+
+16 Runs C20 and C20v, Coarse Gates ICGx4
+========================================
+
+Top run T18 on C19v read a core insertion of 608.4 ps against the
+block's 595 ps (rrs_top_route.rst section 21), and the partition's own
+insertion was 385.4 ps on C19 and 386.4 ps on C18, whose tree had no
+split leaves, against 360.1 ps on C13. C19's tree showed the RTL's
+coarse gates (ICGx1) driving their units' root buffers weakly:
+``u_core_free_gate`` took 75.6 ps into 10.6 fF with 133 ps of slew at SS,
+and bank 0's gate of ``u_xport``, on the deepest branch, 43.9 ps. ICGx4
+has the same clock pin load (2.13 fF) and a stronger output (29.0 against
+43.7 ps into 5.76 fF at SS in the kit's Liberty, input slew 20 ps).
+``cts_pre.tcl`` now sets the coarse gates to ``CHAN_COARSE_GATE_CELL``
+(ICGx4 for the partition, commit c9b4e59). A trial of the tree stage on
+C19's placement (3 threads, outside the release run) gave::
+
+    cts_post: core_clk registers 379.6 to 419.5 ps after raising, 43 pad buffers in
+
+against C19's 404.7 to 444.5 ps, with the stage's setup slack after its
+repair at 18.7 ps (C19: 63.9 ps), both on the receive gate's enable from
+the reset synchronizer. The flow's tree stage depends on the placed
+database alone, so the copy of the placement that starts it now depends
+on the tree's scripts and the configuration, and the tree and every
+stage after it are built again when they change.
+
+Run C20 is that partition in release run rel_g, pulled to c9b4e59, from
+its tree stage on (the tree stage read the same window as the trial).
+The global route used 22.02% of the resources with no overflow (297,078
+um); detailed routing ended with no marker after 63 minutes at 10 threads
+beside a CI run (peak 15.4 GB, 233,317 um). Its threshold-voltage round
+(run C20v) read::
+
+    vt_leakage: standard-cell leakage at SS before 0.6048 mW
+    vt_leakage: tier 200 ps, 6893 cells to RVT, undone 223 for setup (2 passes), 7 for slew, 0 for hold; worst setup slack 25.5 ps
+    vt_leakage: tier 120 ps, 543 cells to RVT, undone 162 for setup (3 passes), 0 for slew, 0 for hold; worst setup slack 17.9 ps
+    vt_leakage: tier 60 ps, 314 cells to RVT, undone 224 for setup (4 passes), 0 for slew, 0 for hold; worst setup slack 17.9 ps
+    vt_leakage: 7134 cells to RVT, standard-cell leakage at SS 0.3559 mW, was 0.6048 mW
+    eco_vt: SLVT 796 of 35461 standard cells (2.2%)
+
+The round's session read C20's worst setup slack as 28.2 ps before the
+round (C19: 73.5 ps) and 17.9 ps after it, and hold as 5.1 and 8.5 ps.
+
+``make target-clock-chan`` on C20v's netlist and extraction reads the
+partition's insertion as 367.1 ps (core clock registers 322.4 to 367.1
+ps, skew 44.7 ps; channel clock 206.3 to 213.6 ps), 18.3 ps under C19's
+385.4 ps and still over the plan's 310 ps.

@@ -501,11 +501,12 @@ the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the checks that the views' merge refuses two
 sessions that differ outside their input checks, a hold check without a
 derate figure and a derate line that does not parse. A clean clone of
-commit 0eebb27, run with only `PATH` and the partition's and top's thread
+commit 2fd359a, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-39 minutes (4335128 in 37, 1687104 in 41 beside a top route); the
-commits after it change documents, records and pending rows. CI itself runs with the default thread counts.
+45 minutes beside a partition route (7d5a8d2 in about an hour beside a
+release run); the commits after it change documents, records and pending
+rows. CI itself runs with the default thread counts.
 
 ## Tools
 
