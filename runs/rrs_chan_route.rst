@@ -646,3 +646,25 @@ round (C19: 73.5 ps) and 17.9 ps after it, and hold as 5.1 and 8.5 ps.
 partition's insertion as 367.1 ps (core clock registers 322.4 to 367.1
 ps, skew 44.7 ps; channel clock 206.3 to 213.6 ps), 18.3 ps under C19's
 385.4 ps and still over the plan's 310 ps.
+
+The release run's sign-off of C20v (excerpts/signoff_rrs_chan_c20v_rel_g.txt)
+read SIGNOFF PASS, 28 checks, record against C19v's recorded figures
+included::
+
+    PASS  clocks       16 of 16 items passed, 380 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS rrs_chan: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+==========================  ===========  ===========
+Figure                      C19v         C20v
+==========================  ===========  ===========
+Setup slack at SS           +22.0 ps     +13.0 ps
+Hold slack at FF            +7.4 ps      +12.9 ps
+Leakage at SS (round)       0.358 mW     0.356 mW
+Power (sign-off, TT)        18.382 mW    18.354 mW
+Wire length                 234,210 um   233,320 um
+Partition insertion         385.4 ps     367.1 ps
+==========================  ===========  ===========
+
+Sign-off read the setup slack 4.9 ps under the round's session (17.9 ps).
+The mutants' survivors are C19's.

@@ -78,6 +78,9 @@ C19   rrs_chan  f08ac3e  GDS, sign-off   +66.0     0       +5.5    0         0  
 C19v  rrs_chan  7d5a8d2  Vt round        +22.0     0       +7.4    0         0    92.88 x 184.68
 T17   rrs_top   f08ac3e  detailed route  --        --      --      0         --   412.13 x 457.92
 T18   rrs_top   7d5a8d2  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
+C20   rrs_chan  c9b4e59  GDS (rel_g)     --        --      --      0         0    92.88 x 184.68
+C20v  rrs_chan  c9b4e59  Vt round        +13.0     0       +12.9   0         0    92.88 x 184.68
+T19   rrs_top   c9b4e59  synthesis       --        --      --      --        --   412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -267,7 +270,11 @@ section 14). Run C19v is C19 with the threshold-voltage round that takes
 logic with setup slack to RVT for leakage (rrs_chan_route.rst, section
 15); the top is laid out on its views as run T18 (rrs_top_route.rst,
 section 21) after run T17 on C19's views was stopped in its detailed
-route (section 20).
+route (section 20). T18 read a core insertion of 608.4 ps against 595
+before its ECO rounds, and run C20 builds the partition again from its
+tree stage with the coarse clock gates ICGx4 (rrs_chan_route.rst,
+section 16); its leakage round C20v is signed off, and the top is laid
+out on its views as run T19.
 
 The measured outlines are these. The partition's standard cells take
 4,857 um2 after synthesis and 5,340 um2 after routing, with 4,213 um2 of

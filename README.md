@@ -30,46 +30,60 @@ end;
 `doc/images/rrs_top_t11_gds.png` is run T11 before the ECO and
 `doc/images/rrs_top_t11_routed.png` its abstract view. The placement of partition run C12 coloured by unit is
 `doc/images/rrs_chan_c12_units.png` and its GDS `doc/images/rrs_chan_c12_gds.png`.
-The partition of the repaired RTL, run C19, is
-`doc/images/rrs_chan_c19_gds.png` (`make chan-gds-image` in release run
-rel_g).
+The partition of the repaired RTL, run C20v (coarse gates ICGx4, with
+its threshold-voltage round), is `doc/images/rrs_chan_c20v_gds.png`
+(`make chan-gds-image` in release run rel_g), and run C19 is
+`doc/images/rrs_chan_c19_gds.png`.
 
 ## Status
 
 The RTL was repaired at commit 766e864 at three faults of the
 partition's ports (table below), so the layouts listed under "Layouts of
 the previous RTL" are of the RTL before it. The partition of the
-repaired RTL is **signed off** (run C19v); its top and ECO revision are
-not laid out to the end yet. The repaired RTL is laid out in release
-run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
-kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
-was routed:
+repaired RTL is **signed off** as run C19v; run C20v, the partition that
+the top is now laid out on, is **signed off** too (SIGNOFF PASS, 28
+checks, record included). Its top and ECO revision are not laid out to
+the end yet. The repaired RTL is laid out in release run
+rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the kit
+paths and an empty HOME, pulled to 7d5a8d2 once its partition C19 was
+routed and to c9b4e59 once T18 was routed:
 
+- Partition, run C20v (commit c9b4e59, `runs/rrs_chan_route.rst`
+  section 16): the coarse clock gates are ICGx4 (they were the RTL's
+  ICGx1), which took the partition's insertion from 385.4 ps (C19) to
+  367.1 ps; routed with no marker; its threshold-voltage round took 7,134
+  logic cells with setup slack to RVT and the standard-cell leakage at
+  SS from 0.605 to 0.356 mW, with setup +17.9 ps and hold +8.5 ps in the
+  round's session. The release run's own sign-off of C20v read
+  **SIGNOFF PASS, 28 checks**, record against C19v's recorded figures
+  included (`runs/excerpts/signoff_rrs_chan_c20v_rel_g.txt`): setup
+  +13.0 ps at SS, hold +12.9 ps at FF, power 18.354 mW at TT; clocks,
+  slew, crossings, drc, lvs, routing, equivalence, gatesim, coverage and
+  mutants pass.
 - Partition, run C19v: **SIGNOFF PASS, 27 checks**, in a sign-off run
   with `--record`, which wrote its figures to `runs/signoff.csv`
   (`runs/excerpts/signoff_rrs_chan_c19v_rel_g_record.txt`). C19v is the
-  routed partition C19 with a threshold-voltage round that takes logic
+  routed partition C19 with the threshold-voltage round that takes logic
   with setup slack to RVT for leakage, as the plan asks (commit 7d5a8d2,
-  `runs/rrs_chan_route.rst` section 15): 7,100 cells to RVT, standard-cell
-  leakage at SS 0.606 -> 0.358 mW, setup +66.0 -> +22.0 ps at SS, hold
-  +5.5 -> +7.4 ps at FF. The release run's own sign-off of C19v before it
-  failed only in record, against C19's recorded setup slack
-  (`runs/excerpts/signoff_rrs_chan_c19v_rel_g.txt`); clocks, slew,
-  crossings, drc, lvs, routing, equivalence, gatesim, coverage and
-  mutants pass. C19 itself was signed off in the same way before the
-  round (`runs/excerpts/signoff_rrs_chan_c19_rel_g_record.txt`). Its
+  `runs/rrs_chan_route.rst` section 15): 7,100 cells to RVT, leakage at
+  SS 0.606 -> 0.358 mW, setup +66.0 -> +22.0 ps at SS, hold +5.5 -> +7.4
+  ps at FF. The release run's own sign-off of C19v failed only in
+  record, against C19's recorded setup slack
+  (`runs/excerpts/signoff_rrs_chan_c19v_rel_g.txt`). C19 was signed off
+  in the same way before the round
+  (`runs/excerpts/signoff_rrs_chan_c19_rel_g_record.txt`), and its
   predecessor C18 (release run rel_f, clean clone of 3e44226) missed the
   clock slew limit at TT on one long leaf of the free clock (64.7 ps
   against 60), which the tree stage now splits (commit f08ac3e,
   `runs/rrs_chan_route.rst` section 14).
-- Top, run T18 on C19v's views: routed with no marker (1 h 33 min at 12
-  threads) and its first ECO round started (`runs/rrs_top_route.rst`
-  section 21). Read before the ECO rounds with `make target-clock-block`,
-  core insertion is **608.4 ps against the 595 ps limit**, a miss that
-  comes from the partition's insertion (385.4 ps on C19 against 360.1 ps
-  on C13; pending rows `clock_insertion_ps_block` and
-  `clock_insertion_ps_partition`). The ECO rounds, the ECO revision, the
-  hand-off and the top's sign-offs have not run to the end on the
+- Top, run T18 on C19v's views (`runs/rrs_top_route.rst` section 21):
+  routed with no marker (1 h 33 min at 12 threads), then stopped in its
+  first ECO round when the partition's tree changed. Read before the ECO
+  rounds, core insertion was **608.4 ps against the 595 ps limit** and
+  idle power **22.8% against 15% at SS** (`make target-clock-block` and
+  `make target-idle-power`, `runs/excerpts/targets_t18_c19v.txt`). Run
+  T19, on C20v's views, has started from synthesis; its ECO rounds, the
+  ECO revision, the hand-off and the top's sign-offs have not run on the
   repaired RTL. Run T17, on C19's views, was stopped in its detailed
   route when the partition got its threshold-voltage round.
 
@@ -283,9 +297,9 @@ C19 of the repaired RTL.
 | Estimate round trip, uncontended / same-row hazard | at most 11 cycles | 8 / 11 | bench `test=latency`, sign-off of C13 |
 | Partition cells (plan) | 26,000 | 32,630 after synthesis (C13: 31,988) | sign-off, run C19 |
 | Top's own cells (plan) | 17,000 | 22,011 after synthesis | sign-off, run T11 |
-| Partition setup / hold, routed | 0 ps or more | +22.0 ps (SS) / +7.4 ps (FF) after the leakage round (C19: +66.0 / +5.5 ps; C13: +40.0 / +7.7 ps) | sign-off, runs C19v and C19 |
-| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met (C18: 64.7 ps clock slew, miss) | sign-off, runs C19 and C19v |
-| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13, C19 and C19v |
+| Partition setup / hold, routed | 0 ps or more | +13.0 ps (SS) / +12.9 ps (FF) (C19v: +22.0 / +7.4 ps after the leakage round; C19: +66.0 / +5.5 ps; C13: +40.0 / +7.7 ps) | sign-off, runs C20v, C19v and C19 |
+| Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met (C18: 64.7 ps clock slew, miss) | sign-off, runs C19, C19v and C20v |
+| Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13, C19, C19v and C20v |
 | Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs E5c, E9v and E10v |
 | Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs E5c, E9v and E10v |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
@@ -293,15 +307,15 @@ C19 of the repaired RTL.
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
 | SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
 | Core insertion delay | at most 595 ps | previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps); repaired RTL **608.4 ps, miss** (T18 before its ECO rounds) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 |
-| Partition insertion (plan) | 310 ps | 385.4 ps on C19 (C13: 360.1 ps) | `make target-clock-chan`, C19 and C13, miss of the plan |
-| Skew within a partition | at most 80 ps | 39.1 ps (C19 alone: 43.1 ps) | `make target-clock-block`, C13 and E5c; `make target-clock-chan`, C19 |
+| Partition insertion (plan) | 310 ps | 367.1 ps on C20v (C19: 385.4 ps; C13: 360.1 ps) | `make target-clock-chan`, C20v, C19 and C13, miss of the plan |
+| Skew within a partition | at most 80 ps | 39.1 ps (alone: C19 43.1 ps, C20v 44.7 ps) | `make target-clock-block`, C13 and E5c; `make target-clock-chan`, C19 and C20v |
 | Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
 | Idle power against full load | at most 15% at SS | repaired RTL **22.8% at SS, miss** (8.026 of 35.157 mW; T18 before its ECO rounds, with C19v); previous RTL at TT 14.3% (5.651 of 39.548 mW; C17 with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C19v with T18 (SS); C13 and E5, C17 with E9v and E10v (TT) |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
-| Coverage, lines / branches | 90% / 90% | met (C19 and C19v: 100% / 99.7%) | sign-off, C13, E5c, C19 and C19v |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19 and C19v: 27 of 30 / 15 of 20) | sign-off, C13, E5c, C19 and C19v |
+| Coverage, lines / branches | 90% / 90% | met (C19, C19v and C20v: 100% / 99.7%) | sign-off, C13, E5c, C19, C19v and C20v |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19, C19v and C20v: 27 of 30 / 15 of 20) | sign-off, C13, E5c, C19, C19v and C20v |
 
 Paths through an SRAM rest on typical-only SRAM models, so those are
 estimates. The records of the routed runs are `runs/rrs_chan_route.rst`
@@ -317,7 +331,7 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2 after C19 was routed): partition C19v SIGNOFF PASS (with `--record`); top T18 on C19v's views routed with no marker, core insertion 608.4 ps against 595 before its ECO rounds (row below); its ECO rounds, the revision, the hand-off and both top sign-offs not run. The top and revision rows below are of the previous RTL |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2 and to c9b4e59): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top T19 on C20v's views started from synthesis, its ECO rounds, the revision, the hand-off and both top sign-offs not run. T18, on C19v's views, read core insertion 608.4 ps against 595 and idle power 22.8% at SS before its ECO rounds. The top and revision rows below are of the previous RTL |
 | Idle power at SS | 22.8% against 15% on T18 (the top's routed base, before its ECO rounds and its threshold-voltage round) with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. Next: the top's round, then flip-flops with slack to RVT, then idle switching (pending row `idle_power_pct`) |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
@@ -325,7 +339,7 @@ table below.
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
 | ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off in this step, the same 16 items); `make target-reset-pins` stands in |
-| Partition insertion | 385.4 ps on C19 against the plan's 310 (C13: 360.1 ps; the leakage round of C19v changes no clock cell). The deepest branch without delay buffers runs through bank 0's coarse gate of `u_xport` (ICGx1, 43.9 ps at SS), three buffer levels on nets of up to 42.8 fF, an inferred gate and three more levels; the other branches are padded to it. What made it 25.3 ps later than C13 was not traced; C18, without the split of long leaves, reads 386.4 ps. The top's tree reads the longest clock tree path of the slow view as 395.5 ps (T11 on C13: 365.7 ps), which puts the block's 595 ps limit at risk (pending row) |
+| Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block's 595 ps is to be read on T19 (T18 on C19v: 608.4 ps; pending rows) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
 | Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
