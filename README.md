@@ -288,8 +288,8 @@ Earlier steps found and changed:
   and the frozen logic item stays pending.
 
 The following table gives the targets against the measured results.
-The figures are of the previous RTL's runs, unless a row names run C18 or
-C19 of the repaired RTL.
+The figures are of the previous RTL's runs, unless a row names a run of
+the repaired RTL (C18 to C20v, T18).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -369,10 +369,10 @@ table below.
 - Mutants that survive the benches of commit 8cb923c, from sign-off's
   mutants check at both levels in CI (clean clone of 8cb923c: partition
   27 of 30 and 16 of 20 caught, top 28 of 30 and 19 of 20), and why no
-  port test reaches them. In run C19's whole sign-off the partition's
-  draw 105, of the same grant term as draw 94, survived as well (15 of
-  20); CI's run had caught it, and the cause of the difference was not
-  traced. Partition draws 18 and 102 hold a bank's clock
+  port test reaches them. In the whole sign-offs of runs C19, C19v and
+  C20v the partition's draw 105, of the same grant term as draw 94,
+  survived as well (15 of 20); CI's run had caught it, and the cause of
+  the difference was not traced. Partition draws 18 and 102 hold a bank's clock
   gate open, which only gives clock edges to registers that then load
   what they already hold, and draw 99 enables a bank's count SRAM in
   every cycle, which writes the last pending row again with the counts
@@ -464,6 +464,17 @@ table below.
   slew limit in the views.
 - The round cannot mend hold at the top: the short paths there run from a
   partition pin straight to a register, or through RVT hold buffers.
+- Until commit 7d5a8d2 the round's path_cells looked cells up by the
+  timer's name, in which a generate block's brackets are plain where the
+  database keeps them escaped, so its setup and hold passes skipped every
+  cell under a generate block (the crossbar's `g_input[...]` and
+  `g_output[...]` buffers at the top). The previous RTL's rounds (E5c to
+  E10v, R4v, R6v) ran with that fault; their sign-off figures stand as
+  read, but what those rounds could have mended there was not done.
+- The leakage part of the round (`flow/scripts/vt_leakage.tcl`) keeps 15
+  ps of setup in its own session; on C20v sign-off read 4.9 ps less than
+  that session (+13.0 against +17.9 ps), so the margin, not sign-off, is
+  what it holds.
 - The revision's sign-off with --record (R4v) ran with the descriptor
   distributor's registers excepted from the frozen logic item; the
   exception was taken out afterwards and only the frozen check was run
