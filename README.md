@@ -42,11 +42,13 @@ partition's ports (table below), so the layouts listed under "Layouts of
 the previous RTL" are of the RTL before it. The partition of the
 repaired RTL is **signed off** as run C19v; run C20v, the partition that
 the top is now laid out on, is **signed off** too (SIGNOFF PASS, 28
-checks, record included). Its top and ECO revision are not laid out to
-the end yet. The repaired RTL is laid out in release run
-rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the kit
-paths and an empty HOME, pulled to 7d5a8d2 once its partition C19 was
-routed and to c9b4e59 once T18 was routed:
+checks, record included). The top and ECO revision of the repaired RTL
+are not laid out to the end yet. The repaired RTL is laid out in release
+run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
+kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
+was routed and to c9b4e59 once T18 was routed; the figures below come
+from that run at those three commits (C19 and T17 at f08ac3e, C19v and
+T18 at 7d5a8d2, C20 and C20v at c9b4e59):
 
 - Partition, run C20v (commit c9b4e59, `runs/rrs_chan_route.rst`
   section 16): the coarse clock gates are ICGx4 (they were the RTL's
