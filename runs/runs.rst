@@ -80,7 +80,7 @@ T17   rrs_top   f08ac3e  detailed route  --        --      --      0         -- 
 T18   rrs_top   7d5a8d2  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
 C20   rrs_chan  c9b4e59  GDS (rel_g)     --        --      --      0         0    92.88 x 184.68
 C20v  rrs_chan  c9b4e59  Vt round        +13.0     0       +12.9   0         0    92.88 x 184.68
-T19   rrs_top   c9b4e59  synthesis       --        --      --      --        --   412.13 x 457.92
+T19   rrs_top   c9b4e59  clock tree      --        --      --      --        --   412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
