@@ -668,3 +668,35 @@ Partition insertion         385.4 ps     367.1 ps
 
 Sign-off read the setup slack 4.9 ps under the round's session (17.9 ps).
 The mutants' survivors are C19's.
+
+17. Trial: flip-flops with setup slack to RVT on C20v
+-----------------------------------------------------
+
+The idle power target misses on T18 (rrs_top_route.rst section 21), and
+of the partition's standard-cell leakage at SS after its round (C20v,
+0.356 mW) the flip-flops, which the plan gives LVT, are 0.202 mW. A trial
+outside the chain (``flow/scripts/trial_flop_rvt.tcl``, run through the
+flow's ``run`` target at 3 threads on a copy of C20v's final database,
+SDC and SPEF from release run rel_g, commit f4b58b4's scripts; nothing
+written back) took every LVT or SLVT flip-flop whose worst setup slack at
+its data, scan and output pins was above 200, 120 and 60 ps to its RVT
+twin, tier by tier, and undid every swap on a path under 15 ps of setup
+or under 5 ps of hold, as the leakage round does for logic. It read::
+
+    trial: before Sequential 0.2024 Combinational 0.0594 Clock 0.0940 Macro 0.5156
+    trial: 7323 LVT/SLVT flip-flops
+    trial: tier 200: 6387 to RVT, 0 undone setup, 0 undone hold, kept 6387, wns 17.9
+    trial: tier 120: 517 to RVT, 0 undone setup, 0 undone hold, kept 6904, wns 17.9
+    trial: tier 60: 303 to RVT, 1 undone setup, 0 undone hold, kept 7206, wns 16.7
+    trial: after Sequential 0.0324 Combinational 0.0594 Clock 0.0940 Macro 0.5156, 7206 flip-flops RVT
+
+(leakage in mW at SS), with worst setup slack 17.9 -> 16.7 ps and worst
+hold slack 8.5 -> 11.7 ps in the session. The partition's standard-cell
+leakage at SS would go from 0.356 to 0.186 mW. The trial did not check
+pin slew or capacitance after the swaps, nor the partition's views, and
+was not signed off. Eight partitions would save 1.36 mW, which by
+arithmetic on T18's figures (8.026 mW idle, 35.157 mW workload) would
+give about 19.7%, still over the 15% target. The round is not in the
+chain: it changes the partition's views, so the top would be laid out
+again from synthesis, and the target needs more than it gives
+(rrs_top_route.rst section 23).
