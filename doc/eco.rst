@@ -118,9 +118,15 @@ the stage ties ``desc_valid``'s entry into the enable's own cells to its
 value at ``desc_valid = 0`` and ORs the buffered ``desc_valid`` back in
 (one OR2x2 and one tie cell). The two forms are equal wherever the enable
 is 1 at ``desc_valid = 1``, which holds by the RTL and which sign-off's
-equivalence check must prove on the revision. The stage leaves the step
-out, with a note, where ``desc_valid`` reaches those cells through shared
-logic other than buffers and inverters.
+equivalence check must prove on the revision. The enable's own cells are
+the path cells whose every load is the gate's enable or another of those
+cells, taken as the largest such set: a cell whose loads are all on the
+path can still feed the ingress valid through a path cell with other
+loads, and a tie there would cut ``desc_valid`` off from it. The stage
+leaves the step out, with a note, where ``desc_valid`` reaches those cells
+through shared logic other than buffers and inverters, and it fails
+(FLW 953) if any register, clock gate or partition pin that ``desc_valid``
+reached before the edit is no longer reached after it (section 9).
 
 The revision then ran on the top's ECO rounds (``make top-eco``), with the
 partition views of commit a26649f. Its own figures, at SS on placement
@@ -327,3 +333,55 @@ at the revision's budgets reads setup -24.8 ps at SS on the same path,
 hold -2.4 ps at FF on twelve registers of the crossbar's response buffer
 behind ``u_chan2`` (the class that E10v reads at -1.0 ps), shift mode
 setup met, and the raw reset 260.1 ps (met).
+
+9 The Enable Edit on the Repaired RTL (Trial on T18)
+====================================================
+
+The revision has not yet run on a base of the repaired RTL. Its stage was
+tried up to the repair (``ECO_STOP_AFTER_REPAIR=1``, 2 to 3 threads,
+nothing written) on a copy of T18's routed base (release run rel_g,
+commit 7d5a8d2's flow, the top before its ECO rounds; the views of C20v
+were loaded, since rel_g had built them by then). With the enable edit of
+commit 4784ff8 it read::
+
+    eco: base layout with the revision's budgets
+    eco:   descriptor_in   setup    -49.9 ps  hold      4.9 ps
+    eco: input4669/A tied to 0 (desc_valid = 0)
+    eco: u_desc_dist/_1232_/A tied to 0 (desc_valid = 0)
+    eco: u_desc_gate/u_icg/ENA = net4668 | the old enable (7 cells on the paths, 2 entries tied)
+
+``input4669`` is ``desc_valid``'s input buffer, and ``net4668`` its
+output. Its only load, the buffer ``u_desc_dist/place18854``, drives the
+inverter ``_1232_`` (into the enable's own cells) and the AND2 ``_1258_``,
+whose output ``ingress_valid`` feeds the ingress registers as well as the
+enable. The old rule took a cell as serving the enable alone when every
+load of its output was on a path to the enable, so both buffers passed,
+and the tie at ``input4669/A`` cut ``desc_valid`` off from the whole
+design; the fast path's OR2 then took the tied net. Sign-off's
+equivalence check would have failed the revision. The cells that serve
+the enable alone are now the largest set whose every load is the enable
+or one of them, and the stage checks that ``desc_valid`` still reaches
+each register, clock gate and partition pin that it reached before the
+edit. That check, run on the same copy with the old rule
+(``eco_revision.tcl`` of commit 4784ff8 with the check added), failed as
+it must::
+
+    eco: desc_valid reaches 7 register, gate and partition pins before the enable edit, 0 after
+    [ERROR FLW-0953] the enable edit cut desc_valid off from 7 pins: u_desc_dist/u_ingress/_555_/ENA ...
+
+With the new rule (this commit) the stage ties one entry and keeps the
+port::
+
+    eco: u_desc_dist/_1232_/A tied to 0 (desc_valid = 0)
+    eco: u_desc_gate/u_icg/ENA = net4668 | the old enable (7 cells on the paths, 1 entries tied)
+    eco: desc_valid reaches 7 register, gate and partition pins before the enable edit, 7 after
+    eco: descriptor pins moved
+    eco:   descriptor_in   setup   -101.9 ps  hold     43.3 ps
+    eco: port paths repaired
+    eco:   descriptor_in   setup     11.1 ps  hold     43.3 ps
+
+The repair buffered the port's long net with two BUFx16f
+(``desc_valid`` 1.4 ps, the input buffer 28.0, the two buffers 40.9 and
+59.4, the OR2 50.7 ps, at SS on placement parasitics). R6 on E10v read
+10 ps worse routed than on placement parasitics, so the revision of the
+repaired RTL is to be read on its own run.

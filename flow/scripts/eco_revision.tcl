@@ -349,23 +349,40 @@ proc fast_enable_path {block gate_name port_name} {
     utl::error FLW 951 "$port_name does not reach $gate_name/ENA through logic"
   }
 
-  # A path cell serves the enable alone if every load of its output is a
-  # path cell or the gate's enable
-  proc exclusive {inst path ena} {
+  # A path cell serves the enable alone if every load of its output is the
+  # gate's enable or a cell that serves the enable alone, and no port
+  # takes it. The set is the largest one that holds this, found by taking
+  # out every cell with another load until none is left to take: a cell
+  # whose loads are all path cells can still feed other logic through a
+  # path cell that has other loads (T18: desc_valid's input buffer and
+  # the buffer after it reach the ingress valid through an AND2 that also
+  # feeds the enable), and tying its entry would cut desc_valid off from
+  # that logic.
+  proc serves_alone {inst alone ena} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && $load ne $ena && ![dict exists $path [[$load getInst] getName]]} {
-          return 0
-        }
-      }
       if {[llength [[$iterm getNet] getBTerms]]} {
         return 0
       }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && $load ne $ena && ![dict exists $alone [[$load getInst] getName]]} {
+          return 0
+        }
+      }
     }
     return 1
+  }
+  set alone $path
+  for {set taken 1} {$taken} {} {
+    set taken 0
+    dict for {name inst} $alone {
+      if {![serves_alone $inst $alone $ena]} {
+        dict unset alone $name
+        set taken 1
+      }
+    }
   }
 
   # The parity of desc_valid on a net reached through buffers and
@@ -395,10 +412,9 @@ proc fast_enable_path {block gate_name port_name} {
 
   # Entries into the enable's own cells, and the value each gets
   set entries {}
-  dict for {name inst} $path {
-    if {![exclusive $inst $path $ena]} {
-      continue
-    }
+  # An entry is an input of a cell that serves the enable alone, taken
+  # from the port or from a path cell that does not
+  dict for {name inst} $alone {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [set net [signal_net $iterm]] eq ""} {
         continue
@@ -406,7 +422,7 @@ proc fast_enable_path {block gate_name port_name} {
       set from_port [expr {$net eq $port_net}]
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal] && [dict exists $path [[$driver getInst] getName]] &&
-            ![exclusive [$driver getInst] $path $ena]} {
+            ![dict exists $alone [[$driver getInst] getName]]} {
           set from_port 1
         }
       }
@@ -428,11 +444,13 @@ proc fast_enable_path {block gate_name port_name} {
   }
 
   # The fast input: the port's net after its input buffer, if it has one
+  # that keeps the port (a buffer that serves the enable alone has its
+  # input tied below)
   set fast_net $port_net
   foreach iterm [$port_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-        [dict exists $path [$inst getName]]} {
+        [dict exists $path [$inst getName]] && ![dict exists $alone [$inst getName]]} {
       set fast_net [[$inst findITerm Y] getNet]
     }
   }
@@ -566,12 +584,53 @@ proc enable_path_moves {block gate_name port_name} {
 # ECO_ENABLE_PATH fast (the default) restructures the enable, moves keeps
 # its logic
 set enable_path [expr {[env_var_exists_and_non_empty ECO_ENABLE_PATH] ? $::env(ECO_ENABLE_PATH) : "fast"}]
+
+# Registers, gates and partition pins that desc_valid reaches through
+# logic. The edit of the enable path keeps desc_valid at every one of
+# them (the fast path adds none), which the stage checks, since a tie in
+# the wrong place cuts the port off from the logic that it feeds.
+proc port_reach {block port_name} {
+  set reached [dict create]
+  set seen [dict create]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_boundary $inst]} {
+        dict set reached "[$inst getName]/[[$iterm getMTerm] getName]" 1
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [set next [signal_net $other]] ne ""} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $reached
+}
+set reach_before [port_reach $block desc_valid]
 if {$enable_path eq "fast"} {
   fast_enable_path $block u_desc_gate/u_icg desc_valid
 } elseif {$enable_path eq "moves"} {
   enable_path_moves $block u_desc_gate/u_icg desc_valid
 } else {
   utl::error FLW 952 "ECO_ENABLE_PATH is $enable_path, not fast or moves"
+}
+set reach_after [port_reach $block desc_valid]
+set lost [lmap pin [dict keys $reach_before] {expr {[dict exists $reach_after $pin] ? [continue] : $pin}}]
+puts "eco: desc_valid reaches [dict size $reach_before] register, gate and partition pins before the enable edit,\
+      [dict size $reach_after] after"
+if {[llength $lost]} {
+  utl::error FLW 953 "the enable edit cut desc_valid off from [llength $lost] pins: [lrange $lost 0 9]"
 }
 
 # --------------------------------------------------------------------------
