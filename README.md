@@ -347,7 +347,7 @@ table below.
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
-| ECO revision | R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
+| ECO revision | Not run on the repaired RTL. Its stage, tried up to the repair on T18's base (`doc/eco.rst` section 9), showed that the fast enable edit tied `desc_valid`'s own input buffer and cut the port off from every register it feeds (7 pins to 0); the rule is mended and the stage now fails if the edit takes any of those pins from `desc_valid` (FLW 953, seen to fail on the old rule), and with it the trial read +11.1 ps on the descriptor path after the repair, on placement parasitics. Previous RTL: R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block's 595 ps is to be read on T19 (T18 on C19v: 608.4 ps; pending rows) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
