@@ -312,7 +312,7 @@ the repaired RTL (C18 to C20v, T18).
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13, C19, C19v and C20v |
 | Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs E5c, E9v and E10v |
 | Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs E5c, E9v and E10v |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row; again the same 16 items on T17's tree database of the repaired RTL) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row; again the same 16 items on T17's tree database and on T19's routed base of the repaired RTL) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
 | Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v, E9v and E10v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
 | SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
@@ -348,7 +348,7 @@ table below.
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
 | ECO revision | Not run on the repaired RTL. Its stage, tried up to the repair on T18's base (`doc/eco.rst` section 9), showed that the fast enable edit tied `desc_valid`'s own input buffer and cut the port off from every register it feeds (7 pins to 0); the rule is mended and the stage now fails if the edit takes any of those pins from `desc_valid` (FLW 953, seen to fail on the old rule), and with it the trial read +11.1 ps on the descriptor path after the repair, on placement parasitics. Previous RTL: R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
-| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
+| Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database and on T19's routed base of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block's 595 ps is to be read on T19 (T18 on C19v: 608.4 ps; pending rows) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
 | Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
