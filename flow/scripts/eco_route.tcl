@@ -18,7 +18,8 @@
 #       the port's input buffer (cells reset_tap_*, reset_trunk_*)
 #   eco_route::global_route_round $block $grt_args $report $source $trunk_nets $tag
 #       the global route of the round; with a source cell, the trunk's
-#       nets take the clock layers
+#       nets take the clock layers; congestion left at the end takes up
+#       the unchanged signal nets around it (global_route_retry)
 #
 # before is a dict of cell name -> {master location orientation} taken
 # ahead of the edits (eco_route::cell_state).
@@ -177,6 +178,9 @@ proc eco_route::detailed {block route_args retries} {
 
 proc eco_route::route {block nets drc_report maze_log antenna_report} {
   variable kept_guides
+  variable selected
+  # Nets that the global route round took up again (global_route_retry)
+  set nets [dict merge $nets $selected]
   set scope [expr {[env_var_exists_and_non_empty ECO_ROUTE_SCOPE] ? $::env(ECO_ROUTE_SCOPE) : "all"}]
   if {$scope ni {all changed}} {
     utl::error FLW 947 "ECO_ROUTE_SCOPE is $scope, not all or changed"
@@ -293,9 +297,99 @@ proc eco_route::reset_trunk {block port_name} {
 # loads' arcs are disabled for the step. The router marks the clock
 # network's nets CLOCK in the database: the trunk's nets are signal nets
 # again afterwards, and other nets newly marked are counted.
+# The round's global route routes the selected nets between the wires
+# that the other nets keep until the detailed route. Where those wires
+# leave too few tracks, it can end with a few overflowed gcells and stop
+# with GRT-0116 (run T19's first round: 7 overflows, the last at
+# (174.4, 204.1) um in the crossbar's response logic, where 3 nets met 2
+# vertical tracks). The unchanged signal nets whose guides pass a region
+# of the congestion reports, widened by ECO_GRT_WIDEN_UM (5 um, doubled on
+# each retry), then lose their wires and join the selected nets, and the
+# global route runs again, up to ECO_GRT_RETRIES times (3). Clock nets
+# keep their wires, so that the tree stays as built. Any other error, a
+# report without a region or a retry that takes up no net stops the
+# round, as does congestion left after the last retry.
+proc eco_route::overflow_regions {report} {
+  set regions {}
+  foreach file [concat [list $report] [glob -nocomplain "[file rootname $report]-*[file extension $report]"]] {
+    if {![file readable $file]} {
+      continue
+    }
+    set handle [open $file]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        lappend regions [list $x0 $y0 $x1 $y1]
+      }
+    }
+    close $handle
+  }
+  return [lsort -unique $regions]
+}
+
+proc eco_route::take_up_nets {block regions margin_um} {
+  variable selected
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes [lmap region $regions {
+    lassign $region x0 y0 x1 y1
+    list [expr {round(($x0 - $margin_um) * $dbu)}] [expr {round(($y0 - $margin_um) * $dbu)}] \
+         [expr {round(($x1 + $margin_um) * $dbu)}] [expr {round(($y1 + $margin_um) * $dbu)}]
+  }]
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" ||
+        [dict exists $selected [$net getName]]} {
+      continue
+    }
+    set hit 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      dict set selected [$net getName] $net
+      incr taken
+    }
+  }
+  return $taken
+}
+
+proc eco_route::global_route_retry {block grt_args report tag} {
+  set retries [expr {[env_var_exists_and_non_empty ECO_GRT_RETRIES] ? $::env(ECO_GRT_RETRIES) : 3}]
+  set widen   [expr {[env_var_exists_and_non_empty ECO_GRT_WIDEN_UM] ? $::env(ECO_GRT_WIDEN_UM) : 5.0}]
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {::global_route -congestion_report_file $report {*}$grt_args} message]} {
+      return $attempt
+    }
+    if {![string match *GRT-0116* $message] || $attempt >= $retries} {
+      error "$tag: global route failed after $attempt retries: $message"
+    }
+    set regions [overflow_regions $report]
+    if {![llength $regions]} {
+      error "$tag: global route left congestion, and its reports give no region: $message"
+    }
+    set margin [expr {$widen * (1 << $attempt)}]
+    set taken [take_up_nets $block $regions $margin]
+    puts "$tag: global route left congestion in [llength $regions] report regions; $taken unchanged signal\
+          nets within $margin um of them lose their wires and are routed globally again"
+    if {!$taken} {
+      error "$tag: global route left congestion, and no unchanged net passes its regions: $message"
+    }
+  }
+}
+
 proc eco_route::global_route_round {block grt_args report source trunk_nets tag} {
   if {$source eq ""} {
-    ::global_route -congestion_report_file $report {*}$grt_args
+    global_route_retry $block $grt_args $report $tag
     return
   }
   set clock_nets [dict create]
@@ -315,7 +409,7 @@ proc eco_route::global_route_round {block grt_args report source trunk_nets tag}
   }
   set_disable_timing $trunk_loads
 
-  ::global_route -congestion_report_file $report {*}$grt_args
+  global_route_retry $block $grt_args $report $tag
 
   delete_clock [get_clocks reset_trunk_layers]
   unset_disable_timing $trunk_loads
