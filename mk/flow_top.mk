@@ -133,7 +133,11 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(CHAN_VIEWS)/6_final.gds
 # wire), so the first round's new cells are timed without their wires
 # (T11: 2,552 new cells, +10.9 ps in the stage, -114.1 ps at sign-off).
 # The second round repairs on the first round's extraction, and the reset
-# trunk keeps the clock layers in its global route.
+# trunk keeps the clock layers in its global route. Ahead of its repair,
+# the top registers' tap loses delay buffers of its chain while the top's
+# latest register is after the partitions' latest on that extraction
+# (flow/scripts/tap_align.tcl; T19's base: 603.0 against 587.7 ps in flat
+# timing, the block's insertion over its 595 ps).
 TOP_ECO_THREADS ?= 12
 TOP_ECO_ARGS = ECO_SDC=$(ROOT)/constraints/rrs_top.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_ECO_THREADS) \
@@ -174,7 +178,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(ROOT)/flow/scripts/
     $(ROOT)/flow/scripts/eco_split.tcl $(TOP_ECO_SCRIPTS)
 	$(call top_eco_round,eco,$(TOP_RESULTS),eco_boundary,$(TOP_BOUNDARY_ARGS))
 
-$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SCRIPTS)
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SCRIPTS) \
+    $(ROOT)/flow/scripts/tap_align.tcl
 	$(call top_eco_round,eco2,$(TOP_ECO_RESULTS),eco,$(TOP_ECO_ARGS))
 
 # Pin round (variant eco_pin, flow/scripts/eco_pin.tcl): a round's new

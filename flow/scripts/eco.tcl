@@ -17,6 +17,7 @@
 # ECO_GLOBAL_ROUTE  full: every net is routed globally again
 # ECO_RESET_TRUNK_UPPER, ECO_RESET_PORT  with a full global route, the raw
 #                   reset trunk of the boundary round keeps the clock layers
+# ECO_TAP_ALIGN     0: the top registers' tap is left as built (tap_align.tcl)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
@@ -155,6 +156,17 @@ if {!$full_global_route} {
   global_route -start_incremental
 }
 
+# The top registers' tap is aligned to the partitions' registers on this
+# round's extraction (tap_align.tcl), where the level has that tap and
+# ECO_TAP_ALIGN is not 0
+set tap_nets [dict create]
+if {$edits && [$block findNet clk_top_tap] ne "NULL" &&
+    (![info exists ::env(ECO_TAP_ALIGN)] || $::env(ECO_TAP_ALIGN))} {
+  source [file join [file dirname [file normalize [info script]]] tap_align.tcl]
+  set tap_nets [tap_align::run $block]
+  eco_report "tap aligned"
+}
+
 if {$edits} {
   if {[env_var_exists_and_non_empty ECO_CLOCK_LEAF_SPAN_UM]} {
     puts "eco: [split_clock_leaves $block $::env(ECO_CLOCK_LEAF_SPAN_UM)] clock leaves split"
@@ -211,7 +223,7 @@ dict for {name entry} $before {
   }
 }
 
-set nets [eco_route::select $block $before $nets]
+set nets [eco_route::select $block $before [dict merge $nets $tap_nets]]
 puts "eco: $added cells added, $changed resized or moved, $removed removed"
 
 if {$full_global_route} {
