@@ -49,9 +49,12 @@ checks, record included). The top and ECO revision of the repaired RTL
 are not laid out to the end yet. The repaired RTL is laid out in release
 run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
 kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
-was routed and to c9b4e59 once T18 was routed; the figures below come
-from that run at those three commits (C19 and T17 at f08ac3e, C19v and
-T18 at 7d5a8d2, C20 and C20v at c9b4e59):
+was routed and to c9b4e59 once T18 was routed, then to the later
+commits of the ECO scripts as its top went on (f4b58b4 for T19's
+detailed route, 07c07e3 and c5cf268 for its ECO rounds); the figures
+below come from that run at those commits (C19 and T17 at f08ac3e, C19v
+and T18 at 7d5a8d2, C20, C20v and T19 up to its routed base at c9b4e59's
+flow):
 
 - Partition, run C20v (commit c9b4e59, `runs/rrs_chan_route.rst`
   section 16): the coarse clock gates are ICGx4 (they were the RTL's
@@ -85,17 +88,27 @@ T18 at 7d5a8d2, C20 and C20v at c9b4e59):
   clock slew limit at TT on one long leaf of the free clock (64.7 ps
   against 60), which the tree stage now splits (commit f08ac3e,
   `runs/rrs_chan_route.rst` section 14).
+- Top, run T19 on C20v's views (`runs/rrs_top_route.rst` section 22):
+  routed with no marker (1 h 38 min at 12 threads, no overflow at global
+  route). Read on its routed base, before its ECO rounds
+  (`runs/excerpts/targets_t19_base.txt`): core insertion **603.0 ps
+  against the 595 ps limit**, set by the top's own registers (559.8 to
+  603.0 ps) where the partitions' stand at 534.0 to 587.7 ps; idle power
+  **22.8% against 15% at SS** (7.989 of 34.980 mW); SLVT 25.5% of the
+  top's cells. Its first ECO round stopped in its global route on 7
+  overflows (GRT-0116) and was run again with the retry that takes up the
+  unchanged nets around the congestion (commit 07c07e3); its second round
+  first takes delay buffers out of the top registers' tap while they
+  arrive after the partitions' (commit c5cf268; on T19's base one buffer,
+  28.7 ps, in a trial). The ECO rounds, the revision, the hand-off and
+  the top's sign-offs of the repaired RTL have not finished.
 - Top, run T18 on C19v's views (`runs/rrs_top_route.rst` section 21):
   routed with no marker (1 h 33 min at 12 threads), then stopped in its
   first ECO round when the partition's tree changed. Read before the ECO
-  rounds, core insertion was **608.4 ps against the 595 ps limit** and
-  idle power **22.8% against 15% at SS** (`make target-clock-block` and
-  `make target-idle-power`, `runs/excerpts/targets_t18_c19v.txt`). Run
-  T19, on C20v's views, reached its tree step, where the partition's
-  registers stand 22.3 ps earlier than in T18 (`runs/rrs_top_route.rst`
-  section 22); its routes, ECO rounds, the ECO revision, the hand-off and
-  the top's sign-offs have not run on the repaired RTL. Run T17, on C19's views, was stopped in its detailed
-  route when the partition got its threshold-voltage round.
+  rounds, core insertion was 608.4 ps and idle power 22.8% at SS
+  (`runs/excerpts/targets_t18_c19v.txt`). Run T17, on C19's views, was
+  stopped in its detailed route when the partition got its
+  threshold-voltage round.
 
 The following table gives the three repairs and the tests that failed
 before them and pass after them.
