@@ -532,6 +532,28 @@ table below.
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
   each revision, and none has been signed off with it yet.
+- The second ECO round's tap alignment (`flow/scripts/tap_align.tcl`)
+  compares the top's and the partitions' latest registers in the round's
+  session, at the slow corner's late arrival with the partitions' views
+  (their insertion from the slow view times the SDC's late derate). On
+  T19's base that put the top 3.4 ps after the partitions where flat
+  timing read 15.3 ps; where the two disagree in sign, the rule leaves
+  the tap as it is although flat timing reads a miss. Taking a buffer out
+  moves every top register alike, so their own skew is unchanged, and
+  the paths from the top's registers into the partitions lose the hold
+  that it gave (28.7 ps in the trial), which the round's hold repair
+  mends at the views.
+- The ECO rounds' global route retry takes up every unchanged signal net
+  near any region of the round's congestion reports, the intermediate
+  iterations' regions included (53 regions and 6,922 nets on T19's first
+  round, for 7 overflows left at the end), so it routes more nets again
+  than the overflows need.
+- The revision's enable edit took a cell as serving the enable alone
+  when all of its loads were on the enable's paths, which held for the
+  previous RTL's netlists (R4v and R6v passed sign-off's equivalence
+  check) and cut `desc_valid` off on T18's (`doc/eco.rst` section 9). The
+  rule and the check that guards it (FLW 953) have run only in that
+  trial, not yet in a revision that was laid out.
 
 ## Test command
 
