@@ -355,7 +355,7 @@ table below.
 | Item | State |
 |---|---|
 | Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2, c9b4e59 and later ECO-script commits): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top T19 on C20v's views routed with no marker, core insertion 603.0 ps against 595 and idle power 22.8% at SS on its base; its ECO rounds under way, the revision, the hand-off and both top sign-offs not run. T18, on C19v's views, read 608.4 ps and 22.8% before its ECO rounds. The top and revision rows below are of the previous RTL |
-| Idle power at SS | 22.8% against 15% on T19's routed base with C20v (7.989 mW idle, 34.980 mW workload, before its ECO rounds and its threshold-voltage round), and the same on T18 with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. A trial outside the chain on C20v (`flow/scripts/trial_flop_rvt.tcl`, `runs/rrs_chan_route.rst` section 17) took 7,206 of 7,323 flip-flops with setup slack to RVT, the partition's leakage at SS from 0.356 to 0.186 mW, with setup 16.7 ps and hold 11.7 ps in its session (not signed off, slew not checked); by arithmetic that would give about 19.7% on T18. At T18's idle switching (3.653 mW) the ratio allows at most 1.135 mW of leakage, and the clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the top's round (in T19's chain), the flip-flop round in the partition's chain with the top laid out again, and less idle switching (pending row `idle_power_pct`) |
+| Idle power at SS | 22.8% against 15% on T19's routed base with C20v (7.989 mW idle, 34.980 mW workload, before its ECO rounds and its threshold-voltage round), and the same on T18 with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. A trial outside the chain on C20v (`flow/scripts/trial_flop_rvt.tcl`, `runs/rrs_chan_route.rst` section 17) took 7,206 of 7,323 flip-flops with setup slack to RVT, the partition's leakage at SS from 0.356 to 0.186 mW, with setup 16.7 ps and hold 11.7 ps in its session (not signed off, slew not checked); by arithmetic that would give about 19.7% on T18. At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage (4.35 mW on T19's base), and the clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the top's round (in T19's chain), the flip-flop round in the partition's chain with the top laid out again, and less idle switching (pending row `idle_power_pct`) |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
