@@ -34,9 +34,10 @@ The partition of the repaired RTL, run C20v (coarse gates ICGx4, with
 its threshold-voltage round), is `doc/images/rrs_chan_c20v_gds.png`
 (`make chan-gds-image` in release run rel_g), and run C19 is
 `doc/images/rrs_chan_c19_gds.png`. The newest routed top of the repaired
-RTL, run T18 on C19v before its ECO rounds (not signed off), is
-`doc/images/rrs_top_t18_gds.png` (`make top-gds-image TOP_GDS=<base
-GDS>` in rel_g, commit 7d5a8d2's flow).
+RTL, run T19 on C20v before its ECO rounds (not signed off), is
+`doc/images/rrs_top_t19_gds.png` (`make top-gds-image TOP_GDS=<base
+GDS>` in rel_g, c9b4e59's flow), and run T18 on C19v is
+`doc/images/rrs_top_t18_gds.png` (commit 7d5a8d2's flow).
 
 ## Status
 
