@@ -573,12 +573,13 @@ the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the checks that the views' merge refuses two
 sessions that differ outside their input checks, a hold check without a
 derate figure and a derate line that does not parse. A clean clone of
-commit 2fd359a, run with only `PATH` and the partition's and top's thread
-counts (`CHAN_THREADS=4 TOP_THREADS=4`, to run beside other runs) in its
+commit be81b1d, run with only `PATH` and the partition's and top's thread
+counts (`CHAN_THREADS=3 TOP_THREADS=3`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-45 minutes beside a partition route (7d5a8d2 in about an hour beside a
-release run); the commits after it change documents, records and pending
-rows. CI itself runs with the default thread counts.
+37 minutes beside the release run's first ECO round (fde2f1c likewise in
+about 50 minutes beside T19's detailed route); the commits after it
+change documents and a picture. CI itself runs with the default thread
+counts.
 
 ## Tools
 
