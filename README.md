@@ -577,7 +577,7 @@ commit be81b1d, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=3 TOP_THREADS=3`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
 37 minutes beside the release run's first ECO round (fde2f1c likewise in
-about 50 minutes beside T19's detailed route); the commits after it
+46 minutes beside T19's detailed route); the commits after it
 change documents and a picture. CI itself runs with the default thread
 counts.
 
