@@ -80,7 +80,9 @@ T17   rrs_top   f08ac3e  detailed route  --        --      --      0         -- 
 T18   rrs_top   7d5a8d2  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
 C20   rrs_chan  c9b4e59  GDS (rel_g)     --        --      --      0         0    92.88 x 184.68
 C20v  rrs_chan  c9b4e59  Vt round        +13.0     0       +12.9   0         0    92.88 x 184.68
-T19   rrs_top   c9b4e59  clock tree      --        --      --      --        --   412.13 x 457.92
+T19   rrs_top   c9b4e59  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
+F1    rrs_top   07c07e3  ECO round 1     --        --      --      0         0    412.13 x 457.92
+F2    rrs_top   c5cf268  ECO round 2     --        --      --      --        --   412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -274,7 +276,9 @@ route (section 20). T18 read a core insertion of 608.4 ps against 595
 before its ECO rounds, and run C20 builds the partition again from its
 tree stage with the coarse clock gates ICGx4 (rrs_chan_route.rst,
 section 16); its leakage round C20v is signed off, and the top is laid
-out on its views as run T19.
+out on its views as run T19, whose ECO rounds are F1 (the boundary round,
+with the global route retry of commit 07c07e3) and F2 (the second round,
+with the tap alignment of commit c5cf268; rrs_top_route.rst section 22).
 
 The measured outlines are these. The partition's standard cells take
 4,857 um2 after synthesis and 5,340 um2 after routing, with 4,213 um2 of
