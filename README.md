@@ -365,7 +365,7 @@ table below.
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database and on T19's routed base of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block reads 603.0 ps on T19's base (T18 on C19v: 608.4 ps), set by the top's own registers, not the partitions' (pending rows) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
-| Clean `make signoff` | release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
+| Clean `make signoff` | release run rel_g of the repaired RTL (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v and C20v signed off, top T19 routed, its first ECO round F1 done and its second, F2, running; before it, release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
