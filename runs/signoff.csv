@@ -13,19 +13,19 @@ rrs_chan,bench_stall_waiting_per_reset,1.4
 rrs_chan,bench_sweep_waiting_per_reset,0.15
 rrs_chan,bench_window_end_ns,3336.9
 rrs_chan,bench_window_start_ns,836.9
-rrs_chan,cell_area_um2,5428.24
+rrs_chan,cell_area_um2,5421.95
 rrs_chan,core_area_um2,17153.1
 rrs_chan,die_area_um2,17962.6
 rrs_chan,excepted_endpoints,4198
 rrs_chan,exceptions,20
-rrs_chan,hold_slack_ns,0.00735
+rrs_chan,hold_slack_ns,0.012859
 rrs_chan,max_delays_ns,11.55
 rrs_chan,period_ns,1.25
-rrs_chan,power_mw,18.3817
-rrs_chan,setup_slack_ns,0.02197
+rrs_chan,power_mw,18.354
+rrs_chan,setup_slack_ns,0.012964
 rrs_chan,synth_cells,32630
 rrs_chan,timed_endpoints,31036
-rrs_chan,wire_length_um,234214
+rrs_chan,wire_length_um,233318
 rrs_top,bench_command_first_edge_max,16
 rrs_top,bench_command_first_edge_min,5
 rrs_top,bench_command_rate_pct,100
