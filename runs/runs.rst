@@ -82,7 +82,7 @@ C20   rrs_chan  c9b4e59  GDS (rel_g)     --        --      --      0         0  
 C20v  rrs_chan  c9b4e59  Vt round        +13.0     0       +12.9   0         0    92.88 x 184.68
 T19   rrs_top   c9b4e59  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
 F1    rrs_top   07c07e3  ECO round 1     --        --      --      0         0    412.13 x 457.92
-F2    rrs_top   c5cf268  ECO round 2     --        --      --      --        --   412.13 x 457.92
+F2    rrs_top   c5cf268  ECO round 2     --        --      --      0         0    412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
