@@ -98,11 +98,15 @@ flow):
   **22.8% against 15% at SS** (7.989 of 34.980 mW); SLVT 25.5% of the
   top's cells. Its first ECO round stopped in its global route on 7
   overflows (GRT-0116) and was run again with the retry that takes up the
-  unchanged nets around the congestion (commit 07c07e3); its second round
-  first takes delay buffers out of the top registers' tap while they
-  arrive after the partitions' (commit c5cf268; on T19's base one buffer,
-  28.7 ps, in a trial). The ECO rounds, the revision, the hand-off and
-  the top's sign-offs of the repaired RTL have not finished.
+  unchanged nets around the congestion (commit 07c07e3), and routed with
+  no marker (run F1). Its second round (F2, commit c5cf268) first takes
+  delay buffers out of the top registers' tap while they arrive after the
+  partitions' on the round's extraction: one buffer (28.7 ps) came out,
+  F2 routed with no marker, and `make target-clock-block` on F2 reads the
+  core insertion as **589.5 ps, under the 595 ps limit**, block skew 53.9
+  ps (`runs/excerpts/targets_f2_clock.txt`). The pin round, the
+  threshold-voltage round, the revision, the hand-off and the top's
+  sign-offs of the repaired RTL have not finished.
 - Top, run T18 on C19v's views (`runs/rrs_top_route.rst` section 21):
   routed with no marker (1 h 33 min at 12 threads), then stopped in its
   first ECO round when the partition's tree changed. Read before the ECO
@@ -330,10 +334,10 @@ the repaired RTL (C18 to C20v, T18).
 | Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v, E9v and E10v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
 | SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%; C20v 2.2%, T19 base 25.5%, block 4.5%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
-| Core insertion delay | at most 595 ps | previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps); repaired RTL **603.0 ps, miss** (T19 before its ECO rounds; T18: 608.4 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 |
+| Core insertion delay | at most 595 ps | previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps); repaired RTL 589.5 ps after T19's second ECO round F2 (not signed off; T19's base 603.0 ps and T18 608.4 ps, miss) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 |
 | Partition insertion (plan) | 310 ps | 367.1 ps on C20v (C19: 385.4 ps; C13: 360.1 ps) | `make target-clock-chan`, C20v, C19 and C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps (alone: C19 43.1 ps, C20v 44.7 ps) | `make target-clock-block`, C13 and E5c; `make target-clock-chan`, C19 and C20v |
-| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
+| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps; F2: 53.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
 | Idle power against full load | at most 15% at SS | repaired RTL **22.8% at SS, miss** (8.026 of 35.157 mW; T18 before its ECO rounds, with C19v); previous RTL at TT 14.3% (5.651 of 39.548 mW; C17 with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C19v with T18 (SS); C13 and E5, C17 with E9v and E10v (TT) |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
@@ -355,7 +359,7 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2, c9b4e59 and later ECO-script commits): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top T19 on C20v's views routed with no marker, core insertion 603.0 ps against 595 and idle power 22.8% at SS on its base; its ECO rounds under way, the revision, the hand-off and both top sign-offs not run. T18, on C19v's views, read 608.4 ps and 22.8% before its ECO rounds. The top and revision rows below are of the previous RTL |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2, c9b4e59 and later ECO-script commits): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top T19 on C20v's views routed with no marker, core insertion 603.0 ps against 595 and idle power 22.8% at SS on its base; its first two ECO rounds F1 and F2 routed with no marker, core insertion 589.5 ps on F2; the pin and threshold-voltage rounds under way, the revision, the hand-off and both top sign-offs not run. T18, on C19v's views, read 608.4 ps and 22.8% before its ECO rounds. The top and revision rows below are of the previous RTL |
 | Idle power at SS | 22.8% against 15% on T19's routed base with C20v (7.989 mW idle, 34.980 mW workload, before its ECO rounds and its threshold-voltage round), and the same on T18 with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. A trial outside the chain on C20v (`flow/scripts/trial_flop_rvt.tcl`, `runs/rrs_chan_route.rst` section 17) took 7,206 of 7,323 flip-flops with setup slack to RVT, the partition's leakage at SS from 0.356 to 0.186 mW, with setup 16.7 ps and hold 11.7 ps in its session (not signed off, slew not checked); by arithmetic that would give about 19.7% on T18. At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage (4.35 mW on T19's base), and the clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the top's round (in T19's chain), the flip-flop round in the partition's chain with the top laid out again, and less idle switching (pending row `idle_power_pct`) |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
@@ -363,9 +367,9 @@ table below.
 | Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
 | ECO revision | Not run on the repaired RTL. Its stage, tried up to the repair on T18's base (`doc/eco.rst` section 9), showed that the fast enable edit tied `desc_valid`'s own input buffer and cut the port off from every register it feeds (7 pins to 0); the rule is mended and the stage now fails if the edit takes any of those pins from `desc_valid` (FLW 953, seen to fail on the old rule), and with it the trial read +11.1 ps on the descriptor path after the repair, on placement parasitics. Previous RTL: R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database and on T19's routed base of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
-| Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block reads 603.0 ps on T19's base (T18 on C19v: 608.4 ps), set by the top's own registers, not the partitions' (pending rows) |
+| Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block read 603.0 ps on T19's base (T18 on C19v: 608.4 ps), set by the top's own registers; after the second round's tap alignment it reads 589.5 ps on F2, set by the partitions' registers (pending rows) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
-| Clean `make signoff` | release run rel_g of the repaired RTL (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v and C20v signed off, top T19 routed, its first ECO round F1 done and its second, F2, running; before it, release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
+| Clean `make signoff` | release run rel_g of the repaired RTL (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v and C20v signed off, top T19 routed, its first two ECO rounds F1 and F2 done and its pin round running; before it, release runs rel_d (partition C16 SIGNOFF PASS, top T15 lost in its detailed route) and rel_e (partition C17 SIGNOFF PASS; top T16, then the rounds of three chains on it: E6, E7, E7v; E8, E9, E9v; and E8, E9 with the pin round E10 and E10v, whose views were written again with the derates after T16 was built, so make was told to take T16 as current with `-o`; the revision R6 on E10v). A release here takes longer than a session: by rel_e's stage times about 5 hours to T16, 3 hours 9 minutes for the first three rounds, 70 minutes for the pin and threshold-voltage rounds, 2 hours for the revision and its round, then the hand-off and two top sign-offs of about 50 minutes each |
 | Cell counts | partition and top over the plan (specification section 1 gives the breakdown by unit) |
 
 ### Known weaknesses
