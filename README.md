@@ -46,7 +46,9 @@ partition's ports (table below), so the layouts listed under "Layouts of
 the previous RTL" are of the RTL before it. The partition of the
 repaired RTL is **signed off** as run C19v; run C20v, the partition that
 the top is now laid out on, is **signed off** too (SIGNOFF PASS, 28
-checks, record included). The top and ECO revision of the repaired RTL
+checks, record included, and again with `--record`, 27 checks, which wrote
+its figures to `runs/signoff.csv`:
+`runs/excerpts/signoff_rrs_chan_c20v_rel_g_record.txt`). The top and ECO revision of the repaired RTL
 are not laid out to the end yet. The repaired RTL is laid out in release
 run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
 kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
@@ -55,7 +57,7 @@ commits of the ECO scripts as its top went on (f4b58b4 for T19's
 detailed route, 07c07e3 and c5cf268 for its ECO rounds); the figures
 below come from that run at those commits (C19 and T17 at f08ac3e, C19v
 and T18 at 7d5a8d2, C20, C20v and T19 up to its routed base at c9b4e59's
-flow):
+flow, F1 at 07c07e3's and F2 at c5cf268's ECO scripts):
 
 - Partition, run C20v (commit c9b4e59, `runs/rrs_chan_route.rst`
   section 16): the coarse clock gates are ICGx4 (they were the RTL's
