@@ -83,7 +83,8 @@ flow, F1 at 07c07e3's and F2 at c5cf268's ECO scripts):
   (`runs/excerpts/signoff_rrs_chan_c19v_rel_g.txt`); the `--record` run
   then lowered the recorded partition setup slack from C19's 66.0 ps to
   C19v's 22.0 ps, since the round spends that slack on leakage by design,
-  so record now compares with the lower figure (`runs/signoff.csv`). The
+  and C20v's `--record` run then wrote its own (+13.0 ps), with which
+record now compares (`runs/signoff.csv`). The
   limits themselves (setup 0 ps or more) are unchanged. C19 was signed off
   in the same way before the round
   (`runs/excerpts/signoff_rrs_chan_c19_rel_g_record.txt`), and its
