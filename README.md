@@ -580,12 +580,12 @@ the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the checks that the views' merge refuses two
 sessions that differ outside their input checks, a hold check without a
 derate figure and a derate line that does not parse. A clean clone of
-commit be81b1d, run with only `PATH` and the partition's and top's thread
+commit 31bbb67, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=3 TOP_THREADS=3`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-37 minutes beside the release run's first ECO round (fde2f1c likewise in
-46 minutes beside T19's detailed route); the commits after it
-change documents and a picture. CI itself runs with the default thread
+40 minutes beside the release run's pin round (be81b1d in 37 minutes
+beside the first ECO round, fde2f1c in 46 minutes beside T19's detailed
+route); the commits after it change the README only. CI itself runs with the default thread
 counts.
 
 ## Tools
