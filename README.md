@@ -336,11 +336,11 @@ the repaired RTL (C18 to C20v, T18).
 | Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row; again the same 16 items on T17's tree database and on T19's routed base of the repaired RTL) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
 | Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v, E9v and E10v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%; C20v 2.2%, T19 base 25.5%, block 4.5%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
-| Core insertion delay | at most 595 ps | previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps); repaired RTL 589.5 ps after T19's second ECO round F2 (not signed off; T19's base 603.0 ps and T18 608.4 ps, miss) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%; C20v 2.2%, T19 base 25.5%, block 4.5%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow) |
+| Core insertion delay | at most 595 ps | previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps); repaired RTL 589.5 ps after T19's second ECO round F2 (not signed off; T19's base 603.0 ps and T18 608.4 ps, miss) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 (7d5a8d2); C20v with T19's base (c9b4e59's flow) and with F2 (c5cf268's ECO scripts), release run rel_g |
 | Partition insertion (plan) | 310 ps | 367.1 ps on C20v (C19: 385.4 ps; C13: 360.1 ps) | `make target-clock-chan`, C20v, C19 and C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps (alone: C19 43.1 ps, C20v 44.7 ps) | `make target-clock-block`, C13 and E5c; `make target-clock-chan`, C19 and C20v |
-| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps; F2: 53.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 |
+| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps; F2: 53.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow) and F2 (c5cf268) |
 | Idle power against full load | at most 15% at SS | repaired RTL **22.8% at SS, miss** (8.026 of 35.157 mW; T18 before its ECO rounds, with C19v); previous RTL at TT 14.3% (5.651 of 39.548 mW; C17 with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C19v with T18 (SS); C13 and E5, C17 with E9v and E10v (TT) |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
 | Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
@@ -363,7 +363,7 @@ table below.
 | Item | State |
 |---|---|
 | Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2, c9b4e59 and later ECO-script commits): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top T19 on C20v's views routed with no marker, core insertion 603.0 ps against 595 and idle power 22.8% at SS on its base; its first two ECO rounds F1 and F2 routed with no marker, core insertion 589.5 ps on F2; the pin and threshold-voltage rounds under way, the revision, the hand-off and both top sign-offs not run. T18, on C19v's views, read 608.4 ps and 22.8% before its ECO rounds. The top and revision rows below are of the previous RTL |
-| Idle power at SS | 22.8% against 15% on T19's routed base with C20v (7.989 mW idle, 34.980 mW workload, before its ECO rounds and its threshold-voltage round), and the same on T18 with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. A trial outside the chain on C20v (`flow/scripts/trial_flop_rvt.tcl`, `runs/rrs_chan_route.rst` section 17) took 7,206 of 7,323 flip-flops with setup slack to RVT, the partition's leakage at SS from 0.356 to 0.186 mW, with setup 16.7 ps and hold 11.7 ps in its session (not signed off, slew not checked); by arithmetic that would give about 19.7% on T18. At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage (4.35 mW on T19's base), and the clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the top's round (in T19's chain), the flip-flop round in the partition's chain with the top laid out again, and less idle switching (pending row `idle_power_pct`) |
+| Idle power at SS | 22.8% against 15% on T19's routed base with C20v (release run rel_g, c9b4e59's flow; 7.989 mW idle, 34.980 mW workload, before its ECO rounds and its threshold-voltage round), and the same on T18 with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. A trial outside the chain on C20v (`flow/scripts/trial_flop_rvt.tcl`, `runs/rrs_chan_route.rst` section 17) took 7,206 of 7,323 flip-flops with setup slack to RVT, the partition's leakage at SS from 0.356 to 0.186 mW, with setup 16.7 ps and hold 11.7 ps in its session (not signed off, slew not checked); by arithmetic that would give about 19.7% on T18. At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage (4.35 mW on T19's base), and the clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the top's round (in T19's chain), the flip-flop round in the partition's chain with the top laid out again, and less idle switching (pending row `idle_power_pct`) |
 | Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
 | Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
 | Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
@@ -556,6 +556,17 @@ table below.
   iterations' regions included (53 regions and 6,922 nets on T19's first
   round, for 7 overflows left at the end), so it routes more nets again
   than the overflows need.
+- `flow/scripts/tap_align.tcl` repeats code that the tree step already
+  has: its walk to the register clock pins below a net and its reading of
+  the partition view's insertion are those of `top_cts_post.tcl`, and its
+  arrival and output-net helpers those of `clock_balance.tcl` (whose
+  `sinks` counts only flip-flop clock pins, where the copy takes every
+  CLK pin). They were copied, not shared, because the second round's
+  script had to land while T19's first round ran, and a change to
+  `clock_balance.tcl` builds the partition's tree again and every stage
+  of both levels after it (`mk/flow_chan.mk`); the copies are to be
+  folded into `clock_balance.tcl` with the next change that builds the
+  trees again.
 - The revision's enable edit took a cell as serving the enable alone
   when all of its loads were on the enable's paths, which held for the
   previous RTL's netlists (R4v and R6v passed sign-off's equivalence
