@@ -369,7 +369,7 @@ it must::
     eco: desc_valid reaches 7 register, gate and partition pins before the enable edit, 0 after
     [ERROR FLW-0953] the enable edit cut desc_valid off from 7 pins: u_desc_dist/u_ingress/_555_/ENA ...
 
-With the new rule (this commit) the stage ties one entry and keeps the
+With the new rule (commit f8fafc4) the stage ties one entry and keeps the
 port::
 
     eco: u_desc_dist/_1232_/A tied to 0 (desc_valid = 0)

@@ -36,7 +36,9 @@ its threshold-voltage round), is `doc/images/rrs_chan_c20v_gds.png`
 `doc/images/rrs_chan_c19_gds.png`. The newest routed top of the repaired
 RTL, run T19 on C20v before its ECO rounds (not signed off), is
 `doc/images/rrs_top_t19_gds.png` (`make top-gds-image TOP_GDS=<base
-GDS>` in rel_g, c9b4e59's flow), and run T18 on C19v is
+GDS>` in rel_g, c9b4e59's flow); its second ECO round F2 (c5cf268's ECO
+scripts, not signed off) is `doc/images/rrs_top_f2_gds.png`
+(`make top-gds-image TOP_GDS=<eco2 GDS>`), and run T18 on C19v is
 `doc/images/rrs_top_t18_gds.png` (commit 7d5a8d2's flow).
 
 ## Status
