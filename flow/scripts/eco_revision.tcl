@@ -642,6 +642,45 @@ if {[llength $lost]} {
 # such a path stops it (run rel_a: ODB-0373 when repair_timing buffered a
 # net that feeds the descriptor gate's enable). A changed cell on a clock
 # net still fails the stage below.
+#
+# The registers and clock gates are clock sinks and keep their masters:
+# every family of them is a dont_use target for the rest of the session
+# (nothing is sized after the repair), so that repair_timing neither sizes
+# nor swaps the threshold voltage of a register that launches a port path.
+# On run F3v it resized u_desc_dist/dsc_valid[1], a sink of the descriptor
+# gate's leaf, and the stage stopped with FLW 945. The sinks' pins and nets
+# stay free for buffers.
+proc sink_families {block} {
+  set families [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![is_boundary $inst]} {
+      continue
+    }
+    set data_out 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [signal_net $iterm] ne ""} {
+        set data_out 1
+      }
+    }
+    # A clock buffer drives a clock net; a register or gate also drives data
+    set master [[$inst getMaster] getName]
+    if {!$data_out && ![string match ICG* $master]} {
+      continue
+    }
+    if {![regsub {x[0-9p]+[a-z]*_ASAP7_75t_[A-Z]+$} $master {x*_ASAP7_75t_*} family]} {
+      utl::error FLW 954 "clock sink $master has no drive strength and flavour in its name"
+    }
+    dict incr families $family
+  }
+  return $families
+}
+set sink_families [sink_families $block]
+set sink_cells {}
+dict for {family count} $sink_families {
+  lappend sink_cells {*}[get_lib_cells */$family]
+}
+puts "eco: [llength $sink_cells] library cells of [dict size $sink_families] clock-sink families\
+      ([join [dict keys $sink_families] {, }]) kept from the repair"
 
 # The moved cells have no wires yet, so every net is estimated from
 # placement until the routed result is extracted again
@@ -649,6 +688,7 @@ estimate_parasitics -placement
 eco_report "descriptor pins moved"
 
 set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $sink_cells
 set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin  [expr {[env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
