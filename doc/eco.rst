@@ -36,8 +36,12 @@ Its steps are these:
    buffering that the east pins had. Cells are moved, not added.
 4. Design repair, then setup and hold repair where a port path misses its
    margin (10 ps setup, 5 ps hold), on placement parasitics. Nothing is
-   held with dont_touch (a held net stopped the repair with ODB-0373), and
-   the stage fails if a cell on a clock net changed.
+   held with dont_touch (a held net stopped the repair with ODB-0373), but
+   every cell family of the clock sinks (registers and clock gates) is a
+   dont_use target, so that the repair neither sizes nor swaps the
+   threshold voltage of a register, and the stage fails if a cell on a
+   clock net changed (FLW 945: on F3v, before commit 2039e05, the repair
+   resized the register ``u_desc_dist/dsc_valid[1]``).
 5. Legalization with every unchanged cell locked. Added and moved cells
    are counted against the 3% limit of the top's standard cells.
 6. Incremental global route, then the whole top routed again on its

@@ -20,12 +20,17 @@ TOP_ROUTED_ODB    = $(TOP_RESULTS)/6_final.odb
 # shows over their slew limit swapped to stronger cells (eco_pin,
 # flow/scripts/eco_pin.tcl, only their nets routed again), and then cells
 # swapped between threshold-voltage flavours in place
-# (flow/scripts/eco_vt.tcl). The revision starts from it.
-TOP_ECO_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco
-TOP_ECO2_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco2
-TOP_ECOPIN_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_pin
-TOP_ECOVT_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_vt
-TOP_SIGNED_RESULTS = $(TOP_ECOVT_RESULTS)
+# (flow/scripts/eco_vt.tcl). The revision starts from it. Last, the
+# flat-timing round (eco_flat, flow/scripts/eco_flat.tcl) takes the top's
+# cells on the whole block's flat setup paths under a margin, and the
+# drivers of pins over their own slew limit, one flavour faster; it is
+# the signed-off top.
+TOP_ECO_RESULTS     = $(TOP_WORK)/results/asap7/rrs_top/eco
+TOP_ECO2_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco2
+TOP_ECOPIN_RESULTS  = $(TOP_WORK)/results/asap7/rrs_top/eco_pin
+TOP_ECOVT_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco_vt
+TOP_ECOFLAT_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_flat
+TOP_SIGNED_RESULTS  = $(TOP_ECOFLAT_RESULTS)
 TOP_SIGNED_ODB     = $(TOP_SIGNED_RESULTS)/6_final.odb
 
 # The partition's views come first. Set TOP_CHAN_DEPS empty to run the top
@@ -99,8 +104,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(CHAN_VIEWS)/6_final.gds
 # ECO rounds on the routed top, each on the extraction of the one before,
 # with only new and resized cells placed and the level routed again on
 # its guides (flow/scripts/eco_route.tcl); the flow's final report and
-# GDS follow in each round's variant. Sign-off, the revision, the
-# hand-off and the target scripts read the last round (eco_vt).
+# GDS follow in each round's variant. Sign-off, the hand-off and the
+# target scripts read the last round (eco_flat); the revision starts from
+# the round before it (eco_vt) and ends with a flat-timing round of its
+# own (mk/top_revision.mk).
 #
 # First round (variant eco, flow/scripts/eco_boundary.tcl with
 # ECO_BOUNDARY_REPAIR=1): two edits that the top's own timing cannot ask
@@ -152,7 +159,7 @@ TOP_BOUNDARY_ARGS = $(TOP_ECO_ARGS) ECO_BOUNDARY_REPAIR=1 \
 
 .PHONY: top-eco top-eco-image
 top-eco: top-final
-	$(MAKE) --no-print-directory $(TOP_ECOVT_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(TOP_ECOFLAT_RESULTS)/6_final.gds
 
 top-eco-image: top-eco
 	echo "read_db $(TOP_SIGNED_ODB); write_def $(TOP_WORK)/rrs_top_eco.def" \
@@ -229,6 +236,43 @@ $(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECOPIN_RESULTS)/6_final.gds $(ROOT)/flow
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_eco_vt
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco_vt $(TOP_ECOVT_ARGS) do-6_report do-gds
+
+# Flat-timing round: the views leave the partitions' derates out of their
+# output arcs, and the threshold-voltage round holds one slew limit for
+# every pin, so that round can leave flat setup misses on paths out of a
+# partition and partition inputs over their 100 ps (F3v: -7.8 ps flat,
+# 15 pins). Flat timing of the whole block at SS (scripts/flat_timing/
+# flat_paths.tcl) lists the top's cells on setup paths under
+# TOP_FLAT_MARGIN_PS, and eco_flat.tcl takes them, and the drivers of pins
+# over their own limit, one flavour faster in place (no cell moves, no
+# wire changes). Hold keeps 3 ps at the views.
+TOP_FLAT_MARGIN_PS ?= 15
+# eco_flat: the round's variant; $(2): start results; $(3): top SDC name
+define top_flat_round
+	mkdir -p $(TOP_WORK)/results/asap7/rrs_top/$(1)
+	cp $(2)/6_final.odb $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.odb
+	cp $(2)/6_final.sdc $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.sdc
+	cp $(2)/6_final.spef $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_eco_start.spef
+	ROOT=$(ROOT) TOP_NETLIST=$(2)/6_final.v TOP_SPEF=$(2)/6_final.spef \
+	  CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) FLAT_TOP_CONSTRAINTS=$(3) \
+	  FLAT_MODE=func FLAT_CORNER=slow FLAT_PATHS_MARGIN_PS=$(TOP_FLAT_MARGIN_PS) \
+	  FLAT_PATHS_OUT=$(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.txt \
+	  sta -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(ROOT)/scripts/flat_timing/flat_paths.tcl \
+	  > $(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.log 2>&1 \
+	  || { tail -n 20 $(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.log; exit 1; }
+	grep '^flat_paths:' $(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.log
+	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_SDC=$(ROOT)/constraints/$(3).func.sdc \
+	  ECO_FLAT_PATHS=$(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.txt ECO_HOLD_MARGIN=3 \
+	  ECO_THREADS=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_flat.tcl RUN_LOG_NAME_STEM=6_eco_flat
+	cp $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_1_fill.sdc $(TOP_WORK)/results/asap7/rrs_top/$(1)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(1) ECO_SDC=$(ROOT)/constraints/$(3).func.sdc do-6_report do-gds
+endef
+
+TOP_FLAT_DEPS = $(ROOT)/flow/scripts/eco_flat.tcl $(ROOT)/scripts/flat_timing/flat_paths.tcl \
+  $(ROOT)/scripts/flat_timing/load_block.tcl
+
+$(TOP_ECOFLAT_RESULTS)/6_final.gds: $(TOP_ECOVT_RESULTS)/6_final.gds $(TOP_FLAT_DEPS)
+	$(call top_flat_round,eco_flat,$(TOP_ECOVT_RESULTS),rrs_top)
 
 # Global routing of the placed top, only for its congestion map and the
 # spine's track use. The heatmap is dumped by the GUI, which runs without

@@ -162,6 +162,6 @@ handoff-top: top-eco
 	$(call handoff_sdc_check,rrs_top,rrs_top,$(CHAN_VIEWS))
 
 handoff-top-eco: top-eco-revision
-	$(call top_handoff,rrs_top_eco,$(TOP_REVISION_VT_RESULTS),$(ROOT)/constraints/rrs_top_eco.func.sdc)
-	$(call handoff_sdc,rrs_top_eco,$(TOP_REVISION_VT_RESULTS)/6_final.odb,$(TOP_REVISION_VT_RESULTS)/6_final.spef,rrs_top_eco,$(CHAN_VIEWS))
+	$(call top_handoff,rrs_top_eco,$(TOP_REVISION_FLAT_RESULTS),$(ROOT)/constraints/rrs_top_eco.func.sdc)
+	$(call handoff_sdc,rrs_top_eco,$(TOP_REVISION_FLAT_RESULTS)/6_final.odb,$(TOP_REVISION_FLAT_RESULTS)/6_final.spef,rrs_top_eco,$(CHAN_VIEWS))
 	$(call handoff_sdc_check,rrs_top_eco,rrs_top,$(CHAN_VIEWS))

@@ -13,13 +13,20 @@ ECO_OUT ?= $(BUILD)/eco_revision
 
 # Descriptor pins moved to the spine's west end, the two budgets tightened
 # and only the port paths repaired (eco_revision.tcl), on a copy of the
-# signed-off base top (TOP_SIGNED_RESULTS) in the variant eco_revision.
+# base top's threshold-voltage round (TOP_REVISION_START) in the variant
+# eco_revision.
 # The flow's final report and GDS follow. The revision routes every net
 # again, which moves the base's long crossbar nets, so a threshold-voltage
 # round (eco_vt.tcl, variant eco_revision_vt) then reads the revision's
-# own extraction; sign-off reads its result (rrs_top_eco.toml).
-TOP_REVISION_RESULTS    = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
-TOP_REVISION_VT_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_vt
+# own extraction, and the flat-timing round (eco_flat.tcl, variant
+# eco_revision_flat, as on the base: mk/flow_top.mk) reads that round's;
+# sign-off reads its result (rrs_top_eco.toml). The base's own
+# flat-timing round (eco_flat) comes after eco_vt, so the two layouts
+# share every round up to eco_vt and end each with a flat-timing round.
+TOP_REVISION_RESULTS      = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
+TOP_REVISION_VT_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_vt
+TOP_REVISION_FLAT_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_flat
+TOP_REVISION_START        = $(TOP_ECOVT_RESULTS)
 TOP_REVISION_THREADS ?= 12
 TOP_REVISION_ARGS     = FLOW_VARIANT=eco_revision ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
   ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_REVISION_THREADS)
@@ -29,7 +36,10 @@ TOP_REVISION_VT_ARGS  = FLOW_VARIANT=eco_revision_vt ECO_SDC=$(ROOT)/constraints
   ECO_RESET_PINS="u_chan*/core_rst_n u_chan*/chan_rst_n" ECO_RESET_BOUND_PS=300
 
 top-eco-revision: top-eco
-	$(MAKE) --no-print-directory $(TOP_REVISION_VT_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory $(TOP_REVISION_FLAT_RESULTS)/6_final.gds
+
+$(TOP_REVISION_FLAT_RESULTS)/6_final.gds: $(TOP_REVISION_VT_RESULTS)/6_final.gds $(TOP_FLAT_DEPS)
+	$(call top_flat_round,eco_revision_flat,$(TOP_REVISION_VT_RESULTS),rrs_top_eco)
 
 $(TOP_REVISION_VT_RESULTS)/6_final.gds: $(TOP_REVISION_RESULTS)/6_final.gds $(ROOT)/flow/scripts/eco_vt.tcl
 	mkdir -p $(@D)
@@ -40,11 +50,11 @@ $(TOP_REVISION_VT_RESULTS)/6_final.gds: $(TOP_REVISION_RESULTS)/6_final.gds $(RO
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	$(TOP_ORFS) $(TOP_REVISION_VT_ARGS) do-6_report do-gds
 
-$(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_SIGNED_ODB) $(ROOT)/flow/scripts/eco_revision.tcl $(ROOT)/flow/scripts/eco_route.tcl \
+$(TOP_REVISION_RESULTS)/6_final.gds: $(TOP_REVISION_START)/6_final.odb $(ROOT)/flow/scripts/eco_revision.tcl $(ROOT)/flow/scripts/eco_route.tcl \
     $(ROOT)/constraints/rrs_top_eco.func.sdc $(ROOT)/constraints/rrs_top.func.sdc
 	mkdir -p $(@D)
-	cp $(TOP_SIGNED_ODB) $(@D)/6_eco_start.odb
-	cp $(TOP_SIGNED_RESULTS)/6_final.spef $(@D)/6_eco_start.spef
+	cp $(TOP_REVISION_START)/6_final.odb $(@D)/6_eco_start.odb
+	cp $(TOP_REVISION_START)/6_final.spef $(@D)/6_eco_start.spef
 	$(TOP_ORFS) $(TOP_REVISION_ARGS) run RUN_SCRIPT=$(ROOT)/flow/scripts/eco_revision.tcl \
 	  RUN_LOG_NAME_STEM=6_eco_revision
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
@@ -97,9 +107,9 @@ eco-command-budget:
 # Flat timing at the revision's budgets (its own SDC), scan shift through
 # every chain of the revised top, and the targets that the revision can
 # change, on the revision's final databases, each in folders of its own
-ECO_CHECK_FILES = TOP_FINAL_ODB=$(TOP_REVISION_VT_RESULTS)/6_final.odb \
-  TOP_FINAL_NETLIST=$(TOP_REVISION_VT_RESULTS)/6_final.v \
-  TOP_FINAL_SPEF=$(TOP_REVISION_VT_RESULTS)/6_final.spef \
+ECO_CHECK_FILES = TOP_FINAL_ODB=$(TOP_REVISION_FLAT_RESULTS)/6_final.odb \
+  TOP_FINAL_NETLIST=$(TOP_REVISION_FLAT_RESULTS)/6_final.v \
+  TOP_FINAL_SPEF=$(TOP_REVISION_FLAT_RESULTS)/6_final.spef \
   TARGETS_OUT=$(BUILD)/targets_eco
 
 .PHONY: eco-checks
@@ -112,7 +122,7 @@ eco-checks:
 	for target in target-channels target-slvt target-clock-block; do \
 	  $(MAKE) --no-print-directory $$target $(ECO_CHECK_FILES) || failed="$$failed $$target"; \
 	done; \
-	$(MAKE) --no-print-directory scan-top SCAN_TOP_ODB=$(TOP_REVISION_VT_RESULTS)/6_final.odb \
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_ODB=$(TOP_REVISION_FLAT_RESULTS)/6_final.odb \
 	  SIM_CHECKS_OUT=$(BUILD)/checks_sim_eco || failed="$$failed scan-top"; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check passed"

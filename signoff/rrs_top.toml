@@ -8,11 +8,11 @@ design  = "design.json"
 # Views of the placed or routed partition
 [vars]
 chan_views = "build/rrs_chan/views"
-# The signed-off top is the threshold-voltage round (make top-eco,
-# variant eco_vt) after three ECO rounds on the flow's routed top (base):
-# the boundary round with the first repair (eco), the second repair
-# (eco2) and the pin round (eco_pin)
-top_variant = "eco_vt"
+# The signed-off top is the flat-timing round (make top-eco, variant
+# eco_flat) after four ECO rounds on the flow's routed top (base): the
+# boundary round with the first repair (eco), the second repair (eco2),
+# the pin round (eco_pin) and the threshold-voltage round (eco_vt)
+top_variant = "eco_flat"
 
 # ==========================================================================
 # Files

@@ -10,7 +10,7 @@ design  = "design.json"
 # Views of the routed partition, which the revision leaves unchanged
 [vars]
 chan_views  = "build/rrs_chan/views"
-top_variant = "eco_revision_vt"
+top_variant = "eco_revision_flat"
 
 # ==========================================================================
 # Files
@@ -27,8 +27,10 @@ gds   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.gds"
 # Frozen design
 # ==========================================================================
 
-# Ports, logic, clock tree, pins and outline as in the routed base. Only
-# the descriptor pins move. The descriptor clock gate's enable gets a fast
+# Ports, logic, clock tree, pins and outline as in the routed base's
+# threshold-voltage round (eco_vt), from which the revision starts; the
+# base's flat-timing round after it only swaps flavours. Only the
+# descriptor pins move. The descriptor clock gate's enable gets a fast
 # path from desc_valid (a tie and an OR2, doc/eco.rst section 5), which
 # the logic item reads as a change on the descriptor distributor's
 # registers; that miss stands in signoff/pending, not as an exception.
