@@ -245,8 +245,12 @@ $(TOP_ECOVT_RESULTS)/6_final.gds: $(TOP_ECOPIN_RESULTS)/6_final.gds $(ROOT)/flow
 # flat_paths.tcl) lists the top's cells on setup paths under
 # TOP_FLAT_MARGIN_PS, and eco_flat.tcl takes them, and the drivers of pins
 # over their own limit, one flavour faster in place (no cell moves, no
-# wire changes). Hold keeps 3 ps at the views.
+# wire changes); the top's cells on a raw reset's path to a partition
+# entry within TOP_FLAT_RESET_MARGIN_PS of its 300 ps bound go to SLVT
+# (F3v: 332.6 ps, with the reset trunk at RVT after the leakage round).
+# Hold keeps 3 ps at the views.
 TOP_FLAT_MARGIN_PS ?= 15
+TOP_FLAT_RESET_MARGIN_PS ?= 20
 # eco_flat: the round's variant; $(2): start results; $(3): top SDC name
 define top_flat_round
 	mkdir -p $(TOP_WORK)/results/asap7/rrs_top/$(1)
@@ -256,6 +260,7 @@ define top_flat_round
 	ROOT=$(ROOT) TOP_NETLIST=$(2)/6_final.v TOP_SPEF=$(2)/6_final.spef \
 	  CHAN_NETLIST=$(CHAN_FINAL_NETLIST) CHAN_SPEF=$(CHAN_FINAL_SPEF) FLAT_TOP_CONSTRAINTS=$(3) \
 	  FLAT_MODE=func FLAT_CORNER=slow FLAT_PATHS_MARGIN_PS=$(TOP_FLAT_MARGIN_PS) \
+	  FLAT_PATHS_RESET_MARGIN_PS=$(TOP_FLAT_RESET_MARGIN_PS) \
 	  FLAT_PATHS_OUT=$(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.txt \
 	  sta -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(ROOT)/scripts/flat_timing/flat_paths.tcl \
 	  > $(TOP_WORK)/results/asap7/rrs_top/$(1)/flat_paths.log 2>&1 \

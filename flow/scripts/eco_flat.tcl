@@ -18,7 +18,12 @@
 #    (RVT to LVT, LVT to SLVT). The views leave the partitions' derates
 #    out of their output arcs, so such paths can meet at the views and
 #    miss flat (run F3v: -7.8 ps flat from a partition's reset
-#    synchronizer into the response buffer of input 6).
+#    synchronizer into the response buffer of input 6). The top's cells
+#    on a raw reset's path to a partition entry near its 300 ps bound
+#    (marked "reset") go to SLVT, the flavour that the boundary round
+#    gave the reset trunk: the leakage round guards setup but not that
+#    flat bound, and took the trunk to RVT on F3v (332.6 ps at
+#    u_chan3's first cell).
 # 2. Pin slew limits. Every pin over its own limit (the partitions' data
 #    inputs allow 100 ps, the views' max_transition) has the driver of its
 #    net, then the drivers of that driver's inputs, go one flavour faster,
@@ -153,26 +158,34 @@ set handle [open $::env(ECO_FLAT_PATHS)]
 set listed 0
 set missing 0
 set faster 0
+set reset_faster 0
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  if {[llength $line] != 2} {
+  if {[llength $line] != 3 || [lindex $line 2] ni {setup reset}} {
     utl::error FLW 974 "eco_flat: unread line in $::env(ECO_FLAT_PATHS): $line"
   }
-  lassign $line name slack
+  lassign $line name slack kind
   incr listed
   if {![dict exists $by_name $name]} {
     incr missing
     continue
   }
-  incr faster [swap_faster [dict get $by_name $name]]
+  set inst [dict get $by_name $name]
+  if {$kind eq "reset"} {
+    # To SLVT, in up to two steps
+    incr reset_faster [swap_faster $inst 1]
+    incr reset_faster [swap_faster $inst 1]
+  } else {
+    incr faster [swap_faster $inst]
+  }
 }
 close $handle
 if {$missing} {
   utl::error FLW 975 "eco_flat: $missing of the $listed listed cells are not in the database"
 }
-puts "eco_flat: $listed cells on flat setup paths under the margin, $faster one flavour faster"
+puts "eco_flat: $listed listed cells, $faster on setup paths one flavour faster, $reset_faster flavour steps on raw reset paths"
 
 # --------------------------------------------------------------------------
 # 2. Pins over their own slew limit
