@@ -104,10 +104,9 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(CHAN_VIEWS)/6_final.gds
 # ECO rounds on the routed top, each on the extraction of the one before,
 # with only new and resized cells placed and the level routed again on
 # its guides (flow/scripts/eco_route.tcl); the flow's final report and
-# GDS follow in each round's variant. Sign-off, the hand-off and the
-# target scripts read the last round (eco_flat); the revision starts from
-# the round before it (eco_vt) and ends with a flat-timing round of its
-# own (mk/top_revision.mk).
+# GDS follow in each round's variant. Sign-off, the revision, the
+# hand-off and the target scripts read the last round (eco_flat); the
+# revision ends with a flat-timing round of its own (mk/top_revision.mk).
 #
 # First round (variant eco, flow/scripts/eco_boundary.tcl with
 # ECO_BOUNDARY_REPAIR=1): two edits that the top's own timing cannot ask

@@ -13,23 +13,22 @@ ECO_OUT ?= $(BUILD)/eco_revision
 
 # Descriptor pins moved to the spine's west end, the two budgets tightened
 # and only the port paths repaired (eco_revision.tcl), on a copy of the
-# base top's threshold-voltage round (TOP_REVISION_START) in the variant
-# eco_revision.
+# signed-off base top (TOP_REVISION_START, the flat-timing round) in the
+# variant eco_revision.
 # The flow's final report and GDS follow. The revision routes every net
 # again, which moves the base's long crossbar nets, so a threshold-voltage
 # round (eco_vt.tcl, variant eco_revision_vt) then reads the revision's
 # own extraction, and the flat-timing round (eco_flat.tcl, variant
 # eco_revision_flat, as on the base: mk/flow_top.mk) reads that round's;
-# sign-off reads its result (rrs_top_eco.toml). The base's own
-# flat-timing round (eco_flat) comes after eco_vt, so the two layouts
-# share every round up to eco_vt and end each with a flat-timing round.
+# sign-off reads its result (rrs_top_eco.toml). The revision holds the
+# raw reset trunk of core_rst_n during its repair (ECO_RESET_PORT).
 TOP_REVISION_RESULTS      = $(TOP_WORK)/results/asap7/rrs_top/eco_revision
 TOP_REVISION_VT_RESULTS   = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_vt
 TOP_REVISION_FLAT_RESULTS = $(TOP_WORK)/results/asap7/rrs_top/eco_revision_flat
-TOP_REVISION_START        = $(TOP_ECOVT_RESULTS)
+TOP_REVISION_START        = $(TOP_SIGNED_RESULTS)
 TOP_REVISION_THREADS ?= 12
 TOP_REVISION_ARGS     = FLOW_VARIANT=eco_revision ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
-  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_REVISION_THREADS)
+  ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_THREADS=$(TOP_REVISION_THREADS) ECO_RESET_PORT=core_rst_n
 TOP_REVISION_VT_ARGS  = FLOW_VARIANT=eco_revision_vt ECO_SDC=$(ROOT)/constraints/rrs_top_eco.func.sdc \
   ECO_SETUP_MARGIN=3 ECO_HOLD_MARGIN=3 ECO_THREADS=$(TOP_REVISION_THREADS) \
   ECO_SLEW_LIMIT_PS=320 ECO_SLEW_MARGIN_PS=30 ECO_SLEW_TARGET_MARGIN_PS=8 \

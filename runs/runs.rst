@@ -83,6 +83,12 @@ C20v  rrs_chan  c9b4e59  Vt round        +13.0     0       +12.9   0         0  
 T19   rrs_top   c9b4e59  GDS (rel_g)     --        --      --      0         0    412.13 x 457.92
 F1    rrs_top   07c07e3  ECO round 1     --        --      --      0         0    412.13 x 457.92
 F2    rrs_top   c5cf268  ECO round 2     --        --      --      0         0    412.13 x 457.92
+F3    rrs_top   c5cf268  ECO pin round   --        --      --      --        0    412.13 x 457.92
+F3v   rrs_top   c5cf268  Vt round        +2.7      0       +7.4    --        0    412.13 x 457.92
+F4    rrs_top   e07413c  Flat round      +15.9     0       +7.4    --        0    412.13 x 457.92
+R7    rrs_top   2039e05  ECO revision    --        --      --      0         0    412.13 x 457.92
+R7v   rrs_top   2039e05  Vt round        --        --      --      --        0    412.13 x 457.92
+R7f   rrs_top   e07413c  Flat round      --        --      --      --        0    412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,

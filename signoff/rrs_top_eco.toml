@@ -27,15 +27,14 @@ gds   = "build/rrs_top/results/asap7/rrs_top/$top_variant/6_final.gds"
 # Frozen design
 # ==========================================================================
 
-# Ports, logic, clock tree, pins and outline as in the routed base's
-# threshold-voltage round (eco_vt), from which the revision starts; the
-# base's flat-timing round after it only swaps flavours. Only the
-# descriptor pins move. The descriptor clock gate's enable gets a fast
+# Ports, logic, clock tree, pins and outline as in the signed-off base
+# (its flat-timing round, eco_flat), from which the revision starts. Only
+# the descriptor pins move. The descriptor clock gate's enable gets a fast
 # path from desc_valid (a tie and an OR2, doc/eco.rst section 5), which
 # the logic item reads as a change on the descriptor distributor's
 # registers; that miss stands in signoff/pending, not as an exception.
 [frozen]
-start  = "build/rrs_top/results/asap7/rrs_top/eco_vt/6_final.odb"
+start  = "build/rrs_top/results/asap7/rrs_top/eco_flat/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "outline"]
 except = ["desc_valid", "desc_ready", "desc_data"]
 reason = "the ECO revision moves the descriptor pins from the spine's east end into the window kept free at its west end"

@@ -689,6 +689,44 @@ eco_report "descriptor pins moved"
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use $sink_cells
+
+# The raw reset trunk of the boundary round runs on the clock layers, which
+# placement estimates do not know: estimated, the raw-reset bound read
+# -76.7 ps on revision R7, and its repair put a BUFx2 and a wire buffer
+# into the trunk, whose new nets were routed on the signal layers (338.8
+# ps flat at u_chan3's first cell against the 300 ps bound). While the
+# repair runs, the trunk is held: its nets, its cells (input buffer, taps
+# and trunk buffers, which a swap or resize would send back to the global
+# router) and the port's own net, so that every net of a held cell is held
+# too (a held cell on a free net stopped the repair with ODB-0373 on
+# rel_a). All are free again before anything is written, and the stage
+# fails if the repair changed a held net's pins or a held cell (FLW 955).
+set trunk_nets {}
+set trunk_cells {}
+if {[env_var_exists_and_non_empty ECO_RESET_PORT]} {
+  lassign [eco_route::reset_trunk $block $::env(ECO_RESET_PORT)] trunk_source trunk_nets
+  lappend trunk_nets [[$block findBTerm $::env(ECO_RESET_PORT)] getNet]
+  foreach inst [$block getInsts] {
+    if {$inst eq $trunk_source || [string match reset_t* [$inst getName]]} {
+      lappend trunk_cells $inst
+    }
+  }
+}
+proc trunk_state {nets cells} {
+  set state {}
+  foreach net $nets {
+    lappend state [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  }
+  foreach inst $cells {
+    lappend state [cell_state $inst]
+  }
+  return $state
+}
+set trunk_before [trunk_state $trunk_nets $trunk_cells]
+foreach object [concat $trunk_nets $trunk_cells] {
+  $object setDoNotTouch 1
+}
+puts "eco: [llength $trunk_nets] nets and [llength $trunk_cells] cells of the reset trunk held during the repair"
 set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
 set cap_margin  [expr {[env_var_exists_and_non_empty CAP_MARGIN] ? $::env(CAP_MARGIN) : 0}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
@@ -705,6 +743,12 @@ if {[port_worst 1] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
+foreach object [concat $trunk_nets $trunk_cells] {
+  $object setDoNotTouch 0
+}
+if {[trunk_state $trunk_nets $trunk_cells] ne $trunk_before} {
+  utl::error FLW 955 "the repair changed the held reset trunk"
+}
 eco_report "port paths repaired"
 if {[env_var_exists_and_non_empty ECO_STOP_AFTER_REPAIR]} {
   puts "eco: stopped after the repair (ECO_STOP_AFTER_REPAIR), nothing written"
