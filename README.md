@@ -50,16 +50,27 @@ repaired RTL is **signed off** as run C19v; run C20v, the partition that
 the top is now laid out on, is **signed off** too (SIGNOFF PASS, 28
 checks, record included, and again with `--record`, 27 checks, which wrote
 its figures to `runs/signoff.csv`:
-`runs/excerpts/signoff_rrs_chan_c20v_rel_g_record.txt`). The top and ECO revision of the repaired RTL
-are not laid out to the end yet. The repaired RTL is laid out in release
+`runs/excerpts/signoff_rrs_chan_c20v_rel_g_record.txt`). The top of the repaired RTL, run F4 (T19 with its five ECO rounds), is
+**SIGNOFF OPEN, 27 checks passed**, open only in the crossing check's
+tool row (`runs/excerpts/signoff_rrs_top_f4_rel_g_record.txt`, a run
+with `--record`, which wrote its figures to `runs/signoff.csv`): setup
++15.9 ps at SS, hold +7.4 ps at FF, electrical, routing, drc, lvs, ir,
+power, clocks, gatesim and mutants pass. Flat timing meets every path
+and the raw reset's bound, and the block's insertion reads 589.5 ps
+against 595 (targets table). The ECO revision of the repaired RTL is
+being laid out again (Open table). The repaired RTL is laid out in release
 run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
 kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
 was routed and to c9b4e59 once T18 was routed, then to the later
 commits of the ECO scripts as its top went on (f4b58b4 for T19's
-detailed route, 07c07e3 and c5cf268 for its ECO rounds); the figures
-below come from that run at those commits (C19 and T17 at f08ac3e, C19v
-and T18 at 7d5a8d2, C20, C20v and T19 up to its routed base at c9b4e59's
-flow, F1 at 07c07e3's and F2 at c5cf268's ECO scripts):
+detailed route, 07c07e3 and c5cf268 for its ECO rounds, 2039e05 for the
+revision R7, e07413c for the flat-timing rounds F4 and R7f); the
+sign-offs and targets of F4 and R7f were started by hand in rel_g with
+the commands of `make signoff`'s recipe, in folders of their own. The
+figures below come from that run at those commits (C19 and T17 at
+f08ac3e, C19v and T18 at 7d5a8d2, C20, C20v and T19 up to its routed
+base at c9b4e59's flow, F1 at 07c07e3's, F2, F3 and F3v at c5cf268's ECO
+scripts, F4 at e07413c's):
 
 - Partition, run C20v (commit c9b4e59, `runs/rrs_chan_route.rst`
   section 16): the coarse clock gates are ICGx4 (they were the RTL's
@@ -94,24 +105,27 @@ record now compares (`runs/signoff.csv`). The
   clock slew limit at TT on one long leaf of the free clock (64.7 ps
   against 60), which the tree stage now splits (commit f08ac3e,
   `runs/rrs_chan_route.rst` section 14).
-- Top, run T19 on C20v's views (`runs/rrs_top_route.rst` section 22):
-  routed with no marker (1 h 38 min at 12 threads, no overflow at global
-  route). Read on its routed base, before its ECO rounds
-  (`runs/excerpts/targets_t19_base.txt`): core insertion **603.0 ps
-  against the 595 ps limit**, set by the top's own registers (559.8 to
-  603.0 ps) where the partitions' stand at 534.0 to 587.7 ps; idle power
-  **22.8% against 15% at SS** (7.989 of 34.980 mW); SLVT 25.5% of the
-  top's cells. Its first ECO round stopped in its global route on 7
-  overflows (GRT-0116) and was run again with the retry that takes up the
-  unchanged nets around the congestion (commit 07c07e3), and routed with
-  no marker (run F1). Its second round (F2, commit c5cf268) first takes
-  delay buffers out of the top registers' tap while they arrive after the
-  partitions' on the round's extraction: one buffer (28.7 ps) came out,
-  F2 routed with no marker, and `make target-clock-block` on F2 reads the
-  core insertion as **589.5 ps, under the 595 ps limit**, block skew 53.9
-  ps (`runs/excerpts/targets_f2_clock.txt`). The pin round, the
-  threshold-voltage round, the revision, the hand-off and the top's
-  sign-offs of the repaired RTL have not finished.
+- Top, run F4 (`runs/rrs_top_route.rst` section 22): T19, routed on
+  C20v's views with no marker (1 h 38 min at 12 threads), read a core
+  insertion of 603.0 ps against 595 on its base, set by the top's own
+  registers. Its first ECO round (F1, the boundary round) routed after a
+  global route retry around the congestion that had stopped it (commit
+  07c07e3); its second (F2, commit c5cf268) took one delay buffer out of
+  the top registers' tap (28.7 ps), after which the block reads 589.5 ps.
+  The pin round (F3) found nothing over its limits. The threshold-voltage
+  round with leakage recovery (F3v) took 13,939 logic cells to RVT and
+  the top's standard-cell leakage at SS from 0.662 to 0.274 mW, but its
+  sign-off failed in electrical (15 partition data inputs over the views'
+  100 ps, `runs/excerpts/signoff_rrs_top_f3v_rel_g.txt`), and flat timing
+  read -7.8 ps of setup on a path out of `u_chan3` and the raw reset at
+  332.6 ps against 300: the leakage round guards only the level's 320 ps
+  slew limit and setup at the views, whose clock-to-output arcs leave the
+  partitions' derates out, and it had taken the SLVT reset trunk to RVT.
+  The flat-timing round F4 (`flow/scripts/eco_flat.tcl`, commit e07413c)
+  takes the top's cells on flat setup paths under 15 ps and on raw reset
+  paths near their bound, and the drivers of pins over their own slew
+  limit, to faster flavours in place (100 cells; no cell moved, no wire
+  changed). F4's sign-off is above.
 - Top, run T18 on C19v's views (`runs/rrs_top_route.rst` section 21):
   routed with no marker (1 h 33 min at 12 threads), then stopped in its
   first ECO round when the partition's tree changed. Read before the ECO
@@ -322,7 +336,7 @@ Earlier steps found and changed:
 
 The following table gives the targets against the measured results.
 The figures are of the previous RTL's runs, unless a row names a run of
-the repaired RTL (C18 to C20v, T18).
+the repaired RTL (C18 to C20v, T18 to F4, R7 to R8f).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -333,19 +347,19 @@ the repaired RTL (C18 to C20v, T18).
 | Partition setup / hold, routed | 0 ps or more | +13.0 ps (SS) / +12.9 ps (FF) (C19v: +22.0 / +7.4 ps after the leakage round; C19: +66.0 / +5.5 ps; C13: +40.0 / +7.7 ps) | sign-off, runs C20v, C19v and C19 |
 | Partition clock slew / data slew | 60 ps at TT / 320 ps | met / met (C18: 64.7 ps clock slew, miss) | sign-off, runs C19, C19v and C20v |
 | Partition crossings | verified | both resets under scheme reset, PASS | sign-off, runs C13, C19, C19v and C20v |
-| Top setup / hold, routed | 0 ps or more | E5c: +7.9 ps (SS) / +6.2 ps (FF); E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs E5c, E9v and E10v |
-| Top slew | 320 ps; 100 ps at partition inputs | E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs E5c, E9v and E10v |
-| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row; again the same 16 items on T17's tree database and on T19's routed base of the repaired RTL) | sign-off of E4, E5, E5c, E9v and E10v, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
-| Raw reset, top's part | at most 300 ps | E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs E5c, E7v, E9v and E10v (C17) |
+| Top setup / hold, routed | 0 ps or more | repaired RTL F4: +15.9 ps (SS) / +7.4 ps (FF) (F3v: +2.7 / +7.4 ps); previous RTL E5c: +7.9 ps / +6.2 ps; E9v: +3.2 ps / +7.8 ps; E10v: +5.8 ps / +3.2 ps (hold on views with the partition's derates) | sign-off, runs F4 and F3v (rel_g), E5c, E9v and E10v |
+| Top slew | 320 ps; 100 ps at partition inputs | repaired RTL F4: met at every corner (F3v: 15 partition inputs over 100 ps, worst 114.2 ps, miss); previous RTL E5c: met at every corner; E9v: one partition input at 162.9 ps (SS), miss; E10v: met at every corner | sign-off, runs F4, F3v, E5c, E9v and E10v |
+| Top crossings | verified | raw resets reach only synchronizers at the top; stops at the partitions' reset pins (tool row; again the same 16 items on T17's tree database, on T19's routed base and in F3v's and F4's sign-offs of the repaired RTL) | sign-off of E4, E5, E5c, E9v, E10v, F3v and F4, `make target-reset-pins` on C13 and E5c (C17 with E9v and E10v: 0 failing) |
+| Raw reset, top's part | at most 300 ps | repaired RTL F4: 243.7 ps to `u_chan3`'s first cell, met (F3v: 332.6 ps, miss); previous RTL E5c: 316.9 ps at `u_chan3`'s pin (333.0 ps to its first cell), miss; E7v, E9v and E10v (not signed off): 242.8, 243.7 and 240.3 ps to `u_chan3`'s first cell, met | threshold-voltage round and `make flat-timing`, runs F4 and F3v (C20v), E5c, E7v, E9v and E10v (C17) |
 | Channels between partitions | at most 12 um | 10.37 um | `make target-channels`, run E5c |
-| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%; C20v 2.2%, T19 base 25.5%, block 4.5%) | `make target-slvt`, C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow) |
-| Core insertion delay | at most 595 ps | previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps); repaired RTL 589.5 ps after T19's second ECO round F2 (not signed off; T19's base 603.0 ps and T18 608.4 ps, miss) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 (7d5a8d2); C20v with T19's base (c9b4e59's flow) and with F2 (c5cf268's ECO scripts), release run rel_g |
+| SLVT share of cells | at most 35% | partition 14.9%, top 26.4%, block 16.1% (E9v: top 25.3%, block 16.0%; E10v: top 25.4%, block 16.0%; C19v 2.3%, T18 25.3%, block 4.6%; C20v 2.2%, T19 base 25.5%, block 4.5%; C20v 2.2%, F4 4.4%, block 2.5%) | `make target-slvt`, C20v with F4 (e07413c), C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow) |
+| Core insertion delay | at most 595 ps | repaired RTL **589.5 ps on F4, met** (the same on F2; T19's base 603.0 ps and T18 608.4 ps, miss); previous RTL 584.4 ps (E9v: 582.7 ps; E10v: 585.3 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v (595.3 ps on E5); C19v with T18 (7d5a8d2); C20v with T19's base (c9b4e59's flow), with F2 (c5cf268's ECO scripts) and with F4 (e07413c), release run rel_g |
 | Partition insertion (plan) | 310 ps | 367.1 ps on C20v (C19: 385.4 ps; C13: 360.1 ps) | `make target-clock-chan`, C20v, C19 and C13, miss of the plan |
 | Skew within a partition | at most 80 ps | 39.1 ps (alone: C19 43.1 ps, C20v 44.7 ps) | `make target-clock-block`, C13 and E5c; `make target-clock-chan`, C19 and C20v |
-| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps; F2: 53.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow) and F2 (c5cf268) |
+| Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps; F2 and F4: 53.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow), F2 (c5cf268) and F4 (e07413c) |
 | Idle power against full load | at most 15% at SS | repaired RTL **22.8% at SS, miss** (8.026 of 35.157 mW; T18 before its ECO rounds, with C19v); previous RTL at TT 14.3% (5.651 of 39.548 mW; C17 with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C19v with T18 (SS); C13 and E5, C17 with E9v and E10v (TT) |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
-| Flat timing, function mode at SS / FF | 0 ps or more | E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C13 with E5c, C17 with E7v, E9v and E10v |
+| Flat timing, function mode at SS / FF | 0 ps or more | repaired RTL F4: setup +5.4 / +139.8 ps, hold +18.7 / +7.4 ps, raw reset met, shift mode met (F3v: setup -7.8 ps at SS, miss); previous RTL E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C20v with F4 and F3v, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
 | Coverage, lines / branches | 90% / 90% | met (C19, C19v and C20v: 100% / 99.7%) | sign-off, C13, E5c, C19, C19v and C20v |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19, C19v and C20v: 27 of 30 / 15 of 20) | sign-off, C13, E5c, C19, C19v and C20v |
@@ -364,13 +378,13 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to 7d5a8d2, c9b4e59 and later ECO-script commits): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top T19 on C20v's views routed with no marker, core insertion 603.0 ps against 595 and idle power 22.8% at SS on its base; its first two ECO rounds F1 and F2 routed with no marker, core insertion 589.5 ps on F2; the pin and threshold-voltage rounds under way, the revision, the hand-off and both top sign-offs not run. T18, on C19v's views, read 608.4 ps and 22.8% before its ECO rounds. The top and revision rows below are of the previous RTL |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top F4 (T19 on C20v's views with five ECO rounds) SIGNOFF OPEN, 27 checks passed, open only in the crossing tool row (with `--record`). The revision R7 on F3v (before the flat-timing round) is SIGNOFF OPEN in its whole sign-off (see the ECO revision row) but misses the raw reset's bound in flat timing; the revision R8, on F4 with the reset trunk held during its repair, was being laid out when this README was written (ECO revision row) |
 | Idle power at SS | 22.8% against 15% on T19's routed base with C20v (release run rel_g, c9b4e59's flow; 7.989 mW idle, 34.980 mW workload, before its ECO rounds and its threshold-voltage round), and the same on T18 with C19v: 8.026 mW idle against 35.157 mW under the sustained workload, of it 4.373 mW leakage (flip-flops 1.762, logic 1.643, clock network 0.968 mW); idle switching and internal power alone is 10.4% of the workload (`runs/rrs_top_route.rst` section 21). The partition's leakage round (C19v) took its standard-cell leakage at SS from 0.606 to 0.358 mW; the top's round had not run. What is left is mostly LVT by the plan (flip-flops, clock buffers, clock gates). A one-off trial on C18 in an earlier step read 0.187 mW with 14,286 cells to RVT; the scripted round, which undoes every swap on a path under 15 ps of setup, does not reproduce that figure. A trial outside the chain on C20v (`flow/scripts/trial_flop_rvt.tcl`, `runs/rrs_chan_route.rst` section 17) took 7,206 of 7,323 flip-flops with setup slack to RVT, the partition's leakage at SS from 0.356 to 0.186 mW, with setup 16.7 ps and hold 11.7 ps in its session (not signed off, slew not checked); by arithmetic that would give about 19.7% on T18. At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage (4.35 mW on T19's base), and the clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the top's round (in T19's chain), the flip-flop round in the partition's chain with the top laid out again, and less idle switching (pending row `idle_power_pct`) |
-| Raw reset into the partitions | met on E10v, 240.3 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C17; E9v 243.7 ps, E7v 242.8 ps); E5c, the older chain's signed-OPEN run: 333.0 ps, miss |
-| Top routing | E10v: one corner-spacing marker on M3 between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count does not see; the same marker as on E7v and on the revision R6v, none on E8 or E9 (pending rows). Routing the two nets alone between the kept wires (`flow/scripts/eco_reroute.tcl`, a trial outside the chain) did not converge: the router counted 376 markers in the kept wires after five iterations, as on C12 and the pin round's first try. Next: keep the route of every net and move or block the corner's geometry before that route |
-| Levels on a release run | E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326); E9v's second run and E10v's run pass both, with the partition signed on the top's copy. A clean run must show it without that step |
-| Top flat hold at FF | E10v: -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` (and -0.4 ps on two more) from `u_chan2`'s outputs, which the views read at +4.5 ps (clock-to-output arc 5.9 ps longer than flat); the feedthrough into `u_chan1` that missed on E9v is met. Next: the pin round's hold margin at the views for paths from partition outputs |
-| ECO revision | Not run on the repaired RTL. Its stage, tried up to the repair on T18's base (`doc/eco.rst` section 9), showed that the fast enable edit tied `desc_valid`'s own input buffer and cut the port off from every register it feeds (7 pins to 0); the rule is mended and the stage now fails if the edit takes any of those pins from `desc_valid` (FLW 953, seen to fail on the old rule), and with it the trial read +11.1 ps on the descriptor path after the repair, on placement parasitics. Previous RTL: R6v, the revision R6 on E10v with its threshold-voltage round (rel_e): SIGNOFF FAIL, 25 checks passed; sign-off misses the descriptor budget by 24.8 ps at SS (`desc_valid` to the descriptor gate's enable: the port's net runs 128 um from the west pin to the mirrored buffer, 80.8 ps, and the stage's repair could not close it; pending row, `doc/eco.rst` section 8), frozen logic open (664 changes from the fast enable path, as on R4v), the crossing tool row, the M3 corner-spacing marker of E10v (pending row), and record against R4v's recorded figures; equivalence, rtl, electrical, clocks, drc, lvs, ir, power and gatesim pass; 10 cells added and 139 moved (0.47% of 31,478), 0 routing markers by the router's count. Flat at its budgets: setup -24.8 ps (the same path), hold -2.4 ps at FF on the response buffer behind `u_chan2`, raw reset 260.1 ps. R4v on E4 met the budget (+9.3 ps) and is open in the crossing row and frozen logic only |
+| Raw reset into the partitions | repaired RTL: met on F4, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C20v); F3v 332.6 ps, miss (the leakage round had taken the reset trunk to RVT); the revision R7f 338.8 ps, miss (its repair buffered the trunk, see the ECO revision row). Previous RTL: met on E10v, 240.3 ps |
+| Top routing | repaired RTL: F4 and R7f pass sign-off's routing check, and both M3 corner-spacing rows of the previous RTL's E10v and R6v were taken out after sign-off read nothing under them. Previous RTL: one corner-spacing marker on M3 on E7v, E10v and R6v between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count did not see |
+| Levels on a release run | F4's sign-off in rel_g passes levels, with the partition signed in the same release run; on the previous RTL E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326) |
+| Top flat hold at FF | repaired RTL: met on F4 (+7.4 ps at FF in both modes; pending row `flat_timing_block` taken out). Previous RTL: E10v -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` and two more from `u_chan2`'s outputs, which the views read at +4.5 ps |
+| ECO revision | Repaired RTL: R7, the revision on F3v (commit 2039e05's stage, whose clock sinks are kept from the repair after its first try stopped with FLW 945 on a resized register), moved the 66 descriptor pins, added 79 cells and moved 153 (0.74% of 31,392) and routed with no marker (1 h 12 min at 12 threads); its threshold-voltage round R7v and its flat-timing round R7f (0 changes) followed. R7f's whole sign-off with `--record` (rel_g, commit e07413c's configuration) met the descriptor budget (the pending slack row of the previous RTL read nothing under it), passed equivalence with the fast enable path, electrical, drc, lvs, ir and gatesim, and is open in the frozen logic item (664 changes, as on R4v and R6v) and the crossing tool row. Flat timing at its budgets reads the raw reset at 338.8 ps to `u_chan3`'s first cell against 300: the revision's repair, on placement estimates that read the clock-layer reset trunk at -76.7 ps, put a BUFx2 and a wire buffer into the trunk, whose new nets were routed on the signal layers. R8 starts from F4 and holds the trunk during the repair (commit cb31d5b; the stage fails if the repair changes it, FLW 955): its stage kept the trunk (9 nets, 8 cells), added 56 cells and moved 153 (0.67%), and was being routed when this README was written. Previous RTL: R6v SIGNOFF FAIL (descriptor budget -24.8 ps), R4v open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database and on T19's routed base of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block read 603.0 ps on T19's base (T18 on C19v: 608.4 ps), set by the top's own registers; after the second round's tap alignment it reads 589.5 ps on F2, set by the partitions' registers (pending rows) |
 | Hand-off | `make handoff` built GDS, LEF, Liberty (a session a corner), netlist, SPEF and SDC for the partition, E4 and R4v (commit c8873ee, `runs/excerpts/handoff_e4_r4v.txt`); not for E10v or R6: in rel_e the views were written again with the derates after T16 was built, and `make handoff-top` would start the top's flow again from synthesis, whose inputs include the views; not from a clean checkout either |
