@@ -10,13 +10,16 @@ The table is interleaved over the sixteen banks of the block by
 superblock, and the top level (`rrs_top`) joins the partitions through an
 8x8 crossbar. The partition is hardened once and placed eight times.
 
-![Top of run E10v from its merged GDS](doc/images/rrs_top_e10v_gds.png)
+![Top of run F4 from its merged GDS](doc/images/rrs_top_f4_gds.png)
 
-The picture is the top of run E10v of the previous RTL (release run
-rel_e: T16 with the two
-ECO rounds of commit 345c8f6, the pin round of commit 1687104 and their
-threshold-voltage round) from its GDS merged with the routed partition
-(`make top-gds-image`); `doc/images/rrs_top_r6v_gds.png` is the ECO
+The picture is the signed-open top of the repaired RTL, run F4 (release
+run rel_g: T19 on the partition C20v with its five ECO rounds, the last
+the flat-timing round of commit e07413c), from its GDS merged with the
+routed partition (`make top-gds-image` in rel_g). The top of run E10v of
+the previous RTL (release run rel_e: T16 with the two ECO rounds of
+commit 345c8f6, the pin round of commit 1687104 and their
+threshold-voltage round) is `doc/images/rrs_top_e10v_gds.png`;
+`doc/images/rrs_top_r6v_gds.png` is the ECO
 revision R6v on it (`make top-gds-image TOP_GDS=<revision GDS>` in
 rel_e); `doc/images/rrs_top_e9v_gds.png` is run E9v;
 `doc/images/rrs_top_e5c_gds.png` is run E5c (the boundary round on E2
