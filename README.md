@@ -558,7 +558,8 @@ table below.
   hold at them (E10v: met).
 - The ECO revision's fast enable path rests on the enable being 1
   whenever `desc_valid` is; sign-off's equivalence check must prove it on
-  each revision, and none has been signed off with it yet.
+  each revision (it did on R4v and R7f), and the frozen logic item
+  reads it as 664 changes (pending row).
 - The second ECO round's tap alignment (`flow/scripts/tap_align.tcl`)
   compares the top's and the partitions' latest registers in the round's
   session, at the slow corner's late arrival with the partitions' views
@@ -586,12 +587,28 @@ table below.
   of both levels after it (`mk/flow_chan.mk`); the copies are to be
   folded into `clock_balance.tcl` with the next change that builds the
   trees again.
+- `make -n signoff` is no dry run: the recipe calls make for its
+  stages, so make runs the recipe's lines, and with them the three
+  `signoff run` commands, on whatever the build folder holds.
+- The leakage part of the threshold-voltage round guards setup at the
+  views and the level's 320 ps slew limit only. On F3v it left 15
+  partition inputs over their own 100 ps, a flat setup miss on a path out
+  of a partition (the views' clock-to-output arcs carry no derate) and
+  the raw reset trunk at RVT, over its flat bound. The flat-timing round
+  after it (`flow/scripts/eco_flat.tcl`) mends what flat timing and the
+  timer's own slew check then show; it is a repair after the fact, and
+  the leakage round itself was not changed, since its script is an input
+  of the partition's stages.
+- The flat-timing round takes cells one flavour faster and does not time
+  the block flat again in its own session; `make targets` after it is
+  what shows that flat timing is met (F4: +5.4 ps at SS).
 - The revision's enable edit took a cell as serving the enable alone
   when all of its loads were on the enable's paths, which held for the
   previous RTL's netlists (R4v and R6v passed sign-off's equivalence
   check) and cut `desc_valid` off on T18's (`doc/eco.rst` section 9). The
-  rule and the check that guards it (FLW 953) have run only in that
-  trial, not yet in a revision that was laid out.
+  rule and the check that guards it (FLW 953) held in revisions R7 and
+  R8 (7 pins before and after the edit), and R7f's sign-off passed
+  equivalence with the fast enable path.
 
 ## Test command
 
@@ -610,12 +627,12 @@ the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the checks that the views' merge refuses two
 sessions that differ outside their input checks, a hold check without a
 derate figure and a derate line that does not parse. A clean clone of
-commit 31bbb67, run with only `PATH` and the partition's and top's thread
+commit 33c4fe3, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=3 TOP_THREADS=3`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-40 minutes beside the release run's pin round (be81b1d in 37 minutes
-beside the first ECO round, fde2f1c in 46 minutes beside T19's detailed
-route); the commits after it change the README only. CI itself runs with the default thread
+57 minutes beside the release run's revision and two top sign-offs
+(31bbb67 in 40 minutes, be81b1d in 37 and fde2f1c in 46 beside earlier
+stages of the release run). CI itself runs with the default thread
 counts.
 
 ## Tools
