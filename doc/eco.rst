@@ -15,8 +15,9 @@ the clock tree and the partition stay as built. Sections 1 to 4
 describe its first run, on top run T11 of release run rel_a (commit
 5969112), made with the scripts of commit c7f309b; section 6 its run R4
 on the signed base top E4 and its sign-off (SIGNOFF OPEN, the crossing
-tool row only); section 8 its run R6 on the newest base, E10v, which
-misses the descriptor budget.
+tool row only); section 8 its run R6 on the previous RTL's newest base,
+E10v, which misses the descriptor budget; sections 9 and 10 its runs on
+the repaired RTL.
 
 1 Script
 ========
@@ -41,7 +42,10 @@ Its steps are these:
    dont_use target, so that the repair neither sizes nor swaps the
    threshold voltage of a register, and the stage fails if a cell on a
    clock net changed (FLW 945: on F3v, before commit 2039e05, the repair
-   resized the register ``u_desc_dist/dsc_valid[1]``).
+   resized the register ``u_desc_dist/dsc_valid[1]``). The raw reset
+   trunk of ``core_rst_n`` (its nets, its cells and the port's net) is
+   held during the repair and free again afterwards, and the stage fails
+   if the repair changed it (FLW 955, section 10).
 5. Legalization with every unchanged cell locked. Added and moved cells
    are counted against the 3% limit of the top's standard cells.
 6. Incremental global route, then the whole top routed again on its
@@ -341,8 +345,8 @@ setup met, and the raw reset 260.1 ps (met).
 9 The Enable Edit on the Repaired RTL (Trial on T18)
 ====================================================
 
-The revision has not yet run on a base of the repaired RTL. Its stage was
-tried up to the repair (``ECO_STOP_AFTER_REPAIR=1``, 2 to 3 threads,
+Before its first run on a base of the repaired RTL (section 10), the
+stage was tried up to the repair (``ECO_STOP_AFTER_REPAIR=1``, 2 to 3 threads,
 nothing written) on a copy of T18's routed base (release run rel_g,
 commit 7d5a8d2's flow, the top before its ECO rounds; the views of C20v
 were loaded, since rel_g had built them by then). With the enable edit of
@@ -389,3 +393,35 @@ The repair buffered the port's long net with two BUFx16f
 59.4, the OR2 50.7 ps, at SS on placement parasitics). R6 on E10v read
 10 ps worse routed than on placement parasitics, so the revision of the
 repaired RTL is to be read on its own run.
+
+10 The Revision on the Repaired RTL (R7, R8)
+============================================
+
+R7 ran on F3v, the base's threshold-voltage round (release run rel_g,
+stage of commit 2039e05; ``runs/rrs_top_route.rst`` section 22). Its
+first try stopped with FLW 945 after the repair had resized
+``u_desc_dist/dsc_valid[1]``, a sink of the descriptor gate's leaf; the
+clock sinks' cell families are now dont_use targets during the repair.
+R7 then kept ``desc_valid``'s 7 pins through the enable edit, repaired
+the port paths to descriptor_in +17.2 ps and descriptor_out +39.7 ps on
+placement parasitics, added 79 cells and moved 153 (0.74% of 31,392),
+and routed with no marker. Its threshold-voltage round R7v and its
+flat-timing round R7f followed. R7f's whole sign-off with ``--record``
+(``runs/excerpts/signoff_rrs_top_eco_r7f_rel_g_record.txt``) met the
+descriptor budget (setup +12.8 ps at SS, hold +5.9 ps at FF), passed
+equivalence with the fast enable path, and failed only on four pending
+rows of the previous RTL with nothing under them (taken out since); it
+is open in the frozen logic item (664 changes) and the crossing tool row.
+
+Flat timing of R7v at SS reads the raw reset at 338.8 ps to ``u_chan3``'s
+first cell against 300 ps. The repair runs on placement estimates, which
+read the trunk's clock-layer wires as signal-layer wires (-76.7 ps at
+the raw reset's bound into ``u_reset_sync``), so repair_timing put a
+BUFx2 (``rebuffer23855``, 66.3 ps) into the trunk and repair_design a
+wire buffer (``wire23843``), and their new nets were routed on the signal
+layers. The stage now holds the trunk during the repair (commit cb31d5b)
+and the revision starts from the signed-off base F4 again. A trial of
+the stage on F3v up to the repair with the trunk's nets held kept every
+trunk pin, and the port paths read as before (descriptor_out +39.5 ps).
+R8, the revision on F4 with that stage, held 9 nets and 8 cells, added 56
+cells and moved 153 (0.67%).
