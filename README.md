@@ -627,12 +627,13 @@ the check that holds the ECO revision's limits file to the locked one
 (with its negative), and the checks that the views' merge refuses two
 sessions that differ outside their input checks, a hold check without a
 derate figure and a derate line that does not parse. A clean clone of
-commit 33c4fe3, run with only `PATH` and the partition's and top's thread
+commit a48bd52, run with only `PATH` and the partition's and top's thread
 counts (`CHAN_THREADS=3 TOP_THREADS=3`, to run beside other runs) in its
 environment and an empty HOME, printed CI PASS on this step's machine in
-57 minutes beside the release run's revision and two top sign-offs
-(31bbb67 in 40 minutes, be81b1d in 37 and fde2f1c in 46 beside earlier
-stages of the release run). CI itself runs with the default thread
+46 minutes beside the revision R8's detailed route (33c4fe3 in 57
+minutes beside the revision R7 and two top sign-offs, 31bbb67 in 40);
+the commits after a48bd52 change the README, the run records and
+excerpts, `signoff/pending` and `runs/signoff.csv`. CI itself runs with the default thread
 counts.
 
 ## Tools
