@@ -424,4 +424,13 @@ and the revision starts from the signed-off base F4 again. A trial of
 the stage on F3v up to the repair with the trunk's nets held kept every
 trunk pin, and the port paths read as before (descriptor_out +39.5 ps).
 R8, the revision on F4 with that stage, held 9 nets and 8 cells, added 56
-cells and moved 153 (0.67%).
+cells and moved 153 (0.67%), and routed with no marker. Its
+threshold-voltage round R8v ended at -3.7 ps at the views on the
+descriptor gate's enable, every cell of that path SLVT already, and its
+flat-timing round stopped there (FLW 973). R8v's whole sign-off (``-D
+top_variant=eco_revision_vt``, ``runs/excerpts/signoff_rrs_top_eco_r8v_rel_g.txt``)
+reads setup -9.276 ps at SS on ``desc_valid`` to ``u_desc_gate/u_icg/ENA``
+(1 of 10,416 endpoints; pending row), with the raw reset met (234.8 ps
+flat at ``u_chan3``'s first cell). So R7 met the descriptor budget and
+missed the raw reset's bound, and R8 meets the bound and misses the
+budget by 9.3 ps; neither revision of the repaired RTL is signed off.

@@ -88,7 +88,10 @@ F3v   rrs_top   c5cf268  Vt round        +2.7      0       +7.4    --        0  
 F4    rrs_top   e07413c  Flat round      +15.9     0       +7.4    --        0    412.13 x 457.92
 R7    rrs_top   2039e05  ECO revision    --        --      --      0         0    412.13 x 457.92
 R7v   rrs_top   2039e05  Vt round        --        --      --      --        0    412.13 x 457.92
-R7f   rrs_top   e07413c  Flat round      --        --      --      --        0    412.13 x 457.92
+R7f   rrs_top   e07413c  Flat round      +12.8     0       +5.9    --        0    412.13 x 457.92
+R8    rrs_top   cb31d5b  ECO revision    --        --      --      0         0    412.13 x 457.92
+R8v   rrs_top   cb31d5b  Vt round        -9.3      -9.3    +7.0    --        0    412.13 x 457.92
+R8f   rrs_top   cb31d5b  stopped         --        --      --      --        --   412.13 x 457.92
 ====  ========  =======  ==============  ========  ======  ======  ========  ===  ===============
 
 Run C1 used an uncommitted copy of the RTL that preceded commit 7327836,
@@ -285,6 +288,11 @@ section 16); its leakage round C20v is signed off, and the top is laid
 out on its views as run T19, whose ECO rounds are F1 (the boundary round,
 with the global route retry of commit 07c07e3) and F2 (the second round,
 with the tap alignment of commit c5cf268; rrs_top_route.rst section 22).
+Then come the pin round F3, the threshold-voltage round with leakage
+recovery F3v, and the flat-timing round F4, the signed-open top; the ECO
+revision R7 on F3v with its rounds R7v and R7f, and R8 on F4 with R8v
+(its flat-timing round R8f stopped with FLW 973, since setup at the views
+stayed under zero).
 
 The measured outlines are these. The partition's standard cells take
 4,857 um2 after synthesis and 5,340 um2 after routing, with 4,213 um2 of

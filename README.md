@@ -56,15 +56,17 @@ its figures to `runs/signoff.csv`:
 `runs/excerpts/signoff_rrs_chan_c20v_rel_g_record.txt`). The top of the repaired RTL, run F4 (T19 with its five ECO rounds), is
 **SIGNOFF OPEN, 27 checks passed**, open only in the crossing check's
 tool row (`runs/excerpts/signoff_rrs_top_f4_rel_g_record.txt`, a run
-with `--record`, which wrote its figures to `runs/signoff.csv`): setup
+with `--record`, which wrote its figures to `runs/signoff.csv`, where the
+revision's recorded figures are R7f's, which met its budget): setup
 +15.9 ps at SS, hold +7.4 ps at FF, electrical, routing, drc, lvs, ir,
 power, clocks, gatesim and mutants pass. Flat timing meets every path
 and the raw reset's bound, and the block's insertion reads 589.5 ps
 against 595 (targets table). The ECO revision of the repaired RTL, run
 R8 on F4, is routed with no marker and meets the raw reset's bound, but
-misses the descriptor budget by 3.7 ps at the views, so its flat-timing
-round stops (FLW 973) and its threshold-voltage round R8v is the newest
-revision (Open table, ECO revision row). The repaired RTL is laid out in release
+misses the descriptor budget (-9.3 ps at SS in sign-off, -3.7 ps at the
+views in its own round), so its flat-timing round stops (FLW 973) and its
+threshold-voltage round R8v is the newest revision (Open table, ECO
+revision row). The repaired RTL is laid out in release
 run rel_g, `make signoff` on a clean clone of f08ac3e with only PATH, the
 kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
 was routed and to c9b4e59 once T18 was routed, then to the later
@@ -365,7 +367,7 @@ the repaired RTL (C18 to C20v, T18 to F4, R7 to R8f).
 | Skew across the block | at most 100 ps | 51.5 ps (E9v: 54.0 ps; E10v: 56.5 ps; T18 with C19v: 58.7 ps; T19 base with C20v: 68.9 ps; F2 and F4: 53.9 ps) | `make target-clock-block`, C13 and E5c, C17 with E9v and E10v, C19v with T18 (7d5a8d2), C20v with T19's base (c9b4e59's flow), F2 (c5cf268) and F4 (e07413c) |
 | Idle power against full load | at most 15% at SS | repaired RTL **21.5% at SS on F4, miss** (7.353 of 34.204 mW; T19's base 22.8%, T18 22.8%: 8.026 of 35.157 mW); previous RTL at TT 14.3% (5.651 of 39.548 mW; C17 with E10v: 5.654 of 39.513 mW) | `make target-idle-power`, C20v with F4 (e07413c), C19v with T18 (SS); C13 and E5, C17 with E9v and E10v (TT) |
 | Static IR drop | at most 2% (partition), 3% (block) | met at both levels | sign-off of C13 and E5c |
-| Flat timing, function mode at SS / FF | 0 ps or more | repaired RTL F4: setup +5.4 / +139.8 ps, hold +18.7 / +7.4 ps, raw reset met, shift mode met (F3v: setup -7.8 ps at SS, miss); previous RTL E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C20v with F4 and F3v, C13 with E5c, C17 with E7v, E9v and E10v |
+| Flat timing, function mode at SS / FF | 0 ps or more | repaired RTL F4: setup +5.4 / +139.8 ps, hold +18.7 / +7.4 ps, raw reset met, shift mode met (F3v: setup -7.8 ps at SS, miss); revision R8v at its budgets: setup **-9.3** / +144.2 ps (the descriptor gate's enable, miss), hold +18.7 / +7.0 ps, raw reset 234.8 ps (met); R7v: raw reset 338.8 ps, miss; previous RTL E5c: setup +7.1 / +96.2 ps, hold +4.8 / +0.5 ps, raw reset miss; E7v: setup +14.3 / +146.2 ps, hold +10.2 / -0.4 ps (scan feedthrough), raw reset met; E9v: setup +9.8 / +141.7 ps, hold +4.1 / -1.0 ps (scan feedthrough into `u_chan1`), raw reset met; E10v: setup +11.6 / +145.0 ps, hold +8.1 / -1.0 ps (three crossbar response registers behind `u_chan2`), raw reset met | `make flat-timing`, C20v with F4 and F3v, `make eco-checks` on R8v, C13 with E5c, C17 with E7v, E9v and E10v |
 | Scan chains failing | 0 | 0 of 4 (partition), 0 of 36 (block) | `make scan-chan` (C10), `make scan-top` (E5c) |
 | Coverage, lines / branches | 90% / 90% | met (C19, C19v and C20v: 100% / 99.7%) | sign-off, C13, E5c, C19, C19v and C20v |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | pass at both levels (C19, C19v and C20v: 27 of 30 / 15 of 20) | sign-off, C13, E5c, C19, C19v and C20v |
@@ -384,13 +386,13 @@ table below.
 
 | Item | State |
 |---|---|
-| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top F4 (T19 on C20v's views with five ECO rounds) SIGNOFF OPEN, 27 checks passed, open only in the crossing tool row (with `--record`). The revision R7f (R7 on F3v, before the base's flat-timing round, with its own two rounds) read SIGNOFF FAIL in its whole sign-off only on four pending rows of the previous RTL that had nothing under them (taken out since), open in the frozen logic item and the crossing tool row, and misses the raw reset's bound in flat timing (see the ECO revision row); the revision R8, on F4 with the reset trunk held during its repair, routed with no marker and meets the raw reset's bound, and misses the descriptor budget by 3.7 ps (ECO revision row) |
+| Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top F4 (T19 on C20v's views with five ECO rounds) SIGNOFF OPEN, 27 checks passed, open only in the crossing tool row (with `--record`). The revision R7f (R7 on F3v, before the base's flat-timing round, with its own two rounds) read SIGNOFF FAIL in its whole sign-off only on four pending rows of the previous RTL that had nothing under them (taken out since), open in the frozen logic item and the crossing tool row, and misses the raw reset's bound in flat timing (see the ECO revision row); the revision R8, on F4 with the reset trunk held during its repair, routed with no marker and meets the raw reset's bound, and misses the descriptor budget by 9.3 ps at SS (ECO revision row) |
 | Idle power at SS | 21.5% against 15% on F4 with C20v (7.353 mW idle, 34.204 mW workload, `runs/excerpts/targets_f4_idle.txt`), after 22.8% on T19's base and on T18. Three attempts: the partition's leakage round (C19v and C20v: standard-cell leakage at SS 0.606 to 0.356 mW), a trial outside the chain that took 7,206 of the partition's 7,323 flip-flops with setup slack to RVT (0.356 to 0.186 mW in its session, not signed off; about 19.7% on T18 by arithmetic; `runs/rrs_chan_route.rst` section 17), and the top's leakage round in the chain (F3v: 13,939 logic cells to RVT, the top's standard-cell leakage at SS 0.662 to 0.274 mW, which F4's flat-timing round gave back 100 cells of). At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage, and the LVT clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the flip-flop round in the partition's chain with the top laid out again, and less idle switching (the trees above the coarse gates, the flip-flops' clock pins, the hold buffers) (pending row `idle_power_pct`) |
 | Raw reset into the partitions | repaired RTL: met on F4, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C20v); F3v 332.6 ps, miss (the leakage round had taken the reset trunk to RVT); the revision R7f 338.8 ps, miss (its repair buffered the trunk, see the ECO revision row). Previous RTL: met on E10v, 240.3 ps |
 | Top routing | repaired RTL: F4 and R7f pass sign-off's routing check, and both M3 corner-spacing rows of the previous RTL's E10v and R6v were taken out after sign-off read nothing under them. Previous RTL: one corner-spacing marker on M3 on E7v, E10v and R6v between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count did not see |
 | Levels on a release run | F4's sign-off in rel_g passes levels, with the partition signed in the same release run; on the previous RTL E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326) |
 | Top flat hold at FF | repaired RTL: met on F4 (+7.4 ps at FF in both modes; pending row `flat_timing_block` taken out). Previous RTL: E10v -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` and two more from `u_chan2`'s outputs, which the views read at +4.5 ps |
-| ECO revision | Repaired RTL: R7, the revision on F3v (commit 2039e05's stage, whose clock sinks are kept from the repair after its first try stopped with FLW 945 on a resized register), moved the 66 descriptor pins, added 79 cells and moved 153 (0.74% of 31,392) and routed with no marker (1 h 12 min at 12 threads); its threshold-voltage round R7v and its flat-timing round R7f (0 changes) followed. R7f's whole sign-off with `--record` (rel_g, commit e07413c's configuration, `runs/excerpts/signoff_rrs_top_eco_r7f_rel_g_record.txt`) read SIGNOFF FAIL, 25 checks passed: it met the descriptor budget (setup +12.8 ps at SS, hold +5.9 ps at FF), so the pending slack row of the previous RTL read nothing under it, as did the M3 routing row and the two record rows (all four taken out since); it passed equivalence with the fast enable path, electrical, drc, lvs, ir and gatesim, and is open in the frozen logic item (664 changes, as on R4v and R6v) and the crossing tool row. Flat timing at its budgets reads the raw reset at 338.8 ps to `u_chan3`'s first cell against 300: the revision's repair, on placement estimates that read the clock-layer reset trunk at -76.7 ps, put a BUFx2 and a wire buffer into the trunk, whose new nets were routed on the signal layers. R8 starts from F4 and holds the trunk during the repair (commit cb31d5b; the stage fails if the repair changes it, FLW 955): its stage kept the trunk (9 nets, 8 cells), added 56 cells and moved 153 (0.67% of 31,392), and routed with no marker (1 h 17 min at 12 threads, 43 iterations, peak 44.4 GB of the machine's 47). Its threshold-voltage round R8v read -45.8 ps on R8's extraction and ended at -3.7 ps on the descriptor gate's enable (`desc_valid`, its input buffer, two wire buffers and the fast path's OR2, all SLVT), with the raw reset at 169.8 ps at `u_chan3`'s pin; its flat-timing round R8f read -9.3 ps flat on the same path, swapped 11 cells and stopped with FLW 973, since setup at the views stayed under zero. R8v's whole sign-off: see `runs/rrs_top_route.rst` section 22 (pending row `rrs_top_eco:slack:setup/func/SS`). Previous RTL: R6v SIGNOFF FAIL (descriptor budget -24.8 ps), R4v open in the crossing row and frozen logic only |
+| ECO revision | Repaired RTL: R7, the revision on F3v (commit 2039e05's stage, whose clock sinks are kept from the repair after its first try stopped with FLW 945 on a resized register), moved the 66 descriptor pins, added 79 cells and moved 153 (0.74% of 31,392) and routed with no marker (1 h 12 min at 12 threads); its threshold-voltage round R7v and its flat-timing round R7f (0 changes) followed. R7f's whole sign-off with `--record` (rel_g, commit e07413c's configuration, `runs/excerpts/signoff_rrs_top_eco_r7f_rel_g_record.txt`) read SIGNOFF FAIL, 25 checks passed: it met the descriptor budget (setup +12.8 ps at SS, hold +5.9 ps at FF), so the pending slack row of the previous RTL read nothing under it, as did the M3 routing row and the two record rows (all four taken out since); it passed equivalence with the fast enable path, electrical, drc, lvs, ir and gatesim, and is open in the frozen logic item (664 changes, as on R4v and R6v) and the crossing tool row. Flat timing at its budgets reads the raw reset at 338.8 ps to `u_chan3`'s first cell against 300: the revision's repair, on placement estimates that read the clock-layer reset trunk at -76.7 ps, put a BUFx2 and a wire buffer into the trunk, whose new nets were routed on the signal layers. R8 starts from F4 and holds the trunk during the repair (commit cb31d5b; the stage fails if the repair changes it, FLW 955): its stage kept the trunk (9 nets, 8 cells), added 56 cells and moved 153 (0.67% of 31,392), and routed with no marker (1 h 17 min at 12 threads, 43 iterations, peak 44.4 GB of the machine's 47). Its threshold-voltage round R8v read -45.8 ps on R8's extraction and ended at -3.7 ps on the descriptor gate's enable (`desc_valid`, its input buffer, two wire buffers and the fast path's OR2, all SLVT), with the raw reset at 169.8 ps at `u_chan3`'s pin; its flat-timing round R8f read -9.3 ps flat on the same path, swapped 11 cells and stopped with FLW 973, since setup at the views stayed under zero. R8v's whole sign-off (`-D top_variant=eco_revision_vt`, `runs/excerpts/signoff_rrs_top_eco_r8v_rel_g.txt`) reads setup -9.276 ps at SS on that path (1 of 10,416 endpoints, pending row `rrs_top_eco:slack:setup/func/SS`), and reads SIGNOFF OPEN, 26 checks passed, open in slack, the frozen logic item (664 changes) and the crossing tool row; equivalence, electrical, routing, drc, lvs, ir, clocks, power and gatesim pass, hold +7.0 ps at FF, 0.67% of the top's cells added or moved; flat timing at its budgets (`make eco-checks` on R8v) reads setup -9.3 ps on the same path, hold met and the raw reset at 234.8 ps (met). Neither revision of the repaired RTL is signed off: R7 met the budget and missed the raw reset's bound, R8 meets the bound and misses the budget. Previous RTL: R6v SIGNOFF FAIL (descriptor budget -24.8 ps), R4v open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database and on T19's routed base of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block read 603.0 ps on T19's base (T18 on C19v: 608.4 ps), set by the top's own registers; after the second round's tap alignment it reads 589.5 ps on F2, set by the partitions' registers (pending rows) |
 | Hand-off | `make handoff` in rel_g built GDS, LEF, Liberty (a session a corner), netlist, SPEF and plain SDC of each mode and corner for the partition C20v and the top F4, each SDC passing the hand-off's own check (`runs/excerpts/handoff_f4.txt`); the revision's part was not built, since its chain stops at its flat-timing round (ECO revision row). Earlier: the partition, E4 and R4v (commit c8873ee) |
