@@ -423,6 +423,9 @@ layers. The stage now holds the trunk during the repair (commit cb31d5b)
 and the revision starts from the signed-off base F4 again. A trial of
 the stage on F3v up to the repair with the trunk's nets held kept every
 trunk pin, and the port paths read as before (descriptor_out +39.5 ps).
+The stage's check was seen to fail on a bad input: a copy of the stage
+whose hold loop was emptied stopped on F3v with FLW 955 after its repair
+(``runs/excerpts/flw955_negative.txt``).
 R8, the revision on F4 with that stage, held 9 nets and 8 cells, added 56
 cells and moved 153 (0.67%), and routed with no marker. Its
 threshold-voltage round R8v ended at -3.7 ps at the views on the

@@ -392,7 +392,7 @@ table below.
 | Top routing | repaired RTL: F4 and R7f pass sign-off's routing check, and both M3 corner-spacing rows of the previous RTL's E10v and R6v were taken out after sign-off read nothing under them. Previous RTL: one corner-spacing marker on M3 on E7v, E10v and R6v between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count did not see |
 | Levels on a release run | F4's sign-off in rel_g passes levels, with the partition signed in the same release run; on the previous RTL E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326) |
 | Top flat hold at FF | repaired RTL: met on F4 (+7.4 ps at FF in both modes; pending row `flat_timing_block` taken out). Previous RTL: E10v -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` and two more from `u_chan2`'s outputs, which the views read at +4.5 ps |
-| ECO revision | Repaired RTL: R7, the revision on F3v (commit 2039e05's stage, whose clock sinks are kept from the repair after its first try stopped with FLW 945 on a resized register), moved the 66 descriptor pins, added 79 cells and moved 153 (0.74% of 31,392) and routed with no marker (1 h 12 min at 12 threads); its threshold-voltage round R7v and its flat-timing round R7f (0 changes) followed. R7f's whole sign-off with `--record` (rel_g, commit e07413c's configuration, `runs/excerpts/signoff_rrs_top_eco_r7f_rel_g_record.txt`) read SIGNOFF FAIL, 25 checks passed: it met the descriptor budget (setup +12.8 ps at SS, hold +5.9 ps at FF), so the pending slack row of the previous RTL read nothing under it, as did the M3 routing row and the two record rows (all four taken out since); it passed equivalence with the fast enable path, electrical, drc, lvs, ir and gatesim, and is open in the frozen logic item (664 changes, as on R4v and R6v) and the crossing tool row. Flat timing at its budgets reads the raw reset at 338.8 ps to `u_chan3`'s first cell against 300: the revision's repair, on placement estimates that read the clock-layer reset trunk at -76.7 ps, put a BUFx2 and a wire buffer into the trunk, whose new nets were routed on the signal layers. R8 starts from F4 and holds the trunk during the repair (commit cb31d5b; the stage fails if the repair changes it, FLW 955): its stage kept the trunk (9 nets, 8 cells), added 56 cells and moved 153 (0.67% of 31,392), and routed with no marker (1 h 17 min at 12 threads, 43 iterations, peak 44.4 GB of the machine's 47). Its threshold-voltage round R8v read -45.8 ps on R8's extraction and ended at -3.7 ps on the descriptor gate's enable (`desc_valid`, its input buffer, two wire buffers and the fast path's OR2, all SLVT), with the raw reset at 169.8 ps at `u_chan3`'s pin; its flat-timing round R8f read -9.3 ps flat on the same path, swapped 11 cells and stopped with FLW 973, since setup at the views stayed under zero. R8v's whole sign-off (`-D top_variant=eco_revision_vt`, `runs/excerpts/signoff_rrs_top_eco_r8v_rel_g.txt`) reads setup -9.276 ps at SS on that path (1 of 10,416 endpoints, pending row `rrs_top_eco:slack:setup/func/SS`), and reads SIGNOFF OPEN, 26 checks passed, open in slack, the frozen logic item (664 changes) and the crossing tool row; equivalence, electrical, routing, drc, lvs, ir, clocks, power and gatesim pass, hold +7.0 ps at FF, 0.67% of the top's cells added or moved; flat timing at its budgets (`make eco-checks` on R8v) reads setup -9.3 ps on the same path, hold met and the raw reset at 234.8 ps (met). Neither revision of the repaired RTL is signed off: R7 met the budget and missed the raw reset's bound, R8 meets the bound and misses the budget. Previous RTL: R6v SIGNOFF FAIL (descriptor budget -24.8 ps), R4v open in the crossing row and frozen logic only |
+| ECO revision | Repaired RTL: R7, the revision on F3v (commit 2039e05's stage, whose clock sinks are kept from the repair after its first try stopped with FLW 945 on a resized register), moved the 66 descriptor pins, added 79 cells and moved 153 (0.74% of 31,392) and routed with no marker (1 h 12 min at 12 threads); its threshold-voltage round R7v and its flat-timing round R7f (0 changes) followed. R7f's whole sign-off with `--record` (rel_g, commit e07413c's configuration, `runs/excerpts/signoff_rrs_top_eco_r7f_rel_g_record.txt`) read SIGNOFF FAIL, 25 checks passed: it met the descriptor budget (setup +12.8 ps at SS, hold +5.9 ps at FF), so the pending slack row of the previous RTL read nothing under it, as did the M3 routing row and the two record rows (all four taken out since); it passed equivalence with the fast enable path, electrical, drc, lvs, ir and gatesim, and is open in the frozen logic item (664 changes, as on R4v and R6v) and the crossing tool row. Flat timing at its budgets reads the raw reset at 338.8 ps to `u_chan3`'s first cell against 300: the revision's repair, on placement estimates that read the clock-layer reset trunk at -76.7 ps, put a BUFx2 and a wire buffer into the trunk, whose new nets were routed on the signal layers. R8 starts from F4 and holds the trunk during the repair (commit cb31d5b; the stage fails if the repair changes it, FLW 955): its stage kept the trunk (9 nets, 8 cells), added 56 cells and moved 153 (0.67% of 31,392), and routed with no marker (1 h 17 min at 12 threads, 43 iterations, peak 44.4 GB of the machine's 47). Its threshold-voltage round R8v read -45.8 ps on R8's extraction and ended at -3.7 ps on the descriptor gate's enable (`desc_valid`, its input buffer, two wire buffers and the fast path's OR2, all SLVT), with the raw reset at 169.8 ps at `u_chan3`'s pin; its flat-timing round R8f read -9.3 ps flat on the same path, swapped 11 cells and stopped with FLW 973, since setup at the views stayed under zero. R8v's whole sign-off (`-D top_variant=eco_revision_vt`, `runs/excerpts/signoff_rrs_top_eco_r8v_rel_g.txt`) reads setup -9.276 ps at SS on that path (1 of 10,416 endpoints, pending row `rrs_top_eco:slack:setup/func/SS`), and reads SIGNOFF OPEN, 26 checks passed, open in slack, the frozen logic item (664 changes) and the crossing tool row; equivalence, electrical, routing, drc, lvs, ir, clocks, power and gatesim pass, hold +7.0 ps at FF, 0.67% of the top's cells added or moved; flat timing at its budgets (`make eco-checks` on R8v, `runs/excerpts/eco_checks_r8v.txt`) reads setup -9.3 ps on the same path, hold met and the raw reset at 234.8 ps (met); block insertion 586.0 ps, scan chains 0 of 36 failing. The trunk check FLW 955 was seen to fail on a copy of the stage without the hold (`runs/excerpts/flw955_negative.txt`). Neither revision of the repaired RTL is signed off: R7 met the budget and missed the raw reset's bound, R8 meets the bound and misses the budget. Previous RTL: R6v SIGNOFF FAIL (descriptor budget -24.8 ps), R4v open in the crossing row and frozen logic only |
 | Top crossings | tool row: the check takes the partitions' reset pins for no flip-flop (signoff 1.6d; again alone on E9v and in E10v's sign-off, and alone with both top configurations on T17's tree database and on T19's routed base of the repaired RTL, the same 16 items each time); `make target-reset-pins` stands in |
 | Partition insertion | 367.1 ps on C20v against the plan's 310 (C19: 385.4 ps; C13: 360.1 ps). C19's coarse gates, the RTL's ICGx1, drove their units' root buffers weakly (`u_core_free_gate` 75.6 ps into 10.6 fF with 133 ps of slew at SS); as ICGx4 they took the tree stage's register window 25 ps earlier and the partition's insertion 18.3 ps lower (`runs/rrs_chan_route.rst` section 16). The deepest branch still passes a coarse gate, three buffer levels, an inferred gate and three more levels. The block read 603.0 ps on T19's base (T18 on C19v: 608.4 ps), set by the top's own registers; after the second round's tap alignment it reads 589.5 ps on F2, set by the partitions' registers (pending rows) |
 | Hand-off | `make handoff` in rel_g built GDS, LEF, Liberty (a session a corner), netlist, SPEF and plain SDC of each mode and corner for the partition C20v and the top F4, each SDC passing the hand-off's own check (`runs/excerpts/handoff_f4.txt`); the revision's part was not built, since its chain stops at its flat-timing round (ECO revision row). Earlier: the partition, E4 and R4v (commit c8873ee) |
