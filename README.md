@@ -72,13 +72,17 @@ kit paths and an empty HOME, pulled to 7d5a8d2 once its partition C19
 was routed and to c9b4e59 once T18 was routed, then to the later
 commits of the ECO scripts as its top went on (f4b58b4 for T19's
 detailed route, 07c07e3 and c5cf268 for its ECO rounds, 2039e05 for the
-revision R7, e07413c for the flat-timing rounds F4 and R7f); the
-sign-offs and targets of F4 and R7f were started by hand in rel_g with
-the commands of `make signoff`'s recipe, in folders of their own. The
+revision R7, e07413c for the flat-timing rounds F4 and R7f, cb31d5b
+for the revision R8 and its rounds); the sign-offs, targets and checks
+of F3v, F4, R7f and R8v were started by hand in rel_g with the commands
+of `make signoff`'s recipe, in folders of their own (R8v's with `-D
+top_variant=eco_revision_vt`, since its chain stops at its flat-timing
+round). The
 figures below come from that run at those commits (C19 and T17 at
 f08ac3e, C19v and T18 at 7d5a8d2, C20, C20v and T19 up to its routed
 base at c9b4e59's flow, F1 at 07c07e3's, F2, F3 and F3v at c5cf268's ECO
-scripts, F4 at e07413c's):
+scripts, F4 and R7f at e07413c's, R7 at 2039e05's, R8 and R8v at
+cb31d5b's):
 
 - Partition, run C20v (commit c9b4e59, `runs/rrs_chan_route.rst`
   section 16): the coarse clock gates are ICGx4 (they were the RTL's
@@ -379,10 +383,12 @@ are in `runs/excerpts/`.
 
 ### Open
 
-Every open item is listed with its figure in `signoff/pending`, E10v's
-included (routing; flat timing). E9v's six electrical rows were removed
-after sign-off read "nothing fails" under them on E10v. They are in the
-table below.
+Every open item is listed with its figure in `signoff/pending`: the
+partition's insertion against the plan, the idle power, the crossing
+tool row of both top configurations, the revision's frozen logic item
+and its descriptor budget. Rows whose items sign-off read as passing on
+F4, R7f or R8v were taken out. They are in the table below, with items
+that have no row.
 
 | Item | State |
 |---|---|
