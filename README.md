@@ -394,8 +394,8 @@ that have no row.
 |---|---|
 | Layout of the repaired RTL | Release run rel_g (clean clone of f08ac3e, pulled to later commits as its stages went on): partition C19v SIGNOFF PASS (with `--record`); partition C20v (coarse gates ICGx4) SIGNOFF PASS, 28 checks; top F4 (T19 on C20v's views with five ECO rounds) SIGNOFF OPEN, 27 checks passed, open only in the crossing tool row (with `--record`). The revision R7f (R7 on F3v, before the base's flat-timing round, with its own two rounds) read SIGNOFF FAIL in its whole sign-off only on four pending rows of the previous RTL that had nothing under them (taken out since), open in the frozen logic item and the crossing tool row, and misses the raw reset's bound in flat timing (see the ECO revision row); the revision R8, on F4 with the reset trunk held during its repair, routed with no marker and meets the raw reset's bound, and misses the descriptor budget by 9.3 ps at SS (ECO revision row) |
 | Idle power at SS | 21.5% against 15% on F4 with C20v (7.353 mW idle, 34.204 mW workload, `runs/excerpts/targets_f4_idle.txt`), after 22.8% on T19's base and on T18. Three attempts: the partition's leakage round (C19v and C20v: standard-cell leakage at SS 0.606 to 0.356 mW), a trial outside the chain that took 7,206 of the partition's 7,323 flip-flops with setup slack to RVT (0.356 to 0.186 mW in its session, not signed off; about 19.7% on T18 by arithmetic; `runs/rrs_chan_route.rst` section 17), and the top's leakage round in the chain (F3v: 13,939 logic cells to RVT, the top's standard-cell leakage at SS 0.662 to 0.274 mW, which F4's flat-timing round gave back 100 cells of). At T19's idle switching (3.634 mW) the ratio allows at most 1.21 mW of idle leakage, and the LVT clock network, LVT by the plan, leaks 0.968 mW on its own, so threshold-voltage recovery alone cannot meet the target (`runs/rrs_top_route.rst` section 23). Next: the flip-flop round in the partition's chain with the top laid out again, and less idle switching (the trees above the coarse gates, the flip-flops' clock pins, the hold buffers) (pending row `idle_power_pct`) |
-| Raw reset into the partitions | repaired RTL: met on F4, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C20v); F3v 332.6 ps, miss (the leakage round had taken the reset trunk to RVT); the revision R7f 338.8 ps, miss (its repair buffered the trunk, see the ECO revision row). Previous RTL: met on E10v, 240.3 ps |
-| Top routing | repaired RTL: F4 and R7f pass sign-off's routing check, and both M3 corner-spacing rows of the previous RTL's E10v and R6v were taken out after sign-off read nothing under them. Previous RTL: one corner-spacing marker on M3 on E7v, E10v and R6v between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count did not see |
+| Raw reset into the partitions | repaired RTL: met on F4, 243.7 ps to `u_chan3`'s first cell at SS against 300 ps (flat, with C20v); F3v 332.6 ps, miss (the leakage round had taken the reset trunk to RVT); the revision R7f 338.8 ps, miss (its repair buffered the trunk, see the ECO revision row); the revision R8v, with the trunk held, 234.8 ps, met. Previous RTL: met on E10v, 240.3 ps |
+| Top routing | repaired RTL: F4, R7f and R8v pass sign-off's routing check, and both M3 corner-spacing rows of the previous RTL's E10v and R6v were taken out after sign-off read nothing under them. Previous RTL: one corner-spacing marker on M3 on E7v, E10v and R6v between `u_xbar/u_response/g_input[4].u_buffer/net17605` and `net17635`, which the router's own count did not see |
 | Levels on a release run | F4's sign-off in rel_g passes levels, with the partition signed in the same release run; on the previous RTL E9v's first whole run failed levels and record, since rel_e's partition GDS had been merged again after the top's views copied it (defect fixed in 2600326) |
 | Top flat hold at FF | repaired RTL: met on F4 (+7.4 ps at FF in both modes; pending row `flat_timing_block` taken out). Previous RTL: E10v -1.0 ps on `u_xbar/u_response/g_input[2].u_buffer/entry_data[15]` and two more from `u_chan2`'s outputs, which the views read at +4.5 ps |
 | ECO revision | Repaired RTL: R7, the revision on F3v (commit 2039e05's stage, whose clock sinks are kept from the repair after its first try stopped with FLW 945 on a resized register), moved the 66 descriptor pins, added 79 cells and moved 153 (0.74% of 31,392) and routed with no marker (1 h 12 min at 12 threads); its threshold-voltage round R7v and its flat-timing round R7f (0 changes) followed. R7f's whole sign-off with `--record` (rel_g, commit e07413c's configuration, `runs/excerpts/signoff_rrs_top_eco_r7f_rel_g_record.txt`) read SIGNOFF FAIL, 25 checks passed: it met the descriptor budget (setup +12.8 ps at SS, hold +5.9 ps at FF), so the pending slack row of the previous RTL read nothing under it, as did the M3 routing row and the two record rows (all four taken out since); it passed equivalence with the fast enable path, electrical, drc, lvs, ir and gatesim, and is open in the frozen logic item (664 changes, as on R4v and R6v) and the crossing tool row. Flat timing at its budgets reads the raw reset at 338.8 ps to `u_chan3`'s first cell against 300: the revision's repair, on placement estimates that read the clock-layer reset trunk at -76.7 ps, put a BUFx2 and a wire buffer into the trunk, whose new nets were routed on the signal layers. R8 starts from F4 and holds the trunk during the repair (commit cb31d5b; the stage fails if the repair changes it, FLW 955): its stage kept the trunk (9 nets, 8 cells), added 56 cells and moved 153 (0.67% of 31,392), and routed with no marker (1 h 17 min at 12 threads, 43 iterations, peak 44.4 GB of the machine's 47). Its threshold-voltage round R8v read -45.8 ps on R8's extraction and ended at -3.7 ps on the descriptor gate's enable (`desc_valid`, its input buffer, two wire buffers and the fast path's OR2, all SLVT), with the raw reset at 169.8 ps at `u_chan3`'s pin; its flat-timing round R8f read -9.3 ps flat on the same path, swapped 11 cells and stopped with FLW 973, since setup at the views stayed under zero. R8v's whole sign-off (`-D top_variant=eco_revision_vt`, `runs/excerpts/signoff_rrs_top_eco_r8v_rel_g.txt`) reads setup -9.276 ps at SS on that path (1 of 10,416 endpoints, pending row `rrs_top_eco:slack:setup/func/SS`), and reads SIGNOFF OPEN, 26 checks passed, open in slack, the frozen logic item (664 changes) and the crossing tool row; equivalence, electrical, routing, drc, lvs, ir, clocks, power and gatesim pass, hold +7.0 ps at FF, 0.67% of the top's cells added or moved; flat timing at its budgets (`make eco-checks` on R8v, `runs/excerpts/eco_checks_r8v.txt`) reads setup -9.3 ps on the same path, hold met and the raw reset at 234.8 ps (met); block insertion 586.0 ps, scan chains 0 of 36 failing. The trunk check FLW 955 was seen to fail on a copy of the stage without the hold (`runs/excerpts/flw955_negative.txt`). Neither revision of the repaired RTL is signed off: R7 met the budget and missed the raw reset's bound, R8 meets the bound and misses the budget. Previous RTL: R6v SIGNOFF FAIL (descriptor budget -24.8 ps), R4v open in the crossing row and frozen logic only |
