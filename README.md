@@ -613,6 +613,18 @@ that have no row.
 - The flat-timing round takes cells one flavour faster and does not time
   the block flat again in its own session; `make targets` after it is
   what shows that flat timing is met (F4: +5.4 ps at SS).
+- `flow/scripts/eco_flat.tcl` repeats code that other ECO scripts
+  already have: its session set-up (libraries, database, SDC and SPEF of
+  each corner) is that of `eco_vt.tcl`, `eco_pin.tcl`,
+  `eco_revision.tcl` and `eco_boundary.tcl`, its flavour test and its
+  walk of a path's cells are those of `eco_vt.tcl`, and the same path
+  walk stands again in `scripts/flat_timing/flat_paths.tcl` (one in
+  OpenROAD on the database, one in plain OpenSTA on the flat netlists).
+  They were copied, not shared, because `eco_vt.tcl` is an input of the
+  partition's threshold-voltage stage, so a shared file would build the
+  partition and both tops again, and because F4 and the revision were
+  made with this copy. They are to be folded into one sourced file with
+  the next change that builds the threshold-voltage rounds again.
 - The revision's enable edit took a cell as serving the enable alone
   when all of its loads were on the enable's paths, which held for the
   previous RTL's netlists (R4v and R6v passed sign-off's equivalence
