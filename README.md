@@ -386,7 +386,7 @@ are in `runs/excerpts/`.
 Every open item is listed with its figure in `signoff/pending`: the
 partition's insertion against the plan, the idle power, the crossing
 tool row of both top configurations, the revision's frozen logic item
-and its descriptor budget. Rows whose items sign-off read as passing on
+and its descriptor budget. Rows whose items sign-off or `make targets` read as passing on
 F4, R7f or R8v were taken out. They are in the table below, with items
 that have no row.
 
